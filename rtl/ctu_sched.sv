@@ -45,4 +45,77 @@ module ctu_sched
   output logic [15:0]                       cycle_readback,
   output logic                              release_event
 );
+
+  // --------------------------------------------------------------------------
+  // Reset
+  // --------------------------------------------------------------------------
+  logic rst_n_q;
+
+  always_ff @(posedge core_clk) begin
+    rst_n_q <= rst_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // Scan
+  // --------------------------------------------------------------------------
+  // The chains are stitched in the layout, which reconnects scan_out and
+  // gives scan_en and test_mode their loads.
+  logic scan_unused;
+
+  assign scan_out    = '0;
+  assign scan_unused = ^{test_mode, scan_en, scan_in};
+
+  // --------------------------------------------------------------------------
+  // Release engine
+  // --------------------------------------------------------------------------
+  logic [NUM_DOMAINS*NUM_PORTS-1:0] delivered;
+
+  ctu_release u_release (
+    .core_clk           (core_clk),
+    .rst_n              (rst_n_q),
+    .port_holds         (port_holds),
+    .port_pop_valid     (port_pop_valid),
+    .port_pop_domain    (port_pop_domain),
+    .dom_en             (dom_en),
+    .delivered          (delivered),
+    .cfg_dom_active     (cfg_dom_active),
+    .cfg_expect         (cfg_expect),
+    .cfg_preset_valid   (cfg_preset_valid),
+    .cfg_preset_domain  (cfg_preset_domain),
+    .cfg_preset_cycle   (cfg_preset_cycle),
+    .cfg_cycle_sel      (cfg_cycle_sel),
+    .cycle_readback     (cycle_readback),
+    .release_event      (release_event)
+  );
+
+  // --------------------------------------------------------------------------
+  // Crossbars
+  // --------------------------------------------------------------------------
+  ctu_rx_xbar u_rx_xbar (
+    .core_clk            (core_clk),
+    .rst_n               (rst_n_q),
+    .port_rx_beat_valid  (port_rx_beat_valid),
+    .port_rx_beat_data   (port_rx_beat_data),
+    .port_rx_beat_ready  (port_rx_beat_ready),
+    .fab_out_valid       (fab_out_valid),
+    .fab_out_ready       (fab_out_ready),
+    .fab_out_data        (fab_out_data),
+    .cfg_lane_map        (cfg_lane_map),
+    .delivered           (delivered)
+  );
+
+  ctu_tx_xbar u_tx_xbar (
+    .core_clk                 (core_clk),
+    .rst_n                    (rst_n_q),
+    .fab_in_valid             (fab_in_valid),
+    .fab_in_ready             (fab_in_ready),
+    .fab_in_data              (fab_in_data),
+    .port_tx_beat_valid       (port_tx_beat_valid),
+    .port_tx_beat_data        (port_tx_beat_data),
+    .port_tx_beat_ready       (port_tx_beat_ready),
+    .port_credit_avail        (port_credit_avail),
+    .port_credit_take_valid   (port_credit_take_valid),
+    .port_credit_take_domain  (port_credit_take_domain)
+  );
+
 endmodule

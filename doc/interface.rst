@@ -1,0 +1,447 @@
+.. ============================================================================
+.. interface.rst : Incheon-CTU interface specification
+.. ============================================================================
+
+=====================================
+Incheon-CTU interface specification
+=====================================
+
+1. Function
+===========
+
+Incheon-CTU is a clock-edge transport unit. It carries the signals of up to
+16 user clock domains between this device and four link partners, and it
+raises a domain's clock enable on the fabric side only when every expected
+partner has delivered that domain's next cycle. Each of the four ports drives
+one link of four 32 Gb/s lanes through a 128-bit PHY parallel interface, and
+moves one packet of 448 signal bits every four cycles in each direction
+(112 Gb/s of signals). The fabric side has four 128-bit valid/ready lanes in
+each direction, the domain enables and a 32-bit APB4 configuration port.
+
+The number of domains is ``NUM_DOMAINS`` in ``ctu_pkg`` (8 in this build,
+4 to 16 accepted). In this document ``ND`` stands for it, and
+``SPD = floor(64 / ND)`` is the number of packet slots that each port
+reserves for each domain (8 at ``ND = 8``).
+
+2. Ports
+========
+
+All ports are listed in the table below. Lane ``L`` of a PHY bus is at bits
+``32L+31:32L``, and fabric lane ``L`` at bits ``128L+127:128L``.
+
+========================  =====  ======  ==========  ==========================================
+Port                      Dir    Width   Clock       Function
+========================  =====  ======  ==========  ==========================================
+``core_clk``              in     1       --          core and PHY parallel clock, 1.0 GHz
+``core_rst_n``            in     1       async       core domain reset, active low
+``apb_pclk``              in     1       --          APB clock, 100 MHz, asynchronous to core
+``apb_presetn``           in     1       async       APB domain reset, active low
+``phyN_rx_data``          in     128     core        receive flit of port N (N = 0 to 3)
+``phyN_rx_lock``          in     4       core        lane lock of port N, one bit a lane
+``phyN_tx_data``          out    128     core        transmit flit of port N
+``fab_in_valid``          in     4       core        fabric to CTU, beat valid per lane
+``fab_in_ready``          out    4       core        fabric to CTU, beat accepted per lane
+``fab_in_data``           in     512     core        fabric to CTU, beats
+``fab_out_valid``         out    4       core        CTU to fabric, beat valid per lane
+``fab_out_ready``         in     4       core        CTU to fabric, beat accepted per lane
+``fab_out_data``          out    512     core        CTU to fabric, beats
+``dom_en``                out    ND      core        domain clock enables, one pulse a cycle
+``apb_psel`` and the rest in     --      apb         APB4 slave
+``apb_prdata``            out    32      apb         read data
+``apb_pready``            out    1       apb         transfer done
+``apb_pslverr``           out    1       apb         transfer error
+``irq``                   out    1       apb         interrupt, level, active high
+``test_mode``             in     1       static      test mode: reset synchronizers bypassed
+``scan_en``               in     1       static      scan shift enable and clock-gate test enable
+``scan_in``               in     23      core, apb   scan chain inputs
+``scan_out``              out    23      core, apb   scan chain outputs
+========================  =====  ======  ==========  ==========================================
+
+The APB inputs are ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+``apb_paddr[11:0]``, ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]`` and
+``apb_pprot[2:0]``. ``apb_pprot`` is ignored. A write updates only the bytes
+whose ``apb_pstrb`` bit is set. Scan chains 0 to 19 and 21 to 22 run on
+``core_clk``, chain 20 on ``apb_pclk``. ``test_mode`` and ``scan_en`` must be
+low in functional operation.
+
+3. Link format
+==============
+
+3.1 Flits
+---------
+
+A flit is the 128 bits that a port sends or receives in one cycle. Every flit
+is one of the kinds below, told apart by its type field (bits ``[2:0]``) or,
+for training, by its full pattern.
+
+===========  ===========  ==========================================================
+Flit         Type         Contents
+===========  ===========  ==========================================================
+Idle         0            all 128 bits zero
+Header       1            header in ``[31:0]``, signal bits 95:0 in ``[127:32]``
+Credit       2            up to four credit returns and a CRC-32, section 3.3
+Training     --           the training word on every lane, section 3.4
+===========  ===========  ==========================================================
+
+A packet is a header flit followed by three flits in the next three cycles.
+The second and third flits carry signal bits 223:96 and 351:224. The fourth
+carries signal bits 447:352 in ``[95:0]`` and the packet's CRC-32 in
+``[127:96]``. A packet can start at any flit boundary. Between packets, idle,
+credit and training flits can be sent.
+
+3.2 Header
+----------
+
+The header fields are given in the table below.
+
+========  ============  ====================================================
+Bits      Field         Meaning
+========  ============  ====================================================
+2:0       type          1
+6:3       domain        domain of the packet's signals
+22:7      cycle         the domain's cycle number of these signals
+23        credit valid  the next two fields hold a credit return
+27:24     credit dom    the credited domain
+31:28     credit count  freed slots of that domain since link up, modulo 16
+========  ============  ====================================================
+
+3.3 Credit flit
+---------------
+
+A credit flit carries four credit return fields of 9 bits, return ``K`` at
+bits ``[9K+11:9K+3]``: bit 0 is valid, bits 4:1 the domain and bits 8:5 the
+count, as in the header. Bits ``[95:39]`` are zero and ``[127:96]`` hold a
+CRC-32 over bits ``[95:0]``.
+
+A credit return states the total number of slots of that domain that the
+sender has freed since the link came up, modulo 16. The receiver adds
+``(count - last_count) mod 16`` to its credit counter for that domain and
+keeps ``count`` as ``last_count``. A lost return is therefore made good by
+the next one for the same domain.
+
+3.4 Training
+------------
+
+A training flit carries the same 32-bit word on all four lanes:
+``[31:16] = 0x7E5A``, ``[15:9] = 0``, ``[8] = ack``, ``[7:3] = 0`` and
+``[2:0] = seq``. ``seq`` counts up by one each training flit, modulo 8, and
+``seq = 0`` marks the lane alignment point. A flit counts as training only
+when all four lanes hold the pattern with the same ``ack`` and ``seq``, and
+training is accepted only after two such flits in a row with consecutive
+``seq``.
+
+3.5 CRC-32
+----------
+
+The CRC uses the polynomial ``0x04C11DB7`` with all ones as its start value,
+no reflection and no final inversion. It runs over a packet's header and 448
+signal bits, bit 0 of the first flit first, in the order in which they stand
+in the flits (flit 0 bits 0 to 127, flit 1, flit 2, then flit 3 bits 0 to 95).
+For each bit ``b``: ``f = crc[31] ^ b``, ``crc = crc << 1``, and if ``f`` is
+one, ``crc ^= 0x04C11DB7``. A credit flit's CRC runs over its bits 0 to 95
+the same way.
+
+3.6 Lane skew
+-------------
+
+The receiver deskews the four lanes with a FIFO of 8 words on each lane,
+aligning them on the training words with ``seq = 0``. The PHY may skew the
+lanes by up to 3 cycles against each other, and the skew must not change while
+the link is up.
+
+4. Link operation
+=================
+
+4.1 Link states
+---------------
+
+Each port runs the link state machine below, on its own.
+
+=========  =====================================  ===============================================
+State      Sends                                  Leaves when
+=========  =====================================  ===============================================
+Down       training, ``ack = 0``                  training is accepted from the partner: Ack
+Ack        training, ``ack = 1``                  training with ``ack = 1`` is accepted: Up
+Up         packets, credit and idle flits         a link error: Error; training after data: Ack
+Error      packets, credit and idle flits         software retrains the port: Down; training: Ack
+=========  =====================================  ===============================================
+
+A port enters Down at the end of a core reset and when software writes its
+bit in ``RETRAIN``. It receives nothing until all four ``phyN_rx_lock`` bits
+are high and the lanes are aligned. In Up, training flits are ignored until
+the first flit that is not training has been received. Training received
+after that means the partner was reset or retrained: the port discards every
+queued packet, reloads its credit state, counts a link-down event, raises the
+``LINK_DOWN`` interrupt bit and moves to Ack. Entering Down does the same
+discard and reload, and leaving Down or Ack for Up starts the credit state
+afresh.
+
+The credit state at link up is: a credit counter of ``SPD`` for every domain,
+every ``last_count`` zero and every freed-slot count zero.
+
+4.2 Link errors
+---------------
+
+Each of the following received in Up is a link error: a packet whose CRC
+fails, a credit flit whose CRC fails, a flit with a type of 3 to 7, an idle
+flit that is not all zero, a packet for a domain at or above ``ND``, a packet
+for a domain that has no free slot, and a lock bit that falls. On a link
+error the port counts it, sets ``LINK_ERR`` for the port and moves to Error,
+where it discards every received flit, credit returns too, until software
+retrains it or the partner's training is accepted. Accepted training in Error
+is handled as in Up after data: the port discards its queued packets,
+counts a link-down event and moves to Ack. The transmit side goes on sending, within the credits it holds.
+Because there is no replay, the domains that the lost packet belonged to stop
+for want of that cycle, and software restarts them (section 7.3).
+
+4.3 Receive
+-----------
+
+A packet that passes its CRC in Up is checked against its domain's expected
+cycle. If it matches, its four entries are written to the domain's next free
+slot, the slot becomes complete two cycles later, and the expected cycle
+counts up by one. If it does not match, the packet is dropped, the domain's
+``SEQ_ERR`` bit is set with an interrupt, and every later packet of that
+domain is dropped until a preset of the domain. The credit of a packet
+dropped in this way is queued for return at once, as if its slot had been
+freed, so the partner loses no credit. A packet whose CRC fails is never
+written.
+
+Each port keeps, for each domain, a list of ``SPD`` slots in arrival order.
+``holds[d]`` is high while the oldest slot of domain ``d`` is complete.
+
+4.4 Transmit
+------------
+
+The port stamps each packet that it accepts from the fabric with its
+transmit cycle counter for the packet's domain and then counts that counter
+up by one. The counters are set by a preset (section 7.3). A packet is sent
+as soon as the previous packet has left, taking up to eight cycles from the
+acceptance of its first beat to its header at the PHY pins. A packet is
+accepted from the fabric only with a credit, which is taken at the grant.
+
+When no packet is being sent and credit returns are waiting, the port sends a
+credit flit with up to four of them. Otherwise it sends idle flits. Each
+header also carries one waiting credit return, if there is one. A slot's
+credit waits from the cycle after its last entry is read.
+
+5. Fabric interface
+===================
+
+5.1 Beats
+---------
+
+Both directions use the beat format below. Packet signal bits
+``112K+111:112K`` travel in the beat with index ``K``.
+
+========  ===========  ============================================================
+Bits      Field        Meaning
+========  ===========  ============================================================
+111:0     signals      112 signal bits
+115:112   domain       domain
+117:116   port         port: the destination on ``fab_in``, the source on ``fab_out``
+119:118   index        beat index within the cycle, 0 to 3
+125:120   cycle        ``fab_out`` only: low six bits of the cycle number
+126       uncorrected  ``fab_out`` only: the entry had an uncorrectable error or a wrong tag
+127       --           zero
+========  ===========  ============================================================
+
+A beat moves when ``valid`` and ``ready`` are both high at a clock edge.
+``valid`` and the beat must then stay unchanged until the beat moves. ``ready``
+may depend on nothing that the fabric drives in the same cycle, and the CTU's
+``fab_out_valid`` likewise.
+
+5.2 Transmit direction
+----------------------
+
+The fabric sends each cycle of a domain to a port as four beats, indices 0 to
+3 in order, on one ``fab_in`` lane and with no other beat between them on
+that lane. The destination port and the domain are taken from beat 0. Any
+lane may carry packets for any port. The scheduler grants a lane's packet to
+its port only when that port holds a credit for the domain and has a free
+staging buffer, and then takes the credit at once. A lane whose packet cannot
+be granted stalls (``fab_in_ready`` low), and holds back no other lane.
+
+A ``fab_in`` packet whose domain is at or above ``ND`` is never granted, so
+it stalls its lane until the next core reset. The fabric must not send one.
+
+When several lanes have packets for the same port, the port takes one packet
+at a time, whole, and the lanes are served in round robin. The round-robin
+order starts at lane 0 after reset and, after lane ``L`` is served, starts at
+lane ``L+1``. Full rate (one packet per four cycles per port) is reached
+when each port is fed by one lane at a time.
+
+5.3 Receive direction and release
+---------------------------------
+
+A domain is ready when it is active (``DOM_ACTIVE``), has at least one
+expected port (``EXPECT``), is not waiting for an earlier release to be
+delivered, and each of its expected ports holds its next cycle. Each cycle
+the scheduler picks one ready domain by round robin (starting at domain 0
+after reset, then after the domain last released), and in the next cycle
+pulses ``dom_en[d]`` for one cycle and pops that cycle from every expected
+port.
+
+Each port streams the beats of its popped cycles, indices 0 to 3, on its own
+``fab_out`` lane, in release order. After reset, port ``N`` uses lane ``N``.
+``LANE_MAP`` can assign another permutation. A released domain is not
+released again until its beat with index 3 from every expected port has been
+accepted on ``fab_out``. The enable of cycle ``N+1`` therefore never comes
+before the fabric has received all the signals of cycle ``N``. A domain
+expected from one port reaches full rate only when the port's lane is shared
+with other domains, because the delivery wait then overlaps.
+
+The credit of a slot is returned only after the slot's last entry is read.
+``fab_out_ready`` held low therefore delays credits, and never lets a partner
+overwrite an unread slot.
+
+5.4 Latency
+-----------
+
+Without contention, ``dom_en`` rises 8 cycles after the last flit of the
+cycle's packet stood at the PHY receive pins (limit 13). The credit for
+that slot stands at the same port's PHY transmit pins 4 cycles after
+``dom_en`` with the transmitter idle, and at most 7 cycles after it while a
+packet is leaving (limit 10). Both figures assume that every expected port
+holds the cycle, no other domain is ready and ``fab_out_ready`` is high.
+
+6. Registers
+============
+
+Registers are 32 bits wide at word addresses. Reads of unused bits return
+zero. An access to an address that is not listed, or a write to a read-only
+register, completes with ``apb_pslverr`` and has no effect. Reset values are
+those after ``core_rst_n``, since every register lives in the core domain.
+
+=======  ==============  ======  ===========  =============================================================
+Offset   Name            Access  Reset        Fields
+=======  ==============  ======  ===========  =============================================================
+0x000    ``ID``          RO      0xC7D001nn   ``[7:0]`` = ``ND``, ``[15:8]`` = version 1, ``[31:16]`` = 0xC7D0
+0x004    ``DOM_ACTIVE``  RW      0            ``[ND-1:0]`` domain may be released
+0x008    ``LANE_MAP``    RW      0xE4         ``[2P+1:2P]`` = ``fab_out`` lane of port P
+0x00C    ``PRESET``      WO      --           ``[3:0]`` domain, ``[31:16]`` cycle: section 7.3
+0x010    ``RETRAIN``     WO      --           ``[3:0]`` retrain port P
+0x014    ``MBIST``       RW      0            ``[0]`` start (write 1), ``[8]`` done, ``[15:12]`` fail per port
+0x018    ``STATUS``      RO      0            ``[3:0]`` link up per port, ``[7:4]`` link error per port
+0x01C    ``IRQ_STATUS``  RW1C    0            ``[3:0]`` LINK_ERR, ``[7:4]`` LINK_DOWN, ``[8]`` SEQ_ERR, ``[9]`` UNCORR
+0x020    ``IRQ_ENABLE``  RW      0            same bits as ``IRQ_STATUS``
+0x024    ``SEQ_ERR``     RO      0            ``[ND-1:0]`` domain stopped by a sequence error
+0x028    ``RELEASES``    RW      0            released cycles, all domains; a write clears it
+0x040    ``EXPECT[d]``   RW      0xF          at 0x040 + 4d: ``[3:0]`` ports expected for domain d
+0x080    ``CYCLE[d]``    RO      0            at 0x080 + 4d: ``[15:0]`` next cycle to release for domain d
+0x100    ``COUNT[P][K]`` RW      0            at 0x100 + 0x20P + 4K: event counter K of port P; a write clears it
+=======  ==============  ======  ===========  =============================================================
+
+The event counters of each port count, with ``K``: 0 packets received and
+written, 1 packets sent, 2 link errors, 3 corrected ECC errors, 4
+uncorrectable ECC errors and tag errors, 5 sequence errors, 6 link-down
+events. They wrap at 2^32. ``EXPECT[d]`` and ``CYCLE[d]`` exist for
+``d < ND``, and other addresses in their ranges are unused. ``EXPECT[d]``
+must be written only while ``DOM_ACTIVE[d]`` is clear, and ``LANE_MAP`` only
+while every domain is inactive and ``fab_out`` is idle.
+
+``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``. ``IRQ_STATUS`` bit 8 is set by any new sequence error and
+bit 9 by any uncorrectable or tag error.
+
+A write to ``LANE_MAP`` whose four fields are not a permutation of 0 to 3
+completes with ``apb_pslverr`` and has no effect. A write to ``PRESET`` for a
+domain at or above ``ND`` or whose ``DOM_ACTIVE`` bit is set completes with
+``apb_pslverr`` and has no effect.
+
+6.1 Simultaneous updates
+------------------------
+
+Where software and hardware update one register in the same cycle, the
+outcome is as follows:
+
+- ``IRQ_STATUS``: a bit that hardware sets in the cycle of a clearing write
+  stays set.
+- ``RELEASES`` and ``COUNT``: the write takes effect, and an event of that
+  cycle is not counted.
+- ``PRESET`` of domain ``d`` and the last flit of a packet of ``d`` at the
+  receive check in the same cycle: the packet is checked against the preset
+  cycle and kept if it matches. A packet checked in an earlier cycle is
+  discarded by the preset, even if its queue write is still in progress.
+- A credit taken at a grant and a credit return for the same port and domain
+  in the same cycle both count.
+- ``RETRAIN`` and a link error of the same port in the same cycle: the port
+  enters Down.
+
+7. Operation
+============
+
+7.1 Bring-up
+------------
+
+After ``core_rst_n`` ends, every port trains its link (section 4.1). Software
+then waits for ``STATUS`` to show the links up, writes ``EXPECT`` and
+``LANE_MAP`` as needed, presets each domain's cycle counter with ``PRESET``,
+and sets the domain's bit in ``DOM_ACTIVE``. The fabric can send as soon as
+``fab_in_ready`` rises.
+
+7.2 MBIST
+---------
+
+Writing 1 to ``MBIST[0]`` starts the memory test in every port at once. Each
+port runs March C- (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
+up r0``) on its four macros in parallel, first with a solid background and
+then with a checkerboard background, in which the word at address ``a`` holds
+alternating ones and zeros that invert from one row to the next. ``MBIST[8]``
+rises when all ports are done, and ``MBIST[15:12]`` show the ports that saw a
+miscompare. The test takes about 2,600 cycles and destroys the queue's
+contents, so it must be run only with every domain inactive and the fabric
+idle. Software retrains every port after it.
+
+7.3 Presets and restarts
+------------------------
+
+A write to ``PRESET`` with domain ``d`` and cycle ``c`` is allowed only while
+``DOM_ACTIVE[d]`` is clear, and must be done on every device that shares the
+domain while the domain is stopped on all of them. It sets the release
+counter ``CYCLE[d]``, the transmit cycle counter of ``d`` in every port and
+the expected receive cycle of ``d`` in every port to ``c``. It discards every
+queued packet of ``d`` in every port and queues their credits for return,
+and it clears ``SEQ_ERR[d]``.
+
+To restart after a link error or a partner reset, software clears the
+affected domains in ``DOM_ACTIVE``, retrains the port if it is in Error,
+waits for the link to come up, presets the domains on both devices and sets
+them active again.
+
+8. Resets
+=========
+
+A reset of the core domain alone (``core_rst_n``) returns every register,
+counter, queue list and link to its reset state. While it lasts and until
+the synchronized reset has ended, ``fab_in_ready``, ``fab_out_valid`` and
+``dom_en`` are low, ``phyN_tx_data`` is zero and the PHY inputs are ignored.
+Every APB access from the start of the core reset until two ``apb_pclk``
+cycles after the core domain leaves reset completes with ``apb_pslverr``
+and has no effect. An APB request that is already present when the core
+reset ends is ignored by the core side. Each partner sees training after
+data, so the reset is a link-down event for all of them.
+
+A reset of the APB domain alone (``apb_presetn``) returns the APB slave to
+idle and drops the access in progress. The core domain, its registers and
+the traffic run on. ``irq`` is low during the APB reset.
+
+Either reset clears both sides of the handshake between the APB slave and
+the register file, so the first access after either reset is carried out
+exactly once.
+
+9. Timing at the pins
+=====================
+
+Inputs are sampled and outputs launched at the rising edge of their clock.
+The budgets for the outside logic are given in the table below.
+
+=========================  ====================  ====================
+Interface                  Input delay (max)     Output delay (max)
+=========================  ====================  ====================
+PHY (``phyN_*``)           350 ps                350 ps
+Fabric (``fab_*``)         450 ps                450 ps
+``dom_en``                 --                    550 ps
+APB and ``irq``            5 ns                  5 ns
+Scan                       40% of the period     40% of the period
+=========================  ====================  ====================

@@ -1,0 +1,124 @@
+// ============================================================================
+// ctu_link.sv : link state machine and training acceptance
+// ============================================================================
+module ctu_link
+  import ctu_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        rst_n,
+
+  input  logic        rx_valid,
+  input  logic        rx_training,
+  input  logic        rx_train_ack,
+  input  logic [2:0]  rx_train_seq,
+  input  logic        rx_body,
+  input  logic        rx_error,
+  input  logic        cfg_retrain,
+
+  output logic [1:0]  link_state,
+  output logic        link_flush,
+  output logic        link_up_start,
+  output logic        ev_link_error,
+  output logic        ev_link_down
+);
+
+  localparam logic [1:0] STATE_DOWN  = 2'd0;
+  localparam logic [1:0] STATE_ACK   = 2'd1;
+  localparam logic [1:0] STATE_UP    = 2'd2;
+  localparam logic [1:0] STATE_ERROR = 2'd3;
+
+  logic        last_training;
+  logic        last_ack;
+  logic [2:0]  last_seq;
+  logic        data_seen;
+
+  logic        training_flit;
+  logic        data_flit;
+  logic        pair_accepted;
+  logic        in_up;
+  logic        in_error;
+  logic        link_fault;
+  logic        partner_reset;
+  logic [1:0]  state_next;
+
+  // Flit classes
+  assign training_flit = rx_valid && rx_training && !rx_body;
+  assign data_flit     = rx_valid && !(rx_training && !rx_body);
+  assign pair_accepted = training_flit && last_training && (rx_train_seq == last_seq + 3'd1);
+
+  assign in_up         = (link_state == STATE_UP);
+  assign in_error      = (link_state == STATE_ERROR);
+  assign link_fault    = in_up && (rx_error || !rx_valid);
+
+  // Training after data, or accepted training in Error, means the partner
+  // was reset or retrained. Error then recovers without software, because a
+  // partner reset in mid-packet would otherwise leave this side in Error.
+  assign partner_reset = (in_up && data_seen && training_flit) || (in_error && pair_accepted);
+
+  // Next state
+  always_comb begin
+    state_next = link_state;
+    if (cfg_retrain) begin
+      state_next = STATE_DOWN;
+    end else if (link_fault) begin
+      state_next = STATE_ERROR;
+    end else if (partner_reset) begin
+      state_next = STATE_ACK;
+    end else begin
+      case (link_state)
+        STATE_DOWN: begin
+          if (pair_accepted) begin
+            state_next = STATE_ACK;
+          end
+        end
+        STATE_ACK: begin
+          if (pair_accepted && rx_train_ack && last_ack) begin
+            state_next = STATE_UP;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // State and pulses
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      link_state    <= STATE_DOWN;
+      link_flush    <= 1'b0;
+      link_up_start <= 1'b0;
+      ev_link_error <= 1'b0;
+      ev_link_down  <= 1'b0;
+    end else begin
+      link_state    <= state_next;
+      link_flush    <= cfg_retrain || (partner_reset && !link_fault);
+      link_up_start <= !in_up && (state_next == STATE_UP);
+      ev_link_error <= link_fault;
+      ev_link_down  <= partner_reset && !link_fault && !cfg_retrain;
+    end
+  end
+
+  // Training pair tracking
+  // A pair must lie wholly inside one state, so Ack lasts at least two
+  // flits and the partner sees at least two training flits with ack = 1.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      last_training <= 1'b0;
+      last_ack      <= 1'b0;
+      last_seq      <= '0;
+      data_seen     <= 1'b0;
+    end else begin
+      last_training <= training_flit && (state_next == link_state);
+      last_ack      <= rx_train_ack;
+      last_seq      <= rx_train_seq;
+
+      if (!in_up || state_next != STATE_UP) begin
+        data_seen <= 1'b0;
+      end else if (data_flit) begin
+        data_seen <= 1'b1;
+      end
+    end
+  end
+
+endmodule

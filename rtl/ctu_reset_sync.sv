@@ -1,0 +1,27 @@
+// ============================================================================
+// ctu_reset_sync.sv : reset synchronizer with test bypass
+// ============================================================================
+module ctu_reset_sync
+  import ctu_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic [1:0] stage;
+
+  // Asynchronous assertion, synchronous release
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // Scan drives the reset straight from the pin
+  assign rst_out_n = test_mode ? rst_in_n : stage[1];
+
+endmodule
