@@ -1,0 +1,120 @@
+# ============================================================================
+# ctu_port.sdc : port partition constraints, func and shift modes
+# ============================================================================
+# Units are ps and fF. The mode comes from SIGNOFF_MODE (func or shift).
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+if {$mode eq "shift"} {
+  set period 10000
+} else {
+  set period 1000
+}
+
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The queue macros have a typical view only, so they get 10% both ways.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+# Functional timing with MBIST holds the scan controls low. Shift holds
+# scan_en and test_mode high, which bypasses the synchronizers and opens
+# every clock gate, so only the chains are timed.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# ----------------------------------------------------------------------------
+# PHY interface
+# ----------------------------------------------------------------------------
+# 350 ps at the die pins plus 30 ps for the top-level port buffer and the
+# short wire across the south channel.
+set phy_budget 380
+
+set phy_inputs  [get_ports {phy_rx_data[*] phy_rx_lock[*]}]
+set phy_outputs [get_ports {phy_tx_data[*]}]
+
+set_input_delay  {*}$outside -max $phy_budget $phy_inputs
+set_input_delay  {*}$outside -min 0           $phy_inputs
+set_output_delay {*}$outside -max $phy_budget $phy_outputs
+set_output_delay {*}$outside -min 0           $phy_outputs
+
+# ----------------------------------------------------------------------------
+# Scheduler and hub interfaces
+# ----------------------------------------------------------------------------
+# Inputs arrive after 20% in the launching partition and 20% of top-level
+# wire. Outputs leave 80% of the cycle to the wire and the capturing side.
+set partition_in  [expr {0.4 * $period}]
+set partition_out [expr {0.8 * $period}]
+
+set partition_inputs [get_ports {
+  rst_n
+  pop_valid pop_domain[*]
+  rx_beat_ready
+  tx_beat_valid tx_beat_data[*]
+  credit_take_valid credit_take_domain[*]
+  cfg_preset_valid cfg_preset_domain[*] cfg_preset_cycle[*] cfg_retrain
+  mbist_start
+}]
+set partition_outputs [get_ports {
+  rx_beat_valid rx_beat_data[*]
+  tx_beat_ready
+  credit_avail[*]
+  link_up link_error seq_halt[*] events[*]
+  mbist_done mbist_fail
+}]
+
+set_input_delay  {*}$outside -max $partition_in  $partition_inputs
+set_input_delay  {*}$outside -min 0              $partition_inputs
+set_output_delay {*}$outside -max $partition_out $partition_outputs
+set_output_delay {*}$outside -min 0              $partition_outputs
+
+# Release path: holds leaves with 120 ps spent inside the port.
+set_output_delay {*}$outside -max [expr {$period - 120}] [get_ports {holds[*]}]
+set_output_delay {*}$outside -min 0                       [get_ports {holds[*]}]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_budget [expr {0.4 * $period}]
+
+set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
+
+set_input_delay  {*}$outside -max $scan_budget $scan_inputs
+set_input_delay  {*}$outside -min 0            $scan_inputs
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0            [get_ports {scan_out[*]}]

@@ -1,0 +1,118 @@
+# ============================================================================
+# ctu_sched.sdc : scheduler partition constraints, func and shift modes
+# ============================================================================
+# Units are ps and fF. The mode comes from SIGNOFF_MODE (func or shift).
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+if {$mode eq "shift"} {
+  set period 10000
+} else {
+  set period 1000
+}
+
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+# Functional timing holds the scan controls low. Shift holds scan_en and
+# test_mode high, which opens every clock gate, so only the chains are timed.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# ----------------------------------------------------------------------------
+# Fabric interface
+# ----------------------------------------------------------------------------
+# 450 ps (dom_en 550 ps) at the die pins plus 30 ps for the top-level port
+# buffer and the wire from the north pins.
+set fabric_budget 480
+set enable_budget 580
+
+set fabric_inputs  [get_ports {fab_in_valid[*] fab_in_data[*] fab_out_ready[*]}]
+set fabric_outputs [get_ports {fab_in_ready[*] fab_out_valid[*] fab_out_data[*]}]
+
+set_input_delay  {*}$outside -max $fabric_budget $fabric_inputs
+set_input_delay  {*}$outside -min 0              $fabric_inputs
+set_output_delay {*}$outside -max $fabric_budget $fabric_outputs
+set_output_delay {*}$outside -min 0              $fabric_outputs
+
+set_output_delay {*}$outside -max $enable_budget [get_ports {dom_en[*]}]
+set_output_delay {*}$outside -min 0              [get_ports {dom_en[*]}]
+
+# ----------------------------------------------------------------------------
+# Port and hub interfaces
+# ----------------------------------------------------------------------------
+# Inputs arrive after 20% in the launching partition and 20% of top-level
+# wire. Outputs leave 80% of the cycle to the wire and the capturing side.
+set partition_in  [expr {0.4 * $period}]
+set partition_out [expr {0.8 * $period}]
+
+set partition_inputs [get_ports {
+  rst_n
+  port_rx_beat_valid[*] port_rx_beat_data[*]
+  port_tx_beat_ready[*]
+  port_credit_avail[*]
+  cfg_dom_active[*] cfg_expect[*] cfg_lane_map[*]
+  cfg_preset_valid cfg_preset_domain[*] cfg_preset_cycle[*] cfg_cycle_sel[*]
+}]
+set partition_outputs [get_ports {
+  port_pop_valid[*] port_pop_domain[*]
+  port_rx_beat_ready[*]
+  port_tx_beat_valid[*] port_tx_beat_data[*]
+  port_credit_take_valid[*] port_credit_take_domain[*]
+  cycle_readback[*] release_event
+}]
+
+set_input_delay  {*}$outside -max $partition_in  $partition_inputs
+set_input_delay  {*}$outside -min 0              $partition_inputs
+set_output_delay {*}$outside -max $partition_out $partition_outputs
+set_output_delay {*}$outside -min 0              $partition_outputs
+
+# Release path: 120 ps in the port and 110 ps of wire from the farthest port.
+set_input_delay {*}$outside -max 230 [get_ports {port_holds[*]}]
+set_input_delay {*}$outside -min 0   [get_ports {port_holds[*]}]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_budget [expr {0.4 * $period}]
+
+set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
+
+set_input_delay  {*}$outside -max $scan_budget $scan_inputs
+set_input_delay  {*}$outside -min 0            $scan_inputs
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0            [get_ports {scan_out[*]}]

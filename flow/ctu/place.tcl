@@ -1,0 +1,78 @@
+# ============================================================================
+# place.tcl : ctu port buffers, global placement, scan, legalization
+# ============================================================================
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set flow  $::env(FLOW_DIR)
+
+read_db $build/floorplan.odb
+source $flow/common/read_views.tcl
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+source $flow/ctu/setup.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every switching port gets its own buffer at the top, which the
+# partitions' budgets allow for.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+# The density follows the hub's fill of its region, so that the hub logic
+# spreads evenly over it.
+set hub_box [lindex [[$block findRegion hub] getBoundaries] 0]
+set hub_area [expr {[microns [$hub_box getDX]] * [microns [$hub_box getDY]]}]
+set hub_cell_area 0.0
+foreach inst [[$block findGroup hub] getInsts] {
+  set master [$inst getMaster]
+  set hub_cell_area [expr {$hub_cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set density [expr {min(0.85, $hub_cell_area / $hub_area + $density_margin)}]
+puts [format "place: hub cells fill %.1f%% of their region, density %.3f" [expr {100.0 * $hub_cell_area / $hub_area}] $density]
+
+global_placement -timing_driven -routability_driven -density $density
+
+# ----------------------------------------------------------------------------
+# Scan chains and spares
+# ----------------------------------------------------------------------------
+source $flow/ctu/scan.tcl
+source $flow/ctu/eco.tcl
+
+# ----------------------------------------------------------------------------
+# Electrical repair and legalization
+# ----------------------------------------------------------------------------
+# Repair builds the scan_en tree and buffers the long wires between the
+# partitions in the channels.
+estimate_parasitics -placement
+repair_design
+
+# The scan ports of the far ports are more than 500 um from their chains,
+# which repair_design alone leaves as slew-limited repeater strings.
+repair_timing -setup
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $build/check_placement.rpt
+
+# ----------------------------------------------------------------------------
+# Save
+# ----------------------------------------------------------------------------
+set stage placed
+source $flow/ctu/reports.tcl
+write_db  $build/placed.odb
+write_def $build/placed.def

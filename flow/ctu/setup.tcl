@@ -1,0 +1,78 @@
+# ============================================================================
+# setup.tcl : ctu top-level implementation settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set site_name           asap7sc7p5t
+set site_width          0.054
+set row_height          0.27
+set core_margin         0.54
+
+# Partition origins snap to a grid common to the sites and the M4 and M5
+# tracks, so the partitions' pins stay on the top's tracks.
+set placement_grid      0.432
+
+set edge_channel        6.0
+set partition_channel   6.0
+set hub_channel         3.0
+set partition_keepout   0.54
+
+# ----------------------------------------------------------------------------
+# Hub region
+# ----------------------------------------------------------------------------
+set hub_prefix          u_hub
+set hub_max_utilization 0.60
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set phy_pin_layer       M5
+set fabric_pin_layers   {M5 M7}
+set side_pin_layers     {M4 M6}
+set pin_depth           0.384
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Straps as {layer width spacing pitch}. M3 reaches into every 6 um
+# channel. M6 and M7 leave most tracks to the far ports' buses and the
+# fabric pins. M8 and M9 carry no signals and are wide.
+set strap_m3            {M3 0.090 0.090 5.4}
+set strap_m6            {M6 0.288 0.352 10.8}
+set strap_m7            {M7 0.544 0.480 10.8}
+set strap_m8            {M8 1.600 2.450 8.1}
+set strap_m9_width      4.0
+
+set cut_pitch_m6_m7     0.078
+set cut_pitch_m8_m9     0.114
+
+# Bumps: each rail on a 40 um grid, the other rail offset by half a pitch
+# in both directions, the lowest rows over the macro band along the south
+# edge of the ports.
+set bump_pitch          40.0
+set bump_first_row      20.0
+set bump_pad            12.0
+set bump_edge_margin    20.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set routing_layers      M2-M7
+set density_margin      0.10
+set port_buffer         BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The hub's chains are scan_in[20] to [22]: chain 20 on apb_pclk, the
+# others on core_clk.
+set hub_chains          {20 apb_pclk 21 core_clk 22 core_clk}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set clock_buffer        BUFx12_ASAP7_75t_R
+set clock_root_buffer   BUFx16f_ASAP7_75t_R
+set clock_wire_layer    M5

@@ -1,0 +1,42 @@
+# ============================================================================
+# views.tcl : partition abstract LEF or one corner's timing view
+# ============================================================================
+
+set partition $::env(PARTITION)
+set views     $::env(VIEWS_DIR)
+
+read_db $::env(PARTITION_DB)
+
+if {$::env(VIEW) eq "lef"} {
+
+  # --------------------------------------------------------------------------
+  # Abstract
+  # --------------------------------------------------------------------------
+  write_abstract_lef $views/$partition.lef
+
+} else {
+
+  # --------------------------------------------------------------------------
+  # Timing view of one corner
+  # --------------------------------------------------------------------------
+  # One corner a session, because with several loaded every view would get
+  # the slow corner's clock-to-output.
+  set corner $::env(CORNER)
+  foreach lib $::env(CORNER_LIBS) {
+    read_liberty $lib
+  }
+
+  # The SDC is the partition's own without set_driving_cell, which would
+  # otherwise be counted into every arc of the view.
+  read_sdc $::env(VIEW_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  if {$::env(PARTITION_SPEF) ne ""} {
+    read_spef $::env(PARTITION_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
+
+  write_timing_model -library_name ${partition}_$corner -cell_name $partition \
+    $views/${partition}_$corner.lib
+}

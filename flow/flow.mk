@@ -1,0 +1,160 @@
+# ============================================================================
+# flow.mk : partition implementation stages
+# ============================================================================
+
+include tools/tools.mk
+
+ifeq ($(.DEFAULT_GOAL),)
+.DEFAULT_GOAL := place
+endif
+
+LEVELS := ctu_port ctu_sched
+BUILD  := build
+
+# ----------------------------------------------------------------------------
+# Platform views
+# ----------------------------------------------------------------------------
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Slow corner (SS, 0.63 V, 100 C) in every Vt flavour.
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT, \
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
+
+# The platform's own list, DFFHQx4 and DFFLQx4, which have no scan twin, and
+# flops with asynchronous controls, which have none either.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# The package comes first. The macro's own simulation model stays out, so
+# synthesis takes the Liberty cell.
+RTL_DIR   ?= rtl
+RTL_FILES ?= $(RTL_DIR)/ctu_pkg.sv \
+             $(sort $(filter-out $(RTL_DIR)/ctu_pkg.sv $(RTL_DIR)/fakeregfile_128x64.sv, \
+                                 $(wildcard $(RTL_DIR)/*.sv)))
+
+# A partition reads only the files under its own top, so that an edit
+# elsewhere does not redo it.
+level_rtl = $(shell python3 scripts/rtl_files.py --top $(1) --dir $(RTL_DIR))
+
+SYNTH_KEEP_MODULES := ctu_sync*
+SYNTH_RESET        := rst_n
+
+# ----------------------------------------------------------------------------
+# Content digests
+# ----------------------------------------------------------------------------
+# A stage reruns when the digest of its inputs changes. The digest file is
+# rewritten only then, so its date moves only with the content.
+# $(call update_digest,FILES,WORDS,DIGEST)
+update_digest = mkdir -p $(dir $(3)); \
+                { sha256sum $(1); printf '%s\n' '$(strip $(2))'; } | sha256sum > $(3).new; \
+                if cmp -s $(3).new $(3); then rm -f $(3).new; else mv -f $(3).new $(3); fi
+
+LAYOUT_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
+             TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+             SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
+             SDC_FILE=constraints/$(1).sdc SIGNOFF_MODE=func
+
+COMMON_VIEWS := flow/common/read_views.tcl
+
+FLOORPLAN_SCRIPTS = flow/common/floorplan_stage.tcl $(COMMON_VIEWS) \
+                    flow/common/tapcells.tcl flow/common/pdn.tcl flow/common/scan_swap.tcl \
+                    flow/common/reports.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
+
+PLACE_SCRIPTS = flow/common/place_stage.tcl $(COMMON_VIEWS) \
+                flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/reports.tcl \
+                flow/$(1)/setup.tcl flow/$(1)/eco.tcl
+
+CTS_SCRIPTS = flow/common/cts_stage.tcl $(COMMON_VIEWS) flow/common/reports.tcl \
+              flow/$(1)/setup.tcl flow/$(1)/clock.tcl tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+define level_rules
+
+$(1)_RTL := $$(call level_rtl,$(1))
+
+$(BUILD)/$(1)/synth.digest: FORCE
+	@$$(call update_digest,$$($(1)_RTL) constraints/$(1).sdc tools/synth.tcl tools/tools.mk,\
+	   $$($(1)_RTL) $$(SLOW_LIBS) $$(MACRO_LIBS) $$(SYNTH_DONT_USE) $$(SYNTH_KEEP_MODULES),$$@)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.digest
+	@echo "synth      $(1)"
+	@rm -f $$@
+	@printf '%s\n' $$(abspath $$($(1)_RTL)) > $(BUILD)/$(1)/files.f
+	@$$(call run_synth,$(1),$(BUILD)/$(1)/files.f,constraints/$(1).sdc,$$@,$(BUILD)/$(1)/synth,$(BUILD)/$(1)/synth.log)
+
+$(BUILD)/$(1)/floorplan.digest: $(BUILD)/$(1)/synth.v FORCE
+	@$$(call update_digest,$$< constraints/$(1).sdc $$(call FLOORPLAN_SCRIPTS,$(1)),$$(DONT_USE),$$@)
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.digest
+	@echo "floorplan  $(1)"
+	@rm -f $$@
+	@$$(call LAYOUT_ENV,$(1)) $$(call run_layout,flow/common/floorplan_stage.tcl,$(BUILD)/$(1)/floorplan.log)
+
+$(BUILD)/$(1)/place.digest: $(BUILD)/$(1)/floorplan.odb FORCE
+	@$$(call update_digest,$$< constraints/$(1).sdc $$(call PLACE_SCRIPTS,$(1)),$$(DONT_USE),$$@)
+
+$(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/place.digest
+	@echo "place      $(1)"
+	@rm -f $$@ $(BUILD)/$(1)/placed.def
+	@$$(call LAYOUT_ENV,$(1)) $$(call run_layout,flow/common/place_stage.tcl,$(BUILD)/$(1)/place.log)
+	@python3 scripts/slvt_share.py $(BUILD)/$(1)/placed.def --limit 100 | tee -a $(BUILD)/$(1)/placed.rpt
+
+$(BUILD)/$(1)/cts.digest: $(BUILD)/$(1)/placed.odb FORCE
+	@$$(call update_digest,$$< constraints/$(1).sdc $$(call CTS_SCRIPTS,$(1)),$$(DONT_USE),$$@)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.digest
+	@echo "cts        $(1)"
+	@rm -f $$@ $(BUILD)/$(1)/cts.def
+	@$$(call LAYOUT_ENV,$(1)) $$(call run_layout,flow/common/cts_stage.tcl,$(BUILD)/$(1)/cts.log)
+
+$(1)-synth:     $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-place:     $(BUILD)/$(1)/placed.odb
+$(1)-cts:       $(BUILD)/$(1)/cts.odb
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth:     $(addsuffix -synth,$(LEVELS))
+floorplan: $(addsuffix -floorplan,$(LEVELS))
+place:     $(addsuffix -place,$(LEVELS))
+cts:       $(addsuffix -cts,$(LEVELS))
+
+# ----------------------------------------------------------------------------
+# Checks on the placed partitions
+# ----------------------------------------------------------------------------
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
+
+check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.odb)
+	$(foreach level,$(LEVELS),$(CHECK_FLOORPLAN) --level $(level) --def $(BUILD)/$(level)/placed.def \
+	  --settings $(BUILD)/$(level)/settings.json --chains $(BUILD)/$(level)/scan_chains.txt &&) true
+
+check-slvt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.odb)
+	$(foreach level,$(LEVELS),python3 scripts/slvt_share.py $(BUILD)/$(level)/placed.def &&) true
+
+# The bad case must be refused: this target passes only if the check fails.
+check-floorplan-bad:
+	! $(CHECK_FLOORPLAN) --level ctu_port --def tests/cases/floorplan_bad/placed.def \
+	  --settings tests/cases/floorplan_bad/settings.json --chains tests/cases/floorplan_bad/scan_chains.txt
+
+.PHONY: synth floorplan place cts check-floorplan check-slvt check-floorplan-bad FORCE
+FORCE:
+
+.DELETE_ON_ERROR:

@@ -1,0 +1,67 @@
+# ============================================================================
+# ctu_port.toml : sign-off of the port partition
+# ============================================================================
+include = "signoff/ctu_port.limits.toml"
+design  = "designs/ctu_port.json"
+
+[files]
+synth = "build/ctu_port/synth.v"
+def   = "build/ctu_port/final.def"
+gds   = "build/ctu_port/final.gds"
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ctu_port.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ctu_port.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------------
+# The PHY pins get the die budget plus the short wire across the south
+# channel, holds its own release-path share, and every other pin the
+# 20/20/60 split between partitions.
+[[timing.port]]
+name      = ["phy_*"]
+input_ns  = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["holds"]
+output_ns = [0.0, 0.88]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name       = ["scan_in", "scan_out", "scan_en", "test_mode"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4.0
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 80.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,69 @@
+# ============================================================================
+# ctu_sched.toml : sign-off of the scheduler partition
+# ============================================================================
+include = "signoff/ctu_sched.limits.toml"
+design  = "designs/ctu_sched.json"
+
+[files]
+synth = "build/ctu_sched/synth.v"
+def   = "build/ctu_sched/final.def"
+gds   = "build/ctu_sched/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ctu_sched.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ctu_sched.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------------
+# The fabric pins get the die budget plus the short wire across the north
+# channel, port_holds its release-path share, and every other pin the
+# 20/20/60 split between partitions.
+[[timing.port]]
+name      = ["fab_*"]
+input_ns  = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["dom_en"]
+output_ns = [0.0, 0.58]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name     = ["port_holds"]
+input_ns = [0.0, 0.23]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name       = ["scan_in", "scan_out", "scan_en", "test_mode"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4.0
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 80.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
