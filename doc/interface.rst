@@ -46,7 +46,7 @@ Port                      Dir    Width   Clock       Function
 ``fab_out_ready``         in     4       core        CTU to fabric, beat accepted per lane
 ``fab_out_data``          out    512     core        CTU to fabric, beats
 ``dom_en``                out    ND      core        domain clock enables, one pulse a cycle
-``apb_psel`` and the rest in     --      apb         APB4 slave
+APB4 inputs               in     --      apb         APB4 slave inputs, listed below
 ``apb_prdata``            out    32      apb         read data
 ``apb_pready``            out    1       apb         transfer done
 ``apb_pslverr``           out    1       apb         transfer error
@@ -117,7 +117,9 @@ A credit return states the total number of slots of that domain that the
 sender has freed since the link came up, modulo 16. The receiver adds
 ``(count - last_count) mod 16`` to its credit counter for that domain and
 keeps ``count`` as ``last_count``. A lost return is therefore made good by
-the next one for the same domain.
+the next one for the same domain. A port sends a domain's return before 16
+more of its slots are freed, so the count never wraps unseen. A discard of
+16 slots at once is returned as two counts.
 
 3.4 Training
 ------------
@@ -257,7 +259,9 @@ may depend on nothing that the fabric drives in the same cycle, and the CTU's
 The fabric sends each cycle of a domain to a port as four beats, indices 0 to
 3 in order, on one ``fab_in`` lane and with no other beat between them on
 that lane. The destination port and the domain are taken from beat 0. Any
-lane may carry packets for any port. The scheduler grants a lane's packet to
+lane may carry packets for any port. Each lane accepts up to two beats into
+its input buffer before its packet is granted, and the rest as the port
+takes them. The scheduler grants a lane's packet to
 its port only when that port holds a credit for the domain and has a free
 staging buffer, and then takes the credit at once. A lane whose packet cannot
 be granted stalls (``fab_in_ready`` low), and holds back no other lane.
@@ -273,6 +277,11 @@ when each port is fed by one lane at a time.
 
 5.3 Receive direction and release
 ---------------------------------
+
+A port's oldest complete slot of a domain always holds that domain's next
+cycle, because packets are written only in cycle order. The release does not
+compare cycle numbers across ports, so after ``EXPECT[d]`` changes software
+must preset domain ``d`` before it sets it active again.
 
 A domain is ready when it is active (``DOM_ACTIVE``), has at least one
 expected port (``EXPECT``), is not waiting for an earlier release to be
@@ -309,28 +318,29 @@ holds the cycle, no other domain is ready and ``fab_out_ready`` is high.
 ============
 
 Registers are 32 bits wide at word addresses. Reads of unused bits return
-zero. An access to an address that is not listed, or a write to a read-only
-register, completes with ``apb_pslverr`` and has no effect. Reset values are
+zero. An access to an address that is not listed or not word aligned, or a
+write to a read-only register, completes with ``apb_pslverr`` and has no
+effect. ``PRESET``, ``RETRAIN`` and ``MBIST[0]`` read as zero. Reset values are
 those after ``core_rst_n``, since every register lives in the core domain.
 
-=======  ==============  ======  ===========  =============================================================
-Offset   Name            Access  Reset        Fields
-=======  ==============  ======  ===========  =============================================================
-0x000    ``ID``          RO      0xC7D001nn   ``[7:0]`` = ``ND``, ``[15:8]`` = version 1, ``[31:16]`` = 0xC7D0
-0x004    ``DOM_ACTIVE``  RW      0            ``[ND-1:0]`` domain may be released
-0x008    ``LANE_MAP``    RW      0xE4         ``[2P+1:2P]`` = ``fab_out`` lane of port P
-0x00C    ``PRESET``      WO      --           ``[3:0]`` domain, ``[31:16]`` cycle: section 7.3
-0x010    ``RETRAIN``     WO      --           ``[3:0]`` retrain port P
-0x014    ``MBIST``       RW      0            ``[0]`` start (write 1), ``[8]`` done, ``[15:12]`` fail per port
-0x018    ``STATUS``      RO      0            ``[3:0]`` link up per port, ``[7:4]`` link error per port
-0x01C    ``IRQ_STATUS``  RW1C    0            ``[3:0]`` LINK_ERR, ``[7:4]`` LINK_DOWN, ``[8]`` SEQ_ERR, ``[9]`` UNCORR
-0x020    ``IRQ_ENABLE``  RW      0            same bits as ``IRQ_STATUS``
-0x024    ``SEQ_ERR``     RO      0            ``[ND-1:0]`` domain stopped by a sequence error
-0x028    ``RELEASES``    RW      0            released cycles, all domains; a write clears it
-0x040    ``EXPECT[d]``   RW      0xF          at 0x040 + 4d: ``[3:0]`` ports expected for domain d
-0x080    ``CYCLE[d]``    RO      0            at 0x080 + 4d: ``[15:0]`` next cycle to release for domain d
-0x100    ``COUNT[P][K]`` RW      0            at 0x100 + 0x20P + 4K: event counter K of port P; a write clears it
-=======  ==============  ======  ===========  =============================================================
+=======  ===============  ======  ===========  ===================================================================
+Offset   Name             Access  Reset        Fields
+=======  ===============  ======  ===========  ===================================================================
+0x000    ``ID``           RO      0xC7D001nn   ``[7:0]`` = ``ND``, ``[15:8]`` = version 1, ``[31:16]`` = 0xC7D0
+0x004    ``DOM_ACTIVE``   RW      0            ``[ND-1:0]`` domain may be released
+0x008    ``LANE_MAP``     RW      0xE4         ``[2P+1:2P]`` = ``fab_out`` lane of port P
+0x00C    ``PRESET``       WO      --           ``[3:0]`` domain, ``[31:16]`` cycle: section 7.3
+0x010    ``RETRAIN``      WO      --           ``[3:0]`` retrain port P
+0x014    ``MBIST``        RW      0            ``[0]`` start (write 1), ``[8]`` done, ``[15:12]`` fail per port
+0x018    ``STATUS``       RO      0            ``[3:0]`` link up per port, ``[7:4]`` link error per port
+0x01C    ``IRQ_STATUS``   RW1C    0            ``[3:0]`` LINK_ERR, ``[7:4]`` LINK_DOWN, ``[8]`` SEQ_ERR, ``[9]`` UNCORR
+0x020    ``IRQ_ENABLE``   RW      0            same bits as ``IRQ_STATUS``
+0x024    ``SEQ_ERR``      RO      0            ``[ND-1:0]`` domain stopped by a sequence error
+0x028    ``RELEASES``     RW      0            released cycles, all domains; a write clears it
+0x040    ``EXPECT[d]``    RW      0xF          at 0x040 + 4d: ``[3:0]`` ports expected for domain d
+0x080    ``CYCLE[d]``     RO      0            at 0x080 + 4d: ``[15:0]`` next cycle to release for domain d
+0x100    ``COUNT[P][K]``  RW      0            at 0x100 + 0x20P + 4K: event counter K of port P; a write clears it
+=======  ===============  ======  ===========  ===================================================================
 
 The event counters of each port count, with ``K``: 0 packets received and
 written, 1 packets sent, 2 link errors, 3 corrected ECC errors, 4
@@ -413,9 +423,14 @@ them active again.
 =========
 
 A reset of the core domain alone (``core_rst_n``) returns every register,
-counter, queue list and link to its reset state. While it lasts and until
-the synchronized reset has ended, ``fab_in_ready``, ``fab_out_valid`` and
-``dom_en`` are low, ``phyN_tx_data`` is zero and the PHY inputs are ignored.
+counter, queue list and link to its reset state, with every cycle counter,
+transmit cycle counter and expected cycle at zero. The reset reaches the
+registers through a synchronizer and two register stages, so from the fourth
+rising edge of ``core_clk`` after ``core_rst_n`` falls until the synchronized
+reset has ended, ``fab_in_ready``, ``fab_out_valid`` and ``dom_en`` are low,
+``phyN_tx_data`` is zero and the PHY inputs are ignored. A packet that is
+leaving when the reset arrives is cut off, so the partner sees a CRC
+failure, enters Error and leaves it when this side's training is accepted.
 Every APB access from the start of the core reset until two ``apb_pclk``
 cycles after the core domain leaves reset completes with ``apb_pslverr``
 and has no effect. An APB request that is already present when the core
@@ -424,7 +439,8 @@ data, so the reset is a link-down event for all of them.
 
 A reset of the APB domain alone (``apb_presetn``) returns the APB slave to
 idle and drops the access in progress. The core domain, its registers and
-the traffic run on. ``irq`` is low during the APB reset.
+the traffic run on. ``irq`` is low from the first ``apb_pclk`` edge of the
+APB reset until it ends.
 
 Either reset clears both sides of the handshake between the APB slave and
 the register file, so the first access after either reset is carried out

@@ -4,7 +4,7 @@
 package ctu_pkg;
 
   // Sizing
-  localparam int NUM_DOMAINS    = 8;
+  localparam int NUM_DOMAINS    = 4;
   localparam int NUM_PORTS      = 4;
   localparam int NUM_LANES      = 4;
   localparam int SLOTS          = 64;
