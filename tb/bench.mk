@@ -1,0 +1,81 @@
+# ============================================================================
+# bench.mk : testbench runs in Verilator and in the simulator
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+BENCH_DIR     ?= build/bench
+BENCH_FILES   := tb/files.f
+BENCH_TOP     := ctu_tb
+BENCH_PERIOD  := 1.0
+BENCH_SEED    := 1
+BENCH_RUNS    := workload latency fabout_stall credit link_error partner_reset \
+                 core_reset apb_reset registers mbist
+BENCH_SOURCES := $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)
+
+VERILATOR     ?= verilator
+BENCH_THREADS ?= 4
+
+# A run passes when its last line, the simulator's own closing lines and the
+# FIGURE lines left aside, is BENCH PASS and no line says BENCH FAIL.
+define bench_verdict
+  if grep -q 'BENCH FAIL' $(1); then echo FAIL; \
+  elif [ "$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $(1) | tail -n 1)" = "BENCH PASS" ]; then echo PASS; \
+  else echo FAIL; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Verilator
+# ----------------------------------------------------------------------------
+BENCH_VL_DIR := $(BENCH_DIR)/verilator
+BENCH_VL_EXE := $(BENCH_VL_DIR)/obj/V$(BENCH_TOP)
+
+$(BENCH_VL_EXE): $(BENCH_FILES) $(BENCH_SOURCES)
+	@mkdir -p $(BENCH_VL_DIR)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -j $(BENCH_THREADS) \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique \
+	  --top-module $(BENCH_TOP) --Mdir $(BENCH_VL_DIR)/obj \
+	  -f $(BENCH_FILES) > $(BENCH_VL_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(BENCH_VL_DIR)/build.log; exit 1; }
+
+bench-verilator: $(BENCH_VL_EXE)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_VL_DIR)/$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(BENCH_VL_EXE) +verilator+seed+$(BENCH_SEED) +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
+	    > $$log 2>&1; \
+	  msec=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  verdict=$$($(call bench_verdict,$$log)); \
+	  printf '%-14s %s %6d ms  %s\n' $$run $$verdict $$msec "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  [ $$verdict = PASS ] || { failed=1; grep -m 5 -e MISMATCH -e 'BENCH FAIL' $$log; }; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Simulator (four-state)
+# ----------------------------------------------------------------------------
+# run_sim comes from the tools include: $(call run_sim,FILE_LIST,TOP,SEED,PLUSARGS)
+BENCH_SIM_DIR := $(BENCH_DIR)/sim
+
+bench-sim:
+	@mkdir -p $(BENCH_SIM_DIR)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_SIM_DIR)/$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(call run_sim,$(BENCH_FILES),$(BENCH_TOP),$(BENCH_SEED),+test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD)) \
+	    > $$log 2>&1; \
+	  code=$$?; \
+	  msec=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  verdict=$$($(call bench_verdict,$$log)); \
+	  [ $$code -eq 0 ] || verdict=FAIL; \
+	  printf '%-14s %s %6d ms  %s\n' $$run $$verdict $$msec "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  [ $$code -eq 0 ] || echo "  the simulator exits with $$code"; \
+	  [ $$verdict = PASS ] || { failed=1; grep -m 5 -i -e mismatch -e 'bench fail' -e 'error' $$log; }; \
+	done; \
+	exit $$failed
+
+.PHONY: bench-verilator bench-sim

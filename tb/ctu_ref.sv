@@ -1,0 +1,667 @@
+// ============================================================================
+// ctu_ref.sv : Incheon-CTU reference model at the pins
+// ============================================================================
+package ctu_ref;
+
+  import ctu_pkg::NUM_DOMAINS;
+
+  // ==========================================================================
+  // Sizes and types
+  // ==========================================================================
+  localparam int ND    = NUM_DOMAINS;
+  localparam int SPD   = 64 / ND;
+  localparam int PORTS = 4;
+  localparam int LANES = 4;
+
+  typedef logic [127:0] flit_t;
+  typedef logic [127:0] beat_t;
+  typedef logic [447:0] signals_t;
+  typedef logic [511:0] packet_t;
+
+  typedef struct {
+    int       dom;
+    int       cycle;
+    signals_t sig;
+    longint   arrival;
+  } rx_packet_t;
+
+  typedef struct {
+    int       port;
+    int       dom;
+    int       lane;
+    signals_t sig;
+    longint   accepted;
+    longint   complete;
+  } tx_packet_t;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_DOM_ACTIVE = 12'h004;
+  localparam logic [11:0] REG_LANE_MAP   = 12'h008;
+  localparam logic [11:0] REG_PRESET     = 12'h00C;
+  localparam logic [11:0] REG_RETRAIN    = 12'h010;
+  localparam logic [11:0] REG_MBIST      = 12'h014;
+  localparam logic [11:0] REG_STATUS     = 12'h018;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h01C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h020;
+  localparam logic [11:0] REG_SEQ_ERR    = 12'h024;
+  localparam logic [11:0] REG_RELEASES   = 12'h028;
+  localparam logic [11:0] REG_EXPECT     = 12'h040;
+  localparam logic [11:0] REG_CYCLE      = 12'h080;
+  localparam logic [11:0] REG_COUNT      = 12'h100;
+
+  localparam logic [31:0] ID_VALUE       = {16'hC7D0, 8'h01, 8'(ND)};
+  localparam logic [31:0] LANE_MAP_RESET = 32'h0000_00E4;
+
+  localparam int COUNT_RX       = 0;
+  localparam int COUNT_TX       = 1;
+  localparam int COUNT_LINK_ERR = 2;
+  localparam int COUNT_ECC_CORR = 3;
+  localparam int COUNT_UNCORR   = 4;
+  localparam int COUNT_SEQ_ERR  = 5;
+  localparam int COUNT_LINK_DN  = 6;
+
+  localparam int IRQ_LINK_ERR   = 0;
+  localparam int IRQ_LINK_DOWN  = 4;
+  localparam int IRQ_SEQ_ERR    = 8;
+  localparam int IRQ_UNCORR     = 9;
+  localparam logic [31:0] IRQ_ALL = 32'h0000_03FF;
+
+  function automatic logic [11:0] expect_addr(int d);
+    return REG_EXPECT + 12'(4 * d);
+  endfunction
+
+  function automatic logic [11:0] cycle_addr(int d);
+    return REG_CYCLE + 12'(4 * d);
+  endfunction
+
+  function automatic logic [11:0] count_addr(int p, int k);
+    return REG_COUNT + 12'(32 * p + 4 * k);
+  endfunction
+
+  function automatic bit reg_listed(logic [11:0] addr);
+    if (addr[1:0] != 2'b00)
+      return 0;
+    if (addr <= REG_RELEASES)
+      return 1;
+    if (addr >= REG_EXPECT && addr < REG_EXPECT + 12'(4 * ND))
+      return 1;
+    if (addr >= REG_CYCLE && addr < REG_CYCLE + 12'(4 * ND))
+      return 1;
+    if (addr >= REG_COUNT && addr < REG_COUNT + 12'h080 && addr[4:2] != 3'd7)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic bit reg_read_only(logic [11:0] addr);
+    return addr == REG_ID || addr == REG_STATUS || addr == REG_SEQ_ERR
+        || (addr >= REG_CYCLE && addr < REG_CYCLE + 12'(4 * ND));
+  endfunction
+
+  function automatic bit lane_map_valid(logic [7:0] map);
+    logic [3:0] seen = '0;
+    for (int p = 0; p < PORTS; p++)
+      seen[map[2*p +: 2]] = 1'b1;
+    return seen == 4'hF;
+  endfunction
+
+  function automatic logic [31:0] merge_strobes(logic [31:0] old_value, logic [31:0] new_value, logic [3:0] strb);
+    logic [31:0] result = old_value;
+    for (int b = 0; b < 4; b++)
+      if (strb[b])
+        result[8*b +: 8] = new_value[8*b +: 8];
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // CRC-32, bit 0 first, no reflection, no final inversion
+  // ==========================================================================
+  function automatic logic [31:0] crc32(logic [479:0] bits, int count);
+    logic [31:0] crc;
+    logic        feedback;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < count; i++) begin
+      feedback = crc[31] ^ bits[i];
+      crc      = crc << 1;
+      if (feedback)
+        crc = crc ^ 32'h04C1_1DB7;
+    end
+    return crc;
+  endfunction
+
+  // ==========================================================================
+  // Flits
+  // ==========================================================================
+  function automatic logic [31:0] header_word(int dom, int cycle, bit credit_valid, int credit_dom, int credit_count);
+    return {4'(credit_count), 4'(credit_dom), credit_valid, 16'(cycle), 4'(dom), 3'd1};
+  endfunction
+
+  function automatic packet_t build_packet(logic [31:0] header, signals_t sig);
+    packet_t packet;
+    packet[31:0]    = header;
+    packet[127:32]  = sig[95:0];
+    packet[255:128] = sig[223:96];
+    packet[383:256] = sig[351:224];
+    packet[479:384] = sig[447:352];
+    packet[511:480] = crc32(packet[479:0], 480);
+    return packet;
+  endfunction
+
+  function automatic signals_t packet_signals(packet_t packet);
+    return {packet[479:384], packet[383:256], packet[255:128], packet[127:32]};
+  endfunction
+
+  function automatic bit packet_crc_ok(packet_t packet);
+    return crc32(packet[479:0], 480) == packet[511:480];
+  endfunction
+
+  // Returns as {count[3:0], dom[3:0], valid}, return K at bits 9K+8:9K
+  function automatic flit_t build_credit_flit(logic [35:0] returns);
+    flit_t flit = '0;
+    flit[2:0]    = 3'd2;
+    flit[38:3]   = returns;
+    flit[127:96] = crc32({384'b0, flit[95:0]}, 96);
+    return flit;
+  endfunction
+
+  function automatic bit credit_flit_crc_ok(flit_t flit);
+    return crc32({384'b0, flit[95:0]}, 96) == flit[127:96];
+  endfunction
+
+  function automatic logic [31:0] training_word(bit ack, int seq);
+    return {16'h7E5A, 7'b0, ack, 5'b0, 3'(seq)};
+  endfunction
+
+  function automatic flit_t training_flit(bit ack, int seq);
+    return {4{training_word(ack, seq)}};
+  endfunction
+
+  function automatic bit training_of(flit_t flit, output bit ack, output int seq);
+    logic [31:0] word;
+    word = flit[31:0];
+    ack  = word[8];
+    seq  = int'(word[2:0]);
+    if (word[31:16] != 16'h7E5A || word[15:9] != 7'b0 || word[7:3] != 5'b0)
+      return 0;
+    return flit == {4{word}};
+  endfunction
+
+  // ==========================================================================
+  // Fabric beats
+  // ==========================================================================
+  function automatic beat_t fabric_beat(signals_t sig, int dom, int port, int index, int cycle, bit uncorrected);
+    beat_t beat = '0;
+    beat[111:0]   = sig[112*index +: 112];
+    beat[115:112] = 4'(dom);
+    beat[117:116] = 2'(port);
+    beat[119:118] = 2'(index);
+    beat[125:120] = 6'(cycle);
+    beat[126]     = uncorrected;
+    return beat;
+  endfunction
+
+  function automatic string beat_text(beat_t beat);
+    return $sformatf("dom %0d port %0d index %0d cycle %0d uncorr %0b signals %h",
+                     beat[115:112], beat[117:116], beat[119:118], beat[125:120], beat[126], beat[111:0]);
+  endfunction
+
+  // ==========================================================================
+  // Random numbers (xorshift64*), the same in every simulator
+  // ==========================================================================
+  class ctu_random;
+    bit [63:0] state;
+
+    function new(longint seed);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+      if (state == 0)
+        state = 64'h1;
+    endfunction
+
+    function bit [63:0] next();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function int below(int limit);
+      bit [63:0] value = next();
+      return int'(value[62:31] % 32'(limit));
+    endfunction
+
+    function signals_t signals();
+      signals_t sig;
+      for (int k = 0; k < 7; k++)
+        sig[64*k +: 64] = next();
+      return sig;
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Expected behaviour of the CTU
+  // ==========================================================================
+  class ctu_model;
+
+    // Reporting
+    longint now;
+    int     errors;
+    int     max_errors;
+
+    // Configuration as software wrote it
+    bit [ND-1:0] active;
+    bit [ND-1:0] active_allow;
+    bit [3:0]    expect_mask [ND];
+    int          lane_of_port [PORTS];
+
+    // Release side
+    int          cycle_next [ND];
+    int          rx_expect [PORTS][ND];
+    bit          seq_stop [PORTS][ND];
+    bit [ND-1:0] seq_err;
+    bit          port_error [PORTS];
+    rx_packet_t  held [PORTS][ND][$];
+    beat_t       out_beats [PORTS][$];
+    int          undelivered [ND];
+    int          releases;
+    int          release_log [$];
+
+    // Credits owed to the partners
+    int          slots_freed [PORTS][ND];
+    longint      pop_time [PORTS][ND][$];
+    int          credits_seen [PORTS][ND];
+    int          partner_occupied [PORTS][ND];
+    int          leaked [PORTS][ND];
+
+    // Transmit side
+    int          tx_stamp [PORTS][ND];
+    tx_packet_t  tx_expect [PORTS][ND][$];
+    tx_packet_t  lane_packet [LANES];
+    bit          lane_busy [LANES];
+    int          tx_lane_log [PORTS][$];
+    int          tx_stall_limit;
+
+    // Event counts since reset
+    int          rx_count [PORTS];
+    int          tx_count [PORTS];
+    int          seq_error_count [PORTS];
+
+    // Figures
+    bit          measure_latency;
+    int          enable_latency_max;
+    int          credit_latency_max;
+    int          credit_latency_limit;
+    longint      window_start;
+    longint      window_end;
+    longint      out_first [PORTS];
+    longint      out_last [PORTS];
+    int          out_in_window [PORTS];
+
+    function new();
+      max_errors = 12;
+      errors     = 0;
+      now        = 0;
+      reset_state();
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      $display("MISMATCH at cycle %0d: %s", now, text);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Core reset
+    // ------------------------------------------------------------------------
+    function void reset_state();
+      active       = '0;
+      active_allow = '0;
+      seq_err      = '0;
+      releases     = 0;
+      release_log.delete();
+      for (int d = 0; d < ND; d++) begin
+        expect_mask[d] = 4'hF;
+        cycle_next[d]  = 0;
+        undelivered[d] = 0;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        lane_of_port[p]    = p;
+        port_error[p]      = 0;
+        rx_count[p]        = 0;
+        tx_count[p]        = 0;
+        seq_error_count[p] = 0;
+        out_beats[p].delete();
+        tx_lane_log[p].delete();
+        for (int d = 0; d < ND; d++) begin
+          rx_expect[p][d]   = 0;
+          seq_stop[p][d]    = 0;
+          tx_stamp[p][d]    = 0;
+          held[p][d].delete();
+          tx_expect[p][d].delete();
+        end
+        clear_credits(p);
+      end
+      for (int l = 0; l < LANES; l++)
+        lane_busy[l] = 0;
+      measure_latency      = 0;
+      enable_latency_max   = 0;
+      credit_latency_max   = 0;
+      credit_latency_limit = 10;
+      tx_stall_limit       = 5;
+      window_start         = -1;
+      window_end           = -1;
+    endfunction
+
+    function void clear_credits(int p);
+      for (int d = 0; d < ND; d++) begin
+        slots_freed[p][d]      = 0;
+        credits_seen[p][d]     = 0;
+        partner_occupied[p][d] = 0;
+        leaked[p][d]           = 0;
+        pop_time[p][d].delete();
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Software actions
+    // ------------------------------------------------------------------------
+    function void active_write_started(bit [ND-1:0] value);
+      active_allow = active_allow | value;
+    endfunction
+
+    function void active_write_done(bit [ND-1:0] value);
+      active       = value;
+      active_allow = value;
+    endfunction
+
+    function void preset(int d, int c);
+      cycle_next[d] = c & 16'hFFFF;
+      seq_err[d]    = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        tx_stamp[p][d]  = c & 16'hFFFF;
+        rx_expect[p][d] = c & 16'hFFFF;
+        seq_stop[p][d]  = 0;
+        while (held[p][d].size() > 0) begin
+          void'(held[p][d].pop_front());
+          slots_freed[p][d]++;
+          pop_time[p][d].push_back(-1);
+        end
+      end
+    endfunction
+
+    // Entering Down drops every queued packet of the port
+    function void retrain(int p);
+      port_error[p] = 0;
+      for (int d = 0; d < ND; d++)
+        held[p][d].delete();
+    endfunction
+
+    function void partner_link_down(int p);
+      for (int d = 0; d < ND; d++)
+        held[p][d].delete();
+    endfunction
+
+    function void link_up(int p);
+      clear_credits(p);
+    endfunction
+
+    function void mark_port_error(int p);
+      port_error[p] = 1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Receive direction
+    // ------------------------------------------------------------------------
+    // A packet dropped by the sequence check gives its credit back at once;
+    // one dropped in Error waits for the reload at link up.
+    function void packet_arrived(int p, rx_packet_t packet);
+      int d = packet.dom;
+      if (port_error[p]) begin
+        leaked[p][d]++;
+        return;
+      end
+      if (seq_stop[p][d]) begin
+        slots_freed[p][d]++;
+        pop_time[p][d].push_back(-1);
+        return;
+      end
+      if (packet.cycle == rx_expect[p][d]) begin
+        held[p][d].push_back(packet);
+        rx_expect[p][d] = (rx_expect[p][d] + 1) & 16'hFFFF;
+        rx_count[p]++;
+      end else begin
+        seq_stop[p][d] = 1;
+        seq_err[d]     = 1;
+        seq_error_count[p]++;
+        slots_freed[p][d]++;
+        pop_time[p][d].push_back(-1);
+      end
+    endfunction
+
+    function int held_total();
+      int total = 0;
+      for (int p = 0; p < PORTS; p++)
+        for (int d = 0; d < ND; d++)
+          total += held[p][d].size();
+      return total;
+    endfunction
+
+    function bit ready(int d);
+      if (!active[d] || expect_mask[d] == 0 || undelivered[d] != 0)
+        return 0;
+      for (int p = 0; p < PORTS; p++)
+        if (expect_mask[d][p] && (held[p][d].size() == 0 || held[p][d][0].arrival >= now))
+          return 0;
+      return 1;
+    endfunction
+
+    function void dom_en_sample(logic [ND-1:0] enable);
+      if ($isunknown(enable)) begin
+        fail($sformatf("dom_en is unknown (%b)", enable));
+        return;
+      end
+      if ($countones(enable) > 1)
+        fail($sformatf("dom_en pulses %0d domains in one cycle (%b)", $countones(enable), enable));
+      for (int d = 0; d < ND; d++)
+        if (enable[d])
+          release_domain(d);
+    endfunction
+
+    function void release_domain(int d);
+      longint latest = -1;
+      int     ports  = 0;
+      if (!active_allow[d])
+        fail($sformatf("dom_en[%0d] pulses while DOM_ACTIVE[%0d] is clear", d, d));
+      if (expect_mask[d] == 0)
+        fail($sformatf("dom_en[%0d] pulses with no expected port", d));
+      if (undelivered[d] != 0)
+        fail($sformatf("dom_en[%0d] for cycle %0d pulses while %0d ports still owe the last beat of the previous cycle",
+                       d, cycle_next[d], undelivered[d]));
+      for (int p = 0; p < PORTS; p++) begin
+        rx_packet_t packet;
+        if (!expect_mask[d][p])
+          continue;
+        if (held[p][d].size() == 0) begin
+          fail($sformatf("dom_en[%0d] for cycle %0d pulses but port %0d holds no cycle of the domain", d, cycle_next[d], p));
+          continue;
+        end
+        packet = held[p][d].pop_front();
+        if (packet.cycle != cycle_next[d])
+          fail($sformatf("dom_en[%0d] releases cycle %0d while port %0d holds cycle %0d first",
+                         d, cycle_next[d], p, packet.cycle));
+        if (packet.arrival >= now)
+          fail($sformatf("dom_en[%0d] pulses in cycle %0d before port %0d received cycle %0d (last flit in cycle %0d)",
+                         d, now, p, packet.cycle, packet.arrival));
+        if (packet.arrival > latest)
+          latest = packet.arrival;
+        for (int k = 0; k < 4; k++)
+          out_beats[p].push_back(fabric_beat(packet.sig, d, p, k, packet.cycle, 1'b0));
+        slots_freed[p][d]++;
+        pop_time[p][d].push_back(now);
+        ports++;
+      end
+      undelivered[d] = ports;
+      cycle_next[d]  = (cycle_next[d] + 1) & 16'hFFFF;
+      releases++;
+      release_log.push_back(d);
+      if (measure_latency && latest >= 0 && now - latest > enable_latency_max)
+        enable_latency_max = int'(now - latest);
+    endfunction
+
+    function void fab_out_beat(int lane, beat_t beat);
+      int    p = -1;
+      beat_t expected;
+      for (int q = 0; q < PORTS; q++)
+        if (lane_of_port[q] == lane)
+          p = q;
+      if (p < 0 || out_beats[p].size() == 0) begin
+        fail($sformatf("fab_out lane %0d delivers a beat that no release explains: %s", lane, beat_text(beat)));
+        return;
+      end
+      expected = out_beats[p].pop_front();
+      if (beat !== expected)
+        fail($sformatf("fab_out lane %0d (port %0d) beat differs\n    seen     %s\n    expected %s",
+                       lane, p, beat_text(beat), beat_text(expected)));
+      if (expected[119:118] == 2'd3) begin
+        int d = int'(expected[115:112]);
+        if (undelivered[d] > 0)
+          undelivered[d]--;
+        if (now >= window_start && now <= window_end) begin
+          if (out_in_window[p] == 0)
+            out_first[p] = now;
+          out_last[p] = now;
+          out_in_window[p]++;
+        end
+      end
+    endfunction
+
+    function void credit_returned(int p, int d, int delta, longint t);
+      for (int k = 0; k < delta; k++) begin
+        credits_seen[p][d]++;
+        if (credits_seen[p][d] > slots_freed[p][d]) begin
+          fail($sformatf("port %0d returns a credit of domain %0d for a slot that was never popped (%0d returned, %0d popped)",
+                         p, d, credits_seen[p][d], slots_freed[p][d]));
+          continue;
+        end
+        if (pop_time[p][d].size() > 0) begin
+          longint popped = pop_time[p][d].pop_front();
+          if (popped >= 0 && measure_latency) begin
+            if (t - popped > credit_latency_max)
+              credit_latency_max = int'(t - popped);
+            if (t - popped > credit_latency_limit)
+              fail($sformatf("credit of domain %0d reaches phy%0d_tx_data %0d cycles after dom_en (limit %0d)",
+                             d, p, t - popped, credit_latency_limit));
+          end
+        end
+      end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Transmit direction
+    // ------------------------------------------------------------------------
+    // A lane may take beats before its packet is granted, so the grant order
+    // is seen only at the PHY: stamps follow the order of transmission, and
+    // each lane's packets leave in their own order.
+    function void fab_in_beat(int lane, beat_t beat);
+      int index = int'(beat[119:118]);
+      if (index == 0) begin
+        lane_packet[lane].port     = int'(beat[117:116]);
+        lane_packet[lane].dom      = int'(beat[115:112]);
+        lane_packet[lane].lane     = lane;
+        lane_packet[lane].accepted = now;
+        lane_packet[lane].sig      = '0;
+        lane_busy[lane] = 1;
+      end
+      lane_packet[lane].sig[112*index +: 112] = beat[111:0];
+      if (index == 3) begin
+        tx_packet_t packet = lane_packet[lane];
+        packet.complete = now;
+        tx_expect[packet.port][packet.dom].push_back(packet);
+        lane_busy[lane] = 0;
+      end
+    endfunction
+
+    // A header must follow the acceptance of its last beat within 5 cycles, or
+    // the previous packet once that has left.
+    function void tx_received(int p, int d, int cycle, signals_t sig, longint header_time, longint previous_end);
+      tx_packet_t packet;
+      int         found = -1;
+      longint     allowed;
+      if (d >= ND || tx_expect[p][d].size() == 0) begin
+        fail($sformatf("phy%0d_tx_data sends a packet of domain %0d cycle %0d that the fabric never gave", p, d, cycle));
+        return;
+      end
+      for (int i = 0; i < tx_expect[p][d].size() && found < 0; i++)
+        if (tx_expect[p][d][i].sig === sig)
+          found = i;
+      if (found < 0) begin
+        fail($sformatf("phy%0d_tx_data packet of domain %0d cycle %0d carries signals that no fab_in packet for the port had",
+                       p, d, cycle));
+        found = 0;
+      end
+      packet = tx_expect[p][d][found];
+      for (int i = 0; i < found; i++)
+        if (tx_expect[p][d][i].lane == packet.lane)
+          fail($sformatf("phy%0d_tx_data sends a packet of lane %0d ahead of an older packet of the same lane", p, packet.lane));
+      tx_expect[p][d].delete(found);
+      tx_lane_log[p].push_back(packet.lane);
+      tx_count[p]++;
+      if (cycle != tx_stamp[p][d])
+        fail($sformatf("phy%0d_tx_data stamps domain %0d with cycle %0d, expected %0d (the packet's place in fab_in order)",
+                       p, d, cycle, tx_stamp[p][d]));
+      tx_stamp[p][d] = (tx_stamp[p][d] + 1) & 16'hFFFF;
+      allowed = packet.complete + tx_stall_limit;
+      if (previous_end + 2 > allowed)
+        allowed = previous_end + 2;
+      if (header_time > allowed)
+        fail($sformatf("phy%0d_tx_data header of domain %0d cycle %0d in cycle %0d, last beat taken in cycle %0d (limit cycle %0d)",
+                       p, d, cycle, header_time, packet.complete, allowed));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------------
+    // Packets still on their way into the queue count as traffic
+    function bit quiet();
+      for (int d = 0; d < ND; d++) begin
+        if (undelivered[d] != 0 || ready(d))
+          return 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (tx_expect[p][d].size() != 0)
+            return 0;
+          if (held[p][d].size() != 0 && held[p][d][held[p][d].size() - 1].arrival > now - 16)
+            return 0;
+        end
+      end
+      for (int p = 0; p < PORTS; p++)
+        if (out_beats[p].size() != 0)
+          return 0;
+      for (int l = 0; l < LANES; l++)
+        if (lane_busy[l])
+          return 0;
+      return 1;
+    endfunction
+
+    function string pending_text();
+      string text = "";
+      for (int d = 0; d < ND; d++) begin
+        if (undelivered[d] != 0)
+          text = {text, $sformatf(" domain %0d owes %0d deliveries;", d, undelivered[d])};
+        if (ready(d))
+          text = {text, $sformatf(" domain %0d ready for cycle %0d but not released;", d, cycle_next[d])};
+        for (int p = 0; p < PORTS; p++) begin
+          if (tx_expect[p][d].size() != 0)
+            text = {text, $sformatf(" %0d packets of domain %0d not sent on port %0d;", tx_expect[p][d].size(), d, p)};
+          if (held[p][d].size() != 0 && active[d])
+            text = {text, $sformatf(" port %0d holds %0d cycles of domain %0d;", p, held[p][d].size(), d)};
+        end
+      end
+      for (int p = 0; p < PORTS; p++)
+        if (out_beats[p].size() != 0)
+          text = {text, $sformatf(" port %0d owes %0d beats on fab_out;", p, out_beats[p].size())};
+      return text;
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1528 @@
+// ============================================================================
+// ctu_tb.sv : Incheon-CTU self-checking top-level testbench
+// ============================================================================
+`timescale 1ns/1ps
+
+module ctu_tb;
+
+  import ctu_ref::*;
+  import ctu_tb_partner::*;
+  import ctu_tb_fabric::*;
+
+  // ==========================================================================
+  // Clocks, resets and pins
+  // ==========================================================================
+  real    period_ns;
+  string  test_name;
+  longint seed;
+  int     align_delay;
+
+  logic core_clk    = 1'b0;
+  logic apb_pclk    = 1'b0;
+  logic core_rst_n  = 1'b0;
+  logic apb_presetn = 1'b0;
+
+  logic [127:0]   phy_rx   [PORTS];
+  logic [3:0]     phy_lock [PORTS];
+  wire  [127:0]   phy_tx   [PORTS];
+
+  logic [3:0]     fab_in_valid  = '0;
+  wire  [3:0]     fab_in_ready;
+  logic [511:0]   fab_in_data   = '0;
+  wire  [3:0]     fab_out_valid;
+  logic [3:0]     fab_out_ready = '0;
+  wire  [511:0]   fab_out_data;
+  wire  [ND-1:0]  dom_en;
+
+  logic           apb_psel    = 1'b0;
+  logic           apb_penable = 1'b0;
+  logic           apb_pwrite  = 1'b0;
+  logic [11:0]    apb_paddr   = '0;
+  logic [31:0]    apb_pwdata  = '0;
+  logic [3:0]     apb_pstrb   = '0;
+  logic [2:0]     apb_pprot   = '0;
+  wire  [31:0]    apb_prdata;
+  wire            apb_pready;
+  wire            apb_pslverr;
+  wire            irq;
+
+  logic           test_mode = 1'b0;
+  logic           scan_en   = 1'b0;
+  logic [22:0]    scan_in   = '0;
+  wire  [22:0]    scan_out;
+
+  initial
+    for (int p = 0; p < PORTS; p++) begin
+      phy_rx[p]   = '0;
+      phy_lock[p] = '0;
+    end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  ctu dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .apb_pclk      (apb_pclk),
+    .apb_presetn   (apb_presetn),
+    .phy0_rx_data  (phy_rx[0]),
+    .phy0_rx_lock  (phy_lock[0]),
+    .phy0_tx_data  (phy_tx[0]),
+    .phy1_rx_data  (phy_rx[1]),
+    .phy1_rx_lock  (phy_lock[1]),
+    .phy1_tx_data  (phy_tx[1]),
+    .phy2_rx_data  (phy_rx[2]),
+    .phy2_rx_lock  (phy_lock[2]),
+    .phy2_tx_data  (phy_tx[2]),
+    .phy3_rx_data  (phy_rx[3]),
+    .phy3_rx_lock  (phy_lock[3]),
+    .phy3_tx_data  (phy_tx[3]),
+    .fab_in_valid  (fab_in_valid),
+    .fab_in_ready  (fab_in_ready),
+    .fab_in_data   (fab_in_data),
+    .fab_out_valid (fab_out_valid),
+    .fab_out_ready (fab_out_ready),
+    .fab_out_data  (fab_out_data),
+    .dom_en        (dom_en),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_pstrb     (apb_pstrb),
+    .apb_pprot     (apb_pprot),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .irq           (irq),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Models
+  // ==========================================================================
+  ctu_model      model;
+  ctu_random     rng;
+  link_partner   partner [PORTS];
+  fabric_source  source  [LANES];
+  fabric_sink    sink    [LANES];
+
+  longint now               = 0;
+  longint trace_from        = -1;
+  longint trace_to          = -1;
+  bit     checks_on         = 0;
+  bit     ending            = 0;
+  int     core_reset_cycles = 0;
+  longint cycle_limit       = 40000;
+
+  logic [31:0] mirror_dom_active;
+  logic [31:0] mirror_lane_map;
+  logic [31:0] mirror_irq_enable;
+  logic [31:0] mirror_expect [ND];
+  int          link_errors [PORTS];
+  int          link_downs  [PORTS];
+
+  function automatic void reset_mirrors();
+    mirror_dom_active = '0;
+    mirror_lane_map   = LANE_MAP_RESET;
+    mirror_irq_enable = '0;
+    for (int d = 0; d < ND; d++)
+      mirror_expect[d] = 32'hF;
+    for (int p = 0; p < PORTS; p++) begin
+      link_errors[p] = 0;
+      link_downs[p]  = 0;
+    end
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng   = new(seed);
+    model = new();
+    for (int p = 0; p < PORTS; p++)
+      partner[p] = new(p, model, rng);
+    if ($value$plusargs("align_delay=%d", align_delay))
+      for (int p = 0; p < PORTS; p++)
+        partner[p].align_delay = align_delay;
+    for (int l = 0; l < LANES; l++) begin
+      source[l] = new(l, model, rng);
+      sink[l]   = new(l, model, rng);
+    end
+    reset_mirrors();
+  end
+
+  // Core clock from +period_ns; the APB clock runs at 100 MHz with an unrelated phase
+  initial begin
+    #0.1;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.37;
+    forever #5.0 apb_pclk = ~apb_pclk;
+  end
+
+  // ==========================================================================
+  // Cycle loop: sample the pins, step the models, drive the next cycle
+  // ==========================================================================
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1)
+      core_reset_cycles++;
+    else
+      core_reset_cycles = 0;
+    if (model != null) begin
+      cycle_step();
+      for (int p = 0; p < PORTS; p++) begin
+        for (int l = 0; l < LANES; l++)
+          phy_rx[p][32*l +: 32] <= partner[p].lane_word(l);
+        phy_lock[p] <= partner[p].lock;
+      end
+      for (int l = 0; l < LANES; l++) begin
+        fab_in_valid[l]             <= source[l].valid;
+        fab_in_data[128*l +: 128]   <= source[l].data;
+        fab_out_ready[l]            <= sink[l].ready;
+      end
+      if (!ending && model.errors >= model.max_errors) begin
+        ending = 1;
+        $display("BENCH FAIL: %0d mismatches in run %s, stopped at cycle %0d", model.errors, test_name, now);
+        $finish;
+      end
+      if (!ending && now > cycle_limit) begin
+        ending = 1;
+        $display("BENCH FAIL: watchdog, run %s passed %0d core cycles", test_name, cycle_limit);
+        $finish;
+      end
+      now++;
+    end
+  end
+
+  function automatic void cycle_step();
+    flit_t tx [PORTS];
+    tx[0] = phy_tx[0];
+    tx[1] = phy_tx[1];
+    tx[2] = phy_tx[2];
+    tx[3] = phy_tx[3];
+    model.now = now;
+
+    // Outputs are judged from the fifth edge of a reset, when a synchronous reset has reached them
+    if (core_reset_cycles >= 5) begin
+      if (fab_in_ready !== '0 || fab_out_valid !== '0 || dom_en !== '0)
+        model.fail($sformatf("core reset: fab_in_ready %b fab_out_valid %b dom_en %b, all must be low",
+                             fab_in_ready, fab_out_valid, dom_en));
+      for (int p = 0; p < PORTS; p++)
+        if (tx[p] !== '0)
+          model.fail($sformatf("core reset: phy%0d_tx_data is %h, must be zero", p, tx[p]));
+    end
+
+    // Before reset has acted the PHY outputs are not judged
+    for (int p = 0; p < PORTS; p++)
+      partner[p].step((checks_on || core_reset_cycles >= 5) ? tx[p] : '0, now);
+
+    if (now >= trace_from && now <= trace_to)
+      trace_cycle(tx);
+
+    if (core_reset_cycles == 0 && checks_on) begin
+      if ($isunknown(fab_in_ready) || $isunknown(fab_out_valid) || (apb_presetn === 1'b1 && $isunknown(irq)))
+        model.fail($sformatf("unknown control output: fab_in_ready %b fab_out_valid %b irq %b", fab_in_ready, fab_out_valid, irq));
+      model.dom_en_sample(dom_en);
+      for (int l = 0; l < LANES; l++) begin
+        sink[l].step(fab_out_valid[l], fab_out_data[128*l +: 128]);
+        source[l].step(fab_in_ready[l], now);
+      end
+    end
+  endfunction
+
+  // Pin trace between +trace_from and +trace_to
+  initial
+    if ($value$plusargs("trace_from=%d", trace_from) && !$value$plusargs("trace_to=%d", trace_to))
+      trace_to = trace_from + 100;
+
+  function automatic void trace_cycle(flit_t tx [PORTS]);
+    string text = $sformatf("%0d: dom_en %b", now, dom_en);
+    for (int l = 0; l < LANES; l++) begin
+      beat_t beat = fab_out_data[128*l +: 128];
+      if (fab_out_valid[l])
+        text = {text, $sformatf(" | out%0d %s d%0d p%0d i%0d c%0d", l, fab_out_ready[l] ? "moves" : "waits",
+                                beat[115:112], beat[117:116], beat[119:118], beat[125:120])};
+    end
+    for (int l = 0; l < LANES; l++) begin
+      beat_t beat = fab_in_data[128*l +: 128];
+      if (fab_in_valid[l])
+        text = {text, $sformatf(" | in%0d %s d%0d p%0d i%0d", l, fab_in_ready[l] ? "moves" : "waits",
+                                beat[115:112], beat[117:116], beat[119:118])};
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (tx[p][2:0] == 3'd1 || tx[p][2:0] == 3'd2)
+        text = {text, $sformatf(" | tx%0d %h", p, tx[p][31:0])};
+    $display("%s", text);
+  endfunction
+
+  // Watchdog on simulated time, for a stopped clock
+  initial begin
+    #2_000_000;
+    $display("BENCH FAIL: watchdog, run %s reached 2 ms of simulated time", test_name);
+    $finish;
+  end
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic pclk_cycles(int count);
+    repeat (count) @(posedge apb_pclk);
+  endtask
+
+  function automatic bit partners_up(logic [3:0] ports);
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p] && !partner[p].up())
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string partner_states();
+    string text = "";
+    for (int p = 0; p < PORTS; p++)
+      text = {text, $sformatf(" partner %0d %s (last CTU training ack %0b, %0d other flits seen in Ack);",
+                              p, partner[p].state.name(), partner[p].last_ctu_ack, partner[p].ack_data_flits)};
+    return text;
+  endfunction
+
+  task automatic wait_links(logic [3:0] ports, int limit);
+    int          waited = 0;
+    logic [31:0] status;
+    while (!partners_up(ports)) begin
+      core_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        model.fail({"links did not come up:", partner_states()});
+        return;
+      end
+    end
+    for (int tries = 0; tries < 20; tries++) begin
+      reg_read(REG_STATUS, status);
+      if ((status[3:0] & ports) == ports)
+        return;
+    end
+    model.fail($sformatf("STATUS reads %h, link up expected for ports %b", status, ports));
+  endtask
+
+  function automatic bit credits_settled(output string text);
+    text = "";
+    for (int p = 0; p < PORTS; p++) begin
+      if (!partner[p].up())
+        continue;
+      for (int d = 0; d < ND; d++) begin
+        int expected = SPD - model.held[p][d].size() - model.leaked[p][d];
+        if (partner[p].credit[d] != expected)
+          text = {text, $sformatf(" partner %0d holds %0d credits of domain %0d, %0d expected;", p, partner[p].credit[d], d, expected)};
+      end
+    end
+    return text == "";
+  endfunction
+
+  function automatic bit traffic_quiet();
+    if (!model.quiet())
+      return 0;
+    for (int p = 0; p < PORTS; p++)
+      if (partner[p].up() && !partner[p].idle())
+        return 0;
+    for (int l = 0; l < LANES; l++)
+      if (!source[l].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_quiet(int limit);
+    int    waited = 0;
+    string text;
+    while (!traffic_quiet() || !credits_settled(text)) begin
+      core_cycles(1);
+      waited++;
+      if (waited > limit) begin
+        string lanes = "";
+        for (int l = 0; l < LANES; l++)
+          if (!source[l].idle())
+            lanes = {lanes, $sformatf(" fab_in lane %0d has %0d packets left (stalled since cycle %0d);",
+                                      l, source[l].queue.size(), source[l].stalled_since)};
+        for (int p = 0; p < PORTS; p++)
+          if (partner[p].up() && !partner[p].idle())
+            lanes = {lanes, $sformatf(" partner %0d has %0d packets left;", p, partner[p].tx_queue.size())};
+        void'(credits_settled(text));
+        model.fail({"traffic did not settle:", model.pending_text(), lanes, text});
+        return;
+      end
+    end
+    core_cycles(10);
+  endtask
+
+  task automatic wait_irq(logic value, int limit);
+    for (int i = 0; i < limit; i++) begin
+      if (irq === value)
+        return;
+      pclk_cycles(1);
+    end
+    model.fail($sformatf("irq is %b, %b expected", irq, value));
+  endtask
+
+  // ==========================================================================
+  // APB4 master
+  // ==========================================================================
+  // The transfer runs in a process of its own, which keeps the test tasks small.
+  bit          apb_request     = 0;
+  bit          apb_req_write   = 0;
+  logic [11:0] apb_req_addr    = '0;
+  logic [31:0] apb_req_wdata   = '0;
+  logic [3:0]  apb_req_strb    = '0;
+  logic [31:0] apb_rsp_rdata   = '0;
+  bit          apb_rsp_slverr  = 0;
+  bit          apb_rsp_dropped = 0;
+
+  always begin : apb_master
+    int waited;
+    @(posedge apb_pclk);
+    if (apb_request) begin
+      waited          = 0;
+      apb_rsp_rdata   = '0;
+      apb_rsp_slverr  = 0;
+      apb_rsp_dropped = 0;
+      apb_psel    <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite  <= apb_req_write;
+      apb_paddr   <= apb_req_addr;
+      apb_pwdata  <= apb_req_write ? apb_req_wdata : 32'(rng.next());
+      apb_pstrb   <= apb_req_write ? apb_req_strb : 4'b0000;
+      apb_pprot   <= 3'(rng.below(8));
+      @(posedge apb_pclk);
+      if (apb_presetn !== 1'b1) begin
+        apb_rsp_dropped = 1;
+      end else begin
+        apb_penable <= 1'b1;
+        forever begin
+          @(posedge apb_pclk);
+          if (apb_presetn !== 1'b1) begin
+            apb_rsp_dropped = 1;
+            break;
+          end
+          if ($isunknown(apb_pready)) begin
+            model.fail($sformatf("apb_pready is unknown during an access to %h", apb_req_addr));
+            break;
+          end
+          if (apb_pready) begin
+            apb_rsp_rdata  = apb_prdata;
+            apb_rsp_slverr = apb_pslverr;
+            if ($isunknown(apb_pslverr))
+              model.fail($sformatf("apb_pslverr is unknown at the end of an access to %h", apb_req_addr));
+            break;
+          end
+          waited++;
+          if (waited > 64) begin
+            model.fail($sformatf("APB %s of %h gets no apb_pready after 64 cycles",
+                                 apb_req_write ? "write" : "read", apb_req_addr));
+            break;
+          end
+        end
+      end
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_request  = 0;
+    end
+  end
+
+  task automatic apb_transfer(input  bit          write,
+                              input  logic [11:0] addr,
+                              input  logic [31:0] wdata,
+                              input  logic [3:0]  strb,
+                              output logic [31:0] rdata,
+                              output bit          slverr,
+                              output bit          dropped);
+    apb_req_write = write;
+    apb_req_addr  = addr;
+    apb_req_wdata = wdata;
+    apb_req_strb  = strb;
+    apb_request   = 1;
+    wait (apb_request == 0);
+    rdata   = apb_rsp_rdata;
+    slverr  = apb_rsp_slverr;
+    dropped = apb_rsp_dropped;
+  endtask
+
+  function automatic bit write_error_expected(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
+    logic [31:0] merged;
+    if (!reg_listed(addr) || reg_read_only(addr))
+      return 1;
+    if (addr == REG_LANE_MAP) begin
+      merged = merge_strobes(mirror_lane_map, data, strb);
+      return !lane_map_valid(merged[7:0]);
+    end
+    if (addr == REG_PRESET)
+      return data[3:0] >= ND || mirror_dom_active[data[3:0]];
+    return 0;
+  endfunction
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF, int expect_error = -1);
+    logic [31:0] rdata;
+    logic [31:0] merged;
+    bit          slverr;
+    bit          dropped;
+    bit          predicted;
+    int          d;
+
+    predicted = (expect_error >= 0) ? expect_error[0] : write_error_expected(addr, data, strb);
+    if (!predicted) begin
+      if (addr == REG_DOM_ACTIVE) begin
+        merged = merge_strobes(mirror_dom_active, data, strb);
+        model.active_write_started(merged[ND-1:0]);
+      end
+      if (addr == REG_PRESET)
+        model.preset(int'(data[3:0]), int'(data[31:16]));
+      if (addr == REG_RETRAIN)
+        for (int p = 0; p < PORTS; p++)
+          if (data[p])
+            model.retrain(p);
+      if (addr >= REG_EXPECT && addr < REG_EXPECT + 12'(4 * ND)) begin
+        d = int'(addr - REG_EXPECT) / 4;
+        merged = merge_strobes(mirror_expect[d], data, strb);
+        model.expect_mask[d] = merged[3:0];
+      end
+    end
+
+    apb_transfer(1'b1, addr, data, strb, rdata, slverr, dropped);
+    if (dropped)
+      return;
+    if (slverr != predicted)
+      model.fail($sformatf("APB write of %h to %h (strobes %b) ends with pslverr %0b, %0b expected",
+                           data, addr, strb, slverr, predicted));
+    if (slverr)
+      return;
+
+    if (addr == REG_DOM_ACTIVE) begin
+      mirror_dom_active = merge_strobes(mirror_dom_active, data, strb) & ((32'h1 << ND) - 1);
+      model.active_write_done(mirror_dom_active[ND-1:0]);
+    end
+    if (addr == REG_LANE_MAP) begin
+      mirror_lane_map = merge_strobes(mirror_lane_map, data, strb) & 32'hFF;
+      for (int p = 0; p < PORTS; p++)
+        model.lane_of_port[p] = int'(mirror_lane_map[2*p +: 2]);
+    end
+    if (addr == REG_IRQ_ENABLE)
+      mirror_irq_enable = merge_strobes(mirror_irq_enable, data, strb) & IRQ_ALL;
+    if (addr >= REG_EXPECT && addr < REG_EXPECT + 12'(4 * ND)) begin
+      d = int'(addr - REG_EXPECT) / 4;
+      mirror_expect[d] = merge_strobes(mirror_expect[d], data, strb) & 32'hF;
+      model.expect_mask[d] = mirror_expect[d][3:0];
+    end
+    if (addr == REG_RELEASES)
+      model.releases = 0;
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input int expect_error = 0);
+    bit slverr;
+    bit dropped;
+    apb_transfer(1'b0, addr, '0, 4'h0, data, slverr, dropped);
+    if (!dropped && slverr != expect_error[0])
+      model.fail($sformatf("APB read of %h ends with pslverr %0b, %0b expected", addr, slverr, expect_error[0]));
+  endtask
+
+  task automatic reg_check(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected)
+      model.fail($sformatf("%s (%h) reads %h, %h expected", what, addr, data, expected));
+  endtask
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+  task automatic start_up();
+    core_cycles(20);
+    #(period_ns * 0.37);
+    apb_presetn = 1'b1;
+    core_cycles(3);
+    #(period_ns * 0.29);
+    core_rst_n = 1'b1;
+    core_cycles(4);
+    checks_on = 1;
+    wait_links(4'hF, 3000);
+    reg_check(REG_ID, ID_VALUE, "ID");
+  endtask
+
+  task automatic set_domain(int d, logic [3:0] ports, int cycle);
+    if (mirror_expect[d][3:0] != ports)
+      reg_write(expect_addr(d), 32'(ports));
+    reg_write(REG_PRESET, {16'(cycle), 12'h0, 4'(d)});
+    for (int p = 0; p < PORTS; p++)
+      partner[p].preset(d, cycle);
+  endtask
+
+  task automatic set_active(logic [ND-1:0] mask);
+    reg_write(REG_DOM_ACTIVE, 32'(mask));
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_check(count_addr(p, COUNT_RX), model.rx_count[p], $sformatf("COUNT[%0d][0] packets received", p));
+      reg_check(count_addr(p, COUNT_TX), model.tx_count[p], $sformatf("COUNT[%0d][1] packets sent", p));
+      reg_check(count_addr(p, COUNT_LINK_ERR), link_errors[p], $sformatf("COUNT[%0d][2] link errors", p));
+      reg_check(count_addr(p, COUNT_ECC_CORR), 0, $sformatf("COUNT[%0d][3] corrected errors", p));
+      reg_check(count_addr(p, COUNT_UNCORR), 0, $sformatf("COUNT[%0d][4] uncorrectable errors", p));
+      reg_check(count_addr(p, COUNT_SEQ_ERR), model.seq_error_count[p], $sformatf("COUNT[%0d][5] sequence errors", p));
+      reg_check(count_addr(p, COUNT_LINK_DN), link_downs[p], $sformatf("COUNT[%0d][6] link-down events", p));
+    end
+    reg_check(REG_RELEASES, model.releases, "RELEASES");
+    reg_check(REG_SEQ_ERR, 32'(model.seq_err), "SEQ_ERR");
+    for (int d = 0; d < ND; d++)
+      reg_check(cycle_addr(d), model.cycle_next[d], $sformatf("CYCLE[%0d]", d));
+  endtask
+
+  task automatic finish_run();
+    if (!ending) begin
+      ending = 1;
+      if (model.errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d mismatches in run %s", model.errors, test_name);
+      $finish;
+    end
+  endtask
+
+  function automatic void feed_partner(int p, int d, int count);
+    repeat (count)
+      partner[p].queue_packet(d);
+  endfunction
+
+  function automatic void feed_lane(int lane, int port, int d, int count);
+    repeat (count)
+      source[lane].push(port, d);
+  endfunction
+
+  function automatic string gbps_text(int packets, longint first, longint last);
+    if (packets < 2 || last <= first)
+      return "0.0";
+    return $sformatf("%0.1f", 448.0 * (packets - 1) / real'(last - first));
+  endfunction
+
+  // Reset of the core alone, asserted asynchronously between clock edges
+  task automatic core_reset_assert();
+    core_rst_n = 1'b0;
+    model.reset_state();
+    reset_mirrors();
+    for (int l = 0; l < LANES; l++) begin
+      source[l].flush();
+      sink[l].flush();
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].tolerate = 1;
+      for (int d = 0; d < ND; d++)
+        partner[p].preset(d, 0);
+      partner[p].tx_queue.delete();
+    end
+  endtask
+
+  task automatic retrain_failed_partners();
+    for (int p = 0; p < PORTS; p++)
+      if (partner[p].state == LINK_ERROR)
+        partner[p].retrain();
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+  task automatic run_workload();
+    longint start;
+    real    lowest;
+    real    value;
+    string  text;
+
+    start_up();
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'hF, 16'hFFE0 + 3 * d);
+    set_active('1);
+
+    for (int i = 0; i < 760; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        partner[p].queue_packet(i % ND);
+        source[p].push(p, (i + p) % ND);
+      end
+
+    start = now + 400;
+    model.window_start = start;
+    model.window_end   = start + 2000;
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].window_start = start;
+      partner[p].window_end   = start + 2000;
+    end
+    while (now <= start + 2000)
+      core_cycles(1);
+    for (int p = 0; p < PORTS; p++)
+      if (partner[p].tx_queue.size() == 0 || source[p].queue.size() == 0)
+        model.fail($sformatf("port %0d ran out of traffic inside the measuring window", p));
+
+    lowest = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      text = gbps_text(model.out_in_window[p], model.out_first[p], model.out_last[p]);
+      value = text.atoreal();
+      $display("port %0d receive  %s Gb/s (%0d packets to fab_out)", p, text, model.out_in_window[p]);
+      if (value < lowest)
+        lowest = value;
+      if (model.out_in_window[p] < 2 || model.out_last[p] - model.out_first[p] > 4 * (model.out_in_window[p] - 1))
+        model.fail($sformatf("port %0d receive direction below full rate: %0d packets in %0d cycles",
+                             p, model.out_in_window[p], model.out_last[p] - model.out_first[p]));
+      text = gbps_text(partner[p].rx_in_window, partner[p].rx_first, partner[p].rx_last);
+      value = text.atoreal();
+      if (partner[p].rx_in_window < 2 || partner[p].rx_last - partner[p].rx_first > 4 * (partner[p].rx_in_window - 1))
+        model.fail($sformatf("port %0d transmit direction below full rate: %0d packets in %0d cycles",
+                             p, partner[p].rx_in_window, partner[p].rx_last - partner[p].rx_first));
+      $display("port %0d transmit %s Gb/s (%0d packets from phy%0d_tx_data)", p, text, partner[p].rx_in_window, p);
+      if (value < lowest)
+        lowest = value;
+    end
+    $display("FIGURE port_gbps %0.1f", lowest);
+
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].tx_queue.delete();
+      source[p].trim();
+    end
+    wait_quiet(3000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: latency
+  // ==========================================================================
+  task automatic run_latency();
+    logic [3:0] masks [8] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b1100, 4'b1111, 4'b0101};
+    int         enable_figure;
+    int         credit_figure;
+    int         released;
+
+    partner[1].skew = '{0, 1, 2, 3};
+    partner[2].skew = '{3, 0, 2, 1};
+    partner[3].skew = '{2, 2, 2, 2};
+    start_up();
+    for (int d = 0; d < ND; d++)
+      set_domain(d, masks[d % 8], 100 * d);
+    set_active('1);
+    wait_quiet(200);
+
+    // Uncontended, no reverse traffic
+    model.measure_latency = 1;
+    for (int round = 0; round < 2; round++)
+      for (int d = 0; d < ND; d++) begin
+        released = model.releases;
+        for (int p = 0; p < PORTS; p++)
+          if (masks[d % 8][p])
+            partner[p].queue_packet(d);
+        wait_quiet(300);
+        if (model.releases != released + 1)
+          model.fail($sformatf("domain %0d: %0d releases seen, one expected", d, model.releases - released));
+        core_cycles(8);
+      end
+    enable_figure = model.enable_latency_max;
+    credit_figure = model.credit_latency_max;
+    $display("FIGURE enable_latency_cycles %0d", enable_figure);
+    $display("FIGURE credit_latency_cycles %0d", credit_figure);
+    if (enable_figure > 13)
+      model.fail($sformatf("enable latency %0d cycles, limit 13", enable_figure));
+    if (enable_figure == 0 || credit_figure == 0)
+      model.fail("no latency was measured");
+
+    // Credits while a packet is leaving
+    model.enable_latency_max = 0;
+    model.credit_latency_max = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      feed_lane(p, p, ND - 1, 10);
+      core_cycles(12);
+      partner[p].queue_packet(p);
+      wait_quiet(400);
+    end
+    $display("with the transmitter busy: enable latency %0d, credit latency %0d cycles",
+             model.enable_latency_max, model.credit_latency_max);
+    model.measure_latency = 0;
+
+    // One-way traffic in each direction, beyond the slots of one domain
+    feed_partner(0, 0, 40);
+    feed_lane(1, 1, 1, 40);
+    wait_quiet(1500);
+    if (partner[0].credit_flits_seen < 4)
+      model.fail($sformatf("partner 0 saw %0d credit flits during one-way traffic", partner[0].credit_flits_seen));
+    if (partner[1].credit_flits_sent < 4)
+      model.fail($sformatf("partner 1 sent %0d credit flits during one-way traffic", partner[1].credit_flits_sent));
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: fabout_stall
+  // ==========================================================================
+  task automatic run_fabout_stall();
+    int released_before;
+    int releases_of_zero;
+
+    start_up();
+    set_domain(0, 4'b0001, 7);
+    set_domain(1, 4'b0011, 300);
+    set_domain(2, 4'b1111, 16'hFFFC);
+    set_active(3'b111);
+
+    // Port 0 lane held: one release of domain 0, then nothing until delivery
+    sink[0].held_low = 1;
+    released_before = model.release_log.size();
+    feed_partner(0, 0, 24);
+    feed_partner(0, 1, 6);
+    feed_partner(1, 1, 6);
+    for (int p = 0; p < PORTS; p++)
+      feed_partner(p, 2, 4);
+    core_cycles(90);
+    releases_of_zero = 0;
+    for (int i = released_before; i < model.release_log.size(); i++)
+      if (model.release_log[i] == 0)
+        releases_of_zero++;
+    if (releases_of_zero != 1)
+      model.fail($sformatf("domain 0 released %0d times while fab_out_ready[0] was low, once expected", releases_of_zero));
+    if (partner[0].credit[0] > 1)
+      model.fail($sformatf("partner 0 holds %0d credits of domain 0 while the port should hold %0d cycles",
+                           partner[0].credit[0], SPD));
+    $display("port 0 held %0d cycles of domain 0 with the lane stalled", model.held[0][0].size());
+
+    // Lane released, then random back pressure with traffic both ways
+    sink[0].held_low = 0;
+    for (int l = 0; l < LANES; l++) begin
+      sink[l].ready_percent = 55;
+      source[l].gap_percent = 30;
+      feed_lane(l, l, l, 12);
+    end
+    for (int p = 0; p < PORTS; p++)
+      feed_partner(p, 2, 6);
+    wait_quiet(4000);
+    for (int l = 0; l < LANES; l++)
+      sink[l].ready_percent = 100;
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: credit
+  // ==========================================================================
+  task automatic run_credit();
+    int lanes_seen;
+    int stalled_lane;
+    int expected_stamp;
+    int c_before;
+    logic [31:0] cycle_reg;
+
+    start_up();
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'hF, 100 * d + 50);
+    set_active('1);
+
+    // Four lanes into port 0: whole packets in round robin from lane 0
+    for (int l = 0; l < LANES; l++)
+      feed_lane(l, 0, l, 6);
+    wait_quiet(1000);
+    if (model.tx_lane_log[0].size() != 24)
+      model.fail($sformatf("port 0 sent %0d packets, 24 expected", model.tx_lane_log[0].size()));
+    for (int i = 0; i < model.tx_lane_log[0].size(); i++)
+      if (model.tx_lane_log[0][i] != i % 4) begin
+        model.fail($sformatf("port 0 packet %0d came from lane %0d, round robin gives lane %0d", i, model.tx_lane_log[0][i], i % 4));
+        break;
+      end
+
+    // One credit of domain 0 left at port 0
+    partner[0].hold[0] = 1;
+    feed_lane(0, 0, 0, SPD - 1);
+    wait_quiet(600);
+    if (partner[0].occupied(0) != SPD - 1)
+      model.fail($sformatf("partner 0 holds %0d packets of domain 0, %0d expected", partner[0].occupied(0), SPD - 1));
+
+    // Two packets of domain 0 for that credit, other domains beside them
+    feed_lane(0, 0, 0, 1);
+    feed_lane(0, 0, 1, 1);
+    feed_lane(1, 0, 0, 1);
+    feed_lane(2, 0, 2, 6);
+    feed_lane(3, 1, 3, 6);
+    core_cycles(120);
+    if (partner[0].occupied(0) != SPD)
+      model.fail($sformatf("partner 0 holds %0d packets of domain 0, %0d expected", partner[0].occupied(0), SPD));
+    stalled_lane = -1;
+    for (int l = 0; l < 2; l++)
+      if (source[l].valid && source[l].stalled_since >= 0 && source[l].queue[0].dom == 0)
+        stalled_lane = l;
+    if (stalled_lane < 0)
+      model.fail("neither lane 0 nor lane 1 waits with the second packet of domain 0");
+    else if (now - source[stalled_lane].stalled_since < 100)
+      model.fail($sformatf("lane %0d has waited only %0d cycles", stalled_lane, now - source[stalled_lane].stalled_since));
+    if (source[2].queue.size() != 0 || source[3].queue.size() != 0)
+      model.fail($sformatf("lanes 2 and 3 still hold %0d and %0d packets behind a stalled lane",
+                           source[2].queue.size(), source[3].queue.size()));
+    $display("lane %0d waits for a credit of domain 0 since cycle %0d", stalled_lane, source[stalled_lane < 0 ? 0 : stalled_lane].stalled_since);
+
+    // Receive releases of domain 0 move on while its transmit credit is out
+    for (int p = 0; p < PORTS; p++)
+      feed_partner(p, 0, 11);
+    feed_lane(3, 1, 0, 3);
+    c_before = model.cycle_next[0];
+    core_cycles(160);
+    reg_read(cycle_addr(0), cycle_reg);
+    expected_stamp = model.tx_stamp[0][0];
+    $display("CYCLE[0] is %0d, next transmit stamp of domain 0 on port 0 is %0d", cycle_reg, expected_stamp);
+    if (cycle_reg == expected_stamp || cycle_reg != c_before + 11)
+      model.fail($sformatf("CYCLE[0] reads %0d, expected %0d and different from the stamp %0d", cycle_reg, c_before + 11, expected_stamp));
+
+    // Credit arrives: the waiting packet leaves with its own stamp
+    partner[0].hold[0] = 0;
+    wait_quiet(1500);
+    if (partner[0].rx_expect[0] != (expected_stamp + 1) % 65536)
+      model.fail($sformatf("last stamp of domain 0 at partner 0 is %0d, %0d expected", partner[0].rx_expect[0] - 1, expected_stamp));
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: link_error
+  // ==========================================================================
+  task automatic expect_link_errors(logic [3:0] ports, string what);
+    logic [31:0] data;
+    for (int p = 0; p < PORTS; p++)
+      if (ports[p])
+        link_errors[p]++;
+    reg_read(REG_STATUS, data);
+    if (data[7:4] != ports)
+      model.fail($sformatf("%s: STATUS link error bits %b, %b expected", what, data[7:4], ports));
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[3:0] != ports)
+      model.fail($sformatf("%s: IRQ_STATUS LINK_ERR bits %b, %b expected", what, data[3:0], ports));
+    wait_irq(1'b1, 4);
+    for (int p = 0; p < PORTS; p++)
+      reg_check(count_addr(p, COUNT_LINK_ERR), link_errors[p], $sformatf("%s: COUNT[%0d][2]", what, p));
+    reg_write(REG_IRQ_STATUS, 32'(ports));
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[3:0] != 4'b0)
+      model.fail($sformatf("%s: IRQ_STATUS LINK_ERR bits %b after clearing", what, data[3:0]));
+  endtask
+
+  task automatic retrain_all();
+    reg_write(REG_RETRAIN, 32'hF);
+    core_cycles(20);
+    wait_links(4'hF, 2000);
+    reg_check(REG_STATUS, 32'h0F, "STATUS after retraining");
+  endtask
+
+  task automatic restart_domain(int d, int cycle);
+    set_active(mirror_dom_active[ND-1:0] & ~(ND'(1) << d));
+    set_domain(d, mirror_expect[d][3:0], cycle);
+    set_active(mirror_dom_active[ND-1:0] | (ND'(1) << d));
+  endtask
+
+  // Domain 1 comes from port 0 alone and its corrupted header names domain 2,
+  // whose cycle 40 waits at port 0 for port 1.
+  task automatic run_link_error();
+    logic [31:0] data;
+
+    // Partners that align at once meet the CTU in Ack at every retrain
+    partner[0].skew = '{1, 0, 0, 2};
+    partner[1].skew = '{0, 3, 1, 0};
+    partner[2].skew = '{2, 2, 0, 0};
+    partner[3].skew = '{0, 1, 2, 3};
+    for (int p = 0; p < PORTS; p++)
+      partner[p].align_delay = 0;
+    start_up();
+    reg_write(REG_IRQ_ENABLE, IRQ_ALL);
+    set_domain(0, 4'b0010, 0);
+    set_domain(1, 4'b0001, 0);
+    set_domain(2, 4'b0011, 40);
+    set_domain(3, 4'b1100, 0);
+    set_active(4'b1111);
+
+    feed_partner(0, 1, 2);
+    feed_partner(0, 2, 1);
+    feed_partner(1, 0, 2);
+    feed_partner(2, 3, 2);
+    feed_partner(3, 3, 2);
+    for (int p = 0; p < PORTS; p++)
+      feed_lane(p, p, 0, 2);
+    wait_quiet(800);
+
+    // Round 1: header CRC, credit flit CRC, flit type 5, lock loss
+    partner[0].inject      = INJECT_HEADER_DOMAIN;
+    partner[0].inject_arg  = 1;
+    partner[0].inject_mask = 4'b0011;
+    partner[1].inject      = INJECT_CREDIT_CRC;
+    feed_lane(1, 1, 0, 2);
+    partner[2].inject      = INJECT_FLIT_TYPE;
+    partner[2].inject_arg  = 5;
+    partner[3].inject      = INJECT_LOCK_DROP;
+    partner[3].inject_arg  = 2;
+    core_cycles(100);
+    expect_link_errors(4'hF, "first errors");
+    wait_irq(1'b0, 6);
+
+    // The port in Error drops what it receives and still transmits
+    feed_partner(0, 1, 1);
+    feed_lane(0, 0, 0, 3);
+    wait_quiet(800);
+
+    // Cycle 40 of domain 2 at port 0 is intact: release it from port 0 alone
+    set_active(4'b1011);
+    reg_write(expect_addr(2), 32'h1);
+    set_active(4'b1111);
+    wait_quiet(300);
+    if (model.cycle_next[2] != 41)
+      model.fail($sformatf("domain 2 reached cycle %0d, 41 expected", model.cycle_next[2]));
+    retrain_all();
+
+    // The lost cycle of domain 1 gives a sequence error, then a restart
+    feed_partner(0, 1, 1);
+    core_cycles(60);
+    reg_read(REG_SEQ_ERR, data);
+    if (data[ND-1:0] != ND'(2))
+      model.fail($sformatf("SEQ_ERR reads %h after a missing cycle of domain 1", data));
+    reg_read(REG_IRQ_STATUS, data);
+    if (!data[IRQ_SEQ_ERR])
+      model.fail("IRQ_STATUS SEQ_ERR bit clear after a sequence error");
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_SEQ_ERR);
+    restart_domain(1, 500);
+    reg_check(REG_SEQ_ERR, 0, "SEQ_ERR after the preset");
+    feed_partner(0, 1, 3);
+    wait_quiet(800);
+
+    // Round 2: idle that looks like a header, idle with a bit set, domain out of range, no free slot
+    set_active(4'b0111);
+    feed_partner(3, 3, SPD);
+    wait_quiet(800);
+    partner[0].inject     = INJECT_IDLE_HEADER;
+    partner[1].inject     = INJECT_IDLE_BIT;
+    partner[1].inject_arg = 77;
+    if (ND < 16) begin
+      partner[2].inject     = INJECT_DOMAIN_RANGE;
+      partner[2].inject_arg = ND;
+    end
+    partner[3].inject     = INJECT_OVERRUN;
+    partner[3].inject_arg = 3;
+    core_cycles(100);
+    expect_link_errors(ND < 16 ? 4'hF : 4'hB, "second errors");
+    retrain_all();
+
+    // Round 3: training that must not be accepted
+    partner[0].train_mode = TRAIN_THREE_LANES;
+    partner[1].train_mode = TRAIN_MIXED_ACK;
+    partner[2].train_mode = TRAIN_SKIP_SEQ;
+    partner[3].train_mode = TRAIN_SINGLE;
+    reg_write(REG_RETRAIN, 32'hF);
+    core_cycles(200);
+    reg_read(REG_STATUS, data);
+    if (data[3:0] != 4'b0)
+      model.fail($sformatf("STATUS shows links up (%b) with malformed training", data[3:0]));
+    for (int p = 0; p < PORTS; p++)
+      if (partner[p].last_ctu_ack)
+        model.fail($sformatf("port %0d acknowledges malformed training of kind %s", p, partner[p].train_mode.name()));
+    for (int p = 0; p < PORTS; p++)
+      partner[p].train_mode = TRAIN_GOOD;
+    wait_links(4'hF, 2000);
+
+    // Every domain restarted on every port
+    set_active('0);
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'hF, 1000 + d);
+    set_active('1);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int d = 0; d < ND; d++)
+        feed_partner(p, d, 2);
+      feed_lane(p, (p + 1) % 4, p, 4);
+    end
+    wait_quiet(2000);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: partner_reset
+  // ==========================================================================
+  task automatic run_partner_reset();
+    logic [31:0] data;
+    int          released;
+
+    partner[1].skew = '{3, 1, 0, 2};
+    start_up();
+    reg_write(REG_IRQ_ENABLE, IRQ_ALL);
+    set_domain(0, 4'b0001, 0);
+    set_domain(1, 4'b0010, 0);
+    set_domain(2, 4'b0011, 1000);
+    set_active(3'b111);
+
+    // Port 1 holds old cycles of domain 2, port 0 none
+    feed_partner(0, 0, 4);
+    feed_partner(1, 1, 4);
+    feed_partner(1, 2, 3);
+    feed_lane(0, 0, 3, 4);
+    feed_lane(1, 1, 3, 4);
+    wait_quiet(800);
+    if (model.held[1][2].size() != 3)
+      model.fail($sformatf("port 1 should hold 3 cycles of domain 2, the model has %0d", model.held[1][2].size()));
+
+    // Partner 0 retrains: training after data
+    partner[0].retrain();
+    link_downs[0]++;
+    core_cycles(30);
+    wait_links(4'b0001, 1500);
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[IRQ_LINK_DOWN + 0] !== 1'b1 || data[IRQ_LINK_DOWN + 3 -: 3] !== 3'b0)
+      model.fail($sformatf("IRQ_STATUS %h after partner 0 retrained, LINK_DOWN of port 0 alone expected", data));
+    wait_irq(1'b1, 4);
+    reg_check(count_addr(0, COUNT_LINK_DN), 1, "COUNT[0][6] after partner 0 retrained");
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    wait_irq(1'b0, 6);
+
+    // Preset on every device: old cycles of port 1 go, their credits come back
+    set_active(3'b011);
+    set_domain(2, 4'b0011, 2000);
+    set_active(3'b111);
+    core_cycles(60);
+    if (partner[1].credit[2] != SPD)
+      model.fail($sformatf("partner 1 holds %0d credits of domain 2 after the preset, %0d expected", partner[1].credit[2], SPD));
+
+    // New cycle from partner 0 alone must not release
+    released = model.releases;
+    feed_partner(0, 2, 1);
+    core_cycles(100);
+    if (model.releases != released)
+      model.fail("domain 2 released with a new cycle from port 0 alone");
+    reg_check(cycle_addr(2), 2000, "CYCLE[2] with one port holding the new cycle");
+    feed_partner(1, 2, 6);
+    feed_partner(0, 2, 5);
+    wait_quiet(800);
+    if (model.cycle_next[2] != 2006)
+      model.fail($sformatf("domain 2 reached cycle %0d, 2006 expected", model.cycle_next[2]));
+
+    // A skipped cycle from port 1: sequence error, nothing released
+    partner[1].tx_cycle[2] = 2007;
+    feed_partner(1, 2, 1);
+    feed_partner(0, 2, 1);
+    core_cycles(80);
+    reg_check(REG_SEQ_ERR, 32'h4, "SEQ_ERR after a skipped cycle");
+    reg_read(REG_IRQ_STATUS, data);
+    if (!data[IRQ_SEQ_ERR])
+      model.fail("IRQ_STATUS SEQ_ERR bit clear after a sequence error");
+    restart_domain(2, 3000);
+    reg_check(REG_SEQ_ERR, 0, "SEQ_ERR after the preset");
+    feed_partner(0, 2, 3);
+    feed_partner(1, 2, 3);
+    feed_partner(0, 0, 3);
+    feed_partner(1, 1, 3);
+    wait_quiet(800);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: core_reset
+  // ==========================================================================
+  task automatic core_reset_traffic(int packets);
+    for (int i = 0; i < packets; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        partner[p].queue_packet(i % ND);
+        source[p].push(p, i % (ND - 1));
+      end
+  endtask
+
+  // An access waits for the core when the reset falls
+  task automatic core_reset_during_access(bit write);
+    logic [31:0] data;
+    bit          slverr;
+    bit          dropped;
+    fork
+      apb_transfer(write, write ? expect_addr(1) : REG_ID, 32'h3, 4'hF, data, slverr, dropped);
+      begin
+        @(posedge apb_penable);
+        #0.3;
+        core_reset_assert();
+      end
+    join
+    if (slverr !== 1'b1)
+      model.fail($sformatf("APB %s waiting for the core when core_rst_n fell ends with pslverr %b, 1 expected",
+                           write ? "write" : "read", slverr));
+    apb_transfer(1'b0, REG_DOM_ACTIVE, '0, 4'h0, data, slverr, dropped);
+    if (slverr !== 1'b1)
+      model.fail("APB read during the core reset ends without pslverr");
+    apb_transfer(1'b1, REG_DOM_ACTIVE, 32'hFF, 4'hF, data, slverr, dropped);
+    if (slverr !== 1'b1)
+      model.fail("APB write during the core reset ends without pslverr");
+  endtask
+
+  // The reset ends; the fabric and APB act in the first cycle after it
+  task automatic core_reset_release();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] last_ok;
+    bit          slverr;
+    bit          dropped;
+    bit          written;
+
+    core_cycles(60);
+    @(posedge core_clk);
+    #(period_ns * 0.37);
+    core_rst_n = 1'b1;
+    source[0].push(0, ND - 1);
+    partner[0].hold[ND - 1] = 1;
+    apb_transfer(1'b1, expect_addr(2), 32'h1, 4'hF, data, slverr, dropped);
+    if (slverr !== 1'b1)
+      model.fail("APB write in the first cycle after the core reset ends without pslverr");
+
+    // Writes are retried until one is taken; reads show exactly the taken one
+    last_ok = 32'hF;
+    written = 0;
+    for (int attempt = 0; attempt < 8 && !written; attempt++) begin
+      value = 32'(2 + attempt);
+      apb_transfer(1'b1, expect_addr(2), value, 4'hF, data, slverr, dropped);
+      if (!slverr) begin
+        last_ok = value;
+        written = 1;
+      end
+      for (int tries = 0; tries < 8; tries++) begin
+        apb_transfer(1'b0, expect_addr(2), '0, 4'h0, data, slverr, dropped);
+        if (!slverr)
+          break;
+      end
+      if (slverr)
+        model.fail("reads of EXPECT[2] keep ending with pslverr after the core reset");
+      else if (data !== last_ok)
+        model.fail($sformatf("EXPECT[2] reads %h after the core reset, %h expected", data, last_ok));
+    end
+    if (!written)
+      model.fail("no APB write is taken after the core reset");
+    mirror_expect[2]     = last_ok;
+    model.expect_mask[2] = last_ok[3:0];
+
+    core_cycles(40);
+    retrain_failed_partners();
+    wait_links(4'hF, 2000);
+    for (int p = 0; p < PORTS; p++)
+      partner[p].tolerate = 0;
+    reg_write(expect_addr(2), 32'hF);
+  endtask
+
+  task automatic run_core_reset();
+    start_up();
+    for (int d = 0; d < ND - 1; d++)
+      set_domain(d, 4'hF, 10 * d);
+    set_active('1);
+
+    // Reset during an APB write in mid-traffic
+    core_reset_traffic(200);
+    core_cycles(300);
+    core_reset_during_access(1'b1);
+    core_reset_release();
+
+    // The packet from the first cycle took a credit: SPD in all, the last one waits
+    feed_lane(1, 0, ND - 1, SPD);
+    core_cycles(150);
+    if (partner[0].occupied(ND - 1) != SPD)
+      model.fail($sformatf("partner 0 holds %0d packets of domain %0d, %0d expected", partner[0].occupied(ND - 1), ND - 1, SPD));
+    if (source[1].queue.size() != 1)
+      model.fail($sformatf("lane 1 holds %0d packets, one must wait for a credit", source[1].queue.size()));
+    partner[0].hold[ND - 1] = 0;
+    wait_quiet(800);
+
+    // Traffic after presets on both sides, then a reset during an APB read
+    for (int d = 0; d < ND - 1; d++)
+      set_domain(d, 4'hF, 500 + d);
+    set_active('1);
+    core_reset_traffic(120);
+    core_cycles(250);
+    core_reset_during_access(1'b0);
+    core_reset_release();
+    feed_lane(1, 0, ND - 1, SPD);
+    core_cycles(150);
+    partner[0].hold[ND - 1] = 0;
+    wait_quiet(800);
+
+    for (int d = 0; d < ND - 1; d++)
+      set_domain(d, 4'hF, 900 + d);
+    set_active('1);
+    core_reset_traffic(30);
+    wait_quiet(2000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: apb_reset
+  // ==========================================================================
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    bit          slverr;
+    bit          dropped;
+    int          released;
+    int          rx_before;
+
+    start_up();
+    reg_write(REG_IRQ_ENABLE, IRQ_ALL);
+    partner[3].retrain();
+    link_downs[3]++;
+    core_cycles(30);
+    wait_links(4'hF, 1500);
+    wait_irq(1'b1, 6);
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'hF, 77 * d);
+    set_active('1);
+
+    for (int i = 0; i < 260; i++)
+      for (int p = 0; p < PORTS; p++) begin
+        partner[p].queue_packet(i % ND);
+        source[p].push((p + 1) % 4, i % ND);
+      end
+    core_cycles(200);
+
+    // Reset during an APB read
+    released  = model.releases;
+    rx_before = partner[0].rx_packets;
+    fork
+      apb_transfer(1'b0, cycle_addr(0), '0, 4'h0, data, slverr, dropped);
+      begin
+        @(posedge apb_penable);
+        #0.3;
+        apb_presetn = 1'b0;
+      end
+    join
+    if (!dropped)
+      model.fail("the APB access survived the APB reset");
+    pclk_cycles(2);
+    for (int i = 0; i < 5; i++) begin
+      if (irq !== 1'b0)
+        model.fail($sformatf("irq is %b during the APB reset", irq));
+      pclk_cycles(1);
+    end
+    #4.1;
+    apb_presetn = 1'b1;
+    reg_check(REG_ID, ID_VALUE, "ID in the first access after the APB reset");
+    if (model.releases == released || partner[0].rx_packets == rx_before)
+      model.fail("traffic stopped during the APB reset");
+
+    reg_check(REG_DOM_ACTIVE, 32'(mirror_dom_active), "DOM_ACTIVE after the APB reset");
+    reg_check(REG_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE after the APB reset");
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[IRQ_LINK_DOWN + 3] !== 1'b1)
+      model.fail($sformatf("IRQ_STATUS %h lost the LINK_DOWN bit of port 3 in the APB reset", data));
+    wait_irq(1'b1, 6);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    wait_irq(1'b0, 6);
+    wait_quiet(3000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+  task automatic run_registers();
+    logic [11:0] unused [$];
+    logic [31:0] data;
+
+    start_up();
+
+    // Reset values
+    reg_check(REG_DOM_ACTIVE, 0, "DOM_ACTIVE");
+    reg_check(REG_LANE_MAP, LANE_MAP_RESET, "LANE_MAP");
+    reg_check(REG_MBIST, 0, "MBIST");
+    reg_check(REG_STATUS, 32'h0F, "STATUS");
+    reg_check(REG_IRQ_STATUS, 0, "IRQ_STATUS");
+    reg_check(REG_IRQ_ENABLE, 0, "IRQ_ENABLE");
+    reg_check(REG_SEQ_ERR, 0, "SEQ_ERR");
+    reg_check(REG_RELEASES, 0, "RELEASES");
+    for (int d = 0; d < ND; d++) begin
+      reg_check(expect_addr(d), 32'hF, $sformatf("EXPECT[%0d]", d));
+      reg_check(cycle_addr(d), 0, $sformatf("CYCLE[%0d]", d));
+    end
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 7; k++)
+        reg_check(count_addr(p, k), 0, $sformatf("COUNT[%0d][%0d]", p, k));
+
+    // Unlisted addresses and read-only registers
+    unused = '{12'h02C, 12'h03C, 12'h0FC, 12'h11C, 12'h17C, 12'h180, 12'h7F0, 12'hFFC, 12'h006};
+    if (ND < 16) begin
+      unused.push_back(expect_addr(ND));
+      unused.push_back(cycle_addr(ND));
+    end
+    foreach (unused[i]) begin
+      reg_read(unused[i], data, 1);
+      reg_write(unused[i], 32'hFFFF_FFFF);
+    end
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFF);
+    reg_write(REG_SEQ_ERR, 32'hFF);
+    reg_write(cycle_addr(3), 32'h1234);
+    reg_check(REG_ID, ID_VALUE, "ID after a write");
+    reg_check(cycle_addr(3), 0, "CYCLE[3] after a write");
+    reg_check(REG_STATUS, 32'h0F, "STATUS after a write");
+    for (int d = 0; d < ND; d++)
+      reg_check(expect_addr(d), 32'hF, $sformatf("EXPECT[%0d] after writes to unlisted addresses", d));
+    reg_check(REG_DOM_ACTIVE, 0, "DOM_ACTIVE after writes to unlisted addresses");
+
+    // Byte strobes and unused bits
+    reg_write(expect_addr(2), 32'hFFFF_FFF5, 4'b0000);
+    reg_check(expect_addr(2), 32'hF, "EXPECT[2] after a write without strobes");
+    reg_write(expect_addr(2), 32'hFFFF_FFF5, 4'b1110);
+    reg_check(expect_addr(2), 32'hF, "EXPECT[2] after a write to its upper bytes");
+    reg_write(expect_addr(2), 32'hFFFF_FFF5, 4'b0001);
+    reg_check(expect_addr(2), 32'h5, "EXPECT[2]");
+    reg_write(expect_addr(2), 32'hF);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_check(REG_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE with every bit written");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+
+    // LANE_MAP takes permutations only
+    reg_write(REG_LANE_MAP, 32'h0000_001B);
+    reg_check(REG_LANE_MAP, 32'h1B, "LANE_MAP");
+    reg_write(REG_LANE_MAP, 32'h0000_00E0);
+    reg_write(REG_LANE_MAP, 32'h0000_0055);
+    reg_check(REG_LANE_MAP, 32'h1B, "LANE_MAP after rejected writes");
+    reg_write(REG_LANE_MAP, 32'h0000_E400, 4'b0010);
+    reg_check(REG_LANE_MAP, 32'h1B, "LANE_MAP after a write to an unused byte");
+    reg_write(REG_LANE_MAP, LANE_MAP_RESET);
+
+    // PRESET rules
+    if (ND < 16)
+      reg_write(REG_PRESET, {16'd55, 12'h0, 4'(ND)});
+    set_domain(2, 4'hF, 4444);
+    reg_check(cycle_addr(2), 4444, "CYCLE[2] after a preset");
+    set_active(ND'(1) << 2);
+    reg_write(REG_PRESET, {16'd77, 12'h0, 4'd2});
+    reg_check(cycle_addr(2), 4444, "CYCLE[2] after a preset of an active domain");
+    set_active('0);
+
+    // Release order: round robin from domain 0 when all are ready
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'hF, 20 * d);
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 2; i++)
+        for (int d = 0; d < ND; d++)
+          partner[p].queue_packet(d);
+    core_cycles(100);
+    wait_quiet(600);
+    model.release_log.delete();
+    set_active('1);
+    wait_quiet(1000);
+    if (model.release_log.size() != 2 * ND)
+      model.fail($sformatf("%0d releases, %0d expected", model.release_log.size(), 2 * ND));
+    for (int i = 0; i < model.release_log.size(); i++)
+      if (model.release_log[i] != i % ND) begin
+        model.fail($sformatf("release %0d went to domain %0d, round robin gives %0d", i, model.release_log[i], i % ND));
+        break;
+      end
+    reg_check(REG_RELEASES, 2 * ND, "RELEASES");
+    reg_write(REG_RELEASES, 32'h1234);
+    reg_check(REG_RELEASES, 0, "RELEASES after a write");
+    reg_write(count_addr(2, COUNT_RX), 32'h55);
+    reg_check(count_addr(2, COUNT_RX), 0, "COUNT[2][0] after a write");
+    model.rx_count[2] = 0;
+
+    // A domain with no expected port is never released
+    set_active(~(ND'(1) << (ND - 1)));
+    reg_write(expect_addr(ND - 1), 32'h0);
+    set_active('1);
+    feed_partner(0, ND - 1, 1);
+    core_cycles(80);
+    set_active(~(ND'(1) << (ND - 1)));
+    reg_write(expect_addr(ND - 1), 32'h1);
+    set_active('1);
+    wait_quiet(400);
+
+    // Ports 1 to 3 missed that cycle: restart the domain on every device
+    set_active(~(ND'(1) << (ND - 1)));
+    set_domain(ND - 1, 4'hF, 700);
+    set_active('1);
+
+    // Interrupt enable, status and clear
+    partner[2].retrain();
+    link_downs[2]++;
+    core_cycles(30);
+    wait_links(4'hF, 1500);
+    reg_check(REG_IRQ_STATUS, 32'h1 << (IRQ_LINK_DOWN + 2), "IRQ_STATUS after partner 2 retrained");
+    wait_irq(1'b0, 4);
+    reg_write(REG_IRQ_ENABLE, 32'h1 << (IRQ_LINK_DOWN + 2));
+    wait_irq(1'b1, 6);
+    reg_write(REG_IRQ_STATUS, 32'h0);
+    reg_check(REG_IRQ_STATUS, 32'h1 << (IRQ_LINK_DOWN + 2), "IRQ_STATUS after writing zero");
+    reg_write(REG_IRQ_STATUS, 32'h1 << (IRQ_LINK_DOWN + 2));
+    reg_check(REG_IRQ_STATUS, 0, "IRQ_STATUS after clearing");
+    wait_irq(1'b0, 6);
+
+    // Another lane permutation with traffic
+    reg_write(REG_LANE_MAP, 32'h0000_004E);
+    for (int l = 0; l < LANES; l++)
+      sink[l].ready_percent = 70;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int d = 0; d < ND; d++)
+        feed_partner(p, d, 2);
+      feed_lane(p, 3 - p, p, 5);
+    end
+    wait_quiet(2000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: mbist
+  // ==========================================================================
+  task automatic run_mbist();
+    logic [31:0] data;
+    longint      started;
+
+    for (int p = 0; p < PORTS; p++)
+      partner[p].align_delay = 2;
+    start_up();
+    reg_check(REG_MBIST, 0, "MBIST before the test");
+    started = now;
+    reg_write(REG_MBIST, 32'h1);
+    data = '0;
+    while (!data[8] && now - started < 8000) begin
+      core_cycles(100);
+      reg_read(REG_MBIST, data);
+    end
+    $display("MBIST done after about %0d cycles, MBIST reads %h", now - started, data);
+    if (!data[8])
+      model.fail("MBIST not done after 8000 cycles");
+    if (data[15:12] != 4'b0)
+      model.fail($sformatf("MBIST reports a miscompare in ports %b", data[15:12]));
+
+    retrain_all();
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'hF, 3 * d);
+    set_active('1);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int d = 0; d < ND; d++)
+        feed_partner(p, d, 2);
+      feed_lane(p, p, p, 10);
+    end
+    wait_quiet(1500);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+  initial begin
+    #0.2;
+    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":      run_workload();
+      "latency":       run_latency();
+      "fabout_stall":  run_fabout_stall();
+      "credit":        run_credit();
+      "link_error":    run_link_error();
+      "partner_reset": run_partner_reset();
+      "core_reset":    run_core_reset();
+      "apb_reset":     run_apb_reset();
+      "registers":     run_registers();
+      "mbist":         run_mbist();
+      default:         model.fail($sformatf("unknown run %s", test_name));
+    endcase
+    $display("run %s ends at cycle %0d", test_name, now);
+    finish_run();
+  end
+
+endmodule

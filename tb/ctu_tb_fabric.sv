@@ -1,0 +1,157 @@
+// ============================================================================
+// ctu_tb_fabric.sv : fabric lane source and sink models
+// ============================================================================
+package ctu_tb_fabric;
+
+  import ctu_ref::*;
+
+  typedef struct {
+    int       port;
+    int       dom;
+    signals_t sig;
+  } fabric_packet_t;
+
+  // ==========================================================================
+  // fab_in lane: packets of four beats toward the CTU
+  // ==========================================================================
+  class fabric_source;
+
+    int             lane;
+    ctu_model       model;
+    ctu_random      rng;
+    fabric_packet_t queue [$];
+    int             index;
+    bit             valid;
+    beat_t          data;
+    int             gap_percent;
+    bit             paused;
+    int             accepted;
+    longint         stalled_since;
+
+    function new(int lane_index, ctu_model reference_model, ctu_random random);
+      lane          = lane_index;
+      model         = reference_model;
+      rng           = random;
+      index         = 0;
+      valid         = 0;
+      data          = '0;
+      gap_percent   = 0;
+      paused        = 0;
+      accepted      = 0;
+      stalled_since = -1;
+    endfunction
+
+    function void push(int port, int dom);
+      fabric_packet_t packet;
+      packet.port = port;
+      packet.dom  = dom;
+      packet.sig  = rng.signals();
+      queue.push_back(packet);
+    endfunction
+
+    function void flush();
+      queue.delete();
+      index = 0;
+      valid = 0;
+      data  = '0;
+      stalled_since = -1;
+    endfunction
+
+    function bit idle();
+      return queue.size() == 0 && !valid;
+    endfunction
+
+    // Drop every packet not yet offered; one already offered must complete
+    function void trim();
+      if (valid || index > 0)
+        queue = queue[0:0];
+      else
+        queue.delete();
+    endfunction
+
+    // ready of the cycle in which valid and data stood
+    function void step(logic ready, longint t);
+      if (valid && $isunknown(ready))
+        model.fail($sformatf("fab_in_ready[%0d] is unknown", lane));
+      if (valid && ready === 1'b1) begin
+        model.fab_in_beat(lane, data);
+        stalled_since = -1;
+        index++;
+        if (index == 4) begin
+          void'(queue.pop_front());
+          index = 0;
+          accepted++;
+        end
+      end else if (valid && stalled_since < 0) begin
+        stalled_since = t;
+      end
+
+      if (valid && ready !== 1'b1)
+        return;
+      if (queue.size() == 0 || (index == 0 && (paused || (gap_percent > 0 && rng.below(100) < gap_percent)))) begin
+        valid = 0;
+        data  = '0;
+        return;
+      end
+      valid = 1;
+      data  = fabric_beat(queue[0].sig, queue[0].dom, queue[0].port, index, 0, 1'b0);
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // fab_out lane: takes beats and hands them to the reference
+  // ==========================================================================
+  class fabric_sink;
+
+    int        lane;
+    ctu_model  model;
+    ctu_random rng;
+    int        ready_percent;
+    bit        held_low;
+    bit        ready;
+    bit        stalled;
+    beat_t     stalled_beat;
+    int        taken;
+
+    function new(int lane_index, ctu_model reference_model, ctu_random random);
+      lane          = lane_index;
+      model         = reference_model;
+      rng           = random;
+      ready_percent = 100;
+      held_low      = 0;
+      ready         = 0;
+      stalled       = 0;
+      stalled_beat  = '0;
+      taken         = 0;
+    endfunction
+
+    function void flush();
+      stalled = 0;
+    endfunction
+
+    function void step(logic valid, beat_t data);
+      if ($isunknown(valid)) begin
+        model.fail($sformatf("fab_out_valid[%0d] is unknown", lane));
+        return;
+      end
+      if (stalled && (valid !== 1'b1 || data !== stalled_beat))
+        model.fail($sformatf("fab_out lane %0d drops or changes a beat before it moves (held %s, now valid %b %s)",
+                             lane, beat_text(stalled_beat), valid, beat_text(data)));
+      if (valid && ready) begin
+        model.fab_out_beat(lane, data);
+        taken++;
+      end
+      stalled      = valid && !ready;
+      stalled_beat = data;
+      if (held_low)
+        ready = 0;
+      else if (ready_percent >= 100)
+        ready = 1;
+      else
+        ready = rng.below(100) < ready_percent;
+    endfunction
+
+  endclass
+
+endpackage
