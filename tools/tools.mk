@@ -43,6 +43,10 @@ CTS_TOOL_ARGS := -max_skew 30
 run_layout = CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
              $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
+# Flat timing across the levels, run from the project's root with the
+# settings of scripts/flat_timing.tcl in the environment.
+FLAT_TIMING = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit scripts/flat_timing.tcl
+
 # ----------------------------------------------------------------------------
 # Versions
 # ----------------------------------------------------------------------------
@@ -55,6 +59,14 @@ tool-versions:
 	@$(SIM_EXE) --version
 	@$(EQUIV_EXE) --version
 
-.PHONY: tool-versions
+# Every tool that the flow, the testbench and the checks call.
+tool-check:
+	@missing=0; \
+	for tool in make python3 $(SYNTH_EXE) $(LAYOUT_EXE) $(SIM_EXE) $(EQUIV_EXE) signoff verilator; do \
+	  command -v $$tool > /dev/null || { echo "tool-check: $$tool is not installed"; missing=1; }; \
+	done; \
+	exit $$missing
+
+.PHONY: tool-versions tool-check
 
 .DEFAULT_GOAL := $(including_goal)
