@@ -1,0 +1,341 @@
+# ============================================================================
+# Makefile : Incheon-CTU build, checks and continuous integration
+# ============================================================================
+
+.DEFAULT_GOAL := help
+
+# The flow include brings the tool include with it.
+include flow/flow.mk
+include flow/top.mk
+include tools/sim.mk
+include tools/equiv.mk
+
+ifneq ($(wildcard tb/bench.mk),)
+include tb/bench.mk
+endif
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+endif
+
+SIGNOFF     ?= signoff
+ALL_LEVELS  := ctu_port ctu_sched ctu
+CI_DIR      := $(BUILD)/ci
+comma       := ,
+
+# ----------------------------------------------------------------------------
+# Testbench and protocol models
+# ----------------------------------------------------------------------------
+ifneq ($(wildcard tb/bench.mk),)
+bench: bench-verilator bench-sim
+else
+bench:
+	@echo "bench: tb/bench.mk is missing" >&2; exit 1
+endif
+
+ifeq ($(wildcard model/model.mk),)
+model:
+	@echo "model: model/model.mk is missing" >&2; exit 1
+endif
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+# PARTIAL and OPEN exit 0; FAIL and ERROR do not, and the verdict is the
+# last line of the log.
+# $(call signoff_expect,CONFIG,ARGUMENTS,LOG,VERDICTS)
+signoff_expect = mkdir -p $(dir $(3)); \
+                 $(SIGNOFF) run $(1) $(2) -j $(THREADS) > $(3) 2>&1; status=$$?; \
+                 verdict=$$(grep '^SIGNOFF ' $(3) | tail -n 1 | cut -d' ' -f1-2); \
+                 echo "$(notdir $(basename $(1))): $${verdict:-no verdict} (exit $$status)"; \
+                 [ $$status -eq 0 ] && echo "$$verdict" | grep -q -x -E 'SIGNOFF ($(4))' \
+                 || { grep -E '^(FAIL|ERROR)|fail' $(3) | head -n 20; exit 1; }
+
+# Mutants join once the testbench passes.
+CI_FUNCTION_CHECKS ?= lock$(comma)design$(comma)bench
+
+ci-function-ctu:
+	@$(call signoff_expect,signoff/ctu.toml,--only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci/ctu,$(CI_DIR)/signoff-ctu.log,PARTIAL|OPEN)
+
+ci-function-%:
+	@$(call signoff_expect,signoff/$*.toml,--only lock$(comma)design --out $(BUILD)/signoff/ci/$*,$(CI_DIR)/signoff-$*.log,PARTIAL|OPEN)
+
+# Early runs judge constraints and taps on the placed partitions and on
+# the synthesized top.
+ci-early-ctu_port: $(BUILD)/ctu_port/placed.odb
+	@$(call signoff_expect,signoff/ctu_port.toml,--early $(BUILD)/ctu_port/placed.def,$(CI_DIR)/early-ctu_port.log,PARTIAL)
+
+ci-early-ctu_sched: $(BUILD)/ctu_sched/placed.odb
+	@$(call signoff_expect,signoff/ctu_sched.toml,--early $(BUILD)/ctu_sched/placed.def,$(CI_DIR)/early-ctu_sched.log,PARTIAL)
+
+ci-early-ctu: $(VIEW_FILES) $(TOP_BUILD)/synth.v
+	@$(call signoff_expect,signoff/ctu.toml,--early $(TOP_BUILD)/synth.v,$(CI_DIR)/early-ctu.log,PARTIAL)
+
+.PHONY: bench model ci-function-ctu ci-early-ctu_port ci-early-ctu_sched ci-early-ctu
+
+# ----------------------------------------------------------------------------
+# Flow checks on bad inputs
+# ----------------------------------------------------------------------------
+# Each case loads the placed port with one defect, runs the stage checks
+# and must be refused for its own reason.
+FLOW_BAD      := tests/cases/flow_bad
+FLOW_BAD_DIR  := $(BUILD)/flow_bad
+FLOW_BAD_CASE  = $(call LAYOUT_ENV,ctu_port) BUILD_DIR=$(FLOW_BAD_DIR)/$(1) FLOW_DIR=flow \
+                 LEVEL_DB=$(BUILD)/ctu_port/placed.odb SDC_FILE=$(2) DEFECT=$(3)
+
+# $(call flow_bad,NAME,SDC,DEFECT,FAULT)
+flow_bad = mkdir -p $(FLOW_BAD_DIR)/$(1); \
+           if $(call FLOW_BAD_CASE,$(1),$(2),$(3)) \
+              $(call run_layout,tests/check_flow_case.tcl,$(FLOW_BAD_DIR)/$(1)/checks.log); then \
+             echo "check-flow-bad: $(1) was not refused"; exit 1; \
+           fi; \
+           grep -m 1 -E '$(4)' $(FLOW_BAD_DIR)/$(1)/checks_placed.log \
+             | sed 's/^/check-flow-bad: $(1) refused: /' | grep . \
+             || { echo "check-flow-bad: $(1) refused, but not for '$(4)'"; exit 1; }
+
+check-flow-bad: $(BUILD)/ctu_port/placed.odb
+	@$(call flow_bad,misspelled_port,$(FLOW_BAD)/misspelled_port.sdc,,^sdc: .*not found)
+	@$(call flow_bad,unconstrained_output,$(FLOW_BAD)/unconstrained_output.sdc,,^timing: .*unconstrained.*mbist_fail)
+	@$(call flow_bad,macro_overlap,constraints/ctu_port.sdc,$(FLOW_BAD)/macro_overlap.tcl,^macro: .* overlaps )
+	@$(call flow_bad,open_supply,constraints/ctu_port.sdc,$(FLOW_BAD)/open_supply.tcl,^supply: .*VDD is not on a POWER net)
+
+.PHONY: check-flow-bad
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+# The platform models only the RVT cells. The other flavours share their
+# functions and pins, so a copy of each netlist is renamed to RVT.
+SCAN_DIR        := $(BUILD)/scan
+SCAN_STAGE      ?= placed
+STDCELL_MODELS  := $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
+MACRO_MODELS    := rtl/macros/fakeregfile_128x64.sv
+
+scan_clocks_ctu_port  := core_clk
+scan_clocks_ctu_sched := core_clk
+scan_clocks_ctu       := core_clk apb_pclk
+
+scan_netlists_ctu_port  := $(SCAN_DIR)/ctu_port/netlist.v
+scan_netlists_ctu_sched := $(SCAN_DIR)/ctu_sched/netlist.v
+scan_netlists_ctu       := $(SCAN_DIR)/ctu/netlist.v $(scan_netlists_ctu_port) $(scan_netlists_ctu_sched)
+
+define scan_netlist_rule
+$(SCAN_DIR)/$(1)/netlist.v: $(BUILD)/$(1)/$(SCAN_STAGE).odb
+	@mkdir -p $$(@D)
+	@LEVEL_DB=$$< NETLIST=$$@.layout $$(call run_layout,scripts/write_netlist.tcl,$$(@D)/netlist.log)
+	@sed -e 's/_ASAP7_75t_SL\b/_ASAP7_75t_R/g' -e 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' $$@.layout > $$@
+	@rm -f $$@.layout
+endef
+$(foreach level,$(ALL_LEVELS),$(eval $(call scan_netlist_rule,$(level))))
+
+# $(call scan_shift,LEVEL,CHAINS,FOLDER)
+scan_shift = mkdir -p $(3); \
+             python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/$(1)/netlist.v --top $(1) --chains $(2) \
+               $(addprefix --clock ,$(scan_clocks_$(1))) --out $(3)/scan_shift_tb.sv && \
+             printf '%s\n' $(scan_netlists_$(1)) $(STDCELL_MODELS) $(MACRO_MODELS) $(3)/scan_shift_tb.sv > $(3)/files.f && \
+             { $(call run_netlist_sim,$(3)/files.f,scan_shift_tb,) > $(3)/sim.log 2>&1; status=$$?; \
+               grep '^scan_shift:' $(3)/sim.log; [ $$status -eq 0 ] && grep -q 'chains shift$$' $(3)/sim.log; }
+
+.SECONDEXPANSION:
+check-scan-shift-%: $$(scan_netlists_$$*)
+	@$(call scan_shift,$*,$(BUILD)/$*/scan_chains.txt,$(SCAN_DIR)/$*)
+
+check-scan-shift: $(addprefix check-scan-shift-,$(ALL_LEVELS))
+
+check-scan-shift-bad: $(scan_netlists_ctu_port)
+	@if ( $(call scan_shift,ctu_port,tests/cases/scan_shift_bad/scan_chains.txt,$(SCAN_DIR)/bad) ); then \
+	  echo "check-scan-shift-bad: the stale chain list was not refused"; exit 1; \
+	fi
+	@grep -q 'chains failed' $(SCAN_DIR)/bad/sim.log
+
+.PHONY: check-scan-shift check-scan-shift-bad
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+RESET_X_DIR := $(BUILD)/reset_x
+
+$(RESET_X_DIR)/files.f: $(RTL_FILES) $(MACRO_MODELS) tests/reset_x_tb.sv
+	@mkdir -p $(@D)
+	@printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) \
+	  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tests/reset_x_tb.sv > $@
+
+# $(call reset_x,PLUSARGS,LOG)
+reset_x = $(call run_sim,$(RESET_X_DIR)/files.f,reset_x_tb,1,$(1)) > $(2) 2>&1; status=$$?; \
+          grep '^reset_x:' $(2) | tail -n 6; [ $$status -eq 0 ] && grep -q 'known in all' $(2)
+
+check-reset-x: $(RESET_X_DIR)/files.f
+	@$(call reset_x,,$(RESET_X_DIR)/run.log)
+
+check-reset-x-bad: $(RESET_X_DIR)/files.f
+	@if ( $(call reset_x,-f tests/cases/reset_x_bad/plusargs.f,$(RESET_X_DIR)/bad.log) ); then \
+	  echo "check-reset-x-bad: the run without reset was not refused"; exit 1; \
+	fi
+	@grep -q 'control outputs unknown' $(RESET_X_DIR)/bad.log
+
+.PHONY: check-reset-x check-reset-x-bad
+
+# ----------------------------------------------------------------------------
+# Targets across the levels
+# ----------------------------------------------------------------------------
+TARGETS_REPORT := python3 scripts/targets_report.py
+
+check-targets:
+	$(TARGETS_REPORT) --build $(BUILD)
+
+# The bad case adds up to 3.3% of drop and misses the port rate and the
+# enable latency.
+check-targets-bad:
+	@mkdir -p $(BUILD)/targets
+	@! $(TARGETS_REPORT) --build $(BUILD) --signoff tests/cases/targets_bad/signoff \
+	  --bench-log tests/cases/targets_bad/workload.log > $(BUILD)/targets/bad.log
+	@grep -E 'IR drop, partition and top .* MISS' $(BUILD)/targets/bad.log
+	@grep -E 'bench port_gbps .* MISS' $(BUILD)/targets/bad.log
+	@grep -E 'bench enable_latency_cycles .* MISS' $(BUILD)/targets/bad.log
+
+.PHONY: check-targets check-targets-bad
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Each step runs in a make of its own, so one failure does not hide the
+# others. The summary line is read by the CI runner.
+CI_STEPS := ci-function-ctu ci-function-ctu_port ci-function-ctu_sched \
+            ctu_port-place ctu_sched-place check-flow-bad \
+            equiv-ctu_port equiv-ctu_sched \
+            ci-early-ctu_port ci-early-ctu_sched ci-early-ctu \
+            check-floorplan check-floorplan-bad \
+            check-scan-shift-ctu_port check-scan-shift-ctu_sched check-scan-shift-bad \
+            check-reset-x check-reset-x-bad
+
+# $(call run_steps,FOLDER,STEPS)
+run_steps = mkdir -p $(1); : > $(1)/steps.txt; passed=0; failed=0; \
+            for step in $(2); do \
+              start=$$(date +%s); \
+              if $(MAKE) --no-print-directory $$step > $(1)/$$step.log 2>&1; then \
+                verdict=PASS; passed=$$((passed + 1)); \
+              else \
+                verdict=FAIL; failed=$$((failed + 1)); \
+              fi; \
+              printf '%-28s %s %6d s\n' $$step $$verdict $$(( $$(date +%s) - start )) | tee -a $(1)/steps.txt; \
+              [ $$verdict = PASS ] || tail -n 20 $(1)/$$step.log | sed 's/^/    /'; \
+            done; \
+            echo "$$passed passed, $$failed failed" | tee -a $(1)/steps.txt; \
+            [ $$failed -eq 0 ]
+
+ci:
+	@$(call run_steps,$(CI_DIR),$(CI_STEPS))
+
+.PHONY: ci
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+# Every level is built to the files that its configuration names, then
+# judged one after the other, partitions first, because the top's levels
+# check needs their verdicts. ECO configurations follow once they exist.
+SIGNOFF_DIR     := $(BUILD)/signoff-all
+SIGNOFF_CONFIGS := $(addprefix signoff/,$(addsuffix .toml,$(ALL_LEVELS))) \
+                   $(sort $(wildcard signoff/*_eco.toml))
+
+# The files of a configuration's [files] table.
+signoff_files = $(shell python3 -c 'import sys, tomllib; \
+                  files = tomllib.load(open(sys.argv[1], "rb")).get("files", {}); \
+                  print(" ".join(files.values()))' $(1))
+
+SIGNOFF_BUILD := $(sort $(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_files,$(config))) \
+                        $(VIEW_FILES))
+
+signoff-build: $(SIGNOFF_BUILD)
+
+signoff-run-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+
+SIGNOFF_STEPS := signoff-build $(patsubst signoff/%.toml,signoff-run-%,$(SIGNOFF_CONFIGS)) \
+                 check-floorplan check-scan-shift check-reset-x check-targets
+
+signoff:
+	@$(call run_steps,$(SIGNOFF_DIR),$(SIGNOFF_STEPS))
+
+.PHONY: signoff signoff-build
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Views come from each level's final database and the sign-off run on it,
+# which writes the final netlist and the extracted parasitics. The flow's
+# own partition views are built as well.
+HANDOFF        := $(BUILD)/handoff
+HANDOFF_STAGE  ?= final
+HANDOFF_CORNER := SS TT FF
+
+handoff_files = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
+                $(HANDOFF)/$(1)/$(1).sdc $(HANDOFF)/$(1)/spef.done \
+                $(foreach corner,$(HANDOFF_CORNER),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
+
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/$(HANDOFF_STAGE).gds
+	@mkdir -p $$(@D) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/signoff/$(1)/report.json
+	@mkdir -p $$(@D) && cp $(BUILD)/signoff/$(1)/layout/final.v $$@
+
+$(HANDOFF)/$(1)/spef.done: $(BUILD)/signoff/$(1)/report.json
+	@mkdir -p $$(@D)
+	@ls $(BUILD)/signoff/$(1)/parasitics/*.spef > /dev/null
+	@for spef in $(BUILD)/signoff/$(1)/parasitics/*.spef; do cp $$$$spef $$(@D)/$(1)_$$$$(basename $$$$spef); done
+	@touch $$@
+
+$(HANDOFF)/$(1)/$(1).sdc: constraints/$(1).sdc
+	@mkdir -p $$(@D) && cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/$(HANDOFF_STAGE).odb flow/ctu/views.tcl
+	@mkdir -p $$(@D)
+	@PARTITION=$(1) PARTITION_DB=$$< VIEWS_DIR=$$(@D) VIEW=lef \
+	  $$(call run_layout,flow/ctu/views.tcl,$$(@D)/$(1)_lef.log)
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(HANDOFF_STAGE).odb $(VIEWS)/$(1).sdc $(BUILD)/signoff/$(1)/report.json
+	@mkdir -p $$(@D)
+	@PARTITION=$(1) PARTITION_DB=$$< VIEWS_DIR=$$(@D) VIEW=lib CORNER=$$* VIEW_SDC=$(VIEWS)/$(1).sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func CORNER_LIBS="$$(call corner_libs,$$*)" \
+	  PARTITION_SPEF=$$(firstword $$(wildcard $(BUILD)/signoff/$(1)/parasitics/*$$**.spef)) \
+	  $$(call run_layout,flow/ctu/views.tcl,$$(@D)/$(1)_$$*.log)
+endef
+$(foreach level,$(ALL_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+HANDOFF_FILES := $(foreach level,$(ALL_LEVELS),$(call handoff_files,$(level)))
+
+handoff: $(HANDOFF_FILES)
+
+# The flow's views target also serves the top's floorplan, so the hand-off
+# joins it only when views is asked for by name.
+ifneq ($(filter views,$(MAKECMDGOALS)),)
+views: handoff
+endif
+
+.PHONY: handoff
+
+# ----------------------------------------------------------------------------
+# Help
+# ----------------------------------------------------------------------------
+help:
+	@echo "Incheon-CTU make targets"
+	@echo ""
+	@echo "  ci                  checks of every landing, with a pass and fail count"
+	@echo "  signoff             every level to GDS, sign-off of each level and the own checks"
+	@echo "  views               hand-off views of every level in $(HANDOFF)"
+	@echo "  bench               testbench runs in Verilator and in the four-state simulator"
+	@echo "  model               protocol model checks"
+	@echo ""
+	@echo "  ctu_port-place      partition flow to placement (also -synth, -floorplan, -cts)"
+	@echo "  top-synth           top-level synthesis on the partition views (also top-place)"
+	@echo "  equiv-LEVEL         equivalence of a placed partition with its RTL"
+	@echo ""
+	@echo "  check-floorplan     placed partitions against the floorplan and scan plan"
+	@echo "  check-scan-shift    shift through every scan chain of each level"
+	@echo "  check-reset-x       control outputs known after reset, in four states"
+	@echo "  check-targets       targets across the levels"
+	@echo "  check-flow-bad      each stage check refuses its bad input (also the other -bad targets)"
+	@echo ""
+	@echo "  tool-versions       versions of the implementation tools"
+
+.PHONY: help

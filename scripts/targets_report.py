@@ -1,0 +1,247 @@
+#!/usr/bin/env python3
+# ============================================================================
+# targets_report.py : targets across the levels of the hierarchy
+# ============================================================================
+"""Hold the levels to the targets that sign-off does not measure across them."""
+
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import read_def, read_lef_sizes  # noqa: E402
+
+PORT_COPIES = 4
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+
+# Utilization targets hold within one point either way.
+UTILIZATION = {"ctu_port": 54.0, "ctu_sched": 52.0}
+UTILIZATION_BAND = 1.0
+CHANNEL_MAX_UM = 10.0
+SLVT_MAX_PCT = 25.0
+CELLS_MAX = 112000
+IR_DROP_MAX_PCT = 3.0
+BENCH = [("port_gbps", "min", 112.0), ("enable_latency_cycles", "max", 13.0),
+         ("credit_latency_cycles", "max", 10.0)]
+
+
+class Report:
+    def __init__(self):
+        self.rows = []
+
+    def add(self, target, figure, limit, passed):
+        self.rows.append((target, figure, limit, "pass" if passed else "MISS"))
+
+    def missing(self, target, limit, why):
+        self.rows.append((target, f"missing: {why}", limit, "MISS"))
+
+    def print(self):
+        widths = [max(len(str(row[column])) for row in self.rows + [("Target", "Figure", "Limit", "")])
+                  for column in range(4)]
+        line = "  ".join("=" * width for width in widths)
+        print(line)
+        print("  ".join(title.ljust(width) for title, width in zip(("Target", "Figure", "Limit", ""), widths)))
+        print(line)
+        for row in self.rows:
+            print("  ".join(str(value).ljust(width) for value, width in zip(row, widths)))
+        print(line)
+        misses = sum(1 for row in self.rows if row[3] == "MISS")
+        print(f"targets_report: {len(self.rows) - misses} met, {misses} missed")
+        return misses
+
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+def latest(build, level, names):
+    for name in names:
+        path = os.path.join(build, level, name)
+        if os.path.exists(path):
+            return path
+    return None
+
+
+def signoff_figures(folder, level):
+    path = os.path.join(folder, level, "report.json")
+    if not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        return json.load(handle).get("figures", {})
+
+
+def lef_files(build, level):
+    settings = os.path.join(build, level, "settings.json")
+    if os.path.exists(settings):
+        with open(settings) as handle:
+            return json.load(handle)["lefs"]
+    lefs = glob.glob(os.path.join(build, "views", "*.lef"))
+    flow = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    lefs += glob.glob(os.path.join(flow, "platforms", "asap7", "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
+    lefs += glob.glob(os.path.join(flow, "platforms", "asap7", "lef", "fakeregfile_128x64.lef"))
+    return lefs
+
+
+def cell_counts(design):
+    counts = {"R": 0, "L": 0, "SL": 0, "other": 0}
+    for master, _ in design["components"].values():
+        if master.startswith(PHYSICAL):
+            continue
+        match = re.search(r"_ASAP7_75t_(R|L|SL)$", master)
+        counts[match.group(1) if match else "other"] += 1
+    return counts
+
+
+def utilization(design, sizes):
+    rows = design["rows"]
+    row_height = sizes.get("TAPCELL_ASAP7_75t_R", (0, 0.27))[1]
+    low_x = min(row[0] for row in rows)
+    high_x = max(row[0] + row[2] for row in rows)
+    core = (high_x - low_x) * (max(row[1] for row in rows) + row_height - min(row[1] for row in rows))
+    used = sum(sizes[master][0] * sizes[master][1] for master, _ in design["components"].values()
+               if master in sizes and not master.startswith(("FILLER", "DECAP")))
+    return 100.0 * used / core
+
+
+def channels(design, sizes, partitions):
+    """Widest gap between neighbouring partitions that face each other."""
+    boxes = []
+    for master, location in design["components"].values():
+        if master in partitions and location:
+            width, height = sizes[master]
+            if location[2] in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            boxes.append((location[0], location[1], location[0] + width, location[1] + height))
+    gaps = []
+    for first in boxes:
+        for second in boxes:
+            if first is second:
+                continue
+            if first[2] <= second[0] and min(first[3], second[3]) > max(first[1], second[1]):
+                between = [box for box in boxes if box[0] >= first[2] and box[2] <= second[0]
+                           and min(box[3], first[3]) > max(box[1], first[1])]
+                if not between:
+                    gaps.append(second[0] - first[2])
+            if first[3] <= second[1] and min(first[2], second[2]) > max(first[0], second[0]):
+                between = [box for box in boxes if box[1] >= first[3] and box[3] <= second[1]
+                           and min(box[2], first[2]) > max(box[0], first[0])]
+                if not between:
+                    gaps.append(second[1] - first[3])
+    return len(boxes), gaps
+
+
+def bench_figures(paths):
+    figures = {}
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^FIGURE (\w+) (-?[\d.]+)", line)
+                if match and match.group(1) not in figures:
+                    figures[match.group(1)] = float(match.group(2))
+    return figures
+
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--signoff", help="folder of the whole sign-off runs (default BUILD/signoff)")
+    parser.add_argument("--bench-log", action="append",
+                        help="testbench log with FIGURE lines (default: the workload and latency runs)")
+    args = parser.parse_args()
+
+    build = args.build
+    signoff = args.signoff or os.path.join(build, "signoff")
+    report = Report()
+    designs = {}
+
+    for level in ("ctu_port", "ctu_sched", "ctu"):
+        path = latest(build, level, ("final.def", "cts.def", "placed.def"))
+        if path:
+            designs[level] = (path, read_def(path), read_lef_sizes(lef_files(build, level)))
+
+    # Utilization of the partitions
+    for level, target in UTILIZATION.items():
+        limit = f"{target:.0f}% +/- {UTILIZATION_BAND:.0f}"
+        figures = signoff_figures(signoff, level)
+        if figures and "utilisation_pct" in figures:
+            value = float(figures["utilisation_pct"])
+        elif level in designs:
+            value = utilization(designs[level][1], designs[level][2])
+        else:
+            report.missing(f"{level} utilization", limit, "no layout")
+            continue
+        report.add(f"{level} utilization", f"{value:.1f}%", limit, abs(value - target) <= UTILIZATION_BAND)
+
+    # Channels at the top
+    if "ctu" in designs:
+        path, design, sizes = designs["ctu"]
+        count, gaps = channels(design, sizes, {"ctu_port", "ctu_sched"})
+        if count < PORT_COPIES + 1 or not gaps:
+            report.missing("channel width", f"<= {CHANNEL_MAX_UM:.0f} um", f"{count} partitions in {path}")
+        else:
+            report.add("channel width", f"{max(gaps):.2f} um", f"<= {CHANNEL_MAX_UM:.0f} um",
+                       max(gaps) <= CHANNEL_MAX_UM)
+    else:
+        report.missing("channel width", f"<= {CHANNEL_MAX_UM:.0f} um", "no top layout")
+
+    # SLVT share and placed cells
+    copies = {"ctu_port": PORT_COPIES, "ctu_sched": 1, "ctu": 1}
+    total = {"R": 0, "L": 0, "SL": 0, "other": 0}
+    complete = True
+    for level in copies:
+        if level not in designs:
+            report.missing(f"{level} SLVT share", f"<= {SLVT_MAX_PCT:.0f}%", "no layout")
+            complete = False
+            continue
+        counts = cell_counts(designs[level][1])
+        cells = sum(counts.values())
+        share = 100.0 * counts["SL"] / cells if cells else 100.0
+        report.add(f"{level} SLVT share", f"{share:.1f}% of {cells}", f"<= {SLVT_MAX_PCT:.0f}%",
+                   share <= SLVT_MAX_PCT)
+        for key in total:
+            total[key] += copies[level] * counts[key]
+    if complete:
+        cells = sum(total.values())
+        share = 100.0 * total["SL"] / cells
+        report.add("SLVT share, all levels", f"{share:.1f}%", f"<= {SLVT_MAX_PCT:.0f}%", share <= SLVT_MAX_PCT)
+        report.add("placed cells, all levels", f"{cells}", f"<= {CELLS_MAX}", cells <= CELLS_MAX)
+    else:
+        report.missing("placed cells, all levels", f"<= {CELLS_MAX}", "a level has no layout")
+
+    # IR drop, partition and top added
+    drops = {}
+    for level in copies:
+        figures = signoff_figures(signoff, level)
+        if figures is None or "ir_drop_pct" not in figures:
+            report.missing(f"{level} IR drop", "", f"no ir_drop_pct in {os.path.join(signoff, level)}")
+        else:
+            drops[level] = float(figures["ir_drop_pct"])
+            report.add(f"{level} IR drop", f"{drops[level]:.2f}%", "", True)
+    if len(drops) == len(copies):
+        worst = max(drops["ctu_port"], drops["ctu_sched"]) + drops["ctu"]
+        report.add("IR drop, partition and top", f"{worst:.2f}%", f"<= {IR_DROP_MAX_PCT:.0f}%",
+                   worst <= IR_DROP_MAX_PCT)
+    else:
+        report.missing("IR drop, partition and top", f"<= {IR_DROP_MAX_PCT:.0f}%", "a level has no drop")
+
+    # Throughput and latency from the testbench
+    logs = args.bench_log or sorted(glob.glob(os.path.join(build, "bench", "verilator", "*.log")))
+    figures = bench_figures(logs)
+    for name, bound, value in BENCH:
+        limit = f"{'>=' if bound == 'min' else '<='} {value:g}"
+        if name not in figures:
+            report.missing(f"bench {name}", limit, "no FIGURE line")
+        else:
+            met = figures[name] >= value if bound == "min" else figures[name] <= value
+            report.add(f"bench {name}", f"{figures[name]:g}", limit, met)
+
+    return 1 if report.print() else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

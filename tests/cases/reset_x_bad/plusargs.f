@@ -1,0 +1,2 @@
+# Both resets stay released from time zero.
++reset_ns=0
