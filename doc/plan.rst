@@ -73,3 +73,117 @@ the PHY pins 4 cycles after the enable with the transmitter idle, and at
 most 7 while a packet is leaving, against the limit of 10. No stage may be
 added between ``holds``, the decision and the pop, because these latencies
 size the credit pools of the whole prototyping system.
+
+The units are described in documents of their own: "Incheon-CTU receive
+front end", "Receive queue and MBIST units", "Incheon-CTU transmit, credits
+and port top", "Scheduler partition units" and "Incheon-CTU hub and top".
+
+4. Sizing
+=========
+
+``NUM_DOMAINS`` is 4. It was chosen after the first synthesis and
+placement of both partitions at 4, 6 and 8 domains as the value whose placed
+count over all levels comes nearest 112,000 (run record "Sizing run: choice
+of NUM_DOMAINS"). Each port then keeps 16 slots of four entries for each
+domain.
+
+5. Floorplan
+============
+
+The die is a strip of about 5:1 between the PHY row to the south and the
+fabric to the north. From west to east it holds ``u_port0``, ``u_port1``, the
+middle column, ``u_port2`` and ``u_port3``. The middle column holds the
+scheduler under the fabric pins and the hub beneath it. ``u_port2`` and
+``u_port3`` are mirrored about the vertical axis, so every port faces the
+middle column with its scheduler and hub interface. Channels are 6 um
+between partitions and at the die edges, and 3 um between the scheduler and
+the hub.
+
+The partition outlines follow from the 5:1 strip and the utilization
+targets. With the port's area ``Ap`` (cells, taps and macros at 54%), the
+middle column's area ``Am`` (scheduler at 52% and the hub) and a port
+height ``h``, the strip is ``4 Ap / h + Am / h + 36`` um wide and ``h + 12``
+um high, and the 5:1 ratio gives ``h`` of about 92.9 um. The measured
+outlines are given in "Partition budgets and floorplans" and "Incheon-CTU
+top-level floorplan", with the macro arrangement, pins and power grids of
+each level.
+
+6. Clocks, resets and test
+==========================
+
+``core_clk`` enters on the west edge and runs as a trunk to a root buffer in
+the hub region. A tree balanced to each partition's clock pin plus that
+partition's own insertion delay reaches the five partitions and the hub's
+registers. The scheduler's insertion delay is matched to the port's within
+10 ps, so that paths between partitions see less than 20 ps of skew in flat
+timing. ``apb_pclk`` reaches only the hub.
+
+``core_rst_n`` is synchronized in the hub with asynchronous assertion and
+leaves it as a register output, which each partition registers again and
+uses as a synchronous reset. ``apb_presetn`` is synchronized for the APB
+slave alone. In ``test_mode`` both synchronizers pass the raw pin, so scan
+controls the resets. Registers have synchronous resets because ASAP7 has no
+scan flop with an asynchronous reset, and datapath registers have none.
+
+Scan is full and mux-D. Each partition has four chains, and the hub two on
+``core_clk`` and one on ``apb_pclk``, so the top has 23. No chain mixes
+clocks or ends on a synchronizer's first stage. Flops are swapped for scan
+flops after the floorplan and stitched by location after global placement.
+Clock gates are ASAP7 ICG cells with their test enable on ``scan_en``.
+
+7. Power
+========
+
+The supplies are VDD and VSS at 0.7 V typical. A partition's grid uses M1 and
+M2 rails and M3 to M5 straps, and its M5 straps are its supply pins. The top
+joins them through M6 and M7 from an M8 and M9 mesh, which is fed at the
+bump sites. The static drop limit of 3% per rail is shared out as 0.5% inside
+each partition and 2.5% at the top, because the drops of the levels add. The
+queue macros are taken at 3 mW each.
+
+8. Timing budgets
+=================
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS, TT and FF
+for hold, with 5% OCV, 30 ps setup and 8 ps hold uncertainty and a 10%
+derate on the macros, whose Liberty view is typical only. The port delays
+at the die pins are PHY 350 ps, fabric 450 ps, ``dom_en`` 550 ps output,
+APB 5 ns and scan ports 40% of their clock. A cycle between partitions is
+shared as 20% in the launching partition, 20% of top-level wire and 60% in
+the capturing partition. The release decision has a budget of its own, as
+follows.
+
+======================================================  ===========
+Segment                                                 Budget (ps)
+======================================================  ===========
+``holds`` register and output buffer in the port        120
+Wire from the farthest port to the scheduler            110
+Compare, round-robin pick and setup in the scheduler    640
+Uncertainty, OCV on data and clock, partition skew      130
+======================================================  ===========
+
+The scheduler's SDC therefore gives ``port_holds`` an input delay of 230 ps,
+and the port's gives ``holds`` an output delay of 880 ps. The derivation of
+every partition budget is in "Partition budgets and floorplans".
+
+9. ECO readiness
+================
+
+A cluster of 30 spare gates, tied off and held with dont_touch, stands in
+each bank channel of the port beside the bank's MBIST data generator, and
+one in the scheduler. The data generator's background is one expression of
+the address in ``ctu_mbist_bank``, so an address scramble changes one line.
+Each partition flow ends with a scripted ECO stage on the routed database.
+
+10. Verification
+================
+
+The specification and a reference model in SystemVerilog came before the
+RTL. The self-checking top-level testbench is written from the
+specification, with link partner models, fabric models and an APB master.
+Its workload run measures the throughput of every port in both directions
+and gives the activity for power. A separate uncontended run measures the
+enable and credit latencies. Two protocol models in Murphi check the credit
+and release protocol (``make model``). The runs and their cover of the
+review findings are listed in "Incheon-CTU top-level testbench" and
+"Incheon-CTU design review".
