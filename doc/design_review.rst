@@ -11,7 +11,9 @@ Incheon-CTU design review
 
 The plan was reviewed before design work from the requirements and the plan
 alone (DR), and a second review of the plan brought further cases (R-1 to
-R-6). Cases R-7 to R-9 came up while the RTL was written. The findings are
+R-6). Cases R-7 to R-9 came up while the RTL was written. The changes that
+these fixes made to the architecture were reviewed again in the same way,
+from the requirements and the plan alone (C-1 to C-12). The findings are
 listed in the table below with their fixes and the test or run that covers
 each one. Test names are the testbench runs (``+test=NAME``) of
 the Incheon-CTU testbench, and model names the protocol models under
@@ -131,12 +133,75 @@ the Incheon-CTU testbench, and model names the protocol models under
      - The receive check and the queue handled a preset one cycle apart, so a packet could be checked against one cycle and discarded by the other.
      - Both act in the preset's own cycle; a packet checked in that cycle is checked against the preset cycle and kept.
      - ``partner_reset``, ``credit``
+   * - C-1
+     - High
+     - Cycles of one domain for one port sent on two ``fab_in`` lanes could be granted out of order and stamped with swapped cycle numbers.
+     - Specified that one domain's cycles for one port come in cycle order on one lane. No check in the design, because a beat carries no cycle number on ``fab_in``.
+     - none; listed as an open point
+   * - C-2
+     - High
+     - At a restart, a packet waiting for credits in a lane buffer or staging was sent after the preset with an old cycle, either released as the new cycle or halting the domain again.
+     - Restart procedure with two presets: the first frees every slot so stale packets drain and are dropped by the sequence check with their credits returned, the second sets the start cycle. The preset's effect cycle is specified.
+     - ``partner_reset`` (preset and restart); the two-preset drain is not run
+   * - C-3
+     - High
+     - A port could go Up after two ``ack = 1`` flits, so the partner got two at most, and one bit error hung the link in Ack.
+     - A port stays in Ack for 16 cycles and goes Up only after accepting ``ack = 1`` training there.
+     - every run trains all four links
+   * - C-4
+     - High
+     - A slot popped but not yet read when a partner reset flushed the queue either returned a credit to the new link or blocked the delivery wait for good.
+     - The popped slot is still read and delivered, and its freeing returns no credit; specified in section 4.1.
+     - not run: no run resets a partner while a popped slot waits for ``fab_out``
+   * - C-5
+     - High
+     - Packets granted before a reload could leave after it without a credit of the new link.
+     - In Down and Ack the port shows no credit and drops staged packets; specified in section 4.1.
+     - ``partner_reset`` and ``link_error`` retrain with traffic running; a grant in the reload cycle is not aimed at
+   * - C-6
+     - Medium
+     - The specification still stated 8 domains while the build has 4.
+     - Section 1 states 4 domains, chosen for size as the plan requires.
+     - ``registers`` (``ID``)
+   * - C-7
+     - Medium
+     - With 16 slots a domain, a count modulo 16 could wrap unseen if a return waited behind others.
+     - Returns wait in arrival order, one per domain, so fewer than 16 slots are freed between two returns; a discard of 16 is returned as 15 and 1. Specified in section 3.3.
+     - ``partner_reset`` (preset of held slots); a discard of 16 is not run
+   * - C-8
+     - Medium
+     - The pin budgets did not say that they count from the registers' mean clock arrival, about 0.6 ns after the pin at SS.
+     - Section 9 states the reference and the insertion delay.
+     - sign-off ``sdc`` and ``clocks``
+   * - C-9
+     - Medium
+     - With one domain streaming on one port, the delivery wait limits it to one release in 7 cycles, so its latency grows beyond 13 cycles and its port runs at 64 Gb/s.
+     - None in the design: the delivery wait is the fix of R-1. Section 5.4 defines the uncontended latency with the previous release delivered and states the 7-cycle release period; full rate needs two or more domains on a port.
+     - ``latency`` (one domain at a time), ``workload``
+   * - C-10
+     - Medium
+     - A preset racing a packet of its domain had no outcome at the pins.
+     - The preset takes effect before its write completes, and no packet of the domain may be in flight then; otherwise either outcome is allowed.
+     - not run: the race is excluded by the procedure
+   * - C-11
+     - Medium
+     - The measured utilizations (57.6% and 54.5% after the clock tree) and the documents' outline figures did not match the targets.
+     - Outlines re-derived from the routed cell area; see the floorplan documents.
+     - ``check-floorplan``, ``scripts/targets_report.py``
+   * - C-12
+     - Low
+     - A packet whose beats came with gaps held its port and delayed other lanes, and the transmit latency counted from beat 0 did not hold.
+     - The latency counts from beat 3, and the fabric should send a packet's beats on consecutive cycles.
+     - ``credit`` (header within five cycles of beat 3)
 
 2. Open points
 ==============
 
 The cases below are known and not closed by the design.
 
+- Cycles of one domain for one port that the fabric sends on two lanes can
+  be stamped out of order (C-1). The fabric must keep them on one lane.
+- The two-preset restart of C-2 is specified but not run in the testbench.
 - A ``fab_in`` packet for a domain at or above ``NUM_DOMAINS`` is never
   granted and stalls its lane until a core reset. The specification forbids
   it, and no test sends one.

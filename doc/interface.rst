@@ -18,10 +18,10 @@ moves one packet of 448 signal bits every four cycles in each direction
 (112 Gb/s of signals). The fabric side has four 128-bit valid/ready lanes in
 each direction, the domain enables and a 32-bit APB4 configuration port.
 
-The number of domains is ``NUM_DOMAINS`` in ``ctu_pkg`` (8 in this build,
-4 to 16 accepted). In this document ``ND`` stands for it, and
+The number of domains is ``NUM_DOMAINS`` in ``ctu_pkg`` (4 in this build,
+chosen for size; 4 to 16 accepted). In this document ``ND`` stands for it, and
 ``SPD = floor(64 / ND)`` is the number of packet slots that each port
-reserves for each domain (8 at ``ND = 8``).
+reserves for each domain (16 at ``ND = 4``).
 
 2. Ports
 ========
@@ -117,9 +117,13 @@ A credit return states the total number of slots of that domain that the
 sender has freed since the link came up, modulo 16. The receiver adds
 ``(count - last_count) mod 16`` to its credit counter for that domain and
 keeps ``count`` as ``last_count``. A lost return is therefore made good by
-the next one for the same domain. A port sends a domain's return before 16
-more of its slots are freed, so the count never wraps unseen. A discard of
-16 slots at once is returned as two counts.
+the next one for the same domain. Each domain has at most one waiting
+return, and the waiting returns leave in the order in which they became
+waiting, so a domain's return leaves within 16 cycles while packets are
+sent and at once otherwise. A slot is freed at most every second cycle, so
+fewer than 16 slots are freed between two returns of a domain, and the
+count never wraps unseen. A discard of 16 slots at once by a preset is
+returned as two counts, 15 and then 1.
 
 3.4 Training
 ------------
@@ -163,10 +167,15 @@ Each port runs the link state machine below, on its own.
 State      Sends                                  Leaves when
 =========  =====================================  ===============================================
 Down       training, ``ack = 0``                  training is accepted from the partner: Ack
-Ack        training, ``ack = 1``                  training with ``ack = 1`` is accepted: Up
+Ack        training, ``ack = 1``                  16 cycles and ``ack = 1`` accepted: Up
 Up         packets, credit and idle flits         a link error: Error; training after data: Ack
 Error      packets, credit and idle flits         software retrains the port: Down; training: Ack
 =========  =====================================  ===============================================
+
+A port stays in Ack for at least 16 cycles, sending training with
+``ack = 1``, and moves to Up only after that and after it has accepted
+training with ``ack = 1`` in Ack. The partner therefore sees at least 16
+flits with ``ack = 1`` even if it moves to Up at the first pair.
 
 A port enters Down at the end of a core reset and when software writes its
 bit in ``RETRAIN``. It receives nothing until all four ``phyN_rx_lock`` bits
@@ -176,7 +185,11 @@ after that means the partner was reset or retrained: the port discards every
 queued packet, reloads its credit state, counts a link-down event, raises the
 ``LINK_DOWN`` interrupt bit and moves to Ack. Entering Down does the same
 discard and reload, and leaving Down or Ack for Up starts the credit state
-afresh.
+afresh. A slot already popped when the queue is discarded is still read and
+delivered on ``fab_out``, so the release's delivery wait ends, but its
+freeing returns no credit. In Down and Ack the port shows no credit to the
+scheduler, and a packet staged for transmit is dropped, so a packet granted
+before the reload never leaves without a credit of the new link.
 
 The credit state at link up is: a credit counter of ``SPD`` for every domain,
 every ``last_count`` zero and every freed-slot count zero.
@@ -218,8 +231,9 @@ Each port keeps, for each domain, a list of ``SPD`` slots in arrival order.
 The port stamps each packet that it accepts from the fabric with its
 transmit cycle counter for the packet's domain and then counts that counter
 up by one. The counters are set by a preset (section 7.3). A packet is sent
-as soon as the previous packet has left, taking up to eight cycles from the
-acceptance of its first beat to its header at the PHY pins. A packet is
+as soon as the previous packet has left, and its header stands at the PHY
+pins at most five cycles after its beat 3 is accepted when the transmitter
+is idle. A packet is
 accepted from the fabric only with a credit, which is taken at the grant.
 
 When no packet is being sent and credit returns are waiting, the port sends a
@@ -259,9 +273,14 @@ may depend on nothing that the fabric drives in the same cycle, and the CTU's
 The fabric sends each cycle of a domain to a port as four beats, indices 0 to
 3 in order, on one ``fab_in`` lane and with no other beat between them on
 that lane. The destination port and the domain are taken from beat 0. Any
-lane may carry packets for any port. Each lane accepts up to two beats into
+lane may carry packets for any port, but the cycles of one domain for one
+port must come in cycle order on one lane. Packets are stamped in the order
+in which they are granted, so two lanes that carry the same domain to the
+same port could swap its cycles. Each lane accepts up to two beats into
 its input buffer before its packet is granted, and the rest as the port
-takes them. The scheduler grants a lane's packet to
+takes them. A granted packet holds its port until its beat 3 has moved, so
+the fabric should send the four beats on consecutive cycles. The transmit
+latency of section 4.4 counts from the packet's beat 3. The scheduler grants a lane's packet to
 its port only when that port holds a credit for the domain and has a free
 staging buffer, and then takes the credit at once. A lane whose packet cannot
 be granted stalls (``fab_in_ready`` low), and holds back no other lane.
@@ -308,11 +327,21 @@ overwrite an unread slot.
 -----------
 
 Without contention, ``dom_en`` rises 8 cycles after the last flit of the
-cycle's packet stood at the PHY receive pins (limit 13). The credit for
+cycle's packet stood at the PHY receive pins (limit 13). Without contention
+means that every expected port holds the cycle, that no other domain is
+ready, that the domain's previous release has been delivered and that
+``fab_out_ready`` is high. The credit for
 that slot stands at the same port's PHY transmit pins 4 cycles after
 ``dom_en`` with the transmitter idle, and at most 7 cycles after it while a
 packet is leaving (limit 10). Both figures assume that every expected port
-holds the cycle, no other domain is ready and ``fab_out_ready`` is high.
+holds the cycle, no other domain is ready, no other credit return is
+waiting and ``fab_out_ready`` is high.
+
+Because of the delivery wait, one domain is released at most once every 7
+cycles. A port that carries a single active domain therefore moves 4 of
+every 7 packet slots of its lane (64 Gb/s), and its queue fills if its
+partners send that domain faster. Full rate needs two or more domains on
+each port.
 
 6. Registers
 ============
@@ -414,10 +443,21 @@ the expected receive cycle of ``d`` in every port to ``c``. It discards every
 queued packet of ``d`` in every port and queues their credits for return,
 and it clears ``SEQ_ERR[d]``.
 
+A ``PRESET`` write takes effect in the core domain before the write
+completes (``apb_pready``). No packet of the domain may then be on its way
+to any port, in a partner's staging or on a link, or the outcome depends on
+timing: such a packet is either discarded by the preset or fails the
+sequence check afterwards.
+
 To restart after a link error or a partner reset, software clears the
-affected domains in ``DOM_ACTIVE``, retrains the port if it is in Error,
-waits for the link to come up, presets the domains on both devices and sets
-them active again.
+affected domains in ``DOM_ACTIVE`` on every device, retrains the port if it
+is in Error and waits for the link to come up. It then presets each domain
+twice on every device. The first preset, with a cycle far from any in use,
+frees every held slot, so packets that were waiting for credits on any
+device drain to their partners and are dropped there by the sequence check,
+with their credits returned. Once the fabric has no packet of the domain
+left, the second preset sets the agreed start cycle and clears
+``SEQ_ERR[d]``. The domains are then set active again.
 
 8. Resets
 =========
@@ -450,7 +490,11 @@ exactly once.
 =====================
 
 Inputs are sampled and outputs launched at the rising edge of their clock.
-The budgets for the outside logic are given in the table below.
+Every budget counts from the mean arrival of that clock at the block's
+registers, not from the clock pin. The insertion delay of ``core_clk`` is
+about 0.6 ns at SS and 0.3 ns at FF, so the PHY and the fabric must take
+their clocks with that latency. The minimum input and output delays are
+zero. The budgets for the outside logic are given in the table below.
 
 =========================  ====================  ====================
 Interface                  Input delay (max)     Output delay (max)

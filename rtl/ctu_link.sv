@@ -31,6 +31,9 @@ module ctu_link
   logic        last_ack;
   logic [2:0]  last_seq;
   logic        data_seen;
+  logic [3:0]  ack_cycles;
+  logic        ack_heard;
+  logic        ack_pair;
 
   logic        training_flit;
   logic        data_flit;
@@ -45,6 +48,7 @@ module ctu_link
   assign training_flit = rx_valid && rx_training && !rx_body;
   assign data_flit     = rx_valid && !(rx_training && !rx_body);
   assign pair_accepted = training_flit && last_training && (rx_train_seq == last_seq + 3'd1);
+  assign ack_pair      = pair_accepted && rx_train_ack && last_ack;
 
   assign in_up         = (link_state == STATE_UP);
   assign in_error      = (link_state == STATE_ERROR);
@@ -72,7 +76,7 @@ module ctu_link
           end
         end
         STATE_ACK: begin
-          if (pair_accepted && rx_train_ack && last_ack) begin
+          if ((ack_heard || ack_pair) && ack_cycles == 4'hF) begin
             state_next = STATE_UP;
           end
         end
@@ -96,6 +100,24 @@ module ctu_link
       link_up_start <= !in_up && (state_next == STATE_UP);
       ev_link_error <= link_fault;
       ev_link_down  <= partner_reset && !link_fault && !cfg_retrain;
+    end
+  end
+
+  // Ack hold
+  // A port stays in Ack for 16 cycles, so the partner gets 16 training flits
+  // with ack = 1 even if it goes Up at the first pair. Two flits would leave
+  // no margin for a bit error, and the link would then hang in Ack.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || link_state != STATE_ACK) begin
+      ack_cycles <= '0;
+      ack_heard  <= 1'b0;
+    end else begin
+      if (ack_cycles != 4'hF) begin
+        ack_cycles <= ack_cycles + 4'd1;
+      end
+      if (ack_pair) begin
+        ack_heard <= 1'b1;
+      end
     end
   end
 

@@ -41,6 +41,50 @@ name = "shift"
 sdc  = ["constraints/ctu.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the specification's entries
+# ----------------------------------------------------------------------------
+# irq is an APB-side output and gets the APB budget. In shift the functional
+# pins keep their functional budgets, so that no input or output goes
+# unconstrained while the chains are timed.
+[[timing.port]]
+name      = ["irq"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["phy*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["fab_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["dom_en"]
+modes     = ["shift"]
+output_ns = [0.0, 0.55]
+load_ff   = 10.0
+
+[[timing.port]]
+name      = ["apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata", "apb_pstrb", "apb_pprot",
+             "apb_prdata", "apb_pready", "apb_pslverr"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
