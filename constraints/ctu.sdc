@@ -149,17 +149,29 @@ set_output_delay {*}$apb_outside -max $apb_scan_budget $apb_scan_out
 set_output_delay {*}$apb_outside -min 0                $apb_scan_out
 
 # ----------------------------------------------------------------------------
+# Constant partition pins
+# ----------------------------------------------------------------------------
+# Bit 127 of every receive beat is zero by the beat format, and each port
+# ties it low. The port's view has no arc for a constant, which would leave
+# the scheduler's inputs for these bits without a launch, so the constant
+# is stated where they enter.
+set_case_analysis 0 [get_pins {
+  u_sched/port_rx_beat_data[127] u_sched/port_rx_beat_data[255]
+  u_sched/port_rx_beat_data[383] u_sched/port_rx_beat_data[511]
+}]
+
+# ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
+set reset_inputs [get_ports {core_rst_n apb_presetn}]
+set crossing_bound [expr {min($core_period, $apb_period)}]
+
 # core_rst_n and apb_presetn assert the reset synchronizers asynchronously
 # and carry no clock. Assertion also passes the synchronizers' clear arcs
 # into every register with a synchronous reset, which takes the reset at
 # its next edge or the one after, so each path is bounded to two periods
 # of the faster clock. Hold is not checked, because the synchronizers
 # release the reset on their own clock.
-set reset_inputs [get_ports {core_rst_n apb_presetn}]
-set crossing_bound [expr {min($core_period, $apb_period)}]
-
 set_max_delay -ignore_clock_latency [expr {2 * $crossing_bound}] -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

@@ -57,7 +57,16 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=fabout_stall",
+      "+test=credit",
+      "+test=link_error",
+      "+test=partner_reset",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=mbist"
     ]
   },
   "spec": "doc/interface.rst",

@@ -30,6 +30,20 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT, \
                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 
+# Layouts of the cells for the GDS. The queue macro has none and stays a
+# black box.
+CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON       ?= python3
+
+# Fast corner (FF, 0.77 V, 0 C), for hold from the clock tree on.
+FAST_LIBS := $(foreach vt,LVT RVT SLVT, \
+               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+               $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+
 # The platform's own list, DFFHQx4 and DFFLQx4, which have no scan twin, and
 # flops with asynchronous controls, which have none either.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*
@@ -63,7 +77,8 @@ update_digest = mkdir -p $(dir $(3)); \
 
 LAYOUT_ENV = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
              TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
-             SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE="$(DONT_USE)" \
+             SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+             DONT_USE="$(DONT_USE)" \
              SDC_FILE=constraints/$(1).sdc SIGNOFF_MODE=func
 
 COMMON_VIEWS := flow/common/read_views.tcl
@@ -76,8 +91,25 @@ PLACE_SCRIPTS = flow/common/place_stage.tcl $(COMMON_VIEWS) \
                 flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/reports.tcl \
                 flow/$(1)/setup.tcl flow/$(1)/eco.tcl
 
-CTS_SCRIPTS = flow/common/cts_stage.tcl $(COMMON_VIEWS) flow/common/reports.tcl \
+CORNER_VIEWS := flow/common/read_corners.tcl
+
+CTS_SCRIPTS = flow/common/cts_stage.tcl $(CORNER_VIEWS) flow/common/port_windows.tcl flow/common/reports.tcl \
               flow/$(1)/setup.tcl flow/$(1)/clock.tcl tools/tools.mk
+
+ROUTE_SCRIPTS = flow/common/route_stage.tcl $(CORNER_VIEWS) flow/common/port_windows.tcl \
+                flow/common/reports.tcl flow/$(1)/setup.tcl
+
+ECO_SCRIPTS = flow/common/eco_stage.tcl flow/common/eco_round.tcl $(CORNER_VIEWS) \
+              flow/common/port_windows.tcl flow/common/reports.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl
+
+# The scheduler's insertion delay is matched to the port's, so its tree
+# follows the port's report.
+ctu_sched_CLOCK_REFERENCE := $(BUILD)/ctu_port/cts.odb
+
+# Its chain at the clock pin is trimmed again on extracted wires, against
+# the port's final insertion delay. The reference is the port's GDS, so that
+# a port rebuilt on the way gets its GDS too.
+ctu_sched_ECO_REFERENCE := $(BUILD)/ctu_port/final.gds
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -113,20 +145,51 @@ $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/place.digest
 	@$$(call LAYOUT_ENV,$(1)) $$(call run_layout,flow/common/place_stage.tcl,$(BUILD)/$(1)/place.log)
 	@python3 scripts/slvt_share.py $(BUILD)/$(1)/placed.def --limit 100 | tee -a $(BUILD)/$(1)/placed.rpt
 
-$(BUILD)/$(1)/cts.digest: $(BUILD)/$(1)/placed.odb FORCE
-	@$$(call update_digest,$$< constraints/$(1).sdc $$(call CTS_SCRIPTS,$(1)),$$(DONT_USE),$$@)
+$(BUILD)/$(1)/cts.digest: $(BUILD)/$(1)/placed.odb $$($(1)_CLOCK_REFERENCE) FORCE
+	@$$(call update_digest,$$< constraints/$(1).sdc $$(call CTS_SCRIPTS,$(1)) \
+	   $$(if $$($(1)_CLOCK_REFERENCE),$$(dir $$($(1)_CLOCK_REFERENCE))cts.rpt),$$(DONT_USE),$$@)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.digest
 	@echo "cts        $(1)"
 	@rm -f $$@ $(BUILD)/$(1)/cts.def
 	@$$(call LAYOUT_ENV,$(1)) $$(call run_layout,flow/common/cts_stage.tcl,$(BUILD)/$(1)/cts.log)
 
+$(BUILD)/$(1)/route.digest: $(BUILD)/$(1)/cts.odb FORCE
+	@$$(call update_digest,$$< constraints/$(1).sdc $$(call ROUTE_SCRIPTS,$(1)),$$(DONT_USE),$$@)
+
+$(BUILD)/$(1)/routed.odb: $(BUILD)/$(1)/route.digest
+	@echo "route      $(1)"
+	@rm -f $$@ $(BUILD)/$(1)/routed.def $(BUILD)/$(1)/routed.spef
+	@$$(call LAYOUT_ENV,$(1)) $$(call run_layout,flow/common/route_stage.tcl,$(BUILD)/$(1)/route.log)
+
+$(BUILD)/$(1)/eco.digest: $(BUILD)/$(1)/routed.odb $$($(1)_ECO_REFERENCE) FORCE
+	@$$(call update_digest,$$< constraints/$(1).sdc $$(call ECO_SCRIPTS,$(1)) \
+	   $$(if $$($(1)_ECO_REFERENCE),$$(dir $$($(1)_ECO_REFERENCE))final.rpt),$$(DONT_USE),$$@)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.digest
+	@echo "eco        $(1)"
+	@rm -f $$@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/eco_drc.rpt
+	@$$(call LAYOUT_ENV,$(1)) $$(call run_layout,flow/common/eco_stage.tcl,$(BUILD)/$(1)/eco.log)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/def_to_gds.py
+	@echo "gds        $(1)"
+	@$$(PYTHON) scripts/def_to_gds.py --def $(BUILD)/$(1)/final.def --out $$@ \
+	   --lef $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS) --gds $$(CELL_GDS) \
+	   --layer-map $$(KLAYOUT_TECH) --allow-empty 'fake.*' > $(BUILD)/$(1)/gds.log 2>&1
+
+runs/$(1)-layout.png: $(BUILD)/$(1)/final.gds scripts/layout_picture.py
+	@echo "picture    $(1)"
+	@QT_QPA_PLATFORM=offscreen $$(PYTHON) scripts/layout_picture.py --gds $$< --out $$@
+
 $(1)-synth:     $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place:     $(BUILD)/$(1)/placed.odb
 $(1)-cts:       $(BUILD)/$(1)/cts.odb
+$(1)-route:     $(BUILD)/$(1)/routed.odb
+$(1)-eco:       $(BUILD)/$(1)/final.odb
+$(1)-final:     $(BUILD)/$(1)/final.gds runs/$(1)-layout.png
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final
 
 endef
 
@@ -136,6 +199,9 @@ synth:     $(addsuffix -synth,$(LEVELS))
 floorplan: $(addsuffix -floorplan,$(LEVELS))
 place:     $(addsuffix -place,$(LEVELS))
 cts:       $(addsuffix -cts,$(LEVELS))
+route:     $(addsuffix -route,$(LEVELS))
+eco:       $(addsuffix -eco,$(LEVELS))
+final:     $(addsuffix -final,$(LEVELS))
 
 # ----------------------------------------------------------------------------
 # Checks on the placed partitions
@@ -154,7 +220,7 @@ check-floorplan-bad:
 	! $(CHECK_FLOORPLAN) --level ctu_port --def tests/cases/floorplan_bad/placed.def \
 	  --settings tests/cases/floorplan_bad/settings.json --chains tests/cases/floorplan_bad/scan_chains.txt
 
-.PHONY: synth floorplan place cts check-floorplan check-slvt check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts route eco final check-floorplan check-slvt check-floorplan-bad FORCE
 FORCE:
 
 .DELETE_ON_ERROR:

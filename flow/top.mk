@@ -8,17 +8,18 @@ endif
 
 TOP         := ctu
 TOP_BUILD   := $(BUILD)/ctu
-VIEWS       := $(BUILD)/views
+VIEWS       ?= $(BUILD)/views
 PARTITIONS  := ctu_port ctu_sched
 TOP_THREADS := 4
 
 # ----------------------------------------------------------------------------
 # Partition views
 # ----------------------------------------------------------------------------
-# Views follow the partitions' latest database: placed now, routed later,
-# with its extracted parasitics named by PARTITION_SPEF_NAME.
-PARTITION_STAGE     ?= placed
-PARTITION_SPEF_NAME ?=
+# Views are written from the partitions' routed databases with their
+# extracted parasitics. PARTITION_STAGE=placed or cts, with no SPEF, lets
+# the top start on an earlier database.
+PARTITION_STAGE     ?= final
+PARTITION_SPEF_NAME ?= $(if $(filter final,$(PARTITION_STAGE)),final.spef)
 VIEW_CORNERS        := SS TT FF
 
 # $(call corner_libs,CORNER)
@@ -31,7 +32,7 @@ corner_libs = $(foreach vt,LVT RVT SLVT, \
               $(MACRO_LIBS)
 
 VIEW_ENV = PARTITION=$(1) PARTITION_DB=$(BUILD)/$(1)/$(PARTITION_STAGE).odb VIEWS_DIR=$(VIEWS) \
-           PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func \
+           PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func CLOCK_TREE=$(if $(filter placed,$(PARTITION_STAGE)),0,1) \
            PARTITION_SPEF=$(if $(PARTITION_SPEF_NAME),$(BUILD)/$(1)/$(PARTITION_SPEF_NAME))
 
 # The views are timed without set_driving_cell, which write_timing_model
@@ -58,6 +59,7 @@ $(foreach partition,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call
 
 VIEW_LEFS      := $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition).lef)
 VIEW_SLOW_LIBS := $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition)_SS.lib)
+VIEW_FAST_LIBS := $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition)_FF.lib)
 VIEW_FILES     := $(VIEW_LEFS) \
                   $(foreach partition,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(partition)_$(corner).lib))
 
@@ -93,8 +95,10 @@ $(TOP_BUILD)/synth.v: private THREADS     := $(TOP_THREADS)
 # ----------------------------------------------------------------------------
 TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
           TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(VIEW_LEFS)" \
-          SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS) $(VIEW_SLOW_LIBS)" \
-          SDC_FILE=constraints/$(TOP).sdc SIGNOFF_MODE=func
+          SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS) $(VIEW_SLOW_LIBS)" DONT_USE="$(DONT_USE)" \
+          FAST_LIBS="$(FAST_LIBS)" FAST_MACRO_LIBS="$(MACRO_LIBS) $(VIEW_FAST_LIBS)" \
+          SDC_FILE=constraints/$(TOP).sdc SIGNOFF_MODE=func POWER_SOURCES=signoff/$(TOP)_power.toml \
+          PARTITION_REPORT=$(BUILD)/%s/$(PARTITION_STAGE).rpt
 
 TOP_COMMON := flow/common/read_views.tcl flow/common/tapcells.tcl flow/common/scan_swap.tcl \
               flow/common/spares.tcl flow/$(TOP)/setup.tcl
@@ -103,7 +107,9 @@ TOP_FLOORPLAN_SCRIPTS := $(TOP_COMMON) flow/$(TOP)/floorplan.tcl flow/$(TOP)/pow
                          flow/$(TOP)/reports.tcl
 TOP_PLACE_SCRIPTS     := $(TOP_COMMON) flow/$(TOP)/place.tcl flow/$(TOP)/scan.tcl flow/$(TOP)/eco.tcl \
                          flow/$(TOP)/reports.tcl
-TOP_CLOCK_SCRIPTS     := $(TOP_COMMON) flow/$(TOP)/clock.tcl flow/$(TOP)/reports.tcl
+PARTITION_CHAINS      := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/scan_chains.txt)
+
+TOP_CLOCK_SCRIPTS     := $(TOP_COMMON) flow/$(TOP)/corners.tcl flow/$(TOP)/clock.tcl flow/$(TOP)/reports.tcl
 
 $(TOP_BUILD)/floorplan.digest: $(TOP_BUILD)/synth.v $(VIEW_LEFS) FORCE
 	@$(call update_digest,$< $(VIEW_LEFS) $(VIEW_SLOW_LIBS) constraints/$(TOP).sdc $(TOP_FLOORPLAN_SCRIPTS),,$@)
@@ -113,20 +119,85 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.digest
 	$(TOP_ENV) $(call run_layout,flow/$(TOP)/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
 
 $(TOP_BUILD)/place.digest: $(TOP_BUILD)/floorplan.odb FORCE
-	@$(call update_digest,$< constraints/$(TOP).sdc $(TOP_PLACE_SCRIPTS),,$@)
+	@$(call update_digest,$< constraints/$(TOP).sdc $(TOP_PLACE_SCRIPTS) $(PARTITION_CHAINS),,$@)
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.digest
 	rm -f $@ $(TOP_BUILD)/placed.def
 	$(TOP_ENV) $(call run_layout,flow/$(TOP)/place.tcl,$(TOP_BUILD)/place.log)
 
 $(TOP_BUILD)/cts.digest: $(TOP_BUILD)/placed.odb FORCE
-	@$(call update_digest,$< constraints/$(TOP).sdc $(TOP_CLOCK_SCRIPTS),,$@)
+	@$(call update_digest,$< constraints/$(TOP).sdc $(TOP_CLOCK_SCRIPTS) $(VIEW_FAST_LIBS),,$@)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 	rm -f $@ $(TOP_BUILD)/cts.def
 	$(TOP_ENV) $(call run_layout,flow/$(TOP)/clock.tcl,$(TOP_BUILD)/cts.log)
 
+TOP_ROUTE_SCRIPTS := $(TOP_COMMON) flow/$(TOP)/grt.tcl flow/$(TOP)/route.tcl flow/$(TOP)/reports.tcl
+
+$(TOP_BUILD)/grt.digest: $(TOP_BUILD)/cts.odb FORCE
+	@$(call update_digest,$< constraints/$(TOP).sdc $(TOP_ROUTE_SCRIPTS),,$@)
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.digest
+	rm -f $@
+	$(TOP_ENV) $(call run_layout,flow/$(TOP)/grt.tcl,$(TOP_BUILD)/grt.log)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/grt.odb
+	rm -f $@ $(TOP_BUILD)/routed.odb $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef
+	$(TOP_ENV) $(call run_layout,flow/$(TOP)/route.tcl,$(TOP_BUILD)/route.log)
+
+$(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def
+
+# ----------------------------------------------------------------------------
+# Top-level GDS and picture
+# ----------------------------------------------------------------------------
+# The partitions' layouts stay cells of their own. The queue macro has no
+# layout in the platform.
+PARTITION_GDS := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds)
+CELL_GDS      := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE    ?= python3
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_GDS) flow/$(TOP)/gds.py
+	$(PYTHON_EXE) flow/$(TOP)/gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(VIEW_LEFS) \
+	  --gds $(CELL_GDS) $(PARTITION_GDS) --allow-empty '^fakeregfile' --out $@ > $(TOP_BUILD)/gds.log 2>&1
+
+runs/ctu-layout.png: $(TOP_BUILD)/final.def flow/$(TOP)/picture.py
+	$(PYTHON_EXE) flow/$(TOP)/picture.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(VIEW_LEFS) --out $@
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# Every level by its routed netlist and extracted parasitics, one corner and
+# one mode a session. A partition's files default to its own hand-off, and
+# sign-off's copies can be named instead.
+PARTITION_NETLIST ?= $(BUILD)/%s/final.v
+PARTITION_SPEF    ?= $(BUILD)/%s/final.spef
+FLAT_CORNERS      := SS TT FF
+FLAT_MODES        := func shift
+FLAT_DIR          := $(TOP_BUILD)/flat
+
+FLAT_LEVELS = $(TOP) $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef \
+              $(foreach partition,$(PARTITIONS),$(partition) \
+                $(subst %s,$(partition),$(PARTITION_NETLIST)) $(subst %s,$(partition),$(PARTITION_SPEF)))
+
+# $(call flat_run,CORNER,MODE)
+flat_run = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORT_DIR=$(FLAT_DIR) \
+           FLAT_LIBS="$(call corner_libs,$(1))" FLAT_LEVELS="$(FLAT_LEVELS)" \
+           $(FLAT_TIMING) > $(FLAT_DIR)/$(2)_$(1).log 2>&1
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  $(call flat_run,$(corner),$(mode)) || status=1; \
+	  grep -h '^flat[ :]' $(FLAT_DIR)/$(mode)_$(corner).log || echo "flat $(mode) $(corner): no result"; )) \
+	exit $$status
+
+flat-timing: private THREADS := $(TOP_THREADS)
+
 $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/placed.odb $(TOP_BUILD)/cts.odb: private THREADS := $(TOP_THREADS)
+$(TOP_BUILD)/grt.odb $(TOP_BUILD)/final.def: private THREADS := $(TOP_THREADS)
 $(VIEW_FILES): private THREADS := $(TOP_THREADS)
 
 top-views:     views
@@ -134,5 +205,9 @@ top-synth:     $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-place:     $(TOP_BUILD)/placed.odb
 top-cts:       $(TOP_BUILD)/cts.odb
+top-grt:       $(TOP_BUILD)/grt.odb
+top-route:     $(TOP_BUILD)/final.def
+top-gds:       $(TOP_BUILD)/final.gds
+top-picture:   runs/ctu-layout.png
 
-.PHONY: views top-views top-synth top-floorplan top-place top-cts
+.PHONY: views top-views top-synth top-floorplan top-place top-cts top-grt top-route top-gds top-picture flat-timing

@@ -3,5 +3,5 @@
 # ============================================================================
 # Written by flow/ctu/power.tcl from the floorplan; do not edit by hand.
 [power]
-sources.VDD = [["M9", 29.440, 20.000], ["M9", 29.440, 60.000], ["M9", 69.440, 20.000], ["M9", 69.440, 60.000], ["M9", 109.440, 20.000], ["M9", 109.440, 60.000], ["M9", 149.440, 20.000], ["M9", 149.440, 60.000], ["M9", 189.440, 20.000], ["M9", 189.440, 60.000], ["M9", 229.440, 20.000], ["M9", 229.440, 60.000], ["M9", 269.440, 20.000], ["M9", 269.440, 60.000], ["M9", 309.440, 20.000], ["M9", 309.440, 60.000], ["M9", 349.440, 20.000], ["M9", 349.440, 60.000], ["M9", 389.440, 20.000], ["M9", 389.440, 60.000], ["M9", 429.440, 20.000], ["M9", 429.440, 60.000], ["M9", 469.440, 20.000], ["M9", 469.440, 60.000], ["M9", 509.440, 20.000], ["M9", 509.440, 60.000], ["M9", 549.440, 20.000], ["M9", 549.440, 60.000]]
-sources.VSS = [["M9", 49.440, 40.000], ["M9", 49.440, 80.000], ["M9", 89.440, 40.000], ["M9", 89.440, 80.000], ["M9", 129.440, 40.000], ["M9", 129.440, 80.000], ["M9", 169.440, 40.000], ["M9", 169.440, 80.000], ["M9", 209.440, 40.000], ["M9", 209.440, 80.000], ["M9", 249.440, 40.000], ["M9", 249.440, 80.000], ["M9", 289.440, 40.000], ["M9", 289.440, 80.000], ["M9", 329.440, 40.000], ["M9", 329.440, 80.000], ["M9", 369.440, 40.000], ["M9", 369.440, 80.000], ["M9", 409.440, 40.000], ["M9", 409.440, 80.000], ["M9", 449.440, 40.000], ["M9", 449.440, 80.000], ["M9", 489.440, 40.000], ["M9", 489.440, 80.000], ["M9", 529.440, 40.000], ["M9", 529.440, 80.000]]
+sources.VDD = [["M9", 42.872, 20.000], ["M9", 42.872, 60.000], ["M9", 82.872, 20.000], ["M9", 82.872, 60.000], ["M9", 122.872, 20.000], ["M9", 122.872, 60.000], ["M9", 162.872, 20.000], ["M9", 162.872, 60.000], ["M9", 202.872, 20.000], ["M9", 202.872, 60.000], ["M9", 242.872, 20.000], ["M9", 242.872, 60.000], ["M9", 282.872, 20.000], ["M9", 282.872, 60.000], ["M9", 322.872, 20.000], ["M9", 322.872, 60.000], ["M9", 362.872, 20.000], ["M9", 362.872, 60.000], ["M9", 402.872, 20.000], ["M9", 402.872, 60.000], ["M9", 442.872, 20.000], ["M9", 442.872, 60.000], ["M9", 482.872, 20.000], ["M9", 482.872, 60.000]]
+sources.VSS = [["M9", 22.872, 40.000], ["M9", 22.872, 80.000], ["M9", 62.872, 40.000], ["M9", 62.872, 80.000], ["M9", 102.872, 40.000], ["M9", 102.872, 80.000], ["M9", 142.872, 40.000], ["M9", 142.872, 80.000], ["M9", 182.872, 40.000], ["M9", 182.872, 80.000], ["M9", 222.872, 40.000], ["M9", 222.872, 80.000], ["M9", 262.872, 40.000], ["M9", 262.872, 80.000], ["M9", 302.872, 40.000], ["M9", 302.872, 80.000], ["M9", 342.872, 40.000], ["M9", 342.872, 80.000], ["M9", 382.872, 40.000], ["M9", 382.872, 80.000], ["M9", 422.872, 40.000], ["M9", 422.872, 80.000], ["M9", 462.872, 40.000], ["M9", 462.872, 80.000], ["M9", 502.872, 40.000], ["M9", 502.872, 80.000]]

@@ -9,6 +9,12 @@ synth = "build/ctu_sched/synth.v"
 def   = "build/ctu_sched/final.def"
 gds   = "build/ctu_sched/final.gds"
 
+# The queue macros stand only in the ports, which the testbench simulates
+# around this partition.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------

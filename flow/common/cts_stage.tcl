@@ -7,7 +7,7 @@ set build $::env(BUILD_DIR)
 set flow  $::env(FLOW_DIR)
 
 read_db $build/placed.odb
-source $flow/common/read_views.tcl
+source $flow/common/read_corners.tcl
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -20,9 +20,134 @@ set dbu   [$block getDbUnitsPerMicron]
 set_routing_layers -signal $routing_layers -clock $routing_layers
 
 # ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+# Left on the clock net, the macros would get a tree of their own and be
+# clocked far from the registers that feed them. Their clock pins are taken
+# off before the tree and hung on the register tree after it.
+set clock_net [[$block findBTerm $clock_port] getNet]
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clock_pins $iterm
+  }
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 source $flow/$level/clock.tcl
+
+# ----------------------------------------------------------------------------
+# Macros onto the register tree
+# ----------------------------------------------------------------------------
+# A macro clock pin loads 25 fF, so a leaf buffer of the tree can't take a
+# macro on top of its registers. Each macro gets a clock buffer of its own
+# instead, fed from the net that feeds the nearest leaf buffer behind no
+# clock gate, and is then clocked like a leaf of the register tree.
+proc ungated {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 1
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+if {[llength $macro_clock_pins]} {
+  set leaf_buffers {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        dict set leaf_buffers [$driver getName] $driver
+      }
+    }
+  }
+  dict for {name driver} $leaf_buffers {
+    if {![ungated [[$driver findITerm A] getNet]]} {
+      dict unset leaf_buffers $name
+    }
+  }
+
+  set macro_pins {}
+  foreach iterm $macro_clock_pins {
+    dict lappend macro_pins [[$iterm getInst] getName] $iterm
+  }
+
+  set clock_buffer_master [$db findMaster $macro_clock_buffer]
+  set index 0
+  dict for {name pins} $macro_pins {
+    set pin_x 0
+    set pin_y 0
+    foreach iterm $pins {
+      lassign [centre [$iterm getBBox]] x y
+      set pin_x [expr {$pin_x + $x / [llength $pins]}]
+      set pin_y [expr {$pin_y + $y / [llength $pins]}]
+    }
+
+    set nearest ""
+    set nearest_distance 0
+    dict for {leaf driver} $leaf_buffers {
+      lassign [centre [$driver getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    set feed [[[dict get $leaf_buffers $nearest] findITerm A] getNet]
+
+    # The buffer stands 3 um beyond the keep-out on the pin side. At the very
+    # end of a row it would draw its current along 3 um of rail to the
+    # nearest M5 strap, which gave the partition its worst drop.
+    lassign [centre [[[lindex $pins 0] getInst] getBBox]] macro_x macro_y
+    set side [expr {$pin_x > $macro_x ? 1 : -1}]
+    set buffer_x [expr {round($pin_x + $side * ($macro_keepout + 3.0) * $dbu)}]
+
+    # The net and its buffer must not share a name, or a SPEF node of the
+    # net reads as a pin of the buffer.
+    set buffer [odb::dbInst_create $block $clock_buffer_master "clock_macro_buffer_$index"]
+    set clock_out [odb::dbNet_create $block "clock_macro_$index"]
+    $clock_out setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $clock_out
+    foreach iterm $pins {
+      $iterm connect $clock_out
+    }
+    $buffer setLocation $buffer_x [expr {round($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "clock: %s fed from %s beside leaf %s, %.1f um away" \
+      $name [$feed getName] $nearest [expr {double($nearest_distance) / $dbu}]]
+    incr index
+  }
+  global_connect
+}
 
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again.
@@ -33,9 +158,20 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Hold is repaired at both corners with a margin for the difference between
+# estimated and extracted wires. The macros' inputs ask for 50 ps of hold
+# themselves, so their buffers are counted in the placement's room.
 estimate_parasitics -placement
+repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
+
+# Some ends have a window between setup and hold narrower than the margin,
+# and the first pass leaves them short. They get what fits.
+repair_timing -hold -hold_margin 0
+if {[info exists window_ports]} {
+  source $flow/common/port_windows.tcl
+}
 detailed_placement
 check_placement -verbose
 

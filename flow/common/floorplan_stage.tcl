@@ -140,3 +140,5 @@ source $flow/common/scan_swap.tcl
 set stage floorplan
 source $flow/common/reports.tcl
 write_db $build/floorplan.odb
+
+source $flow/common/checks.tcl

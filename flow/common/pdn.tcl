@@ -28,6 +28,12 @@ add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M3 M4}
 add_pdn_connect -grid core -layers {M4 M5}
 
+# A V3 cut carries 17 ohm, and with the M3 and M4 straps 10.8 um apart each
+# crossing fed some 0.7 mA, 13 mV in all against a budget of 3.5 mV. A via
+# stack from each rail to each M5 strap it crosses, every 0.54 um along the
+# strap, carries some 20 uA instead.
+add_pdn_connect -grid core -layers {M2 M5}
+
 # ----------------------------------------------------------------------------
 # Macro grid
 # ----------------------------------------------------------------------------

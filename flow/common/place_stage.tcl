@@ -38,12 +38,17 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.85, $placeable_area / $row_area + $density_margin)}]
 puts [format "place: cells fill %.1f%% of the rows, density %.3f" [expr {100.0 * $placeable_area / $row_area}] $density]
 
+# Every input enters through a buffer of its own, which later repairs keep,
+# so that no port meets logic directly.
+buffer_ports -inputs
+
 global_placement -timing_driven -routability_driven -density $density
 
 # ----------------------------------------------------------------------------
 # Scan chains and spares
 # ----------------------------------------------------------------------------
 source $flow/common/scan_stitch.tcl
+set eco_step spares
 source $flow/$level/eco.tcl
 
 # ----------------------------------------------------------------------------
@@ -91,3 +96,5 @@ puts $settings [format {{
   "lefs": [%s]
 }} $level $target_utilization $macro_master $macro_keepout $routing_layers $scan_chain_count [join $lefs ", "]]
 close $settings
+
+source $flow/common/checks.tcl

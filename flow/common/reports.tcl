@@ -52,20 +52,33 @@ set figures [dict create \
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-# Slow corner, ideal clocks, wires estimated from the placement.
+# Before the tree: slow corner, ideal clocks, wires estimated from the
+# placement. From the tree on, both corners with propagated clocks, and the
+# stage says where the wires come from (placement, global routing or
+# extraction, which it has read already).
+if {![info exists parasitics]} {
+  set parasitics placement
+}
 if {$stage ne "floorplan"} {
-  estimate_parasitics -placement
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   dict set figures setup_wns_ps [format %.1f [worst_slack -max]]
   dict set figures setup_tns_ps [format %.1f [total_negative_slack -max]]
   dict set figures hold_wns_ps  [format %.1f [worst_slack -min]]
 }
-if {$stage eq "cts"} {
-  dict set figures clock_latency_ps [format %.1f [mean_clock_arrival core_clk]]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  foreach corner {slow fast} {
+    dict set figures hold_wns_${corner}_ps [format %.1f [worst_slack -min -corner $corner]]
+  }
+  foreach corner {slow fast} {
+    dict set figures clock_latency_${corner}_ps [format %.1f [mean_clock_arrival $clock_port $corner]]
+  }
 }
 
 dict for {key value} $figures {
-  puts $report [format "%-18s %s" $key $value]
-  puts [format "$stage: %-18s %s" $key $value]
+  puts $report [format "%-24s %s" $key $value]
+  puts [format "$stage: %-24s %s" $key $value]
 }
 
 if {$stage ne "floorplan"} {

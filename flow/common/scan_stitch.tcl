@@ -157,4 +157,6 @@ foreach inst [$block getInsts] {
   }
 }
 
+global_connect
+
 puts "scan_stitch: $total flops in $scan_chain_count chains, [dict size $first_stages] synchronizer first stages"

@@ -52,4 +52,7 @@ foreach inst [$block getInsts] {
   incr regated
 }
 
+# New instances come without supply connections.
+global_connect
+
 puts "scan_swap: $swapped flops replaced, $regated clock gates moved to scan_en"

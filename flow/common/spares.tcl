@@ -38,4 +38,6 @@ foreach site $spare_sites {
   incr cluster
 }
 
+global_connect
+
 puts "spares: $cluster clusters of [expr {[tcl::mathop::+ {*}[dict values $spare_mix]]}] cells"

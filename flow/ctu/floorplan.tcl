@@ -79,11 +79,36 @@ set column_pitch [snap_up [expr {$port_width + $partition_channel}] $placement_g
 set first_x      [snap_up $edge_channel $placement_grid]
 set bottom_y     [snap_up $edge_channel $placement_grid]
 
+# A mirrored port's PHY pins land on the top's tracks only if its east
+# edge lies on the right grid, so ports 2 and 3 move east by less than one
+# M5 pitch. The track offset is read off a PHY pin of the port, which
+# stands on a track of the same grid.
+set track_pitch [microns [[[$db getTech] findLayer $phy_pin_layer] getPitch]]
+set track_offset ""
+foreach mterm [$port_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne $phy_pin_layer} continue
+      set track_offset [expr {fmod([microns [expr {([$box xMin] + [$box xMax]) / 2}]], $track_pitch)}]
+      break
+    }
+    if {$track_offset ne ""} break
+  }
+  if {$track_offset ne ""} break
+}
+proc mirror_shift {x} {
+  upvar port_width width track_pitch pitch track_offset offset
+  set excess [expr {fmod($x + $width - 2 * $offset, $pitch)}]
+  expr {$excess < 1e-6 ? 0.0 : $pitch - $excess}
+}
+set east_x [expr {$first_x + 2 * $column_pitch + $middle_width + $partition_channel}]
+set east_shift [mirror_shift $east_x]
+set east_x [expr {$east_x + $east_shift}]
 set port_x [list \
   $first_x \
   [expr {$first_x + $column_pitch}] \
-  [expr {$first_x + 2 * $column_pitch + $middle_width + $partition_channel}] \
-  [expr {$first_x + 3 * $column_pitch + $middle_width + $partition_channel}]]
+  $east_x \
+  [expr {$east_x + $column_pitch}]]
 set middle_x [expr {$first_x + 2 * $column_pitch}]
 
 set hub_height [expr {$port_height - $sched_height - $hub_channel}]
@@ -102,6 +127,7 @@ set die_height [snap_up [expr {$top_edge + $edge_channel}] [expr {2 * $row_heigh
 
 puts [format "floorplan: port %.3f x %.3f, scheduler %.3f x %.3f, hub cells %.1f um2" \
   $port_width $port_height $sched_width $sched_height $hub_area]
+puts [format "floorplan: mirrored ports moved east by %.3f um onto the %s tracks" $east_shift $phy_pin_layer]
 puts [format "floorplan: die %.3f x %.3f um, hub region %.3f x %.3f um at %.1f%%" \
   $die_width $die_height $middle_width [expr {$hub_top - $bottom_y}] [expr {100.0 * $hub_utilization}]]
 

@@ -7,6 +7,12 @@ proc track_pitch {layer_name} {
   microns [$layer getPitch]
 }
 
+# First vertical track of a layer, from the platform's track grid.
+proc track_origin {layer_name} {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer_name]]
+  microns [lindex [$grid getGridX] 0]
+}
+
 # Stretches {low high} of an edge, in um along it, where a supply strap of
 # the layer meets the die edge, widened by the layer's pitch.
 proc strap_stretches {layer_name direction} {
@@ -39,7 +45,8 @@ set height [microns [$die dy]]
 # Each PHY pin stands on the track beneath the port pin that it feeds. The
 # mirrored ports therefore get the mirrored lane order, which matches the
 # mirrored PHY row.
-set phy_pitch [track_pitch $phy_pin_layer]
+set phy_pitch  [track_pitch $phy_pin_layer]
+set phy_origin [track_origin $phy_pin_layer]
 set phy_pins 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -54,7 +61,8 @@ foreach bterm [$block getBTerms] {
     error "pins: $name reaches no partition pin"
   }
   set box [$target getBBox]
-  set x [expr {round(([microns [$box xMin]] + [microns [$box xMax]]) / 2.0 / $phy_pitch) * $phy_pitch}]
+  set centre [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
+  set x [expr {$phy_origin + round(($centre - $phy_origin) / $phy_pitch) * $phy_pitch}]
   place_pin -pin_name $name -layer $phy_pin_layer -location [list $x 0] \
     -pin_size [list [expr {$phy_pitch / 2.0}] $pin_depth] -force_to_die_boundary
   incr phy_pins
@@ -92,9 +100,10 @@ set north_high [expr {min(2.0 * $width / 3.0, [microns [$sched_box xMax]])}]
 set free_tracks {}
 foreach layer_name $fabric_pin_layers {
   set pitch [track_pitch $layer_name]
+  set origin [track_origin $layer_name]
   set blocked [strap_stretches $layer_name x]
   set tracks {}
-  for {set x [expr {ceil($north_low / $pitch) * $pitch}]} {$x <= $north_high} {set x [expr {$x + $pitch}]} {
+  for {set x [expr {$origin + ceil(($north_low - $origin) / $pitch) * $pitch}]} {$x <= $north_high} {set x [expr {$x + $pitch}]} {
     set open 1
     foreach stretch $blocked {
       if {$x >= [lindex $stretch 0] && $x <= [lindex $stretch 1]} {

@@ -27,7 +27,11 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 # Port buffers
 # ----------------------------------------------------------------------------
 # Every switching port gets its own buffer at the top, which the
-# partitions' budgets allow for.
+# partitions' budgets allow for. test_mode and scan_en are held by case
+# analysis, which keeps buffering and repair off their nets, so both are
+# freed until the electrical repair is done. Their nets reach every
+# partition.
+unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # ----------------------------------------------------------------------------
@@ -60,11 +64,16 @@ source $flow/ctu/eco.tcl
 # partitions in the channels.
 estimate_parasitics -placement
 repair_design
+read_sdc $::env(SDC_FILE)
 
-# The scan ports of the far ports are more than 500 um from their chains,
-# which repair_design alone leaves as slew-limited repeater strings.
+# Repeaters that repair puts over a partition are legalized into a channel,
+# up to 110 um away, which can undo the repair. A second round on the
+# legal placement mends what the first move broke.
 repair_timing -setup
+detailed_placement
 
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $build/check_placement.rpt

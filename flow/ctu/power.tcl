@@ -12,27 +12,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
-# Bump sites
+# Bump columns
 # ----------------------------------------------------------------------------
-# Columns alternate VDD and VSS every half pitch, centred on the die. Rows
-# of one rail are a pitch apart and the other rail's sit between them.
+# Columns stand every half pitch, centred on the die, and each carries one
+# M9 strap. The rails alternate along them.
 set die    [$block getDieArea]
 set width  [microns [$die dx]]
 set height [microns [$die dy]]
 
-set half_pitch [expr {$bump_pitch / 2.0}]
-set columns    [expr {int(floor(($width - 2 * $bump_edge_margin) / $half_pitch))}]
+set half_pitch   [expr {$bump_pitch / 2.0}]
+set columns      [expr {int(floor(($width - 2 * $bump_edge_margin) / $half_pitch))}]
 set first_column [expr {($width - $columns * $half_pitch) / 2.0}]
-
-set bumps {}
-for {set column 0} {$column <= $columns} {incr column} {
-  set x [expr {$first_column + $column * $half_pitch}]
-  set rail [expr {$column % 2 ? "VSS" : "VDD"}]
-  set y [expr {$bump_first_row + ($column % 2) * $half_pitch}]
-  for {} {$y <= $height - $bump_pad} {set y [expr {$y + $bump_pitch}]} {
-    lappend bumps [list $rail $x $y]
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Grid
@@ -47,9 +37,10 @@ foreach strap [list $strap_m3 $strap_m6 $strap_m7 $strap_m8] {
   add_pdn_stripe -grid top -layer $layer -width $strap_width -spacing $spacing -pitch $pitch -offset 1.0
 }
 
-# One M9 strap of each rail runs under every bump column.
+# One M9 strap runs under every bump column. The offset places the centre
+# of the first strap.
 set core [$block getCoreArea]
-set m9_offset [expr {$first_column - $strap_m9_width / 2.0 - [microns [$core xMin]]}]
+set m9_offset [expr {$first_column - [microns [$core xMin]]}]
 add_pdn_stripe -grid top -layer M9 -width $strap_m9_width \
   -spacing [expr {$half_pitch - $strap_m9_width}] -pitch $bump_pitch -offset $m9_offset
 
@@ -100,11 +91,40 @@ foreach obstruction $partition_obstructions {
 }
 
 # ----------------------------------------------------------------------------
+# Bump sites
+# ----------------------------------------------------------------------------
+# The rail of a column is that of the strap the grid built under it. Rows
+# of one rail are a pitch apart, and the other rail's sit between them.
+set m9 [[$db getTech] findLayer M9]
+set strap_rails {}
+foreach rail {VDD VSS} {
+  foreach swire [[$block findNet $rail] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $m9} continue
+      dict set strap_rails [format %.3f [microns [expr {([$wire xMin] + [$wire xMax]) / 2}]]] $rail
+    }
+  }
+}
+
+set bumps {}
+for {set column 0} {$column <= $columns} {incr column} {
+  set x [expr {$first_column + $column * $half_pitch}]
+  set key [format %.3f $x]
+  if {![dict exists $strap_rails $key]} {
+    error "power: no M9 strap under the bump column at $key um"
+  }
+  set rail [dict get $strap_rails $key]
+  set y [expr {$rail eq "VDD" ? $bump_first_row : $bump_first_row + $half_pitch}]
+  for {} {$y <= $height - $bump_pad} {set y [expr {$y + $bump_pitch}]} {
+    lappend bumps [list $rail $x $y]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Bump pads
 # ----------------------------------------------------------------------------
 # Each bump gets a pad-sized M9 square on its rail's strap, so that the
 # supply enters the mesh over the pad's width as it will in the package.
-set m9 [[$db getTech] findLayer M9]
 set pad_half [expr {$bump_pad / 2.0}]
 set feed_file [open $build/bumps.txt w]
 puts $feed_file "# rail layer x_um y_um, one pad of $bump_pad um a side at each"
@@ -119,8 +139,14 @@ foreach bump $bumps {
 }
 close $feed_file
 
-# The same points as sign-off's supply sources, one line a rail.
-set sources_file [open $build/power_sources.toml w]
+# Sign-off reads the same points as its supply sources, one line a rail.
+set sources_path $::env(POWER_SOURCES)
+set sources_file [open $sources_path w]
+puts $sources_file "# [string repeat = 76]"
+puts $sources_file "# [file tail $sources_path] : bump feed points of the top grid"
+puts $sources_file "# [string repeat = 76]"
+puts $sources_file "# Written by flow/ctu/power.tcl from the floorplan; do not edit by hand."
+puts $sources_file {[power]}
 foreach rail {VDD VSS} {
   set points {}
   foreach bump $bumps {
@@ -132,4 +158,4 @@ foreach rail {VDD VSS} {
   puts $sources_file "sources.$rail = \[[join $points {, }]\]"
 }
 close $sources_file
-puts "power: [llength $bumps] bumps written to $build/bumps.txt and $build/power_sources.toml"
+puts "power: [llength $bumps] bumps written to $build/bumps.txt and $sources_path"

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
     set in_region [expr {[$box xMin] >= [$region_box xMin] && [$box xMax] <= [$region_box xMax] &&
                          [$box yMin] >= [$region_box yMin] && [$box yMax] <= [$region_box yMax]}]
   }
-  if {$in_region} {
+  if {$in_region && $type ne "CORE_SPACER"} {
     set region_used [expr {$region_used + $area}]
   }
   if {$type in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} continue
@@ -43,11 +43,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Partition cell counts come from their own placement reports.
+# Partition cell counts come from the reports of the stage that their
+# views were written from.
 set all_levels [expr {$hub_cells + $top_cells}]
 dict for {name copies} $partitions {
   set cells 0
-  set handle [open build/$name/placed.rpt]
+  set handle [open [string map [list %s $name] $::env(PARTITION_REPORT)]]
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^cells\s+([0-9]+)} $line -> cells]} break
   }
@@ -74,17 +75,56 @@ dict set figures all_levels_cells $all_levels
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-# Slow corner, partitions by their views, wires estimated from placement.
+# Partitions by their views. Before the tree: slow corner, ideal clocks,
+# wires from the placement. From the tree on, hold at both corners, and the
+# wires as the stage has them: placement, global routes or extraction, which
+# the stage has read already.
+if {![info exists parasitics]} {
+  set parasitics placement
+}
+set corners [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? {slow fast} : {}}]
 if {$stage ne "floorplan"} {
-  estimate_parasitics -placement
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   dict set figures setup_wns_ps [format %.1f [worst_slack -max]]
   dict set figures setup_tns_ps [format %.1f [total_negative_slack -max]]
   dict set figures hold_wns_ps  [format %.1f [worst_slack -min]]
+  foreach corner $corners {
+    dict set figures hold_wns_${corner}_ps [format %.1f [worst_slack -min -corner $corner]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock latency by level
+# ----------------------------------------------------------------------------
+# A partition's registers see the top's arrival at its pin plus the mean
+# latency of its own tree. The spread of these totals is the skew between
+# the levels.
+if {[llength $corners]} {
+  foreach corner $corners {
+    set hub_mean [mean_clock_arrival core_clk $corner]
+    dict set figures clock_latency_${corner}_ps [format %.1f $hub_mean]
+    set totals [list $hub_mean]
+    foreach inst [get_cells * -filter "is_macro == true"] {
+      set master [get_property $inst ref_name]
+      if {$master ni {ctu_port ctu_sched}} continue
+      with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins [get_full_name $inst]/core_clk]]
+      regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+      set handle [open [string map [list %s $master] $::env(PARTITION_REPORT)]]
+      regexp "clock_latency_${corner}_ps\\s+(\\S+)" [read $handle] -> inner
+      close $handle
+      set pin_arrival [expr {($early + $late) / 2.0}]
+      dict set figures clock_pin_${corner}_[get_full_name $inst]_ps [format "%.1f + %.1f = %.1f" $pin_arrival $inner [expr {$pin_arrival + $inner}]]
+      lappend totals [expr {$pin_arrival + $inner}]
+    }
+    dict set figures clock_level_skew_${corner}_ps [format %.1f [expr {[tcl::mathfunc::max {*}$totals] - [tcl::mathfunc::min {*}$totals]}]]
+  }
 }
 
 dict for {key value} $figures {
-  puts $report [format "%-20s %s" $key $value]
-  puts [format "$stage: %-20s %s" $key $value]
+  puts $report [format "%-32s %s" $key $value]
+  puts [format "$stage: %-32s %s" $key $value]
 }
 close $report
 

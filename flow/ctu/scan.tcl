@@ -75,7 +75,8 @@ foreach {chain clock} $hub_chains {
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set chain_file [open $build/scan_chains.txt w]
-puts $chain_file "# Every stage is a mux-D scan flop that drives QN, so each stage inverts."
+puts $chain_file "# Every stage drives QN and inverts: mux-D scan flops, and plain flops for the"
+puts $chain_file "# pipeline stages at the top. Partition flops carry their instance name."
 puts $chain_file "# chain INDEX SCAN_IN SCAN_OUT LENGTH, then one instance a line from scan_in."
 
 set stitched 0
@@ -152,7 +153,134 @@ dict for {clock chains} $chains_by_clock {
     incr stitched [llength $ordered]
   }
 }
+# ----------------------------------------------------------------------------
+# Partition chains and their pipeline stages
+# ----------------------------------------------------------------------------
+# A partition's scan pin that lies far from its die pin on the west edge
+# gets a plain flop on core_clk beside it, so the long wire has a cycle of
+# its own. The flop is one more inverting stage of the chain.
+proc pin_centre {object} {
+  set box [$object getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The die pin is found through the port buffer and any repeaters.
+proc die_pin {net} {
+  set seen {}
+  while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      return $bterm
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {[[$other getMTerm] getSigType] eq "SIGNAL" && $other_net ne "NULL" &&
+            ![dict exists $seen [$other_net getName]]} {
+          set next $other_net
+        }
+      }
+    }
+    set net $next
+  }
+  return NULL
+}
+
+# The flop stands just outside the partition edge nearest to the pin.
+proc pipeline_stage {block iterm name flop_master clock_net} {
+  set partition [[$iterm getInst] getBBox]
+  lassign [pin_centre $iterm] x y
+  set gap $::scan_pipeline_gap
+  set west  [microns [$partition xMin]]
+  set east  [microns [$partition xMax]]
+  set south [microns [$partition yMin]]
+  set north [microns [$partition yMax]]
+  set edges [list \
+    [list [expr {$x - $west}]  [expr {$west - $gap}]  $y] \
+    [list [expr {$east - $x}]  [expr {$east + $gap}]  $y] \
+    [list [expr {$y - $south}] $x [expr {$south - $gap}]] \
+    [list [expr {$north - $y}] $x [expr {$north + $gap}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] -> flop_x flop_y
+
+  set flop [odb::dbInst_create $block $flop_master $name]
+  set dbu [$block getDbUnitsPerMicron]
+  $flop setLocation [expr {round($flop_x * $dbu)}] [expr {round($flop_y * $dbu)}]
+  $flop setPlacementStatus PLACED
+  [$flop findITerm CLK] connect $clock_net
+
+  set outer_net [$iterm getNet]
+  set inner_net [odb::dbNet_create $block "${name}_[expr {[$iterm isOutputSignal] ? {D} : {QN}}]"]
+  $iterm disconnect
+  $iterm connect $inner_net
+  if {[$iterm isOutputSignal]} {
+    [$flop findITerm D] connect $inner_net
+    [$flop findITerm QN] connect $outer_net
+  } else {
+    [$flop findITerm D] connect $outer_net
+    [$flop findITerm QN] connect $inner_net
+  }
+  return $flop
+}
+
+set flop_master [$db findMaster $scan_pipeline_flop]
+set clock_net [[$block findBTerm core_clk] getNet]
+set pipelined 0
+set partition_chains {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set partition_name [[$inst getMaster] getName]
+  set handle [open [file join [file dirname $build] $partition_name scan_chains.txt]]
+  set own_chains {}
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[lindex $line 0] eq "chain"} {
+      set own [lindex $line 1]
+      dict set own_chains $own {}
+    } else {
+      dict lappend own_chains $own "[$inst getName]/$line"
+    }
+  }
+  close $handle
+
+  dict for {own flops} $own_chains {
+    set stages [dict create in {} out {}]
+    set ends {}
+    foreach direction {in out} {
+      set iterm [$inst findITerm "scan_${direction}\[$own\]"]
+      set bterm [die_pin [$iterm getNet]]
+      if {$bterm eq "NULL"} {
+        error "scan: [$inst getName]/scan_${direction}\[$own\] reaches no die pin"
+      }
+      lappend ends [$bterm getName]
+      lassign [pin_centre $iterm] x y
+      lassign [pin_centre $bterm] pin_x pin_y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $scan_pipeline_reach} {
+        set name "scan_pipe_${direction}_[$inst getName]_$own"
+        dict set stages $direction [pipeline_stage $block $iterm $name $flop_master $clock_net]
+        incr pipelined
+      }
+      puts [format "scan: %-12s scan_${direction}\[%s\] %6.1f um from %s%s" [$inst getName] $own $distance \
+        [$bterm getName] [expr {[dict get $stages $direction] ne "" ? ", pipelined" : ""}]]
+    }
+    set order [concat \
+      [lmap flop [dict get $stages in] {$flop getName}] $flops [lmap flop [dict get $stages out] {$flop getName}]]
+    lassign $ends scan_in scan_out
+    regexp {\[([0-9]+)\]} $scan_in -> index
+    dict set partition_chains $index [list $scan_in $scan_out $order]
+  }
+}
+
+foreach index [lsort -integer [dict keys $partition_chains]] {
+  lassign [dict get $partition_chains $index] scan_in scan_out order
+  puts $chain_file "chain $index $scan_in $scan_out [llength $order]"
+  puts $chain_file [join $order "\n"]
+}
 close $chain_file
+puts "scan: $pipelined pipeline flops on the partitions' chains"
 
 # Tie cells left without loads go.
 foreach inst [$block getInsts] {

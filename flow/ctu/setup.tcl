@@ -64,15 +64,39 @@ set density_margin      0.10
 set port_buffer         BUFx4_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Clock nets keep off M2 and M3, which the hub's cells crowd.
+set clock_routing_layers    M4-M7
+set global_route_adjustment 0.25
+set filler_cells            {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 # The hub's chains are scan_in[20] to [22]: chain 20 on apb_pclk, the
 # others on core_clk.
 set hub_chains          {20 apb_pclk 21 core_clk 22 core_clk}
 
+# A partition scan pin farther than this from its die pin, in um along x
+# and y, gets a pipeline flop.
+set scan_pipeline_reach 200.0
+set scan_pipeline_gap   1.5
+set scan_pipeline_flop  DFFHQNx1_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 set clock_buffer        BUFx12_ASAP7_75t_R
+set clock_trunk_buffer  BUFx12_ASAP7_75t_R
 set clock_root_buffer   BUFx16f_ASAP7_75t_R
+set clock_root_inset    2.0
 set clock_wire_layer    M5
+set hold_margin         10
+
+# Delay buffers that even out a partition pin. Into a port's clock pin at
+# SS they add between about 25 and 50 ps, and the one that fits best is
+# taken at each step.
+set clock_delay_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                         BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_delay_limit   4

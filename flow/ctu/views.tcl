@@ -12,7 +12,10 @@ if {$::env(VIEW) eq "lef"} {
   # --------------------------------------------------------------------------
   # Abstract
   # --------------------------------------------------------------------------
-  write_abstract_lef $views/$partition.lef
+  # Every layer that the partition uses is blocked over its whole outline.
+  # Shapes grown from a routed partition cover its own pins, and the top's
+  # router then shorts to them.
+  write_abstract_lef -bloat_occupied_layers $views/$partition.lef
 
 } else {
 
@@ -28,8 +31,17 @@ if {$::env(VIEW) eq "lef"} {
 
   # The SDC is the partition's own without set_driving_cell, which would
   # otherwise be counted into every arc of the view.
+  # A partition with its own tree is timed with propagated clocks, so that
+  # the view carries the tree's insertion delay for the top to balance.
+  set clock_tree [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
+  if {$clock_tree} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(VIEW_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {$clock_tree} {
+    set_propagated_clock [all_clocks]
+  }
 
   if {$::env(PARTITION_SPEF) ne ""} {
     read_spef $::env(PARTITION_SPEF)

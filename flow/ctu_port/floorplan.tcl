@@ -21,11 +21,41 @@ proc snap_to_site {x} {
   expr {round($x / 0.054) * 0.054}
 }
 
-set macro_y [expr {$core_margin + $phy_band}]
+# The macro pins stand 0.144 um apart on M4 and the router reaches them only
+# on the M4 tracks (0.048 um pitch from the die origin). The macros stand
+# where that grid meets a row edge, every 2.16 um, at or below the band.
+set macro_y [expr {floor(($core_margin + $phy_band) / 2.16 + 1e-6) * 2.16}]
 set west_0  [snap_to_site $core_margin]
 set east_0  [snap_to_site [expr {$west_0 + $macro_width + $bank_channel}]]
 set east_1  [expr {floor(($core_right - $macro_width) / 0.054) * 0.054}]
 set west_1  [snap_to_site [expr {$east_1 - $bank_channel - $macro_width}]]
+
+# Where an M5 track crosses a macro pin the router drops its via onto the
+# pin, and the via's M4 cover then comes too close to the macro's supply
+# rails, which run 0.024 um from the pins. Each macro is moved by less than
+# a track, away from the core edge, so that its pins lie midway between two
+# M5 tracks and are reached on M4 from outside.
+set m5_x      [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_offset [expr {double([lindex $m5_x 0]) / $dbu}]
+set m5_pitch  [expr {double([lindex $m5_x 1] - [lindex $m5_x 0]) / $dbu}]
+set pin_box   [[$macro_lib findMTerm wen_in] getBBox]
+set pin_inset [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+
+proc between_tracks {x orientation direction} {
+  upvar m5_offset offset m5_pitch pitch pin_inset inset macro_width width
+  set centre [expr {$orientation eq "R0" ? $x + $inset : $x + $width - $inset}]
+  set phase  [expr {fmod($centre - $offset, $pitch)}]
+  set shift  [expr {$pitch / 2.0 - $phase}]
+  if {$shift * $direction < 0} {
+    set shift [expr {$shift + $direction * $pitch}]
+  }
+  expr {round(($x + $shift) * 1000) / 1000.0}
+}
+
+set west_0 [between_tracks $west_0 MY 1]
+set east_0 [between_tracks $east_0 R0 1]
+set west_1 [between_tracks $west_1 MY -1]
+set east_1 [between_tracks $east_1 R0 -1]
 
 set middle_gap [expr {$west_1 - $east_0 - $macro_width - 2 * $macro_keepout}]
 if {$middle_gap < 14.0} {
@@ -72,7 +102,10 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # ----------------------------------------------------------------------------
 # Inner edge pins
 # ----------------------------------------------------------------------------
-# Scheduler, hub, clock, reset and test pins face the middle column.
+# Scheduler, hub, clock, reset and test pins face the middle column. The
+# east macro stands flush with the inner edge and blocks M1 to M4, so a pin
+# beside it could leave only along the 0.5 um margin. The pins stand above
+# the macro band.
 set inner_pins {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -80,4 +113,6 @@ foreach port [get_ports *] {
     lappend inner_pins $name
   }
 }
-set_io_pin_constraint -pin_names $inner_pins -region right:*
+set inner_bottom [expr {$macro_y + $macro_height + $macro_keepout + 0.5}]
+set_io_pin_constraint -pin_names $inner_pins \
+  -region [format "right:%.3f-%.3f" $inner_bottom [expr {$die_height - 0.5}]]

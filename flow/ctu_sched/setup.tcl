@@ -33,3 +33,22 @@ set routing_layers      M1-M5
 # Scan
 # ----------------------------------------------------------------------------
 set scan_chain_count    4
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+set clock_port          core_clk
+set hold_margin         10
+set clock_delay_cell    BUFx4_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_signal_layers M2-M5
+set route_clock_layers  M4-M5
+# M2 loses tracks to the rails and has none to spare: a cut of 0.2 there
+# overflowed. The other layers are filled to 25 to 50% on average, with
+# local peaks that no layer-wide cut reaches, so no capacity is held back.
+set route_adjustments   {}
+set route_setup_floor   -20
+set fill_cells          {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -1,0 +1,216 @@
+.. ============================================================================
+.. plan-budgets.rst : partition budgets and floorplans
+.. ============================================================================
+
+=====================================
+Partition budgets and floorplans
+=====================================
+
+1. Timing budgets
+=================
+
+Both partitions are timed on ``core_clk`` alone, in two modes. The clock and
+its margins are given in the table below. Units are ps, as in the ASAP7
+Liberty files.
+
+=====================  ==========  ==========
+Item                   func        shift
+=====================  ==========  ==========
+``core_clk`` period    1000        10000
+Uncertainty, setup     30          30
+Uncertainty, hold      8           8
+Derate, cells, nets    0.95/1.05   0.95/1.05
+Derate, queue macros   0.90/1.10   0.90/1.10
+=====================  ==========  ==========
+
+The macros get the wider derate because their Liberty view is typical only.
+Port delays count from the mean clock arrival at the partition's registers
+(``at_mean_arrival core_clk``), so the same figures hold before and after the
+clock tree.
+
+1.1 Between partitions
+----------------------
+
+Every partition output is driven by a register through at most one buffer or
+inverter. A cycle between two partitions is shared as 20% in the launching
+partition, 20% for the top-level wire and 60% in the capturing partition,
+which also carries uncertainty, OCV and skew. An input therefore arrives 40%
+into the cycle and an output leaves 80% of it to the outside, as the table
+below shows. The configuration and status ports of the hub and the
+synchronous reset ``rst_n`` follow the same rule. In shift the same shares
+are taken of the 10 ns period.
+
+=======================================  ==============  ==============
+Ports                                    Input delay     Output delay
+=======================================  ==============  ==============
+Scheduler, hub, ``rst_n``, ``cfg_*``     400 (40%)       800 (80%)
+Port ``holds``                           --              880
+Scheduler ``port_holds``                 230             --
+Scan ports                               400 (40%)       400 (40%)
+=======================================  ==============  ==============
+
+The release path from ``holds`` to the decision register has a budget of its
+own, because the 20/20/60 rule leaves the scheduler 600 ps where the compare
+and round-robin pick need 640. The port keeps 120 ps for the ``holds``
+register and its output buffer, so ``holds`` has an output delay of
+1000 - 120 = 880 ps. The wire from the farthest port takes 110 ps, so
+``port_holds`` has an input delay of 120 + 110 = 230 ps in the scheduler.
+
+1.2 Die pins
+------------
+
+The PHY and fabric ports of the partitions are wired straight to die pins.
+The top-level budgets at the die pins are 350 ps for the PHY, 450 ps for the
+fabric lanes and 550 ps for ``dom_en``. The partition adds 30 ps for the wire
+between die pin and partition pin, which gives the budgets below.
+
+=====================  =================  ===================
+Ports                  Die budget         Partition budget
+=====================  =================  ===================
+``phy_*`` (port)       350                380
+``fab_*`` (scheduler)  450                480
+``dom_en``             550 (output)       580 (output)
+=====================  =================  ===================
+
+The 30 ps are sized on the longest of these wires. The fabric pins spread
+over the middle third of the north edge, about 170 um, while the scheduler
+is under 105 um wide, so an outer lane runs up to 45 um sideways. On M5
+(19.3 ohm/um, 0.17 fF/um) such a wire has 0.87 kohm and 7.7 fF. The outside
+driver (``BUFx4_ASAP7_75t_R``) slows by about 1.8 ps/fF at the slow corner,
+or 14 ps for that load, and the wire adds an Elmore delay of about 5 ps, so
+the worst case is 20 ps with the 5% derate. The PHY wires cross only the
+6 um channel under a port and take under 5 ps. This budget holds only if the
+top puts no buffer on these nets.
+
+1.3 Test mode
+-------------
+
+``test_mode`` and ``scan_en`` are held by case analysis: both at 0 in func,
+which times the functional paths and MBIST, and both at 1 in shift, which
+opens every clock gate and bypasses the synchronizers so that only the
+chains are timed. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
+output drives 4 fF.
+
+2. Floorplans
+=============
+
+2.1 Sizing
+----------
+
+The height of each partition is fixed by the strip: 89.1 um for a port and
+54.0 um for the scheduler, with a core margin of 0.54 um on every side. The
+core width then follows from the area at the target utilization:
+
+    core width = (cells + taps + macros) / utilization / core height
+
+Cells are counted at the size of their scan twins, because the scan swap
+follows the floorplan. Utilization is cells with taps, plus macros, over the
+core area. The table below gives the measured figures of the RTL against
+the plan's estimates.
+
+=======================  ==============  ==============  ==============  ==============
+Figure                   Port, plan      Port, RTL       Sched, plan     Sched, RTL
+=======================  ==============  ==============  ==============  ==============
+Cells (synthesis)        20,000          22,328          20,000          13,473
+Cell area at scan size   3,300 um2       4,160 um2       2,900 um2       2,398 um2
+Macro area               1,124 um2       1,124 um2       --              --
+Target utilization       54%             54%             52%             52%
+Core width               --              112.6 um        --              88.4 um
+Die                      92 x 89 um      113.7 x 89.1    103 x 54 um     89.5 x 54.0
+=======================  ==============  ==============  ==============  ==============
+
+The port is 24% wider than planned and the scheduler 13% narrower. With
+four ports, the middle column and five 6 um channels the strip becomes
+about 574 um wide against 507 um, so the top-level floorplan must be
+checked against these figures.
+
+2.2 Port
+--------
+
+The four queue macros (8.36 x 33.6 um) stand 5.94 um above the south core
+edge, which leaves a band of 22 rows for the PHY input and output registers
+under them. Their M4 pins lie 0.144 um apart and are reached only on the M4
+tracks (0.048 um pitch from the die origin), so the macros stand where that
+grid meets a row edge, every 2.16 um. Each macro is also moved by less than
+an M5 track, away from the core edge, so that its pins lie midway between
+two M5 tracks. A via dropped onto such a pin comes too close to the macro's
+own supply rails. They form two facing pairs, one per bank. The west macro of each
+pair is placed MY and the east one R0, so that both pin edges face a bank
+channel of 17.28 um for the bank datapath, ECC and MBIST data generator. The
+west pair stands flush with the west core edge and the east pair flush with
+the east core edge, because rows shorter than 14 um beside a macro get no
+tap. Every macro has a keep-out of 1.08 um in which rows are cut. The
+narrowest port that holds this arrangement is
+4 x 8.36 + 2 x 17.28 + 14 + 2 x 1.08 = 84.2 um of core.
+
+A cluster of 30 spare gates (8 NAND2, 6 NOR2, 6 INV, 4 XOR2, 4 AOI22 and
+2 BUF, inputs tied low, dont_touch) stands in the middle of each bank
+channel. The scheduler has one such cluster in the middle of its core.
+
+The pins of the port are placed as follows.
+
+==============================  =============  =========  ==================================
+Pins                            Edge           Layer      Order
+==============================  =============  =========  ==================================
+``phy_*``                       south          M5         lane 0 west, receive bits first
+All others                      east (inner)   M4         free, above the macro band
+==============================  =============  =========  ==================================
+
+The east macro stands flush with the inner edge and blocks M1 to M4, so no
+inner pin stands beside it.
+
+2.3 Scheduler
+-------------
+
+The scheduler has no macros. Port P of a ``port_*`` bus is the slice
+``[P*W +: W]``, where W is a quarter of the bus width. Its pins are placed
+as follows.
+
+==============================  =============  =========  ==================================
+Pins                            Edge           Layer      Order
+==============================  =============  =========  ==================================
+``fab_*``                       north          M3, M5     lanes 0 and 1 west, 2 and 3 east
+``dom_en``                      north          M3, M5     between lanes 1 and 2
+Port 1 slices                   west           M4         free
+Port 2 slices                   east           M4         free
+Port 0 slices                   south          M3, M5     west two fifths
+Hub ports, clock, reset, test   south          M3, M5     middle fifth
+Port 3 slices                   south          M3, M5     east two fifths
+==============================  =============  =========  ==================================
+
+No pin lies on a stretch of edge that a power strap reaches. Bits are
+therefore not held in order inside a lane.
+
+2.4 Power grid
+--------------
+
+Both partitions have M1 and M2 follow-pin rails, M3 straps of 0.09 um and
+M4 straps of 0.12 um every 10.8 um, and M5 straps of 0.12 um every 5.4 um.
+A via stack joins each rail to each M5 strap that it crosses, so that no
+single cut carries the current of a whole 10.8 um square (a V3 cut has
+17 ohm). The static drop inside a partition must stay within 0.5% of the
+supply (3.5 mV). The M5 straps are the supply pins, which the top joins from
+M6 and M7. The
+macros block M1 to M4, so the M5 straps cross them and connect to their M4
+supply pins. Vias inside a partition stop at V4, so the cut pitches that the
+ASAP7 rules ask for above M6 are a matter of the top.
+
+2.5 Scan
+--------
+
+Flops are swapped for their scan twins (``SDFHx1`` to ``SDFHx3``, with QN
+only) after the floorplan, and every clock gate gets its test enable on
+``scan_en``. After global placement the flops are cut into four horizontal
+bands of equal count, one chain each, and snake through strips 5 um high.
+Every stage inverts. No chain ends on the first stage of a synchronizer. The
+chain order is written to ``build/LEVEL/scan_chains.txt`` for the shift
+simulation.
+
+2.6 Placement
+-------------
+
+The placement density is the share of the free rows that the cells fill,
+plus 0.10, so that the logic spreads evenly and leaves room in the bank
+channels. Placement is timing and routability driven. Setup is repaired
+after placement against ideal clocks, because an output has only 20% of the
+cycle inside its partition.

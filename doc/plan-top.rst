@@ -1,0 +1,299 @@
+.. ============================================================================
+.. plan-top.rst : Incheon-CTU top-level floorplan and power plan
+.. ============================================================================
+
+======================================
+Incheon-CTU top-level floorplan
+======================================
+
+1. Design
+=========
+
+The top ``ctu`` places four copies of the hardened port partition
+(``u_port0`` to ``u_port3``) and one scheduler partition (``u_sched``) as
+abstracts, and holds the hub ``u_hub`` as flat logic between them. The
+partitions enter the top as an abstract LEF and a Liberty view for each of
+SS, TT and FF, written from their latest database. Signal routing at the top
+ends on M7, and the supply mesh uses M8 and M9.
+
+2. Die size
+===========
+
+The strip is sized from the partitions' LEF outlines, with 6 um channels
+between partitions and at the die edges and 3 um between the scheduler and
+the hub. Partition origins are snapped to 0.432 um, a multiple of the site
+width and of the M4 and M5 track pitch. A mirrored port puts its PHY pins on
+the top's M5 tracks only if its east edge lies on the same grid, so
+``u_port2`` and ``u_port3`` move east by less than one M5 pitch (0.042 um
+for the current outline). Before that shift the detailed router left over
+2,000 violations under the mirrored ports. The table below gives the figures
+for the current partition databases.
+
+=================================  ====================  ================================
+Quantity                           Value (um)            Derivation
+=================================  ====================  ================================
+``ctu_port`` outline               102.222 x 92.880      its abstract LEF
+``ctu_sched`` outline              79.758 x 57.780       its abstract LEF
+Middle column width                79.920                scheduler width, snapped
+Die width                          525.744               6 channels + 4 ports + middle
+Die height                         105.300               scheduler top + 6, on 0.54
+Hub region                         79.920 x 32.424       under the scheduler, 3.0 below it
+=================================  ====================  ================================
+
+The channels come out between 6.04 and 6.37 um, and 3.0 um between the
+scheduler and the hub. The aspect ratio is 5.0:1. The hub cells, flops
+counted at the size of their scan twins, fill 42.9% of the hub region.
+
+From west to east the strip holds ``u_port0`` and ``u_port1`` (R0), the
+middle column with ``u_sched`` at the north edge and the hub region beneath
+it, and ``u_port2`` and ``u_port3`` (MY). The mirrored ports face the middle
+column with their inner edge.
+
+3. Pins
+=======
+
+Every PHY pin stands on the M5 track beneath the port pin that it feeds, so
+each port's lanes keep the port's own order and the mirrored ports get the
+mirrored order of their PHY row. The fabric lanes and domain enables take the
+north edge over the scheduler, which lies inside the middle third (175.25 to
+350.50 um), in the order lane 0, lane 1, ``dom_en``, lane 2, lane 3. The
+pins alternate between M5 and M7, and M7 pins keep off the M7 straps. All
+other pins stand on the west edge on M4 and M6, off the M6 straps. The table
+below compares the pin counts with the tracks on each edge.
+
+========  =====  ==============  ===================  ===================
+Edge      Pins   Span (um)       Layers               Tracks in the span
+========  =====  ==============  ===================  ===================
+South     1,040  4 x 102.2       M5                   4 x 2,129
+North     1,044  79.76           M5 and M7            1,661 and 1,246
+West      141    105.3           M4 and M6            2,193 and 1,645
+========  =====  ==============  ===================  ===================
+
+Each layer on the north edge carries 522 pins, a third of its tracks on M5
+and about 45% of the free M7 tracks once the straps are taken off. Every
+pin stands on a track of the platform's grid, and each PHY pin on the track
+of the port pin above it.
+
+4. Routing over the ports
+=========================
+
+A port's interface to the scheduler is about 290 wires (``holds``, pop,
+receive and transmit beats, credits), and to the hub about 40. The far
+ports' wires cross the near ports on M6, together with the 141 west-edge
+wires that lead to the hub over ``u_port0`` and ``u_port1``. Over a port
+M6 offers 92.88 / 0.064 = 1,451 tracks. The top's M6 supply straps (two of
+0.288 um every 10.8 um) take about 120 of them, which leaves about 1,330
+tracks for about 470 wires, a use of 35%. No top-level cell can stand over
+a partition, so repeaters on these wires stand in the channels.
+
+Repair places repeaters along the wire, and those that fall over a
+partition are legalized into a channel, up to 110 um away. The placement
+step therefore repairs setup a second time on the legal placement, which
+took the first placed top from -57.9 ps to +89.2 ps.
+
+5. Power
+========
+
+5.1 Grid
+--------
+
+A partition's M5 straps are its supply pins. The top's M6 straps cross them
+and a via stack drops at every crossing. M6 joins M7, M8 and M9 above, and in
+the channels and the hub region M1 and M2 rails are joined by M3 straps to
+M6. The straps are given in the table below.
+
+=======  ===========  ===============  ==========  ======================
+Layer    Width (um)   Pitch (um)       Direction   Cut pitch to next (um)
+=======  ===========  ===============  ==========  ======================
+M3       0.090        5.4 (pair)       vertical    stacked to M6
+M6       0.288        10.8 (pair)      horizontal  0.078 to M7
+M7       0.544        10.8 (pair)      vertical    default to M8
+M8       1.600        8.1 (pair)       horizontal  0.114 to M9
+M9       4.000        40 each rail     vertical    --
+=======  ===========  ===============  ==========  ======================
+
+The M3 straps are kept off the partitions while the grid is built, because
+the grid does not cut its straps at a block's outline.
+
+5.2 Static drop
+---------------
+
+The limit of 3% of the 0.7 V supply for each rail is shared out as 0.5% inside
+each partition and 2.5% (17.5 mV) at the top, because the drops of the levels
+add. The estimate of about 120 mW draws 171 mA from each rail. Each of the 24
+VDD and 26 VSS bumps therefore feeds about 7 mA, and three times the
+average in the macro bands along the south edge.
+
+5.3 Bumps
+---------
+
+Bump columns stand every 20 um, centred on the die, from x = 22.872 um, and
+every column carries one M9 strap. The rails alternate from column to
+column, and each column takes the rail of the strap that the grid builder
+put under it (VSS in the first column). VDD rows stand at y = 20 and 60 um
+and VSS rows at 40 and 80 um, so the lowest row of each rail lies over the
+macro band of the ports (y = 13 to 47 um). There are 24 VDD and 26 VSS
+bumps. Each bump is a 12 um square of M9 on its rail's strap. The floorplan
+step writes the feed points, one at the centre of each pad, straight into
+the sign-off power configuration, so that sign-off reads the points of the
+layout it judges.
+
+6. Scan pipeline stages
+=======================
+
+The scan ports stand on the west edge and are timed in the functional mode
+against 40% of the 1 ns period outside the die. A partition's scan output
+leaves its last flop about 315 ps after the clock at the slow corner, so a
+wire of more than about 200 um to the west edge cannot meet the remaining
+570 ps. Each partition scan pin that lies more than 200 um from its die pin
+(measured along x and y) therefore gets a plain flop on ``core_clk`` at the
+top (``DFFHQNx1``), placed just outside the partition edge next to the pin.
+The long wire then has a cycle of its own, and the chain grows by one
+inverting stage at each pipelined end. Scan inputs are treated the same
+way, because a partition's own setup at ``scan_in`` is about 260 ps, which
+leaves no room for 400 um of wire after the 400 ps input delay. Pipeline
+flops are inserted scan elements, clocked like the chains they extend, and
+never the last stage of a chain on a synchronizer.
+
+The distances and the resulting stages are given in the table below.
+
+===========  ============  ==============  =============================
+Partition    Chains        Distance (um)   Pipeline flops
+===========  ============  ==============  =============================
+``u_port0``  0 to 3        108             none
+``u_port1``  4 to 7        217             one at each end, 8 in all
+``u_sched``  16 to 19      255 to 271      one at each end, 8 in all
+``u_port2``  8 to 11       309             one at each end, 8 in all
+``u_port3``  12 to 15      417             one at each end, 8 in all
+===========  ============  ==============  =============================
+
+The chain order, pipeline flops and partition flops included, is written to
+``build/ctu/scan_chains.txt`` for the scan shift simulation. Partition flops
+carry their instance name, and every stage inverts.
+
+7. Clock tree
+=============
+
+``core_clk`` enters on the west edge and runs as a trunk to a root buffer
+(``BUFx16f``) at the top of the hub region, midway along the strip and
+under the scheduler's clock pin. No cell can stand over a partition, so the
+trunk has one repeater (``BUFx12``) in the channel west of each partition
+that it crosses, two in all. The
+tree below the root is built by the tree builder on the root's net, with
+each partition clock pin as a sink that carries the insertion delay of its
+view. ``apb_pclk`` gets its own tree, which reaches only the hub.
+
+The tree builder balances a partition's latest register against the hub's
+registers, while paths between the levels see the partition's mean latency.
+After the tree each partition pin is therefore delayed by buffers until its
+arrival plus the partition's mean latency, as the partition's own report
+gives it, comes closest to the mean arrival at the hub's registers at the
+slow corner. One buffer into a port's clock pin adds 25 to 50 ps, depending
+on its size, so every size is tried at each step and the best one kept.
+
+The partitions' abstracts block every layer that a partition uses over its
+whole outline. Abstracts with grown shapes covered the pins of the routed
+partitions and left the top's route with shorts at them.
+
+8. Results
+==========
+
+The figures below are for the top routed on views written from the
+partitions' routed databases with their extracted parasitics. The top's own
+wires are extracted, and the queue macros inside the ports are typical
+only, so the figures are estimates until sign-off. Setup is at SS, hold at
+SS and FF.
+
+===============================  ===============
+Figure                           Value
+===============================  ===============
+Cells at the top                 15,888
+Hub cells (in its region)        8,851
+Top-level buffers                7,037
+Cells over all levels            135,660
+Hub region utilization           45.8%
+Global route overflow            1 edge, 1 track
+Detailed route violations        0
+Setup WNS, SS                    +7.2 ps
+Hold WNS, SS / FF                +36.5 / +13.9 ps
+===============================  ===============
+
+The cell count over all levels is the top's count plus four times the
+port's (25,408) and the scheduler's (18,140) routed counts, which include
+their clock trees and hold buffers. It is 21% over the 112,000 of the
+plan.
+
+The clock latencies after extraction are given in the table below, as the
+top's arrival at each partition pin plus that partition's own mean latency.
+The partitions' own latencies now match within 1.3 ps, and the tree came
+out balanced without delay buffers.
+
+=============  ==================  ==================
+Sink           SS (ps)             FF (ps)
+=============  ==================  ==================
+Hub, mean      612.3               344.9
+``u_port0``    378.5 + 242.2       218.3 + 132.3
+``u_port1``    376.6 + 242.2       216.0 + 132.3
+``u_port2``    381.0 + 242.2       218.9 + 132.3
+``u_port3``    383.0 + 242.2       222.2 + 132.3
+``u_sched``    382.9 + 240.9       223.2 + 128.0
+=============  ==================  ==================
+
+Between the partitions the totals spread by 6.4 ps at SS and 6.2 ps at FF.
+With the hub's registers the spread is 12.9 ps at SS and 9.6 ps at FF.
+
+9. Flat timing
+==============
+
+Flat timing reads the routed netlists of both levels, links the top and
+reads each level's extracted parasitics, a partition's once for every copy
+(``make -f flow/top.mk flat-timing``, ``scripts/flat_timing.tcl``). Each
+session holds one corner and one mode. It fails on a missing file, a net
+with a load but no parasitics, or a negative slack. The results are given
+in the table below.
+
+==========  ===========  ===========  ==========================
+Corner      Mode         Setup WNS    Hold WNS
+==========  ===========  ===========  ==========================
+SS          func         +2.6 ps      +15.7 ps
+TT          func         +166.9 ps    +13.1 ps
+FF          func         +255.3 ps    +8.5 ps
+SS          shift        +4,483 ps    +15.7 ps
+TT          shift        +4,653 ps    +13.1 ps
+FF          shift        +4,733 ps    +8.5 ps
+==========  ===========  ===========  ==========================
+
+Every net with a load is annotated, and no TNS is negative. The release
+decision path (``holds`` register in a port to the scheduler's
+``u_release.decision_q``) has the slack below, worst over the four ports.
+
+==========  ====================================================  ===========
+Check       Worst path                                            Slack
+==========  ====================================================  ===========
+SS, setup   ``u_port3`` ``holds[1]`` to ``decision_q[2]``         +210.2 ps
+FF, hold    ``u_port1`` ``holds[2]`` to ``decision_q[3]``         +62.8 ps
+==========  ====================================================  ===========
+
+The report in ``build/ctu/flat/`` also gives the worst setup and hold slack
+through every bus between the levels. The buses between the scheduler and
+the ports are given in the table below for func at SS, with the fabric pins
+of the scheduler for comparison.
+
+=============================  ===========  ===========
+Bus                            Setup (ps)   Hold (ps)
+=============================  ===========  ===========
+``pop_domain``                 +101.1       +119.6
+``pop_valid``                  +119.4       +175.4
+``credit_take_valid``          +180.3       +201.6
+``holds``                      +210.2       +114.0
+``rx_beat_data``               +345.4       +85.8
+``credit_avail``               +360.0       +104.6
+``fab_out_valid`` (die pins)   +49.2        +156.6
+``fab_out_ready`` (die pins)   +2.6         +48.4
+=============================  ===========  ===========
+
+The worst setup path of the design runs from ``fab_out_ready[3]`` into the
+scheduler's ``u_release.outstanding``. The top's hold repair put two
+buffers (72 ps) on that input, against the 30 ps that the scheduler's
+budget leaves for the top, and the capturing register sits 66 ps ahead of
+the mean arrival.

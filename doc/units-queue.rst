@@ -1,0 +1,162 @@
+.. ============================================================================
+.. units-queue.rst : receive queue, ECC and MBIST units of the port
+.. ============================================================================
+
+=============================
+Receive queue and MBIST units
+=============================
+
+1. Design
+=========
+
+The receive queue of a port holds 64 packet slots of four entries in two
+banks. Each bank is a pair of ``fakeregfile_128x64`` macros side by side, so
+a bank word is 128 bits: 112 signal bits, an 8-bit tag and 8 SEC-DED check
+bits. Entry ``k`` of global slot ``g`` is stored in bank ``k[0]`` at word
+address ``{g, k[1]}``, where ``g = d * SLOTS_PER_DOM + s`` for position
+``s`` of domain ``d``'s circular list. Both banks therefore use one address
+for a write and one for a read, and a packet takes two cycles each way.
+
+The units are listed in the table below.
+
+=======================  =========  =======================================================
+Module                   Instances  Function
+=======================  =========  =======================================================
+``ctu_queue_ctrl``       1          slot lists, ``holds``, pops, readout, beat FIFO, discards
+``ctu_queue``            1          write staging, encode, read register, decode, tag check
+``ctu_secded_encode``    2 (+2)     check bits of one entry (one more inside each decoder)
+``ctu_secded_decode``    2          syndrome, single-bit correction, double-error detection
+``ctu_mbist_bank``       2          MBIST access muxes, background and compare of one bank
+``ctu_sram_128x64``      4          macro wrapper, full-word writes
+``ctu_mbist``            1          March C- sequencer
+=======================  =========  =======================================================
+
+A synthesis estimate of the three top units at the slow corner gives about
+9,900 cells, 2,270 of them registers, with the 1.0 GHz clock met. The macros
+are not counted.
+
+2. Write path
+=============
+
+A packet accepted by the receive check (``pkt_valid``, cycle 3 of the
+latency plan) takes the tail slot of its domain at once. Its four entries
+are staged in a clock-gated register and written as the table below shows.
+
+=====  ==============================================================
+Cycle  Action
+=====  ==============================================================
+3      tail slot taken, ``dom_full`` updated for the next cycle
+4      entries 0 and 1 encoded and written at ``{g, 0}``
+5      entries 2 and 3 encoded and written at ``{g, 1}``, slot complete
+6      ``holds[d]`` high if the slot is the oldest of its domain
+=====  ==============================================================
+
+``dom_full[d]`` counts every slot from its acceptance until its last read,
+so a partner that keeps to its credits never meets a full list.
+
+3. Release and readout
+======================
+
+A pop selects the domain's head slot, whose address is held in a register
+per domain, so the late ``pop_domain`` input only drives a select before the
+macro address pins. When the reader is idle and the beat FIFO has room, the
+read of entries 0 and 1 is issued in the pop's own cycle. Otherwise the pop
+waits in a FIFO of ``NUM_DOMAINS`` records and is served in arrival order.
+``holds[d]`` drops in the cycle after a pop unless the next slot is
+complete.
+
+The readout stages, counted from the pop cycle ``t``, are given in the
+table below.
+
+=====  ================================================================
+Cycle  Action
+=====  ================================================================
+t      read of entries 0 and 1 (cycle 8 of the latency plan)
+t+1    read of entries 2 and 3, macro output of entries 0 and 1
+t+2    ``slot_freed`` for one slot, decode and tag check of entries 0 and 1
+t+3    decode of entries 2 and 3, beat 0 on ``rx_beat_data``
+t+4    beat 1, and beats 2 and 3 in the next two cycles
+=====  ================================================================
+
+The beat FIFO holds 8 beats, and its first entry drives ``rx_beat_valid``
+and ``rx_beat_data`` directly. A read starts only when the beats in the
+FIFO and in flight leave room for four more. The FIFO must hold at least 3
+beats when a read starts, or the lane runs dry before that read's first
+beats arrive three cycles later. With the start rule this needs 7 entries,
+and 8 leaves one beat of slack against the scheduler's ``rx_beat_ready``.
+``fab_out_ready`` held low therefore stops the reads, and a slot's credit
+waits for its last read.
+
+4. ECC and tag check
+====================
+
+The (128,120) code places check bit ``c[j]`` at Hamming position ``2^j``
+and data bit ``i`` (tag above signals) at the ``i``-th position from 3 up
+that is not a power of two. The stored word is ``{check[7:0], tag[7:0],
+signals[111:0]}``, and ``check[7]`` is the parity of the other 127 bits.
+The decoder acts as listed in the table below, where ``s`` is the syndrome
+and ``p`` the parity of all 128 bits.
+
+================  ===========================================================
+Syndrome, parity  Result
+================  ===========================================================
+s = 0, p = 0      clean
+p = 1             single error at position ``s`` corrected, ``ev_ecc_corr``
+s != 0, p = 0     uncorrectable, beat flag set, ``ev_ecc_uncorr``
+================  ===========================================================
+
+The corrected tag must equal ``{cycle[5:0], k}``, where the cycle is the
+domain's read counter. A mismatch also sets the beat's ``uncorrected`` bit
+and counts as ``ev_ecc_uncorr``. An entry with both faults counts once.
+Because two entries are checked per cycle and an event is a single pulse,
+the events wait in a small backlog and leave one per cycle, so every entry
+is counted.
+
+5. Presets and flushes
+======================
+
+A preset of domain ``d`` takes effect one cycle after ``cfg_preset_valid``.
+It discards every queued slot of ``d``, together with a packet of ``d``
+presented in that cycle, sets the read counter to the preset cycle and
+reports the discarded slots in one ``slot_freed`` transfer. The delay makes
+the packet that the receive check tested against the old cycle, in the
+preset's own cycle, part of the discard. A slot being read when the preset
+arrives is read to the end and reported as usual.
+
+``link_flush`` discards every queued slot of every domain and a packet
+presented in the same cycle, with no ``slot_freed`` report. Pops already
+taken by the port are still read and delivered, because their ``dom_en``
+pulses have been sent. Their slots stay occupied until the last read but
+return no credit. The read counter of each domain skips the discarded
+cycles, so that the next packet from the partner passes the tag check.
+
+6. MBIST
+========
+
+Each port runs March C- on its four macros in parallel, one operation per
+cycle, with the same address and data on every macro. The elements are
+``up w0``, ``up r0 w1``, ``up r1 w0``, ``down r0 w1``, ``down r1 w0`` and
+``up r0``. The test runs with a solid background and then with a
+checkerboard. In the checkerboard, word ``a`` holds ``0xAAAA_AAAA_AAAA_AAAA``
+when its row is 0 and the inverse when its row is 1, and ``w1`` writes the
+inverse of the background. The row is ``a[0]`` and is set in one expression
+of ``ctu_mbist_bank``.
+
+Each background takes 128 + 4 x 256 + 128 = 1,280 cycles. ``mbist_done``
+rises 2,562 cycles after ``mbist_start``, two cycles after the last read so
+that its compare is included. A miscompare in either bank sets
+``mbist_fail`` until the next start. During the test the macro pins are
+taken from the engine. The queue's lists are left as they were, so the
+port must be retrained afterwards.
+
+7. Open points
+==============
+
+The following behaviour was decided in these units and is listed for
+verification.
+
+- A pop of a domain with no queued slot still reads the head position and
+  delivers four beats with the ``uncorrected`` bit set. It frees no slot.
+- ``rx_beat_data`` bits 117:116 (port) and 127 are always zero.
+- A correctable error in ``check[7]`` or in another check bit counts as a
+  corrected error.

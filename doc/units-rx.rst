@@ -1,0 +1,99 @@
+.. ============================================================================
+.. units-rx.rst : receive front end of the port
+.. ============================================================================
+
+==================================
+Incheon-CTU receive front end
+==================================
+
+1. Design
+=========
+
+The receive front end of each port takes the PHY flits, deskews the lanes,
+runs the link state machine and checks every packet before any of it reaches
+the queue. ``ctu_phy_rx`` registers the PHY pins and deskews the four lanes.
+``ctu_link`` accepts training and keeps the link state. ``ctu_rx_packet``
+frames the packets, stages them, checks the CRC-32, the domain and the
+expected cycle, and decodes the credit returns. A packet that fails any check
+never reaches the queue.
+
+2. Pipeline
+===========
+
+The registers of the three modules are listed in the table below, in cycles
+after the last flit of a packet stands at the PHY pins.
+
+==================  =====  ====================================================================
+Module              Cycle  Registers
+==================  =====  ====================================================================
+``ctu_phy_rx``      1      input register of ``phy_rx_data`` and ``phy_rx_lock``
+``ctu_phy_rx``      2      deskewed flit, ``rx_valid``, training flag with its ``ack`` and ``seq``
+``ctu_rx_packet``   2      header fields, staging of flits 0 to 2, running CRC, early cycle match
+``ctu_link``        3      ``link_state``, ``link_flush``, ``link_up_start``, link events
+``ctu_rx_packet``   3      ``pkt_valid``, ``pkt_domain``, ``pkt_entries``, credit returns, errors
+==================  =====  ====================================================================
+
+Each lane writes its own FIFO of 8 words every cycle. The latest lane is read
+straight from the input register and the others are read from their FIFO at a
+delay of 1 to 3 words, so the aligned flit is registered in cycle 2. Training
+is detected on the aligned flit before that register.
+
+The CRC of flits 0 to 2 is accumulated one flit a cycle. The check of the
+last flit is split into a part that depends only on the running CRC and a
+part that depends only on the 96 data bits of the flit, so that one parity
+tree of 96 inputs and a 32-bit compare stand before the cycle 3 register.
+A credit flit uses the same tree with the start value in place of the running
+CRC. The expected cycle of the header's domain is read and compared in the
+cycle after the header, so cycle 3 only selects that result.
+
+``pkt_entries`` holds its value from cycle 3 until the next packet's cycle 3,
+which is at least 4 cycles later. It is loaded at every last flit, also for a
+packet that is dropped, and is valid only with ``pkt_valid``.
+
+3. Link
+=======
+
+Training is accepted on two training flits in consecutive cycles whose
+``seq`` counts up by one. Both flits must arrive in the current state, so a
+pair is never shared between Down and Ack. Leaving Ack needs ``ack = 1`` in
+both flits. Ack therefore lasts at least two cycles, and the partner receives
+at least two training flits with ``ack = 1``.
+
+The lanes are aligned again on every training word with ``seq = 0`` while the
+port is in Down or Ack. The delays are frozen in Up and Error, and they are
+lost when any lock bit is low. A lost alignment is regained only in Down or
+Ack, so ``rx_valid`` stays low in Error after the lock returns.
+
+The link events and pulses are given in the table below. Each is one cycle
+long.
+
+===================  ==========================================================
+Signal               Raised when
+===================  ==========================================================
+``link_flush``       ``RETRAIN`` is written, or training follows data in Up
+``link_up_start``    the state moves to Up
+``ev_link_down``     training follows data in Up, without a link error or retrain
+``ev_link_error``    a link error is seen in Up, also when ``RETRAIN`` wins
+===================  ==========================================================
+
+4. Checks
+=========
+
+In Up, a packet is written when its CRC passes, its domain is below ``ND``,
+the domain is not full, the domain is not halted and the header cycle equals
+the expected cycle. The expected cycle then becomes the header cycle plus one.
+A CRC failure, a domain at or above ``ND`` or a full domain is a link error.
+A cycle mismatch raises ``ev_seq_error`` and sets ``seq_halt`` for the domain.
+Later packets of a halted domain are dropped without another event.
+
+A preset whose ``cfg_preset_valid`` is high in the cycle of a packet's
+``pkt_valid`` does not reach that packet, which was checked against the old
+cycle. The queue control must discard that packet with the preset. A packet
+whose ``pkt_valid`` comes at least one cycle after the preset is checked
+against the preset cycle, even when its header arrived before the preset.
+
+Credit returns are passed on only in Up and only from a flit whose CRC passed.
+The return in a header is passed on also when the packet is dropped by the
+sequence check, but not when the packet is a link error. A return for a
+domain at or above ``ND`` is dropped and is not a link error. Bits 95 to 39
+of a credit flit are not checked for zero.

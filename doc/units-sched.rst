@@ -1,0 +1,170 @@
+.. ============================================================================
+.. units-sched.rst : scheduler partition units and timing
+.. ============================================================================
+
+==============================
+Scheduler partition units
+==============================
+
+1. Design
+=========
+
+The scheduler partition ``ctu_sched`` contains the release engine and the two
+fabric crossbars. The release engine watches the ``holds`` vectors of the four
+ports, releases one ready domain a cycle by round robin, pulses its
+``dom_en`` bit and pops the cycle from every expected port. The receive
+crossbar carries each port's beats to its ``fab_out`` lane. The transmit
+crossbar steers whole packets from the ``fab_in`` lanes to the ports, granting
+each one against the port's credit for the packet's domain.
+
+The partition registers its ``rst_n`` input once (``rst_n_q``) and uses it as
+a synchronous active-low reset. Every signal that crosses the partition edge
+is registered on both sides, except ``port_holds``, which has its own budget
+(section 4). While ``rst_n_q`` is low, ``fab_in_ready``, ``fab_out_valid``,
+``dom_en``, the pops and the credit takes are low.
+
+2. Modules
+==========
+
+The modules of the partition are listed in the table below. Each stands in a
+file of its own name under ``rtl/``.
+
+===============  ====================================================================
+Module           Function
+===============  ====================================================================
+``ctu_sched``    partition top, reset register, scan pins
+``ctu_release``  ready vector, round-robin pick, decision, enables, pops, cycle counters
+``ctu_rx_xbar``  port input buffers, lane map, ``fab_out`` output buffers, delivery
+``ctu_tx_xbar``  lane input buffers, per-port arbitration, credit takes, beat streams
+``ctu_rr_pick``  one-hot round-robin pick over a request vector, combinational
+``ctu_skid``     two-entry buffer with registered ready and registered outputs
+===============  ====================================================================
+
+``ctu_skid`` holds a head entry, which drives the outputs, and a spare entry.
+Its ``in_ready`` is a register that is high while the spare is empty, so the
+downstream ready feeds only register inputs and one beat a cycle passes
+without a bubble.
+
+3. Pipeline
+===========
+
+3.1 Release
+-----------
+
+The release stages are numbered as in the latency plan of the design, where
+cycle 6 is the ``holds`` register in the port. They are given in the table
+below.
+
+=====  ======================  ===============================================
+Cycle  Register                Contents
+=====  ======================  ===============================================
+6      port ``holds``          input of the partition, no register here
+7      ``decision_q``          one-hot picked domain, round-robin pointer
+8      ``dom_en``, pops        ``dom_en``, ``port_pop_valid``, ``port_pop_domain``,
+                               ``release_event``, cycle counter incremented
+8      ``outstanding``         expected ports still to deliver beat 3
+=====  ======================  ===============================================
+
+A domain is ready when its ``DOM_ACTIVE`` bit is set, it has at least one
+expected port, it is not waiting and every expected port holds it. The pick
+takes the lowest ready domain above the last released one, else the lowest
+ready domain, so domain 0 is first after reset. A domain waits from the cycle
+of its decision until every port popped for it has delivered its beat with
+index 3 on ``fab_out`` (``valid`` and ``ready`` high at the partition pins).
+The decision register itself covers the cycle in which ``outstanding`` is
+loaded.
+
+``cycle_readback`` is registered from the counter selected by
+``cfg_cycle_sel`` and reads zero for a selection at or above ``ND``.
+
+3.2 Receive crossbar
+--------------------
+
+A beat from port P enters its input buffer, passes the lane multiplexer into
+the output buffer of lane ``cfg_lane_map[2P+1:2P]`` and leaves from that
+buffer's head register. The multiplexer writes P into the beat's port field
+(bits 117:116). A beat therefore stands at ``fab_out`` two cycles after it
+was accepted from the port, and each lane carries one beat a cycle.
+``cfg_lane_map`` is registered as a one-hot source per lane, with lane N fed
+from port N after reset.
+
+3.3 Transmit crossbar
+---------------------
+
+Each ``fab_in`` lane has an input buffer whose head holds beat 0 of the next
+packet while the lane is idle. The port and domain fields are decoded to
+one-hot on the way in and buffered with the beat. A lane requests port p
+when its head names p, the lane is not streaming and ``credit_q[p][d]`` is
+set. A port with no packet in flight and ``port_tx_beat_ready`` high grants
+one requesting lane by round robin (lane 0 first after reset, then the lane
+after the one last served). In the grant cycle beat 0 is loaded into the
+port's output register and the take is registered, so
+``port_credit_take_valid`` and beat 0 reach the port in the same cycle.
+Beats 1 to 3 follow from the same lane as the port accepts them, and the port
+is free again in the cycle after beat 3 moves. A port fed from one lane thus
+takes a packet every four cycles.
+
+4. Release timing
+=================
+
+The release path runs from the port's ``holds`` register to ``decision_q``
+within one cycle. Its budget at the slow corner is given in the table below.
+
+==========================================================  ===========
+Segment                                                     Budget (ps)
+==========================================================  ===========
+``holds`` register and output buffer in the port            120
+Wire from ``u_port0`` to the scheduler                      110
+Compare, round-robin pick and setup in the scheduler        640
+Uncertainty, OCV on data and clock branches, and skew       130
+==========================================================  ===========
+
+The constraints give ``port_holds`` an input delay of 230 ps. To keep the
+path short, ``cfg_dom_active`` and ``cfg_expect`` are registered inside the
+engine, ``waiting`` comes from registers, and the pick works on one-hot
+vectors with a thermometer pointer. The pointer is updated from the pick's
+prefix terms, so no encoder stands on the path. ``outstanding`` is loaded
+from ``decision_q`` one cycle later instead of from the pick.
+
+After synthesis at the slow corner, the worst path from ``port_holds`` ends
+at ``decision_q`` with 53 ps of slack (fan-out wire model, before
+placement).
+
+5. Port requirements
+====================
+
+The partition relies on the port behaviour listed below.
+
+- ``credit_avail[d]`` must fall no later than the second cycle after the
+  cycle in which ``credit_take_valid`` is high for the last credit of ``d``.
+  The scheduler registers ``port_credit_avail`` once and grants a port again
+  at the earliest four cycles after a grant, so a slower update would let a
+  credit be granted twice.
+- ``tx_beat_ready`` is read both as the beat handshake and as the condition
+  for a grant.
+- ``rx_beat_data`` must carry zero in the port field, which the scheduler
+  overwrites.
+
+6. Design decisions
+===================
+
+The points below were settled in the design where the specification leaves a
+choice.
+
+- No separate four-cycle credit mask per port and domain is kept. A port is
+  bound to its packet for at least four cycles after each grant, and the
+  take is seen in ``credit_q`` before the next grant, so such a mask would
+  never block a request.
+- ``port_credit_avail`` is registered before the arbitration because its
+  400 ps arrival, the grant and the 128-bit beat select did not fit one
+  cycle.
+- A preset of domain ``d`` clears ``outstanding[d]``, because it discards the
+  domain's queued packets, including popped ones whose beats would never
+  arrive. Presets are allowed only while the domain is inactive.
+- A ``fab_in`` packet whose domain is at or above ``ND`` is never granted and
+  stalls its lane.
+- The pops and ``outstanding`` use the expected ports registered in the
+  cycle after the decision. ``EXPECT`` of an active domain should not be
+  changed.
+- ``test_mode``, ``scan_en`` and ``scan_in`` have no load in the RTL, and
+  ``scan_out`` is tied low. The chains are stitched in the layout.
