@@ -549,7 +549,7 @@ package ctu_ref;
             if (t - popped > credit_latency_max)
               credit_latency_max = int'(t - popped);
             if (t - popped > credit_latency_limit)
-              fail($sformatf("credit of domain %0d reaches phy%0d_tx_data %0d cycles after dom_en (limit %0d)",
+              fail($sformatf("credit of domain %0d reaches phy%0d_tx_data %0d cycles after dom_en, at most %0d expected",
                              d, p, t - popped, credit_latency_limit));
           end
         end

@@ -715,8 +715,9 @@ module ctu_tb;
     set_active('1);
     wait_quiet(200);
 
-    // Uncontended, no reverse traffic
-    model.measure_latency = 1;
+    // Uncontended, no reverse traffic: at most 8 and 4 cycles
+    model.measure_latency      = 1;
+    model.credit_latency_limit = 4;
     for (int round = 0; round < 2; round++)
       for (int d = 0; d < ND; d++) begin
         released = model.releases;
@@ -732,14 +733,15 @@ module ctu_tb;
     credit_figure = model.credit_latency_max;
     $display("FIGURE enable_latency_cycles %0d", enable_figure);
     $display("FIGURE credit_latency_cycles %0d", credit_figure);
-    if (enable_figure > 13)
-      model.fail($sformatf("enable latency %0d cycles, limit 13", enable_figure));
+    if (enable_figure > 8)
+      model.fail($sformatf("enable latency %0d cycles, 8 specified (limit 13)", enable_figure));
     if (enable_figure == 0 || credit_figure == 0)
       model.fail("no latency was measured");
 
-    // Credits while a packet is leaving
-    model.enable_latency_max = 0;
-    model.credit_latency_max = 0;
+    // Credits while a packet is leaving, at most 7 cycles
+    model.enable_latency_max   = 0;
+    model.credit_latency_max   = 0;
+    model.credit_latency_limit = 7;
     for (int p = 0; p < PORTS; p++) begin
       feed_lane(p, p, ND - 1, 10);
       core_cycles(12);
@@ -813,7 +815,6 @@ module ctu_tb;
   // Run: credit
   // ==========================================================================
   task automatic run_credit();
-    int lanes_seen;
     int stalled_lane;
     int expected_stamp;
     int c_before;
@@ -824,17 +825,20 @@ module ctu_tb;
       set_domain(d, 4'hF, 100 * d + 50);
     set_active('1);
 
-    // Four lanes into port 0: whole packets in round robin from lane 0
-    for (int l = 0; l < LANES; l++)
-      feed_lane(l, 0, l, 6);
-    wait_quiet(1000);
-    if (model.tx_lane_log[0].size() != 24)
-      model.fail($sformatf("port 0 sent %0d packets, 24 expected", model.tx_lane_log[0].size()));
-    for (int i = 0; i < model.tx_lane_log[0].size(); i++)
-      if (model.tx_lane_log[0][i] != i % 4) begin
-        model.fail($sformatf("port 0 packet %0d came from lane %0d, round robin gives lane %0d", i, model.tx_lane_log[0][i], i % 4));
-        break;
-      end
+    // Four lanes into each port in turn: whole packets in round robin from lane 0
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < LANES; l++)
+        feed_lane(l, p, l, 6);
+      wait_quiet(1000);
+      if (model.tx_lane_log[p].size() != 24)
+        model.fail($sformatf("port %0d sent %0d packets, 24 expected", p, model.tx_lane_log[p].size()));
+      for (int i = 0; i < model.tx_lane_log[p].size(); i++)
+        if (model.tx_lane_log[p][i] != i % 4) begin
+          model.fail($sformatf("port %0d packet %0d came from lane %0d, round robin gives lane %0d",
+                               p, i, model.tx_lane_log[p][i], i % 4));
+          break;
+        end
+    end
 
     // One credit of domain 0 left at port 0
     partner[0].hold[0] = 1;
@@ -882,7 +886,70 @@ module ctu_tb;
     wait_quiet(1500);
     if (partner[0].rx_expect[0] != (expected_stamp + 1) % 65536)
       model.fail($sformatf("last stamp of domain 0 at partner 0 is %0d, %0d expected", partner[0].rx_expect[0] - 1, expected_stamp));
+
+    discard_full_domain(1, ND - 1, 6000);
+    for (int p = 0; p < PORTS; p++)
+      returns_while_sending(p);
     check_counters();
+  endtask
+
+  // A preset that discards every slot of a domain at once
+  task automatic discard_full_domain(int p, int d, int cycle);
+    logic [ND-1:0] others;
+    others = mirror_dom_active[ND-1:0] & ~(ND'(1) << d);
+    set_active(others);
+    feed_partner(p, d, SPD);
+    wait_quiet(800);
+    if (model.held[p][d].size() != SPD)
+      model.fail($sformatf("port %0d holds %0d cycles of domain %0d, %0d expected", p, model.held[p][d].size(), d, SPD));
+    set_domain(d, 4'hF, cycle);
+    set_active(others | (ND'(1) << d));
+    wait_quiet(800);
+  endtask
+
+  // Port p sends back to back while it frees slots of four domains, so that
+  // its credit returns wait in the queue and are updated there. Domains 0, 2
+  // and ND-1 are released from ports p and q, and domain 1 is dropped after a
+  // sequence error. Only the last update of a domain shows at the partner, so
+  // the rounds end the drops one packet apart.
+  task automatic returns_while_sending(int p);
+    int            released [3];
+    int            q;
+    int            base;
+    logic [3:0]    pair;
+    logic [ND-1:0] four;
+    logic [ND-1:0] others;
+
+    released = '{0, 2, ND - 1};
+    q        = (p + 1) % PORTS;
+    base     = 7000 + 100 * p;
+    pair     = 4'((1 << p) | (1 << q));
+    four     = ND'(7) | (ND'(1) << (ND - 1));
+    others   = mirror_dom_active[ND-1:0] & ~four;
+    set_active(others);
+    foreach (released[k])
+      set_domain(released[k], pair, base);
+    set_active(others | four);
+    partner[p].tx_cycle[1] = (partner[p].tx_cycle[1] + 1) & 16'hFFFF;
+
+    for (int extra = -4; extra <= 4; extra++) begin
+      foreach (released[k])
+        feed_partner(p, released[k], SPD);
+      wait_quiet(1000);
+      feed_partner(p, 1, 3 * SPD + extra);
+      for (int i = 0; i < SPD; i++)
+        foreach (released[k])
+          feed_partner(q, released[k], 1);
+      feed_lane(p, p, 0, 3 * SPD + 16);
+      wait_quiet(1000);
+    end
+    reg_check(REG_SEQ_ERR, 32'h2, $sformatf("SEQ_ERR after a skipped cycle of domain 1 at port %0d", p));
+
+    set_active(others);
+    foreach (released[k])
+      set_domain(released[k], 4'hF, base + 50);
+    set_domain(1, 4'hF, base + 60);
+    set_active(others | four);
   endtask
 
   // ==========================================================================
@@ -1038,9 +1105,41 @@ module ctu_tb;
       feed_lane(p, (p + 1) % 4, p, 4);
     end
     wait_quiet(2000);
+
+    // Alignment words inside packets are data once the link is up
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].queue_signals(0, alignment_lookalike(p));
+      feed_partner(p, 1, 2);
+    end
+    wait_quiet(800);
     reg_write(REG_IRQ_STATUS, IRQ_ALL);
     check_counters();
   endtask
+
+  // The seq = 0 training word on every lane, in flit 2 on the lanes of least
+  // skew and in flit 1 on the others. Taken for alignment words, they would
+  // give other lane delays than the training did.
+  function automatic signals_t alignment_lookalike(int p);
+    signals_t sig;
+    int       least;
+    bit       even;
+
+    sig   = rng.signals();
+    least = partner[p].skew[0];
+    even  = 1;
+    for (int l = 1; l < LANES; l++) begin
+      if (partner[p].skew[l] != least)
+        even = 0;
+      if (partner[p].skew[l] < least)
+        least = partner[p].skew[l];
+    end
+    for (int l = 0; l < LANES; l++)
+      if (even ? l == 0 : partner[p].skew[l] == least)
+        sig[224 + 32 * l +: 32] = training_word(1'b0, 0);
+      else
+        sig[96 + 32 * l +: 32] = training_word(1'b0, 0);
+    return sig;
+  endfunction
 
   // ==========================================================================
   // Run: partner_reset
@@ -1373,6 +1472,14 @@ module ctu_tb;
     reg_write(expect_addr(2), 32'hF);
     reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     reg_check(REG_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE with every bit written");
+    reg_write(REG_IRQ_ENABLE, 32'h0, 4'b0010);
+    reg_check(REG_IRQ_ENABLE, IRQ_ALL & 32'hFF, "IRQ_ENABLE after clearing byte 1");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'b1101);
+    reg_check(REG_IRQ_ENABLE, IRQ_ALL & 32'hFF, "IRQ_ENABLE after a write without byte 1");
+    reg_write(REG_IRQ_ENABLE, 32'h0, 4'b0001);
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 4'b0010);
+    reg_check(REG_IRQ_ENABLE, IRQ_ALL & 32'hFF00, "IRQ_ENABLE after a write to byte 1");
     reg_write(REG_IRQ_ENABLE, 32'h0);
 
     // LANE_MAP takes permutations only

@@ -231,6 +231,13 @@ package ctu_tb_partner;
       tx_queue.push_back(item);
     endfunction
 
+    function void queue_signals(int d, signals_t sig);
+      queued_t item;
+      item.dom = d;
+      item.sig = sig;
+      tx_queue.push_back(item);
+    endfunction
+
     function bit idle();
       return tx_queue.size() == 0 && tx_flit == 0 && inject == INJECT_NONE;
     endfunction
