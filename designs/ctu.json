@@ -76,7 +76,7 @@
       "+test=partner_reset",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers",
+      "+test=registers +sram_flip_key=5EC0DED1 +sram_flip_bits=1000",
       "+test=mbist"
     ]
   },

@@ -14,6 +14,12 @@ BENCH_RUNS    := workload latency fabout_stall credit link_error partner_reset \
                  core_reset apb_reset registers mbist
 BENCH_SOURCES := $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)
 
+# Plusargs beyond +test, as in the design's bench entry
+BENCH_ARGS_registers := +sram_flip_key=5EC0DED1 +sram_flip_bits=1000
+
+# Sets args_RUN for every run, for the loops below
+bench_args_table = $(foreach run,$(BENCH_RUNS),args_$(run)='$(BENCH_ARGS_$(run))';)
+
 VERILATOR     ?= verilator
 BENCH_THREADS ?= 4
 
@@ -41,11 +47,12 @@ $(BENCH_VL_EXE): $(BENCH_FILES) $(BENCH_SOURCES)
 	  || { tail -n 20 $(BENCH_VL_DIR)/build.log; exit 1; }
 
 bench-verilator: $(BENCH_VL_EXE)
-	@failed=0; \
+	@failed=0; $(bench_args_table) \
 	for run in $(BENCH_RUNS); do \
+	  eval "args=\$$args_$$run"; \
 	  log=$(BENCH_VL_DIR)/$$run.log; \
 	  start=$$(date +%s%N); \
-	  $(BENCH_VL_EXE) +verilator+seed+$(BENCH_SEED) +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
+	  $(BENCH_VL_EXE) +verilator+seed+$(BENCH_SEED) +test=$$run $$args +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
 	    > $$log 2>&1; \
 	  msec=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  verdict=$$($(call bench_verdict,$$log)); \
@@ -62,11 +69,12 @@ BENCH_SIM_DIR := $(BENCH_DIR)/sim
 
 bench-sim:
 	@mkdir -p $(BENCH_SIM_DIR)
-	@failed=0; \
+	@failed=0; $(bench_args_table) \
 	for run in $(BENCH_RUNS); do \
+	  eval "args=\$$args_$$run"; \
 	  log=$(BENCH_SIM_DIR)/$$run.log; \
 	  start=$$(date +%s%N); \
-	  $(call run_sim,$(BENCH_FILES),$(BENCH_TOP),$(BENCH_SEED),+test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD)) \
+	  $(call run_sim,$(BENCH_FILES),$(BENCH_TOP),$(BENCH_SEED),+test=$$run $$args +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD)) \
 	    > $$log 2>&1; \
 	  code=$$?; \
 	  msec=$$(( ($$(date +%s%N) - start) / 1000000 )); \

@@ -23,6 +23,7 @@ package ctu_ref;
     int       cycle;
     signals_t sig;
     longint   arrival;
+    packet_t  flips;
   } rx_packet_t;
 
   typedef struct {
@@ -286,6 +287,14 @@ package ctu_ref;
     int          rx_count [PORTS];
     int          tx_count [PORTS];
     int          seq_error_count [PORTS];
+    int          corrected_count [PORTS];
+    int          uncorrectable_count [PORTS];
+
+    // Upsets placed by the queue macros, as +sram_flip_key and +sram_flip_bits set them
+    bit          flip_enabled;
+    logic [31:0] flip_key;
+    logic [63:0] flip_bits;
+    bit          flip_spent [PORTS][2][2];
 
     // Figures
     bit          measure_latency;
@@ -302,6 +311,10 @@ package ctu_ref;
       max_errors = 12;
       errors     = 0;
       now        = 0;
+      flip_enabled = $value$plusargs("sram_flip_key=%h", flip_key) && $value$plusargs("sram_flip_bits=%h", flip_bits);
+      for (int p = 0; p < PORTS; p++)
+        for (int b = 0; b < 2; b++)
+          flip_spent[p][b] = '{0, 0};
       reset_state();
     endfunction
 
@@ -330,6 +343,8 @@ package ctu_ref;
         rx_count[p]        = 0;
         tx_count[p]        = 0;
         seq_error_count[p] = 0;
+        corrected_count[p]     = 0;
+        uncorrectable_count[p] = 0;
         out_beats[p].delete();
         tx_lane_log[p].delete();
         for (int d = 0; d < ND; d++) begin
@@ -426,6 +441,7 @@ package ctu_ref;
         return;
       end
       if (packet.cycle == rx_expect[p][d]) begin
+        packet.flips = queue_upsets(p, packet.sig);
         held[p][d].push_back(packet);
         rx_expect[p][d] = (rx_expect[p][d] + 1) & 16'hFFFF;
         rx_count[p]++;
@@ -436,6 +452,38 @@ package ctu_ref;
         slots_freed[p][d]++;
         pop_time[p][d].push_back(-1);
       end
+    endfunction
+
+    // Entry k of a packet goes to bank k[0], bits 63:0 in one macro and
+    // 127:64 in the other. Each macro flips its first write whose bits 31:0
+    // hold the key.
+    function packet_t queue_upsets(int p, signals_t sig);
+      packet_t flips = '0;
+      if (!flip_enabled)
+        return flips;
+      for (int k = 0; k < 4; k++)
+        for (int half = 0; half < 2; half++)
+          if (!flip_spent[p][k % 2][half] && sig[112 * k + 64 * half +: 32] == flip_key) begin
+            flip_spent[p][k % 2][half] = 1;
+            flips[128 * k + 64 * half +: 64] = flip_bits;
+          end
+      return flips;
+    endfunction
+
+    // One flipped bit is corrected. Two leave the entry as stored, flagged.
+    function beat_t stored_beat(rx_packet_t packet, int p, int k);
+      logic [127:0] flips = packet.flips[128 * k +: 128];
+      beat_t        beat  = fabric_beat(packet.sig, packet.dom, p, k, packet.cycle, 1'b0);
+      if ($countones(flips) == 1) begin
+        corrected_count[p]++;
+      end else if ($countones(flips) == 2) begin
+        beat[111:0] = beat[111:0] ^ flips[111:0];
+        beat[126]   = 1'b1;
+        uncorrectable_count[p]++;
+      end else if (flips != '0) begin
+        fail($sformatf("port %0d entry %0d has %0d flipped bits, the model predicts one or two", p, k, $countones(flips)));
+      end
+      return beat;
     endfunction
 
     function int held_total();
@@ -495,7 +543,7 @@ package ctu_ref;
         if (packet.arrival > latest)
           latest = packet.arrival;
         for (int k = 0; k < 4; k++)
-          out_beats[p].push_back(fabric_beat(packet.sig, d, p, k, packet.cycle, 1'b0));
+          out_beats[p].push_back(stored_beat(packet, p, k));
         slots_freed[p][d]++;
         pop_time[p][d].push_back(now);
         ports++;

@@ -574,8 +574,8 @@ module ctu_tb;
       reg_check(count_addr(p, COUNT_RX), model.rx_count[p], $sformatf("COUNT[%0d][0] packets received", p));
       reg_check(count_addr(p, COUNT_TX), model.tx_count[p], $sformatf("COUNT[%0d][1] packets sent", p));
       reg_check(count_addr(p, COUNT_LINK_ERR), link_errors[p], $sformatf("COUNT[%0d][2] link errors", p));
-      reg_check(count_addr(p, COUNT_ECC_CORR), 0, $sformatf("COUNT[%0d][3] corrected errors", p));
-      reg_check(count_addr(p, COUNT_UNCORR), 0, $sformatf("COUNT[%0d][4] uncorrectable errors", p));
+      reg_check(count_addr(p, COUNT_ECC_CORR), model.corrected_count[p], $sformatf("COUNT[%0d][3] corrected errors", p));
+      reg_check(count_addr(p, COUNT_UNCORR), model.uncorrectable_count[p], $sformatf("COUNT[%0d][4] uncorrectable errors", p));
       reg_check(count_addr(p, COUNT_SEQ_ERR), model.seq_error_count[p], $sformatf("COUNT[%0d][5] sequence errors", p));
       reg_check(count_addr(p, COUNT_LINK_DN), link_downs[p], $sformatf("COUNT[%0d][6] link-down events", p));
     end
@@ -1418,6 +1418,64 @@ module ctu_tb;
   // ==========================================================================
   // Run: registers
   // ==========================================================================
+  // Signals that put the upset key into entry k, in its low or high macro word or both
+  function automatic signals_t keyed_signals(int k, bit low, bit high);
+    signals_t sig = rng.signals();
+    if (low)
+      sig[112 * k +: 32] = model.flip_key;
+    if (high)
+      sig[112 * k + 64 +: 32] = model.flip_key;
+    return sig;
+  endfunction
+
+  task automatic memory_upsets();
+    if (!model.flip_enabled || $countones(model.flip_bits) != 1 || model.flip_bits[63:48] != '0) begin
+      model.fail("the run needs +sram_flip_key and +sram_flip_bits with one bit set below bit 48");
+      return;
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_UNCORR);
+
+    // One bit in port 0 entry 1, port 1 entry 3 and port 3 entry 0
+    partner[0].queue_signals(0, keyed_signals(1, 0, 1));
+    partner[1].queue_signals(0, keyed_signals(3, 1, 0));
+    partner[2].queue_packet(0);
+    partner[3].queue_signals(0, keyed_signals(0, 0, 1));
+    wait_quiet(600);
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.corrected_count[p] != int'(p != 2))
+        model.fail($sformatf("port %0d holds %0d corrected upsets, the run places %0d", p, model.corrected_count[p], p != 2));
+      reg_check(count_addr(p, COUNT_ECC_CORR), model.corrected_count[p], $sformatf("COUNT[%0d][3] after single-bit upsets", p));
+    end
+    reg_check(REG_IRQ_STATUS, 0, "IRQ_STATUS after corrected errors");
+    wait_irq(1'b0, 1);
+
+    // Counter clears by byte
+    reg_write(count_addr(1, COUNT_ECC_CORR), 32'hFFFF_FFFF, 4'b1110);
+    reg_check(count_addr(1, COUNT_ECC_CORR), 1, "COUNT[1][3] after a write to its upper bytes");
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(count_addr(p, COUNT_ECC_CORR), 32'h0);
+      reg_check(count_addr(p, COUNT_ECC_CORR), 0, $sformatf("COUNT[%0d][3] after a write", p));
+      model.corrected_count[p] = 0;
+    end
+
+    // Two bits in port 2 entry 2, one in each macro of bank 0
+    for (int p = 0; p < PORTS; p++)
+      if (p == 2)
+        partner[p].queue_signals(0, keyed_signals(2, 1, 1));
+      else
+        partner[p].queue_packet(0);
+    wait_quiet(600);
+    if (model.uncorrectable_count[2] != 1)
+      model.fail($sformatf("port 2 holds %0d uncorrectable entries, the run places one", model.uncorrectable_count[2]));
+    reg_check(count_addr(2, COUNT_UNCORR), 1, "COUNT[2][4] after a two-bit upset");
+    reg_check(REG_IRQ_STATUS, 32'h1 << IRQ_UNCORR, "IRQ_STATUS after an uncorrectable error");
+    wait_irq(1'b1, 6);
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_UNCORR);
+    reg_check(REG_IRQ_STATUS, 0, "IRQ_STATUS after clearing UNCORR");
+    wait_irq(1'b0, 6);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
   task automatic run_registers();
     logic [11:0] unused [$];
     logic [31:0] data;
@@ -1558,6 +1616,9 @@ module ctu_tb;
     reg_write(REG_IRQ_STATUS, 32'h1 << (IRQ_LINK_DOWN + 2));
     reg_check(REG_IRQ_STATUS, 0, "IRQ_STATUS after clearing");
     wait_irq(1'b0, 6);
+
+    // Corrected and uncorrectable queue errors
+    memory_upsets();
 
     // Another lane permutation with traffic
     reg_write(REG_LANE_MAP, 32'h0000_004E);

@@ -15,9 +15,31 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
+  // Upset injection
+  // The first write of each instance whose bits 31:0 equal +sram_flip_key
+  // stores the word with the bits of +sram_flip_bits inverted. The key picks
+  // the instance and the write from the data alone, so MBIST backgrounds and
+  // later rewrites of the same word stay clean.
+  logic [31:0] flip_key;
+  logic [63:0] flip_bits;
+  bit          flip_enabled;
+  bit          flip_spent = 1'b0;
+  logic        flip_now;
+
+  initial begin
+    flip_enabled = 1'b0;
+    if ($value$plusargs("sram_flip_key=%h", flip_key) && $value$plusargs("sram_flip_bits=%h", flip_bits))
+      flip_enabled = 1'b1;
+  end
+
+  assign flip_now = flip_enabled && !flip_spent && wdata_in[31:0] == flip_key;
+
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      memory[waddr_in] <= ((memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) ^ (flip_now ? flip_bits : 64'd0);
+      if (flip_now) begin
+        flip_spent <= 1'b1;
+      end
     end
   end
 
