@@ -50,8 +50,8 @@ signoff_expect = mkdir -p $(dir $(3)); \
                  [ $$status -eq 0 ] && echo "$$verdict" | grep -q -x -E 'SIGNOFF ($(4))' \
                  || { grep -E '^(FAIL|ERROR)|fail' $(3) | head -n 20; exit 1; }
 
-# Mutants join once the testbench passes.
-CI_FUNCTION_CHECKS ?= lock$(comma)design$(comma)bench
+# The testbench passes, so mutants run; coverage runs from RTL freeze on.
+CI_FUNCTION_CHECKS ?= lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants
 
 ci-function-ctu:
 	@$(call signoff_expect,signoff/ctu.toml,--only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci/ctu,$(CI_DIR)/signoff-ctu.log,PARTIAL|OPEN)
