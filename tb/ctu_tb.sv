@@ -796,11 +796,13 @@ module ctu_tb;
                            partner[0].credit[0], SPD));
     $display("port 0 held %0d cycles of domain 0 with the lane stalled", model.held[0][0].size());
 
-    // Lane released, then random back pressure with traffic both ways
+    // Lane released, then random back pressure with traffic both ways. The
+    // fabric also pauses inside its packets, which it should avoid but may do.
     sink[0].held_low = 0;
     for (int l = 0; l < LANES; l++) begin
-      sink[l].ready_percent = 55;
-      source[l].gap_percent = 30;
+      sink[l].ready_percent       = 55;
+      source[l].gap_percent       = 30;
+      source[l].inner_gap_percent = 20;
       feed_lane(l, l, l, 12);
     end
     for (int p = 0; p < PORTS; p++)
@@ -890,7 +892,39 @@ module ctu_tb;
     discard_full_domain(1, ND - 1, 6000);
     for (int p = 0; p < PORTS; p++)
       returns_while_sending(p);
+    credit_stalls();
     check_counters();
+  endtask
+
+  // Every lane meets every port with one packet more than the partner has
+  // slots for. The partner holds its slots, so SPD packets leave and the last
+  // one waits on its lane until the slots are freed.
+  task automatic credit_stalls();
+    int port_of [LANES];
+    int domain_of [LANES];
+
+    for (int shift = 0; shift < PORTS; shift++) begin
+      for (int l = 0; l < LANES; l++) begin
+        port_of[l]   = (l + shift) % PORTS;
+        domain_of[l] = (l + port_of[l] + 2) % ND;
+        partner[port_of[l]].hold[domain_of[l]] = 1;
+        feed_lane(l, port_of[l], domain_of[l], SPD + 1);
+      end
+      core_cycles(4 * SPD + 80);
+
+      for (int l = 0; l < LANES; l++) begin
+        if (partner[port_of[l]].occupied(domain_of[l]) != SPD)
+          model.fail($sformatf("partner %0d holds %0d packets of domain %0d from lane %0d, %0d expected",
+                               port_of[l], partner[port_of[l]].occupied(domain_of[l]), domain_of[l], l, SPD));
+        if (source[l].queue.size() != 1 || !source[l].valid)
+          model.fail($sformatf("lane %0d holds %0d packets, its last one should wait for a credit",
+                               l, source[l].queue.size()));
+      end
+
+      for (int l = 0; l < LANES; l++)
+        partner[port_of[l]].hold[domain_of[l]] = 0;
+      wait_quiet(1500);
+    end
   endtask
 
   // A preset that discards every slot of a domain at once
@@ -911,9 +945,11 @@ module ctu_tb;
   // its credit returns wait in the queue and are updated there. Domains 0, 2
   // and ND-1 are released from ports p and q, and domain 1 is dropped after a
   // sequence error. Only the last update of a domain shows at the partner, so
-  // the rounds end the drops one packet apart.
+  // the rounds end the drops one packet apart and release up to three
+  // cycles fewer than SPD of each domain, which moves every final count.
   task automatic returns_while_sending(int p);
     int            released [3];
+    int            count [3];
     int            q;
     int            base;
     logic [3:0]    pair;
@@ -933,13 +969,16 @@ module ctu_tb;
     partner[p].tx_cycle[1] = (partner[p].tx_cycle[1] + 1) & 16'hFFFF;
 
     for (int extra = -4; extra <= 4; extra++) begin
-      foreach (released[k])
-        feed_partner(p, released[k], SPD);
+      foreach (released[k]) begin
+        count[k] = SPD - (extra + 4 + k) % 4;
+        feed_partner(p, released[k], count[k]);
+      end
       wait_quiet(1000);
       feed_partner(p, 1, 3 * SPD + extra);
       for (int i = 0; i < SPD; i++)
         foreach (released[k])
-          feed_partner(q, released[k], 1);
+          if (i < count[k])
+            feed_partner(q, released[k], 1);
       feed_lane(p, p, 0, 3 * SPD + 16);
       wait_quiet(1000);
     end
@@ -1077,7 +1116,20 @@ module ctu_tb;
     expect_link_errors(ND < 16 ? 4'hF : 4'hB, "second errors");
     retrain_all();
 
-    // Round 3: training that must not be accepted
+    // Round 3: whole packets with a good CRC and a header of type 3, 4, 6 or 7
+    partner[0].inject     = INJECT_FLIT_TYPE;
+    partner[0].inject_arg = 3;
+    partner[1].inject     = INJECT_FLIT_TYPE;
+    partner[1].inject_arg = 7;
+    partner[2].inject     = INJECT_FLIT_TYPE;
+    partner[2].inject_arg = 6;
+    partner[3].inject     = INJECT_FLIT_TYPE;
+    partner[3].inject_arg = 4;
+    core_cycles(100);
+    expect_link_errors(4'hF, "third errors");
+    retrain_all();
+
+    // Round 4: training that must not be accepted
     partner[0].train_mode = TRAIN_THREE_LANES;
     partner[1].train_mode = TRAIN_MIXED_ACK;
     partner[2].train_mode = TRAIN_SKIP_SEQ;
@@ -1166,9 +1218,20 @@ module ctu_tb;
     if (model.held[1][2].size() != 3)
       model.fail($sformatf("port 1 should hold 3 cycles of domain 2, the model has %0d", model.held[1][2].size()));
 
-    // Partner 0 retrains: training after data
+    // Partner 0 retrains: training after data. Lane 2 of port 0 loses its
+    // lock for three cycles while the port is in Ack and the partner is still
+    // in Down, so the port must align its lanes again before it can go up.
     partner[0].retrain();
     link_downs[0]++;
+    for (int waited = 0; waited < 200; waited++) begin
+      if (partner[0].state == LINK_DOWN && partner[0].rx_train_count >= 2)
+        break;
+      core_cycles(1);
+    end
+    if (partner[0].state != LINK_DOWN || partner[0].rx_train_count < 2)
+      model.fail("port 0 sends no training while partner 0 retrains");
+    partner[0].lock_drop_lane = 2;
+    partner[0].lock_drop_left = 3;
     core_cycles(30);
     wait_links(4'b0001, 1500);
     reg_read(REG_IRQ_STATUS, data);
@@ -1200,24 +1263,61 @@ module ctu_tb;
     if (model.cycle_next[2] != 2006)
       model.fail($sformatf("domain 2 reached cycle %0d, 2006 expected", model.cycle_next[2]));
 
-    // A skipped cycle from port 1: sequence error, nothing released
+    // Skipped cycles of domain 2 from port 1 and of domain 0 from port 0:
+    // sequence errors, nothing released
     partner[1].tx_cycle[2] = 2007;
+    partner[0].tx_cycle[0] = (partner[0].tx_cycle[0] + 1) & 16'hFFFF;
     feed_partner(1, 2, 1);
     feed_partner(0, 2, 1);
+    feed_partner(0, 0, 1);
     core_cycles(80);
-    reg_check(REG_SEQ_ERR, 32'h4, "SEQ_ERR after a skipped cycle");
+    reg_check(REG_SEQ_ERR, 32'h5, "SEQ_ERR after skipped cycles");
     reg_read(REG_IRQ_STATUS, data);
     if (!data[IRQ_SEQ_ERR])
       model.fail("IRQ_STATUS SEQ_ERR bit clear after a sequence error");
     restart_domain(2, 3000);
+    restart_domain(0, 3100);
     reg_check(REG_SEQ_ERR, 0, "SEQ_ERR after the preset");
     feed_partner(0, 2, 3);
     feed_partner(1, 2, 3);
     feed_partner(0, 0, 3);
     feed_partner(1, 1, 3);
     wait_quiet(800);
+    returns_after_burst();
     reg_write(REG_IRQ_STATUS, IRQ_ALL);
     check_counters();
+  endtask
+
+  // Port 0 sends a short burst while it frees slots of domains 0 and 1 and
+  // drops packets of domain 2, so that several returns still wait when the
+  // burst ends and leave together in one credit flit. The partner has few
+  // packets of domains 0 and 1 out, and the rounds move both the burst's end
+  // and the counts of the returns.
+  task automatic returns_after_burst();
+    int first;
+    int second;
+
+    set_active('0);
+    set_domain(0, 4'b0011, 9000);
+    set_domain(1, 4'b0011, 9100);
+    set_domain(2, 4'b0001, 9200);
+    set_active(3'b111);
+
+    for (int round = 0; round < 8; round++) begin
+      first  = 1 + round % 3;
+      second = 1 + (round + 1) % 3;
+      feed_partner(0, 0, first);
+      feed_partner(0, 1, second);
+      wait_quiet(400);
+
+      partner[0].tx_cycle[2] = (partner[0].tx_cycle[2] + 1) & 16'hFFFF;
+      feed_lane(0, 0, 3, 3 + round % 4);
+      feed_partner(0, 2, 6);
+      feed_partner(1, 0, first);
+      feed_partner(1, 1, second);
+      wait_quiet(800);
+      restart_domain(2, 9300 + 100 * round);
+    end
   endtask
 
   // ==========================================================================
@@ -1476,6 +1576,37 @@ module ctu_tb;
     reg_write(REG_IRQ_ENABLE, 32'h0);
   endtask
 
+  // Domains 0 to 3 are expected from one port each, and every port is moved
+  // down one lane per step. The domains run one at a time, so that a delivery
+  // is never credited from the beat of another domain or from the stale beat
+  // that a lane keeps after its port has moved away.
+  task automatic lane_sweep();
+    logic [7:0] map;
+
+    for (int k = 0; k < PORTS; k++) begin
+      set_active('0);
+      for (int d = 0; d < PORTS; d++)
+        set_domain(d, 4'(1 << ((d + k) % PORTS)), 1000 * (k + 1) + 20 * d);
+      for (int step = 0; step < LANES; step++) begin
+        for (int p = 0; p < PORTS; p++)
+          map[2*p +: 2] = 2'(p - step);
+        set_active('0);
+        reg_write(REG_LANE_MAP, 32'(map));
+        set_active('1);
+        for (int d = 0; d < PORTS; d++) begin
+          feed_partner((d + k) % PORTS, d, 2);
+          wait_quiet(300);
+        end
+      end
+    end
+
+    set_active('0);
+    reg_write(REG_LANE_MAP, LANE_MAP_RESET);
+    for (int d = 0; d < PORTS; d++)
+      set_domain(d, 4'hF, 6000 + 20 * d);
+    set_active('1);
+  endtask
+
   task automatic run_registers();
     logic [11:0] unused [$];
     logic [31:0] data;
@@ -1620,6 +1751,8 @@ module ctu_tb;
     // Corrected and uncorrectable queue errors
     memory_upsets();
 
+    lane_sweep();
+
     // Another lane permutation with traffic
     reg_write(REG_LANE_MAP, 32'h0000_004E);
     for (int l = 0; l < LANES; l++)
@@ -1644,16 +1777,19 @@ module ctu_tb;
       partner[p].align_delay = 2;
     start_up();
     reg_check(REG_MBIST, 0, "MBIST before the test");
-    started = now;
     reg_write(REG_MBIST, 32'h1);
+    started = now;
     data = '0;
-    while (!data[8] && now - started < 8000) begin
-      core_cycles(100);
+    while (!data[8] && now - started < 8000)
       reg_read(REG_MBIST, data);
-    end
-    $display("MBIST done after about %0d cycles, MBIST reads %h", now - started, data);
+    $display("MBIST done within %0d cycles, MBIST reads %h", now - started, data);
     if (!data[8])
       model.fail("MBIST not done after 8000 cycles");
+
+    // March C- makes 10 accesses per word, 2,560 over both backgrounds of
+    // 128 words. The margin covers the drain and the polling reads.
+    if (now - started > 2560 + 160)
+      model.fail($sformatf("MBIST took %0d cycles, March C- needs 2,560", now - started));
     if (data[15:12] != 4'b0)
       model.fail($sformatf("MBIST reports a miscompare in ports %b", data[15:12]));
 

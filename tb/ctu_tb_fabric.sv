@@ -24,21 +24,23 @@ package ctu_tb_fabric;
     bit             valid;
     beat_t          data;
     int             gap_percent;
+    int             inner_gap_percent;
     bit             paused;
     int             accepted;
     longint         stalled_since;
 
     function new(int lane_index, ctu_model reference_model, ctu_random random);
-      lane          = lane_index;
-      model         = reference_model;
-      rng           = random;
-      index         = 0;
-      valid         = 0;
-      data          = '0;
-      gap_percent   = 0;
-      paused        = 0;
-      accepted      = 0;
-      stalled_since = -1;
+      lane              = lane_index;
+      model             = reference_model;
+      rng               = random;
+      index             = 0;
+      valid             = 0;
+      data              = '0;
+      gap_percent       = 0;
+      inner_gap_percent = 0;
+      paused            = 0;
+      accepted          = 0;
+      stalled_since     = -1;
     endfunction
 
     function void push(int port, int dom);
@@ -88,7 +90,8 @@ package ctu_tb_fabric;
 
       if (valid && ready !== 1'b1)
         return;
-      if (queue.size() == 0 || (index == 0 && (paused || (gap_percent > 0 && rng.below(100) < gap_percent)))) begin
+      if (queue.size() == 0 || (index == 0 && (paused || (gap_percent > 0 && rng.below(100) < gap_percent)))
+          || (index > 0 && inner_gap_percent > 0 && rng.below(100) < inner_gap_percent)) begin
         valid = 0;
         data  = '0;
         return;

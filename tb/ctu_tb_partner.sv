@@ -632,9 +632,12 @@ package ctu_tb_partner;
           return tx_packet[127:0];
         end
         INJECT_FLIT_TYPE: begin
-          flit = {rng.next(), rng.next()};
-          flit[2:0] = 3'(inject_arg);
-          return flit;
+          logic [31:0] header = header_word(0, 0, 1'b0, 0, 0);
+          header[2:0] = 3'(inject_arg);
+          tx_packet = build_packet(header, rng.signals());
+          tx_record_valid = 0;
+          tx_flit = 1;
+          return tx_packet[127:0];
         end
         INJECT_IDLE_BIT: begin
           flit = '0;
