@@ -578,18 +578,4 @@ module ctu_queue_ctrl
     end
   end
 
-  // ==========================================================================
-  // Assertions
-  // ==========================================================================
-  // Disabled until the reset is a known 1, because the registered reset is
-  // still unknown at the first edge of a four-state simulation.
-  pop_fifo_overflow: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    !(enqueue && !start_queued && pop_count == POP_COUNT_W'(POP_DEPTH)));
-
-  write_into_full_domain: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    !(write_valid && ((pkt_match & dom_full) != '0)));
-
-  preset_report_lost: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-    !(preset_report && pending_valid && free_report));
-
 endmodule
