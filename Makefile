@@ -222,6 +222,9 @@ run_steps = mkdir -p $(1); : > $(1)/steps.txt; passed=0; failed=0; \
             echo "$$passed passed, $$failed failed" | tee -a $(1)/steps.txt; \
             [ $$failed -eq 0 ]
 
+# CI places the partitions only, so the top is synthesized against views of
+# the placed partitions.
+ci: export PARTITION_STAGE := placed
 ci:
 	@$(call run_steps,$(CI_DIR),$(CI_STEPS))
 

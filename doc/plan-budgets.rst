@@ -82,6 +82,13 @@ the worst case is 20 ps with the 5% derate. The PHY wires cross only the
 6 um channel under a port and take under 5 ps. This budget holds only if the
 top puts no buffer on these nets.
 
+On the routed top the die pin, input buffer and wire of ``fab_out_ready``
+take about 25 ps at SS, and the flat setup slack of that input is +49.3 ps. The
+registers behind ``fab_out_ready`` are clocked 25 to 35 ps later at FF
+against the top's reference than against the scheduler's own, so the
+scheduler repairs hold on these inputs with a margin of 30 ps of its own.
+The top then puts no hold buffer on them.
+
 1.3 Test mode
 -------------
 
@@ -97,32 +104,65 @@ output drives 4 fF.
 2.1 Sizing
 ----------
 
-The height of each partition is fixed by the strip: 89.1 um for a port and
-54.0 um for the scheduler, with a core margin of 0.54 um on every side. The
-core width then follows from the area at the target utilization:
+Utilization is the area of the standard cells with taps, plus the macros,
+over the core area, measured on the routed layout. The targets are 54% in
+the port and 52% in the scheduler. The clock tree, hold repair and buffering
+add area after placement, so the floorplan sizes the core from the
+synthesized netlist at a lower utilization, which that growth takes to the
+target:
 
-    core width = (cells + taps + macros) / utilization / core height
+    core width = (cells + taps + macros) / sizing utilization / core height
 
 Cells are counted at the size of their scan twins, because the scan swap
-follows the floorplan. Utilization is cells with taps, plus macros, over the
-core area. The table below gives the measured figures of the RTL against
-the plan's estimates.
+follows the floorplan. The sizing utilization comes from the growth of the
+previous routed layouts, as the table below shows.
 
-=======================  ==============  ==============  ==============  ==============
-Figure                   Port, plan      Port, RTL       Sched, plan     Sched, RTL
-=======================  ==============  ==============  ==============  ==============
-Cells (synthesis)        20,000          22,328          20,000          13,473
-Cell area at scan size   3,300 um2       4,160 um2       2,900 um2       2,398 um2
-Macro area               1,124 um2       1,124 um2       --              --
-Target utilization       54%             54%             52%             52%
-Core width               --              112.6 um        --              88.4 um
-Die                      92 x 89 um      113.7 x 89.1    103 x 54 um     89.5 x 54.0
-=======================  ==============  ==============  ==============  ==============
+=====================================  ==============  ==============
+Figure                                 Port            Scheduler
+=====================================  ==============  ==============
+Cells, taps and macros, floorplan      4,994 um2       2,303 um2
+Cells, taps and macros, routed         5,480 um2       2,819 um2
+Growth after the floorplan             9.7%            22.4%
+Core area at the routed target         10,150 um2      5,420 um2
+Sizing utilization                     49.4%           43%
+=====================================  ==============  ==============
 
-The port is 24% wider than planned and the scheduler 13% narrower. With
-four ports, the middle column and five 6 um channels the strip becomes
-about 574 um wide against 507 um, so the top-level floorplan must be
-checked against these figures.
+The scheduler grows more because its insertion-delay chain and hold buffers
+are large against its logic.
+
+The heights follow from the 5:1 strip of four ports, the middle column and
+six channels of 6 um, with a core margin of 0.54 um on every side. With a
+port core height ``h``, a port area ``Ap`` of 10,150 um2, a middle column
+``M`` as wide as the scheduler, a scheduler core height ``s`` and a hub
+region of about 2,600 um2 under the scheduler and its 3 um channel, the
+strip is
+
+    W = 4 (Ap / h + 1.08) + M + 36,   H = h + 1.08 + 12,   W = 5 H
+
+    (M - 1.08) s = 5,420 um2,   M (h - s - 3) = 2,600 um2
+
+which gives ``h`` = 96.5 um, ``M`` = 86.5 um and a hub region 30.5 um
+high. The port core takes 97.2 um (360 rows), the nearest height that is a
+whole number of M4 strap pitches (9 x 10.8 um), so that the grid is the
+same at both core edges. The scheduler core then takes 63.72 um (236 rows),
+which leaves the hub region 97.2 + 1.08 - 64.8 - 3 = 30.48 um. The strip
+comes out at 4.93:1, because the taller port is narrower than the solution.
+The table below gives the measured figures of the final layouts.
+
+=======================  ====================  ====================
+Figure                   Port                  Scheduler
+=======================  ====================  ====================
+Core height              97.20 um (360 rows)   63.72 um (236 rows)
+Core width               104.706 um            84.834 um
+Die                      105.786 x 98.280 um   85.914 x 64.800 um
+Core area                10,177 um2            5,406 um2
+Utilization, floorplan   49.2%                 42.7%
+Utilization, routed      53.7%                 51.3%
+Target                   54%                   52%
+=======================  ====================  ====================
+
+Both routed figures lie within one point of the target, so the sizing
+utilization was kept after the first routed result.
 
 2.2 Port
 --------
@@ -134,7 +174,11 @@ tracks (0.048 um pitch from the die origin), so the macros stand where that
 grid meets a row edge, every 2.16 um. Each macro is also moved by less than
 an M5 track, away from the core edge, so that its pins lie midway between
 two M5 tracks. A via dropped onto such a pin comes too close to the macro's
-own supply rails. They form two facing pairs, one per bank. The west macro of each
+own supply rails, so M5 is also blocked over a strip of 0.10 um along the
+pin edge of every macro while the router runs, and the pins are reached on
+M4 from the channel. Without the strip the router came down from M5 onto one
+pin of the east macro of bank 1 and left three spacing violations to its
+rail. The macros form two facing pairs, one per bank. The west macro of each
 pair is placed MY and the east one R0, so that both pin edges face a bank
 channel of 17.28 um for the bank datapath, ECC and MBIST data generator. The
 west pair stands flush with the west core edge and the east pair flush with

@@ -24,7 +24,7 @@ between partitions and at the die edges and 3 um between the scheduler and
 the hub. Partition origins are snapped to 0.432 um, a multiple of the site
 width and of the M4 and M5 track pitch. A mirrored port puts its PHY pins on
 the top's M5 tracks only if its east edge lies on the same grid, so
-``u_port2`` and ``u_port3`` move east by less than one M5 pitch (0.042 um
+``u_port2`` and ``u_port3`` move east by less than one M5 pitch (0.030 um
 for the current outline). Before that shift the detailed router left over
 2,000 violations under the mirrored ports. The table below gives the figures
 for the current partition databases.
@@ -32,17 +32,19 @@ for the current partition databases.
 =================================  ====================  ================================
 Quantity                           Value (um)            Derivation
 =================================  ====================  ================================
-``ctu_port`` outline               102.222 x 92.880      its abstract LEF
-``ctu_sched`` outline              79.758 x 57.780       its abstract LEF
-Middle column width                79.920                scheduler width, snapped
-Die width                          525.744               6 channels + 4 ports + middle
-Die height                         105.300               scheduler top + 6, on 0.54
-Hub region                         79.920 x 32.424       under the scheduler, 3.0 below it
+``ctu_port`` outline               105.786 x 98.280      its abstract LEF
+``ctu_sched`` outline              85.914 x 64.800       its abstract LEF
+Middle column width                85.968                scheduler width, snapped
+Die width                          545.616               6 channels + 4 ports + middle
+Die height                         110.700               port top + 6, on 0.54
+Hub region                         85.968 x 30.696       under the scheduler, 3.0 below it
 =================================  ====================  ================================
 
-The channels come out between 6.04 and 6.37 um, and 3.0 um between the
-scheduler and the hub. The aspect ratio is 5.0:1. The hub cells, flops
-counted at the size of their scan twins, fill 42.9% of the hub region.
+The channels come out between 6.05 and 6.37 um, and 3.0 um between the
+scheduler and the hub. The aspect ratio is 4.93:1, a little under 5:1
+because the port core height is rounded up to 97.2 um (nine M4 strap
+pitches). The hub cells, flops counted at the size of their scan twins,
+fill 42.1% of the hub region at the floorplan and 44.5% once routed.
 
 From west to east the strip holds ``u_port0`` and ``u_port1`` (R0), the
 middle column with ``u_sched`` at the north edge and the hub region beneath
@@ -55,8 +57,9 @@ column with their inner edge.
 Every PHY pin stands on the M5 track beneath the port pin that it feeds, so
 each port's lanes keep the port's own order and the mirrored ports get the
 mirrored order of their PHY row. The fabric lanes and domain enables take the
-north edge over the scheduler, which lies inside the middle third (175.25 to
-350.50 um), in the order lane 0, lane 1, ``dom_en``, lane 2, lane 3. The
+north edge over the scheduler (229.82 to 315.74 um), which lies inside the
+middle third (181.87 to 363.74 um), in the order lane 0, lane 1,
+``dom_en``, lane 2, lane 3. The
 pins alternate between M5 and M7, and M7 pins keep off the M7 straps. All
 other pins stand on the west edge on M4 and M6, off the M6 straps. The table
 below compares the pin counts with the tracks on each edge.
@@ -64,13 +67,13 @@ below compares the pin counts with the tracks on each edge.
 ========  =====  ==============  ===================  ===================
 Edge      Pins   Span (um)       Layers               Tracks in the span
 ========  =====  ==============  ===================  ===================
-South     1,040  4 x 102.2       M5                   4 x 2,129
-North     1,044  79.76           M5 and M7            1,661 and 1,246
-West      141    105.3           M4 and M6            2,193 and 1,645
+South     1,040  4 x 105.8       M5                   4 x 2,203
+North     1,044  85.91           M5 and M7            1,789 and 1,342
+West      141    110.7           M4 and M6            2,306 and 1,729
 ========  =====  ==============  ===================  ===================
 
-Each layer on the north edge carries 522 pins, a third of its tracks on M5
-and about 45% of the free M7 tracks once the straps are taken off. Every
+Each layer on the north edge carries 522 pins, 29% of its tracks on M5
+and under half of the M7 tracks that the straps leave free. Every
 pin stands on a track of the platform's grid, and each PHY pin on the track
 of the port pin above it.
 
@@ -81,9 +84,9 @@ A port's interface to the scheduler is about 290 wires (``holds``, pop,
 receive and transmit beats, credits), and to the hub about 40. The far
 ports' wires cross the near ports on M6, together with the 141 west-edge
 wires that lead to the hub over ``u_port0`` and ``u_port1``. Over a port
-M6 offers 92.88 / 0.064 = 1,451 tracks. The top's M6 supply straps (two of
-0.288 um every 10.8 um) take about 120 of them, which leaves about 1,330
-tracks for about 470 wires, a use of 35%. No top-level cell can stand over
+M6 offers 98.28 / 0.064 = 1,535 tracks. The top's M6 supply straps (two of
+0.288 um every 5.4 um) take about 240 of them, which leaves about 1,295
+tracks for about 470 wires, a use of 36%. No top-level cell can stand over
 a partition, so repeaters on these wires stand in the channels.
 
 Repair places repeaters along the wire, and those that fall over a
@@ -106,37 +109,56 @@ M6. The straps are given in the table below.
 Layer    Width (um)   Pitch (um)       Direction   Cut pitch to next (um)
 =======  ===========  ===============  ==========  ======================
 M3       0.090        5.4 (pair)       vertical    stacked to M6
-M6       0.288        10.8 (pair)      horizontal  0.078 to M7
+M6       0.288        5.4 (pair)       horizontal  0.078 to M7
 M7       0.544        10.8 (pair)      vertical    default to M8
 M8       1.600        8.1 (pair)       horizontal  0.114 to M9
 M9       4.000        40 each rail     vertical    --
 =======  ===========  ===============  ==========  ======================
 
 The M3 straps are kept off the partitions while the grid is built, because
-the grid does not cut its straps at a block's outline.
+the grid does not cut its straps at a block's outline. M6 is twice as dense
+as M7, so that each M5 strap of a partition, which is one of its supply
+pins, is fed every 5.4 um.
 
 5.2 Static drop
 ---------------
 
 The limit of 3% of the 0.7 V supply for each rail is shared out as 0.5% inside
 each partition and 2.5% (17.5 mV) at the top, because the drops of the levels
-add. The estimate of about 120 mW draws 171 mA from each rail. Each of the 24
-VDD and 26 VSS bumps therefore feeds about 7 mA, and three times the
+add. The estimate of about 120 mW draws 171 mA from each rail. Each of the 26
+VDD and 26 VSS bumps therefore feeds about 6.6 mA, and three times the
 average in the macro bands along the south edge.
+
+The top's drop analysis takes a partition's current at its supply pin
+shapes, each at the shape's centre. With each M5 strap written as one pin
+shape of the full height, a port's 61 mA entered the top's grid at mid-height
+only, through the one or two vias nearest the middle of each strap, and the
+analysis read 4.2% on VDD and 4.1% on VSS. The abstract LEF therefore
+writes each supply strap as abutting pieces, cut at every multiple of
+5.4 um from the partition's origin, so that the current enters along the
+strap as it does in the layout. The pieces cover the same metal. An M6
+strap across a cut would get no via, so the cuts must lie between the top's
+M6 straps. In the present strip they fall 0.65 um (ports) and 1.94 um
+(scheduler) into each 5.4 um period of the M6 grid, whose VDD and VSS straps
+take 1.54 to 1.83 um and 2.18 to 2.47 um of it, and the grid drops a via at
+every crossing (360 for each rail in each port, 176 in the scheduler).
+Sign-off then reads 1.11% on VDD and 0.97% on VSS, worst at a clock buffer
+in the channel east of ``u_port2`` and at the middle of ``u_port3``.
 
 5.3 Bumps
 ---------
 
-Bump columns stand every 20 um, centred on the die, from x = 22.872 um, and
+Bump columns stand every 20 um, centred on the die, from x = 22.808 um, and
 every column carries one M9 strap. The rails alternate from column to
 column, and each column takes the rail of the strap that the grid builder
 put under it (VSS in the first column). VDD rows stand at y = 20 and 60 um
 and VSS rows at 40 and 80 um, so the lowest row of each rail lies over the
-macro band of the ports (y = 13 to 47 um). There are 24 VDD and 26 VSS
-bumps. Each bump is a 12 um square of M9 on its rail's strap. The floorplan
-step writes the feed points, one at the centre of each pad, straight into
-the sign-off power configuration, so that sign-off reads the points of the
-layout it judges.
+macro band of the ports (y = 12.5 to 46.1 um). There are 26 VDD and 26 VSS
+bumps. The package pads (12 um) are not drawn, because an M9 shape wider
+than the 4 um strap breaks the maximum width rule (M9.W.5). The floorplan
+step writes the feed points, one on the strap at the centre of each bump,
+straight into the sign-off power configuration, so that sign-off reads the
+points of the layout it judges.
 
 6. Scan pipeline stages
 =======================
@@ -160,11 +182,11 @@ The distances and the resulting stages are given in the table below.
 ===========  ============  ==============  =============================
 Partition    Chains        Distance (um)   Pipeline flops
 ===========  ============  ==============  =============================
-``u_port0``  0 to 3        108             none
-``u_port1``  4 to 7        217             one at each end, 8 in all
-``u_sched``  16 to 19      255 to 271      one at each end, 8 in all
-``u_port2``  8 to 11       309             one at each end, 8 in all
-``u_port3``  12 to 15      417             one at each end, 8 in all
+``u_port0``  0 to 3        112             none
+``u_port1``  4 to 7        224             one at each end, 8 in all
+``u_sched``  16 to 19      265 to 282      one at each end, 8 in all
+``u_port2``  8 to 11       322             one at each end, 8 in all
+``u_port3``  12 to 15      434             one at each end, 8 in all
 ===========  ============  ==============  =============================
 
 The chain order, pipeline flops and partition flops included, is written to
@@ -207,40 +229,43 @@ SS and FF.
 ===============================  ===============
 Figure                           Value
 ===============================  ===============
-Cells at the top                 15,888
-Hub cells (in its region)        8,851
-Top-level buffers                7,037
-Cells over all levels            135,660
-Hub region utilization           45.8%
-Global route overflow            1 edge, 1 track
+Cells at the top                 15,086
+Hub cells (in its region)        8,742
+Top-level buffers                6,344
+Cells over all levels            134,956
+Hub region utilization           44.5%
+Global route overflow            none
 Detailed route violations        0
-Setup WNS, SS                    +7.2 ps
-Hold WNS, SS / FF                +36.5 / +13.9 ps
+Setup WNS, SS                    +32.1 ps
+Hold WNS, SS / FF                +26.4 / +7.6 ps
 ===============================  ===============
 
 The cell count over all levels is the top's count plus four times the
-port's (25,408) and the scheduler's (18,140) routed counts, which include
-their clock trees and hold buffers. It is 21% over the 112,000 of the
+port's (25,417) and the scheduler's (18,202) routed counts, which include
+their clock trees and hold buffers. It is 20% over the 112,000 of the
 plan.
 
 The clock latencies after extraction are given in the table below, as the
 top's arrival at each partition pin plus that partition's own mean latency.
-The partitions' own latencies now match within 1.3 ps, and the tree came
-out balanced without delay buffers.
+The partitions' own latencies match within 0.1 ps at SS and 0.7 ps at FF.
 
 =============  ==================  ==================
 Sink           SS (ps)             FF (ps)
 =============  ==================  ==================
-Hub, mean      612.3               344.9
-``u_port0``    378.5 + 242.2       218.3 + 132.3
-``u_port1``    376.6 + 242.2       216.0 + 132.3
-``u_port2``    381.0 + 242.2       218.9 + 132.3
-``u_port3``    383.0 + 242.2       222.2 + 132.3
-``u_sched``    382.9 + 240.9       223.2 + 128.0
+Hub, mean      576.6               325.0
+``u_port0``    371.6 + 227.0       218.6 + 121.2
+``u_port1``    372.2 + 227.0       211.8 + 121.2
+``u_port2``    364.3 + 227.0       210.9 + 121.2
+``u_port3``    353.6 + 227.0       210.2 + 121.2
+``u_sched``    366.9 + 226.9       208.6 + 121.9
 =============  ==================  ==================
 
-Between the partitions the totals spread by 6.4 ps at SS and 6.2 ps at FF.
-With the hub's registers the spread is 12.9 ps at SS and 9.6 ps at FF.
+Between the partitions the totals spread by 18.6 ps at SS and 9.3 ps at FF.
+With the hub's registers the spread is 22.6 ps at SS and 14.9 ps at FF. The
+balance step put one buffer before four of the five clock pins
+(``BUFx16f``, ``BUFx8``, ``BUFx6f`` and ``BUFx4``) on estimated wires, and
+the extracted tree is about 145 ps faster than the estimate and not evenly
+so. The flat timing below includes this skew.
 
 9. Flat timing
 ==============
@@ -255,23 +280,24 @@ in the table below.
 ==========  ===========  ===========  ==========================
 Corner      Mode         Setup WNS    Hold WNS
 ==========  ===========  ===========  ==========================
-SS          func         +2.6 ps      +15.7 ps
-TT          func         +166.9 ps    +13.1 ps
-FF          func         +255.3 ps    +8.5 ps
-SS          shift        +4,483 ps    +15.7 ps
-TT          shift        +4,653 ps    +13.1 ps
-FF          shift        +4,733 ps    +8.5 ps
+SS          func         +32.1 ps     +10.3 ps
+TT          func         +187.0 ps    +10.8 ps
+FF          func         +259.1 ps    +7.6 ps
+SS          shift        +4,439 ps    +10.3 ps
+TT          shift        +4,619 ps    +10.8 ps
+FF          shift        +4,719 ps    +7.6 ps
 ==========  ===========  ===========  ==========================
 
-Every net with a load is annotated, and no TNS is negative. The release
-decision path (``holds`` register in a port to the scheduler's
+Every net with a load is annotated, and no TNS is negative. The worst setup
+path ends in the hub's event counters (``u_regfile.u_counters.value``). The
+release decision path (``holds`` register in a port to the scheduler's
 ``u_release.decision_q``) has the slack below, worst over the four ports.
 
 ==========  ====================================================  ===========
 Check       Worst path                                            Slack
 ==========  ====================================================  ===========
-SS, setup   ``u_port3`` ``holds[1]`` to ``decision_q[2]``         +210.2 ps
-FF, hold    ``u_port1`` ``holds[2]`` to ``decision_q[3]``         +62.8 ps
+SS, setup   ``u_port3`` ``holds[0]`` to ``decision_q[2]``         +201.9 ps
+FF, hold    ``u_port2`` ``holds[2]`` to ``decision_q[3]``         +56.6 ps
 ==========  ====================================================  ===========
 
 The report in ``build/ctu/flat/`` also gives the worst setup and hold slack
@@ -282,18 +308,25 @@ of the scheduler for comparison.
 =============================  ===========  ===========
 Bus                            Setup (ps)   Hold (ps)
 =============================  ===========  ===========
-``pop_domain``                 +101.1       +119.6
-``pop_valid``                  +119.4       +175.4
-``credit_take_valid``          +180.3       +201.6
-``holds``                      +210.2       +114.0
-``rx_beat_data``               +345.4       +85.8
-``credit_avail``               +360.0       +104.6
-``fab_out_valid`` (die pins)   +49.2        +156.6
-``fab_out_ready`` (die pins)   +2.6         +48.4
+``pop_domain``                 +119.3       +132.4
+``pop_valid``                  +123.9       +169.2
+``credit_take_valid``          +171.3       +187.1
+``holds``                      +201.9       +111.2
+``rx_beat_data``               +322.9       +92.1
+``credit_avail``               +351.7       +85.3
+``fab_out_valid`` (die pins)   +33.0        +197.2
+``fab_out_ready`` (die pins)   +49.3        +10.3
 =============================  ===========  ===========
 
-The worst setup path of the design runs from ``fab_out_ready[3]`` into the
-scheduler's ``u_release.outstanding``. The top's hold repair put two
-buffers (72 ps) on that input, against the 30 ps that the scheduler's
-budget leaves for the top, and the capturing register sits 66 ps ahead of
-the mean arrival.
+The fabric ready inputs (``fab_out_ready``) feed the scheduler's
+``u_rx_xbar`` lane registers, which at FF are clocked about 50 ps after the
+top's reference register, against about 20 ps in the scheduler's own
+timing. The scheduler's repair had left them 14 ps of hold at FF, so the
+top's hold repair put up to 72 ps (SS) of buffers on the shared input net,
+which also carries the setup path to ``u_release.outstanding``, a register
+early on the tree (66 ps before the top's reference at SS). The scheduler
+now repairs hold on these inputs with 30 ps of margin of its own, which
+puts the delay on the branches to the late registers. The top then adds no
+buffer to these nets, their flat hold is +9.2 ps at FF, and their setup rose
+from +2.6 to +49.3 ps at SS. The top's input buffer and wire take about
+25 ps, within the 30 ps that the scheduler's budget leaves for them.

@@ -100,13 +100,20 @@ between partitions and at the die edges, and 3 um between the scheduler and
 the hub.
 
 The partition outlines follow from the 5:1 strip and the utilization
-targets. With the port's area ``Ap`` (cells, taps and macros at 54%), the
-middle column's area ``Am`` (scheduler at 52% and the hub) and a port
-height ``h``, the strip is ``4 Ap / h + Am / h + 36`` um wide and ``h + 12``
-um high, and the 5:1 ratio gives ``h`` of about 92.9 um. The measured
-outlines are given in "Partition budgets and floorplans" and "Incheon-CTU
-top-level floorplan", with the macro arrangement, pins and power grids of
-each level.
+targets, 54% in the ports and 52% in the scheduler, measured on the routed
+layout. The routed areas (cells with taps, plus macros) are about
+5,480 um2 for a port and 2,820 um2 for the scheduler, so the cores are
+about 10,150 um2 and 5,420 um2, and the hub region takes about 2,600 um2
+under the scheduler. With a port core height ``h`` the strip is
+``4 Ap / h + Am / h + 36`` um wide and ``h + 12`` um high, where ``Ap`` is
+the port's area and ``Am`` the middle column's, and the 5:1 ratio gives
+``h`` of about 96 um. The port core is 97.2 um high (360 rows, nine M4
+strap pitches), the scheduler core 63.72 um (236 rows) and the hub region
+30.5 um. The tree, hold repair and buffering add area after placement, so
+the floorplan sizes each core from the synthesized netlist at 49.4% (port)
+and 43% (scheduler). The derivation and the measured outlines are given in
+"Partition budgets and floorplans" and "Incheon-CTU top-level floorplan",
+with the macro arrangement, pins and power grids of each level.
 
 6. Clocks, resets and test
 ==========================

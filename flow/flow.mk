@@ -97,10 +97,10 @@ CTS_SCRIPTS = flow/common/cts_stage.tcl $(CORNER_VIEWS) flow/common/port_windows
               flow/$(1)/setup.tcl flow/$(1)/clock.tcl tools/tools.mk
 
 ROUTE_SCRIPTS = flow/common/route_stage.tcl $(CORNER_VIEWS) flow/common/port_windows.tcl \
-                flow/common/reports.tcl flow/$(1)/setup.tcl
+                flow/common/pin_strips.tcl flow/common/reports.tcl flow/$(1)/setup.tcl
 
 ECO_SCRIPTS = flow/common/eco_stage.tcl flow/common/eco_round.tcl $(CORNER_VIEWS) \
-              flow/common/port_windows.tcl flow/common/reports.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl
+              flow/common/pin_strips.tcl flow/common/port_windows.tcl flow/common/reports.tcl flow/$(1)/setup.tcl flow/$(1)/eco.tcl
 
 # The scheduler's insertion delay is matched to the port's, so its tree
 # follows the port's report.

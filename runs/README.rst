@@ -79,6 +79,31 @@ ctu-final           --      ctu        groute   -28.6   -63.2   10.9     1      
 ctu-final           --      ctu        routed   7.2     0.0     13.9     1         0     15888  1873.6
 ctu-final           --      ctu        flat     2.6     0.0     8.5      --        --    --     --
 ctu-signoff-2       --      ctu        signoff  0.7     0.0     13.6     --        --    15888  1873.6
+util-place          --      ctu_port   placed   34.2    0.0     1.3      --        --    22384  4007.3
+util-cts            --      ctu_port   cts      5.7     0.0     5.3      --        --    24382  4208.8
+util-route-pin      --      ctu_port   routed   5.0     0.0     5.0      0         3     25335  4283.8
+util-route          --      ctu_port   groute   4.6     0.0     4.6      0         --    25385  4283.7
+util-route          --      ctu_port   routed   5.8     0.0     4.7      0         0     25385  4283.7
+signoff-util-1      --      ctu_port   final    33.3    0.0     8.9      0         0     25385  4283.7
+util-final          --      ctu_port   final    7.4     0.0     7.3      0         0     25417  4286.1
+signoff-util        --      ctu_port   final    32.1    0.0     8.9      0         0     25417  4286.1
+util-place          --      ctu_sched  placed   41.1    0.0     5.3      --        --    14627  2432.4
+util-cts            --      ctu_sched  cts      12.6    0.0     6.1      --        --    17761  2709.0
+util-route          --      ctu_sched  groute   8.4     0.0     10.1     0         --    18183  2748.2
+util-route          --      ctu_sched  routed   5.7     0.0     8.9      0         0     18183  2748.2
+util-final          --      ctu_sched  final    5.2     0.0     8.9      0         0     18202  2750.0
+signoff-util        --      ctu_sched  final    31.6    0.0     8.5      0         0     18202  2750.0
+ctu-util-1          --      ctu        routed   35.7    0.0     6.8      0         0     14349  1675.5
+ctu-util-1          --      ctu        flat     35.0    0.0     8.9      --        --    --     --
+ctu-util-2          --      ctu        routed   40.6    0.0     11.6     0         0     14937  1712.5
+ctu-util-2          --      ctu        flat     37.1    0.0     8.9      --        --    --     --
+ctu-signoff-util-1  --      ctu        signoff  40.9    0.0     10.9     --        --    14937  1712.5
+ctu-util            --      ctu        placed   55.1    0.0     35.3     --        --    14039  1699.2
+ctu-util            --      ctu        cts      8.2     0.0     10.0     --        --    13990  1654.5
+ctu-util            --      ctu        groute   2.2     0.0     11.0     0         --    15086  1748.6
+ctu-util            --      ctu        routed   32.1    0.0     7.6      0         0     15086  1748.6
+ctu-util            --      ctu        flat     32.1    0.0     7.6      --        --    --     --
+ctu-signoff-util    --      ctu        signoff  40.6    0.0     7.6      --        --    15086  1748.6
 ==================  ======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 
 2. Records
@@ -102,9 +127,10 @@ Record                         Subject
 ``ctu-route-1.rst``            first routes of the top, tracks and abstracts
 ``ctu-cts-2.rst``              top clock trunk and partition balance
 ``ctu-signoff-1.rst``          sign-off of the routed top and flat timing
+``rebuild-utilization.rst``    rebuild of every level for the utilization
 =============================  ================================================
 
-The sign-off summaries of the routed partitions are kept in
-``signoff-ctu_port.txt`` and ``signoff-ctu_sched.txt``, and the layout
+The sign-off summaries are kept in ``signoff-ctu_port.txt``,
+``signoff-ctu_sched.txt`` and ``signoff-ctu.txt`` (the top), and the layout
 pictures in ``ctu_port-layout.png``, ``ctu_sched-layout.png`` and
 ``ctu-layout.png`` (the top).

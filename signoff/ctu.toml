@@ -85,10 +85,50 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+          "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]"]
+reason = "the APB slave does not use the protection bits, and no register holds write data bits 10 to 15 at NUM_DOMAINS = 4"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously into two-flop synchronizers and released on the clock of each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so scan controls the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_hub.u_apb_slave.request", "u_hub.u_regfile.acknowledge", "u_hub.u_regfile.irq_core"]
+reason = "level request and acknowledge of the four-phase APB handshake, and the interrupt level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_hub.u_apb_slave.request_write", "u_hub.u_apb_slave.request_wdata", "u_hub.u_apb_slave.request_strb",
+          "u_hub.u_apb_slave.request_addr"]
+reason = "held stable while the request is high; the core side takes them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_hub.u_regfile.response_rdata", "u_hub.u_regfile.response_error"]
+reason = "held stable while the acknowledge is high; the APB side takes them only after the synchronized acknowledge rises"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the scan inputs of the far partitions come through pipeline flops of the top, which the RTL lacks and which matter only with scan_en high"

@@ -66,6 +66,16 @@ driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 4.0
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode", "port_rx_beat_data[116]", "port_rx_beat_data[117]", "port_rx_beat_data[244]",
+          "port_rx_beat_data[245]", "port_rx_beat_data[372]", "port_rx_beat_data[373]", "port_rx_beat_data[500]",
+          "port_rx_beat_data[501]"]
+reason = "the scheduler has no reset synchronizer for test_mode to bypass, and the receive crossbar writes the source port into the port field (bits 116 and 117) of each port's beat"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

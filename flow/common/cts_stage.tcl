@@ -164,7 +164,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+
+# Inputs listed in input_hold_ports are repaired with a margin of their
+# own, counted as a negative min input delay, and the SDC is read again
+# after the repair.
+if {[info exists input_hold_ports]} {
+  set_input_delay {*}[at_mean_arrival $clock_port] -min [expr {-$input_hold_margin}] [get_ports $input_hold_ports]
+}
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists input_hold_ports]} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
 
 # Some ends have a window between setup and hold narrower than the margin,
 # and the first pass leaves them short. They get what fits.

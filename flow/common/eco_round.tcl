@@ -5,10 +5,27 @@
 # The round works on extracted wires. Unchanged cells are locked while the
 # new and resized ones are legalized, and every net whose pins changed or
 # moved loses its wires, so that the router takes it up again.
+#
+# The SDC holds scan_en and test_mode constant, and a constant net shows no
+# slew, so the scan enable tree would pass unseen. The two are freed while
+# slew and capacitance are counted and repaired, and the SDC is read again
+# for hold.
+proc free_scan_controls {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+proc restore_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 proc eco_misses {} {
+  set hold [worst_slack -min]
+  free_scan_controls
   set slew     [sta::max_slew_violation_count]
   set capacity [sta::max_capacitance_violation_count]
-  list [worst_slack -min] $slew $capacity
+  restore_constraints
+  list $hold $slew $capacity
 }
 
 proc net_pins {block} {
@@ -38,12 +55,18 @@ if {$hold_before < 0 || $slew_before > 0 || $capacity_before > 0 || $edits_wante
   }
 
   remove_fillers
+  set pin_strips {}
+  if {[info exists macro_pin_strip]} {
+    set pin_strips [add_pin_strips $macro_pin_strip]
+  }
   global_route -start_incremental
 
   if {$edits_wanted} {
     eco_edits
   }
+  free_scan_controls
   repair_design
+  restore_constraints
   repair_timing -hold -hold_margin 0
   if {[info exists window_ports]} {
     source $flow/common/port_windows.tcl
@@ -83,6 +106,7 @@ if {$hold_before < 0 || $slew_before > 0 || $capacity_before > 0 || $edits_wante
     -top_routing_layer    [lindex [split $route_signal_layers -] 1] \
     -output_drc $build/eco_drc.rpt \
     -verbose 1
+  remove_pin_strips $pin_strips
 
   filler_placement $fill_cells
   global_connect

@@ -21,6 +21,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 read_spef $build/routed.spef
+source $flow/common/pin_strips.tcl
 
 # ----------------------------------------------------------------------------
 # Round

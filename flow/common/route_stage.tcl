@@ -21,6 +21,12 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
+source $flow/common/pin_strips.tcl
+set pin_strips {}
+if {[info exists macro_pin_strip]} {
+  set pin_strips [add_pin_strips $macro_pin_strip]
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
@@ -76,6 +82,7 @@ for {set call 0} {$call < 3} {incr call} {
   puts "route: call [expr {$call + 1}] of the router leaves $violations violations"
   if {$violations == 0} break
 }
+remove_pin_strips $pin_strips
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -121,20 +121,15 @@ for {set column 0} {$column <= $columns} {incr column} {
 }
 
 # ----------------------------------------------------------------------------
-# Bump pads
+# Bump feed points
 # ----------------------------------------------------------------------------
-# Each bump gets a pad-sized M9 square on its rail's strap, so that the
-# supply enters the mesh over the pad's width as it will in the package.
-set pad_half [expr {$bump_pad / 2.0}]
+# The pads are not drawn, because an M9 shape wider than the 4 um strap
+# breaks the maximum width rule (M9.W.5). A bump's feed point lies on the
+# strap under its centre.
 set feed_file [open $build/bumps.txt w]
-puts $feed_file "# rail layer x_um y_um, one pad of $bump_pad um a side at each"
+puts $feed_file "# rail layer x_um y_um, one package pad of $bump_pad um a side at each"
 foreach bump $bumps {
   lassign $bump rail x y
-  set net [$block findNet $rail]
-  set swire [odb::dbSWire_create $net ROUTED]
-  odb::dbSBox_create $swire $m9 \
-    [expr {round(($x - $pad_half) * $dbu)}] [expr {round(($y - $pad_half) * $dbu)}] \
-    [expr {round(($x + $pad_half) * $dbu)}] [expr {round(($y + $pad_half) * $dbu)}] STRIPE
   puts $feed_file [format "%s M9 %.3f %.3f" $rail $x $y]
 }
 close $feed_file

@@ -17,6 +17,49 @@ if {$::env(VIEW) eq "lef"} {
   # router then shorts to them.
   write_abstract_lef -bloat_occupied_layers $views/$partition.lef
 
+  # The top's drop analysis takes the current of each supply pin shape at
+  # the shape's centre, so a whole-height M5 strap draws its share of the
+  # partition's current through the one or two top-level vias nearest its
+  # middle. Each strap is written as abutting pieces cut at every multiple
+  # of 5.4 um from the partition's origin, so that the current enters the
+  # top's grid along the strap, as it does in the layout. The top keeps its
+  # M6 straps clear of these cuts, since a strap across a cut gets no via.
+  set supply_piece 5.4
+  set handle [open $views/$partition.lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+
+  set supply_pin 0
+  set layer ""
+  set pieces {}
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      set supply_pin [expr {$pin in {VDD VSS}}]
+    } elseif {[regexp {^\s*(END\s+\S+|OBS)} $line]} {
+      set supply_pin 0
+    }
+    regexp {^\s*LAYER\s+(\S+)} $line -> layer
+    if {$supply_pin && $layer eq "M5" &&
+        [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2] &&
+        $y2 - $y1 > 2 * $supply_piece} {
+      set cuts [list $y1]
+      for {set cut [expr {ceil($y1 / $supply_piece + 0.5) * $supply_piece}]} \
+          {$cut < $y2 - $supply_piece / 2} {set cut [expr {$cut + $supply_piece}]} {
+        lappend cuts $cut
+      }
+      lappend cuts $y2
+      foreach low [lrange $cuts 0 end-1] high [lrange $cuts 1 end] {
+        lappend pieces [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x1 $low $x2 $high]
+      }
+      continue
+    }
+    lappend pieces $line
+  }
+
+  set handle [open $views/$partition.lef w]
+  puts -nonewline $handle [join $pieces "\n"]
+  close $handle
+
 } else {
 
   # --------------------------------------------------------------------------

@@ -5,9 +5,11 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set core_height         91.80
+set core_height         97.20
 set core_margin         0.54
-set target_utilization  0.54
+# The tree, hold repair and buffering add about 9% of area after placement,
+# so the core is sized below the routed target of 54%.
+set target_utilization  0.494
 set site_name           asap7sc7p5t
 
 # ----------------------------------------------------------------------------
@@ -67,4 +69,5 @@ set route_clock_layers  M4-M5
 # local peaks that no layer-wide cut reaches, so no capacity is held back.
 set route_adjustments   {}
 set route_setup_floor   -20
+set macro_pin_strip     0.10
 set fill_cells          {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -5,9 +5,11 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set core_height         56.70
+set core_height         63.72
 set core_margin         0.54
-set target_utilization  0.52
+# The tree, its insertion-delay chain and hold repair add about 22% of area
+# after placement, so the core is sized below the routed target of 52%.
+set target_utilization  0.43
 set site_name           asap7sc7p5t
 
 # ----------------------------------------------------------------------------
@@ -40,6 +42,14 @@ set scan_chain_count    4
 set clock_port          core_clk
 set hold_margin         10
 set clock_delay_cell    BUFx4_ASAP7_75t_R
+
+# At the fast corner the registers behind fab_out_ready are clocked 25 to
+# 35 ps later against the top's reference than against the partition's own,
+# so these inputs are repaired with a margin of their own. The delay then
+# goes on the branches to those registers, and not on the top-level input
+# net, which also carries the setup path to u_release.outstanding.
+set input_hold_ports    {fab_out_ready[*]}
+set input_hold_margin   30
 
 # ----------------------------------------------------------------------------
 # Routing
