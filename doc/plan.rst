@@ -194,3 +194,23 @@ enable and credit latencies. Two protocol models in Murphi check the credit
 and release protocol (``make model``). The runs and their cover of the
 review findings are listed in "Incheon-CTU top-level testbench" and
 "Incheon-CTU design review".
+
+11. Status
+==========
+
+The RTL is frozen at the commit "Drop the queue control's internal
+assertions". Later changes to the design are made as ECOs on the routed
+databases, with any RTL change kept as a patch. The outline that the
+utilization targets set is given in the table below.
+
+=====================  ==================  =========================================
+Region                 Size (um)           Note
+=====================  ==================  =========================================
+Die                    545.616 x 110.700   4.93:1, channels 6.0 to 6.4 um
+``ctu_port``           105.786 x 98.280    four copies, 53.7% after routing
+``ctu_sched``          85.914 x 64.800     51.3% after routing
+Hub region             85.968 x 30.696     under the scheduler, 3 um channel
+=====================  ==================  =========================================
+
+The strip is a little under 5:1 because the port height is rounded up to
+whole rows and strap pitches.

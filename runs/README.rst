@@ -19,92 +19,97 @@ Overflow and DRC count are given once the design is routed. From the clock
 tree on, slack is the worst over the slow and fast corners on the layout
 tool's own timer, on estimated wires up to global route and on extracted
 wires after it. Rows named signoff or grid give the sign-off command's
-figures, each corner timed on its own. No run has a commit yet, so the
+figures, each corner timed on its own. Early runs had no commit, so their
 Commit column gives the first digits of the SHA-256 of the RTL files under
-the partition's top where it was recorded. The RTL was
-still being written during these runs, so rows without it ran on earlier
-versions. Rows of level ``ctu`` are runs of the top, timed with the
+the partition's top where it was recorded, or nothing. The RTL was still
+being written during those runs. The rows named signoff-pass are the whole
+sign-off runs of the layouts built by commit d42eb53, all three SIGNOFF
+PASS; the RTL commit after it removes only assertions, so every netlist and
+layout is the same. Rows of level ``ctu`` are runs of the top, timed with the
 partitions by their views, and the row ``flat`` is the timing across both
 levels, with setup at SS and hold the worst over SS, TT and FF.
 
-==================  ======  =========  =======  ======  ======  =======  ========  ====  =====  ========
-Run                 Commit  Level      Stage    WNS ps  TNS ps  Hold ps  Overflow  DRC   Cells  Area um2
-==================  ======  =========  =======  ======  ======  =======  ========  ====  =====  ========
-place-norepair      --      ctu_port   placed   -26.3   -37.0   -6.9     --        --    24281  4162.1
-place-norepair      --      ctu_sched  placed   -9.4    -15.6   -6.5     --        --    14155  2458.5
-place-repair        --      ctu_port   placed   35.3    0.0     -6.9     --        --    24244  4175.8
-place-repair        --      ctu_sched  placed   43.4    0.0     -6.5     --        --    14151  2462.9
-cts-trial           --      ctu_port   cts      1.1     0.0     -2.5     --        --    24781  4243.9
-cts-trial           --      ctu_sched  cts      15.7    0.0     10.1     --        --    15895  2602.9
-place-no-dont-use   --      ctu_port   placed   -13.1   -13.1   -6.8     --        --    24002  4166.8
-place-dont-use      --      ctu_port   placed   33.9    0.0     -6.9     --        --    24056  4305.6
-place-first         b25feb  ctu_port   placed   35.5    0.0     -6.9     --        --    24071  4302.0
-place-first         bd9b87  ctu_sched  placed   42.5    0.0     -6.8     --        --    14187  2465.3
-cts-second          --      ctu_port   cts      -1.1    -6.5    7.3      --        --    24772  4394.6
-cts-second          bd9b87  ctu_sched  cts      13.8    0.0     10.1     --        --    16875  2712.0
-cts-macro-leaf      --      ctu_port   cts      -11.5   -31.6   6.7      --        --    24282  4185.7
-cts-macro-buffer    --      ctu_port   cts      -6.7    -26.3   7.4      --        --    23851  4157.0
-cts-release         --      ctu_port   cts      3.6     0.0     2.4      --        --    23715  4145.4
-route-pins          --      ctu_port   groute   -21.1   -70.6   0.6      17        --    23715  4145.4
-cts-depth-8         --      ctu_port   cts      -2.5    -7.3    -2.2     --        --    24333  4195.6
-route-offtrack      --      ctu_port   groute   1.4     0.0     -1.0     0         --    24811  4229.7
-route-via-in-pin    --      ctu_port   groute   2.7     0.0     3.9      0         7     24775  4243.5
-route-clean         --      ctu_port   routed   13.1    0.0     5.3      0         0     25126  4277.3
-route-clean         --      ctu_sched  routed   8.1     0.0     8.7      0         0     18584  2827.3
-signoff-port-1      --      ctu_port   final    36.0    0.0     7.6      0         0     25126  4277.3
-signoff-port-2      --      ctu_port   final    29.4    0.0     9.4      0         0     25124  4272.7
-final-chain-coarse  --      ctu_sched  final    9.2     0.0     6.9      0         0     17808  2775.3
-final-chain-trim    --      ctu_sched  final    9.2     0.0     9.7      0         0     17893  2783.0
-grid-straps-only    --      ctu_port   final    32.7    0.0     9.4      0         0     25124  4272.7
-grid-stacks         --      ctu_port   final    26.9    0.0     8.9      0         0     25408  4296.9
-route-stacks-1      --      ctu_port   routed   -7.0    -22.7   0.8      0         40    25408  4296.9
-final               --      ctu_port   final    -5.7    -20.6   1.0      0         0     25438  4307.1
-final               --      ctu_sched  final    6.5     0.0     8.5      0         0     18140  2797.4
-signoff-full        --      ctu_port   final    28.4    0.0     9.5      0         0     25438  4307.1
-signoff-full        --      ctu_sched  final    24.0    0.0     8.8      0         0     18140  2797.4
-ctu-place-5-first   --      ctu        placed   -57.9   -57.9   26.3     --        --    14401  --
-ctu-place-5         --      ctu        placed   89.2    0.0     26.5     --        --    14305  --
-ctu-route-offtrack  --      ctu        routed   --      --      --       4         2127  --     --
-ctu-route-ontrack   --      ctu        routed   9.7     0.0     10.8     7         0     15238  1840.7
-ctu-route-grownobs  --      ctu        routed   --      --      --       --        74    --     --
-ctu-balance         --      ctu        placed   85.8    0.0     37.2     --        --    13940  1707.2
-ctu-balance         --      ctu        cts      20.4    0.0     2.3      --        --    13872  1693.3
-ctu-balance         --      ctu        groute   20.1    0.0     2.5      1         --    14581  1753.9
-ctu-balance         --      ctu        routed   31.8    0.0     4.9      1         0     14581  1753.9
-ctu-balance         --      ctu        flat     29.7    0.0     0.7      --        --    --     --
-ctu-signoff-1       --      ctu        signoff  36.8    0.0     6.7      --        --    14581  1753.9
-ctu-final           --      ctu        placed   73.6    0.0     34.2     --        --    14079  1743.3
-ctu-final           --      ctu        cts      7.8     0.0     0.9      --        --    14746  1750.8
-ctu-final           --      ctu        groute   -28.6   -63.2   10.9     1         --    15888  1873.6
-ctu-final           --      ctu        routed   7.2     0.0     13.9     1         0     15888  1873.6
-ctu-final           --      ctu        flat     2.6     0.0     8.5      --        --    --     --
-ctu-signoff-2       --      ctu        signoff  0.7     0.0     13.6     --        --    15888  1873.6
-util-place          --      ctu_port   placed   34.2    0.0     1.3      --        --    22384  4007.3
-util-cts            --      ctu_port   cts      5.7     0.0     5.3      --        --    24382  4208.8
-util-route-pin      --      ctu_port   routed   5.0     0.0     5.0      0         3     25335  4283.8
-util-route          --      ctu_port   groute   4.6     0.0     4.6      0         --    25385  4283.7
-util-route          --      ctu_port   routed   5.8     0.0     4.7      0         0     25385  4283.7
-signoff-util-1      --      ctu_port   final    33.3    0.0     8.9      0         0     25385  4283.7
-util-final          --      ctu_port   final    7.4     0.0     7.3      0         0     25417  4286.1
-signoff-util        --      ctu_port   final    32.1    0.0     8.9      0         0     25417  4286.1
-util-place          --      ctu_sched  placed   41.1    0.0     5.3      --        --    14627  2432.4
-util-cts            --      ctu_sched  cts      12.6    0.0     6.1      --        --    17761  2709.0
-util-route          --      ctu_sched  groute   8.4     0.0     10.1     0         --    18183  2748.2
-util-route          --      ctu_sched  routed   5.7     0.0     8.9      0         0     18183  2748.2
-util-final          --      ctu_sched  final    5.2     0.0     8.9      0         0     18202  2750.0
-signoff-util        --      ctu_sched  final    31.6    0.0     8.5      0         0     18202  2750.0
-ctu-util-1          --      ctu        routed   35.7    0.0     6.8      0         0     14349  1675.5
-ctu-util-1          --      ctu        flat     35.0    0.0     8.9      --        --    --     --
-ctu-util-2          --      ctu        routed   40.6    0.0     11.6     0         0     14937  1712.5
-ctu-util-2          --      ctu        flat     37.1    0.0     8.9      --        --    --     --
-ctu-signoff-util-1  --      ctu        signoff  40.9    0.0     10.9     --        --    14937  1712.5
-ctu-util            --      ctu        placed   55.1    0.0     35.3     --        --    14039  1699.2
-ctu-util            --      ctu        cts      8.2     0.0     10.0     --        --    13990  1654.5
-ctu-util            --      ctu        groute   2.2     0.0     11.0     0         --    15086  1748.6
-ctu-util            --      ctu        routed   32.1    0.0     7.6      0         0     15086  1748.6
-ctu-util            --      ctu        flat     32.1    0.0     7.6      --        --    --     --
-ctu-signoff-util    --      ctu        signoff  40.6    0.0     7.6      --        --    15086  1748.6
-==================  ======  =========  =======  ======  ======  =======  ========  ====  =====  ========
+==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
+Run                 Commit   Level      Stage    WNS ps  TNS ps  Hold ps  Overflow  DRC   Cells  Area um2
+==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
+place-norepair      --       ctu_port   placed   -26.3   -37.0   -6.9     --        --    24281  4162.1
+place-norepair      --       ctu_sched  placed   -9.4    -15.6   -6.5     --        --    14155  2458.5
+place-repair        --       ctu_port   placed   35.3    0.0     -6.9     --        --    24244  4175.8
+place-repair        --       ctu_sched  placed   43.4    0.0     -6.5     --        --    14151  2462.9
+cts-trial           --       ctu_port   cts      1.1     0.0     -2.5     --        --    24781  4243.9
+cts-trial           --       ctu_sched  cts      15.7    0.0     10.1     --        --    15895  2602.9
+place-no-dont-use   --       ctu_port   placed   -13.1   -13.1   -6.8     --        --    24002  4166.8
+place-dont-use      --       ctu_port   placed   33.9    0.0     -6.9     --        --    24056  4305.6
+place-first         b25feb   ctu_port   placed   35.5    0.0     -6.9     --        --    24071  4302.0
+place-first         bd9b87   ctu_sched  placed   42.5    0.0     -6.8     --        --    14187  2465.3
+cts-second          --       ctu_port   cts      -1.1    -6.5    7.3      --        --    24772  4394.6
+cts-second          bd9b87   ctu_sched  cts      13.8    0.0     10.1     --        --    16875  2712.0
+cts-macro-leaf      --       ctu_port   cts      -11.5   -31.6   6.7      --        --    24282  4185.7
+cts-macro-buffer    --       ctu_port   cts      -6.7    -26.3   7.4      --        --    23851  4157.0
+cts-release         --       ctu_port   cts      3.6     0.0     2.4      --        --    23715  4145.4
+route-pins          --       ctu_port   groute   -21.1   -70.6   0.6      17        --    23715  4145.4
+cts-depth-8         --       ctu_port   cts      -2.5    -7.3    -2.2     --        --    24333  4195.6
+route-offtrack      --       ctu_port   groute   1.4     0.0     -1.0     0         --    24811  4229.7
+route-via-in-pin    --       ctu_port   groute   2.7     0.0     3.9      0         7     24775  4243.5
+route-clean         --       ctu_port   routed   13.1    0.0     5.3      0         0     25126  4277.3
+route-clean         --       ctu_sched  routed   8.1     0.0     8.7      0         0     18584  2827.3
+signoff-port-1      --       ctu_port   final    36.0    0.0     7.6      0         0     25126  4277.3
+signoff-port-2      --       ctu_port   final    29.4    0.0     9.4      0         0     25124  4272.7
+final-chain-coarse  --       ctu_sched  final    9.2     0.0     6.9      0         0     17808  2775.3
+final-chain-trim    --       ctu_sched  final    9.2     0.0     9.7      0         0     17893  2783.0
+grid-straps-only    --       ctu_port   final    32.7    0.0     9.4      0         0     25124  4272.7
+grid-stacks         --       ctu_port   final    26.9    0.0     8.9      0         0     25408  4296.9
+route-stacks-1      --       ctu_port   routed   -7.0    -22.7   0.8      0         40    25408  4296.9
+final               --       ctu_port   final    -5.7    -20.6   1.0      0         0     25438  4307.1
+final               --       ctu_sched  final    6.5     0.0     8.5      0         0     18140  2797.4
+signoff-full        --       ctu_port   final    28.4    0.0     9.5      0         0     25438  4307.1
+signoff-full        --       ctu_sched  final    24.0    0.0     8.8      0         0     18140  2797.4
+ctu-place-5-first   --       ctu        placed   -57.9   -57.9   26.3     --        --    14401  --
+ctu-place-5         --       ctu        placed   89.2    0.0     26.5     --        --    14305  --
+ctu-route-offtrack  --       ctu        routed   --      --      --       4         2127  --     --
+ctu-route-ontrack   --       ctu        routed   9.7     0.0     10.8     7         0     15238  1840.7
+ctu-route-grownobs  --       ctu        routed   --      --      --       --        74    --     --
+ctu-balance         --       ctu        placed   85.8    0.0     37.2     --        --    13940  1707.2
+ctu-balance         --       ctu        cts      20.4    0.0     2.3      --        --    13872  1693.3
+ctu-balance         --       ctu        groute   20.1    0.0     2.5      1         --    14581  1753.9
+ctu-balance         --       ctu        routed   31.8    0.0     4.9      1         0     14581  1753.9
+ctu-balance         --       ctu        flat     29.7    0.0     0.7      --        --    --     --
+ctu-signoff-1       --       ctu        signoff  36.8    0.0     6.7      --        --    14581  1753.9
+ctu-final           --       ctu        placed   73.6    0.0     34.2     --        --    14079  1743.3
+ctu-final           --       ctu        cts      7.8     0.0     0.9      --        --    14746  1750.8
+ctu-final           --       ctu        groute   -28.6   -63.2   10.9     1         --    15888  1873.6
+ctu-final           --       ctu        routed   7.2     0.0     13.9     1         0     15888  1873.6
+ctu-final           --       ctu        flat     2.6     0.0     8.5      --        --    --     --
+ctu-signoff-2       --       ctu        signoff  0.7     0.0     13.6     --        --    15888  1873.6
+util-place          --       ctu_port   placed   34.2    0.0     1.3      --        --    22384  4007.3
+util-cts            --       ctu_port   cts      5.7     0.0     5.3      --        --    24382  4208.8
+util-route-pin      --       ctu_port   routed   5.0     0.0     5.0      0         3     25335  4283.8
+util-route          --       ctu_port   groute   4.6     0.0     4.6      0         --    25385  4283.7
+util-route          --       ctu_port   routed   5.8     0.0     4.7      0         0     25385  4283.7
+signoff-util-1      --       ctu_port   final    33.3    0.0     8.9      0         0     25385  4283.7
+util-final          --       ctu_port   final    7.4     0.0     7.3      0         0     25417  4286.1
+signoff-util        --       ctu_port   final    32.1    0.0     8.9      0         0     25417  4286.1
+util-place          --       ctu_sched  placed   41.1    0.0     5.3      --        --    14627  2432.4
+util-cts            --       ctu_sched  cts      12.6    0.0     6.1      --        --    17761  2709.0
+util-route          --       ctu_sched  groute   8.4     0.0     10.1     0         --    18183  2748.2
+util-route          --       ctu_sched  routed   5.7     0.0     8.9      0         0     18183  2748.2
+util-final          --       ctu_sched  final    5.2     0.0     8.9      0         0     18202  2750.0
+signoff-util        --       ctu_sched  final    31.6    0.0     8.5      0         0     18202  2750.0
+ctu-util-1          --       ctu        routed   35.7    0.0     6.8      0         0     14349  1675.5
+ctu-util-1          --       ctu        flat     35.0    0.0     8.9      --        --    --     --
+ctu-util-2          --       ctu        routed   40.6    0.0     11.6     0         0     14937  1712.5
+ctu-util-2          --       ctu        flat     37.1    0.0     8.9      --        --    --     --
+ctu-signoff-util-1  --       ctu        signoff  40.9    0.0     10.9     --        --    14937  1712.5
+ctu-util            --       ctu        placed   55.1    0.0     35.3     --        --    14039  1699.2
+ctu-util            --       ctu        cts      8.2     0.0     10.0     --        --    13990  1654.5
+ctu-util            --       ctu        groute   2.2     0.0     11.0     0         --    15086  1748.6
+ctu-util            --       ctu        routed   32.1    0.0     7.6      0         0     15086  1748.6
+ctu-util            --       ctu        flat     32.1    0.0     7.6      --        --    --     --
+ctu-signoff-util    --       ctu        signoff  40.6    0.0     7.6      --        --    15086  1748.6
+signoff-pass        d42eb53  ctu_port   signoff  32.1    0.0     8.9      0         0     25417  4286.1
+signoff-pass        d42eb53  ctu_sched  signoff  31.6    0.0     8.5      0         0     18202  2750.0
+signoff-pass        d42eb53  ctu        signoff  40.6    0.0     7.6      0         0     15086  1748.6
+==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 
 2. Records
 ==========

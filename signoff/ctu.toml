@@ -99,8 +99,22 @@ reason = "the APB slave does not use the protection bits, and no register holds 
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]
+to     = ["u_hub.u_core_reset.stage", "u_hub.u_core_reset_flag.stage", "u_hub.u_apb_reset.stage",
+          "u_hub.u_apb_reset_flag.stage", "u_hub.u_core_ready_sync.sync_stage1", "u_hub.u_apb_ready_sync.sync_stage1"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously into two-flop synchronizers and released on the clock of each domain"
+reason = "each reset is asserted asynchronously into two-flop synchronizers and released on the clock of each domain; the flag of each reset in the other domain passes two more plain registers there"
+
+# The synchronized core reset asserts through the synchronizer's clear and is
+# taken as a synchronous reset by the register file and the partitions. A
+# register that catches the assertion edge may go metastable for a cycle, but
+# the reset then stays low for at least two more cycles, and each partition
+# registers it again before use.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_hub.u_regfile*", "u_port0*", "u_port1*", "u_port2*", "u_port3*", "u_sched*"]
+modes  = ["func"]
+reason = "the synchronized reset asserts asynchronously and is used as a synchronous reset downstream, held for two cycles and registered again in each partition"
 
 [[crossing]]
 scheme = "other"
