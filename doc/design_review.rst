@@ -175,8 +175,8 @@ the Incheon-CTU testbench, and model names the protocol models under
      - sign-off ``sdc`` and ``clocks``
    * - C-9
      - Medium
-     - With one domain streaming on one port, the delivery wait limits it to one release in 7 cycles, so its latency grows beyond 13 cycles and its port runs at 64 Gb/s.
-     - None in the design: the delivery wait is the fix of R-1. Section 5.4 defines the uncontended latency with the previous release delivered and states the 7-cycle release period; full rate needs two or more domains on a port.
+     - With one domain streaming on one port, the delivery wait limits it to one release in 7 to 8 cycles, so its latency grows beyond 13 cycles and its port runs at 56 to 64 Gb/s.
+     - None in the design: the delivery wait is the fix of R-1. Section 5.4 defines the uncontended latency with the previous release delivered and states the 7 to 8-cycle release period; full rate needs two or more domains on a port.
      - ``latency`` (one domain at a time), ``workload``
    * - C-10
      - Medium
@@ -202,6 +202,20 @@ The cases below are known and not closed by the design.
 - Cycles of one domain for one port that the fabric sends on two lanes can
   be stamped out of order (C-1). The fabric must keep them on one lane.
 - The two-preset restart of C-2 is specified but not run in the testbench.
+- The protocol model of the messages found that after a flush the receiver's
+  expected cycle and the sender's counter both move past the discarded
+  packets, so if traffic resumed before software stopped the domain the
+  lost cycles would be skipped without a sequence error. The restart
+  procedure stops the domains first, but the design does not set
+  ``SEQ_ERR`` at a flush.
+- A packet or credit flit that reaches a port in Ack is dropped. If the
+  partner goes Up first and sends at once, the credit it carried is lost
+  until the next link up. The model could not search this case, which needs
+  a link round trip under 16 cycles.
+- The second preset of a restart must wait until no packet of the domain is
+  staged or on a link, which software can only judge by time.
+- A credit return that would take a counter above the slot count is not
+  treated as an error.
 - A ``fab_in`` packet for a domain at or above ``NUM_DOMAINS`` is never
   granted and stalls its lane until a core reset. The specification forbids
   it, and no test sends one.

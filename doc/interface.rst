@@ -338,10 +338,10 @@ holds the cycle, no other domain is ready, no other credit return is
 waiting and ``fab_out_ready`` is high.
 
 Because of the delivery wait, one domain is released at most once every 7
-cycles. A port that carries a single active domain therefore moves 4 of
-every 7 packet slots of its lane (64 Gb/s), and its queue fills if its
-partners send that domain faster. Full rate needs two or more domains on
-each port.
+to 8 cycles, depending on the readout. A port that carries a single active
+domain therefore moves about half of the packet slots of its lane (56 to
+64 Gb/s), and its queue fills if its partners send that domain faster. Full
+rate needs two or more domains on each port.
 
 6. Registers
 ============

@@ -1,0 +1,750 @@
+-- ============================================================================
+-- credit.m : link credits, training and restarts between two ports
+-- ============================================================================
+
+-- ============================================================================
+-- Sizes
+-- ============================================================================
+const
+  SLOTS        : 2;     -- packet slots per domain at the receiver
+  CAPACITY     : 1;     -- flits in flight per direction
+  COUNT_MOD    : 4;     -- freed count modulus, 16 in the design
+  CYCLE_MOD    : 2;     -- cycle number modulus, 65536 in the design
+  FAR_CYCLE    : 1;     -- first preset of a restart
+  START_CYCLE  : 0;     -- second preset of a restart
+  MAX_EVENTS   : 1;     -- corrupted flits, core resets and domain restarts
+  OWN_RESTART  : false; -- software restarts a running domain unasked
+  CHECK_LIVE   : false; -- liveness, affordable only without events
+
+type
+  Port   : enum { A, B };
+  Domain : 0..1;
+  Count  : 0..COUNT_MOD-1;
+  Cycle  : 0..CYCLE_MOD-1;
+  Credit : 0..SLOTS;
+
+  Kind  : enum { PACKET, CREDIT, TRAIN0, TRAIN1, IDLE, BROKEN };
+  Link  : enum { DOWN, ACK, UP, LINK_ERROR };
+
+  -- RUN: active. STOPPED: inactive, first presets under way. DRAINING: first
+  -- presets done, second presets under way.
+  Phase : enum { RUN, STOPPED, DRAINING };
+
+  CreditReturn : record
+    valid : boolean;
+    count : Count;
+  end;
+
+  -- Fields that a kind does not use stay undefined
+  Flit : record
+    kind       : Kind;
+    domain     : Domain;
+    cycle      : Cycle;
+    ret_valid  : boolean;
+    ret_domain : Domain;
+    ret_count  : Count;
+    returns    : array [Domain] of CreditReturn;
+  end;
+
+  Queue : record
+    count : 0..SLOTS;
+    cycle : array [0..SLOTS-1] of Cycle;
+  end;
+
+  Channel : record
+    count : 0..CAPACITY;
+    flit  : array [0..CAPACITY-1] of Flit;
+  end;
+
+  Staging : record
+    valid  : boolean;
+    domain : Domain;
+    cycle  : Cycle;
+  end;
+
+  PortState : record
+    link      : Link;
+    ack_sent  : 0..2;       -- Ack: training flits with ack = 1 sent, up to 2
+    ack_heard : boolean;    -- Ack: training with ack = 1 accepted
+    data_seen : boolean;    -- Up: a flit other than training received
+    zeros     : boolean;    -- a core reset has just ended, zeros go out first
+
+    -- transmit
+    credits   : array [Domain] of Credit;
+    last      : array [Domain] of Count;
+    tx_cycle  : array [Domain] of Cycle;
+    staged    : Staging;
+    backlog   : array [Domain] of boolean;   -- fabric packet of an inactive domain
+
+    -- receive
+    freed     : array [Domain] of Count;
+    pending   : array [Domain] of boolean;
+    queue     : array [Domain] of Queue;
+    expected  : array [Domain] of Cycle;
+    seq_err   : array [Domain] of boolean;
+    active    : array [Domain] of boolean;
+  end;
+
+var
+  port        : array [Port] of PortState;
+  wire        : array [Port] of Channel;     -- indexed by sender
+  phase       : array [Domain] of Phase;
+  preset_done : array [Port] of array [Domain] of boolean;
+  next_out    : array [Port] of array [Domain] of Cycle;   -- ghost
+  events      : 0..MAX_EVENTS;                             -- faults and restarts
+
+-- ============================================================================
+-- Functions
+-- ============================================================================
+function Partner(p : Port) : Port;
+begin
+  if p = A then
+    return B;
+  end;
+  return A;
+end;
+
+-- Domain 0 runs both ways, domain 1 from A to B only
+function Sends(p : Port; d : Domain) : boolean;
+begin
+  return d = 0 | p = A;
+end;
+
+procedure Push(p : Port; f : Flit);
+begin
+  assert wire[p].count < CAPACITY "channel overflow";
+  wire[p].flit[wire[p].count] := f;
+  wire[p].count := wire[p].count + 1;
+end;
+
+procedure DropHead(p : Port);
+begin
+  for i : 0..CAPACITY-1 do
+    if i + 1 < wire[p].count then
+      wire[p].flit[i] := wire[p].flit[i + 1];
+    end;
+  end;
+  wire[p].count := wire[p].count - 1;
+  undefine wire[p].flit[wire[p].count];
+end;
+
+procedure ClearStaging(p : Port);
+begin
+  port[p].staged.valid := false;
+  undefine port[p].staged.domain;
+  undefine port[p].staged.cycle;
+end;
+
+procedure SendPacket(p : Port; var f : Flit);
+begin
+  f.kind   := PACKET;
+  f.domain := port[p].staged.domain;
+  f.cycle  := port[p].staged.cycle;
+  Push(p, f);
+  ClearStaging(p);
+end;
+
+procedure SendBare(p : Port; k : Kind);
+var f : Flit;
+begin
+  undefine f;
+  f.kind := k;
+  Push(p, f);
+end;
+
+procedure Free(p : Port; d : Domain; n : 0..SLOTS);
+begin
+  port[p].freed[d] := (port[p].freed[d] + n) % COUNT_MOD;
+  if n > 0 then
+    port[p].pending[d] := true;
+  end;
+end;
+
+procedure TakeReturn(p : Port; d : Domain; count : Count);
+var diff : 0..COUNT_MOD-1;
+begin
+  diff := (count + COUNT_MOD - port[p].last[d]) % COUNT_MOD;
+  assert port[p].credits[d] + diff <= SLOTS "credit return beyond the initial count";
+  port[p].credits[d] := port[p].credits[d] + diff;
+  port[p].last[d]    := count;
+end;
+
+procedure FreshCredits(p : Port);
+begin
+  for d : Domain do
+    port[p].credits[d] := SLOTS;
+    port[p].last[d]    := 0;
+    port[p].freed[d]   := 0;
+    port[p].pending[d] := false;
+  end;
+end;
+
+-- Software deactivates the domain on both devices for a restart. It does so
+-- in the step of the event that calls for it, so a sender never goes on
+-- feeding a stopped receiver. The fabric may still hold one packet.
+procedure StopDomain(d : Domain);
+begin
+  if phase[d] = RUN then
+    for p : Port do
+      port[p].active[d]  := false;
+      port[p].backlog[d] := Sends(p, d);
+      preset_done[p][d]  := false;
+      undefine next_out[p][d];
+    end;
+    phase[d] := STOPPED;
+  end;
+end;
+
+-- Discard every queued packet without a credit, reload the credit state and
+-- drop the staged packet. The discarded cycles never come again, so each
+-- domain that the port receives stops as after a sequence error.
+procedure Flush(p : Port);
+begin
+  for d : Domain do
+    port[p].queue[d].count := 0;
+    undefine port[p].queue[d].cycle;
+    if Sends(Partner(p), d) then
+      port[p].seq_err[d] := true;
+    end;
+    StopDomain(d);
+  end;
+  FreshCredits(p);
+  ClearStaging(p);
+end;
+
+procedure EnterAck(p : Port);
+begin
+  port[p].link      := ACK;
+  port[p].ack_sent  := 0;
+  port[p].ack_heard := false;
+  undefine port[p].data_seen;
+end;
+
+procedure EnterDown(p : Port);
+begin
+  Flush(p);
+  port[p].link := DOWN;
+  undefine port[p].ack_sent;
+  undefine port[p].ack_heard;
+  undefine port[p].data_seen;
+end;
+
+procedure EnterUp(p : Port);
+begin
+  FreshCredits(p);
+  port[p].link      := UP;
+  port[p].data_seen := false;
+  undefine port[p].ack_sent;
+  undefine port[p].ack_heard;
+end;
+
+-- Training after data in Up, or accepted training in Error
+procedure PartnerReset(p : Port);
+begin
+  Flush(p);
+  EnterAck(p);
+end;
+
+-- Packet that passed its CRC in Up
+procedure Arrive(q : Port; f : Flit);
+var d : Domain;
+begin
+  d := f.domain;
+  if port[q].seq_err[d] then
+    Free(q, d, 1);
+  elsif f.cycle != port[q].expected[d] then
+    port[q].seq_err[d] := true;
+    StopDomain(d);
+    Free(q, d, 1);
+  else
+    assert port[q].queue[d].count < SLOTS "slot overflow";
+    port[q].queue[d].cycle[port[q].queue[d].count] := f.cycle;
+    port[q].queue[d].count := port[q].queue[d].count + 1;
+    port[q].expected[d] := (port[q].expected[d] + 1) % CYCLE_MOD;
+  end;
+end;
+
+procedure Preset(p : Port; d : Domain; cycle : Cycle);
+begin
+  Free(p, d, port[p].queue[d].count);
+  port[p].queue[d].count := 0;
+  undefine port[p].queue[d].cycle;
+  if Sends(p, d) then
+    port[p].tx_cycle[d] := cycle;
+  end;
+  if Sends(Partner(p), d) then
+    port[p].expected[d] := cycle;
+  end;
+  port[p].seq_err[d] := false;
+  preset_done[p][d]  := true;
+end;
+
+function InFlight(d : Domain) : 0..4;
+var n : 0..4;
+begin
+  n := 0;
+  for p : Port do
+    for i : 0..CAPACITY-1 do
+      if i < wire[p].count then
+        if wire[p].flit[i].kind = PACKET then
+          if wire[p].flit[i].domain = d then
+            n := n + 1;
+          end;
+        end;
+      end;
+    end;
+    if port[p].staged.valid then
+      if port[p].staged.domain = d then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function Queued(d : Domain) : 0..4;
+var n : 0..4;
+begin
+  n := 0;
+  for p : Port do
+    n := n + port[p].queue[d].count;
+  end;
+  return n;
+end;
+
+function AwaitsData(p : Port) : boolean;
+begin
+  if port[p].link != UP then
+    return false;
+  end;
+  return !port[p].data_seen;
+end;
+
+procedure ResetPort(p : Port);
+begin
+  EnterDown(p);
+  port[p].zeros := true;
+  for d : Domain do
+    if Sends(p, d) then
+      port[p].tx_cycle[d] := 0;
+    end;
+    if Sends(Partner(p), d) then
+      port[p].expected[d] := 0;
+    end;
+    port[p].seq_err[d] := false;
+    port[p].active[d]  := false;
+    preset_done[p][d]  := false;
+  end;
+end;
+
+-- ============================================================================
+-- Start
+-- ============================================================================
+startstate "power up"
+begin
+  undefine wire;
+  undefine port;
+  undefine next_out;
+  events := 0;
+  for d : Domain do
+    phase[d] := STOPPED;
+  end;
+  for p : Port do
+    wire[p].count := 0;
+  end;
+  for p : Port do
+    ResetPort(p);
+    port[p].zeros := false;
+    for d : Domain do
+      port[p].backlog[d] := false;
+    end;
+  end;
+end;
+
+-- ============================================================================
+-- Transmit
+-- ============================================================================
+ruleset p : Port; d : Domain do
+
+  -- Credits show in Up and Error. The fabric sends while the domain is
+  -- active, and one packet more after it was stopped.
+  rule "grant"
+    Sends(p, d) & (port[p].link = UP | port[p].link = LINK_ERROR) &
+    (port[p].active[d] | port[p].backlog[d]) &
+    port[p].credits[d] > 0 & !port[p].staged.valid
+  ==>
+  begin
+    port[p].credits[d]    := port[p].credits[d] - 1;
+    port[p].staged.valid  := true;
+    port[p].staged.domain := d;
+    port[p].staged.cycle  := port[p].tx_cycle[d];
+    port[p].tx_cycle[d]   := (port[p].tx_cycle[d] + 1) % CYCLE_MOD;
+    if !port[p].active[d] then
+      port[p].backlog[d] := false;
+    end;
+  end;
+
+  rule "send packet with return"
+    (port[p].link = UP | port[p].link = LINK_ERROR) & !port[p].zeros &
+    port[p].staged.valid & wire[p].count < CAPACITY & port[p].pending[d]
+  ==>
+  var f : Flit;
+  begin
+    undefine f;
+    f.ret_valid  := true;
+    f.ret_domain := d;
+    f.ret_count  := port[p].freed[d];
+    port[p].pending[d] := false;
+    SendPacket(p, f);
+  end;
+
+end;
+
+ruleset p : Port do
+
+  rule "send packet without return"
+    (port[p].link = UP | port[p].link = LINK_ERROR) & !port[p].zeros &
+    port[p].staged.valid & wire[p].count < CAPACITY &
+    forall d : Domain do !port[p].pending[d] end
+  ==>
+  var f : Flit;
+  begin
+    undefine f;
+    f.ret_valid := false;
+    SendPacket(p, f);
+  end;
+
+  rule "send credit flit"
+    (port[p].link = UP | port[p].link = LINK_ERROR) & !port[p].zeros &
+    !port[p].staged.valid & wire[p].count < CAPACITY &
+    exists d : Domain do port[p].pending[d] end
+  ==>
+  var f : Flit;
+  begin
+    undefine f;
+    f.kind := CREDIT;
+    for d : Domain do
+      f.returns[d].valid := port[p].pending[d];
+      if port[p].pending[d] then
+        f.returns[d].count := port[p].freed[d];
+      end;
+      port[p].pending[d] := false;
+    end;
+    Push(p, f);
+  end;
+
+  -- An up port with nothing to send sends idle flits. Only those that can
+  -- still change the partner's state are sent here.
+  rule "send idle"
+    port[p].link = UP & !port[p].zeros & wire[p].count < CAPACITY &
+    AwaitsData(Partner(p))
+  ==>
+  begin
+    SendBare(p, IDLE);
+  end;
+
+  -- The transmit register holds zero for several cycles after a core reset
+  rule "send zeros after reset"
+    port[p].zeros & wire[p].count < CAPACITY
+  ==>
+  begin
+    SendBare(p, IDLE);
+    port[p].zeros := false;
+  end;
+
+  rule "send training"
+    (port[p].link = DOWN | port[p].link = ACK) & !port[p].zeros &
+    wire[p].count < CAPACITY
+  ==>
+  begin
+    if port[p].link = DOWN then
+      SendBare(p, TRAIN0);
+    else
+      SendBare(p, TRAIN1);
+      if port[p].ack_sent < 2 then
+        port[p].ack_sent := port[p].ack_sent + 1;
+      end;
+    end;
+  end;
+
+  -- End of the 16 cycles in Ack. Of the flits sent, one may only move a
+  -- partner in Down to Ack, and the next is then accepted there.
+  rule "ack hold ends"
+    port[p].link = ACK & port[p].ack_sent = 2 & port[p].ack_heard
+  ==>
+  begin
+    EnterUp(p);
+  end;
+
+end;
+
+-- ============================================================================
+-- Receive
+-- ============================================================================
+ruleset q : Port do
+
+  rule "receive"
+    wire[Partner(q)].count > 0
+  ==>
+  var f : Flit;
+  begin
+    f := wire[Partner(q)].flit[0];
+    DropHead(Partner(q));
+
+    switch port[q].link
+
+      case DOWN:
+        if f.kind = TRAIN0 | f.kind = TRAIN1 then
+          EnterAck(q);
+        end;
+
+      -- After accepted ack = 1 training, a packet or credit flit shows that
+      -- the partner is up, so the port goes up before it takes the flit.
+      -- Dropping it would lose a credit for good. Before that it may come
+      -- from the partner's previous link, and it is dropped.
+      case ACK:
+        switch f.kind
+          case TRAIN1:
+            port[q].ack_heard := true;
+          case PACKET, CREDIT:
+            if port[q].ack_heard then
+              EnterUp(q);
+            end;
+          case TRAIN0, IDLE, BROKEN:
+        end;
+
+      else
+    end;
+
+    switch port[q].link
+
+      case DOWN, ACK:
+
+      case UP:
+        switch f.kind
+          case PACKET:
+            port[q].data_seen := true;
+            if f.ret_valid then
+              TakeReturn(q, f.ret_domain, f.ret_count);
+            end;
+            Arrive(q, f);
+          case CREDIT:
+            port[q].data_seen := true;
+            for d : Domain do
+              if f.returns[d].valid then
+                TakeReturn(q, d, f.returns[d].count);
+              end;
+            end;
+          case IDLE:
+            port[q].data_seen := true;
+          case TRAIN0, TRAIN1:
+            if port[q].data_seen then
+              PartnerReset(q);
+            end;
+          case BROKEN:
+            port[q].link := LINK_ERROR;
+            undefine port[q].data_seen;
+            for d : Domain do
+              StopDomain(d);
+            end;
+        end;
+
+      case LINK_ERROR:
+        if f.kind = TRAIN0 | f.kind = TRAIN1 then
+          PartnerReset(q);
+        end;
+
+    end;
+  end;
+
+end;
+
+-- ============================================================================
+-- Release
+-- ============================================================================
+ruleset p : Port; d : Domain do
+
+  rule "deliver"
+    port[p].active[d] & port[p].queue[d].count > 0
+  ==>
+  begin
+    assert port[p].queue[d].cycle[0] = next_out[p][d] "delivered cycle out of order";
+    for i : 0..SLOTS-1 do
+      if i + 1 < port[p].queue[d].count then
+        port[p].queue[d].cycle[i] := port[p].queue[d].cycle[i + 1];
+      end;
+    end;
+    port[p].queue[d].count := port[p].queue[d].count - 1;
+    undefine port[p].queue[d].cycle[port[p].queue[d].count];
+    next_out[p][d] := (next_out[p][d] + 1) % CYCLE_MOD;
+    Free(p, d, 1);
+  end;
+
+end;
+
+-- ============================================================================
+-- Faults
+-- ============================================================================
+ruleset p : Port do
+
+  -- Bit errors, a lost flit and a lane losing lock all fail the CRC
+  rule "corrupt flit"
+    events < MAX_EVENTS & wire[p].count > 0 & wire[p].flit[0].kind != BROKEN
+  ==>
+  begin
+    events := events + 1;
+    undefine wire[p].flit[0];
+    wire[p].flit[0].kind := BROKEN;
+  end;
+
+  rule "core reset"
+    events < MAX_EVENTS
+  ==>
+  begin
+    events := events + 1;
+    ResetPort(p);
+  end;
+
+end;
+
+-- ============================================================================
+-- Software
+-- ============================================================================
+ruleset p : Port do
+
+  rule "retrain after a link error"
+    port[p].link = LINK_ERROR
+  ==>
+  begin
+    EnterDown(p);
+  end;
+
+end;
+
+ruleset d : Domain do
+
+  -- Software may also restart a running domain of its own accord
+  rule "restart domain"
+    OWN_RESTART & phase[d] = RUN & events < MAX_EVENTS
+  ==>
+  begin
+    events := events + 1;
+    StopDomain(d);
+  end;
+
+  -- The second presets wait until the fabric has no packet of the domain left
+  rule "first presets done"
+    phase[d] = STOPPED & forall p : Port do preset_done[p][d] end
+  ==>
+  begin
+    for p : Port do
+      preset_done[p][d] := false;
+    end;
+    phase[d] := DRAINING;
+  end;
+
+  rule "enable domain"
+    phase[d] = DRAINING & forall p : Port do preset_done[p][d] end
+  ==>
+  begin
+    assert InFlight(d) + Queued(d) = 0 "packet of the old cycles left at enable";
+    for p : Port do
+      port[p].active[d] := true;
+      if Sends(Partner(p), d) then
+        next_out[p][d] := START_CYCLE;
+      end;
+    end;
+    phase[d] := RUN;
+  end;
+
+end;
+
+ruleset p : Port; d : Domain do
+
+  rule "first preset"
+    phase[d] = STOPPED & !preset_done[p][d] &
+    port[A].link = UP & port[B].link = UP
+  ==>
+  begin
+    Preset(p, d, FAR_CYCLE);
+  end;
+
+  -- Besides an empty fabric, no packet of the domain may still be staged or
+  -- on a link. Software waits out their latency.
+  rule "second preset"
+    phase[d] = DRAINING & !preset_done[p][d] &
+    forall e : Port do !port[e].backlog[d] end & InFlight(d) = 0
+  ==>
+  begin
+    Preset(p, d, START_CYCLE);
+  end;
+
+end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+invariant "credits never exceed the slots"
+  forall p : Port do forall d : Domain do
+    port[p].credits[d] <= SLOTS
+  end end;
+
+-- From every state a packet of each flow can again be delivered
+function Deliverable(p : Port; d : Domain) : boolean;
+begin
+  return port[p].active[d] & port[p].queue[d].count > 0;
+end;
+
+liveness "domain 0 from A keeps flowing" !CHECK_LIVE | Deliverable(B, 0);
+liveness "domain 0 from B keeps flowing" !CHECK_LIVE | Deliverable(A, 0);
+liveness "domain 1 from A keeps flowing" !CHECK_LIVE | Deliverable(B, 1);
+
+-- ============================================================================
+-- Situations that the checks above must have seen
+-- ============================================================================
+-- Kind of the next flit that port q receives
+function Next(q : Port; k : Kind) : boolean;
+begin
+  if wire[Partner(q)].count = 0 then
+    return false;
+  end;
+  return wire[Partner(q)].flit[0].kind = k;
+end;
+
+-- Without events the covers below cannot all be reached
+cover "packet reaching a port in Ack"
+  MAX_EVENTS = 0 | exists q : Port do port[q].link = ACK & Next(q, PACKET) end;
+
+cover "trailing training reaching a port just up"
+  MAX_EVENTS = 0 |
+  exists q : Port do AwaitsData(q) & Next(q, TRAIN1) end;
+
+cover "training after data, partner reset"
+  MAX_EVENTS = 0 |
+  exists q : Port do
+    port[q].link = UP & !AwaitsData(q) & (Next(q, TRAIN0) | Next(q, TRAIN1))
+  end;
+
+cover "port in Error still sending a packet"
+  MAX_EVENTS = 0 |
+  exists p : Port do port[p].link = LINK_ERROR & port[p].staged.valid end;
+
+cover "fabric packet granted after its domain stopped"
+  MAX_EVENTS = 0 |
+  exists p : Port do exists d : Domain do
+    phase[d] != RUN & port[p].staged.valid & port[p].credits[d] < SLOTS &
+    !port[p].backlog[d] & Sends(p, d)
+  end end;
+
+cover "packet queued between the two presets"
+  MAX_EVENTS = 0 |
+  exists p : Port do exists d : Domain do
+    phase[d] = DRAINING & port[p].queue[d].count > 0
+  end end;
+
+cover "sequence error"
+  MAX_EVENTS = 0 |
+  exists p : Port do exists d : Domain do port[p].seq_err[d] end end;
+
+cover "both domains running again after the event"
+  events = MAX_EVENTS & phase[0] = RUN & phase[1] = RUN;
