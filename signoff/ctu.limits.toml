@@ -79,6 +79,11 @@ name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Outline at RTL freeze: 545.616 x 110.700 um strip
+[[goal]]
+figure = "die_area_um2"
+max    = 60400.0
+
 # Throughput and latency from the testbench
 [[goal]]
 figure = "bench_port_gbps"

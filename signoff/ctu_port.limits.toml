@@ -31,3 +31,8 @@ uncertainty_ns = [0.008, 0.030]
 # Queue macros, at the memory team's figure
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
+
+# Outline at RTL freeze: 105.786 x 98.280 um, 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 10397.0

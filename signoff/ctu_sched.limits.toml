@@ -27,3 +27,8 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 85.914 x 64.800 um, 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 5568.0
