@@ -117,13 +117,18 @@ A credit return states the total number of slots of that domain that the
 sender has freed since the link came up, modulo 16. The receiver adds
 ``(count - last_count) mod 16`` to its credit counter for that domain and
 keeps ``count`` as ``last_count``. A lost return is therefore made good by
-the next one for the same domain. Each domain has at most one waiting
-return, and the waiting returns leave in the order in which they became
-waiting, so a domain's return leaves within 16 cycles while packets are
-sent and at once otherwise. A slot is freed at most every second cycle, so
-fewer than 16 slots are freed between two returns of a domain, and the
-count never wraps unseen. A discard of 16 slots at once by a preset is
-returned as two counts, 15 and then 1.
+the next one for the same domain. A return that would take the counter above
+``SPD`` is a link error and is not applied (section 4.2). Each domain has at
+most one waiting return, and the waiting returns leave in the order in which
+they became waiting. Once the port has received data (section 4.1), a
+domain's return leaves within 16 cycles while packets are sent and at once
+otherwise. Before that, every return waits.
+
+A return never covers more than 15 unreturned slots of its domain, so the
+count never wraps unseen. Slots freed beyond that wait for the next return of
+the domain, which becomes waiting once the current one has left. A discard
+of 16 slots at once by a preset is therefore returned as 15 and then 1, and
+so are a discard of 15 and a slot freed before that return has left.
 
 3.4 Training
 ------------
@@ -161,16 +166,23 @@ the link is up.
 4.1 Link states
 ---------------
 
-Each port runs the link state machine below, on its own.
+Each port runs the link state machine below, on its own. Data means a
+correct idle flit (all 128 bits zero) received while the port is in Up. A
+flit that is itself a link error never counts as data, and neither does a
+correct idle flit in a cycle in which a link error is raised (section 4.2).
+The partner's first flits in Up are idle flits, so packets and credit flits
+need not count.
 
-=========  =====================================  ===============================================
-State      Sends                                  Leaves when
-=========  =====================================  ===============================================
-Down       training, ``ack = 0``                  training is accepted from the partner: Ack
-Ack        training, ``ack = 1``                  16 cycles and ``ack = 1`` accepted: Up
-Up         packets, credit and idle flits         a link error: Error; training after data: Ack
-Error      packets, credit and idle flits         software retrains the port: Down; training: Ack
-=========  =====================================  ===============================================
+=========  ===========================================  ===============================================
+State      Sends                                        Leaves when
+=========  ===========================================  ===============================================
+Down       training, ``ack = 0``                        training is accepted from the partner: Ack
+Ack        training, ``ack = 1``                        16 cycles and ``ack = 1`` accepted: Up
+Up         idle flits, and after data also packets      a link error: Error; training after data, or an
+           and credit flits                             accepted pair with ``ack = 0`` before data: Ack
+Error      as in Up                                     software retrains the port: Down; an accepted
+                                                        training pair: Ack
+=========  ===========================================  ===============================================
 
 A port stays in Ack for at least 16 cycles, sending training with
 ``ack = 1``, and moves to Up only after that and after it has accepted
@@ -179,20 +191,75 @@ flits with ``ack = 1`` even if it moves to Up at the first pair.
 
 A port enters Down at the end of a core reset and when software writes its
 bit in ``RETRAIN``. It receives nothing until all four ``phyN_rx_lock`` bits
-are high and the lanes are aligned. In Up, training flits are ignored until
-the first flit that is not training has been received. Training received
-after that means the partner was reset or retrained: the port discards every
-queued packet, reloads its credit state, counts a link-down event, raises the
-``LINK_DOWN`` interrupt bit and moves to Ack. Entering Down does the same
-discard and reload, and leaving Down or Ack for Up starts the credit state
-afresh. A slot already popped when the queue is discarded is still read and
-delivered on ``fab_out``, so the release's delivery wait ends, but its
-freeing returns no credit. In Down and Ack the port shows no credit to the
-scheduler, and a packet staged for transmit is dropped, so a packet granted
-before the reload never leaves without a credit of the new link.
+are high and the lanes are aligned.
+
+In Up, a port sends only idle flits until it has received data. Until then it
+shows no credit to the scheduler, so it is granted no packet, and it sends no
+credit flit. Each side sends idle flits from its first cycle in Up, so each
+starts once the other's first idle flit has arrived, and no packet or credit
+reaches a partner that is still in Ack. Training with ``ack = 1`` received
+in Up before data is the rest of the partner's Ack hold and is ignored. An
+accepted pair with ``ack = 0`` in Up before data means that the partner went
+back to Down, and it is handled as training after data. A port that
+received data before it moved from Up to Error goes on sending in Error, and
+one that received none sends only idle flits there. A packet or credit flit
+received in Down or Ack is dropped. A partner that follows these rules never
+sends one there.
+
+Training received in Up after data means the partner was reset or retrained:
+the port discards every queued packet, reloads its credit state, counts a
+link-down event, raises the ``LINK_DOWN`` interrupt bit and moves to Ack.
+Every flit of training counts here, the first one included, except flits 1
+to 3 of a packet, which are never taken as training. Entering Down does the
+same discard and reload, and leaving Down or Ack for Up starts the credit
+state afresh. A slot already popped when the queue is discarded is still read
+and delivered on ``fab_out``, so the release's delivery wait ends, but its
+freeing returns no credit. In Down and Ack the
+port shows no credit to the scheduler, and a packet staged for transmit is
+dropped, so a packet granted before the reload never leaves without a credit
+of the new link. Section 5.2 gives how the rest of such a packet is taken
+from the fabric, and the one case in which it is sent after all.
 
 The credit state at link up is: a credit counter of ``SPD`` for every domain,
 every ``last_count`` zero and every freed-slot count zero.
+
+The link-up time counts from ``t0``, the first clock edge, with the port in
+Down or Ack, at which all four ``phyN_rx_lock`` bits are high and every lane
+carries the partner's training with ``ack = 1``, both holding until the port
+is Up. A partner that follows these rules keeps sending that training,
+because it leaves Ack only after it has accepted this port's training with
+``ack = 1``. The port is then Up at most 30 cycles after ``t0``, and its
+first idle flit stands at ``phyN_tx_data`` from at most 31 cycles after
+``t0``.
+
+The bound is made up as follows for a port in Down whose lanes are not
+aligned, as after a core reset or when the lock bits rise. The lanes are
+aligned on the first training flit with ``seq = 0`` whose four lane words are
+all sampled with the lock bits high. Its earliest lane word is sampled at
+most 7 cycles after ``t0`` and its latest one at most 3 cycles later, at an
+edge ``A`` no later than ``t0 + 10``. The deskew FIFO and the flit register
+take 2 cycles and the training pair 2 more, so the port enters Ack at
+``A + 4``. Every flit it receives there carries ``ack = 1``, so it accepts a
+pair in its first 2 cycles in Ack, and the 16-cycle hold ends at ``A + 20``.
+The port is therefore Up at ``A + 20``, and the PHY output register adds one
+cycle. A port that starts in Ack, or in Down with its lanes aligned, comes up
+sooner.
+
+The bound ends at Up. The port shows credit and sends packets only after
+data, that is, once the partner is Up as well and its first idle flit has
+crossed the channel and the receive pipeline. That takes up to one more
+round trip through the partner and is not part of the bound.
+
+A link can come up on one side only when the partner goes back to Down, or
+loses lock, while the two sides are in Ack and Up before data. The side in Up
+then waits for data and the other side for training with ``ack = 1``. Both
+``STATUS`` bits stay low, because ``STATUS`` shows a port as up only once it
+is in Up and has received data. Software retrains a port whose ``STATUS`` bit
+is still low when the link-up bound, the partner's own link-up time, a
+channel round trip and a margin have passed after bring-up. The retrained
+port sends training with ``ack = 0``, which moves a partner in Up before data
+to Ack, and a partner in Ack goes on sending ``ack = 1``, so both sides then
+train afresh.
 
 4.2 Link errors
 ---------------
@@ -200,14 +267,37 @@ every ``last_count`` zero and every freed-slot count zero.
 Each of the following received in Up is a link error: a packet whose CRC
 fails, a credit flit whose CRC fails, a flit with a type of 3 to 7, an idle
 flit that is not all zero, a packet for a domain at or above ``ND``, a packet
-for a domain that has no free slot, and a lock bit that falls. On a link
-error the port counts it, sets ``LINK_ERR`` for the port and moves to Error,
-where it discards every received flit, credit returns too, until software
-retrains it or the partner's training is accepted. Accepted training in Error
-is handled as in Up after data: the port discards its queued packets,
-counts a link-down event and moves to Ack. The transmit side goes on sending, within the credits it holds.
-Because there is no replay, the domains that the lost packet belonged to stop
-for want of that cycle, and software restarts them (section 7.3).
+for a domain that has no free slot, a credit return above the slot count, and
+a lock bit that falls. On a link error the port counts it, sets ``LINK_ERR``
+for the port and moves to Error, where it discards every received flit,
+credit returns too, until software retrains it or the partner's training is
+accepted. Accepted training in Error is handled as in Up after data: the port
+discards its queued packets, counts a link-down event and moves to Ack. A
+port that received no data before it moved to Error still moves to Ack on an
+accepted pair, but it counts no link-down event and raises no interrupt,
+because the partner may only be finishing its own Ack hold. If that partner
+has already left Ack, both sides wait with their ``STATUS`` bits low, and
+software recovers them as in section 4.1. The transmit side goes on sending
+within the credits it holds, provided that it received data in Up (section
+4.1). Because there is no replay, the domains
+that the lost packet belonged to stop for want of that cycle, and software
+restarts them (section 7.3).
+
+A credit return is above the slot count when the domain's credit counter,
+taken before any grant in the cycle in which the return is applied, plus
+``(count - last_count) mod 16`` is greater than ``SPD``. That return is not
+applied. The other returns of the same credit flit are applied, and a packet
+whose header carried the return is written as usual. A partner that follows
+these rules never sends such a return, so it shows a partner fault or a
+corrupted flit that passed its CRC.
+
+The port enters Error four cycles after the flit that carries the return,
+which for a return in a header is flit 3 of the packet. The three flits that
+follow that flit are received as in Up: a packet whose flit 3 is among them
+is written, but no credit return in them is applied. When the first flit of
+training is one of the first two, it is taken as training after data
+(section 4.1), the port moves to Ack, and the return counts as no link
+error.
 
 4.3 Receive
 -----------
@@ -233,13 +323,15 @@ transmit cycle counter for the packet's domain and then counts that counter
 up by one. The counters are set by a preset (section 7.3). A packet is sent
 as soon as the previous packet has left, and its header stands at the PHY
 pins at most five cycles after its beat 3 is accepted when the transmitter
-is idle. A packet is
-accepted from the fabric only with a credit, which is taken at the grant.
+is idle. A packet is accepted from the fabric only with a credit, which is
+taken at the grant.
 
 When no packet is being sent and credit returns are waiting, the port sends a
 credit flit with up to four of them. Otherwise it sends idle flits. Each
 header also carries one waiting credit return, if there is one. A slot's
-credit waits from the cycle after its last entry is read.
+credit waits from the cycle after its last entry is read. Until the port has
+received data in Up (section 4.1), it sends idle flits only, and its credit
+returns wait.
 
 5. Fabric interface
 ===================
@@ -272,27 +364,68 @@ may depend on nothing that the fabric drives in the same cycle, and the CTU's
 
 The fabric sends each cycle of a domain to a port as four beats, indices 0 to
 3 in order, on one ``fab_in`` lane and with no other beat between them on
-that lane. The destination port and the domain are taken from beat 0. Any
-lane may carry packets for any port, but the cycles of one domain for one
-port must come in cycle order on one lane. Packets are stamped in the order
-in which they are granted, so two lanes that carry the same domain to the
-same port could swap its cycles. Each lane accepts up to two beats into
-its input buffer before its packet is granted, and the rest as the port
+that lane. The destination port and the domain are taken from beat 0, and
+any lane may carry packets for any port. Each lane accepts up to two beats
+into its input buffer before its packet is granted, and the rest as the port
 takes them. A granted packet holds its port until its beat 3 has moved, so
 the fabric should send the four beats on consecutive cycles. The transmit
-latency of section 4.4 counts from the packet's beat 3. The scheduler grants a lane's packet to
-its port only when that port holds a credit for the domain and has a free
-staging buffer, and then takes the credit at once. A lane whose packet cannot
-be granted stalls (``fab_in_ready`` low), and holds back no other lane.
+latency of section 4.4 counts from the packet's beat 3. The scheduler grants
+a lane's packet to its port only when that port holds a credit for the
+domain and has a free staging buffer, and then takes the credit at once. A
+lane whose packet cannot be granted stalls (``fab_in_ready`` low). It holds
+back no other lane, except younger packets for the same port and domain
+under the order rule below.
 
-A ``fab_in`` packet whose domain is at or above ``ND`` is never granted, so
-it stalls its lane until the next core reset. The fabric must not send one.
+Packets are stamped in the order in which they are granted, and the
+scheduler keeps their arrival order per port and domain. Among the packets
+that wait ungranted for the same port and domain, the one whose beat 0 moved
+on ``fab_in`` first is granted first. Of beats 0 that moved in the same
+cycle, the one on the lowest lane goes first. A packet that waits behind an
+older one in this way is not granted, even when its port is free. The fabric
+may therefore send the cycles of one domain for one port on several lanes,
+provided that each cycle's beat 0 moves before the next cycle's, or in the
+same cycle on a lower lane.
 
 When several lanes have packets for the same port, the port takes one packet
-at a time, whole, and the lanes are served in round robin. The round-robin
-order starts at lane 0 after reset and, after lane ``L`` is served, starts at
-lane ``L+1``. Full rate (one packet per four cycles per port) is reached
-when each port is fed by one lane at a time.
+at a time, whole, and the lanes that the order above allows are served in
+round robin. The round-robin order starts at lane 0 after reset and, after
+lane ``L`` is served, starts at lane ``L+1``. Full rate (one packet per four
+cycles per port) is reached when each port is fed by one lane at a time.
+
+A granted packet is always taken whole. When its port enters Down or Ack
+before the packet has started on the link (section 4.1), the port drops it.
+Its remaining beats are still accepted as the fabric presents them, the port
+stays held until beat 3 has moved, and the lane then goes on with its next
+packet. The packet keeps the cycle stamp that it took at the grant, so that
+cycle is missing at the partner until the domain is preset (section 7.3),
+and it is not counted in ``COUNT[P][1]``, which counts packets whose last
+flit has been sent. A packet that has started on the link is finished and
+counted. If beat 3 moves only after the port has received data in Up again,
+which takes at least the 16 cycles of the Ack hold, the packet is sent after
+all, with its old stamp and without a credit of the new link.
+
+A ``fab_in`` packet whose domain is at or above ``ND`` is dropped whole. It
+waits only for the earlier packets of its own lane, and its four beats are
+then accepted as the fabric presents them, with ``fab_in_ready`` high. It
+takes no credit and no port, and it counts as a fabric error in
+``COUNT[P][7]`` of the port ``P`` named in its beat 0 and sets
+``IRQ_STATUS`` bit 10 (``FAB_ERR``). The lane then goes on with its next
+packet, and no other lane is held. Each dropped packet is counted once, when
+its beat 0 reaches the head of the idle lane, so it is counted even if its
+other beats never arrive. When several lanes drop packets for the same port
+at once, their errors are counted one a cycle, lowest lane first, and none
+is lost. Only the domain and port of beat 0 are read. Every other field of
+the four beats, the beat indices included, is ignored, because the
+scheduler counts four beats to a packet.
+
+The beat indices of a granted packet are not checked either. The port
+places each beat in its staging buffer by its index. The beat with index 0
+takes the cycle stamp and gives the header its domain, and the beat with
+index 3 completes the packet. A packet whose indices are not 0 to 3 in order
+is therefore sent with wrong contents, or split or merged with a neighbouring
+packet on that port, so the port can send more or fewer packets than it took
+credits for, and no error is reported. The port and domain fields of beats 1
+to 3 are ignored.
 
 5.3 Receive direction and release
 ---------------------------------
@@ -314,10 +447,20 @@ Each port streams the beats of its popped cycles, indices 0 to 3, on its own
 ``fab_out`` lane, in release order. After reset, port ``N`` uses lane ``N``.
 ``LANE_MAP`` can assign another permutation. A released domain is not
 released again until its beat with index 3 from every expected port has been
-accepted on ``fab_out``. The enable of cycle ``N+1`` therefore never comes
-before the fabric has received all the signals of cycle ``N``. A domain
-expected from one port reaches full rate only when the port's lane is shared
-with other domains, because the delivery wait then overlaps.
+accepted on ``fab_out``, or until a preset of the domain, which ends this
+wait (section 7.3). Between presets, the enable of cycle ``N+1`` therefore
+never comes before the fabric has received all the signals of cycle ``N``.
+A domain expected from one port reaches full rate only when the port's lane
+is shared with other domains, because the delivery wait then overlaps.
+
+A lane presents the beats that it owes without gaps. When ``dom_en[d]`` is
+high at the clock edge ``E``, the lane of each expected port has
+``fab_out_valid`` high at every edge from ``E + 5`` until the last beat of
+that release has moved. The beats of earlier releases on the lane come first
+and are covered by the same rule. A beat held by ``fab_out_ready`` low
+therefore moves at the first edge with ready high, and while ready stays
+high the beats behind it follow at consecutive edges, as long as they belong
+to releases at least 5 edges old.
 
 The credit of a slot is returned only after the slot's last entry is read.
 ``fab_out_ready`` held low therefore delays credits, and never lets a partner
@@ -335,7 +478,8 @@ that slot stands at the same port's PHY transmit pins 4 cycles after
 ``dom_en`` with the transmitter idle, and at most 7 cycles after it while a
 packet is leaving (limit 10). Both figures assume that every expected port
 holds the cycle, no other domain is ready, no other credit return is
-waiting and ``fab_out_ready`` is high.
+waiting and ``fab_out_ready`` is high. The credit figures also assume that the
+port has received data (section 4.1).
 
 Because of the delivery wait, one domain is released at most once every 7
 to 8 cycles, depending on the readout. A port that carries a single active
@@ -352,36 +496,37 @@ write to a read-only register, completes with ``apb_pslverr`` and has no
 effect. ``PRESET``, ``RETRAIN`` and ``MBIST[0]`` read as zero. Reset values are
 those after ``core_rst_n``, since every register lives in the core domain.
 
-=======  ===============  ======  ===========  ===================================================================
+=======  ===============  ======  ===========  ==========================================================================================
 Offset   Name             Access  Reset        Fields
-=======  ===============  ======  ===========  ===================================================================
-0x000    ``ID``           RO      0xC7D001nn   ``[7:0]`` = ``ND``, ``[15:8]`` = version 1, ``[31:16]`` = 0xC7D0
+=======  ===============  ======  ===========  ==========================================================================================
+0x000    ``ID``           RO      0xC7D002nn   ``[7:0]`` = ``ND``, ``[15:8]`` = version 2, ``[31:16]`` = 0xC7D0
 0x004    ``DOM_ACTIVE``   RW      0            ``[ND-1:0]`` domain may be released
 0x008    ``LANE_MAP``     RW      0xE4         ``[2P+1:2P]`` = ``fab_out`` lane of port P
 0x00C    ``PRESET``       WO      --           ``[3:0]`` domain, ``[31:16]`` cycle: section 7.3
 0x010    ``RETRAIN``      WO      --           ``[3:0]`` retrain port P
 0x014    ``MBIST``        RW      0            ``[0]`` start (write 1), ``[8]`` done, ``[15:12]`` fail per port
-0x018    ``STATUS``       RO      0            ``[3:0]`` link up per port, ``[7:4]`` link error per port
-0x01C    ``IRQ_STATUS``   RW1C    0            ``[3:0]`` LINK_ERR, ``[7:4]`` LINK_DOWN, ``[8]`` SEQ_ERR, ``[9]`` UNCORR
+0x018    ``STATUS``       RO      0            ``[3:0]`` Up with data per port, ``[7:4]`` link error per port
+0x01C    ``IRQ_STATUS``   RW1C    0            ``[3:0]`` LINK_ERR, ``[7:4]`` LINK_DOWN, ``[8]`` SEQ_ERR, ``[9]`` UNCORR, ``[10]`` FAB_ERR
 0x020    ``IRQ_ENABLE``   RW      0            same bits as ``IRQ_STATUS``
 0x024    ``SEQ_ERR``      RO      0            ``[ND-1:0]`` domain stopped by a sequence error
 0x028    ``RELEASES``     RW      0            released cycles, all domains; a write clears it
 0x040    ``EXPECT[d]``    RW      0xF          at 0x040 + 4d: ``[3:0]`` ports expected for domain d
 0x080    ``CYCLE[d]``     RO      0            at 0x080 + 4d: ``[15:0]`` next cycle to release for domain d
 0x100    ``COUNT[P][K]``  RW      0            at 0x100 + 0x20P + 4K: event counter K of port P; a write clears it
-=======  ===============  ======  ===========  ===================================================================
+=======  ===============  ======  ===========  ==========================================================================================
 
 The event counters of each port count, with ``K``: 0 packets received and
 written, 1 packets sent, 2 link errors, 3 corrected ECC errors, 4
 uncorrectable ECC errors and tag errors, 5 sequence errors, 6 link-down
-events. They wrap at 2^32. ``EXPECT[d]`` and ``CYCLE[d]`` exist for
-``d < ND``, and other addresses in their ranges are unused. ``EXPECT[d]``
-must be written only while ``DOM_ACTIVE[d]`` is clear, and ``LANE_MAP`` only
-while every domain is inactive and ``fab_out`` is idle.
+events, 7 fabric errors (section 5.2). They wrap at 2^32. ``EXPECT[d]`` and
+``CYCLE[d]`` exist for ``d < ND``, and other addresses in their ranges are
+unused. ``EXPECT[d]`` must be written only while ``DOM_ACTIVE[d]`` is clear,
+and ``LANE_MAP`` only while every domain is inactive and ``fab_out`` is
+idle.
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
-``IRQ_ENABLE``. ``IRQ_STATUS`` bit 8 is set by any new sequence error and
-bit 9 by any uncorrectable or tag error.
+``IRQ_ENABLE``. ``IRQ_STATUS`` bit 8 is set by any new sequence error, bit 9
+by any uncorrectable or tag error and bit 10 by any fabric error.
 
 A write to ``LANE_MAP`` whose four fields are not a permutation of 0 to 3
 completes with ``apb_pslverr`` and has no effect. A write to ``PRESET`` for a
@@ -406,6 +551,14 @@ outcome is as follows:
   in the same cycle both count.
 - ``RETRAIN`` and a link error of the same port in the same cycle: the port
   enters Down.
+- ``RETRAIN`` and training that would move the port to Ack, or the move from
+  Ack to Up, in the same cycle: the port enters Down and counts no link-down
+  event.
+- A flit checked in the cycle in which the port moves to Up is not data. The
+  first flit that can be data is checked in the port's first cycle in Up.
+- A credit return above ``SPD`` and a grant of the same domain's last credit
+  in the same cycle: the return is checked against the counter before the
+  grant (section 4.2), so it is a link error. The grant counts.
 
 7. Operation
 ============
@@ -417,7 +570,8 @@ After ``core_rst_n`` ends, every port trains its link (section 4.1). Software
 then waits for ``STATUS`` to show the links up, writes ``EXPECT`` and
 ``LANE_MAP`` as needed, presets each domain's cycle counter with ``PRESET``,
 and sets the domain's bit in ``DOM_ACTIVE``. The fabric can send as soon as
-``fab_in_ready`` rises.
+``fab_in_ready`` rises. A port whose ``STATUS`` bit stays low is retrained as
+described in section 4.1.
 
 7.2 MBIST
 ---------
@@ -441,7 +595,15 @@ domain while the domain is stopped on all of them. It sets the release
 counter ``CYCLE[d]``, the transmit cycle counter of ``d`` in every port and
 the expected receive cycle of ``d`` in every port to ``c``. It discards every
 queued packet of ``d`` in every port and queues their credits for return,
-and it clears ``SEQ_ERR[d]``.
+clears ``SEQ_ERR[d]`` and ends the delivery wait of ``d`` (section 5.3). A
+slot that was popped before the preset is not discarded. It is read and
+delivered on ``fab_out`` once ``fab_out_ready`` allows, ahead of the beats of
+later releases on that lane and with its old cycle number, and its credit is
+returned after its last read. If the domain is released again before the
+old slot's beat with index 3 has moved, that beat ends the delivery wait of
+the new release at its port, so the next enable can come before the fabric
+has received the new release. Software should therefore set the domain
+active again only after ``fab_out`` has taken the old beats.
 
 A ``PRESET`` write takes effect in the core domain before the write
 completes (``apb_pready``). No packet of the domain may then be on its way
@@ -459,6 +621,13 @@ with their credits returned. Once the fabric has no packet of the domain
 left, the second preset sets the agreed start cycle and clears
 ``SEQ_ERR[d]``. The domains are then set active again.
 
+A fabric error (``FAB_ERR``, ``COUNT[P][7]``) is also a reason to restart.
+The dropped packet was probably meant for one of the domains sent on port
+``P``. It took no cycle stamp, so every later cycle of that domain is
+stamped with the number of the cycle before it, and the partner sees no
+sequence error. Software therefore restarts every domain sent on port ``P``
+in the same way.
+
 8. Resets
 =========
 
@@ -474,8 +643,11 @@ failure, enters Error and leaves it when this side's training is accepted.
 Every APB access from the start of the core reset until two ``apb_pclk``
 cycles after the core domain leaves reset completes with ``apb_pslverr``
 and has no effect. An APB request that is already present when the core
-reset ends is ignored by the core side. Each partner sees training after
-data, so the reset is a link-down event for all of them.
+reset ends is ignored by the core side. A partner in Up sees training after
+data, or a pair with ``ack = 0`` before data, so the reset is a link-down event
+for it. A partner in Error before data moves to Ack without counting one. A
+partner in Ack, or one that misses the training, can come up on one side
+only, which software recovers as in section 4.1.
 
 A reset of the APB domain alone (``apb_presetn``) returns the APB slave to
 idle and drops the access in progress. The core domain, its registers and

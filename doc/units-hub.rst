@@ -130,11 +130,14 @@ specification where it leaves the behaviour open.
 - The ``LANE_MAP`` permutation check applies to the value after the strobes
   are applied, so a write without ``apb_pstrb[0]`` succeeds and changes
   nothing.
-- Port events and ``release_event`` are registered once in the hub, so a
-  counter or interrupt bit follows its event by one cycle.
+- Port events, ``fabric_error`` and ``release_event`` are registered once
+  in the hub, so a counter or interrupt bit follows its event by one cycle.
+  ``fabric_error[P]`` comes from the scheduler and counts in
+  ``COUNT[P][7]``.
 - ``IRQ_STATUS[3:0]`` and ``[7:4]`` are set by each port's link-error and
-  link-down events, bit 8 by a sequence-error event and bit 9 by an
-  uncorrectable-error event of any port.
+  link-down events, bit 8 by a sequence-error event, bit 9 by an
+  uncorrectable-error event of any port and bit 10 by a fabric error of any
+  port.
 - ``MBIST[8]`` is the AND of the four ports' ``mbist_done`` and
   ``MBIST[15:12]`` their ``mbist_fail``, read as they stand.
 - A write that ends with ``apb_pslverr`` changes no register and sends no
@@ -144,6 +147,6 @@ specification where it leaves the behaviour open.
 ===========================
 
 ``apb_pprot`` is ignored by the specification, and the hub's ``scan_in[22:20]``
-are read only once the chains are stitched. At ``NUM_DOMAINS = 8`` no register
-holds ``apb_pwdata[15:10]``. These inputs must be listed as allowed unread
+are read only once the chains are stitched. At ``NUM_DOMAINS = 4`` no register
+holds ``apb_pwdata[15:11]``. These inputs must be listed as allowed unread
 inputs in the structure check.

@@ -64,17 +64,33 @@ port is in Down or Ack. The delays are frozen in Up and Error, and they are
 lost when any lock bit is low. A lost alignment is regained only in Down or
 Ack, so ``rx_valid`` stays low in Error after the lock returns.
 
+``data_seen`` is set by the first correct idle flit in Up, which shows that
+the partner is Up as well. ``ctu_rx_packet`` flags that flit as ``rx_idle``
+from the same framing decode that checks idle flits, and a link fault in the
+same cycle keeps ``data_seen`` clear. It stays set when the state moves to
+Error and is cleared by ``RETRAIN`` and by a partner reset, the only ways
+into Down and Ack from Up or Error. The transmitter sends packets and credit
+flits only while it is set. ``ctu_credit`` takes its next value,
+``data_seen_next``, so that ``credit_avail`` falls at the same edge at which
+the state leaves Up or Error. Besides ``rx_idle``, ``data_seen_next`` uses
+only the retrain, link-fault and partner-reset terms, to keep it short.
+
+Before ``data_seen`` is set, training with ``ack = 1`` in Up is ignored, but
+an accepted pair with ``ack = 0`` is a partner reset, because the partner has
+gone back to Down. A partner reset in Error before data counts no link-down
+event. ``link_up`` is high only in Up with ``data_seen`` set.
+
 The link events and pulses are given in the table below. Each is one cycle
 long.
 
-===================  ==========================================================
+===================  ==============================================================================
 Signal               Raised when
-===================  ==========================================================
+===================  ==============================================================================
 ``link_flush``       ``RETRAIN`` is written, or training follows data in Up
 ``link_up_start``    the state moves to Up
 ``ev_link_down``     training follows data in Up, without a link error or retrain
-``ev_link_error``    a link error is seen in Up, also when ``RETRAIN`` wins
-===================  ==========================================================
+``ev_link_error``    ``rx_error``, ``credit_error`` or a lost lock in Up, also when ``RETRAIN`` wins
+===================  ==============================================================================
 
 4. Checks
 =========

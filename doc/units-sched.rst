@@ -15,7 +15,9 @@ ports, releases one ready domain a cycle by round robin, pulses its
 ``dom_en`` bit and pops the cycle from every expected port. The receive
 crossbar carries each port's beats to its ``fab_out`` lane. The transmit
 crossbar steers whole packets from the ``fab_in`` lanes to the ports, granting
-each one against the port's credit for the packet's domain.
+each one against the port's credit for the packet's domain and in arrival
+order per port and domain. It drops a packet whose domain is at or above
+``ND`` and reports it to the hub as a fabric error of its port.
 
 The partition registers its ``rst_n`` input once (``rst_n_q``) and uses it as
 a synchronous active-low reset. Every signal that crosses the partition edge
@@ -35,7 +37,8 @@ Module           Function
 ``ctu_sched``    partition top, reset register, scan pins
 ``ctu_release``  ready vector, round-robin pick, decision, enables, pops, cycle counters
 ``ctu_rx_xbar``  port input buffers, lane map, ``fab_out`` output buffers, delivery
-``ctu_tx_xbar``  lane input buffers, per-port arbitration, credit takes, beat streams
+``ctu_tx_xbar``  lane input buffers, arrival order, per-port arbitration, credit takes,
+                 beat streams, bad-domain drops and ``fabric_error``
 ``ctu_rr_pick``  one-hot round-robin pick over a request vector, combinational
 ``ctu_skid``     two-entry buffer with registered ready and registered outputs
 ===============  ====================================================================
@@ -94,15 +97,49 @@ from port N after reset.
 Each ``fab_in`` lane has an input buffer whose head holds beat 0 of the next
 packet while the lane is idle. The port and domain fields are decoded to
 one-hot on the way in and buffered with the beat. A lane requests port p
-when its head names p, the lane is not streaming and ``credit_q[p][d]`` is
-set. A port with no packet in flight and ``port_tx_beat_ready`` high grants
-one requesting lane by round robin (lane 0 first after reset, then the lane
-after the one last served). In the grant cycle beat 0 is loaded into the
-port's output register and the take is registered, so
+when its head names p, the lane is not streaming, no older packet for the
+same port and domain waits on another lane (``older_q``) and
+``credit_q[p][d]`` is set. A port with no packet in flight and
+``port_tx_beat_ready`` high grants one requesting lane by round robin (lane 0
+first after reset, then the lane after the one last served). In the grant
+cycle beat 0 is loaded into the port's output register and the take is
+registered, so
 ``port_credit_take_valid`` and beat 0 reach the port in the same cycle.
 Beats 1 to 3 follow from the same lane as the port accepts them, and the port
 is free again in the cycle after beat 3 moves. A port fed from one lane thus
 takes a packet every four cycles.
+
+Arrival order is kept with an age matrix over the lanes. A lane has at most
+one ungranted packet, because its buffer holds two beats. A 2-bit count of
+the beats that moved on ``fab_in`` marks beat 0. In that cycle lane ``l``
+stores the packet's port and domain (``key_q``) and, in ``ahead_q[l][m]``,
+which other lanes ``m`` then held an ungranted packet or moved a beat 0 on a
+lower lane. No key is compared on ``fab_in``, because its input budget leaves
+too little of the cycle. In the next cycle (``arrive_q[l]``) the keys are
+compared from registers, and ``older_q[l][m]`` is set where ``m`` is in
+``ahead_q``, is still ungranted and has the same key. A bit is cleared in the
+cycle after lane ``m`` is granted. The OR of a row, taken from registers,
+removes lane ``l`` from every request, so the grant path gains only a
+register-fed term. Clearing one cycle late never delays a grant, because the
+port of the cleared packet stays bound for four cycles.
+
+In the ``arrive_q[l]`` cycle itself the row is not yet valid, so the lane
+is held by two registered terms instead. ``block_q[l]`` holds one bit per
+port and domain, set for every key that another lane held ungranted at the
+arrival, and masks the credit bits of the lane's request. ``lower_q[l]``
+holds the whole lane when a lower lane moved a beat 0 in the same cycle. A
+packet at an idle lane is therefore granted one cycle later only when one of
+these applies, and a lane that streams to one port keeps full rate, because
+its next beat 0 reaches the head in the first cycle after beat 3 moves.
+
+A packet whose domain field is at or above ``ND`` has no domain bit, so it
+never requests a port. When its beat 0 reaches the head of an idle lane, the
+lane marks itself busy and pops that beat and the next three as they arrive,
+which keeps ``fab_in_ready`` high. The packet's port is kept in a pending
+error per lane. Each cycle every port takes the pending error of its lowest
+lane, and ``fabric_error[p]`` is registered from that. A lane drops at most
+one packet in four cycles, so its error is sent before the next one is due
+even when all four lanes report to one port.
 
 4. Release timing
 =================
@@ -142,6 +179,10 @@ The partition relies on the port behaviour listed below.
   credit be granted twice.
 - ``tx_beat_ready`` is read both as the beat handshake and as the condition
   for a grant.
+- A port whose link has closed must go on taking the beats of a packet that
+  was granted before, because the port stays bound until beat 3 moves. The
+  port keeps ``tx_beat_ready`` high and drops the beats while it has not
+  received data in Up.
 - ``rx_beat_data`` must carry zero in the port field, which the scheduler
   overwrites.
 
@@ -158,11 +199,17 @@ choice.
 - ``port_credit_avail`` is registered before the arbitration because its
   400 ps arrival, the grant and the 128-bit beat select did not fit one
   cycle.
-- A preset of domain ``d`` clears ``outstanding[d]``, because it discards the
-  domain's queued packets, including popped ones whose beats would never
-  arrive. Presets are allowed only while the domain is inactive.
-- A ``fab_in`` packet whose domain is at or above ``ND`` is never granted and
-  stalls its lane.
+- A preset of domain ``d`` clears ``outstanding[d]``, so the domain can be
+  released at its new cycle at once. Slots popped before the preset are not
+  discarded by the port and are still delivered later. Their beat 3 then
+  clears the bit of its port in ``outstanding[d]``, also when a new release
+  has loaded it meanwhile, because ``delivered`` is decoded from the domain
+  and port fields alone. Presets are allowed only while the domain is
+  inactive.
+- A ``fab_in`` packet whose domain is at or above ``ND`` is dropped whole and
+  counted, so that a fabric fault stops neither its lane nor the device.
+  Its errors are queued per lane because two lanes can drop packets for one
+  port in the same cycle, and a counter adds one a cycle.
 - The pops and ``outstanding`` use the expected ports registered in the
   cycle after the decision. ``EXPECT`` of an active domain should not be
   changed.

@@ -64,9 +64,12 @@ The flit built in each cycle is chosen in the order below.
 
 1. The next flit of a packet already started.
 2. A training flit, in Down and Ack.
-3. A header, when a staging buffer is full.
-4. A credit flit, when returns are waiting.
+3. A header, when a staging buffer is full and ``data_seen`` is set.
+4. A credit flit, when returns are waiting and ``data_seen`` is set.
 5. An idle flit.
+
+``data_seen`` comes from ``ctu_link`` as a register, so it adds no depth to
+the selects.
 
 3. Credits
 ==========
@@ -74,10 +77,22 @@ The flit built in each cycle is chosen in the order below.
 The credit counter of each domain starts at ``SLOTS_PER_DOM`` when the link
 comes up (``link_up_start``). A take at a grant counts down by one, and a
 received return adds ``(count - last_count) mod 16``. A take and a return of
-the same domain in the same cycle both count. Received returns are
-registered once before they reach the counter, so they take effect two cycles
-after ``rx_credit_valid``. ``credit_avail`` is registered from the counter's
-next value, so it never lags the counter.
+the same domain in the same cycle both count. Received returns pass two
+register stages, ``received_delta`` and ``checked_delta``, before they reach
+the counter, so they take effect three cycles after ``rx_credit_valid``.
+``credit_avail`` is registered from the counter's next value and from
+``data_seen_next``, so it never lags the counter or the link state.
+
+The second stage checks each return against the counter that it will meet,
+which is the counter's next value in the checking cycle and so already counts
+that cycle's take. A return that would take the counter above
+``SLOTS_PER_DOM`` is zeroed there and raises ``credit_error``, which
+``ctu_link`` takes as a link error one cycle later. The check has its own
+stage so that neither the return decode nor the path from the take into
+``credit_avail`` grows. Returns of the two flits that follow the bad one have
+already passed the receive check by then. ``credit_error`` discards them, the
+first in the second stage and the second at the decode, and the Error state
+closes the decode after that.
 
 The return queue holds at most one entry per domain, in arrival order, with
 the domain's freed-slot count modulo 16. A further free of a queued domain
@@ -117,9 +132,9 @@ these units.
 - The beat's own index field places its signals in the buffer, and beat 0
   gives the domain. The port field and bits 127 to 120 of the beat are
   not read.
-- ``credit_avail`` is low outside Up and Error. Packets that are staged
-  while the link is in Down or Ack are dropped, because their credits belong
-  to the link state before the retrain.
+- ``credit_avail`` is low outside Up and Error and until ``data_seen`` is
+  set. Packets that are staged while ``data_seen`` is low are dropped,
+  because their credits belong to the link state before the retrain.
 - A packet that has started is sent to its end before training begins, so
   the partner sees a whole packet followed by training and takes it as a
   retrain, not as a CRC error.
@@ -127,12 +142,17 @@ these units.
   same cycle. That packet keeps the old stamp.
 - Return fields that are not valid are sent as zeros, in headers and in
   credit flits.
-- With ``ND = 4`` a preset can free 16 slots of a domain at once, which
-  reads as no change modulo 16. Such a release is returned as 15, and 1 more
-  follows once the first return has left the queue.
+- With ``ND = 4`` a domain's waiting return could come to cover 16 slots,
+  which reads as no change modulo 16 (a preset discard of 16, or of 15 and a
+  popped slot freed before the return leaves). ``ctu_credit`` keeps the
+  number of slots that each waiting return covers and cuts a release to fit
+  15. The rest, at most one slot while credits are conserved, follows once
+  the return has left the queue. A dropped packet's credit waits in the same
+  way while its domain's return covers 15.
 - ``ev_tx_packet`` is raised when the last flit of a packet is at the pins.
 - ``link_up`` and ``link_error`` are registered from ``link_state``, one
   cycle behind it, so that every output of the partition leaves a register.
+  ``link_up`` also needs ``data_seen``.
 - ``scan_out`` is tied low and ``scan_in`` and ``test_mode`` are not read,
   because the scan chains are stitched in the layout.
 

@@ -69,6 +69,7 @@ module ctu
   logic [3:0]                        cfg_cycle_sel;
   logic [15:0]                       cycle_readback;
   logic                              release_event;
+  logic [NUM_PORTS-1:0]              fabric_error;
   logic                              mbist_start;
 
   // ----------------------------------------------------------------------------
@@ -273,7 +274,8 @@ module ctu
     .cfg_preset_cycle        (cfg_preset_cycle),
     .cfg_cycle_sel           (cfg_cycle_sel),
     .cycle_readback          (cycle_readback),
-    .release_event           (release_event)
+    .release_event           (release_event),
+    .fabric_error            (fabric_error)
   );
 
   // ----------------------------------------------------------------------------
@@ -313,6 +315,7 @@ module ctu
     .mbist_start         (mbist_start),
     .cycle_readback      (cycle_readback),
     .release_event       (release_event),
+    .fabric_error        (fabric_error),
     .port_link_up        (port_link_up),
     .port_link_error     (port_link_error),
     .port_seq_halt       (port_seq_halt),

@@ -8,6 +8,7 @@ module ctu_credit
   input  logic                    rst_n,
   input  logic [1:0]              link_state,
   input  logic                    link_up_start,
+  input  logic                    data_seen_next,
 
   // Credits for the partner's slots
   input  logic                    credit_take_valid,
@@ -16,6 +17,7 @@ module ctu_credit
   input  logic [15:0]             rx_credit_domain,
   input  logic [15:0]             rx_credit_count,
   output logic [NUM_DOMAINS-1:0]  credit_avail,
+  output logic                    credit_error,
 
   // Returns for the slots freed here
   input  logic                    slot_freed_valid,
@@ -32,22 +34,25 @@ module ctu_credit
   localparam int ND    = NUM_DOMAINS;
   localparam int DEPTH = NUM_DOMAINS;
 
-  localparam logic [1:0] LINK_UP    = 2'd2;
-  localparam logic [1:0] LINK_ERROR = 2'd3;
-
-  // Up and Error both carry traffic
-  logic link_active;
-
-  assign link_active = link_state == LINK_UP || link_state == LINK_ERROR;
+  localparam logic [1:0] LINK_UP = 2'd2;
 
   // --------------------------------------------------------------------------
   // Received returns
   // --------------------------------------------------------------------------
   logic [3:0]           received_last [ND];
   logic [3:0]           received_delta [ND];
+  logic [3:0]           checked_delta [ND];
   logic [3:0]           latest_count [ND];
+  logic [ND-1:0]        credit_take;
+  logic [ND-1:0]        return_over;
   logic [CREDIT_W-1:0]  credit_count [ND];
   logic [CREDIT_W-1:0]  credit_next [ND];
+  logic                 returns_open;
+
+  // Returns are taken only in Up. After a return above the slot count they
+  // are closed at once, because the flits that followed it passed the receive
+  // check before the link error could be raised.
+  assign returns_open = link_state == LINK_UP && !credit_error;
 
   // Latest return of each domain
   // Several returns of one domain in a flit collapse to the last one, because
@@ -56,7 +61,7 @@ module ctu_credit
     for (int d = 0; d < ND; d++) begin
       latest_count[d] = received_last[d];
       for (int k = 0; k < 4; k++) begin
-        if (rx_credit_valid[k] && rx_credit_domain[4*k +: 4] == 4'(d)) begin
+        if (returns_open && rx_credit_valid[k] && rx_credit_domain[4*k +: 4] == 4'(d)) begin
           latest_count[d] = rx_credit_count[4*k +: 4];
         end
       end
@@ -77,12 +82,39 @@ module ctu_credit
     end
   end
 
+  // Returns above the slot count
+  // A return is checked in its own register stage, against the counter that
+  // it will meet, so that neither the return decode nor the credit view
+  // grows. That counter already counts this cycle's take.
+  always_comb begin
+    for (int d = 0; d < ND; d++) begin
+      logic [CREDIT_W:0] reach;
+      credit_take[d] = credit_take_valid && credit_take_domain == 4'(d);
+      reach          = (CREDIT_W + 1)'(credit_count[d]) + (CREDIT_W + 1)'(checked_delta[d])
+                     + (CREDIT_W + 1)'(received_delta[d]);
+      return_over[d] = credit_take[d] ? reach > (CREDIT_W + 1)'(SLOTS_PER_DOM + 1)
+                                      : reach > (CREDIT_W + 1)'(SLOTS_PER_DOM);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n || link_up_start) begin
+      credit_error <= 1'b0;
+      for (int d = 0; d < ND; d++) begin
+        checked_delta[d] <= '0;
+      end
+    end else begin
+      credit_error <= return_over != '0;
+      for (int d = 0; d < ND; d++) begin
+        checked_delta[d] <= (return_over[d] || credit_error) ? 4'd0 : received_delta[d];
+      end
+    end
+  end
+
   // Counter update
   always_comb begin
     for (int d = 0; d < ND; d++) begin
-      logic take;
-      take           = credit_take_valid && credit_take_domain == 4'(d);
-      credit_next[d] = credit_count[d] + CREDIT_W'(received_delta[d]) - CREDIT_W'(take);
+      credit_next[d] = credit_count[d] + CREDIT_W'(checked_delta[d]) - CREDIT_W'(credit_take[d]);
     end
   end
 
@@ -99,14 +131,15 @@ module ctu_credit
   end
 
   // credit_avail follows the counter without lag, so the scheduler can never
-  // take the last credit twice. It stays low outside Up and Error, because
-  // the counters restart only when the link comes up.
+  // take the last credit twice. It is registered from the next value of the
+  // partner-data flag, so it falls at the same edge at which the link leaves
+  // Up or Error.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       credit_avail <= '0;
     end else begin
       for (int d = 0; d < ND; d++) begin
-        credit_avail[d] <= link_active && (link_up_start || credit_next[d] != '0);
+        credit_avail[d] <= data_seen_next && (link_up_start || credit_next[d] != '0);
       end
     end
   end
@@ -132,13 +165,16 @@ module ctu_credit
   logic [ND-1:0]  drop_next;
   logic [ND-1:0]  split_ready;
   logic [ND-1:0]  candidate;
-  logic [3:0]     slot_amount;
+  logic           slot_over;
+  logic [3:0]     slot_cap;
   logic           pick_valid;
   logic [3:0]     pick_domain;
   logic           pick_drop;
+  logic           pick_blocked;
   logic           owed_apply;
 
-  assign owed_apply = pick_valid && !slot_freed_valid;
+  // A pick that would take its domain's waiting return past 15 slots waits
+  assign owed_apply = pick_valid && !slot_freed_valid && !pick_blocked;
 
   assign free_valid  = slot_freed_valid || owed_apply;
   assign free_domain = slot_freed_valid ? slot_freed_domain : pick_domain;
@@ -174,12 +210,59 @@ module ctu_credit
   end
 
   if (SLOTS_PER_DOM >= 16) begin : g_split
-    // A domain can free 16 slots at once, which reads as no change modulo
-    // 16. Such a release is returned as 15 first and 1 more once the first
-    // return has left the queue.
+    // A return must cover at most 15 unreturned slots of its domain, or the
+    // count could read as no change modulo 16 (a preset discard of 15 plus
+    // a popped slot freed before the return leaves, for example). A release
+    // that would pass 15 is cut to fit, and the rest is owed and added once
+    // the waiting return has left. While credits are conserved, at most one
+    // slot is ever owed.
     logic [ND-1:0]  split_owed;
+    logic [3:0]     covered [ND];
+    logic [ND-1:0]  popped;
+    logic [3:0]     kept_cap [ND];
+    logic [ND-1:0]  kept_over;
+    logic [3:0]     slot_room;
+    logic [3:0]     slot_amount;
 
-    assign slot_amount = slot_freed_count[4] ? 4'd15 : slot_freed_count[3:0];
+    // Waiting return of each domain leaving this cycle
+    always_comb begin
+      for (int d = 0; d < ND; d++) begin
+        popped[d] = 1'b0;
+        for (int i = 0; i < 4; i++) begin
+          popped[d] = popped[d] || (return_taken[i] && entry_valid[i] && entry_domain[i] == 4'(d));
+        end
+      end
+    end
+
+    // Cut release
+    // The limit and the cut total of each domain are formed from registers,
+    // and only the choice waits for the pop, to keep the count update short.
+    // The total after a cut is the count last sent plus 15.
+    always_comb begin
+      for (int d = 0; d < ND; d++) begin
+        kept_cap[d]  = freed_total[d] + ~covered[d];
+        kept_over[d] = slot_freed_count > {1'b0, ~covered[d]};
+      end
+
+      slot_room = 4'd15;
+      slot_cap  = '0;
+      slot_over = 1'b0;
+      for (int d = 0; d < ND; d++) begin
+        if (slot_freed_domain == 4'(d)) begin
+          slot_room = popped[d] ? 4'd15 : ~covered[d];
+          slot_cap  = popped[d] ? freed_total[d] - 4'd1 : kept_cap[d];
+          slot_over = popped[d] ? slot_freed_count[4] : kept_over[d];
+        end
+      end
+      slot_amount = slot_over ? slot_room : slot_freed_count[3:0];
+
+      pick_blocked = 1'b0;
+      for (int d = 0; d < ND; d++) begin
+        if (pick_domain == 4'(d)) begin
+          pick_blocked = covered[d] == 4'd15;
+        end
+      end
+    end
 
     always_comb begin
       for (int d = 0; d < ND; d++) begin
@@ -195,12 +278,21 @@ module ctu_credit
     always_ff @(posedge core_clk) begin
       if (!rst_n || link_up_start) begin
         split_owed <= '0;
+        for (int d = 0; d < ND; d++) begin
+          covered[d] <= '0;
+        end
       end else begin
         for (int d = 0; d < ND; d++) begin
-          if (slot_freed_valid && slot_freed_count[4] && slot_freed_domain == 4'(d)) begin
+          if (slot_freed_valid && slot_over && slot_freed_domain == 4'(d)) begin
             split_owed[d] <= 1'b1;
           end else if (owed_apply && !pick_drop && pick_domain == 4'(d)) begin
             split_owed[d] <= 1'b0;
+          end
+
+          if (free_valid && free_domain == 4'(d)) begin
+            covered[d] <= (popped[d] ? 4'd0 : covered[d]) + (slot_freed_valid ? slot_amount : 4'd1);
+          end else if (popped[d]) begin
+            covered[d] <= '0;
           end
         end
       end
@@ -209,8 +301,10 @@ module ctu_credit
     // At most SLOTS_PER_DOM slots are freed at once, below 16
     logic unused_count;
 
-    assign slot_amount  = slot_freed_count[3:0];
+    assign slot_over    = 1'b0;
+    assign slot_cap     = '0;
     assign split_ready  = '0;
+    assign pick_blocked = 1'b0;
     assign unused_count = slot_freed_count[4];
   end
 
@@ -231,7 +325,13 @@ module ctu_credit
         pick_total = freed_total[d];
       end
     end
-    freed_next = slot_freed_valid ? slot_total + slot_amount : pick_total + 4'd1;
+    if (!slot_freed_valid) begin
+      freed_next = pick_total + 4'd1;
+    end else if (slot_over) begin
+      freed_next = slot_cap;
+    end else begin
+      freed_next = slot_total + slot_freed_count[3:0];
+    end
   end
 
   always_ff @(posedge core_clk) begin

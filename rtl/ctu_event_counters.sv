@@ -4,7 +4,7 @@
 module ctu_event_counters
   import ctu_pkg::*;
 #(
-  parameter int COUNT = NUM_PORTS * NUM_EVENTS + 1
+  parameter int COUNT = NUM_PORTS * NUM_COUNTS + 1
 )
 (
   input  logic                 core_clk,

@@ -46,6 +46,7 @@ module ctu_hub
   // Status
   input  logic [15:0]                       cycle_readback,
   input  logic                              release_event,
+  input  logic [NUM_PORTS-1:0]              fabric_error,
   input  logic [NUM_PORTS-1:0]              port_link_up,
   input  logic [NUM_PORTS-1:0]              port_link_error,
   input  logic [NUM_PORTS*NUM_DOMAINS-1:0]  port_seq_halt,
@@ -171,6 +172,7 @@ module ctu_hub
     .mbist_start       (mbist_start),
     .cycle_readback    (cycle_readback),
     .release_event     (release_event),
+    .fabric_error      (fabric_error),
     .port_link_up      (port_link_up),
     .port_link_error   (port_link_error),
     .port_seq_halt     (port_seq_halt),

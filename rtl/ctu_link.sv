@@ -12,10 +12,14 @@ module ctu_link
   input  logic        rx_train_ack,
   input  logic [2:0]  rx_train_seq,
   input  logic        rx_body,
+  input  logic        rx_idle,
   input  logic        rx_error,
+  input  logic        credit_error,
   input  logic        cfg_retrain,
 
   output logic [1:0]  link_state,
+  output logic        data_seen,
+  output logic        data_seen_next,
   output logic        link_flush,
   output logic        link_up_start,
   output logic        ev_link_error,
@@ -30,13 +34,11 @@ module ctu_link
   logic        last_training;
   logic        last_ack;
   logic [2:0]  last_seq;
-  logic        data_seen;
   logic [3:0]  ack_cycles;
   logic        ack_heard;
   logic        ack_pair;
 
   logic        training_flit;
-  logic        data_flit;
   logic        pair_accepted;
   logic        in_up;
   logic        in_error;
@@ -46,18 +48,20 @@ module ctu_link
 
   // Flit classes
   assign training_flit = rx_valid && rx_training && !rx_body;
-  assign data_flit     = rx_valid && !(rx_training && !rx_body);
   assign pair_accepted = training_flit && last_training && (rx_train_seq == last_seq + 3'd1);
   assign ack_pair      = pair_accepted && rx_train_ack && last_ack;
 
   assign in_up         = (link_state == STATE_UP);
   assign in_error      = (link_state == STATE_ERROR);
-  assign link_fault    = in_up && (rx_error || !rx_valid);
+  assign link_fault    = in_up && (rx_error || credit_error || !rx_valid);
 
-  // Training after data, or accepted training in Error, means the partner
-  // was reset or retrained. Error then recovers without software, because a
-  // partner reset in mid-packet would otherwise leave this side in Error.
-  assign partner_reset = (in_up && data_seen && training_flit) || (in_error && pair_accepted);
+  // Training after data, accepted training in Error and an accepted ack = 0
+  // pair in Up mean the partner was reset or retrained. Error then recovers
+  // without software, because a partner reset in mid-packet would otherwise
+  // leave this side in Error. Before data, training with ack = 1 is only the
+  // rest of the partner's Ack hold.
+  assign partner_reset = (in_up && data_seen && training_flit)
+                      || ((in_error || (in_up && !rx_train_ack)) && pair_accepted);
 
   // Next state
   always_comb begin
@@ -87,6 +91,8 @@ module ctu_link
   end
 
   // State and pulses
+  // A partner reset in Error before data is not counted, because the partner
+  // may only be finishing its own Ack hold.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       link_state    <= STATE_DOWN;
@@ -99,7 +105,7 @@ module ctu_link
       link_flush    <= cfg_retrain || (partner_reset && !link_fault);
       link_up_start <= !in_up && (state_next == STATE_UP);
       ev_link_error <= link_fault;
-      ev_link_down  <= partner_reset && !link_fault && !cfg_retrain;
+      ev_link_down  <= partner_reset && !link_fault && !cfg_retrain && (data_seen || in_up);
     end
   end
 
@@ -129,17 +135,27 @@ module ctu_link
       last_training <= 1'b0;
       last_ack      <= 1'b0;
       last_seq      <= '0;
-      data_seen     <= 1'b0;
     end else begin
       last_training <= training_flit && (state_next == link_state);
       last_ack      <= rx_train_ack;
       last_seq      <= rx_train_seq;
+    end
+  end
 
-      if (!in_up || state_next != STATE_UP) begin
-        data_seen <= 1'b0;
-      end else if (data_flit) begin
-        data_seen <= 1'b1;
-      end
+  // Partner data seen
+  // A correct idle flit in Up shows that the partner is Up too. A flit that
+  // is itself a link error never counts, and a link error raised in the same
+  // cycle wins. The flag survives a move to Error and is never set in Down
+  // or Ack, so only a retrain or a partner reset clears it.
+  assign data_seen_next = (data_seen || (rx_idle && !link_fault))
+                       && !cfg_retrain
+                       && !(partner_reset && !link_fault);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      data_seen <= 1'b0;
+    end else begin
+      data_seen <= data_seen_next;
     end
   end
 

@@ -51,4 +51,8 @@ package ctu_pkg;
   localparam int EV_LINK_DOWN    = 6;
   localparam int NUM_EVENTS      = 7;
 
+  // Event counters of a port: the port's own events, then fabric errors
+  localparam int EV_FAB_ERROR    = 7;
+  localparam int NUM_COUNTS      = 8;
+
 endpackage

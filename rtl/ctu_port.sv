@@ -77,8 +77,12 @@ module ctu_port
   logic               rx_train_ack;
   logic [2:0]         rx_train_seq;
   logic               rx_body;
+  logic               rx_idle;
   logic               rx_error;
   logic [1:0]         link_state;
+  logic               data_seen;
+  logic               data_seen_next;
+  logic               credit_error;
   logic               link_flush;
   logic               link_up_start;
   logic               ev_link_error;
@@ -105,9 +109,13 @@ module ctu_port
     .rx_train_ack   (rx_train_ack),
     .rx_train_seq   (rx_train_seq),
     .rx_body        (rx_body),
+    .rx_idle        (rx_idle),
     .rx_error       (rx_error),
+    .credit_error   (credit_error),
     .cfg_retrain    (cfg_retrain),
     .link_state     (link_state),
+    .data_seen      (data_seen),
+    .data_seen_next (data_seen_next),
     .link_flush     (link_flush),
     .link_up_start  (link_up_start),
     .ev_link_error  (ev_link_error),
@@ -137,6 +145,7 @@ module ctu_port
     .rx_training        (rx_training),
     .link_state         (link_state),
     .rx_body            (rx_body),
+    .rx_idle            (rx_idle),
     .rx_error           (rx_error),
     .dom_full           (dom_full),
     .pkt_valid          (pkt_valid),
@@ -265,12 +274,14 @@ module ctu_port
     .rst_n               (rst_n_q),
     .link_state          (link_state),
     .link_up_start       (link_up_start),
+    .data_seen_next      (data_seen_next),
     .credit_take_valid   (credit_take_valid),
     .credit_take_domain  (credit_take_domain),
     .rx_credit_valid     (rx_credit_valid),
     .rx_credit_domain    (rx_credit_domain),
     .rx_credit_count     (rx_credit_count),
     .credit_avail        (credit_avail),
+    .credit_error        (credit_error),
     .slot_freed_valid    (slot_freed_valid),
     .slot_freed_domain   (slot_freed_domain),
     .slot_freed_count    (slot_freed_count),
@@ -287,6 +298,7 @@ module ctu_port
     .rst_n              (rst_n_q),
     .scan_en            (scan_en),
     .link_state         (link_state),
+    .data_seen          (data_seen),
     .tx_beat_valid      (tx_beat_valid),
     .tx_beat_data       (tx_beat_data),
     .tx_beat_ready      (tx_beat_ready),
@@ -309,7 +321,7 @@ module ctu_port
       link_up    <= 1'b0;
       link_error <= 1'b0;
     end else begin
-      link_up    <= link_state == LINK_UP;
+      link_up    <= link_state == LINK_UP && data_seen;
       link_error <= link_state == LINK_ERROR;
     end
   end

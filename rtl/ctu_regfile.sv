@@ -33,6 +33,7 @@ module ctu_regfile
   // Status
   input  logic [15:0]                       cycle_readback,
   input  logic                              release_event,
+  input  logic [NUM_PORTS-1:0]              fabric_error,
   input  logic [NUM_PORTS-1:0]              port_link_up,
   input  logic [NUM_PORTS-1:0]              port_link_error,
   input  logic [NUM_PORTS*NUM_DOMAINS-1:0]  port_seq_halt,
@@ -59,10 +60,10 @@ module ctu_regfile
   localparam logic [5:0] BLOCK_CYCLE     = 6'h02;
   localparam logic [4:0] BLOCK_COUNT     = 5'h02;
 
-  localparam int          NUM_COUNTERS    = NUM_PORTS * NUM_EVENTS + 1;
-  localparam int          RELEASE_COUNTER = NUM_PORTS * NUM_EVENTS;
-  localparam int          IRQ_W           = 10;
-  localparam logic [31:0] ID_VALUE        = {16'hC7D0, 8'h01, 8'(NUM_DOMAINS)};
+  localparam int          NUM_COUNTERS    = NUM_PORTS * NUM_COUNTS + 1;
+  localparam int          RELEASE_COUNTER = NUM_PORTS * NUM_COUNTS;
+  localparam int          IRQ_W           = 11;
+  localparam logic [31:0] ID_VALUE        = {16'hC7D0, 8'h02, 8'(NUM_DOMAINS)};
 
   // ----------------------------------------------------------------------------
   // Request capture
@@ -111,7 +112,7 @@ module ctu_regfile
   // Bits that no register holds at this NUM_DOMAINS
   logic unused_wdata;
 
-  assign unused_wdata = ^{command_wdata[15:10], byte_mask[15:10]};
+  assign unused_wdata = ^{command_wdata[15:11], byte_mask[15:11]};
 
   // ----------------------------------------------------------------------------
   // Access pipeline
@@ -158,7 +159,7 @@ module ctu_regfile
   assign in_fixed  = word <= WORD_RELEASES;
   assign in_expect = word[9:4] == BLOCK_EXPECT && 32'(word[3:0]) < NUM_DOMAINS;
   assign in_cycle  = word[9:4] == BLOCK_CYCLE && 32'(word[3:0]) < NUM_DOMAINS;
-  assign in_count  = word[9:5] == BLOCK_COUNT && 32'(word[2:0]) < NUM_EVENTS;
+  assign in_count  = word[9:5] == BLOCK_COUNT;
   assign read_only = word == WORD_ID || word == WORD_STATUS || word == WORD_SEQ_ERR || in_cycle;
 
   // LANE_MAP must stay a permutation of the four lanes
@@ -253,6 +254,7 @@ module ctu_regfile
   // Events and interrupts
   // ----------------------------------------------------------------------------
   logic [NUM_PORTS*NUM_EVENTS-1:0] events_q;
+  logic [NUM_PORTS-1:0]            fabric_error_q;
   logic                            release_q;
   logic [NUM_PORTS-1:0]            link_error_event;
   logic [NUM_PORTS-1:0]            link_down_event;
@@ -266,11 +268,13 @@ module ctu_regfile
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      events_q  <= '0;
-      release_q <= 1'b0;
+      events_q       <= '0;
+      fabric_error_q <= '0;
+      release_q      <= 1'b0;
     end else begin
-      events_q  <= port_events;
-      release_q <= release_event;
+      events_q       <= port_events;
+      fabric_error_q <= fabric_error;
+      release_q      <= release_event;
     end
   end
 
@@ -281,7 +285,7 @@ module ctu_regfile
     assign uncorrected_event[p] = events_q[p*NUM_EVENTS + EV_ECC_UNCORR];
   end
 
-  assign irq_set          = {|uncorrected_event, |seq_error_event, link_down_event, link_error_event};
+  assign irq_set          = {|fabric_error_q, |uncorrected_event, |seq_error_event, link_down_event, link_error_event};
   assign irq_clear        = (write_go && word == WORD_IRQ_STATUS) ? command_wdata[IRQ_W-1:0] & byte_mask[IRQ_W-1:0] : '0;
   assign irq_enable_merge = (irq_enable & ~byte_mask[IRQ_W-1:0]) | (command_wdata[IRQ_W-1:0] & byte_mask[IRQ_W-1:0]);
 
@@ -307,17 +311,26 @@ module ctu_regfile
   logic [NUM_COUNTERS-1:0]    counter_clear;
   logic [NUM_COUNTERS*32-1:0] counter_value;
 
-  assign counter_increment = {release_q, events_q};
+  always_comb begin
+    counter_increment = '0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      counter_increment[p*NUM_COUNTS +: NUM_EVENTS]  = events_q[p*NUM_EVENTS +: NUM_EVENTS];
+      counter_increment[p*NUM_COUNTS + EV_FAB_ERROR] = fabric_error_q[p];
+    end
+    counter_increment[RELEASE_COUNTER] = release_q;
+  end
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_count_port
-    for (genvar k = 0; k < NUM_EVENTS; k++) begin : g_count_event
-      assign counter_clear[p*NUM_EVENTS + k] = write_go && word[9:5] == BLOCK_COUNT && word[4:3] == 2'(p) && word[2:0] == 3'(k);
+    for (genvar k = 0; k < NUM_COUNTS; k++) begin : g_count_event
+      assign counter_clear[p*NUM_COUNTS + k] = write_go && word[9:5] == BLOCK_COUNT && word[4:3] == 2'(p) && word[2:0] == 3'(k);
     end
   end
 
   assign counter_clear[RELEASE_COUNTER] = write_go && word == WORD_RELEASES;
 
-  ctu_event_counters u_counters (
+  ctu_event_counters #(
+    .COUNT      (NUM_COUNTERS)
+  ) u_counters (
     .core_clk   (core_clk),
     .rst_n      (rst_n),
     .increment  (counter_increment),
@@ -369,9 +382,9 @@ module ctu_regfile
   always_comb begin
     count_value = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int k = 0; k < NUM_EVENTS; k++) begin
+      for (int k = 0; k < NUM_COUNTS; k++) begin
         if (word[4:3] == 2'(p) && word[2:0] == 3'(k)) begin
-          count_value = counter_value[32*(p*NUM_EVENTS + k) +: 32];
+          count_value = counter_value[32*(p*NUM_COUNTS + k) +: 32];
         end
       end
     end

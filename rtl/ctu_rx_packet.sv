@@ -16,6 +16,7 @@ module ctu_rx_packet
   // Link
   input  logic [1:0]                    link_state,
   output logic                          rx_body,
+  output logic                          rx_idle,
   output logic                          rx_error,
 
   // Queue
@@ -111,6 +112,7 @@ module ctu_rx_packet
   assign credit_flit    = outside_packet && (flit_type == FLIT_CREDIT);
   assign last_flit      = rx_valid && up_ok && (flit_index == 2'd3);
   assign rx_body        = (flit_index != 2'd0);
+  assign rx_idle        = outside_packet && (rx_flit == '0);
 
   always_comb begin
     flit_bad = 1'b0;

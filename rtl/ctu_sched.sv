@@ -43,7 +43,8 @@ module ctu_sched
   input  logic [15:0]                       cfg_preset_cycle,
   input  logic [3:0]                        cfg_cycle_sel,
   output logic [15:0]                       cycle_readback,
-  output logic                              release_event
+  output logic                              release_event,
+  output logic [NUM_PORTS-1:0]              fabric_error
 );
 
   // --------------------------------------------------------------------------
@@ -115,7 +116,8 @@ module ctu_sched
     .port_tx_beat_ready       (port_tx_beat_ready),
     .port_credit_avail        (port_credit_avail),
     .port_credit_take_valid   (port_credit_take_valid),
-    .port_credit_take_domain  (port_credit_take_domain)
+    .port_credit_take_domain  (port_credit_take_domain),
+    .fabric_error             (fabric_error)
   );
 
 endmodule

@@ -8,6 +8,7 @@ module ctu_tx
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic [1:0]            link_state,
+  input  logic                  data_seen,
 
   // Beats from the scheduler
   input  logic                  tx_beat_valid,
@@ -36,7 +37,9 @@ module ctu_tx
   localparam logic [1:0] LINK_UP    = 2'd2;
   localparam logic [1:0] LINK_ERROR = 2'd3;
 
-  // Up and Error both carry traffic
+  // Up and Error send no training. They carry packets and credits only once
+  // the partner's data has been seen, because until then the partner may
+  // still be in Ack and would drop them.
   logic link_active;
 
   assign link_active = link_state == LINK_UP || link_state == LINK_ERROR;
@@ -161,12 +164,12 @@ module ctu_tx
   logic        send_active_next;
   logic        send_active;
 
-  assign start_packet     = link_active && header_waiting;
+  assign start_packet     = data_seen && header_waiting;
   assign send_active_next = start_packet || middle1_select != '0 || middle2_select != '0;
   assign send_active      = middle_waiting || last_waiting;
 
-  // Packets staged outside Up and Error are dropped, because their credits
-  // belong to a link state that no longer holds.
+  // Packets staged while the link is closed are dropped, because their
+  // credits belong to a link state that no longer holds.
   always_comb begin
     full_next         = buffer_full;
     fill_pointer_next = fill_pointer;
@@ -186,7 +189,7 @@ module ctu_tx
       end
     end
 
-    if (!link_active) begin
+    if (!data_seen) begin
       full_next         = '0;
       send_pointer_next = fill_pointer_next;
     end
@@ -330,7 +333,7 @@ module ctu_tx
     end else if (start_packet) begin
       flit_next       = header_flit;
       return_taken[0] = return_valid[0];
-    end else if (return_valid[0]) begin
+    end else if (data_seen && return_valid[0]) begin
       flit_next    = {crc_last, credit_data};
       return_taken = return_valid;
     end else begin

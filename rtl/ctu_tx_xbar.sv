@@ -16,7 +16,9 @@ module ctu_tx_xbar
   input  logic [NUM_PORTS-1:0]              port_tx_beat_ready,
   input  logic [NUM_PORTS*NUM_DOMAINS-1:0]  port_credit_avail,
   output logic [NUM_PORTS-1:0]              port_credit_take_valid,
-  output logic [NUM_PORTS*4-1:0]            port_credit_take_domain
+  output logic [NUM_PORTS*4-1:0]            port_credit_take_domain,
+
+  output logic [NUM_PORTS-1:0]              fabric_error
 );
 
   localparam int ND = NUM_DOMAINS;
@@ -67,6 +69,135 @@ module ctu_tx_xbar
   end
 
   // --------------------------------------------------------------------------
+  // Arrival order
+  // --------------------------------------------------------------------------
+  // Each lane has at most one ungranted packet, because its buffer holds two
+  // beats. When beat 0 moves on fab_in, the lane keeps its port and domain in
+  // key_q and notes in ahead_q which lanes then held an older packet, without
+  // comparing keys. The fab_in input budget leaves no room for the compare,
+  // so older_q is formed from registers one cycle later. In that cycle the
+  // lane requests nothing if a lower lane moved a beat 0 with it, and no
+  // port and domain that another lane held waiting (block_q), which keeps a
+  // lane that streams to one port at full rate. Keys and bits are cleared a
+  // cycle after the grant, which the port, bound for four cycles, never sees.
+  localparam int KEY_W = 2 + DOM_W;
+
+  logic [NL-1:0][1:0]        in_count_q;
+  logic [NL-1:0]             arrive;
+  logic [NL-1:0]             arrive_q;
+  logic [NL-1:0][KEY_W-1:0]  in_key;
+  logic [NL-1:0]             in_good;
+  logic [NP-1:0]             in_port [NL];
+  logic [ND-1:0]             in_domain [NL];
+  logic [NL-1:0][KEY_W-1:0]  key_q;
+  logic [NP-1:0]             key_port_q [NL];
+  logic [ND-1:0]             key_domain_q [NL];
+  logic [NL-1:0]             key_live_q;
+  logic [NL-1:0]             key_waiting;
+  logic [NL-1:0]             lane_start;
+  logic [NL-1:0]             lane_start_q;
+  logic [NL-1:0][NL-1:0]     ahead_q;
+  logic [NL-1:0][NL-1:0]     ahead_next;
+  logic [NL-1:0][NL-1:0]     older_q;
+  logic [NL-1:0][NL-1:0]     older_next;
+  logic [NL-1:0]             lower_next;
+  logic [NL-1:0]             lower_q;
+  logic [NP*ND-1:0]          block_next [NL];
+  logic [NP*ND-1:0]          block_q [NL];
+  logic [NL-1:0]             held;
+
+  always_comb begin
+    for (int l = 0; l < NL; l++) begin
+      in_key[l]      = fab_in_data[l*BEAT_W + BEAT_DOM_LSB +: KEY_W];
+      in_good[l]     = 32'(in_key[l][DOM_W-1:0]) < ND;
+      for (int p = 0; p < NP; p++) begin
+        in_port[l][p] = (in_key[l][DOM_W +: 2] == 2'(p));
+      end
+      for (int d = 0; d < ND; d++) begin
+        in_domain[l][d] = (in_key[l][DOM_W-1:0] == DOM_W'(d));
+      end
+      arrive[l]      = fab_in_valid[l] & fab_in_ready[l] & (in_count_q[l] == 2'd0);
+      key_waiting[l] = key_live_q[l] & ~lane_start_q[l];
+    end
+
+    for (int l = 0; l < NL; l++) begin
+      for (int m = 0; m < NL; m++) begin
+        if (m == l) begin
+          ahead_next[l][m] = 1'b0;
+          older_next[l][m] = 1'b0;
+        end else begin
+          ahead_next[l][m] = key_waiting[m] | ((m < l) & arrive[m] & in_good[m]);
+          if (arrive_q[l]) begin
+            older_next[l][m] = ahead_q[l][m] & key_waiting[m] & key_live_q[l]
+                             & (key_q[l] == key_q[m]);
+          end else begin
+            older_next[l][m] = older_q[l][m] & key_waiting[m];
+          end
+        end
+      end
+      held[l] = (|older_q[l]) | (arrive_q[l] & lower_q[l]);
+    end
+
+    for (int l = 0; l < NL; l++) begin
+      lower_next[l] = 1'b0;
+      block_next[l] = '0;
+      for (int m = 0; m < NL; m++) begin
+        if (m < l) begin
+          lower_next[l] = lower_next[l] | (arrive[m] & in_good[m]);
+        end
+        if (m != l) begin
+          for (int p = 0; p < NP; p++) begin
+            block_next[l][p*ND +: ND] = block_next[l][p*ND +: ND]
+                                      | ((key_waiting[m] & key_port_q[m][p]) ? key_domain_q[m] : '0);
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      in_count_q   <= '0;
+      arrive_q     <= '0;
+      key_live_q   <= '0;
+      lane_start_q <= '0;
+      older_q      <= '0;
+      for (int l = 0; l < NL; l++) begin
+        block_q[l] <= '0;
+      end
+    end else begin
+      arrive_q     <= arrive;
+      lane_start_q <= lane_start;
+      for (int l = 0; l < NL; l++) begin
+        block_q[l] <= arrive[l] ? block_next[l] : '0;
+      end
+      older_q      <= older_next;
+      for (int l = 0; l < NL; l++) begin
+        if (fab_in_valid[l] && fab_in_ready[l]) begin
+          in_count_q[l] <= in_count_q[l] + 2'd1;
+        end
+        if (arrive[l]) begin
+          key_live_q[l] <= in_good[l];
+        end else if (lane_start_q[l]) begin
+          key_live_q[l] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int l = 0; l < NL; l++) begin
+      if (arrive[l]) begin
+        key_q[l]        <= in_key[l];
+        key_port_q[l]   <= in_port[l];
+        key_domain_q[l] <= in_domain[l];
+        ahead_q[l]      <= ahead_next[l];
+        lower_q[l]      <= lower_next[l];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Credit copy
   // --------------------------------------------------------------------------
   // credit_avail is registered here because its late arrival, the grant and
@@ -87,7 +218,7 @@ module ctu_tx_xbar
   // Requests
   // --------------------------------------------------------------------------
   // An idle lane holds beat 0 of its next packet at its head. A domain at or
-  // above ND has no credit bit, so such a packet is never granted.
+  // above ND has no credit bit, so such a packet never requests a port.
   logic [NP-1:0]          busy_q;
   logic [NP-1:0][NL-1:0]  source_q;
   logic [NL-1:0]          lane_busy_q;
@@ -96,8 +227,72 @@ module ctu_tx_xbar
   always_comb begin
     for (int p = 0; p < NP; p++) begin
       for (int l = 0; l < NL; l++) begin
-        request[p][l] = head_valid[l] & ~lane_busy_q[l] & head_port[l][p]
-                      & (|(head_domain[l] & credit_q[p*ND +: ND]));
+        request[p][l] = head_valid[l] & ~lane_busy_q[l] & ~held[l] & head_port[l][p]
+                      & (|(head_domain[l] & credit_q[p*ND +: ND] & ~block_q[l][p*ND +: ND]));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Packets with a domain at or above ND
+  // --------------------------------------------------------------------------
+  // Such a packet is popped from its lane beat by beat as it arrives, and its
+  // lane counts as busy meanwhile. Its error waits in error_q until no lower
+  // lane has one for the same port, because a port counts one event a cycle.
+  logic [NL-1:0]          drop_start;
+  logic [NL-1:0]          drop_move;
+  logic [NL-1:0]          drop_end;
+  logic [NL-1:0]          drop_q;
+  logic [NL-1:0][1:0]     drop_count_q;
+  logic [NL-1:0]          error_q;
+  logic [NP-1:0]          error_port_q [NL];
+  logic [NL-1:0]          error_sent;
+  logic [NP-1:0]          error_any;
+
+  always_comb begin
+    for (int l = 0; l < NL; l++) begin
+      drop_start[l] = head_valid[l] & ~lane_busy_q[l] & ~(|head_domain[l]);
+      drop_move[l]  = drop_q[l] & head_valid[l];
+      drop_end[l]   = drop_move[l] & (drop_count_q[l] == 2'd3);
+    end
+
+    error_sent = '0;
+    error_any  = '0;
+    for (int l = 0; l < NL; l++) begin
+      if (error_q[l] && !(|(error_port_q[l] & error_any))) begin
+        error_sent[l] = 1'b1;
+        error_any     = error_any | error_port_q[l];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      drop_q       <= '0;
+      drop_count_q <= '0;
+      error_q      <= '0;
+      fabric_error <= '0;
+    end else begin
+      for (int l = 0; l < NL; l++) begin
+        if (drop_start[l]) begin
+          drop_q[l]       <= 1'b1;
+          drop_count_q[l] <= 2'd1;
+        end else if (drop_move[l]) begin
+          drop_count_q[l] <= drop_count_q[l] + 2'd1;
+          if (drop_end[l]) begin
+            drop_q[l] <= 1'b0;
+          end
+        end
+        error_q[l] <= drop_start[l] | (error_q[l] & ~error_sent[l]);
+      end
+      fabric_error <= error_any;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int l = 0; l < NL; l++) begin
+      if (drop_start[l]) begin
+        error_port_q[l] <= head_port[l];
       end
     end
   end
@@ -137,11 +332,10 @@ module ctu_tx_xbar
   logic [BEAT_W-1:0]  beat_next [NP];
   logic [DOM_W-1:0]   take_domain_next [NP];
 
-  logic [NL-1:0]      lane_start;
   logic [NL-1:0]      lane_end;
 
   always_comb begin
-    head_pop   = '0;
+    head_pop   = drop_start | drop_move;
     lane_start = '0;
     lane_end   = '0;
     for (int p = 0; p < NP; p++) begin
@@ -182,7 +376,7 @@ module ctu_tx_xbar
       port_tx_beat_valid     <= '0;
       port_credit_take_valid <= '0;
     end else begin
-      lane_busy_q <= (lane_busy_q & ~lane_end) | lane_start;
+      lane_busy_q <= (lane_busy_q & ~lane_end & ~drop_end) | lane_start | drop_start;
 
       for (int p = 0; p < NP; p++) begin
         if (granted[p]) begin
