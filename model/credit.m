@@ -7,12 +7,14 @@
 -- ============================================================================
 const
   SLOTS        : 2;     -- packet slots per domain at the receiver
-  CAPACITY     : 1;     -- flits in flight per direction
+  CAPACITY     : 1;     -- flits in flight per direction, as the checks assume
   COUNT_MOD    : 4;     -- freed count modulus, 16 in the design
   CYCLE_MOD    : 2;     -- cycle number modulus, 65536 in the design
   FAR_CYCLE    : 1;     -- first preset of a restart
   START_CYCLE  : 0;     -- second preset of a restart
-  MAX_EVENTS   : 1;     -- corrupted flits, core resets and domain restarts
+  MAX_EVENTS   : 1;     -- corrupted flits, core resets, forged returns, restarts
+  WAIT_DATA    : true;  -- Up sends only idle flits until a flit other than training
+  RETURN_CHECK : true;  -- a return above the slots is a link error
   OWN_RESTART  : false; -- software restarts a running domain unasked
   CHECK_LIVE   : false; -- liveness, affordable only without events
 
@@ -23,7 +25,8 @@ type
   Cycle  : 0..CYCLE_MOD-1;
   Credit : 0..SLOTS;
 
-  Kind  : enum { PACKET, CREDIT, TRAIN0, TRAIN1, IDLE, BROKEN };
+  -- FORGED is a credit flit from a faulty partner
+  Kind  : enum { PACKET, CREDIT, FORGED, TRAIN0, TRAIN1, IDLE, BROKEN };
   Link  : enum { DOWN, ACK, UP, LINK_ERROR };
 
   -- RUN: active. STOPPED: inactive, first presets under way. DRAINING: first
@@ -66,7 +69,7 @@ type
     link      : Link;
     ack_sent  : 0..2;       -- Ack: training flits with ack = 1 sent, up to 2
     ack_heard : boolean;    -- Ack: training with ack = 1 accepted
-    data_seen : boolean;    -- Up: a flit other than training received
+    data_seen : boolean;    -- Up and Error: a flit other than training received in Up
     zeros     : boolean;    -- a core reset has just ended, zeros go out first
 
     -- transmit
@@ -160,13 +163,9 @@ begin
   end;
 end;
 
-procedure TakeReturn(p : Port; d : Domain; count : Count);
-var diff : 0..COUNT_MOD-1;
+function Gain(p : Port; d : Domain; count : Count) : 0..COUNT_MOD-1;
 begin
-  diff := (count + COUNT_MOD - port[p].last[d]) % COUNT_MOD;
-  assert port[p].credits[d] + diff <= SLOTS "credit return beyond the initial count";
-  port[p].credits[d] := port[p].credits[d] + diff;
-  port[p].last[d]    := count;
+  return (count + COUNT_MOD - port[p].last[d]) % COUNT_MOD;
 end;
 
 procedure FreshCredits(p : Port);
@@ -192,6 +191,25 @@ begin
       undefine next_out[p][d];
     end;
     phase[d] := STOPPED;
+  end;
+end;
+
+procedure LinkError(p : Port);
+begin
+  port[p].link := LINK_ERROR;
+  for d : Domain do
+    StopDomain(d);
+  end;
+end;
+
+procedure TakeReturn(p : Port; d : Domain; count : Count);
+begin
+  if RETURN_CHECK & port[p].credits[d] + Gain(p, d, count) > SLOTS then
+    LinkError(p);
+  else
+    assert port[p].credits[d] + Gain(p, d, count) <= SLOTS "credit counter above the slots";
+    port[p].credits[d] := port[p].credits[d] + Gain(p, d, count);
+    port[p].last[d]    := count;
   end;
 end;
 
@@ -320,6 +338,16 @@ begin
   return !port[p].data_seen;
 end;
 
+-- Credits show, grants go and credit flits leave only after the partner was
+-- seen up
+function Started(p : Port) : boolean;
+begin
+  if port[p].link != UP & port[p].link != LINK_ERROR then
+    return false;
+  end;
+  return !WAIT_DATA | port[p].data_seen;
+end;
+
 procedure ResetPort(p : Port);
 begin
   EnterDown(p);
@@ -366,10 +394,10 @@ end;
 -- ============================================================================
 ruleset p : Port; d : Domain do
 
-  -- Credits show in Up and Error. The fabric sends while the domain is
-  -- active, and one packet more after it was stopped.
+  -- The fabric sends while the domain is active, and one packet more after
+  -- it was stopped
   rule "grant"
-    Sends(p, d) & (port[p].link = UP | port[p].link = LINK_ERROR) &
+    Sends(p, d) & Started(p) &
     (port[p].active[d] | port[p].backlog[d]) &
     port[p].credits[d] > 0 & !port[p].staged.valid
   ==>
@@ -415,7 +443,7 @@ ruleset p : Port do
   end;
 
   rule "send credit flit"
-    (port[p].link = UP | port[p].link = LINK_ERROR) & !port[p].zeros &
+    Started(p) & !port[p].zeros &
     !port[p].staged.valid & wire[p].count < CAPACITY &
     exists d : Domain do port[p].pending[d] end
   ==>
@@ -436,7 +464,8 @@ ruleset p : Port do
   -- An up port with nothing to send sends idle flits. Only those that can
   -- still change the partner's state are sent here.
   rule "send idle"
-    port[p].link = UP & !port[p].zeros & wire[p].count < CAPACITY &
+    (port[p].link = UP | port[p].link = LINK_ERROR) & !port[p].zeros &
+    wire[p].count < CAPACITY &
     AwaitsData(Partner(p))
   ==>
   begin
@@ -498,19 +527,9 @@ ruleset q : Port do
           EnterAck(q);
         end;
 
-      -- After accepted ack = 1 training, a packet or credit flit shows that
-      -- the partner is up, so the port goes up before it takes the flit.
-      -- Dropping it would lose a credit for good. Before that it may come
-      -- from the partner's previous link, and it is dropped.
       case ACK:
-        switch f.kind
-          case TRAIN1:
-            port[q].ack_heard := true;
-          case PACKET, CREDIT:
-            if port[q].ack_heard then
-              EnterUp(q);
-            end;
-          case TRAIN0, IDLE, BROKEN:
+        if f.kind = TRAIN1 then
+          port[q].ack_heard := true;
         end;
 
       else
@@ -527,13 +546,18 @@ ruleset q : Port do
             if f.ret_valid then
               TakeReturn(q, f.ret_domain, f.ret_count);
             end;
-            Arrive(q, f);
-          case CREDIT:
+            if port[q].link = UP then
+              Arrive(q, f);
+            end;
+          case CREDIT, FORGED:
             port[q].data_seen := true;
             for d : Domain do
-              if f.returns[d].valid then
+              if f.returns[d].valid & port[q].link = UP then
                 TakeReturn(q, d, f.returns[d].count);
               end;
+            end;
+            if f.kind = FORGED then
+              assert port[q].link = LINK_ERROR "forged return taken";
             end;
           case IDLE:
             port[q].data_seen := true;
@@ -542,11 +566,7 @@ ruleset q : Port do
               PartnerReset(q);
             end;
           case BROKEN:
-            port[q].link := LINK_ERROR;
-            undefine port[q].data_seen;
-            for d : Domain do
-              StopDomain(d);
-            end;
+            LinkError(q);
         end;
 
       case LINK_ERROR:
@@ -603,6 +623,28 @@ ruleset p : Port do
   begin
     events := events + 1;
     ResetPort(p);
+  end;
+
+end;
+
+-- A faulty partner returns more than the slots allow. The count is chosen
+-- to exceed them even after any grant, so the port must always catch it.
+ruleset p : Port; d : Domain do
+
+  rule "forged return"
+    events < MAX_EVENTS & Sends(p, d) & port[p].link = UP &
+    wire[Partner(p)].count < CAPACITY
+  ==>
+  var f : Flit;
+  begin
+    events := events + 1;
+    undefine f;
+    f.kind := FORGED;
+    for e : Domain do
+      f.returns[e].valid := e = d;
+    end;
+    f.returns[d].count := (port[p].last[d] + COUNT_MOD - 1) % COUNT_MOD;
+    Push(Partner(p), f);
   end;
 
 end;
@@ -684,10 +726,81 @@ end;
 -- ============================================================================
 -- Properties
 -- ============================================================================
-invariant "credits never exceed the slots"
-  forall p : Port do forall d : Domain do
-    port[p].credits[d] <= SLOTS
-  end end;
+-- Credits of the flow of domain d from p: held, staged, on the link, queued
+-- at the partner, and freed there but not yet returned
+function Kept(p : Port; q : Port; d : Domain) : boolean;
+var total : 0..15;
+begin
+  total := port[p].credits[d] + port[q].queue[d].count +
+           (port[q].freed[d] + COUNT_MOD - port[p].last[d]) % COUNT_MOD;
+  if port[p].staged.valid then
+    if port[p].staged.domain = d then
+      total := total + 1;
+    end;
+  end;
+  if wire[p].count > 0 then
+    if wire[p].flit[0].kind = PACKET then
+      if wire[p].flit[0].domain = d then
+        total := total + 1;
+      end;
+    end;
+  end;
+  return total = SLOTS;
+end;
+
+-- A corrupted packet takes its credit with it, and its receiver goes to
+-- Error when it arrives
+function Corrupted(p : Port) : boolean;
+begin
+  return wire[p].count > 0 & wire[p].flit[0].kind = BROKEN;
+end;
+
+invariant "no credit lost or gained while both ports are up"
+  port[A].link = UP & port[B].link = UP ->
+  (Corrupted(A) | Kept(A, B, 0) & Kept(A, B, 1)) & (Corrupted(B) | Kept(B, A, 0));
+
+-- A return that a correct partner has sent, or queued in Error, fits the
+-- counter. Queued in Up, the check above covers it.
+function Fits(p : Port; d : Domain; count : Count) : boolean;
+begin
+  return port[p].credits[d] + (count + COUNT_MOD - port[p].last[d]) % COUNT_MOD <= SLOTS;
+end;
+
+function ReturnsFit(p : Port; q : Port) : boolean;
+begin
+  if wire[q].count > 0 then
+    switch wire[q].flit[0].kind
+      case PACKET:
+        if wire[q].flit[0].ret_valid then
+          if !Fits(p, wire[q].flit[0].ret_domain, wire[q].flit[0].ret_count) then
+            return false;
+          end;
+        end;
+      case CREDIT:
+        for d : Domain do
+          if wire[q].flit[0].returns[d].valid then
+            if !Fits(p, d, wire[q].flit[0].returns[d].count) then
+              return false;
+            end;
+          end;
+        end;
+      else
+    end;
+  end;
+  if port[q].link = LINK_ERROR then
+    for d : Domain do
+      if Sends(p, d) then
+        if !Fits(p, d, port[q].freed[d]) then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+invariant "no return of a correct partner exceeds the slots"
+  (port[A].link = UP -> ReturnsFit(A, B)) & (port[B].link = UP -> ReturnsFit(B, A));
 
 -- From every state a packet of each flow can again be delivered
 function Deliverable(p : Port; d : Domain) : boolean;
@@ -714,6 +827,12 @@ end;
 -- Without events the covers below cannot all be reached
 cover "packet reaching a port in Ack"
   MAX_EVENTS = 0 | exists q : Port do port[q].link = ACK & Next(q, PACKET) end;
+
+cover "fabric packet held while the partner is in Ack"
+  MAX_EVENTS = 0 | !WAIT_DATA |
+  exists p : Port do exists d : Domain do
+    AwaitsData(p) & port[Partner(p)].link = ACK & port[p].backlog[d]
+  end end;
 
 cover "trailing training reaching a port just up"
   MAX_EVENTS = 0 |
@@ -748,3 +867,6 @@ cover "sequence error"
 
 cover "both domains running again after the event"
   events = MAX_EVENTS & phase[0] = RUN & phase[1] = RUN;
+
+cover "forged return reaching a port in Up"
+  MAX_EVENTS = 0 | exists q : Port do port[q].link = UP & Next(q, FORGED) end;

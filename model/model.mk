@@ -5,19 +5,24 @@
 # Included by the top Makefile, or run alone with make -f model/model.mk model.
 # Needs rumur and a C compiler on the path, and installs neither.
 
-MODEL_DIR   := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_BUILD := build/model
-MODELS      := credit credit_live release
+MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+BUILD         ?= build
+MODEL_BUILD   := $(BUILD)/model
+MODELS        := credit credit_live release
+MODELS_BAD    := credit_old_rule credit_no_check
 
-RUMUR       ?= rumur
-MODEL_CC    ?= cc
-MODEL_FLAGS := --threads 4 --deadlock-detection stuck --pack-state off
-MODEL_LIMIT := 300
+RUMUR         ?= rumur
+MODEL_CC      ?= cc
+MODEL_THREADS ?= 4
+MODEL_FLAGS   := --threads $(MODEL_THREADS) --deadlock-detection stuck --pack-state off
+MODEL_LIMIT   := 300
 
-.PHONY: model $(addprefix model-,$(MODELS))
-.PRECIOUS: $(MODEL_BUILD)/%.c
+.PHONY: model model-bad $(addprefix model-,$(MODELS)) $(addprefix model-bad-,$(MODELS_BAD))
+.PRECIOUS: $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.m
 
 model: $(addprefix model-,$(MODELS))
+
+model-bad: $(addprefix model-bad-,$(MODELS_BAD))
 
 $(MODEL_BUILD):
 	mkdir -p $@
@@ -32,7 +37,17 @@ $(MODEL_BUILD)/credit_live.m: $(MODEL_DIR)/credit.m | $(MODEL_BUILD)
 	grep -q '^  MAX_EVENTS *: *0;' $@
 	grep -q '^  CHECK_LIVE *: *true;' $@
 
-$(MODEL_BUILD)/credit_live.c: $(MODEL_BUILD)/credit_live.m
+# Bad inputs: the link-up rule before the change, and returns applied
+# without the check against the slots
+$(MODEL_BUILD)/credit_old_rule.m: $(MODEL_DIR)/credit.m | $(MODEL_BUILD)
+	sed -e 's/^\(  WAIT_DATA *: *\)true;/\1false;/' $< > $@
+	grep -q '^  WAIT_DATA *: *false;' $@
+
+$(MODEL_BUILD)/credit_no_check.m: $(MODEL_DIR)/credit.m | $(MODEL_BUILD)
+	sed -e 's/^\(  RETURN_CHECK *: *\)true;/\1false;/' $< > $@
+	grep -q '^  RETURN_CHECK *: *false;' $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) $(MODEL_FLAGS) --output $@ $<
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
@@ -53,4 +68,22 @@ $(addprefix model-,$(MODELS)): model-%: $(MODEL_BUILD)/%
 	  echo "model $*: FAIL after $$seconds s, see $(MODEL_BUILD)/$*.log"; exit 1; \
 	else \
 	  echo "model $*: pass, $$states in $$seconds s"; \
+	fi
+
+# A bad input passes only when its run fails on the named check
+model_expect_credit_old_rule := no credit lost or gained while both ports are up
+model_expect_credit_no_check := credit counter above the slots
+
+$(addprefix model-bad-,$(MODELS_BAD)): model-bad-%: $(MODEL_BUILD)/%
+	@cd $(MODEL_BUILD) && \
+	timeout $(MODEL_LIMIT) ./$* > $*.log 2>&1; \
+	rc=$$?; \
+	states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $*.log | tail -n 1); \
+	if [ $$rc -eq 124 ]; then \
+	  echo "model $*: FAIL, still running after $(MODEL_LIMIT) s"; exit 1; \
+	elif grep -q -E '"$(model_expect_$*)" failed|^	*Assertion failed: .*: $(model_expect_$*)$$' $*.log; then \
+	  echo "model $*: refused as expected by '$(model_expect_$*)', $$states"; \
+	else \
+	  grep -A 2 'error trace for' $*.log | head -n 5; \
+	  echo "model $*: FAIL, not refused by '$(model_expect_$*)'"; exit 1; \
 	fi
