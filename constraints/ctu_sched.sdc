@@ -93,7 +93,7 @@ set partition_outputs [get_ports {
   port_rx_beat_ready[*]
   port_tx_beat_valid[*] port_tx_beat_data[*]
   port_credit_take_valid[*] port_credit_take_domain[*]
-  cycle_readback[*] release_event
+  cycle_readback[*] release_event fabric_error[*]
 }]
 
 set_input_delay  {*}$outside -max $partition_in  $partition_inputs

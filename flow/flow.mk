@@ -177,9 +177,10 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/def_to_gds.py
 	   --lef $$(TECH_LEF) $$(CELL_LEFS) $$(MACRO_LEFS) --gds $$(CELL_GDS) \
 	   --layer-map $$(KLAYOUT_TECH) --allow-empty 'fake.*' > $(BUILD)/$(1)/gds.log 2>&1
 
-runs/$(1)-layout.png: $(BUILD)/$(1)/final.gds scripts/layout_picture.py
+runs/$(1)-layout.png: $(BUILD)/$(1)/final.odb scripts/layout_picture.py
 	@echo "picture    $(1)"
-	@QT_QPA_PLATFORM=offscreen $$(PYTHON) scripts/layout_picture.py --gds $$< --out $$@
+	@QT_QPA_PLATFORM=offscreen $$(PYTHON) scripts/layout_picture.py --def $(BUILD)/$(1)/final.def \
+	   --lef $$(MACRO_LEFS) --width 900 --out $$@
 
 $(1)-synth:     $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb

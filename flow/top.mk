@@ -125,7 +125,7 @@ $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.digest
 	rm -f $@ $(TOP_BUILD)/placed.def
 	$(TOP_ENV) $(call run_layout,flow/$(TOP)/place.tcl,$(TOP_BUILD)/place.log)
 
-$(TOP_BUILD)/cts.digest: $(TOP_BUILD)/placed.odb FORCE
+$(TOP_BUILD)/cts.digest: $(TOP_BUILD)/placed.odb $(VIEW_FAST_LIBS) FORCE
 	@$(call update_digest,$< constraints/$(TOP).sdc $(TOP_CLOCK_SCRIPTS) $(VIEW_FAST_LIBS),,$@)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
@@ -161,9 +161,12 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(PARTITION_GDS) flow/$(TOP)/gds.
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(VIEW_LEFS) \
 	  --gds $(CELL_GDS) $(PARTITION_GDS) --allow-empty '^fakeregfile' --out $@ > $(TOP_BUILD)/gds.log 2>&1
 
-runs/ctu-layout.png: $(TOP_BUILD)/final.def flow/$(TOP)/picture.py
-	$(PYTHON_EXE) flow/$(TOP)/picture.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(VIEW_LEFS) --out $@
+# The partitions' macros are drawn from their own routed DEF.
+runs/ctu-layout.png: $(TOP_BUILD)/final.def $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.odb) \
+                     scripts/layout_picture.py signoff/$(TOP)_power.toml
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/layout_picture.py --def $< --lef $(MACRO_LEFS) \
+	  --partition $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.def) \
+	  --bumps signoff/$(TOP)_power.toml --width 1600 --out $@
 
 # ----------------------------------------------------------------------------
 # Flat timing

@@ -67,6 +67,14 @@ if {[info exists min_core_width] && $core_width < $min_core_width} {
   set core_width [expr {ceil($min_core_width / $site_width) * $site_width}]
 }
 
+# Since RTL freeze the outline is the specification's, so a level that
+# fixes its core width keeps it and takes the utilization that follows.
+if {[info exists fixed_core_width]} {
+  puts [format "floorplan: area gives %.3f um, the fixed outline %.3f um (%.1f%% of the core)" \
+    $core_width $fixed_core_width [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($fixed_core_width * $core_height)}]]
+  set core_width $fixed_core_width
+}
+
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set core_right [expr {$core_margin + $core_width}]

@@ -45,11 +45,18 @@ foreach pattern $window_ports {
     if {![regexp {^(INV|BUF)x[0-9]+f?_(ASAP7_75t)_[A-Z]+$} $driver_name -> kind family]} {
       error "port_windows: [get_full_name $port] is driven by $driver_name"
     }
+    # Hold repair can put buffers between the register and the port's
+    # driver. They are passed over and keep their size.
     set input [get_pins -of_objects $driver -filter "direction == input"]
     set register [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
     set register_name [get_property $register ref_name]
+    for {set step 0} {$step < 4 && [regexp {^(BUF|HB|INV)} $register_name]} {incr step} {
+      set input [get_pins -of_objects $register -filter "direction == input"]
+      set register [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+      set register_name [get_property $register ref_name]
+    }
     if {![regexp {^SDF([HL])x[0-9]_} $register_name -> edge]} {
-      error "port_windows: [get_full_name $port] is not driven from a scan flop"
+      error "port_windows: [get_full_name $port] is not driven from a scan flop but from $register_name"
     }
 
     set driver_cells {}

@@ -36,28 +36,61 @@ foreach inst $flops {
 # Order
 # ----------------------------------------------------------------------------
 # The flops are cut into horizontal bands of equal count, one chain each.
-# Inside a band they snake through strips 5 um high.
+# Inside a band the flops behind one clock gate are stitched together, and
+# the groups follow each other in a snake through strips 5 um high. A shift
+# step between flops of two different gates sees the skew between their
+# branches of the tree, which hold repair would pad with buffers.
 set strip 5.0
 set placed {}
 foreach inst $flops {
   lassign [$inst getLocation] x y
-  lappend placed [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set gate root
+  if {$clock_net ne "NULL"} {
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [[$iterm getInst] getName]
+      }
+    }
+  }
+  lappend placed [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $gate]
 }
 set placed [lsort -real -index 2 $placed]
+
+proc snake_key {x y strip} {
+  set row [expr {int(floor($y / $strip))}]
+  list $row [expr {$row % 2 ? -$x : $x}]
+}
 
 set total [llength $placed]
 set chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set first [expr {$chain * $total / $scan_chain_count}]
   set last  [expr {($chain + 1) * $total / $scan_chain_count - 1}]
-  set keyed {}
+  set members [dict create]
   foreach entry [lrange $placed $first $last] {
-    lassign $entry inst x y
-    set row [expr {int(floor($y / $strip))}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $inst $row $along]
+    dict lappend members [lindex $entry 3] $entry
   }
-  set ordered [lmap entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $entry 0}]
+  set groups {}
+  dict for {gate entries} $members {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $entries {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set count [llength $entries]
+    lappend groups [list $gate {*}[snake_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $strip]]
+  }
+  set ordered {}
+  foreach group [lsort -integer -index 1 [lsort -real -index 2 $groups]] {
+    set keyed {}
+    foreach entry [dict get $members [lindex $group 0]] {
+      lassign $entry inst x y
+      lappend keyed [list $inst {*}[snake_key $x $y $strip]]
+    }
+    lappend ordered {*}[lmap entry [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $entry 0}]
+  }
 
   # No chain may end on a synchronizer's first stage.
   set end [expr {[llength $ordered] - 1}]

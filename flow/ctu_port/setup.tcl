@@ -11,6 +11,8 @@ set core_margin         0.54
 # so the core is sized below the routed target of 54%.
 set target_utilization  0.494
 set site_name           asap7sc7p5t
+# Outline of the RTL freeze, a die of 105.786 x 98.280 um
+set fixed_core_width    104.706
 
 # ----------------------------------------------------------------------------
 # Macros

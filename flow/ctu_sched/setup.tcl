@@ -11,6 +11,8 @@ set core_margin         0.54
 # after placement, so the core is sized below the routed target of 52%.
 set target_utilization  0.43
 set site_name           asap7sc7p5t
+# Outline of the RTL freeze, a die of 85.914 x 64.800 um
+set fixed_core_width    84.834
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -47,8 +49,15 @@ set clock_delay_cell    BUFx4_ASAP7_75t_R
 # 35 ps later against the top's reference than against the partition's own,
 # so these inputs are repaired with a margin of their own. The delay then
 # goes on the branches to those registers, and not on the top-level input
-# net, which also carries the setup path to u_release.outstanding.
-set input_hold_ports    {fab_out_ready[*]}
+# net, which also carries the setup path to u_release.outstanding. The
+# port and domain fields of each fab_in lane feed the arrival-order
+# registers directly and see the same skew.
+set input_hold_ports    {fab_out_ready[*] fab_in_valid[*]}
+foreach lane {0 1 2 3} {
+  for {set bit 112} {$bit <= 117} {incr bit} {
+    lappend input_hold_ports "fab_in_data\[[expr {128 * $lane + $bit}]\]"
+  }
+}
 set input_hold_margin   30
 
 # ----------------------------------------------------------------------------
