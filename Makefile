@@ -17,6 +17,9 @@ ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 endif
 
+# The MBIST scramble change stands as an ECO on the frozen design.
+include eco/eco.mk
+
 SIGNOFF     ?= signoff
 ALL_LEVELS  := ctu_port ctu_sched ctu
 CI_DIR      := $(BUILD)/ci
@@ -194,6 +197,19 @@ check-targets-bad:
 
 .PHONY: check-targets check-targets-bad
 
+# Routed cells of each level by class, against its synthesized netlist
+CELL_CLASS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter ctu,$(1)),$(VIEW_LEFS))
+
+cell-classes-%: $(BUILD)/%/final.def
+	@LEFS="$(call CELL_CLASS_LEFS,$*)" DEF=$< NETLIST=$(BUILD)/$*/synth.v REPORT=$(BUILD)/$*/cell_classes.txt \
+	  $(call run_layout,scripts/cell_classes.tcl,$(BUILD)/$*/cell_classes.log) \
+	  || { tail -n 5 $(BUILD)/$*/cell_classes.log; exit 1; }
+	@cat $(BUILD)/$*/cell_classes.txt
+
+cell-classes: $(addprefix cell-classes-,$(ALL_LEVELS))
+
+.PHONY: cell-classes
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -250,11 +266,16 @@ SIGNOFF_BUILD := $(sort $(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_files
 
 signoff-build: $(SIGNOFF_BUILD)
 
+# Each whole run writes its figures to runs/signoff.csv, which the record
+# check of later runs compares with.
+SIGNOFF_RUN_ARGS ?= --record
+
 signoff-run-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_RUN_ARGS) -j $(THREADS)
 
 SIGNOFF_STEPS := signoff-build $(patsubst signoff/%.toml,signoff-run-%,$(SIGNOFF_CONFIGS)) \
-                 check-floorplan check-scan-shift check-reset-x check-targets
+                 flat-timing check-floorplan check-scan-shift check-reset-x check-targets \
+                 eco-mbist eco-mbist-frozen eco-equiv eco-flat eco-bench handoff
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_DIR),$(SIGNOFF_STEPS))
@@ -264,58 +285,13 @@ signoff:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Views come from each level's final database and the sign-off run on it,
-# which writes the final netlist and the extracted parasitics. The flow's
-# own partition views are built as well.
-HANDOFF        := $(BUILD)/handoff
-HANDOFF_STAGE  ?= final
-HANDOFF_CORNER := SS TT FF
-
-handoff_files = $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1).v \
-                $(HANDOFF)/$(1)/$(1).sdc $(HANDOFF)/$(1)/spef.done \
-                $(foreach corner,$(HANDOFF_CORNER),$(HANDOFF)/$(1)/$(1)_$(corner).lib)
-
-define handoff_rules
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/$(HANDOFF_STAGE).gds
-	@mkdir -p $$(@D) && cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/signoff/$(1)/report.json
-	@mkdir -p $$(@D) && cp $(BUILD)/signoff/$(1)/layout/final.v $$@
-
-$(HANDOFF)/$(1)/spef.done: $(BUILD)/signoff/$(1)/report.json
-	@mkdir -p $$(@D)
-	@ls $(BUILD)/signoff/$(1)/parasitics/*.spef > /dev/null
-	@for spef in $(BUILD)/signoff/$(1)/parasitics/*.spef; do cp $$$$spef $$(@D)/$(1)_$$$$(basename $$$$spef); done
-	@touch $$@
-
-$(HANDOFF)/$(1)/$(1).sdc: constraints/$(1).sdc
-	@mkdir -p $$(@D) && cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/$(HANDOFF_STAGE).odb flow/ctu/views.tcl
-	@mkdir -p $$(@D)
-	@PARTITION=$(1) PARTITION_DB=$$< VIEWS_DIR=$$(@D) VIEW=lef \
-	  $$(call run_layout,flow/ctu/views.tcl,$$(@D)/$(1)_lef.log)
-
-$(HANDOFF)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(HANDOFF_STAGE).odb $(VIEWS)/$(1).sdc $(BUILD)/signoff/$(1)/report.json
-	@mkdir -p $$(@D)
-	@PARTITION=$(1) PARTITION_DB=$$< VIEWS_DIR=$$(@D) VIEW=lib CORNER=$$* VIEW_SDC=$(VIEWS)/$(1).sdc \
-	  PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func CORNER_LIBS="$$(call corner_libs,$$*)" \
-	  PARTITION_SPEF=$$(firstword $$(wildcard $(BUILD)/signoff/$(1)/parasitics/*$$**.spef)) \
-	  $$(call run_layout,flow/ctu/views.tcl,$$(@D)/$(1)_$$*.log)
-endef
-$(foreach level,$(ALL_LEVELS),$(eval $(call handoff_rules,$(level))))
-
-HANDOFF_FILES := $(foreach level,$(ALL_LEVELS),$(call handoff_files,$(level)))
-
-handoff: $(HANDOFF_FILES)
+include flow/handoff.mk
 
 # The flow's views target also serves the top's floorplan, so the hand-off
 # joins it only when views is asked for by name.
 ifneq ($(filter views,$(MAKECMDGOALS)),)
 views: handoff
 endif
-
-.PHONY: handoff
 
 # ----------------------------------------------------------------------------
 # Help
@@ -325,7 +301,8 @@ help:
 	@echo ""
 	@echo "  ci                  checks of every landing, with a pass and fail count"
 	@echo "  signoff             every level to GDS, sign-off of each level and the own checks"
-	@echo "  views               hand-off views of every level in $(HANDOFF)"
+	@echo "  views               hand-off views of every level and version in $(HANDOFF)"
+	@echo "  handoff-frozen      hand-off views of the frozen levels only (also handoff-eco)"
 	@echo "  bench               testbench runs in Verilator and in the four-state simulator"
 	@echo "  model               protocol model checks"
 	@echo ""
