@@ -203,8 +203,11 @@ accepted pair with ``ack = 0`` in Up before data means that the partner went
 back to Down, and it is handled as training after data. A port that
 received data before it moved from Up to Error goes on sending in Error, and
 one that received none sends only idle flits there. A packet or credit flit
-received in Down or Ack is dropped. A partner that follows these rules never
-sends one there.
+received in Down or Ack is dropped. A partner that follows these rules
+sends one there only when this port's core reset ends while the partner's
+last flits before it are still arriving, and no credit is lost then,
+because the partner reloads its credit state once this port's training
+reaches it.
 
 Training received in Up after data means the partner was reset or retrained:
 the port discards every queued packet, reloads its credit state, counts a
@@ -585,6 +588,26 @@ rises when all ports are done, and ``MBIST[15:12]`` show the ports that saw a
 miscompare. The test takes about 2,600 cycles and destroys the queue's
 contents, so it must be run only with every domain inactive and the fabric
 idle. Software retrains every port after it.
+
+The queue macros do not keep every word in the row of its address. In the
+lower half of the array (address bit 6 clear) word ``a`` is stored in
+physical row ``a``. In the upper half each even/odd word pair is swapped, so
+word ``2k`` is stored in row ``2k+1`` and word ``2k+1`` in row ``2k``. The
+checkerboard background must be a checkerboard of the cells as they lie,
+because neighbouring rows are what it tests against each other (Fault
+Models for Embedded-DRAM Macros, section 2.1). The data generator therefore
+takes the row parity from the physical row, which is address bit 0 XOR
+address bit 6. A word of even physical row holds ``0xAAAAAAAAAAAAAAAA`` in
+each of its two macros, and a word of odd physical row holds
+``0x5555555555555555``, both inverted where the March element writes or
+reads the inverse. The comparator expects the same scrambled word, and the
+solid background and the order of the elements are not affected. Without
+the scramble, physical rows 63 and 64 would hold the same word and the
+upper half would carry the checkerboard in the opposite phase to the lower
+half.
+
+The scramble was made as an ECO on the signed-off port (release 1.0). The
+port's database before the ECO takes the row from address bit 0 alone.
 
 7.3 Presets and restarts
 ------------------------
