@@ -13,9 +13,11 @@ The plan was reviewed before design work from the requirements and the plan
 alone (DR), and a second review of the plan brought further cases (R-1 to
 R-6). Cases R-7 to R-9 came up while the RTL was written. The changes that
 these fixes made to the architecture were reviewed again in the same way,
-from the requirements and the plan alone (C-1 to C-12). The findings are
-listed in the table below with their fixes and the test or run that covers
-each one. Test names are the testbench runs (``+test=NAME``) of
+from the requirements and the plan alone (C-1 to C-12). A review of the
+first full pass of every level brought findings F-1 to F-12, and the plan
+that F-1 to F-6 changed was reviewed once more, from the specification and
+the plan alone (E-1 to E-12). The findings are listed in the table below
+with their fixes and the test or run that covers each one. Test names are the testbench runs (``+test=NAME``) of
 the Incheon-CTU testbench, and model names the protocol models under
 ``model/``.
 
@@ -136,8 +138,8 @@ the Incheon-CTU testbench, and model names the protocol models under
    * - C-1
      - High
      - Cycles of one domain for one port sent on two ``fab_in`` lanes could be granted out of order and stamped with swapped cycle numbers.
-     - Specified that one domain's cycles for one port come in cycle order on one lane. No check in the design, because a beat carries no cycle number on ``fab_in``.
-     - none; listed as an open point
+     - Specified that one domain's cycles for one port come in cycle order on one lane. Superseded by F-4, which keeps arrival order across lanes.
+     - ``lane_order`` (see F-4)
    * - C-2
      - High
      - At a restart, a packet waiting for credits in a lane buffer or staging was sent after the preset with an old cycle, either released as the new cycle or halting the domain again.
@@ -193,33 +195,169 @@ the Incheon-CTU testbench, and model names the protocol models under
      - A packet whose beats came with gaps held its port and delayed other lanes, and the transmit latency counted from beat 0 did not hold.
      - The latency counts from beat 3, and the fabric should send a packet's beats on consecutive cycles.
      - ``credit`` (header within five cycles of beat 3)
+   * - F-1
+     - High
+     - A port that came Up before its partner sent packets and credit flits at once. The partner, still in its 16-cycle Ack hold, dropped them, and their credits were lost until the next link up.
+     - A port in Up or Error sends only idle flits, shows no credit and sends no credit flit until it has received a flit that is not training in Up (``data_seen`` of the link state machine, now kept from Up to Error). ``credit_avail`` is registered from the flag's next value, so it also falls at the edge at which the link leaves Up or Error. Specified in section 4.1.
+     - ``link_up`` (three link-ups with packets waiting on both sides, the partner Up first on two ports and the CTU on the other two; the partner flags any packet or credit flit outside Up; a full window of ``SPD`` packets of every domain each way afterwards), seen to fail on the RTL before the change; model ``credit`` (no credit lost in any reachable state with both ports up) and ``credit_old_rule`` of ``make model-bad``, which fails with the old rule
+   * - F-2
+     - Medium
+     - A ``fab_in`` packet whose domain was at or above ``ND`` was never granted. It stalled its lane until a core reset, and nothing counted or reported it.
+     - The transmit crossbar takes such a packet whole, with ``fab_in_ready`` high once its beat 0 is at the head of the lane, takes no credit and no port, and drops it. The next packet of the lane follows, and other lanes are not held. The drop counts in ``COUNT[P][7]`` of the port named in beat 0 and sets ``IRQ_STATUS`` bit 10 (FAB_ERR). Errors of several lanes for one port in one cycle are queued per lane, so each is counted. Specified in sections 5.2 and 6 of the interface specification.
+     - ``fab_error`` (bad domains between good packets on lanes 0, 1 and 3), seen to fail on the RTL before the change with the lanes stalled
+   * - F-3
+     - Medium
+     - A credit return that took a domain's counter above ``SPD`` was applied, so the port could send more packets than its partner had slots.
+     - Such a return is a link error (counted, ``LINK_ERR``, port to Error) and is not applied. It is checked in a register stage of its own before the counter, so received returns take effect one cycle later and no path into the credit view grows. Specified in sections 3.3 and 4.2.
+     - ``link_error`` (good-CRC returns of ``SPD`` + 1, two slots out and fifteen; ``COUNT[P][2]``, ``LINK_ERR``, ``irq``), seen to fail on the RTL before the change; model ``credit`` (no return of a correct partner exceeds the slots) and ``credit_no_check`` of ``make model-bad``
+   * - F-4
+     - High
+     - Cycle N of a domain for one port on lane 2 and cycle N+1 on lane 0 one cycle later were granted in round-robin order, lane 0 first, so the port stamped them with swapped cycle numbers. C-1 had only forbidden such traffic.
+     - The transmit crossbar keeps arrival order per port and domain. An age matrix over the lanes is set when beat 0 moves on ``fab_in`` (same cycle: lowest lane first) and holds a lane while an older ungranted packet for the same port and domain waits on another lane. The compare is registered on the ``fab_in`` path, and the grant reads only an OR of registers. Round robin still decides between different ports and domains. Specified in section 5.2, which now allows one domain's cycles for one port on several lanes.
+     - ``lane_order`` (beat 0 on lane 2 a cycle before lane 0 with round robin at lane 0, beats 0 in one cycle on lanes 3 and 1, one domain on all four lanes) and the order check of the reference model in every run; seen to fail on the RTL before the change
+   * - F-4b
+     - Medium
+     - The F-4 key compare ran from the port and domain fields of ``fab_in`` through about six gate levels into the age matrix. Flat top-level timing at SS missed setup by 31.7 ps on these fields to ``u_tx_xbar.older_q``, because the ``fab_in`` input budget leaves 0.55 ns and the top adds hold buffers on those nets.
+     - When beat 0 moves, the transmit crossbar now registers only the key, the lanes then waiting or arriving on a lower lane, and a per-port-and-domain mask of the keys that other lanes hold waiting. The age matrix is formed from these registers one cycle later. In that cycle the mask removes only the waiting keys from the lane's request, and a same-cycle arrival on a lower lane holds the lane, so a lane that streams to one port keeps full rate. A ``fab_in`` field now passes at most four two-input gate levels before a register, as many as the existing one-hot decode into the lane buffer.
+     - ``lane_order``, ``workload``
+   * - F-5
+     - Medium
+     - Four cases of the review table were listed as not run: the two-preset restart of C-2, a partner reset while a popped slot waits for ``fab_out`` (C-4), a discard of 16 slots by a preset (C-7) and a grant in the reload cycle (C-5).
+     - Testbench only. The partner model can stamp its packets when it queues them and drop a packet of an unexpected cycle with its credit returned, as a device's staging and sequence check do, so the restart runs on both sides that the testbench models.
+     - ``restart``: C-2 with ``SPD`` slots held and packets waiting for credits on both sides (the partners' with old stamps, dropped here by the sequence check with ``SEQ_ERR``; the lanes' taken under the far cycle and discarded by the second preset), then ``CYCLE[d]`` and traffic from the start cycle; C-4 with the popped slot delivered after the retrain and no credit returned to the new link; C-5 with the partner retraining at eight offsets from the grant of the last credit, at most one packet lost and exactly a window on the new link. ``credit``: C-7, the discard of 16 returned as counts 15 and then 1. A grant in the exact reload cycle is aimed at by the offset sweep but not confirmed from the pins.
+   * - F-6
+     - Medium
+     - Surviving mutants whose behaviour inputs can reach: ``ctu_credit`` entry 3 matched on entry 2's domain, bit 11 of ``COUNT[3][4]``, the reset value of ``zero_age`` in ``ctu_phy_rx``, and the second entry of ``ctu_skid`` at port 1.
+     - Bounds specified (link-up time, section 4.1; ``fab_out`` valid from 5 edges after ``dom_en``, section 5.3) and checked. ``+sram_upset_all`` in the macro model upsets one bit of every write of every macro, off by default.
+     - ``COUNT[3][4]`` bit 11: ``ecc_count`` (2,080 uncorrectable entries at port 3). ``ctu_skid``: the ``fab_out`` valid rule in every run, seen to fail in ``fabout_stall`` with the mutant applied to port 1 by hand. Link-up time: ``link_up`` times 42 link-ups against 31 cycles (``link_up_cycles`` 31), and after eight core resets at eight phases, with the partners holding ``ack = 1``, checks the first idle against ``max(A + 20, K + 3) + 1`` of section 4.1. ``zero_age`` and ``ctu_credit`` entry 3: no run shows them (see below).
+   * - F-7
+     - Medium
+     - Cells grew from synthesis to routing by 26%, 42% and 85% (port, scheduler, top) with no account of the growth.
+     - The routed cells of every level are counted by class (run record "Cell growth after synthesis"). Logic changes by under 1%; the growth is hold and setup repair buffers, port buffers and, at the top, buffers on die pins. Two causes are fixed at their cause: scan chains are stitched per clock gate within each band, because shift steps between flops of different gates saw the skew between their branches and were padded by hold repair; and an output pin whose net comes straight from a partition pin gets no top buffer. The input pins keep theirs, because without them the scheduler's fabric inputs missed hold at the fast corner by 9 ps at the top. The hold padding of the input ports of the scheduler follows from the locked minimum input delay of zero and stays.
+     - ``make cell-classes`` on each routed level; run records "Cell growth after synthesis" and "Rebuild after the review of the first full pass"
+   * - F-8
+     - Low
+     - The count of about 112,000 placed cells was treated as a target, while the specification gives it as an estimate.
+     - The plan states the planned size of each level, derived from its synthesized count and measured growth, and the README shows the estimate beside the measured count. The check of the targets reports the count against the planned size. The locked ``cells`` ceilings stand.
+     - ``make check-targets``
+   * - F-9
+     - Low
+     - The layout pictures showed only top-level wiring or hatched fills.
+     - One script draws every level from its routed layout with the partition outlines and names, the macros, the hub region, the spare clusters, the pin edges and the supply straps in solid muted colours.
+     - ``runs/ctu-layout.png``, ``runs/ctu_port-layout.png``, ``runs/ctu_sched-layout.png``
+   * - F-10
+     - Low
+     - Most rows of the run table named no commit.
+     - Every row from the rebuild on names the commit of its RTL and flow, and each figure of the README names its run.
+     - ``runs/README.rst``
+   * - F-11
+     - Medium
+     - The plan derived the bump currents and the drop budget from 120 mW while the workload gives 183 mW at the top.
+     - The top-level floorplan document derives them again from the measured power of the top's sign-off run.
+     - "Incheon-CTU top-level floorplan", section 5.2
+   * - F-12
+     - Medium
+     - The top's static drop of 1.11% rests on the partitions' supply straps written to their abstracts in 5.4 um pieces, against 4.2% with whole straps.
+     - The top-level floorplan document gives the physical argument: each partition strap is fed at every crossing of the top's straps, every 5.4 um, while a whole-strap pin puts the partition's current through the vias at one point. A cross-check with one port analysed flat inside the top was not run, because the sign-off drop check reads a hardened partition only by its abstract; the README keeps the caveat.
+     - run record "Static drop with one port flat" (not run, with the reason)
+   * - E-1
+     - High
+     - A partner that went back to Down while this port was in Up before data sent only ``ack = 0`` training, which was ignored there, so both sides waited for ever. A port in Ack that missed the partner's ``ack = 1`` pair stayed in Ack while the partner stayed in Up, and ``STATUS`` showed that partner as up.
+     - An accepted pair with ``ack = 0`` in Up before data is a partner reset (discard, credit reload, link-down event, ``LINK_DOWN``, Ack). ``STATUS[3:0]`` now shows Up with data received, and software retrains a port whose bit stays low past the link-up bound, the partner's link-up and a round trip. Its ``ack = 0`` training moves a partner in Up before data to Ack, and a partner in Ack keeps sending ``ack = 1``, so both sides train afresh. Specified in sections 4.1, 6, 7.1 and 8.
+     - ``link_up`` (checks of a retrain of the partner in Ack and of ``STATUS`` before data, to be added)
+   * - E-2
+     - Medium
+     - A port that lost lock in Up before data went to Error and then counted the partner's ordinary Ack training as a link-down event. It could then wait in Ack while the partner waited in Up.
+     - Accepted training in Error before data still moves the port to Ack, but counts no link-down event and raises no interrupt. A hang that remains is seen as low ``STATUS`` bits on both sides and recovered by the retrain of E-1. Specified in section 4.2.
+     - ``link_up`` (lock glitch in Up before data, to be added)
+   * - E-3
+     - Medium
+     - Any flit in Up that was not training counted as data, a corrupted training flit included, so a port could start sending packets and credit flits to a partner still in Ack.
+     - Data is now only a correct idle flit (all 128 bits zero) received in Up, and a link fault raised in the same cycle wins. The flag comes from the receive framing decode (``rx_idle``). Specified in section 4.1.
+     - ``link_up`` (corrupted partner training while the port is Up before data, to be added)
+   * - E-4
+     - Medium
+     - With ``SPD = 16`` a waiting return could come to cover 16 slots (a preset discard of 15 and the popped slot freed before the return left), which reads as no change modulo 16, so 16 credits were lost unseen.
+     - A return never covers more than 15 unreturned slots of its domain. The credit unit keeps the number of slots that each waiting return covers, cuts a release to fit, and adds the rest once the return has left. A dropped packet's credit waits in the same way. Section 3.3 also says that returns wait until data is received.
+     - ``partner_reset`` or a new ``credit_wrap`` run (to be added)
+   * - E-5
+     - Medium
+     - The window after a credit return above ``SPD`` was not defined: where it starts, whether one flit or an accepted pair of training counts, and what happens to the flits in it.
+     - None in the RTL. Section 4.2 now counts from the flit that carries the return (flit 3 for a return in a header). The port enters Error four cycles later, so a packet whose flit 3 is among the next three flits is written and no credit return in them is applied. The first flit of training in the next two flits is taken as training after data, and a single flit suffices. A compliant partner never sends such a return. Section 4.1 says that flits 1 to 3 of a packet are never taken as training.
+     - ``link_error`` covers the return above ``SPD``. The window is not run.
+   * - E-6
+     - Medium
+     - A packet for port 1 is granted and its beats 0 and 1 are in the port when the partner's training after data moves the port to Ack. Nothing said whether beats 2 and 3 are still taken, how long the port stays bound, whether the stamp is used up or whether the packet counts as sent.
+     - None in the RTL. Section 5.2 now states what the design does: while the port has received no data in Up it keeps ``tx_beat_ready`` high and drops the beats, so the rest of the packet is taken at the fabric's pace, the port stays bound until beat 3 moves and the lane then goes on. The stamp taken at the grant is used up until the next preset, and ``COUNT[P][1]`` counts only packets whose last flit was sent. If beat 3 is held back until the port has received data in Up again (at least the 16-cycle Ack hold), the packet is sent after all with its old stamp and without a credit of the new link, against section 4.1. That case is reported as an RTL issue and left open.
+     - ``restart`` (packets granted around a reload, beats at full pace); the late beat 3 across a link-up is not run, because no run holds a granted packet's beats for 16 cycles or more
+   * - E-7
+     - Medium
+     - The plan said the RTL was frozen and that every later change was an ECO on the routed databases with a 30-gate spare cluster, while F-1 to F-6 add a link-state flag, a credit check, an age matrix over four lanes, a drop path and four counters.
+     - Section 11 of the plan now says that the RTL was reopened for F-1 to F-6 and the cases E-1 to E-12, that every level is rebuilt and goes through sign-off again, and that the MBIST scramble is the one ECO, on the rebuilt databases. Section 9 keeps the spares for that ECO alone. The sizing of plan section 4.1 and the outline are marked as figures of the first freeze, to be derived again from the rebuild.
+     - not run: a planning change, checked by the rebuild and its sign-off
+   * - E-8
+     - Low
+     - Two to four lanes drop packets for one port in one cycle, and it was open whether each counts in ``COUNT[P][7]``, whether the count is made at beat 0 or beat 3, and what happens to beats 1 to 3 with other fields or to a beat 0 whose index is not 0. A packet with a corrupted domain takes no stamp, so the later cycles of its intended domain reach the partner one cycle early without a sequence error.
+     - None in the RTL. Section 5.2 now states that each dropped packet counts once, when its beat 0 reaches the head of the idle lane, and that errors of several lanes for one port are counted one a cycle, lowest lane first, with none lost (the per-lane queue empties within 4 cycles, and a lane drops at most one packet in 4). Only the domain and port of beat 0 are read, and all other fields and indices of a dropped packet are ignored. Indices of a granted packet are not checked either: the port places beats by index, so wrong indices corrupt, split or merge packets with no error reported. Section 7.3 tells software to restart every domain sent on port ``P`` after ``FAB_ERR``.
+     - ``fab_error`` (bad packets on three lanes between good ones); the run does not aim at several lanes dropping for one port in the same cycle (that case rests on the argument above and is not run), and no run sends wrong beat indices
+   * - E-9
+     - Low
+     - Section 5.2 said that a lane whose packet cannot be granted holds back no other lane, but under the order rule of F-4 it holds back a younger packet for the same port and domain on another lane.
+     - The sentence now reads that such a lane holds back no other lane, except younger packets for the same port and domain under the order rule.
+     - ``lane_order``
+   * - E-10
+     - Low
+     - The link-up bound had a ``K + 3`` term that could never be the larger one, and it did not say that the link is usable only after data.
+     - None in the RTL. ``t0`` keeps ``ack = 1`` on every lane, so the ``K`` term is dropped and the port is Up at ``A + 20``. Section 4.1 notes that credit is shown only after data, up to one more round trip through the partner.
+     - ``link_up`` (bound of 31 cycles to the first idle flit)
+   * - E-11
+     - Low
+     - Domain d is inactive and its last release is popped but not read, because ``fab_out_ready`` is low. It was open whether ``PRESET`` discards that slot (its beats would never appear and the delivery wait would never end), whether its credit is returned, and whether the preset clears the wait.
+     - None in the RTL. Sections 5.3 and 7.3 now state that a preset discards only slots not yet popped. A popped slot is read and delivered once ready allows, ahead of later releases and with its old cycle number, and its credit is returned after its last read. The preset ends the delivery wait. If the domain is released again before the old beat 3 moves, that beat ends the wait of the new release at its port, so software sets the domain active only after ``fab_out`` has taken the old beats. The early end of the wait is reported as an RTL issue.
+     - not run: ``fabout_stall`` and ``restart`` hold a popped slot at a stalled lane only across a link-down, and no run presets the domain while the slot waits
+   * - E-12
+     - Low
+     - ``RETRAIN`` with training after data or with the move to Up, a flit checked at the edge of entering Up, and a return above ``SPD`` with a grant of the last credit in the same cycle were not specified.
+     - None in the RTL. Section 6.1 now says that ``RETRAIN`` wins and the port enters Down without a link-down event, that a flit checked in the cycle of the move to Up is not data, and that the return is checked against the counter before the grant. Section 5.4 assumes that data has been received.
+     - Not run: the same-cycle cases need exact cycle placement of an APB write against link events, which the testbench does not steer.
 
 2. Open points
 ==============
 
 The cases below are known and not closed by the design.
 
-- Cycles of one domain for one port that the fabric sends on two lanes can
-  be stamped out of order (C-1). The fabric must keep them on one lane.
-- The two-preset restart of C-2 is specified but not run in the testbench.
-- The protocol model of the messages found that after a flush the receiver's
-  expected cycle and the sender's counter both move past the discarded
-  packets, so if traffic resumed before software stopped the domain the
-  lost cycles would be skipped without a sequence error. The restart
-  procedure stops the domains first, but the design does not set
+- A granted packet whose beat 3 the fabric holds back until its port has
+  received data in Up again, after a link-down, is sent with its old stamp
+  and without a credit of the new link (E-6). The fabric must send the
+  beats of a packet on consecutive cycles (section 5.2), and the design
+  does not guard against a fabric that does not.
+- A domain that is preset and set active again while an old popped slot of
+  it still waits on a stalled ``fab_out`` lane has the delivery wait of its
+  new release ended by the old slot's beat 3 (E-11). Software sets the
+  domain active only after ``fab_out`` has taken the old beats (section
+  7.3).
+- Beat indices of a granted packet are not checked (E-8). Wrong indices
+  from the fabric corrupt, split or merge packets with no error reported.
+- The protocol model of the messages found that after a flush the
+  receiver's expected cycle and the sender's counter both move past the
+  discarded packets, so if traffic resumed before software stopped the
+  domain the lost cycles would be skipped without a sequence error. The
+  restart procedure stops the domains first, but the design does not set
   ``SEQ_ERR`` at a flush.
-- A packet or credit flit that reaches a port in Ack is dropped. If the
-  partner goes Up first and sends at once, the credit it carried is lost
-  until the next link up. The model could not search this case, which needs
-  a link round trip under 16 cycles.
 - The second preset of a restart must wait until no packet of the domain is
   staged or on a link, which software can only judge by time.
-- A credit return that would take a counter above the slot count is not
-  treated as an error.
-- A ``fab_in`` packet for a domain at or above ``NUM_DOMAINS`` is never
-  granted and stalls its lane until a core reset. The specification forbids
-  it, and no test sends one.
+- A port whose core reset ends while the partner's last training flits are
+  still arriving can move to Ack while the partner is still Up, so a
+  compliant partner can send a packet that reaches a port in Ack or in Down.
+  It is dropped without loss of credit, because the partner reloads its
+  credit state when the port's training reaches it (model ``credit``).
 - The release does not compare cycle numbers across ports. Software must
   preset a domain after changing its ``EXPECT`` bits.
-- The ECC correction and the uncorrectable flag cannot be reached from the
-  pins, so the top-level testbench does not check them.
+- At the pins the testbench checks single-bit correction and two-bit
+  detection of the queue's SEC-DED code in the signal field, the counters
+  ``COUNT[P][3]`` and ``COUNT[P][4]`` and ``UNCORR`` (runs ``registers`` and
+  ``ecc_count``). Errors of three or more bits in one entry, upsets in the
+  check bits or the tag, and correction at every bit position are not
+  checked there.
+- The protocol models prove no progress after a fault: the liveness run
+  ``credit_live`` fits its time only without faults.

@@ -9,88 +9,346 @@ Incheon-CTU integration notes
 1. Design
 =========
 
-Incheon-CTU is delivered as one hardened block, ``ctu``, a strip of about
-5:1 that stands between the PHY row to the south and the fabric to the
-north. Its behaviour at the pins is given in the Incheon-CTU interface
-specification, and its structure in the Incheon-CTU implementation plan.
-This document gives what the chip needs to place, connect, time and power
-the block.
+Incheon-CTU is delivered as one hardened block, ``ctu``, a strip of
+545.616 x 110.700 um that stands between the PHY row to the south and the
+fabric to the north. It holds four copies of the port partition
+``ctu_port`` (``u_port0`` to ``u_port3``, west to east), the scheduler
+partition ``ctu_sched`` at the north edge of the middle column and the hub
+logic beneath it. ``u_port2`` and ``u_port3`` are mirrored about the
+vertical axis. The behaviour at the pins is given in the Incheon-CTU
+interface specification, and the structure in the Incheon-CTU
+implementation plan. The picture in ``runs/ctu-layout.png`` shows the
+outlines, macros, supply straps, feed points and pin groups of the routed
+top.
 
-2. Views
-========
+2. Pins
+=======
 
-``make views`` writes the hand-off views of every level into
-``build/handoff/LEVEL/``. They are built from the committed sources and are
-never committed themselves. The views of each level are listed in the table
-below.
+2.1 Edges
+---------
 
-=====================  =====================================================
-View                   Contents
-=====================  =====================================================
-``LEVEL.gds``          layout, partitions merged into the top
-``LEVEL.lef``          abstract: outline, pins, blockages
-``LEVEL_SS.lib``       timing view at SS, 0.63 V, 100 C
-``LEVEL_TT.lib``       timing view at TT
-``LEVEL_FF.lib``       timing view at FF, for hold
-``LEVEL.v``            final netlist
-``CORNER.spef``        extracted parasitics, one file a corner
-``LEVEL.sdc``          constraints, both modes
-=====================  =====================================================
+Every signal pin stands on one edge of the strip, as the table below
+gives. Positions are in um from the block's origin at its lower left corner.
 
-Each timing view is written in a session with one corner loaded, from
-constraints without a driving cell on the clock pin, so the fast view holds
-the fast clock-to-output delays.
+========  =====  ====================================  ==========  ====================
+Edge      Pins   Signals                               Layers      Span (um)
+========  =====  ====================================  ==========  ====================
+South     1,040  ``phyN_rx_data``, ``phyN_tx_data``,   M5          15.2 to 530.4
+                 ``phyN_rx_lock``
+North     1,044  ``fab_*``, ``dom_en``                 M5, M7      229.88 to 315.66
+West      141    APB, ``irq``, clocks, resets, test    M4, M6      2.4 to 96.2
+East      0
+========  =====  ====================================  ==========  ====================
 
-3. Placement
-============
+The block routes signals on M1 to M7 and keeps M8 and M9 for its supply
+mesh. No chip-level wire may cross it below M8.
 
-The PHY interfaces leave the south edge beneath each port in lane order, on
-M5. Ports 2 and 3 are mirrored inside the block, so their lanes run in
-mirrored order and the PHY row beneath them must be mirrored in the same
-way. The fabric lanes and ``dom_en`` stand on the middle third of the north
-edge, lanes in order, on M5 and M7. APB, ``irq``, clocks, resets and test
-pins stand on the west edge. The block routes signals up to M7 and keeps M8
-and M9 for its supply mesh. No chip-level wire may cross it below M8.
+2.2 South edge
+--------------
 
-4. Clocks and timing
-====================
+The PHY pins of port N stand beneath ``u_portN``, each on the M5 track
+under the port pin that it feeds, so they come in clusters rather than at an
+even pitch. The PHY row beneath ``u_port2`` and ``u_port3`` must be mirrored
+like the ports, because their lanes run in mirrored order. The spans of
+each bus are given in the table below.
 
-``core_clk`` runs at 1.0 GHz and is also the PHY parallel clock. It must
-reach the PHY and the fabric with the phase that the port budgets assume:
-inputs are sampled and outputs launched at the mean clock arrival of the
-block's registers. ``apb_pclk`` runs at 100 MHz and is asynchronous to
-``core_clk``. The port budgets that the chip must meet are given in section 9
-of the interface specification. In scan shift both clock pins carry
-100 MHz, ``scan_en`` and ``test_mode`` are high, and the 23 chains run
-between ``scan_in`` and ``scan_out`` (chain 20 on ``apb_pclk``).
+=========  ==================  ==================  ==================
+Port       ``rx_data`` (um)    ``tx_data`` (um)    ``rx_lock`` (um)
+=========  ==================  ==================  ==================
+0          15.18 to 88.91      27.95 to 102.83     31.98 to 98.70
+1          127.07 to 200.80    139.84 to 214.72    143.87 to 210.59
+2          344.75 to 418.48    330.83 to 405.71    334.96 to 401.68
+3          456.64 to 530.36    442.72 to 517.60    446.84 to 513.56
+=========  ==================  ==================  ==================
 
-``dom_en`` pulses cross the fabric to its clock gates within 550 ps of the
-edge. The fabric must gate each user domain's clock with the pulse of that
-domain, and must present the signals of a released cycle after it has taken
-every beat of that cycle from ``fab_out``.
+2.3 North edge
+--------------
 
-5. Power
-========
+The fabric pins stand over the scheduler, inside the middle third of the
+edge (181.87 to 363.74 um), in the order lane 0, lane 1, ``dom_en``,
+lane 2, lane 3 from west to east. ``fab_in`` is on M5 and ``fab_out`` on
+M7. The valid and ready bits of each lane stand at the west end of that
+lane's span. The spans of the data
+lanes are given in the table below.
 
-The block has one supply pair, VDD and VSS at 0.7 V typical. Its M9 mesh is
-fed at the bump sites that the floorplan step writes to
-``signoff/ctu_power.toml``: each rail's bumps stand on a 40 um grid,
-offset by half a pitch from the other rail's, with a row of each rail over
-the queue macros along the south edge. The static drop inside the block is
-held to 2.5% at the top level plus 0.5% inside each partition. The drop in
-the chip's own supply network above the bumps is not part of this budget.
+====  ======================  ======================
+Lane  ``fab_in_data`` (um)    ``fab_out_data`` (um)
+====  ======================  ======================
+0     230.22 to 251.15        230.16 to 250.51
+1     251.63 to 272.51        251.66 to 272.08
+2     273.37 to 294.25        273.42 to 294.54
+3     294.73 to 315.66        294.93 to 315.34
+====  ======================  ======================
 
-6. Reset and bring-up
-=====================
+``dom_en[3:0]`` stands between lanes 1 and 2, at 272.21 to 273.04 um, on M5
+and M7.
 
-``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released
-synchronously inside the block. After a core reset every link retrains on
-its own, and software must preset the cycle counters and set the active
-domains before traffic is released (section 7 of the interface
-specification). A core reset is a link-down event for every partner.
+2.4 West edge
+-------------
 
-7. Status
+The west edge carries the APB port, ``irq``, both clocks and resets,
+``test_mode``, ``scan_en`` and the 23 scan chain ports on M4 and M6, off the
+M6 supply straps. The clock and reset pins are placed as follows.
+
+===============  =============  =====
+Pin              y (um)         Layer
+===============  =============  =====
+``core_clk``     22.42          M6
+``apb_pclk``     24.08          M6
+``apb_presetn``  34.32          M6
+``core_rst_n``   34.83          M6
+``test_mode``    57.36          M6
+``scan_en``      71.95          M6
+===============  =============  =====
+
+3. Clocks
 =========
 
-The figures of the latest runs and what is not yet signed off are listed in
-the project's README and in ``signoff/pending``.
+The block has two clocks, with the periods that sign-off times in each
+mode given in the table below.
+
+=============  ===========  ===========  ==================================
+Clock          ``func``     ``shift``    Use
+=============  ===========  ===========  ==================================
+``core_clk``   1.0 ns       10 ns        core logic, PHY parallel clock
+``apb_pclk``   10 ns        10 ns        APB slave, scan chain 20
+=============  ===========  ===========  ==================================
+
+The two clocks are asynchronous. Every crossing between them goes through
+the hub's synchronizers. Sign-off uses 30 ps of setup and 8 ps of hold
+uncertainty and 5% OCV. ``core_clk`` enters on the west edge and is
+buffered inside the block to all five partitions and the hub, with an
+insertion delay of about 0.6 ns at SS and 0.3 ns at FF (section 5).
+
+4. Resets
+=========
+
+``core_rst_n`` and ``apb_presetn`` are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer on its own
+clock, and the registers behind it use synchronous resets. The clock must
+therefore run while a reset is asserted. The sequence at power-up is as
+follows.
+
+1. Start ``core_clk`` and ``apb_pclk`` with ``test_mode`` and ``scan_en``
+   low.
+2. Assert both resets and hold each for at least four rising edges of its
+   own clock, which reaches every register through the synchronizer and two
+   register stages.
+3. Release the resets in any order.
+4. Wait until ``STATUS`` shows the links up and bring the domains up as the
+   interface specification, section 7.1, describes.
+
+A reset of either domain alone is allowed at any time, with the outcome
+that the interface specification, section 8, gives. A core reset is a
+link-down event for every link partner. APB accesses complete with
+``apb_pslverr`` from the start of a core reset until two ``apb_pclk`` cycles
+after it ends.
+
+5. Timing at the pins
+=====================
+
+Inputs are sampled and outputs launched at the rising edge of their clock.
+Every budget counts from the mean arrival of that clock at the block's
+registers, not from the clock pin, so the PHY and the fabric must take
+their clocks with the block's insertion delay. The hand-off SDC of each mode
+names the register whose arrival stands for that mean (section 9). The
+budgets for the logic outside the block, and the driver and load with which
+sign-off times each interface, are given in the table below.
+
+=========================  ============  ============  =================  =======
+Interface                  Input (max)   Output (max)  Driver             Load
+=========================  ============  ============  =================  =======
+PHY (``phyN_*``)           350 ps        350 ps        ``BUFx4``          4 fF
+Fabric (``fab_*``)         450 ps        450 ps        ``BUFx4``          10 fF
+``dom_en``                 --            550 ps        --                 10 fF
+APB and ``irq``            5 ns          5 ns          ``BUFx4``          4 fF
+Scan                       40%           40%           ``BUFx4``          4 fF
+=========================  ============  ============  =================  =======
+
+The minimum delays are zero. The ``dom_en`` budget covers the crossing of
+the fabric to its clock gates. In the ``shift`` mode the functional pins
+keep their functional budgets.
+
+6. Power
+========
+
+6.1 Supplies and feed points
+----------------------------
+
+The block has one supply pair, VDD and VSS at 0.7 V typical. It has no
+supply pins on its edges. Its M9 straps, 4 um wide in columns every 20 um,
+are fed at bump sites whose rails alternate from column to column. The feed
+points are given in the table below. There are 13 columns of each rail and
+26 bumps of each.
+
+====  ===================================  ==============
+Rail  Column x (um)                        Rows y (um)
+====  ===================================  ==============
+VDD   42.808 + 40k, k = 0 to 12            20, 60
+VSS   22.808 + 40k, k = 0 to 12            40, 80
+====  ===================================  ==============
+
+The lowest row of each rail lies over the macro band along the south edge
+(y = 12.5 to 46.1 um). The package pads are not drawn in the layout, because
+an M9 shape wider than the strap breaks the maximum width rule (M9.W.5). The
+chip must put its bumps on these points.
+
+6.2 Drop budget
+---------------
+
+The static drop limit is 3% of the supply for each rail, counted from the
+bumps to the cells. It is shared out inside the block as 0.5% in each
+partition and 2.5% at the top, because the drops of the levels add. The
+chip's own network up to the bumps lies outside this budget. The shares and
+the figures of the signed-off layouts are given in the table below.
+
+=============  =======  ==========================================
+Level          Share    Measured
+=============  =======  ==========================================
+Partition      0.5%     0.47%, worst rail of the port and scheduler
+Top            2.5%     1.11% (VDD), 0.97% (VSS)
+Block, summed  3.0%     1.58%
+=============  =======  ==========================================
+
+The block leaves 1.42% of its 3% unused on the worse rail.
+
+The workload run draws 183.3 mW in all, or about 262 mA from each rail and
+10 mA from each bump on average. These figures rest on 3 mW for each SRAM
+macro and on the macro's typical-only view, so they are estimates.
+
+7. Test
+=======
+
+Scan is full and mux-D, with 23 chains between ``scan_in[22:0]`` and
+``scan_out[22:0]``. In the ``shift`` mode ``test_mode`` and ``scan_en`` are
+high and both clocks run at 100 MHz. ``test_mode`` makes both reset
+synchronizers pass the raw reset pin, so scan controls the resets, and
+``scan_en`` opens every clock gate. Both must be low in functional
+operation. The chains are given in the table below.
+
+=======  ==============  ============  ==================  =======
+Chains   Partition       Clock         Flops a chain       Stages
+=======  ==============  ============  ==================  =======
+0-3      ``u_port0``     ``core_clk``  1,433               none
+4-7      ``u_port1``     ``core_clk``  1,435               2
+8-11     ``u_port2``     ``core_clk``  1,435               2
+12-15    ``u_port3``     ``core_clk``  1,435               2
+16-19    ``u_sched``     ``core_clk``  982 or 983          2
+20       hub             ``apb_pclk``  87                  none
+21-22    hub             ``core_clk``  559 or 560          none
+=======  ==============  ============  ==================  =======
+
+The stages are the plain pipeline flops that the top adds at each end of a
+chain whose partition lies more than 200 um from the west edge. They are
+counted in the chain's length. Every stage of a chain inverts, because the
+scan flops drive only their inverted output, so a pattern arrives at
+``scan_out`` inverted once for each stage. The order of every chain is
+written to ``scan_chains.txt`` in the top's build folder. No chain mixes
+clocks or ends on a synchronizer's first stage.
+
+8. Memory test
+==============
+
+Each port holds four ``fakeregfile_128x64`` macros of 128 words by 64 bits,
+two banks of two side by side, 16 in the block. Software reaches the memory
+test through the ``MBIST`` register only. A write of 1 to ``MBIST[0]`` starts
+March C- in every port at once, with a solid background and then a
+checkerboard. ``MBIST[8]`` rises when every port is done, and
+``MBIST[15:12]`` show the ports that saw a miscompare. The test takes about
+2,600 cycles of ``core_clk`` and destroys the queue's contents, so it must
+run with every domain inactive and the fabric idle, and every port must be
+retrained after it (interface specification, section 7.2).
+
+The macros swap each even and odd word pair in the upper half of the array:
+word 2k is stored in physical row 2k+1 and word 2k+1 in row 2k, for words 64
+to 127. A checkerboard written by address therefore has physical rows 63
+and 64 equal. The late ECO adds a scramble to each bank's data generator,
+which forms the background from the address with bit 0 inverted wherever
+bit 6 is set, so that every macro holds a physical checkerboard. The ECO keeps the port's
+outline and pins, and the registers and the procedure above stay as they
+are. The frozen version has no scramble.
+
+9. Hand-off views
+=================
+
+``make views`` packs the views of every level and version into
+``build/handoff/LEVEL-VERSION/``, and ``make handoff-frozen`` or
+``make handoff-eco`` packs one version alone. The views are copied or
+written from a level's routed database and from the results of its
+sign-off run, and are never committed. The versions are given in the table
+below.
+
+=======  ================================  =====================================
+Version  Sign-off configuration            Database
+=======  ================================  =====================================
+frozen   ``ctu_port``, ``ctu_sched``,      the build of the RTL freeze
+         ``ctu``
+eco      ``ctu_port_eco``, ``ctu_eco``     the port after the MBIST scramble ECO,
+                                           and the top that merges it
+=======  ================================  =====================================
+
+The scheduler has a frozen version only, because the ECO does not change
+it. The ECO keeps the top's netlist, placement and wiring, so the top's
+abstract and timing views of both versions are written from the one top
+database, each with its own port views. make refuses the ECO top's views if
+its DEF differs from the frozen top's. Each folder holds the files in the
+table below.
+
+=========================  ===========================================================
+File                       Contents
+=========================  ===========================================================
+``LEVEL.gds``              layout, with the partitions merged at the top
+``LEVEL.lef``              abstract: outline, pins, every used layer blocked
+``LEVEL_SS.lib``           timing view at SS, 0.63 V, 100 C
+``LEVEL_TT.lib``           timing view at TT
+``LEVEL_FF.lib``           timing view at FF, for hold
+``LEVEL.v``                routed netlist, as sign-off wrote it
+``LEVEL_SS.spef``          extracted parasitics of the corner, as sign-off wrote them
+``LEVEL_TT.spef``
+``LEVEL_FF.spef``
+``LEVEL_func.sdc``         constraints of the functional mode, MBIST included
+``LEVEL_shift.sdc``        constraints of the scan shift mode
+``manifest.txt``           commit, sources, sign-off verdict, SHA-256 of every file
+=========================  ===========================================================
+
+Each timing view is written with one corner loaded, from constraints
+without a driving cell on the inputs, so the fast view holds the fast
+clock-to-output delays. The SDC of each mode is written out with every
+budget resolved, and names the register whose clock arrival stands for the
+mean, so it needs no script of the project. The manifest gives the verdict
+of the level's sign-off report and whether that report judged the GDS in
+the folder. Without a report it says so.
+
+10. Known limits and open points
+================================
+
+The block and its views have the limits below.
+
+- The design is not signed off as a whole. Every level passes sign-off, but
+  the placed cell count over all levels (134,977) is 20% over the planned
+  112,000, which stands in ``signoff/pending``.
+- The eco version exists only once the ECO is built and signed off, and its
+  views were not yet packed from a real ECO build.
+- The SRAM macro has a typical-only view. Its timing carries a 10% derate,
+  and the power and drop figures that rest on it are estimates.
+- The platform has one set of extraction rules, so the three SPEF files of a
+  level are identical. The corners differ in their cell views only.
+- The top's timing views leave out path exceptions given with ``-to`` or
+  ``-through``, which makes them tighter than the block. Flat timing with the
+  netlists and SPEF of both levels is exact.
+- The fabric must keep the cycles of one domain for one port on one fabric
+  lane, or they can be stamped out of order.
+- A ``fab_in`` packet for a domain at or above ``NUM_DOMAINS`` (4 in this
+  build) is never granted and stalls its lane until a core reset.
+- A port that carries a single active domain moves 56 to 64 Gb/s. Full rate
+  needs two or more domains on each port.
+- Software must preset a domain after changing its ``EXPECT`` bits, because
+  the release does not compare cycle numbers across ports. The second preset
+  of a restart must wait until no packet of the domain is staged or on a
+  link, which software can judge only by time.
+- A flush does not set ``SEQ_ERR``, so the restart procedure must stop the
+  domains before it.
+- The ECC correction and the uncorrectable flag cannot be reached from the
+  pins and are not checked at the top.
+
+The open points of the design are listed in the design review, section 2.

@@ -125,25 +125,76 @@ pins, is fed every 5.4 um.
 
 The limit of 3% of the 0.7 V supply for each rail is shared out as 0.5% inside
 each partition and 2.5% (17.5 mV) at the top, because the drops of the levels
-add. The estimate of about 120 mW draws 171 mA from each rail. Each of the 26
-VDD and 26 VSS bumps therefore feeds about 6.6 mA, and three times the
-average in the macro bands along the south edge.
+add. The currents below come from the sign-off power run of the top on the
+layouts of commit d42eb53 (``runs/signoff-ctu.txt``), with the workload's
+activity, and replace the 120 mW of the first estimate. The table below
+gives them by level.
 
-The top's drop analysis takes a partition's current at its supply pin
-shapes, each at the shape's centre. With each M5 strap written as one pin
-shape of the full height, a port's 61 mA entered the top's grid at mid-height
-only, through the one or two vias nearest the middle of each strap, and the
-analysis read 4.2% on VDD and 4.1% on VSS. The abstract LEF therefore
-writes each supply strap as abutting pieces, cut at every multiple of
-5.4 um from the partition's origin, so that the current enters along the
-strap as it does in the layout. The pieces cover the same metal. An M6
-strap across a cut would get no via, so the cuts must lie between the top's
-M6 straps. In the present strip they fall 0.65 um (ports) and 1.94 um
+==========================  ==========  ===========  ==========
+Consumer                    Power (mW)  Current (mA) Share
+==========================  ==========  ===========  ==========
+One port                    43.1        61.5         23.5%
+Four ports                  172.3       246.2        94.0%
+Scheduler                   6.2         8.9          3.4%
+Top cells (hub, buffers)    4.7         6.7          2.6%
+Whole top                   183.3       261.9        100%
+==========================  ==========  ===========  ==========
+
+Each rail carries 261.9 mA, so each of its 26 bumps feeds 10.1 mA on
+average. The ports draw most of their current in the macro band along the
+south edge, which the lowest bump row of each rail (13 bumps) covers.
+
+The drops measured at this power are given in the table below against
+their shares. A static drop scales with the current, so the margin of each
+share is also given as the power that would use it up.
+
+================  ==========  ==========  ==========  =====================
+Level             VDD         VSS         Share       Power at the share
+================  ==========  ==========  ==========  =====================
+Port              0.47%       --          0.50%       45.7 mW a port
+Scheduler         0.47%       --          0.50%       6.7 mW
+Top               1.11%       0.97%       2.50%       about 410 mW in all
+Port and top      1.58%       --          3.00%       --
+================  ==========  ==========  ==========  =====================
+
+The partitions' shares are the tight ones. The top's grid has room for
+more than twice the measured current.
+
+The top's drop analysis feeds each partition at its supply pin shapes. It
+puts a share of the partition's current, from the partition's own power
+run, on one node at the centre of each shape, and the shape itself is an
+ideal node of the abstract with no resistance along it. In the layout a
+port's M5 strap is one continuous wire, crossed every 5.4 um by an M6 strap
+of the top with a via stack at the crossing (360 for each rail in each
+port). The port's cells draw their current from the M1 and M2 rails, which
+reach the M5 strap through the M3 and M4 straps at every crossing along its
+whole length, so the current enters the top's grid at the via nearest to
+where it is drawn and flows along the M5 strap for at most half a period.
+With each strap written as one shape of the full height, the analysis put
+each strap's 3 mA into the top's grid at mid-height, through the one or two
+vias nearest the middle, and read 4.2% on VDD and 4.1% on VSS. That
+current path does not exist in the metal.
+
+The abstract LEF therefore writes each supply strap as abutting pieces, cut
+at every multiple of 5.4 um from the partition's origin, so that each piece
+holds one M6 crossing and the current enters the top's grid at every via,
+as it does in the layout. The pieces cover the same metal. An M6 strap
+across a cut would get no via, so the cuts must lie between the top's M6
+straps. In the present strip they fall 0.65 um (ports) and 1.94 um
 (scheduler) into each 5.4 um period of the M6 grid, whose VDD and VSS straps
 take 1.54 to 1.83 um and 2.18 to 2.47 um of it, and the grid drops a via at
-every crossing (360 for each rail in each port, 176 in the scheduler).
-Sign-off then reads 1.11% on VDD and 0.97% on VSS, worst at a clock buffer
-in the channel east of ``u_port2`` and at the middle of ``u_port3``.
+every crossing (176 for each rail in the scheduler). Sign-off then reads
+1.11% on VDD and 0.97% on VSS, worst at a clock buffer in the channel east
+of ``u_port2`` and at the middle of ``u_port3``.
+
+The piece model has two limits. The drop along the M5 strap between a cell
+and its via belongs to the partition and is counted in the partition's own
+0.5%, which feeds the same pins as ideal sources. The pieces also share a
+partition's current evenly, while a port draws most of it in the macro
+band, so the top's drop under the macro band is read low by an amount that
+was not measured. A run with one port analysed flat inside the top was
+planned as a cross-check and not made (run record "Static drop with one
+port flat in the top").
 
 5.3 Bumps
 ---------

@@ -37,9 +37,18 @@ Level           Module                Function
 ``ctu_port``    ``ctu_mbist_bank``    data generator and comparator of one bank
 ``ctu_sched``   ``ctu_release``       ready vector, round robin, decision, pops, delivery wait
 ``ctu_sched``   ``ctu_rx_xbar``       port to ``fab_out`` lane permutation
-``ctu_sched``   ``ctu_tx_xbar``       ``fab_in`` lane to port, credit take at the grant
+``ctu_sched``   ``ctu_tx_xbar``       ``fab_in`` lane to port in arrival order, credit take
 ``ctu``         ``ctu_hub``           APB4 slave, crossing, registers, counters, resets, test
 ==============  ====================  ============================================================
+
+The transmit crossbar grants each port one whole packet at a time and takes
+the credit at the grant. Packets for one port and domain are granted in the
+order in which their beat 0 arrived on ``fab_in``, across lanes, and
+round robin serves the rest. A packet whose domain is at or above
+``NUM_DOMAINS`` is dropped whole and counted as a fabric error of its port.
+The hub holds the register map of the interface specification, with eight
+event counters per port, ``IRQ_STATUS`` bit 10 for fabric errors and version
+2 in ``ID``.
 
 SRAMs, clock gates and synchronizers stand behind the wrappers
 ``ctu_sram_128x64``, ``ctu_clock_gate``, ``ctu_sync`` and ``ctu_reset_sync``.
@@ -86,6 +95,36 @@ placement of both partitions at 4, 6 and 8 domains as the value whose placed
 count over all levels comes nearest 112,000 (run record "Sizing run: choice
 of NUM_DOMAINS"). Each port then keeps 16 slots of four entries for each
 domain.
+
+4.1 Planned size
+----------------
+
+The count of about 112,000 placed cells is an estimate, not a target of
+the specification. Each level grows after synthesis by its clock tree,
+hold and setup repair and port buffers. The planned size of each level is
+its synthesized count times the growth measured on the routed layouts of
+the rebuild after the review of the first full pass (commit f6f8712, run
+record "Cell growth after synthesis"), as the table below gives it.
+
+=============  ===========  ======  =======  ======  ===========
+Level          Synthesized  Growth  Planned  Copies  All copies
+=============  ===========  ======  =======  ======  ===========
+``ctu_port``   20,623       1.201   24,759   4       99,036
+``ctu_sched``  13,505       1.380   18,635   1       18,635
+``ctu``        9,143        1.829   16,721   1       16,721
+Total                                                134,392
+=============  ===========  ======  =======  ======  ===========
+
+The total leaves out taps, fill and the 16 macros. The growth is buffers
+and repair cells, since logic changes by less than 1% at every level. At
+the first freeze (commit d42eb53) the levels grew by 1.256, 1.424 and
+1.847. Stitching the scan chains per clock gate took the port's hold
+buffers from 2,837 to 1,693, and the top's output pins wired straight to a
+partition pin lost their buffers, while the top's hold repair grew with
+the new counters and the arrival-order registers. The project's check of
+the targets holds the count within 5% of the planned total. The locked
+``cells`` ceilings stand: 40,000 for the port and for the scheduler, and
+24,000 at the top.
 
 5. Floorplan
 ============
@@ -146,7 +185,9 @@ M2 rails and M3 to M5 straps, and its M5 straps are its supply pins. The top
 joins them through M6 and M7 from an M8 and M9 mesh, which is fed at the
 bump sites. The static drop limit of 3% per rail is shared out as 0.5% inside
 each partition and 2.5% at the top, because the drops of the levels add. The
-queue macros are taken at 3 mW each.
+queue macros are taken at 3 mW each. The workload gives 183.3 mW at the top,
+and the bump currents and drop budget follow from it in "Incheon-CTU
+top-level floorplan", section 5.2.
 
 8. Timing budgets
 =================
@@ -181,6 +222,8 @@ each bank channel of the port beside the bank's MBIST data generator, and
 one in the scheduler. The data generator's background is one expression of
 the address in ``ctu_mbist_bank``, so an address scramble changes one line.
 Each partition flow ends with a scripted ECO stage on the routed database.
+The spares are kept for that change alone. The logic added for the design
+review is built from the RTL and uses none of them.
 
 10. Verification
 ================
@@ -198,9 +241,17 @@ review findings are listed in "Incheon-CTU top-level testbench" and
 11. Status
 ==========
 
-The RTL is frozen at the commit "Drop the queue control's internal
-assertions". Later changes to the design are made as ECOs on the routed
-databases, with any RTL change kept as a patch. The outline that the
+The RTL was frozen at the commit "Drop the queue control's internal
+assertions", and every level reached SIGNOFF PASS on its routed layout. The
+RTL was then reopened for the findings F-1 to F-6 of the review of that
+first full pass and for the cases E-1 to E-12 of the review of the changed
+specification ("Incheon-CTU design review"). Every level is rebuilt from the
+changed RTL and goes through sign-off again. The MBIST scramble is the one
+change made as an ECO, on the routed databases of the rebuild, with its RTL
+change kept as a patch.
+
+The sizing of section 4.1 and the outline below come from the build of the
+first freeze. Both are derived again from the rebuild. The outline that the
 utilization targets set is given in the table below.
 
 =====================  ==================  =========================================
