@@ -264,22 +264,22 @@ the Incheon-CTU testbench, and model names the protocol models under
      - High
      - A partner that went back to Down while this port was in Up before data sent only ``ack = 0`` training, which was ignored there, so both sides waited for ever. A port in Ack that missed the partner's ``ack = 1`` pair stayed in Ack while the partner stayed in Up, and ``STATUS`` showed that partner as up.
      - An accepted pair with ``ack = 0`` in Up before data is a partner reset (discard, credit reload, link-down event, ``LINK_DOWN``, Ack). ``STATUS[3:0]`` now shows Up with data received, and software retrains a port whose bit stays low past the link-up bound, the partner's link-up and a round trip. Its ``ack = 0`` training moves a partner in Up before data to Ack, and a partner in Ack keeps sending ``ack = 1``, so both sides train afresh. Specified in sections 4.1, 6, 7.1 and 8.
-     - ``link_up`` (checks of a retrain of the partner in Ack and of ``STATUS`` before data, to be added)
+     - ``link_up`` (partner back to Down while the port is Up before data; ``STATUS`` low before data; a port in Error without data recovered by ``RETRAIN``), seen to fail without the ``ack = 0`` rule and with ``STATUS`` taken from the state alone
    * - E-2
      - Medium
      - A port that lost lock in Up before data went to Error and then counted the partner's ordinary Ack training as a link-down event. It could then wait in Ack while the partner waited in Up.
      - Accepted training in Error before data still moves the port to Ack, but counts no link-down event and raises no interrupt. A hang that remains is seen as low ``STATUS`` bits on both sides and recovered by the retrain of E-1. Specified in section 4.2.
-     - ``link_up`` (lock glitch in Up before data, to be added)
+     - ``link_up`` (one lock bit falls for a cycle while the port is Up before data: one link error, no link-down event, recovery by ``RETRAIN``)
    * - E-3
      - Medium
      - Any flit in Up that was not training counted as data, a corrupted training flit included, so a port could start sending packets and credit flits to a partner still in Ack.
      - Data is now only a correct idle flit (all 128 bits zero) received in Up, and a link fault raised in the same cycle wins. The flag comes from the receive framing decode (``rx_idle``). Specified in section 4.1.
-     - ``link_up`` (corrupted partner training while the port is Up before data, to be added)
+     - ``link_up`` (a partner training flit with one lane broken while the port is Up before data: a link error and not data, no packet or credit flit at a partner in Ack), seen to fail with any valid flit taken as data
    * - E-4
      - Medium
      - With ``SPD = 16`` a waiting return could come to cover 16 slots (a preset discard of 15 and the popped slot freed before the return left), which reads as no change modulo 16, so 16 credits were lost unseen.
      - A return never covers more than 15 unreturned slots of its domain. The credit unit keeps the number of slots that each waiting return covers, cuts a release to fit, and adds the rest once the return has left. A dropped packet's credit waits in the same way. Section 3.3 also says that returns wait until data is received.
-     - ``partner_reset`` or a new ``credit_wrap`` run (to be added)
+     - ``credit_wrap`` (16 slots held, one popped behind a stalled lane, a preset, and the lane freed at 28 offsets: returns of 15 and 1 in either order and the partner's credits back to 16), seen to fail with the 15-slot cut disabled
    * - E-5
      - Medium
      - The window after a credit return above ``SPD`` was not defined: where it starts, whether one flit or an accepted pair of training counts, and what happens to the flits in it.
@@ -336,6 +336,10 @@ The cases below are known and not closed by the design.
   new release ended by the old slot's beat 3 (E-11). Software sets the
   domain active only after ``fab_out`` has taken the old beats (section
   7.3).
+- A port that entered Error because a lock bit fell cannot accept the
+  partner's training there, since the lanes are aligned again only in Down
+  and Ack, so it stays in Error until software retrains it (section 4.2).
+  Run ``link_up`` recovers such a port by ``RETRAIN``.
 - Beat indices of a granted packet are not checked (E-8). Wrong indices
   from the fabric corrupt, split or merge packets with no error reported.
 - The protocol model of the messages found that after a flush the

@@ -280,7 +280,9 @@ port that received no data before it moved to Error still moves to Ack on an
 accepted pair, but it counts no link-down event and raises no interrupt,
 because the partner may only be finishing its own Ack hold. If that partner
 has already left Ack, both sides wait with their ``STATUS`` bits low, and
-software recovers them as in section 4.1. The transmit side goes on sending
+software recovers them as in section 4.1. The lanes are aligned again only
+in Down and Ack, so a port that entered Error because a lock bit fell
+cannot accept training there, and software retrains it. The transmit side goes on sending
 within the credits it holds, provided that it received data in Up (section
 4.1). Because there is no replay, the domains
 that the lost packet belonged to stop for want of that cycle, and software
