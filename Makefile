@@ -250,8 +250,9 @@ ci:
 # Full sign-off
 # ----------------------------------------------------------------------------
 # Every level is built to the files that its configuration names, then
-# judged one after the other, partitions first, because the top's levels
-# check needs their verdicts. ECO configurations follow once they exist.
+# judged in three waves of up to two runs side by side: the partitions, then
+# the top and the ECO port, then the ECO top, because a top's levels check
+# needs its partitions' verdicts.
 SIGNOFF_DIR     := $(BUILD)/signoff-all
 SIGNOFF_CONFIGS := $(addprefix signoff/,$(addsuffix .toml,$(ALL_LEVELS))) \
                    $(sort $(wildcard signoff/*_eco.toml))
@@ -270,12 +271,20 @@ signoff-build: $(SIGNOFF_BUILD)
 # check of later runs compares with.
 SIGNOFF_RUN_ARGS ?= --record
 
-signoff-run-%:
-	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_RUN_ARGS) -j $(THREADS)
+SIGNOFF_THREADS  ?= 7
 
-SIGNOFF_STEPS := signoff-build $(patsubst signoff/%.toml,signoff-run-%,$(SIGNOFF_CONFIGS)) \
+signoff-run-%:
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_THREADS)
+
+SIGNOFF_WAVES := ctu_port,ctu_sched ctu,ctu_port_eco ctu_eco
+
+signoff-wave-%:
+	@$(MAKE) --no-print-directory -j 2 $(addprefix signoff-run-,$(subst $(comma), ,$*))
+
+# The ECO configurations run the whole testbench on the patched sources.
+SIGNOFF_STEPS := signoff-build $(addprefix signoff-wave-,$(SIGNOFF_WAVES)) \
                  flat-timing check-floorplan check-scan-shift check-reset-x check-targets \
-                 eco-mbist eco-mbist-frozen eco-equiv eco-flat eco-bench handoff
+                 eco-mbist eco-mbist-frozen eco-equiv eco-flat handoff
 
 signoff:
 	@$(call run_steps,$(SIGNOFF_DIR),$(SIGNOFF_STEPS))

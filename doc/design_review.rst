@@ -233,7 +233,7 @@ the Incheon-CTU testbench, and model names the protocol models under
    * - F-7
      - Medium
      - Cells grew from synthesis to routing by 26%, 42% and 85% (port, scheduler, top) with no account of the growth.
-     - The routed cells of every level are counted by class (run record "Cell growth after synthesis"). Logic changes by under 1%; the growth is hold and setup repair buffers, port buffers and, at the top, buffers on die pins. Two causes are fixed at their cause: scan chains are stitched per clock gate within each band, because shift steps between flops of different gates saw the skew between their branches and were padded by hold repair; and an output pin whose net comes straight from a partition pin gets no top buffer. The input pins keep theirs, because without them the scheduler's fabric inputs missed hold at the fast corner by 9 ps at the top. The hold padding of the input ports of the scheduler follows from the locked minimum input delay of zero and stays.
+     - The routed cells of every level are counted by class (run record "Cell growth after synthesis"). Logic changes by under 1%; the growth is hold and setup repair buffers, port buffers and, at the top, buffers on die pins. Scan chains are stitched per clock gate within each band, because shift steps between flops of different gates saw the skew between their branches and were padded by hold repair; the port's hold buffers fell from 2,837 to 1,693. Top pins wired straight to a partition pin were tried without buffers, but the scheduler's fabric inputs then missed hold by 9 ps at FF and 18 outputs failed sign-off's ``port_buffers`` item, so every top pin keeps its buffer. The hold padding of the input ports of the scheduler follows from the locked minimum input delay of zero and stays.
      - ``make cell-classes`` on each routed level; run records "Cell growth after synthesis" and "Rebuild after the review of the first full pass"
    * - F-8
      - Low

@@ -103,16 +103,17 @@ The count of about 112,000 placed cells is an estimate, not a target of
 the specification. Each level grows after synthesis by its clock tree,
 hold and setup repair and port buffers. The planned size of each level is
 its synthesized count times the growth measured on the routed layouts of
-the rebuild after the review of the first full pass (commit f6f8712, run
-record "Cell growth after synthesis"), as the table below gives it.
+the rebuild after the review of the first full pass (run records "Cell
+growth after synthesis" and "Rebuild after the review of the first full
+pass"), as the table below gives it.
 
 =============  ===========  ======  =======  ======  ===========
 Level          Synthesized  Growth  Planned  Copies  All copies
 =============  ===========  ======  =======  ======  ===========
 ``ctu_port``   20,623       1.201   24,759   4       99,036
-``ctu_sched``  13,505       1.380   18,635   1       18,635
-``ctu``        9,143        1.829   16,721   1       16,721
-Total                                                134,392
+``ctu_sched``  13,505       1.385   18,702   1       18,702
+``ctu``        9,182        1.840   16,898   1       16,898
+Total                                                134,636
 =============  ===========  ======  =======  ======  ===========
 
 The total leaves out taps, fill and the 16 macros. The growth is buffers

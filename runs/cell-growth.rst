@@ -207,11 +207,13 @@ other thread count, not from the stitching.
 5. Rebuild with the fixes
 =========================
 
-Two causes were fixed at their cause in commit f6f8712: the scan chains are
-stitched per clock gate inside each band, and a top output pin wired
-straight to a partition pin gets no buffer. The top's input pins keep
-theirs, because without them the scheduler's ``fab_in`` inputs missed hold
-by 9.4 ps at FF. The minimum input delay of zero is the specification's
+Two causes were taken on in commit f6f8712: the scan chains are stitched
+per clock gate inside each band, and a top output pin wired straight to a
+partition pin got no buffer. The top's input pins kept theirs, because
+without them the scheduler's ``fab_in`` inputs missed hold by 9.4 ps at FF.
+The unbuffered outputs then failed sign-off's ``port_buffers`` item at 18
+pins whose partition driver is logic, so every top pin has its buffer
+again; the stitching stays. The minimum input delay of zero is the specification's
 port budget and stays, so its hold padding stays too, and the margin-0
 hold pass was left as it is, since its padding guards the narrow
 ``holds`` window. The table gives the routed classes of the rebuild
@@ -236,11 +238,11 @@ Growth                                    1.201     1.380       1.829
 
 The port's hold buffers fell from 2,837 to 1,693 and its routed count from
 25,417 to 24,759, about 2,600 cells over the four copies, with the new RTL
-in. The top's port buffers fell from 2,156 to 1,131, but its hold and setup
-repair grew with the four new 32-bit counters of the hub and with the
-scheduler's arrival-order registers on the ``fab_in`` fields, so the total
-over all levels is 134,392 against 134,956 at the first freeze. The plan
-states this as the planned size (implementation plan, section 4.1).
+in. The top's port buffers fell from 2,156 to 1,131 in this build, but the
+buffers came back with the fix above, and the top's hold and setup repair
+grew with the four new 32-bit counters of the hub and with the scheduler's
+arrival-order registers on the ``fab_in`` fields. The planned size of the
+implementation plan, section 4.1, follows from the final build.
 
 6. Not checked
 ==============

@@ -38,9 +38,18 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.85, $placeable_area / $row_area + $density_margin)}]
 puts [format "place: cells fill %.1f%% of the rows, density %.3f" [expr {100.0 * $placeable_area / $row_area}] $density]
 
-# Every input enters through a buffer of its own, which later repairs keep,
-# so that no port meets logic directly.
+# Every input enters through a buffer of its own, so that no port meets
+# logic directly. Setup repair can fold such a buffer into the logic
+# behind it, so the net between the pin and its buffer is held.
 buffer_ports -inputs
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [llength [$net getITerms]] == 1
+      && [[[lindex [$net getITerms] 0] getInst] getMaster] ne "NULL"
+      && [string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 
 global_placement -timing_driven -routability_driven -density $density
 

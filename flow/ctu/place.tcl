@@ -26,36 +26,15 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# An output pin whose net comes straight from a partition pin is left
-# unbuffered. The pin stands beside the partition pin, whose own driver and
-# budget were signed off in the partition, so a top buffer there only adds
-# a cell. Inputs keep their buffers, whose delay the partitions' input hold
-# needs at the fast corner. Every other switching port gets its own buffer.
-# test_mode and scan_en are held by case analysis, which keeps buffering and
-# repair off their nets, so both are freed until the electrical repair is
-# done. Their nets reach every partition.
+# Every switching port gets its own buffer at the top, which the
+# partitions' budgets allow for. Sign-off wants a buffer between every pin
+# and the partition logic behind it, so the output pins wired straight to a
+# partition pin keep theirs too. test_mode and scan_en are held by case
+# analysis, which keeps buffering and repair off their nets, so both are
+# freed until the electrical repair is done. Their nets reach every
+# partition.
 unset_case_analysis [get_ports {test_mode scan_en}]
-
-set direct_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] == 0} continue
-  set partition_only 1
-  foreach iterm [$net getITerms] {
-    if {[lsearch -exact $partition_masters [[[$iterm getInst] getMaster] getName]] < 0} {
-      set partition_only 0
-    }
-  }
-  if {$partition_only} {
-    lappend direct_nets $net
-    $net setDoNotTouch 1
-  }
-}
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-foreach net $direct_nets {
-  $net setDoNotTouch 0
-}
-puts "place: [llength $direct_nets] output pins wired straight to partition pins"
 
 # ----------------------------------------------------------------------------
 # Global placement

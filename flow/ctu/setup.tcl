@@ -67,7 +67,6 @@ set bump_edge_margin    20.0
 set routing_layers      M2-M7
 set density_margin      0.10
 set port_buffer         BUFx4_ASAP7_75t_R
-set partition_masters   {ctu_port ctu_sched}
 
 # ----------------------------------------------------------------------------
 # Routing
