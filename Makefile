@@ -263,7 +263,7 @@ signoff_files = $(shell python3 -c 'import sys, tomllib; \
                   print(" ".join(files.values()))' $(1))
 
 SIGNOFF_BUILD := $(sort $(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_files,$(config))) \
-                        $(VIEW_FILES))
+                        $(VIEW_FILES) $(ECO_VIEW_FILES) $(ECO_SRC)/applied)
 
 signoff-build: $(SIGNOFF_BUILD)
 

@@ -112,17 +112,16 @@ Level          Synthesized  Growth  Planned  Copies  All copies
 =============  ===========  ======  =======  ======  ===========
 ``ctu_port``   20,623       1.201   24,759   4       99,036
 ``ctu_sched``  13,505       1.385   18,702   1       18,702
-``ctu``        9,182        1.840   16,898   1       16,898
-Total                                                134,636
+``ctu``        9,182        1.774   16,293   1       16,293
+Total                                                134,031
 =============  ===========  ======  =======  ======  ===========
 
 The total leaves out taps, fill and the 16 macros. The growth is buffers
 and repair cells, since logic changes by less than 1% at every level. At
 the first freeze (commit d42eb53) the levels grew by 1.256, 1.424 and
 1.847. Stitching the scan chains per clock gate took the port's hold
-buffers from 2,837 to 1,693, and the top's output pins wired straight to a
-partition pin lost their buffers, while the top's hold repair grew with
-the new counters and the arrival-order registers. The project's check of
+buffers from 2,837 to 1,693, while the top's hold and setup repair grew
+with the new counters and the arrival-order registers. The project's check of
 the targets holds the count within 5% of the planned total. The locked
 ``cells`` ceilings stand: 40,000 for the port and for the scheduler, and
 24,000 at the top.

@@ -171,6 +171,8 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.digest
 	@rm -f $$@ $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/eco_drc.rpt
 	@$$(call LAYOUT_ENV,$(1)) $$(call run_layout,flow/common/eco_stage.tcl,$(BUILD)/$(1)/eco.log)
 
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
+
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/def_to_gds.py
 	@echo "gds        $(1)"
 	@$$(PYTHON) scripts/def_to_gds.py --def $(BUILD)/$(1)/final.def --out $$@ \

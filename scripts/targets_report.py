@@ -26,7 +26,7 @@ SLVT_MAX_PCT = 25.0
 # derived from the synthesized counts and their measured growth, is what
 # the layouts are held to, within 5% either way.
 CELLS_ESTIMATE = 112000
-CELLS_PLANNED = 134636
+CELLS_PLANNED = 134031
 CELLS_BAND = 0.05
 IR_DROP_MAX_PCT = 3.0
 BENCH = [("port_gbps", "min", 112.0), ("enable_latency_cycles", "max", 13.0),
