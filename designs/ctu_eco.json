@@ -73,7 +73,7 @@
       "+test=fabout_stall",
       "+test=credit",
       "+test=link_error",
-      "+test=partner_reset",
+      "+test=partner_reset+credit_split",
       "+test=core_reset+apb_reset",
       "+test=registers+mbist +sram_flip_key=5EC0DED1 +sram_flip_bits=1000",
       "+test=link_up",

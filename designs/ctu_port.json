@@ -62,11 +62,13 @@
       "+test=fabout_stall",
       "+test=credit",
       "+test=link_error",
-      "+test=partner_reset",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=registers +sram_flip_key=5EC0DED1 +sram_flip_bits=1000",
-      "+test=mbist"
+      "+test=partner_reset+credit_split",
+      "+test=core_reset+apb_reset",
+      "+test=registers+mbist +sram_flip_key=5EC0DED1 +sram_flip_bits=1000",
+      "+test=link_up",
+      "+test=fab_error+lane_order",
+      "+test=ecc_count +sram_upset_all=1",
+      "+test=restart+credit_wrap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -10,15 +10,20 @@ BENCH_FILES   := tb/files.f
 BENCH_TOP     := ctu_tb
 BENCH_PERIOD  := 1.0
 BENCH_SEED    := 1
-BENCH_RUNS    := workload latency fabout_stall credit link_error partner_reset \
-                 core_reset apb_reset registers mbist
+BENCH_RUNS    := workload latency fabout_stall credit link_error partner_reset+credit_split \
+                 core_reset+apb_reset registers+mbist link_up fab_error+lane_order \
+                 ecc_count restart+credit_wrap
 BENCH_SOURCES := $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)
 
-# Plusargs beyond +test, as in the design's bench entry
-BENCH_ARGS_registers := +sram_flip_key=5EC0DED1 +sram_flip_bits=1000
+# A run joins parts with '+', since the sign-off bench takes at most twelve.
+# Plusargs beyond +test, as in the design's bench entry, are keyed by the run
+# with '+' written as '_'.
+BENCH_ARGS_registers_mbist := +sram_flip_key=5EC0DED1 +sram_flip_bits=1000
+BENCH_ARGS_ecc_count       := +sram_upset_all=1
 
 # Sets args_RUN for every run, for the loops below
-bench_args_table = $(foreach run,$(BENCH_RUNS),args_$(run)='$(BENCH_ARGS_$(run))';)
+bench_key        = $(subst +,_,$(1))
+bench_args_table = $(foreach run,$(BENCH_RUNS),args_$(call bench_key,$(run))='$(BENCH_ARGS_$(call bench_key,$(run)))';)
 
 VERILATOR     ?= verilator
 BENCH_THREADS ?= 4
@@ -49,7 +54,7 @@ $(BENCH_VL_EXE): $(BENCH_FILES) $(BENCH_SOURCES)
 bench-verilator: $(BENCH_VL_EXE)
 	@failed=0; $(bench_args_table) \
 	for run in $(BENCH_RUNS); do \
-	  eval "args=\$$args_$$run"; \
+	  eval "args=\$$args_$$(echo $$run | tr + _)"; \
 	  log=$(BENCH_VL_DIR)/$$run.log; \
 	  start=$$(date +%s%N); \
 	  $(BENCH_VL_EXE) +verilator+seed+$(BENCH_SEED) +test=$$run $$args +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
@@ -71,7 +76,7 @@ bench-sim:
 	@mkdir -p $(BENCH_SIM_DIR)
 	@failed=0; $(bench_args_table) \
 	for run in $(BENCH_RUNS); do \
-	  eval "args=\$$args_$$run"; \
+	  eval "args=\$$args_$$(echo $$run | tr + _)"; \
 	  log=$(BENCH_SIM_DIR)/$$run.log; \
 	  start=$$(date +%s%N); \
 	  $(call run_sim,$(BENCH_FILES),$(BENCH_TOP),$(BENCH_SEED),+test=$$run $$args +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD)) \

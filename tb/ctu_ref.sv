@@ -53,7 +53,7 @@ package ctu_ref;
   localparam logic [11:0] REG_CYCLE      = 12'h080;
   localparam logic [11:0] REG_COUNT      = 12'h100;
 
-  localparam logic [31:0] ID_VALUE       = {16'hC7D0, 8'h01, 8'(ND)};
+  localparam logic [31:0] ID_VALUE       = {16'hC7D0, 8'h02, 8'(ND)};
   localparam logic [31:0] LANE_MAP_RESET = 32'h0000_00E4;
 
   localparam int COUNT_RX       = 0;
@@ -63,12 +63,14 @@ package ctu_ref;
   localparam int COUNT_UNCORR   = 4;
   localparam int COUNT_SEQ_ERR  = 5;
   localparam int COUNT_LINK_DN  = 6;
+  localparam int COUNT_FAB_ERR  = 7;
 
   localparam int IRQ_LINK_ERR   = 0;
   localparam int IRQ_LINK_DOWN  = 4;
   localparam int IRQ_SEQ_ERR    = 8;
   localparam int IRQ_UNCORR     = 9;
-  localparam logic [31:0] IRQ_ALL = 32'h0000_03FF;
+  localparam int IRQ_FAB_ERR    = 10;
+  localparam logic [31:0] IRQ_ALL = 32'h0000_07FF;
 
   function automatic logic [11:0] expect_addr(int d);
     return REG_EXPECT + 12'(4 * d);
@@ -91,7 +93,7 @@ package ctu_ref;
       return 1;
     if (addr >= REG_CYCLE && addr < REG_CYCLE + 12'(4 * ND))
       return 1;
-    if (addr >= REG_COUNT && addr < REG_COUNT + 12'h080 && addr[4:2] != 3'd7)
+    if (addr >= REG_COUNT && addr < REG_COUNT + 12'h080)
       return 1;
     return 0;
   endfunction
@@ -264,6 +266,10 @@ package ctu_ref;
     bit          port_error [PORTS];
     rx_packet_t  held [PORTS][ND][$];
     beat_t       out_beats [PORTS][$];
+    longint      beats_owed [PORTS];
+    longint      beats_moved [PORTS];
+    longint      owed_from [PORTS][$];
+    longint      owed_until [PORTS][$];
     int          undelivered [ND];
     int          releases;
     int          release_log [$];
@@ -282,6 +288,8 @@ package ctu_ref;
     bit          lane_busy [LANES];
     int          tx_lane_log [PORTS][$];
     int          tx_stall_limit;
+    int          fab_error_count [PORTS];
+    bit          lane_bad [LANES];
 
     // Event counts since reset
     int          rx_count [PORTS];
@@ -295,6 +303,7 @@ package ctu_ref;
     logic [31:0] flip_key;
     logic [63:0] flip_bits;
     bit          flip_spent [PORTS][2][2];
+    logic [63:0] upset_all;
 
     // Figures
     bit          measure_latency;
@@ -312,6 +321,8 @@ package ctu_ref;
       errors     = 0;
       now        = 0;
       flip_enabled = $value$plusargs("sram_flip_key=%h", flip_key) && $value$plusargs("sram_flip_bits=%h", flip_bits);
+      if (!$value$plusargs("sram_upset_all=%h", upset_all))
+        upset_all = '0;
       for (int p = 0; p < PORTS; p++)
         for (int b = 0; b < 2; b++)
           flip_spent[p][b] = '{0, 0};
@@ -345,7 +356,12 @@ package ctu_ref;
         seq_error_count[p] = 0;
         corrected_count[p]     = 0;
         uncorrectable_count[p] = 0;
+        fab_error_count[p]     = 0;
         out_beats[p].delete();
+        beats_owed[p]  = 0;
+        beats_moved[p] = 0;
+        owed_from[p].delete();
+        owed_until[p].delete();
         tx_lane_log[p].delete();
         for (int d = 0; d < ND; d++) begin
           rx_expect[p][d]   = 0;
@@ -356,8 +372,10 @@ package ctu_ref;
         end
         clear_credits(p);
       end
-      for (int l = 0; l < LANES; l++)
+      for (int l = 0; l < LANES; l++) begin
         lane_busy[l] = 0;
+        lane_bad[l]  = 0;
+      end
       measure_latency      = 0;
       enable_latency_max   = 0;
       credit_latency_max   = 0;
@@ -401,6 +419,18 @@ package ctu_ref;
           slots_freed[p][d]++;
           pop_time[p][d].push_back(-1);
         end
+      end
+    endfunction
+
+    // Event counts after software has cleared every COUNT register
+    function void reset_counts();
+      for (int p = 0; p < PORTS; p++) begin
+        rx_count[p]            = 0;
+        tx_count[p]            = 0;
+        seq_error_count[p]     = 0;
+        corrected_count[p]     = 0;
+        uncorrectable_count[p] = 0;
+        fab_error_count[p]     = 0;
       end
     endfunction
 
@@ -459,13 +489,16 @@ package ctu_ref;
     // hold the key.
     function packet_t queue_upsets(int p, signals_t sig);
       packet_t flips = '0;
+      if (upset_all != '0)
+        for (int k = 0; k < 8; k++)
+          flips[64 * k +: 64] = upset_all;
       if (!flip_enabled)
         return flips;
       for (int k = 0; k < 4; k++)
         for (int half = 0; half < 2; half++)
           if (!flip_spent[p][k % 2][half] && sig[112 * k + 64 * half +: 32] == flip_key) begin
             flip_spent[p][k % 2][half] = 1;
-            flips[128 * k + 64 * half +: 64] = flip_bits;
+            flips[128 * k + 64 * half +: 64] = flips[128 * k + 64 * half +: 64] ^ flip_bits;
           end
       return flips;
     endfunction
@@ -544,6 +577,9 @@ package ctu_ref;
           latest = packet.arrival;
         for (int k = 0; k < 4; k++)
           out_beats[p].push_back(stored_beat(packet, p, k));
+        beats_owed[p] += 4;
+        owed_from[p].push_back(now + 5);
+        owed_until[p].push_back(beats_owed[p]);
         slots_freed[p][d]++;
         pop_time[p][d].push_back(now);
         ports++;
@@ -567,6 +603,7 @@ package ctu_ref;
         return;
       end
       expected = out_beats[p].pop_front();
+      beats_moved[p]++;
       if (beat !== expected)
         fail($sformatf("fab_out lane %0d (port %0d) beat differs\n    seen     %s\n    expected %s",
                        lane, p, beat_text(beat), beat_text(expected)));
@@ -581,6 +618,24 @@ package ctu_ref;
           out_in_window[p]++;
         end
       end
+    endfunction
+
+    // From 5 edges after a release's dom_en, the lane of each expected port
+    // stays valid until the release's last beat has moved
+    function void fab_out_valid_check(int lane, logic valid);
+      int p = -1;
+      for (int q = 0; q < PORTS; q++)
+        if (lane_of_port[q] == lane)
+          p = q;
+      if (p < 0)
+        return;
+      while (owed_until[p].size() > 0 && owed_until[p][0] <= beats_moved[p]) begin
+        void'(owed_from[p].pop_front());
+        void'(owed_until[p].pop_front());
+      end
+      if (owed_from[p].size() > 0 && owed_from[p][0] <= now && valid !== 1'b1)
+        fail($sformatf("fab_out_valid[%0d] is low with %0d beats of port %0d owed, the oldest of a release whose dom_en came in cycle %0d",
+                       lane, out_beats[p].size(), p, owed_from[p][0] - 5));
     endfunction
 
     function void credit_returned(int p, int d, int delta, longint t);
@@ -610,6 +665,8 @@ package ctu_ref;
     // A lane may take beats before its packet is granted, so the grant order
     // is seen only at the PHY: stamps follow the order of transmission, and
     // each lane's packets leave in their own order.
+    // A packet for a domain at or above ND is taken whole and dropped, and
+    // counts as a fabric error of the port in its beat 0.
     function void fab_in_beat(int lane, beat_t beat);
       int index = int'(beat[119:118]);
       if (index == 0) begin
@@ -618,15 +675,27 @@ package ctu_ref;
         lane_packet[lane].lane     = lane;
         lane_packet[lane].accepted = now;
         lane_packet[lane].sig      = '0;
-        lane_busy[lane] = 1;
+        lane_bad[lane]  = int'(beat[115:112]) >= ND;
+        lane_busy[lane] = !lane_bad[lane];
+        if (lane_bad[lane])
+          fab_error_count[lane_packet[lane].port]++;
       end
       lane_packet[lane].sig[112*index +: 112] = beat[111:0];
       if (index == 3) begin
         tx_packet_t packet = lane_packet[lane];
         packet.complete = now;
-        tx_expect[packet.port][packet.dom].push_back(packet);
+        if (!lane_bad[lane])
+          tx_expect[packet.port][packet.dom].push_back(packet);
         lane_busy[lane] = 0;
+        lane_bad[lane]  = 0;
       end
+    endfunction
+
+    // Arrival order: a packet of one port and domain leaves only after every
+    // packet of the same pair whose beat 0 moved earlier, or in the same
+    // cycle on a lower lane.
+    function bit arrived_before(tx_packet_t first, tx_packet_t second);
+      return first.accepted < second.accepted || (first.accepted == second.accepted && first.lane < second.lane);
     endfunction
 
     // A header must follow the acceptance of its last beat within 5 cycles, or
@@ -651,6 +720,14 @@ package ctu_ref;
       for (int i = 0; i < found; i++)
         if (tx_expect[p][d][i].lane == packet.lane)
           fail($sformatf("phy%0d_tx_data sends a packet of lane %0d ahead of an older packet of the same lane", p, packet.lane));
+      for (int i = 0; i < tx_expect[p][d].size(); i++)
+        if (i != found && arrived_before(tx_expect[p][d][i], packet))
+          fail($sformatf("phy%0d_tx_data sends domain %0d from lane %0d (beat 0 in cycle %0d) ahead of lane %0d (beat 0 in cycle %0d)",
+                         p, d, packet.lane, packet.accepted, tx_expect[p][d][i].lane, tx_expect[p][d][i].accepted));
+      for (int l = 0; l < LANES; l++)
+        if (lane_busy[l] && lane_packet[l].port == p && lane_packet[l].dom == d && arrived_before(lane_packet[l], packet))
+          fail($sformatf("phy%0d_tx_data sends domain %0d from lane %0d (beat 0 in cycle %0d) ahead of lane %0d (beat 0 in cycle %0d)",
+                         p, d, packet.lane, packet.accepted, l, lane_packet[l].accepted));
       tx_expect[p][d].delete(found);
       tx_lane_log[p].push_back(packet.lane);
       tx_count[p]++;
@@ -664,6 +741,37 @@ package ctu_ref;
       if (header_time > allowed)
         fail($sformatf("phy%0d_tx_data header of domain %0d cycle %0d in cycle %0d, last beat taken in cycle %0d (limit cycle %0d)",
                        p, d, cycle, header_time, packet.complete, allowed));
+    endfunction
+
+    // Packets of port p and domain d whose beat 0 moved before a cycle and
+    // that never arrived, dropped by a link reload or lost on the link
+    function int forgive_tx(int p, int d, longint cutoff);
+      tx_packet_t kept [$];
+      int         count = 0;
+      for (int i = 0; i < tx_expect[p][d].size(); i++)
+        if (tx_expect[p][d][i].accepted < cutoff)
+          count++;
+        else
+          kept.push_back(tx_expect[p][d][i]);
+      tx_expect[p][d] = kept;
+      return count;
+    endfunction
+
+    // A packet that the partner dropped in a restart. One sent before the
+    // preset carries an old cycle; a later one takes the next stamp.
+    function void tx_dropped(int p, int d, int cycle, signals_t sig);
+      int found = -1;
+      for (int i = 0; i < tx_expect[p][d].size(); i++)
+        if (found < 0 && tx_expect[p][d][i].sig === sig)
+          found = i;
+      if (found < 0) begin
+        fail($sformatf("phy%0d_tx_data sends a packet of domain %0d cycle %0d that the fabric never gave", p, d, cycle));
+        return;
+      end
+      tx_expect[p][d].delete(found);
+      tx_count[p]++;
+      if (cycle == tx_stamp[p][d])
+        tx_stamp[p][d] = (tx_stamp[p][d] + 1) & 16'hFFFF;
     endfunction
 
     // ------------------------------------------------------------------------

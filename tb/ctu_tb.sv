@@ -117,6 +117,7 @@ module ctu_tb;
   bit     ending            = 0;
   int     core_reset_cycles = 0;
   longint cycle_limit       = 40000;
+  int     link_up_limit     = 31;
 
   logic [31:0] mirror_dom_active;
   logic [31:0] mirror_lane_map;
@@ -196,7 +197,7 @@ module ctu_tb;
       end
       if (!ending && now > cycle_limit) begin
         ending = 1;
-        $display("BENCH FAIL: watchdog, run %s passed %0d core cycles", test_name, cycle_limit);
+        $display("BENCH FAIL: watchdog, run %s passed cycle %0d, 40,000 cycles into its part", test_name, cycle_limit);
         $finish;
       end
       now++;
@@ -233,6 +234,7 @@ module ctu_tb;
         model.fail($sformatf("unknown control output: fab_in_ready %b fab_out_valid %b irq %b", fab_in_ready, fab_out_valid, irq));
       model.dom_en_sample(dom_en);
       for (int l = 0; l < LANES; l++) begin
+        model.fab_out_valid_check(l, fab_out_valid[l]);
         sink[l].step(fab_out_valid[l], fab_out_data[128*l +: 128]);
         source[l].step(fab_in_ready[l], now);
       end
@@ -543,7 +545,22 @@ module ctu_tb;
   // ==========================================================================
   // Common steps
   // ==========================================================================
+  // A later part of a run starts from a core reset of its own, with the
+  // model and the register mirrors cleared
+  bit started = 0;
+
   task automatic start_up();
+    if (started) begin
+      core_reset_assert();
+      core_cycles(30);
+      #(period_ns * 0.37);
+      core_rst_n = 1'b1;
+      core_cycles(100);
+      wait_links(4'hF, 3000);
+      reg_check(REG_ID, ID_VALUE, "ID");
+      return;
+    end
+    started = 1;
     core_cycles(20);
     #(period_ns * 0.37);
     apb_presetn = 1'b1;
@@ -578,6 +595,7 @@ module ctu_tb;
       reg_check(count_addr(p, COUNT_UNCORR), model.uncorrectable_count[p], $sformatf("COUNT[%0d][4] uncorrectable errors", p));
       reg_check(count_addr(p, COUNT_SEQ_ERR), model.seq_error_count[p], $sformatf("COUNT[%0d][5] sequence errors", p));
       reg_check(count_addr(p, COUNT_LINK_DN), link_downs[p], $sformatf("COUNT[%0d][6] link-down events", p));
+      reg_check(count_addr(p, COUNT_FAB_ERR), model.fab_error_count[p], $sformatf("COUNT[%0d][7] fabric errors", p));
     end
     reg_check(REG_RELEASES, model.releases, "RELEASES");
     reg_check(REG_SEQ_ERR, 32'(model.seq_err), "SEQ_ERR");
@@ -930,15 +948,29 @@ module ctu_tb;
   // A preset that discards every slot of a domain at once
   task automatic discard_full_domain(int p, int d, int cycle);
     logic [ND-1:0] others;
+    int            logged;
+    int            count;
     others = mirror_dom_active[ND-1:0] & ~(ND'(1) << d);
     set_active(others);
     feed_partner(p, d, SPD);
     wait_quiet(800);
     if (model.held[p][d].size() != SPD)
       model.fail($sformatf("port %0d holds %0d cycles of domain %0d, %0d expected", p, model.held[p][d].size(), d, SPD));
+    logged = partner[p].credit_log[d].size();
+    count  = partner[p].last_count[d];
     set_domain(d, 4'hF, cycle);
     set_active(others | (ND'(1) << d));
     wait_quiet(800);
+
+    // A discard of 16 reads as no change modulo 16, so it comes as 15 and 1
+    if (SPD == 16) begin
+      if (partner[p].credit_log[d].size() != logged + 2)
+        model.fail($sformatf("port %0d returned the discard of 16 slots of domain %0d in %0d returns, 2 expected",
+                             p, d, partner[p].credit_log[d].size() - logged));
+      else if (partner[p].credit_log[d][logged] != (count + 15) % 16 || partner[p].credit_log[d][logged + 1] != count)
+        model.fail($sformatf("port %0d returned counts %0d and %0d after a discard of 16 from count %0d, %0d and %0d expected",
+                             p, partner[p].credit_log[d][logged], partner[p].credit_log[d][logged + 1], count, (count + 15) % 16, count));
+    end
   endtask
 
   // Port p sends back to back while it frees slots of four domains, so that
@@ -1002,6 +1034,8 @@ module ctu_tb;
     reg_read(REG_STATUS, data);
     if (data[7:4] != ports)
       model.fail($sformatf("%s: STATUS link error bits %b, %b expected", what, data[7:4], ports));
+    if ((data[3:0] & ports) != 4'b0)
+      model.fail($sformatf("%s: STATUS shows ports %b up while they are in Error", what, data[3:0] & ports));
     reg_read(REG_IRQ_STATUS, data);
     if (data[3:0] != ports)
       model.fail($sformatf("%s: IRQ_STATUS LINK_ERR bits %b, %b expected", what, data[3:0], ports));
@@ -1164,6 +1198,35 @@ module ctu_tb;
       feed_partner(p, 1, 2);
     end
     wait_quiet(800);
+
+    // Round 5: credit returns with a good CRC above the slot count. Port 0
+    // gets one more than SPD, port 1 three with two slots out, port 2
+    // fifteen. Port 3 takes a return back to SPD exactly.
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    partner[1].hold[2] = 1;
+    partner[3].hold[3] = 1;
+    feed_lane(1, 1, 2, 2);
+    feed_lane(3, 3, 3, 3);
+    wait_quiet(400);
+    partner[0].inject      = INJECT_CREDIT_OVER;
+    partner[0].inject_arg  = 1;
+    partner[0].inject_mask = 4'd1;
+    partner[1].inject      = INJECT_CREDIT_OVER;
+    partner[1].inject_arg  = 2;
+    partner[1].inject_mask = 4'd3;
+    partner[2].inject      = INJECT_CREDIT_OVER;
+    partner[2].inject_arg  = 0;
+    partner[2].inject_mask = 4'd15;
+    partner[3].hold[3]     = 0;
+    core_cycles(100);
+    expect_link_errors(4'b0111, "credit returns above the slot count");
+    partner[1].hold[2] = 0;
+    retrain_all();
+    for (int p = 0; p < PORTS; p++) begin
+      feed_lane(p, p, 1, SPD);
+      feed_partner(p, 1, 2);
+    end
+    wait_quiet(1500);
     reg_write(REG_IRQ_STATUS, IRQ_ALL);
     check_counters();
   endtask
@@ -1627,11 +1690,11 @@ module ctu_tb;
       reg_check(cycle_addr(d), 0, $sformatf("CYCLE[%0d]", d));
     end
     for (int p = 0; p < PORTS; p++)
-      for (int k = 0; k < 7; k++)
+      for (int k = 0; k < 8; k++)
         reg_check(count_addr(p, k), 0, $sformatf("COUNT[%0d][%0d]", p, k));
 
     // Unlisted addresses and read-only registers
-    unused = '{12'h02C, 12'h03C, 12'h0FC, 12'h11C, 12'h17C, 12'h180, 12'h7F0, 12'hFFC, 12'h006};
+    unused = '{12'h02C, 12'h03C, 12'h0FC, 12'h180, 12'h1FC, 12'h7F0, 12'hFFC, 12'h006, 12'h11E};
     if (ND < 16) begin
       unused.push_back(expect_addr(ND));
       unused.push_back(cycle_addr(ND));
@@ -1764,6 +1827,18 @@ module ctu_tb;
     end
     wait_quiet(2000);
     check_counters();
+
+    // Every counter cleared by a write
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 8; k++) begin
+        reg_write(count_addr(p, k), 32'h0);
+        reg_check(count_addr(p, k), 0, $sformatf("COUNT[%0d][%0d] after a write", p, k));
+      end
+    model.reset_counts();
+    for (int p = 0; p < PORTS; p++) begin
+      link_errors[p] = 0;
+      link_downs[p]  = 0;
+    end
   endtask
 
   // ==========================================================================
@@ -1807,12 +1882,948 @@ module ctu_tb;
   endtask
 
   // ==========================================================================
+  // Run: link_up
+  // ==========================================================================
+  // The partners in first go Up before the CTU. The others hold Ack until
+  // the CTU has been Up for some cycles.
+  function automatic void link_up_sides(logic [3:0] first);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].align_delay = 0;
+      partner[p].ack_hold    = first[p] ? 0 : 40;
+      partner[p].link_up_cycles.delete();
+    end
+  endfunction
+
+  function automatic void queue_link_traffic();
+    for (int p = 0; p < PORTS; p++)
+      for (int d = 0; d < ND; d++) begin
+        feed_partner(p, d, 2);
+        feed_lane(p, (p + 1) % PORTS, d, 2);
+      end
+  endfunction
+
+  task automatic wait_ctu_training(string what);
+    logic [3:0] seen = '0;
+    for (int waited = 0; waited < 300; waited++) begin
+      for (int p = 0; p < PORTS; p++)
+        if (partner[p].state != LINK_UP && partner[p].heard_training)
+          seen[p] = 1'b1;
+      if (seen == 4'hF)
+        return;
+      core_cycles(1);
+    end
+    model.fail({what, ": the ports do not train:", partner_states()});
+  endtask
+
+  // The traffic is queued beforehand and let go once every port has left
+  // Up, so that it waits through the link-up on both sides.
+  task automatic retrain_with_traffic(bit by_register, logic [3:0] first);
+    link_up_sides(first);
+    for (int l = 0; l < LANES; l++)
+      source[l].paused = 1;
+    for (int p = 0; p < PORTS; p++)
+      partner[p].send_enable = 0;
+    queue_link_traffic();
+    fork
+      if (by_register) begin
+        reg_write(REG_RETRAIN, 32'hF);
+      end else begin
+        for (int p = 0; p < PORTS; p++) begin
+          partner[p].retrain();
+          link_downs[p]++;
+        end
+      end
+      begin
+        core_cycles(2);
+        wait_ctu_training(by_register ? "RETRAIN" : "partner retrain");
+        for (int l = 0; l < LANES; l++)
+          source[l].paused = 0;
+        for (int p = 0; p < PORTS; p++)
+          partner[p].send_enable = 1;
+      end
+    join
+    wait_links(4'hF, 2000);
+    wait_quiet(1500);
+  endtask
+
+  int link_start_max = 0;
+  int link_up_max    = 0;
+  int link_up_count  = 0;
+
+  // Each side sends from the first cycle the rule allows, the intended side
+  // went Up first, and no credit was lost
+  task automatic check_link_start(logic [3:0] first, string what);
+    for (int p = 0; p < PORTS; p++) begin
+      int     start;
+      longint allowed;
+      if (partner[p].first_data_sent < 0 || partner[p].first_ctu_traffic < 0 || partner[p].first_traffic_sent < 0) begin
+        model.fail($sformatf("%s: port %0d sent no traffic after link up", what, p));
+        continue;
+      end
+      if ((partner[p].up_time < partner[p].ctu_up_time) != first[p])
+        model.fail($sformatf("%s: partner %0d went Up in cycle %0d and the CTU in cycle %0d, the %s was to go first",
+                             what, p, partner[p].up_time, partner[p].ctu_up_time, first[p] ? "partner" : "CTU"));
+      allowed = partner[p].first_data_seen + 1;
+      if (partner[p].first_data_sent > allowed)
+        allowed = partner[p].first_data_sent;
+      if (partner[p].first_traffic_sent != allowed)
+        model.fail($sformatf("%s: partner %0d sent its first packet in cycle %0d, the rule allows cycle %0d",
+                             what, p, partner[p].first_traffic_sent, allowed));
+      start = int'(partner[p].first_ctu_traffic - partner[p].first_data_sent);
+      $display("%s: port %0d partner Up %0d, CTU Up %0d, partner's first idle %0d, CTU's first packet %0d",
+               what, p, partner[p].up_time, partner[p].ctu_up_time, partner[p].first_data_sent, partner[p].first_ctu_traffic);
+      if (start > link_start_max)
+        link_start_max = start;
+      for (int d = 0; d < ND; d++)
+        if (model.leaked[p][d] != 0)
+          model.fail($sformatf("%s: %0d packets of domain %0d lost at port %0d", what, model.leaked[p][d], d, p));
+      timed_link_ups(p);
+    end
+  endtask
+
+  function automatic void timed_link_ups(int p);
+    for (int i = 0; i < partner[p].link_up_cycles.size(); i++)
+      if (partner[p].link_up_cycles[i] > link_up_max)
+        link_up_max = partner[p].link_up_cycles[i];
+    link_up_count += partner[p].link_up_cycles.size();
+    partner[p].link_up_cycles.delete();
+  endfunction
+
+  // Core resets while every partner holds Ack, sending training with
+  // ack = 1 with its lanes locked. The CTU leaves each reset in Down with its
+  // lanes unaligned, and the resets end at eight phases of the training
+  // sequence.
+  task automatic resets_in_ack();
+    for (int p = 0; p < PORTS; p++)
+      partner[p].ack_hold = 100000;
+    reg_write(REG_RETRAIN, 32'hF);
+    wait_ctu_training("RETRAIN before the resets");
+    for (int phase = 0; phase < 8; phase++) begin
+      int counted [PORTS];
+      core_cycles(40);
+      core_reset_assert();
+      for (int p = 0; p < PORTS; p++) begin
+        partner[p].tolerate        = 0;
+        partner[p].unaligned_start = 1;
+        counted[p] = partner[p].link_up_cycles.size();
+      end
+      core_cycles(30 + phase);
+      #(period_ns * 0.37);
+      core_rst_n = 1'b1;
+      for (int waited = 0; waited < 200; waited++) begin
+        bit all = 1;
+        for (int p = 0; p < PORTS; p++)
+          if (partner[p].link_up_cycles.size() == counted[p])
+            all = 0;
+        if (all)
+          break;
+        core_cycles(1);
+      end
+      for (int p = 0; p < PORTS; p++)
+        if (partner[p].link_up_cycles.size() == counted[p] || partner[p].state != LINK_ACK)
+          model.fail($sformatf("reset %0d: port %0d did not come up against partner %0d in %s", phase, p, p, partner[p].state.name()));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].ack_hold        = 0;
+      partner[p].unaligned_start = 0;
+      timed_link_ups(p);
+    end
+    wait_links(4'hF, 500);
+  endtask
+
+  // SPD packets of every domain each way, with the receiving side holding them
+  task automatic full_windows();
+    set_active('0);
+    for (int p = 0; p < PORTS; p++)
+      for (int d = 0; d < ND; d++)
+        feed_partner(p, d, SPD);
+    for (int d = 0; d < ND; d++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        partner[p].hold[d] = 1;
+        feed_lane(p, p, d, SPD + 1);
+      end
+      core_cycles(4 * SPD + 80);
+      for (int p = 0; p < PORTS; p++) begin
+        if (partner[p].occupied(d) != SPD)
+          model.fail($sformatf("partner %0d holds %0d packets of domain %0d, a window of %0d expected", p, partner[p].occupied(d), d, SPD));
+        if (source[p].queue.size() != 1)
+          model.fail($sformatf("lane %0d holds %0d packets, the one beyond the window should wait", p, source[p].queue.size()));
+        partner[p].hold[d] = 0;
+      end
+      wait_quiet(1000);
+    end
+    for (int p = 0; p < PORTS; p++)
+      for (int d = 0; d < ND; d++)
+        if (model.held[p][d].size() != SPD)
+          model.fail($sformatf("port %0d holds %0d cycles of domain %0d, a window of %0d expected", p, model.held[p][d].size(), d, SPD));
+    set_active('1);
+    wait_quiet(3000);
+  endtask
+
+  // ==========================================================================
+  // Link-up cases with one side in Up before data
+  // ==========================================================================
+  // Partner p holds Ack after RETRAIN of port p, so the port goes Up and
+  // sends idle flits that the partner does not answer yet
+  task automatic port_up_before_data(int p, string what);
+    partner[p].ack_hold = 100000;
+    reg_write(REG_RETRAIN, 32'(1 << p));
+    for (int waited = 0; waited < 400; waited++) begin
+      if (partner[p].state == LINK_ACK && partner[p].ctu_idle_run >= 8)
+        return;
+      core_cycles(1);
+    end
+    model.fail($sformatf("%s: port %0d does not go Up while partner %0d holds Ack:%s", what, p, p, partner_states()));
+  endtask
+
+  // The port sends training again and then idle flits, so it has been
+  // through Ack and is Up again
+  task automatic await_port_training(int p, int starts, output bit seen);
+    seen = 0;
+    for (int waited = 0; waited < 200 && !seen; waited++) begin
+      seen = partner[p].ctu_train_starts > starts && partner[p].ctu_idle_run >= 4;
+      core_cycles(1);
+    end
+  endtask
+
+  task automatic wait_port_training(int p, int starts, string what);
+    bit seen;
+    await_port_training(p, starts, seen);
+    if (!seen)
+      model.fail($sformatf("%s: port %0d did not train and come up again (%0d training starts seen)",
+                           what, p, partner[p].ctu_train_starts - starts));
+  endtask
+
+  task automatic check_up_bit(int p, bit expected, string what);
+    logic [31:0] data;
+    reg_read(REG_STATUS, data);
+    if (data[p] !== expected)
+      model.fail($sformatf("%s: STATUS reads %h, bit %0d must be %0b", what, data, p, expected));
+  endtask
+
+  // Link error and link-down bits of port p after one of these cases
+  task automatic check_link_events(int p, bit link_error, bit link_down, string what);
+    logic [31:0] data;
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[IRQ_LINK_ERR + p] !== link_error || data[IRQ_LINK_DOWN + p] !== link_down)
+      model.fail($sformatf("%s: IRQ_STATUS %h, LINK_ERR %0b and LINK_DOWN %0b of port %0d expected",
+                           what, data, link_error, link_down, p));
+    reg_check(count_addr(p, COUNT_LINK_ERR), link_errors[p], $sformatf("%s: COUNT[%0d][2]", what, p));
+    reg_check(count_addr(p, COUNT_LINK_DN), link_downs[p], $sformatf("%s: COUNT[%0d][6]", what, p));
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+  endtask
+
+  // Packets wait on both sides of port p through the case. Every domain is
+  // expected from every port, so the other partners send the same cycles.
+  function automatic void queue_port_traffic(int p);
+    for (int d = 0; d < ND; d++) begin
+      for (int q = 0; q < PORTS; q++)
+        feed_partner(q, d, 2);
+      feed_lane(p, p, d, 2);
+    end
+  endfunction
+
+  // Partner 0 goes back to Down while port 0 is Up before data. The accepted
+  // ack = 0 pair moves the port to Ack as a partner reset.
+  task automatic partner_down_before_data();
+    int starts;
+    port_up_before_data(0, "partner back to Down");
+    queue_port_traffic(0);
+    check_up_bit(0, 1'b0, "port 0 Up before data");
+    if (partner[0].state != LINK_ACK || partner[0].ctu_idle_run < 8)
+      model.fail("partner back to Down: STATUS was read after port 0 left Up before data");
+    starts = partner[0].ctu_train_starts;
+    partner[0].retrain();
+    partner[0].ack_hold = 0;
+    link_downs[0]++;
+    wait_port_training(0, starts, "partner back to Down");
+    wait_links(4'b0001, 1500);
+    check_link_events(0, 1'b0, 1'b1, "partner back to Down");
+    wait_quiet(1000);
+  endtask
+
+  // Lane 2 of port p loses lock for one cycle while the port is Up before
+  // data. The port enters Error. Its lanes are aligned again only in Down
+  // and Ack, so the partner's training may not reach it there, and software
+  // then retrains the port when its STATUS bit stays low. Either way no
+  // link-down event is counted.
+  int lock_glitch_retrains = 0;
+
+  task automatic lock_glitch_before_data(int p);
+    int starts;
+    bit seen;
+    port_up_before_data(p, "lock glitch");
+    queue_port_traffic(p);
+    starts = partner[p].ctu_train_starts;
+    partner[p].lock_drop_lane = 2;
+    partner[p].lock_drop_wait = 0;
+    partner[p].lock_drop_left = 1;
+    link_errors[p]++;
+    await_port_training(p, starts, seen);
+    if (!seen) begin
+      check_up_bit(p, 1'b0, "lock glitch");
+      lock_glitch_retrains++;
+      starts = partner[p].ctu_train_starts;
+      reg_write(REG_RETRAIN, 32'(1 << p));
+      wait_port_training(p, starts, "lock glitch and RETRAIN");
+    end
+    partner[p].ack_hold = 0;
+    wait_links(4'(1 << p), 1500);
+    check_link_events(p, 1'b1, 1'b0, "lock glitch");
+    wait_quiet(1000);
+  endtask
+
+  // A training flit with one lane broken reaches port p while it is Up
+  // before data. It is a link error, not data, so no packet or credit flit
+  // may follow it while the partner is still in Ack.
+  task automatic broken_training_before_data(int p, int lane);
+    int starts;
+    port_up_before_data(p, "broken training");
+    queue_port_traffic(p);
+    starts = partner[p].ctu_train_starts;
+    partner[p].train_break_lane = lane;
+    link_errors[p]++;
+    wait_port_training(p, starts, "broken training");
+    core_cycles(40);
+    partner[p].ack_hold = 0;
+    wait_links(4'(1 << p), 1500);
+    check_link_events(p, 1'b1, 1'b0, "broken training");
+    wait_quiet(1000);
+  endtask
+
+  // Lock falls at port 3 just as the partner leaves Ack. The port stays in
+  // Error without data while the partner is Up, so STATUS stays low until
+  // software retrains the port.
+  task automatic one_sided_retrain();
+    int p = 3;
+    port_up_before_data(p, "one-sided link");
+    partner[p].send_enable = 0;
+    queue_port_traffic(p);
+    partner[p].ack_hold = 0;
+    for (int waited = 0; waited < 50; waited++) begin
+      if (partner[p].state == LINK_UP && partner[p].guard == 2)
+        break;
+      core_cycles(1);
+    end
+    partner[p].lock_drop_lane = 1;
+    partner[p].lock_drop_wait = 0;
+    partner[p].lock_drop_left = 1;
+    link_errors[p]++;
+    core_cycles(200);
+    if (!partner[p].up())
+      model.fail($sformatf("one-sided link: partner %0d is %s, Up expected", p, partner[p].state.name()));
+    check_up_bit(p, 1'b0, "one-sided link");
+    check_link_events(p, 1'b1, 1'b0, "one-sided link");
+
+    // Recovery of a port whose STATUS bit stays low
+    reg_write(REG_RETRAIN, 32'(1 << p));
+    for (int waited = 0; waited < 100 && partner[p].state == LINK_UP; waited++)
+      core_cycles(1);
+    partner[p].send_enable = 1;
+    wait_links(4'(1 << p), 1500);
+    wait_quiet(1000);
+  endtask
+
+  task automatic before_data_cases();
+    partner_down_before_data();
+    lock_glitch_before_data(1);
+    broken_training_before_data(2, 1);
+    broken_training_before_data(2, 3);
+    one_sided_retrain();
+    $display("lock glitch before data: %0d of 1 recovered by RETRAIN", lock_glitch_retrains);
+    for (int p = 0; p < PORTS; p++)
+      partner[p].link_up_cycles.delete();
+  endtask
+
+  task automatic run_link_up();
+    partner[0].skew = '{0, 1, 2, 3};
+    partner[1].skew = '{3, 0, 1, 2};
+    partner[2].skew = '{2, 2, 0, 1};
+    partner[3].skew = '{1, 0, 0, 0};
+
+    // After the core reset, partners 0 and 2 first
+    link_up_sides(4'b0101);
+    queue_link_traffic();
+    start_up();
+    set_active('1);
+    wait_quiet(1500);
+    check_link_start(4'b0101, "after the core reset");
+
+    // RETRAIN, partners 1 and 3 first
+    retrain_with_traffic(1'b1, 4'b1010);
+    check_link_start(4'b1010, "after RETRAIN");
+
+    // Every partner retrains, partners 0 and 2 first
+    retrain_with_traffic(1'b0, 4'b0101);
+    check_link_start(4'b0101, "after the partners retrained");
+
+    // Link-up time after core resets, then traffic again
+    resets_in_ack();
+    queue_link_traffic();
+    set_active('1);
+    wait_quiet(1500);
+
+    $display("FIGURE link_start_cycles %0d", link_start_max);
+    $display("FIGURE link_up_cycles %0d", link_up_max);
+    $display("%0d link-ups timed", link_up_count);
+    if (link_up_count < 32)
+      model.fail($sformatf("only %0d link-ups were timed, 32 at least expected", link_up_count));
+    if (link_up_max > link_up_limit)
+      model.fail($sformatf("a port sent its first idle flit %0d cycles after lock and training with ack = 1, at most %0d specified",
+                           link_up_max, link_up_limit));
+    before_data_cases();
+    full_windows();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: fab_error
+  // ==========================================================================
+  task automatic run_fab_error();
+    logic [31:0] data;
+
+    start_up();
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_FAB_ERR);
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'hF, 200 * d + 5);
+    set_active('1);
+    if (ND >= 16)
+      $display("NOTE: no domain field value lies at or above NUM_DOMAINS = 16, so no bad packet is sent");
+
+    // Lanes 0, 1 and 3 carry bad packets between good ones, lane 2 none
+    for (int i = 0; i < 24; i++) begin
+      for (int l = 0; l < LANES; l++) begin
+        source[l].push((l + i) % PORTS, i % ND);
+        if (ND < 16 && l != 2 && i % 6 == 3 - l % 2)
+          source[l].push((l + i + 1) % PORTS, ND + (i + l) % (16 - ND));
+      end
+      for (int p = 0; p < PORTS; p++)
+        partner[p].queue_packet(i % ND);
+    end
+    for (int l = 0; l < LANES; l++)
+      source[l].gap_percent = 10;
+    wait_quiet(3000);
+    for (int l = 0; l < LANES; l++) begin
+      source[l].gap_percent = 0;
+      if (source[l].bad_stalls != 0)
+        model.fail($sformatf("fab_in lane %0d held beats 1 to 3 of a bad packet for %0d cycles", l, source[l].bad_stalls));
+    end
+
+    if (ND < 16) begin
+      reg_read(REG_IRQ_STATUS, data);
+      if (data != 32'h1 << IRQ_FAB_ERR)
+        model.fail($sformatf("IRQ_STATUS reads %h after bad fabric packets, FAB_ERR alone expected", data));
+      wait_irq(1'b1, 6);
+      reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_FAB_ERR);
+      reg_check(REG_IRQ_STATUS, 0, "IRQ_STATUS after clearing FAB_ERR");
+      wait_irq(1'b0, 6);
+    end
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: lane_order
+  // ==========================================================================
+  // The port has no credit for the domain while the two packets arrive, so
+  // both wait ungranted. Filling the window from fill_lane leaves round robin
+  // starting at the lane after it.
+  task automatic order_case(int p, int d, int fill_lane, int first_lane, int second_lane, int delay);
+    int sent_before;
+    partner[p].hold[d] = 1;
+    feed_lane(fill_lane, p, d, SPD - partner[p].occupied(d));
+    core_cycles(4 * SPD + 60);
+    sent_before = model.tx_lane_log[p].size();
+    feed_lane(first_lane, p, d, 1);
+    core_cycles(delay);
+    feed_lane(second_lane, p, d, 1);
+    core_cycles(30);
+    if (!model.lane_busy[first_lane] || !model.lane_busy[second_lane])
+      model.fail($sformatf("lanes %0d and %0d do not both wait with beat 0 taken", first_lane, second_lane));
+    else if (model.lane_packet[second_lane].accepted - model.lane_packet[first_lane].accepted != delay)
+      model.fail($sformatf("beats 0 on lanes %0d and %0d moved in cycles %0d and %0d, %0d apart intended", first_lane, second_lane,
+                           model.lane_packet[first_lane].accepted, model.lane_packet[second_lane].accepted, delay));
+    partner[p].hold[d] = 0;
+    wait_quiet(800);
+    if (model.tx_lane_log[p].size() != sent_before + 2)
+      model.fail($sformatf("port %0d sent %0d packets, 2 expected", p, model.tx_lane_log[p].size() - sent_before));
+    else if (model.tx_lane_log[p][sent_before] != first_lane || model.tx_lane_log[p][sent_before + 1] != second_lane)
+      model.fail($sformatf("port %0d sent domain %0d from lanes %0d then %0d, arrival order gives %0d then %0d", p, d,
+                           model.tx_lane_log[p][sent_before], model.tx_lane_log[p][sent_before + 1], first_lane, second_lane));
+  endtask
+
+  task automatic run_lane_order();
+    start_up();
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'hF, 300 * d + 9);
+    set_active('1);
+
+    // Cycle N on lane 2 and N+1 on lane 0 a cycle later, round robin at lane 0
+    order_case(0, 1, 3, 2, 0, 1);
+
+    // Beats 0 in the same cycle on lanes 3 and 1, round robin at lane 3
+    order_case(1, 2, 2, 1, 3, 0);
+
+    // One domain for one port on all four lanes at once, with gaps
+    for (int l = 0; l < LANES; l++) begin
+      source[l].gap_percent = 25 + 10 * l;
+      feed_lane(l, 2, ND - 1, 8);
+      feed_lane(l, 3, 0, 4);
+    end
+    wait_quiet(2000);
+    for (int l = 0; l < LANES; l++)
+      source[l].gap_percent = 0;
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: ecc_count
+  // ==========================================================================
+  // Every write of every macro is upset in one bit of each half, so every
+  // entry read holds a two-bit error. Port 3 alone gets traffic.
+  task automatic run_ecc_count();
+    int packets;
+    logic [31:0] data;
+
+    if ($countones(model.upset_all) != 1 || model.upset_all[63:48] != '0) begin
+      model.fail("the run needs +sram_upset_all with one bit set below bit 48");
+      finish_run();
+    end
+    start_up();
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_UNCORR);
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'b1000, 50 * d);
+    set_active('1);
+    packets = 520;
+    for (int i = 0; i < packets; i++)
+      partner[3].queue_packet(i % ND);
+
+    // Bit 11 of COUNT[3][1] as well, from 2,100 packets sent on port 3
+    for (int i = 0; i < 2100; i++)
+      source[3].push(3, i % ND);
+    wait_quiet(12000);
+    if (model.uncorrectable_count[3] != 4 * packets)
+      model.fail($sformatf("port 3 read %0d uncorrectable entries, %0d expected", model.uncorrectable_count[3], 4 * packets));
+    reg_read(count_addr(3, COUNT_UNCORR), data);
+    $display("COUNT[3][4] reads %0d", data);
+    if (!data[11])
+      model.fail($sformatf("COUNT[3][4] reads %h, bit 11 clear after %0d events", data, 4 * packets));
+    reg_read(count_addr(3, COUNT_TX), data);
+    if (!data[11])
+      model.fail($sformatf("COUNT[3][1] reads %h, bit 11 clear after %0d packets", data, model.tx_count[3]));
+    reg_check(REG_IRQ_STATUS, 32'h1 << IRQ_UNCORR, "IRQ_STATUS after uncorrectable errors");
+    wait_irq(1'b1, 6);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: restart
+  // ==========================================================================
+  // Two-preset restart of domain d. Both sides fill their slots of d while
+  // it is stopped, and packets wait for credits on both sides: in the fabric
+  // lanes and, stamped already, in the partners.
+  task automatic two_preset_restart(int d);
+    logic [ND-1:0] others;
+    int            far;
+    int            start;
+
+    others = mirror_dom_active[ND-1:0] & ~(ND'(1) << d);
+    set_active(others);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].stamp_on_queue = 1;
+      partner[p].hold[d]        = 1;
+      feed_partner(p, d, SPD + 3);
+      feed_lane(p, p, d, SPD + 2);
+    end
+    core_cycles(8 * SPD + 100);
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.held[p][d].size() != SPD || partner[p].tx_queue.size() != 3)
+        model.fail($sformatf("port %0d holds %0d cycles of domain %0d with %0d waiting at the partner, %0d and 3 expected",
+                             p, model.held[p][d].size(), d, partner[p].tx_queue.size(), SPD));
+      if (partner[p].occupied(d) != SPD || source[p].queue.size() != 2)
+        model.fail($sformatf("partner %0d holds %0d packets of domain %0d with %0d waiting on lane %0d, %0d and 2 expected",
+                             p, partner[p].occupied(d), d, source[p].queue.size(), p, SPD));
+    end
+
+    // First preset on every device, far from any cycle in use
+    far = (mirror_cycle_base(d) + 30000) & 16'hFFFF;
+    reg_write(REG_PRESET, {16'(far), 12'h0, 4'(d)});
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].preset(d, far, 1'b1);
+      partner[p].sequence_drop[d] = 1;
+    end
+
+    // The stale packets drain: the partners' to the sequence check here,
+    // the lanes' to the partners under the far cycle
+    start = int'(now);
+    while (now - start < 600) begin
+      bit drained = 1;
+      for (int p = 0; p < PORTS; p++)
+        if (!source[p].idle() || partner[p].tx_queue.size() != 0 || partner[p].tx_flit != 0)
+          drained = 0;
+      if (drained)
+        break;
+      core_cycles(1);
+    end
+    core_cycles(40);
+    reg_check(REG_SEQ_ERR, 32'(ND'(1) << d), "SEQ_ERR after the stale packets of the partners");
+    for (int p = 0; p < PORTS; p++)
+      if (partner[p].occupied(d) != 2)
+        model.fail($sformatf("partner %0d holds %0d packets of domain %0d after the first preset, the 2 stale ones expected",
+                             p, partner[p].occupied(d), d));
+
+    // Second preset sets the agreed start cycle
+    set_domain(d, 4'hF, mirror_cycle_base(d) + 500);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].sequence_drop[d] = 0;
+      partner[p].hold[d]          = 0;
+      partner[p].stamp_on_queue   = 0;
+    end
+    reg_check(REG_SEQ_ERR, 0, "SEQ_ERR after the second preset");
+    set_active(others | (ND'(1) << d));
+    for (int p = 0; p < PORTS; p++) begin
+      feed_partner(p, d, 5);
+      feed_lane(p, p, d, 5);
+    end
+    wait_quiet(1500);
+    reg_check(cycle_addr(d), (mirror_cycle_base(d) + 505) & 16'hFFFF, $sformatf("CYCLE[%0d] after the restart", d));
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_SEQ_ERR);
+  endtask
+
+  function automatic int mirror_cycle_base(int d);
+    return 1000 * (d + 1);
+  endfunction
+
+  // Domain d from port p alone. Its first cycle is popped but waits at a
+  // stalled fab_out lane when the partner retrains. The slot is still
+  // delivered, and its freeing returns no credit to the new link.
+  task automatic popped_slot_reset(int p, int d);
+    logic [ND-1:0] others;
+    int            lane;
+
+    others = mirror_dom_active[ND-1:0] & ~(ND'(1) << d);
+    lane   = int'(mirror_lane_map[2*p +: 2]);
+    set_active(others);
+    set_domain(d, 4'(1 << p), 7700);
+    set_active(others | (ND'(1) << d));
+    sink[lane].held_low = 1;
+    feed_partner(p, d, 3);
+    core_cycles(80);
+    if (model.undelivered[d] != 1 || model.held[p][d].size() != 2)
+      model.fail($sformatf("domain %0d: %0d deliveries owed and %0d cycles held, 1 and 2 expected",
+                           d, model.undelivered[d], model.held[p][d].size()));
+    partner[p].retrain();
+    link_downs[p]++;
+    core_cycles(10);
+    wait_links(4'(1 << p), 1500);
+    core_cycles(40);
+    if (model.undelivered[d] != 1)
+      model.fail($sformatf("domain %0d delivered while its lane was held", d));
+    sink[lane].held_low = 0;
+    wait_quiet(800);
+    if (partner[p].ctu_credits[d] != 0)
+      model.fail($sformatf("port %0d returned %0d credits of domain %0d to the new link for slots of the old one",
+                           p, partner[p].ctu_credits[d], d));
+    restart_domain(d, 7800);
+    set_active(others);
+    set_domain(d, 4'hF, 7900);
+    set_active(others | (ND'(1) << d));
+    for (int q = 0; q < PORTS; q++)
+      feed_partner(q, d, 2);
+    wait_quiet(800);
+  endtask
+
+  // A packet granted around the cycle in which port p reloads its credits.
+  // The partner holds SPD - 1 slots, so the grant takes the last credit of
+  // the old link. Whatever is dropped or lost, the new link must never carry
+  // more than a window.
+  task automatic reload_grants(int p, int d);
+    logic [ND-1:0] others;
+    longint        reload;
+    int            lost;
+    int            lane;
+
+    lane   = (p + 2) % LANES;
+    others = mirror_dom_active[ND-1:0] & ~(ND'(1) << d);
+    set_active(others);
+    for (int offset = 0; offset < 8; offset++) begin
+      set_domain(d, 4'hF, 8000 + 100 * offset);
+      partner[p].hold[d] = 1;
+      feed_lane(lane, p, d, SPD - 1);
+      core_cycles(4 * SPD + 40);
+      partner[p].retrain();
+      link_downs[p]++;
+      reload = now;
+      core_cycles(offset);
+      feed_lane(lane, p, d, 1);
+      core_cycles(10);
+      wait_links(4'(1 << p), 1500);
+      core_cycles(60);
+      lost = model.forgive_tx(p, d, reload + 40);
+      if (lost > 1)
+        model.fail($sformatf("%0d packets of domain %0d for port %0d lost at the reload, one at most", lost, d, p));
+
+      // A window of the new link, and nothing beyond it
+      set_domain(d, 4'hF, 8050 + 100 * offset);
+      feed_lane(lane, p, d, SPD + 1);
+      core_cycles(4 * SPD + 80);
+      if (partner[p].occupied(d) != SPD || source[lane].queue.size() != 1)
+        model.fail($sformatf("reload %0d: partner %0d holds %0d packets of domain %0d and lane %0d %0d, %0d and 1 expected",
+                             offset, p, partner[p].occupied(d), d, lane, source[lane].queue.size(), SPD));
+      partner[p].hold[d] = 0;
+      wait_quiet(1000);
+    end
+    set_domain(d, 4'hF, 9000);
+    set_active(others | (ND'(1) << d));
+  endtask
+
+  task automatic run_restart();
+    start_up();
+    reg_write(REG_IRQ_ENABLE, IRQ_ALL);
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'hF, mirror_cycle_base(d));
+    set_active('1);
+    for (int p = 0; p < PORTS; p++)
+      for (int d = 0; d < ND; d++)
+        feed_partner(p, d, 2);
+    wait_quiet(800);
+
+    two_preset_restart(1);
+    popped_slot_reset(2, 0);
+    reload_grants(1, ND - 1);
+
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: credit_wrap
+  // ==========================================================================
+  int wrap_orders [2] = '{0, 0};
+
+  // Port p holds SPD slots of domain d, one of them popped but not yet read
+  // because releases of the three other domains fill its stalled fab_out lane,
+  // when a preset discards the other SPD - 1. The lane is let go at an
+  // offset from the start of the PRESET write, so the popped slot can be
+  // freed before the return of the discard has left. No return may then
+  // cover more than 15 slots.
+  task automatic discard_with_popped(int p, int d, int offset);
+    logic [ND-1:0] others;
+    int            lane;
+    int            logged;
+    int            count;
+    int            taken;
+
+    others = mirror_dom_active[ND-1:0] & ~(ND'(1) << d);
+    lane   = int'(mirror_lane_map[2*p +: 2]);
+    set_active(others);
+    set_domain(d, 4'(1 << p), 6000 + 100 * offset);
+    set_active(others | (ND'(1) << d));
+    sink[lane].held_low = 1;
+    for (int k = 1; k < 4; k++)
+      feed_partner(p, (d + k) % 4, 1);
+    core_cycles(40);
+    feed_partner(p, d, SPD);
+    core_cycles(4 * SPD + 60);
+    if (model.undelivered[d] != 1 || model.held[p][d].size() != SPD - 1)
+      model.fail($sformatf("offset %0d: domain %0d owes %0d deliveries and port %0d holds %0d cycles, 1 and %0d expected",
+                           offset, d, model.undelivered[d], p, model.held[p][d].size(), SPD - 1));
+
+    set_active(others);
+    logged    = partner[p].credit_log[d].size();
+    count     = partner[p].last_count[d];
+    taken     = sink[lane].taken;
+    feed_lane((p + 1) % LANES, p, (d + 1) % 4, 12);
+    pclk_cycles(1);
+    core_cycles(1);
+    fork
+      set_domain(d, 4'(1 << p), 6050 + 100 * offset);
+      begin
+        core_cycles(offset);
+        sink[lane].held_low = 0;
+        while (sink[lane].taken < taken + 16)
+          core_cycles(1);
+      end
+    join
+    wait_quiet(800);
+
+    if (partner[p].credit[d] != SPD)
+      model.fail($sformatf("offset %0d: partner %0d holds %0d credits of domain %0d after the discard, %0d expected",
+                           offset, p, partner[p].credit[d], d, SPD));
+    // Either order of the popped slot and the discard, each return below 16
+    if (SPD == 16) begin
+      int first;
+      int second;
+      if (partner[p].credit_log[d].size() != logged + 2) begin
+        model.fail($sformatf("offset %0d: port %0d returned the discard and the popped slot of domain %0d in %0d returns, 2 expected",
+                             offset, p, d, partner[p].credit_log[d].size() - logged));
+      end else begin
+        first  = int'(partner[p].credit_log[d][logged] - count) & 15;
+        second = int'(partner[p].credit_log[d][logged + 1] - partner[p].credit_log[d][logged]) & 15;
+        if (!((first == 15 && second == 1) || (first == 1 && second == 15)))
+          model.fail($sformatf("offset %0d: port %0d returned %0d and then %0d slots of domain %0d, 15 and 1 expected in either order",
+                               offset, p, first, second, d));
+        else
+          wrap_orders[first == 15]++;
+      end
+    end
+    set_active(others | (ND'(1) << d));
+  endtask
+
+  // Port p sends back to back, so its credit returns leave one per header,
+  // while it frees slots of domains 0 to 3 by releases, one every four
+  // cycles, and drops domain x after a skipped cycle, a free every four
+  // cycles through the drop path. The return queue then holds all four
+  // domains, and each drop of x puts its return back at the tail, where a
+  // release of x can free its slot again. The dropped domain and the start
+  // of the drops change each round to vary that phase.
+  task automatic full_return_queue(int p, int round);
+    int            x;
+    int            base;
+    logic [ND-1:0] four;
+    logic [ND-1:0] others;
+
+    x      = round % 4;
+    base   = 3000 + 200 * round;
+    four   = ND'(4'hF);
+    others = mirror_dom_active[ND-1:0] & ~four;
+    set_active(others);
+    for (int d = 0; d < 4; d++)
+      set_domain(d, 4'(1 << p), base + 50 * d);
+    for (int d = 0; d < 4; d++)
+      feed_partner(p, d, 8);
+    core_cycles(4 * 32 + 40);
+
+    partner[p].tx_cycle[x] = (partner[p].tx_cycle[x] + 1) & 16'hFFFF;
+    feed_lane(p, p, (x + 1) % 4, 60);
+    set_active(others | four);
+    core_cycles(round);
+    feed_partner(p, x, 32);
+    wait_quiet(1500);
+    reg_check(REG_SEQ_ERR, 32'(1 << x), $sformatf("SEQ_ERR after a skipped cycle of domain %0d at port %0d", x, p));
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+
+    set_active(others);
+    for (int d = 0; d < 4; d++)
+      set_domain(d, 4'hF, base + 100 + d);
+    set_active(others | four);
+  endtask
+
+  task automatic run_credit_wrap();
+    start_up();
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'b0010, 500 * d);
+    set_active('1);
+
+    // Preset discard with a popped slot waiting. The write starts at a
+    // fixed phase of apb_pclk, so the free moves one cycle per offset, and a
+    // sweep that sees both orders has freed the slot once between the
+    // discard and the departure of its return.
+    for (int offset = 4; offset < 32; offset++)
+      discard_with_popped(1, 2, offset);
+    $display("popped slot returned first at %0d offsets, after the discard at %0d", wrap_orders[0], wrap_orders[1]);
+    if (SPD == 16 && (wrap_orders[0] == 0 || wrap_orders[1] == 0))
+      model.fail("the offsets did not move the popped slot's free across the discard");
+
+    // Return queue full
+    for (int round = 0; round < 8; round++)
+      full_return_queue(2, round);
+
+    for (int p = 0; p < PORTS; p++)
+      for (int d = 0; d < ND; d++)
+        feed_partner(p, d, 2);
+    wait_quiet(1000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: credit_split
+  // ==========================================================================
+  // Port p holds SPD - 1 slots of domain d when a preset discards them. The
+  // port sends back to back, so the return of the discard waits for a header.
+  // A packet of d stamped wrong for both the old and the new cycle is queued
+  // at the partner at an offset from the start of the PRESET write, and the
+  // drop must not add its credit to that waiting return, which would then
+  // cover 16 slots and read as none. The phase moves the headers against
+  // the write.
+  task automatic discard_with_drop(int p, int d, int offset, int phase);
+    logic [ND-1:0] others;
+    int            base;
+    bit            stamping;
+
+    others = mirror_dom_active[ND-1:0] & ~(ND'(1) << d);
+    base   = 4000 + 100 * offset + 10 * phase;
+    set_active(others);
+    set_domain(d, 4'(1 << p), base);
+    feed_partner(p, d, SPD - 1);
+    core_cycles(4 * SPD + 60);
+    if (model.held[p][d].size() != SPD - 1)
+      model.fail($sformatf("offset %0d: port %0d holds %0d cycles of domain %0d, %0d expected",
+                           offset, p, model.held[p][d].size(), d, SPD - 1));
+
+    pclk_cycles(1);
+    core_cycles(1 + phase);
+    feed_lane((p + 1) % LANES, p, (d + 1) % 4, 30);
+    pclk_cycles(1);
+    core_cycles(1);
+    fork
+      set_domain(d, 4'(1 << p), base + 50);
+      begin
+        core_cycles(offset);
+        stamping                  = partner[p].stamp_on_queue;
+        partner[p].stamp_on_queue = 1;
+        partner[p].tx_cycle[d]    = (base + 30) & 16'hFFFF;
+        partner[p].queue_packet(d);
+        partner[p].stamp_on_queue = stamping;
+      end
+    join
+    wait_quiet(1000);
+
+    if (partner[p].credit[d] != SPD)
+      model.fail($sformatf("offset %0d phase %0d: partner %0d holds %0d credits of domain %0d after the discard and the drop, %0d expected",
+                           offset, phase, p, partner[p].credit[d], d, SPD));
+    set_domain(d, 4'(1 << p), base + 80);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    set_active(others | (ND'(1) << d));
+  endtask
+
+  task automatic run_credit_split();
+    start_up();
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'b0010, 500 * d);
+    set_active('1);
+
+    // Drop while the return of a discard waits, two header phases
+    for (int phase = 0; phase < 4; phase += 2)
+      for (int offset = 14; offset < 26; offset++)
+        discard_with_drop(0, 2, offset, phase);
+
+    // Popped slot and discard of domain 1, both orders
+    set_active('0);
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'b0010, 600 + 500 * d);
+    set_active('1);
+    wrap_orders = '{0, 0};
+    for (int offset = 8; offset < 24; offset++)
+      discard_with_popped(1, 1, offset);
+    $display("domain 1: popped slot returned first at %0d offsets, after the discard at %0d", wrap_orders[0], wrap_orders[1]);
+    if (SPD == 16 && (wrap_orders[0] == 0 || wrap_orders[1] == 0))
+      model.fail("the offsets did not move the popped slot's free of domain 1 across the discard");
+
+    for (int p = 0; p < PORTS; p++)
+      for (int d = 0; d < ND; d++)
+        feed_partner(p, d, 2);
+    wait_quiet(1000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
-  initial begin
-    #0.2;
-    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
-    case (test_name)
+  // A run is one part or several joined by '+', each with its own watchdog
+  task automatic run_part(string name);
+    $display("part %s starts at cycle %0d", name, now);
+    cycle_limit = now + 40000;
+    case (name)
       "workload":      run_workload();
       "latency":       run_latency();
       "fabout_stall":  run_fabout_stall();
@@ -1823,8 +2834,27 @@ module ctu_tb;
       "apb_reset":     run_apb_reset();
       "registers":     run_registers();
       "mbist":         run_mbist();
-      default:         model.fail($sformatf("unknown run %s", test_name));
+      "link_up":       run_link_up();
+      "fab_error":     run_fab_error();
+      "lane_order":    run_lane_order();
+      "ecc_count":     run_ecc_count();
+      "restart":       run_restart();
+      "credit_wrap":   run_credit_wrap();
+      "credit_split":  run_credit_split();
+      default:         model.fail($sformatf("unknown run %s", name));
     endcase
+  endtask
+
+  initial begin
+    int from;
+    #0.2;
+    $display("run %s, seed %0d, core period %0.3f ns", test_name, seed, period_ns);
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == "+") begin
+        run_part(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
     $display("run %s ends at cycle %0d", test_name, now);
     finish_run();
   end

@@ -28,6 +28,7 @@ package ctu_tb_fabric;
     bit             paused;
     int             accepted;
     longint         stalled_since;
+    int             bad_stalls;
 
     function new(int lane_index, ctu_model reference_model, ctu_random random);
       lane              = lane_index;
@@ -41,6 +42,7 @@ package ctu_tb_fabric;
       paused            = 0;
       accepted          = 0;
       stalled_since     = -1;
+      bad_stalls        = 0;
     endfunction
 
     function void push(int port, int dom);
@@ -87,6 +89,8 @@ package ctu_tb_fabric;
       end else if (valid && stalled_since < 0) begin
         stalled_since = t;
       end
+      if (valid && ready !== 1'b1 && index > 0 && queue[0].dom >= ND)
+        bad_stalls++;
 
       if (valid && ready !== 1'b1)
         return;

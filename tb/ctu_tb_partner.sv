@@ -16,7 +16,8 @@ package ctu_tb_partner;
     INJECT_IDLE_HEADER,
     INJECT_DOMAIN_RANGE,
     INJECT_OVERRUN,
-    INJECT_LOCK_DROP
+    INJECT_LOCK_DROP,
+    INJECT_CREDIT_OVER
   } inject_t;
 
   typedef enum int {
@@ -29,6 +30,7 @@ package ctu_tb_partner;
 
   typedef struct {
     int       dom;
+    int       cycle;
     signals_t sig;
   } queued_t;
 
@@ -54,9 +56,16 @@ package ctu_tb_partner;
     int          link_ups;
     int          ack_data_flits;
     bit          last_ctu_ack;
+    int          ack_hold;
+    int          ack_cycles;
+    bit          ack_heard;
+    bit          heard_training;
     train_mode_t train_mode;
     int          train_idle_toggle;
+    int          train_break_lane;
     int          tx_seq;
+    int          ctu_train_starts;
+    int          ctu_idle_run;
 
     // PHY lanes
     int          skew [LANES];
@@ -80,6 +89,10 @@ package ctu_tb_partner;
     int          tx_sent;
     int          force_idle;
     bit          send_enable;
+    bit          stamp_on_queue;
+    bit          sequence_drop [ND];
+    bit          seq_stop [ND];
+    int          seq_drops;
 
     // Receive from the CTU
     flit_t       rx_flits [4];
@@ -99,6 +112,26 @@ package ctu_tb_partner;
     int          rx_packets;
     int          credit_flits_seen;
     int          credit_flits_sent;
+
+    // Start of data after link up
+    longint      first_data_sent;
+    longint      first_data_seen;
+    longint      first_ctu_traffic;
+    longint      first_traffic_sent;
+    longint      up_time;
+    longint      ctu_up_time;
+    int          early_flits;
+
+    // Link-up time at the pins
+    longint      ack_train_since;
+    longint      lock_since;
+    longint      ctu_training_since;
+    int          link_up_cycles [$];
+    bit          unaligned_start;
+    int          link_up_late;
+    longint      seq_zero_sent [$];
+    longint      credit_log [ND][$];
+    longint      credit_time [ND][$];
 
     // Throughput window
     longint      window_start;
@@ -132,7 +165,12 @@ package ctu_tb_partner;
       tolerate      = 0;
       train_mode    = TRAIN_GOOD;
       train_idle_toggle = 0;
+      train_break_lane  = -1;
+      ctu_train_starts  = 0;
+      ctu_idle_run      = 0;
       send_enable   = 1;
+      stamp_on_queue = 0;
+      seq_drops     = 0;
       inject_mask    = 4'b0110;
       lock_drop_lane = 0;
       lock_drop_wait = 0;
@@ -143,12 +181,21 @@ package ctu_tb_partner;
       credit_flits_seen = 0;
       credit_flits_sent = 0;
       lock           = 4'h0;
+      ack_hold       = 0;
+      early_flits    = 0;
+      ack_train_since = -1;
+      lock_since     = -1;
+      unaligned_start = 0;
+      link_up_late   = 0;
+      ctu_training_since = -1;
       for (int i = 0; i < 8; i++)
         history[i] = '0;
       for (int d = 0; d < ND; d++) begin
-        tx_cycle[d]  = 0;
-        rx_expect[d] = 0;
-        hold[d]      = 0;
+        tx_cycle[d]      = 0;
+        rx_expect[d]     = 0;
+        hold[d]          = 0;
+        sequence_drop[d] = 0;
+        seq_stop[d]      = 0;
       end
       restart();
     endfunction
@@ -180,6 +227,13 @@ package ctu_tb_partner;
       tx_record_valid = 0;
       rx_previous_end = -100;
       last_ctu_ack    = 0;
+      ack_cycles      = 0;
+      ack_heard       = 0;
+      heard_training  = 0;
+      first_data_sent = -1;
+      first_data_seen = -1;
+      first_ctu_traffic = -1;
+      first_traffic_sent = -1;
       discard_slots();
       reload_credits();
     endfunction
@@ -207,15 +261,18 @@ package ctu_tb_partner;
     // ------------------------------------------------------------------------
     // Software of the partner device
     // ------------------------------------------------------------------------
-    function void preset(int d, int c);
+    // keep_queue leaves the packets that wait for credits in place, as the
+    // staging of a device does, with the stamps that they already carry.
+    function void preset(int d, int c, bit keep_queue = 0);
       queued_t kept [$];
       tx_cycle[d]  = c & 16'hFFFF;
       rx_expect[d] = c & 16'hFFFF;
+      seq_stop[d]  = 0;
       discarded[d] += slot_time[d].size();
       slot_time[d].delete();
       model.partner_occupied[port][d] = 0;
       foreach (tx_queue[i])
-        if (tx_queue[i].dom != d)
+        if (keep_queue || tx_queue[i].dom != d)
           kept.push_back(tx_queue[i]);
       tx_queue = kept;
     endfunction
@@ -225,16 +282,18 @@ package ctu_tb_partner;
     endfunction
 
     function void queue_packet(int d);
-      queued_t item;
-      item.dom = d;
-      item.sig = rng.signals();
-      tx_queue.push_back(item);
+      queue_signals(d, rng.signals());
     endfunction
 
     function void queue_signals(int d, signals_t sig);
       queued_t item;
-      item.dom = d;
-      item.sig = sig;
+      item.dom   = d;
+      item.sig   = sig;
+      item.cycle = -1;
+      if (stamp_on_queue) begin
+        item.cycle  = tx_cycle[d];
+        tx_cycle[d] = (tx_cycle[d] + 1) & 16'hFFFF;
+      end
       tx_queue.push_back(item);
     endfunction
 
@@ -254,10 +313,23 @@ package ctu_tb_partner;
     // One cycle: the CTU's flit of cycle t in, the partner's flit of t+1 out
     // ------------------------------------------------------------------------
     function void step(flit_t from_ctu, longint t);
+      bit    ack;
+      int    seq;
+      flit_t flit;
       receive(from_ctu, t);
       consume(t);
-      history[(t + 1) % 8] = transmit(t + 1);
+      flit = transmit(t + 1);
+      history[(t + 1) % 8] = flit;
       history_cycle = t + 1;
+      if (training_of(flit, ack, seq) && seq == 0) begin
+        seq_zero_sent.push_back(t + 1);
+        if (seq_zero_sent.size() > 16)
+          void'(seq_zero_sent.pop_front());
+      end
+      if (!training_of(flit, ack, seq) || !ack)
+        ack_train_since = -1;
+      else if (ack_train_since < 0)
+        ack_train_since = t + 1;
       update_lock();
     endfunction
 
@@ -276,21 +348,25 @@ package ctu_tb_partner;
       return result;
     endfunction
 
+    // The lock of cycle history_cycle, which the pins show one cycle later
     function void update_lock();
       if (lock_delay > 0) begin
         lock_delay--;
         lock = 4'h0;
+        lock_since = -1;
         return;
       end
       lock = 4'hF;
       if (lock_drop_wait > 0) begin
         lock_drop_wait--;
-        return;
-      end
-      if (lock_drop_left > 0) begin
+      end else if (lock_drop_left > 0) begin
         lock[lock_drop_lane] = 1'b0;
         lock_drop_left--;
       end
+      if (lock != 4'hF)
+        lock_since = -1;
+      else if (lock_since < 0)
+        lock_since = history_cycle + 1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -319,6 +395,8 @@ package ctu_tb_partner;
       end
 
       train = training_of(flit, ack, seq);
+      if (!train && (flit[2:0] == 3'd1 || flit[2:0] == 3'd2) && !tolerate)
+        check_traffic_allowed(flit, t);
       if (train) begin
         if (rx_train_count > 0 && seq == (rx_train_seq + 1) % 8 && ack == rx_train_ack)
           rx_train_count++;
@@ -331,31 +409,53 @@ package ctu_tb_partner;
         rx_train_count = 0;
       end
       accepted = train && rx_train_count >= 2;
+      if (train && rx_train_count == 2)
+        ctu_train_starts++;
+      ctu_idle_run = (!train && flit == '0) ? ctu_idle_run + 1 : 0;
+      if (accepted && state != LINK_UP)
+        heard_training = 1;
+      if (train && ctu_training_since < 0) begin
+        ctu_training_since = t;
+      end else if (!train && ctu_training_since >= 0) begin
+        link_up_timed(t);
+        ctu_training_since = -1;
+      end
 
       case (state)
         LINK_DOWN: begin
           down_training = train ? down_training + 1 : 0;
-          if (accepted && down_training >= align_delay)
-            state = LINK_ACK;
+          if (accepted && down_training >= align_delay) begin
+            state      = LINK_ACK;
+            ack_cycles = 0;
+            ack_heard  = 0;
+          end
         end
         LINK_ACK: begin
+          ack_cycles++;
           if (accepted && ack)
-            enter_up();
-          else if (!train)
+            ack_heard = 1;
+          if (!train)
             ack_data_flits++;
+          if (ack_heard && ack_cycles > ack_hold)
+            enter_up();
         end
         LINK_UP: begin
           if (train) begin
-            if (rx_seen_data && accepted) begin
+            if (accepted && (rx_seen_data || !ack)) begin
               link_downs_seen++;
               discard_slots();
               reload_credits();
               tx_flit      = 0;
               rx_seen_data = 0;
+              ack_cycles   = 0;
+              ack_heard    = 0;
               state        = LINK_ACK;
             end
           end else begin
-            rx_seen_data = 1;
+            if (!rx_seen_data && flit == '0) begin
+              first_data_seen = t;
+              rx_seen_data    = 1;
+            end
             classify(flit, t);
           end
         end
@@ -363,11 +463,85 @@ package ctu_tb_partner;
       endcase
     endfunction
 
+    // A packet or credit flit from the CTU is allowed only in Up, and only
+    // once the partner's first flit after training can have reached the CTU.
+    // Before the partner has accepted the CTU's training, a flit of the old
+    // link may still be on its way.
+    function void check_traffic_allowed(flit_t flit, longint t);
+      string kind = flit[2:0] == 3'd1 ? "packet" : "credit flit";
+      if (rx_flit > 0)
+        return;
+      if (state == LINK_UP && first_data_sent >= 0 && t > first_data_sent + max_skew()) begin
+        if (first_ctu_traffic < 0)
+          first_ctu_traffic = t;
+        return;
+      end
+      if (state == LINK_DOWN && !heard_training)
+        return;
+      if (state == LINK_ERROR)
+        return;
+      early_flits++;
+      violation($sformatf("%s from the CTU reaches the partner in %s before the partner's first flit after training could reach the CTU: %h",
+                          kind, state.name(), flit));
+    endfunction
+
+    // Link-up time from t0, the first edge at which the CTU samples the lock
+    // bits high and training with ack = 1 on every lane while it trains, to
+    // the edge that launches its first flit after training. Times are the
+    // CTU's sampling edges. The CTU's training at the pins bounds its Down
+    // from below, and a time is kept only while the partner's training has
+    // held until the CTU's first idle flit.
+    function void link_up_timed(longint t);
+      longint start = ctu_training_since - 1;
+      ctu_up_time = t;
+      if (lock_since < 0 || ack_train_since < 0)
+        return;
+      if (lock_since > start)
+        start = lock_since;
+      if (ack_train_since + max_skew() > start)
+        start = ack_train_since + max_skew();
+      link_up_cycles.push_back(int'(t - 1 - start));
+      if (unaligned_start)
+        link_up_formula(t, start);
+    endfunction
+
+    // A port in Down with unaligned lanes aligns on the first training flit
+    // with seq = 0 whose lane words are all sampled from t0 on, at the edge A
+    // of its latest word. It is Up at max(A + 20, K + 3), K being the edge
+    // of the latest lane's first word with ack = 1, and launches its first
+    // idle flit one edge later.
+    function void link_up_formula(longint t, longint start);
+      longint aligned_at = -1;
+      longint latest;
+      int     least = skew[0];
+      for (int l = 1; l < LANES; l++)
+        if (skew[l] < least)
+          least = skew[l];
+      foreach (seq_zero_sent[i])
+        if (aligned_at < 0 && seq_zero_sent[i] + least >= start)
+          aligned_at = seq_zero_sent[i] + max_skew();
+      if (aligned_at < 0)
+        return;
+      latest = aligned_at + 20;
+      if (ack_train_since + max_skew() + 3 > latest)
+        latest = ack_train_since + max_skew() + 3;
+      if (t - 1 > latest + 1) begin
+        link_up_late++;
+        model.fail($sformatf("%s: port %0d launched its first idle flit at edge %0d, at most %0d from alignment at edge %0d (t0 %0d)",
+                             name, port, t - 1, latest + 1, aligned_at, start));
+      end
+    endfunction
+
     function void enter_up();
       state    = LINK_UP;
       tolerate = 0;
       guard = 8;
       rx_seen_data = 0;
+      first_data_sent   = -1;
+      first_data_seen   = -1;
+      first_ctu_traffic  = -1;
+      first_traffic_sent = -1;
+      up_time            = model.now;
       link_ups++;
       discard_slots();
       reload_credits();
@@ -423,6 +597,17 @@ package ctu_tb_partner;
         violation($sformatf("packet of domain %0d cycle %0d overruns the partner's %0d slots", d, cycle, SPD));
         return;
       end
+      // During a restart the partner drops a packet with another cycle, as
+      // the sequence check of a device does, and frees its slot at once.
+      if (sequence_drop[d] && (seq_stop[d] || cycle != rx_expect[d])) begin
+        seq_stop[d] = 1;
+        seq_drops++;
+        discarded[d]++;
+        model.tx_dropped(port, d, cycle, sig);
+        if (packet[23])
+          credit_return(int'(packet[27:24]), int'(packet[31:28]), rx_header_time);
+        return;
+      end
       if (cycle != rx_expect[d])
         violation($sformatf("packet of domain %0d carries cycle %0d, the partner expects %0d", d, cycle, rx_expect[d]));
       rx_expect[d] = (cycle + 1) & 16'hFFFF;
@@ -448,6 +633,8 @@ package ctu_tb_partner;
       end
       delta         = (count - last_count[d]) & 15;
       last_count[d] = count;
+      credit_log[d].push_back(longint'(count));
+      credit_time[d].push_back(t);
       credit[d]    += delta;
       ctu_credits[d] += delta;
       if (credit[d] > SPD)
@@ -493,6 +680,12 @@ package ctu_tb_partner;
         TRAIN_MIXED_ACK:   flit[95:64]  = training_word(!ack, tx_seq);
         default: ;
       endcase
+
+      // One lane of one flit broken, the others intact
+      if (train_break_lane >= 0) begin
+        flit[32*train_break_lane + 16] = !flit[32*train_break_lane + 16];
+        train_break_lane = -1;
+      end
       tx_seq = (train_mode == TRAIN_SKIP_SEQ) ? (tx_seq + 2) % 8 : (tx_seq + 1) % 8;
       return flit;
     endfunction
@@ -531,6 +724,12 @@ package ctu_tb_partner;
         return training_out(1'b1);
       end
 
+      // Idle until the CTU's first flit after training has arrived
+      if (first_data_sent < 0)
+        first_data_sent = t;
+      if (!rx_seen_data)
+        return '0;
+
       if (force_idle > 0) begin
         force_idle--;
         return '0;
@@ -558,29 +757,36 @@ package ctu_tb_partner;
       logic [31:0] header;
       int          cd = -1;
       int          d  = item.dom;
+      int          stamp;
+      stamp = item.cycle;
+      if (stamp < 0) begin
+        stamp       = tx_cycle[d];
+        tx_cycle[d] = (tx_cycle[d] + 1) & 16'hFFFF;
+      end
       for (int k = 0; k < ND && cd < 0; k++) begin
         int e = (return_next + k) % ND;
         if (return_pending[e])
           cd = e;
       end
       if (cd >= 0) begin
-        header = header_word(d, tx_cycle[d], 1'b1, cd, freed[cd] & 15);
+        header = header_word(d, stamp, 1'b1, cd, freed[cd] & 15);
         return_pending[cd] = 0;
         unreturned[cd]     = 0;
         return_next = (cd + 1) % ND;
       end else begin
-        header = header_word(d, tx_cycle[d], 1'b0, 0, 0);
+        header = header_word(d, stamp, 1'b0, 0, 0);
       end
       tx_packet = build_packet(header, item.sig);
       tx_record.dom   = d;
-      tx_record.cycle = tx_cycle[d];
+      tx_record.cycle = stamp;
       tx_record.sig   = item.sig;
       tx_record_valid = 1;
-      tx_cycle[d] = (tx_cycle[d] + 1) & 16'hFFFF;
       if (!ignore_credit)
         credit[d]--;
       tx_sent++;
       tx_flit = 1;
+      if (first_traffic_sent < 0)
+        first_traffic_sent = t;
       return tx_packet[127:0];
     endfunction
 
@@ -607,11 +813,24 @@ package ctu_tb_partner;
       return_next = (return_next + 1) % ND;
       flit = build_credit_flit(returns);
       credit_flits_sent++;
+      if (first_traffic_sent < 0)
+        first_traffic_sent = t;
       if (inject == INJECT_CREDIT_CRC) begin
         flit[100] = !flit[100];
         inject = INJECT_NONE;
         model.mark_port_error(port);
       end
+      return flit;
+    endfunction
+
+    // A return of domain inject_arg that claims inject_mask more slots than
+    // the partner freed, with a good CRC
+    function flit_t credit_over_out();
+      int    d = inject_arg;
+      flit_t flit;
+      flit = build_credit_flit({27'b0, 4'(freed[d] + int'(inject_mask)), 4'(d), 1'b1});
+      credit_flits_sent++;
+      model.mark_port_error(port);
       return flit;
     endfunction
 
@@ -625,6 +844,7 @@ package ctu_tb_partner;
         INJECT_HEADER_DOMAIN: begin
           item.dom = inject_arg;
           item.sig = rng.signals();
+          item.cycle = -1;
           flit = start_packet(item, t, 1'b0);
           tx_record_valid = 0;
           model.leaked[port][item.dom]++;
@@ -660,10 +880,13 @@ package ctu_tb_partner;
         INJECT_OVERRUN: begin
           item.dom = inject_arg;
           item.sig = rng.signals();
+          item.cycle = -1;
           flit = start_packet(item, t, 1'b1);
           tx_record_valid = 0;
           return flit;
         end
+        INJECT_CREDIT_OVER:
+          return credit_over_out();
         INJECT_LOCK_DROP: begin
           lock_drop_lane = inject_arg;
           lock_drop_wait = max_skew() + 1;

@@ -25,18 +25,25 @@ module fakeregfile_128x64 (
   bit          flip_enabled;
   bit          flip_spent = 1'b0;
   logic        flip_now;
+  logic [63:0] upset_all;
 
   initial begin
     flip_enabled = 1'b0;
     if ($value$plusargs("sram_flip_key=%h", flip_key) && $value$plusargs("sram_flip_bits=%h", flip_bits))
       flip_enabled = 1'b1;
+    if (!$value$plusargs("sram_upset_all=%h", upset_all))
+      upset_all = 64'd0;
   end
 
   assign flip_now = flip_enabled && !flip_spent && wdata_in[31:0] == flip_key;
 
+  // +sram_upset_all inverts its bits in every write of every instance. Both
+  // macros of a bank then upset the same bit of their half, which gives every
+  // entry a two-bit error.
   always_ff @(posedge wclk) begin
     if (wen_in) begin
-      memory[waddr_in] <= ((memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) ^ (flip_now ? flip_bits : 64'd0);
+      memory[waddr_in] <= ((memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)) ^ (flip_now ? flip_bits : 64'd0)
+                          ^ upset_all;
       if (flip_now) begin
         flip_spent <= 1'b1;
       end
