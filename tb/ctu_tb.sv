@@ -2281,6 +2281,7 @@ module ctu_tb;
   // ==========================================================================
   task automatic run_fab_error();
     logic [31:0] data;
+    int          bad_count;
 
     start_up();
     reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_FAB_ERR);
@@ -2290,12 +2291,16 @@ module ctu_tb;
     if (ND >= 16)
       $display("NOTE: no domain field value lies at or above NUM_DOMAINS = 16, so no bad packet is sent");
 
-    // Lanes 0, 1 and 3 carry bad packets between good ones, lane 2 none
+    // Lanes 0, 1 and 3 carry bad packets between good ones, lane 2 none.
+    // The bad domains run through every value from ND up, ND itself first.
+    bad_count = 0;
     for (int i = 0; i < 24; i++) begin
       for (int l = 0; l < LANES; l++) begin
         source[l].push((l + i) % PORTS, i % ND);
-        if (ND < 16 && l != 2 && i % 6 == 3 - l % 2)
-          source[l].push((l + i + 1) % PORTS, ND + (i + l) % (16 - ND));
+        if (ND < 16 && l != 2 && i % 6 == 3 - l % 2) begin
+          source[l].push((l + i + 1) % PORTS, ND + bad_count % (16 - ND));
+          bad_count++;
+        end
       end
       for (int p = 0; p < PORTS; p++)
         partner[p].queue_packet(i % ND);
