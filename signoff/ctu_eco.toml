@@ -103,9 +103,9 @@ load_ff   = 4.0
 # ----------------------------------------------------------------------------
 [[allow]]
 what   = "unread_input"
-names  = ["apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+names  = ["apb_pprot[0]", "apb_pprot[1]", "apb_pprot[2]", "apb_pwdata[11]", "apb_pwdata[12]",
           "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]"]
-reason = "the APB slave does not use the protection bits, and no register holds write data bits 10 to 15 at NUM_DOMAINS = 4"
+reason = "the APB slave does not use the protection bits, and no register holds write data bits 11 to 15 at NUM_DOMAINS = 4 (bit 10 is FAB_ERR)"
 
 # ----------------------------------------------------------------------------
 # Crossings

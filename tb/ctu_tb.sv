@@ -794,8 +794,11 @@ module ctu_tb;
     set_domain(2, 4'b1111, 16'hFFFC);
     set_active(3'b111);
 
-    // Port 0 lane held: one release of domain 0, then nothing until delivery
+    // Port 0 lane held: one release of domain 0, then nothing until delivery.
+    // Port 1's lane is held from idle too, so its first beats of domain 1
+    // must stand valid while ready stays low.
     sink[0].held_low = 1;
+    sink[1].held_low = 1;
     released_before = model.release_log.size();
     feed_partner(0, 0, 24);
     feed_partner(0, 1, 6);
@@ -817,6 +820,7 @@ module ctu_tb;
     // Lane released, then random back pressure with traffic both ways. The
     // fabric also pauses inside its packets, which it should avoid but may do.
     sink[0].held_low = 0;
+    sink[1].held_low = 0;
     for (int l = 0; l < LANES; l++) begin
       sink[l].ready_percent       = 55;
       source[l].gap_percent       = 30;
