@@ -236,9 +236,16 @@ def main():
     else:
         report.missing("IR drop, partition and top", f"<= {IR_DROP_MAX_PCT:.0f}%", "a level has no drop")
 
-    # Throughput and latency from the testbench
+    # Throughput and latency from the testbench: its own logs where make
+    # bench left them, else the top's whole sign-off run, which measured
+    # them from the same runs
     logs = args.bench_log or sorted(glob.glob(os.path.join(build, "bench", "verilator", "*.log")))
     figures = bench_figures(logs)
+    top_report = os.path.join(signoff, "ctu", "report.json")
+    if not args.bench_log and not figures and os.path.exists(top_report):
+        with open(top_report) as handle:
+            top_figures = json.load(handle).get("figures", {})
+        figures = {name: top_figures[f"bench_{name}"] for name, _, _ in BENCH if f"bench_{name}" in top_figures}
     for name, bound, value in BENCH:
         limit = f"{'>=' if bound == 'min' else '<='} {value:g}"
         if name not in figures:
