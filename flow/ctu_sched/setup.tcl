@@ -8,8 +8,9 @@
 set core_height         63.72
 set core_margin         0.54
 # The tree, its insertion-delay chain and hold repair add about 22% of area
-# after placement, so the core is sized below the routed target of 52%.
-set target_utilization  0.43
+# after placement. The core first sized for 43% at placement now keeps the
+# outline of the RTL freeze, which the logic of F-2 and F-4 fills to 47%.
+set target_utilization  0.47
 set site_name           asap7sc7p5t
 # Outline of the RTL freeze, a die of 85.914 x 64.800 um
 set fixed_core_width    84.834
