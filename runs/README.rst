@@ -27,7 +27,11 @@ sign-off runs of the layouts built by commit d42eb53, all three SIGNOFF
 PASS; the RTL commit after it removes only assertions, so every netlist and
 layout is the same. Rows of level ``ctu`` are runs of the top, timed with the
 partitions by their views, and the row ``flat`` is the timing across both
-levels, with setup at SS and hold the worst over SS, TT and FF.
+levels, with setup at SS and hold the worst over SS, TT and FF. The rows
+named signoff-release come from the clean ``make signoff`` of commit
+310d7da (record ``signoff-release.rst``); from it on every row names the
+commit of its RTL and flow, and the rows named release-eco are the
+sign-off runs of the same clean run after the MBIST scramble ECO.
 
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 Run                 Commit   Level      Stage    WNS ps  TNS ps  Hold ps  Overflow  DRC   Cells  Area um2
@@ -109,6 +113,13 @@ ctu-signoff-util    --       ctu        signoff  40.6    0.0     7.6      --    
 signoff-pass        d42eb53  ctu_port   signoff  32.1    0.0     8.9      0         0     25417  4286.1
 signoff-pass        d42eb53  ctu_sched  signoff  31.6    0.0     8.5      0         0     18202  2750.0
 signoff-pass        d42eb53  ctu        signoff  40.6    0.0     7.6      0         0     15086  1748.6
+signoff-release     310d7da  ctu_port   signoff  21.0    0.0     9.0      0         0     24759  4256.5
+signoff-release     310d7da  ctu_sched  signoff  21.1    0.0     9.8      0         0     18702  2868.2
+signoff-release     310d7da  ctu        signoff  51.7    0.0     10.2     0         0     16293  1881.1
+signoff-release     310d7da  ctu        flat     45.5    0.0     9.6      --        --    --     --
+release-eco         310d7da  ctu_port   signoff  21.8    0.0     9.0      0         0     24759  4256.5
+release-eco         310d7da  ctu        signoff  51.7    0.0     10.2     0         0     16293  1881.1
+release-eco         310d7da  ctu        flat     36.8    0.0     9.6      --        --    --     --
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 
 2. Records
@@ -133,9 +144,16 @@ Record                         Subject
 ``ctu-cts-2.rst``              top clock trunk and partition balance
 ``ctu-signoff-1.rst``          sign-off of the routed top and flat timing
 ``rebuild-utilization.rst``    rebuild of every level for the utilization
+``cell-growth.rst``            routed cells by class and the growth's causes
+``ir-flat-port.rst``           the top's drop with one port flat (not run)
+``rebuild-review.rst``         rebuild after the review of the first full pass
+``eco-mbist.rst``              MBIST row check before and after the scramble
+``eco-port.rst``               the scramble ECO on the routed port
+``signoff-release.rst``        clean sign-off run of release 1.0
 =============================  ================================================
 
-The sign-off summaries are kept in ``signoff-ctu_port.txt``,
-``signoff-ctu_sched.txt`` and ``signoff-ctu.txt`` (the top), and the layout
+The sign-off summaries of the clean run of release 1.0 are kept in
+``signoff-ctu_port.txt``, ``signoff-ctu_sched.txt``, ``signoff-ctu.txt``
+(the top), ``signoff-ctu_port_eco.txt`` and ``signoff-ctu_eco.txt``, and the layout
 pictures in ``ctu_port-layout.png``, ``ctu_sched-layout.png`` and
 ``ctu-layout.png`` (the top).

@@ -11,74 +11,105 @@ scheduler partition `ctu_sched` and the hub logic at the top `ctu`, in a
 
 ![Top-level layout](runs/ctu-layout.png)
 
-## Status
+The picture shows the strip with the four ports, the scheduler over the hub
+region, the macros, the M9 supply straps with their bump feed points and
+the pin groups on each edge. The partitions are drawn in
+`runs/ctu_port-layout.png` and `runs/ctu_sched-layout.png`.
 
-Every level reaches SIGNOFF PASS on its routed layout: `ctu_port`,
-`ctu_sched` and the top `ctu` with the partitions as hardened blocks
-(`runs/signoff-*.txt`). The design is not signed off as a whole yet: the
-placed cell count over all levels misses the planned 112,000 by 20%, which
-stands in `signoff/pending`, and the late MBIST scramble change has not been
-made, so no ECO sign-off exists. The RTL is frozen (see the implementation
-plan, section 11). The project's own checks
-beside sign-off are listed in `tests/README.rst`.
+## Release 1.0
+
+Release 1.0 is commit 310d7da, judged by one `make signoff` from a clean
+checkout with `build/` linked to an empty folder (run record
+`runs/signoff-release.rst`). It contains the changes of the review of the
+first full pass (findings F-1 to F-12 and cases E-1 to E-12 in
+`doc/design_review.rst`) and the MBIST scramble ECO on the port, made on
+the routed port by a script and signed off as `ctu_port_eco` and `ctu_eco`.
+
+Release 1.0 is not signed off as a whole. In that run `ctu_port` and
+`ctu_port_eco` gave SIGNOFF PASS. `ctu_sched` failed its mutant check alone,
+with 25 of 30 mutants caught against a bar of 26, and the top's levels check
+of `ctu` and `ctu_eco` fails because the scheduler's run is not PASS. The
+top also failed its structure check on one stale entry of its list of
+unread inputs (`apb_pwdata[10]`, which the new `IRQ_ENABLE` bit 10 reads);
+the entry was removed in commit 29d8249 and the check passes on the same
+layout. Every other check of every level passed. Of the project's own
+checks, flat timing, scan shift, the four-state reset simulation, the MBIST
+row check, the ECO equivalence and the hand-off passed; the floorplan check
+failed on a stale utilization target of the scheduler and the target check
+on where it looked for the testbench figures, and both were corrected after
+the run on the same layouts (commits f68a7bb and c88f58e). The scheduler's
+routed utilization of 53.5% misses its 52% +/- 1. The misses stand in
+`signoff/pending` with their figures and causes. The
+protocol models pass (`make model`). The open protocol points are listed
+in `doc/design_review.rst`, section 2, and `doc/integration.rst` gives the
+chip integrator the block's pins, clocks, budgets, supplies, test access
+and limits.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs of each level on the layouts
-built by commit d42eb53 (run records `runs/signoff-ctu_port.txt`,
-`runs/signoff-ctu_sched.txt`, `runs/signoff-ctu.txt`), the flat timing and
-target checks of the same layouts, and the testbench run named in the row.
+Figures come from the clean run of commit 310d7da (`runs/signoff-release.rst`
+and the report excerpts `runs/signoff-*.txt`) unless the row names another
+run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | slack >= 0 | port +32.1 ps, scheduler +31.6 ps, top +40.6 ps | sign-off `slack` |
-| Hold at SS, TT and FF | slack >= 0 | port +8.9 ps, scheduler +8.5 ps, top +7.6 ps | sign-off `slack` |
-| Flat timing across both levels | slack >= 0 | setup +32.1 ps (SS), hold +7.6 ps (FF), release path +201.9 ps | `make flat-timing`, `runs/rebuild-utilization.rst` |
+| Setup at SS, 1.0 GHz | slack >= 0 | port +21.0 ps, scheduler +21.1 ps, top +51.7 ps; after the ECO port +21.8 ps, top +51.7 ps | sign-off `slack` |
+| Hold at SS, TT and FF | slack >= 0 | port +9.0 ps, scheduler +9.8 ps, top +10.2 ps; after the ECO port +9.0 ps, top +10.2 ps | sign-off `slack` |
+| Flat timing across both levels | slack >= 0 | setup +45.5 ps (SS), hold +9.6 ps (FF), release path +157.2 ps; after the ECO setup +36.8 ps (SS), hold +9.6 ps (FF) | `make flat-timing`, `make eco-flat` |
 | Modes | func with MBIST, scan shift | both timed at every corner | sign-off `slack`, `sdc` |
 | I/O budgets | PHY 350 ps, fabric 450 ps, `dom_en` 550 ps, APB 5 ns, scan 40% | met at the top | sign-off `sdc`, `slack` (top) |
-| Utilization | ports 54%, scheduler 52% | 53.7%, 51.3% | sign-off `placement` |
-| Outline | 5:1 strip, channels at most 10 um | 545.6 x 110.7 um (4.93:1), channels 6.0 to 6.4 um | `doc/plan-top.rst` |
+| Outline | at most 10,397, 5,568 and 60,400 um2 (RTL freeze) | 10,396.6, 5,567.2 and 60,399.7 um2; strip 545.6 x 110.7 um (4.93:1), channels 6.1 um | sign-off `goals`, `make check-targets` |
+| Utilization | ports 54%, scheduler 52%, each +/- 1 | 53.4% and 53.5%; the scheduler misses, listed in `signoff/pending` | `make check-targets` |
 | Routing layers | partitions M1 to M5, top to M7, M8 and M9 power | met | sign-off `routing` |
-| SLVT share | at most 25% of cells | 3.7% over all levels (port 4.3%, scheduler 0.2%, top 3.8%) | `make check-targets` |
-| Static IR drop | 3% per rail, shared 0.5% per partition and 2.5% at the top | port 0.47%, scheduler 0.47%, top 1.11% (VDD) and 0.97% (VSS); 1.58% summed with a partition's | sign-off `ir` |
+| SLVT share | at most 25% of cells | 5.7% over all levels (port 6.7%, scheduler 3.1%, top 3.0%) | `make check-targets` |
+| Static IR drop | 3% per rail, shared 0.5% per partition and 2.5% at the top | port 0.47%, scheduler 0.36%, top 1.01%; 1.48% summed with a partition's | sign-off `ir` |
 | Enable latency | at most 13 cycles | 8 cycles | testbench `latency` |
 | Credit latency | at most 10 cycles | 4 cycles (7 with the transmitter busy) | testbench `latency` |
 | Throughput per port and direction | 112 Gb/s | 112.0 Gb/s | testbench `workload` |
-| Placed cells, all levels | about 112,000 | 134,977 by the project's count, 20% over at the smallest accepted `NUM_DOMAINS`; listed in `signoff/pending` | `make check-targets` |
-| Coverage | 90% of lines and branches | top 99.8% and 99.1% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 and 17, port 26 and 16, scheduler 27 and 20 | sign-off `mutants` |
-| DRC and LVS | clean | port and scheduler clean, top clean | sign-off `drc`, `lvs` |
-| Power on the workload | estimate | port 43.1 mW (34.1 mW in the macros), scheduler 6.2 mW, top 183.3 mW in all | sign-off `power` |
+| Link-up time | 31 cycles (interface specification, section 4.1) | 31 cycles | testbench `link_up` |
+| Placed cells, all levels | estimate of about 112,000; planned 134,031 (implementation plan, section 4.1) | 134,052 by the project's count | `make check-targets` |
+| Coverage | 90% of lines and branches | top 99.9% and 99.4%, port 99.8% and 99.4%, scheduler 100% and 100% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20, port 26 and 17, scheduler 25 and 18 (miss, listed in `signoff/pending`) | sign-off `mutants` |
+| DRC and LVS | clean | every level clean, before and after the ECO | sign-off `drc`, `lvs` |
+| Power on the workload | estimate | port 43.1 mW (34.1 mW in the macros), scheduler 6.4 mW, top 183.5 mW in all | sign-off `power` |
+| MBIST scramble ECO | physical checkerboard at every macro, outline and pins kept | metal-only: three spare XOR2 cells rewired, 9 nets rerouted, 0 cells added or moved; the row check passes on all 16 macros and fails at rows 63 and 64 without the patch; ECO netlist equivalent to the patched RTL | `make eco-mbist`, `eco-mbist-frozen`, `eco-equiv`, sign-off `frozen` |
 
 The macros' power and drop rest on the memory team's 3 mW a macro and a
 typical-only Liberty view, so those figures are estimates. The top's drop is
 read with each partition's M5 supply straps written to its abstract in
 5.4 um pieces, so that the check feeds each port along its straps; with one
 pin shape a strap it read 4.2% (`runs/rebuild-utilization.rst`). The metal
-is the same in both.
+is the same in both, and a cross-check with one port analysed flat inside
+the top could not be run (`runs/ir-flat-port.rst`).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a fresh checkout. It
-runs the sign-off command's lock, design, bench and mutant checks, the port
-and scheduler flows through placement with their stage checks, the
-equivalence proof of both placed netlists, the early sign-off of every
+runs the sign-off command's lock, design, bench, coverage and mutant checks,
+the port and scheduler flows through placement with their stage checks,
+the equivalence proof of both placed netlists, the early sign-off of every
 level, the floorplan check, the scan-shift and four-state reset
 simulations, and prints `N passed, N failed`.
 
-`make signoff` rebuilds every level from a clean checkout to GDS, then runs
-the sign-off command on each level and the project's own checks. It runs
-outside CI. `make views` writes the hand-off views (GDS, LEF, Liberty per
-corner, netlist, SPEF, SDC) into `build/handoff/`. `make model` runs the
-protocol models. `make help` lists the other targets. `build/` should be a
-link to a folder outside the checkout; every result rebuilds from the
-committed files.
+`make signoff` rebuilds every level from a clean checkout to GDS, the ECO
+included, then runs the sign-off command on `ctu_port`, `ctu_sched`, `ctu`,
+`ctu_port_eco` and `ctu_eco`, and the project's own checks: flat timing
+across both levels before and after the ECO, the floorplan check, scan
+shift through every chain, the four-state reset simulation, the target
+checks, the MBIST row check before and after the ECO, the equivalence of
+the ECO netlist and the hand-off views. It runs outside CI. `make views`
+writes the hand-off views of every level before and after the ECO (GDS,
+LEF, Liberty per corner, netlist, SPEF, SDC per mode and a manifest) into
+`build/handoff/`. `make model` runs the protocol models. `make help` lists
+the other targets. `build/` should be a link to a folder outside the
+checkout; every result rebuilds from the committed files.
 
 The project needs the sign-off command `signoff` (the project's sign-off:
 only SIGNOFF PASS is signed off), the synthesis, layout, simulation and
 equivalence tools described in [tools/README.rst](tools/README.rst), the
 ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, Verilator,
-KLayout with its Python module, and Python 3.
+KLayout with its Python module, Python 3 and, for `make model`, the Murphi
+model checker Rumur.
 
 ## Repository
 
@@ -88,7 +119,8 @@ KLayout with its Python module, and Python 3.
 | `tb/` | self-checking top-level testbench and reference model |
 | `model/` | Murphi models of the credit and release protocols |
 | `constraints/` | SDC of each level, by mode and interface |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO scripts of each level |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, ECO round and hand-off scripts of each level |
+| `eco/` | the MBIST scramble ECO: RTL and model patches, the layout stage and the row check |
 | `tools/` | the tool layer: tool commands, synthesis script, versions |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `scripts/`, `tests/` | the project's own checks and their bad cases |
