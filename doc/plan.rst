@@ -246,20 +246,20 @@ assertions", and every level reached SIGNOFF PASS on its routed layout. The
 RTL was then reopened for the findings F-1 to F-6 of the review of that
 first full pass and for the cases E-1 to E-12 of the review of the changed
 specification ("Incheon-CTU design review"). Every level is rebuilt from the
-changed RTL and goes through sign-off again. The MBIST scramble is the one
-change made as an ECO, on the routed databases of the rebuild, with its RTL
-change kept as a patch.
-
-The sizing of section 4.1 and the outline below come from the build of the
-first freeze. Both are derived again from the rebuild. The outline that the
-utilization targets set is given in the table below.
+changed RTL and went through sign-off again, in one clean run of commit
+310d7da (run record "Clean sign-off run of release 1.0"). The MBIST scramble
+is the one change made as an ECO, on the routed databases of the rebuild,
+with its RTL change kept as a patch. The outline of the first freeze is now
+a limit of the specification, so the rebuild keeps it, and the sizing of
+section 4.1 follows the rebuild. The table below gives the outline and the
+utilization after routing in that run.
 
 =====================  ==================  =========================================
 Region                 Size (um)           Note
 =====================  ==================  =========================================
-Die                    545.616 x 110.700   4.93:1, channels 6.0 to 6.4 um
-``ctu_port``           105.786 x 98.280    four copies, 53.7% after routing
-``ctu_sched``          85.914 x 64.800     51.3% after routing
+Die                    545.616 x 110.700   4.93:1, channels 6.1 um
+``ctu_port``           105.786 x 98.280    four copies, 53.4% after routing
+``ctu_sched``          85.914 x 64.800     53.5% after routing (target 52%)
 Hub region             85.968 x 30.696     under the scheduler, 3 um channel
 =====================  ==================  =========================================
 
