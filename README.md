@@ -40,7 +40,7 @@ on where it looked for the testbench figures, and both were corrected after
 the run on the same layouts (commits f68a7bb and c88f58e). The scheduler's
 routed utilization of 53.5% misses its 52% +/- 1. The misses stand in
 `signoff/pending` with their figures and causes. The
-protocol models pass (`make model`). The open protocol points are listed
+protocol models pass (`make model` on the models of commit ca921ab: credit 20.6 million states in 144 s, its liveness run and the release model). The open protocol points are listed
 in `doc/design_review.rst`, section 2, and `doc/integration.rst` gives the
 chip integrator the block's pins, clocks, budgets, supplies, test access
 and limits.
