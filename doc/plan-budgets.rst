@@ -164,6 +164,16 @@ Target                   54%                   52%
 Both routed figures lie within one point of the target, so the sizing
 utilization was kept after the first routed result.
 
+The outline of that layout is now a limit of the specification. The logic
+of findings F-2 and F-4 then filled the scheduler's core to 53.5%, so its
+core was widened within the same die. It takes the whole die width
+(85.914 um) and 64.26 um of height (238 rows), 5,521 um2, with one row of
+margin at the south and north edges only. The supply rails end at the west
+and east core edges, so they stay inside the outline there, whereas a rail
+on the south or north die edge stands half its width outside it and blocks
+the top's router at the scheduler's pins (run record "Scheduler core within
+its fixed outline"). The routed utilization is 52.8%.
+
 2.2 Port
 --------
 

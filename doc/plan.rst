@@ -147,8 +147,8 @@ under the scheduler. With a port core height ``h`` the strip is
 ``4 Ap / h + Am / h + 36`` um wide and ``h + 12`` um high, where ``Ap`` is
 the port's area and ``Am`` the middle column's, and the 5:1 ratio gives
 ``h`` of about 96 um. The port core is 97.2 um high (360 rows, nine M4
-strap pitches), the scheduler core 63.72 um (236 rows) and the hub region
-30.5 um. The tree, hold repair and buffering add area after placement, so
+strap pitches), the scheduler core 64.26 um (238 rows, widened within its
+die after the review) and the hub region 30.5 um. The tree, hold repair and buffering add area after placement, so
 the floorplan sizes each core from the synthesized netlist at 49.4% (port)
 and 43% (scheduler). The derivation and the measured outlines are given in
 "Partition budgets and floorplans" and "Incheon-CTU top-level floorplan",

@@ -31,7 +31,9 @@ levels, with setup at SS and hold the worst over SS, TT and FF. The rows
 named signoff-release come from the clean ``make signoff`` of commit
 310d7da (record ``signoff-release.rst``); from it on every row names the
 commit of its RTL and flow, and the rows named release-eco are the
-sign-off runs of the same clean run after the MBIST scramble ECO.
+sign-off runs of the same clean run after the MBIST scramble ECO. The rows
+named sched-margin were built from commit 922dc54 with the scheduler's core
+margins of record ``sched-utilization.rst``.
 
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 Run                 Commit   Level      Stage    WNS ps  TNS ps  Hold ps  Overflow  DRC   Cells  Area um2
@@ -120,6 +122,11 @@ signoff-release     310d7da  ctu        flat     45.5    0.0     9.6      --    
 release-eco         310d7da  ctu_port   signoff  21.8    0.0     9.0      0         0     24759  4256.5
 release-eco         310d7da  ctu        signoff  51.7    0.0     10.2     0         0     16293  1881.1
 release-eco         310d7da  ctu        flat     36.8    0.0     9.6      --        --    --     --
+sched-margin-row    922dc54  ctu_sched  final    --      --      --       0         0     18963  2889.2
+sched-margin-none   922dc54  ctu        routed   --      --      --       --        4535  --     --
+sched-margin-ends   922dc54  ctu_sched  signoff  34.3    0.0     9.4      0         0     18699  2890.8
+sched-margin-ends   922dc54  ctu        signoff  33.5    0.0     10.2     0         0     16242  1903.2
+sched-margin-ends   922dc54  ctu        flat     28.0    0.0     9.5      --        --    --     --
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 
 2. Records
@@ -150,6 +157,7 @@ Record                         Subject
 ``eco-mbist.rst``              MBIST row check before and after the scramble
 ``eco-port.rst``               the scramble ECO on the routed port
 ``signoff-release.rst``        clean sign-off run of release 1.0
+``sched-utilization.rst``      scheduler core within its fixed outline
 =============================  ================================================
 
 The sign-off summaries of the clean run of release 1.0 are kept in

@@ -75,9 +75,14 @@ if {[info exists fixed_core_width]} {
   set core_width $fixed_core_width
 }
 
-set die_width  [expr {$core_width + 2 * $core_margin}]
+# A level may set its own margin at the west and east edges, where no
+# supply rail ends.
+if {![info exists core_margin_x]} {
+  set core_margin_x $core_margin
+}
+set die_width  [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-set core_right [expr {$core_margin + $core_width}]
+set core_right [expr {$core_margin_x + $core_width}]
 set core_top   [expr {$core_margin + $core_height}]
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps %.1f um2" $cell_area $macro_area $tap_area]
@@ -85,7 +90,7 @@ puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $di
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin $core_right $core_top] \
+  -core_area [list $core_margin_x $core_margin $core_right $core_top] \
   -site $site_name
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 

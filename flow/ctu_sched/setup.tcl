@@ -5,15 +5,21 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set core_height         63.72
-set core_margin         0.54
+# The outline of the RTL freeze is fixed, and the logic of F-2 and F-4
+# filled its old core of 84.834 x 63.72 um to 53.5% after routing. The core
+# now takes the whole die width and one row less of margin at the south and
+# north edges. The supply rails stand out of the core by half their width,
+# so a core edge on the die edge is kept only at the west and east ends of
+# the rows, where no rail ends.
+set core_height         64.26
+set core_margin         0.27
+set core_margin_x       0.0
 # The tree, its insertion-delay chain and hold repair add about 22% of area
-# after placement. The core first sized for 43% at placement now keeps the
-# outline of the RTL freeze, which the logic of F-2 and F-4 fills to 47%.
+# after placement, so the logic fills the core to 47% at placement.
 set target_utilization  0.47
 set site_name           asap7sc7p5t
 # Outline of the RTL freeze, a die of 85.914 x 64.800 um
-set fixed_core_width    84.834
+set fixed_core_width    85.914
 
 # ----------------------------------------------------------------------------
 # Pins
