@@ -70,14 +70,14 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=fabout_stall",
+      "+test=fabout_stall+fabout_resume",
       "+test=credit",
       "+test=link_error",
       "+test=partner_reset+credit_split",
       "+test=core_reset+apb_reset",
       "+test=registers+mbist +sram_flip_key=5EC0DED1 +sram_flip_bits=1000",
       "+test=link_up",
-      "+test=fab_error+lane_order",
+      "+test=fab_error+lane_order+fabin_rate",
       "+test=ecc_count +sram_upset_all=1",
       "+test=restart+credit_wrap"
     ]

@@ -397,6 +397,17 @@ round robin. The round-robin order starts at lane 0 after reset and, after
 lane ``L`` is served, starts at lane ``L+1``. Full rate (one packet per four
 cycles per port) is reached when each port is fed by one lane at a time.
 
+A packet is granted in the cycle after its beat 0 moves when, in that
+cycle, its port is free (the port's previous packet took its beat 3 from
+``fab_in`` before the cycle of this beat 0, and a staging buffer is free),
+the port has held a credit for the packet's domain since the cycle of
+beat 0, no other lane has a packet waiting for the port, and no beat 0 of a
+domain below ``ND`` moved on a lower lane in the same cycle as its own. A
+packet whose beat 0 moved together with such a beat 0 on a lower lane, or in
+the same cycle as its port's previous beat 3, is granted one cycle later.
+The lane then accepts the packet's four beats on consecutive cycles, with
+``fab_in_ready`` high throughout, whatever the packet's domain.
+
 A granted packet is always taken whole. When its port enters Down or Ack
 before the packet has started on the link (section 4.1), the port drops it.
 Its remaining beats are still accepted as the fabric presents them, the port

@@ -10,8 +10,8 @@ BENCH_FILES   := tb/files.f
 BENCH_TOP     := ctu_tb
 BENCH_PERIOD  := 1.0
 BENCH_SEED    := 1
-BENCH_RUNS    := workload latency fabout_stall credit link_error partner_reset+credit_split \
-                 core_reset+apb_reset registers+mbist link_up fab_error+lane_order \
+BENCH_RUNS    := workload latency fabout_stall+fabout_resume credit link_error partner_reset+credit_split \
+                 core_reset+apb_reset registers+mbist link_up fab_error+lane_order+fabin_rate \
                  ecc_count restart+credit_wrap
 BENCH_SOURCES := $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)
 

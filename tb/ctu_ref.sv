@@ -35,6 +35,15 @@ package ctu_ref;
     longint   complete;
   } tx_packet_t;
 
+  typedef struct {
+    int     lane;
+    int     port;
+    int     dom;
+    longint accepted;
+    longint header_seen;
+    bit     stalled;
+  } lone_packet_t;
+
   // ==========================================================================
   // Register map
   // ==========================================================================
@@ -291,6 +300,13 @@ package ctu_ref;
     int          fab_error_count [PORTS];
     bit          lane_bad [LANES];
 
+    // Lone fab_in packets and what the pins prove about their ports
+    longint       training_seen [PORTS];
+    longint       header_seen [PORTS];
+    int           taken_since_training [PORTS][ND];
+    lone_packet_t lone_watch [$];
+    int           lone_judged;
+
     // Event counts since reset
     int          rx_count [PORTS];
     int          tx_count [PORTS];
@@ -317,9 +333,10 @@ package ctu_ref;
     int          out_in_window [PORTS];
 
     function new();
-      max_errors = 12;
-      errors     = 0;
-      now        = 0;
+      max_errors  = 12;
+      errors      = 0;
+      now         = 0;
+      lone_judged = 0;
       flip_enabled = $value$plusargs("sram_flip_key=%h", flip_key) && $value$plusargs("sram_flip_bits=%h", flip_bits);
       if (!$value$plusargs("sram_upset_all=%h", upset_all))
         upset_all = '0;
@@ -376,6 +393,13 @@ package ctu_ref;
         lane_busy[l] = 0;
         lane_bad[l]  = 0;
       end
+      for (int p = 0; p < PORTS; p++) begin
+        training_seen[p] = -1;
+        header_seen[p]   = -1;
+        for (int d = 0; d < ND; d++)
+          taken_since_training[p][d] = 0;
+      end
+      lone_watch.delete();
       measure_latency      = 0;
       enable_latency_max   = 0;
       credit_latency_max   = 0;
@@ -684,8 +708,10 @@ package ctu_ref;
       if (index == 3) begin
         tx_packet_t packet = lane_packet[lane];
         packet.complete = now;
-        if (!lane_bad[lane])
+        if (!lane_bad[lane]) begin
           tx_expect[packet.port][packet.dom].push_back(packet);
+          taken_since_training[packet.port][packet.dom]++;
+        end
         lane_busy[lane] = 0;
         lane_bad[lane]  = 0;
       end
@@ -704,6 +730,7 @@ package ctu_ref;
       tx_packet_t packet;
       int         found = -1;
       longint     allowed;
+      header_seen[p] = header_time;
       if (d >= ND || tx_expect[p][d].size() == 0) begin
         fail($sformatf("phy%0d_tx_data sends a packet of domain %0d cycle %0d that the fabric never gave", p, d, cycle));
         return;
@@ -741,6 +768,76 @@ package ctu_ref;
       if (header_time > allowed)
         fail($sformatf("phy%0d_tx_data header of domain %0d cycle %0d in cycle %0d, last beat taken in cycle %0d (limit cycle %0d)",
                        p, d, cycle, header_time, packet.complete, allowed));
+    endfunction
+
+    // A lone packet must be granted in the cycle after its beat 0 and take
+    // its beats with fab_in_ready high. Only packets whose conditions the
+    // pins prove are watched: a header of the port since its last training
+    // (Up with data), fewer than SPD packets of the port and domain since
+    // that training (a credit held), every earlier packet for the port sent
+    // on the PHY (port and staging free), no other lane on its way to the
+    // port and no beat 0 on a lower lane in the same cycle. A watch is judged
+    // 16 cycles after beat 0 and dropped if the port has trained since, as a
+    // port that left Up in the grant cycle does well within that time.
+    function void lone_packets_start();
+      for (int l = 0; l < LANES; l++) begin
+        lone_packet_t watch;
+        bit           lone;
+        int           p;
+        int           d;
+        if (!lane_busy[l] || lane_packet[l].accepted != now)
+          continue;
+        p    = lane_packet[l].port;
+        d    = lane_packet[l].dom;
+        lone = header_seen[p] > training_seen[p] && header_seen[p] < now && taken_since_training[p][d] < SPD;
+        for (int m = 0; m < LANES; m++) begin
+          if (m != l && lane_busy[m] && lane_packet[m].port == p)
+            lone = 0;
+          if (m < l && lane_packet[m].accepted == now)
+            lone = 0;
+        end
+        for (int e = 0; e < ND; e++)
+          if (tx_expect[p][e].size() != 0)
+            lone = 0;
+        if (!lone)
+          continue;
+        watch.lane        = l;
+        watch.port        = p;
+        watch.dom         = d;
+        watch.accepted    = now;
+        watch.header_seen = header_seen[p];
+        watch.stalled     = 0;
+        lone_watch.push_back(watch);
+      end
+    endfunction
+
+    // A beat after beat 0 waits on a low fab_in_ready
+    function void fab_in_waits(int lane);
+      foreach (lone_watch[i])
+        if (lone_watch[i].lane == lane && lane_busy[lane] && lane_packet[lane].accepted == lone_watch[i].accepted)
+          lone_watch[i].stalled = 1;
+    endfunction
+
+    function void lone_packets_judge();
+      while (lone_watch.size() > 0 && lone_watch[0].accepted + 16 <= now) begin
+        lone_packet_t watch = lone_watch.pop_front();
+        if (training_seen[watch.port] > watch.header_seen)
+          continue;
+        lone_judged++;
+        if (watch.stalled)
+          fail($sformatf("fab_in lane %0d stalled a lone packet for port %0d domain %0d (beat 0 in cycle %0d), which must be granted at once and take its beats with ready high",
+                         watch.lane, watch.port, watch.dom, watch.accepted));
+      end
+    endfunction
+
+    function void tx_pins(int p, flit_t flit);
+      bit ack;
+      int seq;
+      if (!training_of(flit, ack, seq))
+        return;
+      training_seen[p] = now;
+      for (int d = 0; d < ND; d++)
+        taken_since_training[p][d] = 0;
     endfunction
 
     // Packets of port p and domain d whose beat 0 moved before a cycle and

@@ -223,8 +223,10 @@ module ctu_tb;
     end
 
     // Before reset has acted the PHY outputs are not judged
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
+      model.tx_pins(p, tx[p]);
       partner[p].step((checks_on || core_reset_cycles >= 5) ? tx[p] : '0, now);
+    end
 
     if (now >= trace_from && now <= trace_to)
       trace_cycle(tx);
@@ -238,6 +240,8 @@ module ctu_tb;
         sink[l].step(fab_out_valid[l], fab_out_data[128*l +: 128]);
         source[l].step(fab_in_ready[l], now);
       end
+      model.lone_packets_start();
+      model.lone_packets_judge();
     end
   endfunction
 
@@ -606,6 +610,7 @@ module ctu_tb;
   task automatic finish_run();
     if (!ending) begin
       ending = 1;
+      $display("%0d lone fab_in packets judged for a stall", model.lone_judged);
       if (model.errors == 0)
         $display("BENCH PASS");
       else
@@ -832,6 +837,75 @@ module ctu_tb;
     wait_quiet(4000);
     for (int l = 0; l < LANES; l++)
       sink[l].ready_percent = 100;
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: fabout_resume
+  // ==========================================================================
+  // Each lane stops with beats 2 and 3 of a domain 0 release in its output
+  // buffer and its port's input buffer empty. Domain 1 is released into the
+  // stopped lanes, and once ready rises the model's valid check requires all
+  // eight beats at consecutive edges.
+  task automatic fabout_resume_round(logic [7:0] map, int cycle);
+    int released_before;
+    int waited;
+    bit stopped;
+    bit released;
+
+    set_active('0);
+    reg_write(REG_LANE_MAP, 32'(map));
+    set_domain(0, 4'hF, cycle);
+    set_domain(1, 4'hF, cycle + 30);
+    set_active(ND'(2'b11));
+
+    // Beats 0 and 1 move, ready falls after beat 1
+    for (int l = 0; l < LANES; l++)
+      sink[l].hold_after_index = 1;
+    for (int p = 0; p < PORTS; p++)
+      partner[p].queue_packet(0);
+    waited  = 0;
+    stopped = 0;
+    while (!stopped && waited < 300) begin
+      core_cycles(1);
+      waited++;
+      stopped = 1;
+      for (int l = 0; l < LANES; l++)
+        stopped = stopped & sink[l].held_low;
+    end
+    if (!stopped)
+      model.fail("fab_out lanes did not all move beat 1 of domain 0 within 300 cycles");
+
+    // Domain 1 released behind the stopped lanes
+    released_before = model.release_log.size();
+    for (int p = 0; p < PORTS; p++)
+      partner[p].queue_packet(1);
+    waited   = 0;
+    released = 0;
+    while (!released && waited < 300) begin
+      core_cycles(1);
+      waited++;
+      for (int i = released_before; i < model.release_log.size(); i++)
+        if (model.release_log[i] == 1)
+          released = 1;
+    end
+    if (!released)
+      model.fail("domain 1 was not released within 300 cycles while fab_out was stopped");
+    core_cycles(12);
+
+    for (int l = 0; l < LANES; l++)
+      if (!sink[l].stalled || sink[l].stalled_beat[119:118] != 2'd2 || sink[l].stalled_beat[115:112] != 4'd0)
+        model.fail($sformatf("fab_out lane %0d should wait with beat 2 of domain 0, shows valid %0b %s",
+                             l, sink[l].stalled, beat_text(sink[l].stalled_beat)));
+    for (int l = 0; l < LANES; l++)
+      sink[l].held_low = 0;
+    wait_quiet(400);
+  endtask
+
+  task automatic run_fabout_resume();
+    start_up();
+    fabout_resume_round(LANE_MAP_RESET[7:0], 40);
+    fabout_resume_round(8'h93, 140);
     check_counters();
   endtask
 
@@ -2385,6 +2459,43 @@ module ctu_tb;
   endtask
 
   // ==========================================================================
+  // Run: fabin_rate
+  // ==========================================================================
+  // Lone packets, one at a time, for every domain and port from every lane.
+  // Each port and domain gets one packet per lane, which is at most SPD, so
+  // the port holds a credit without any return.
+  task automatic run_fabin_rate();
+    int lane;
+    int taken_before;
+    int waited;
+
+    start_up();
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'hF, 700 + 30 * d);
+
+    for (int round = 0; round < LANES; round++)
+      for (int d = 0; d < ND; d++)
+        for (int p = 0; p < PORTS; p++) begin
+          lane         = (p + d + round) % LANES;
+          taken_before = source[lane].accepted;
+          source[lane].push(p, d);
+          waited = 0;
+          while (source[lane].accepted == taken_before && waited < 40) begin
+            core_cycles(1);
+            waited++;
+          end
+          if (source[lane].accepted == taken_before)
+            model.fail($sformatf("fab_in lane %0d took no lone packet for port %0d domain %0d within 40 cycles", lane, p, d));
+          else if (source[lane].beat_time[3] - source[lane].beat_time[0] != 3)
+            model.fail($sformatf("fab_in lane %0d took a lone packet for port %0d domain %0d in cycles %0d, %0d, %0d and %0d, four in a row expected",
+                                 lane, p, d, source[lane].beat_time[0], source[lane].beat_time[1],
+                                 source[lane].beat_time[2], source[lane].beat_time[3]));
+          wait_quiet(200);
+        end
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run: ecc_count
   // ==========================================================================
   // Every write of every macro is upset in one bit of each half, so every
@@ -2836,6 +2947,7 @@ module ctu_tb;
       "workload":      run_workload();
       "latency":       run_latency();
       "fabout_stall":  run_fabout_stall();
+      "fabout_resume": run_fabout_resume();
       "credit":        run_credit();
       "link_error":    run_link_error();
       "partner_reset": run_partner_reset();
@@ -2846,6 +2958,7 @@ module ctu_tb;
       "link_up":       run_link_up();
       "fab_error":     run_fab_error();
       "lane_order":    run_lane_order();
+      "fabin_rate":    run_fabin_rate();
       "ecc_count":     run_ecc_count();
       "restart":       run_restart();
       "credit_wrap":   run_credit_wrap();

@@ -29,6 +29,7 @@ package ctu_tb_fabric;
     int             accepted;
     longint         stalled_since;
     int             bad_stalls;
+    longint         beat_time [4];
 
     function new(int lane_index, ctu_model reference_model, ctu_random random);
       lane              = lane_index;
@@ -43,6 +44,7 @@ package ctu_tb_fabric;
       accepted          = 0;
       stalled_since     = -1;
       bad_stalls        = 0;
+      beat_time         = '{-1, -1, -1, -1};
     endfunction
 
     function void push(int port, int dom);
@@ -79,7 +81,8 @@ package ctu_tb_fabric;
         model.fail($sformatf("fab_in_ready[%0d] is unknown", lane));
       if (valid && ready === 1'b1) begin
         model.fab_in_beat(lane, data);
-        stalled_since = -1;
+        stalled_since    = -1;
+        beat_time[index] = t;
         index++;
         if (index == 4) begin
           void'(queue.pop_front());
@@ -91,6 +94,8 @@ package ctu_tb_fabric;
       end
       if (valid && ready !== 1'b1 && index > 0 && queue[0].dom >= ND)
         bad_stalls++;
+      if (valid && ready !== 1'b1 && index > 0)
+        model.fab_in_waits(lane);
 
       if (valid && ready !== 1'b1)
         return;
@@ -116,25 +121,28 @@ package ctu_tb_fabric;
     ctu_random rng;
     int        ready_percent;
     bit        held_low;
+    int        hold_after_index;
     bit        ready;
     bit        stalled;
     beat_t     stalled_beat;
     int        taken;
 
     function new(int lane_index, ctu_model reference_model, ctu_random random);
-      lane          = lane_index;
-      model         = reference_model;
-      rng           = random;
-      ready_percent = 100;
-      held_low      = 0;
-      ready         = 0;
-      stalled       = 0;
-      stalled_beat  = '0;
-      taken         = 0;
+      lane             = lane_index;
+      model            = reference_model;
+      rng              = random;
+      ready_percent    = 100;
+      held_low         = 0;
+      hold_after_index = -1;
+      ready            = 0;
+      stalled          = 0;
+      stalled_beat     = '0;
+      taken            = 0;
     endfunction
 
     function void flush();
-      stalled = 0;
+      stalled          = 0;
+      hold_after_index = -1;
     endfunction
 
     function void step(logic valid, beat_t data);
@@ -148,6 +156,10 @@ package ctu_tb_fabric;
       if (valid && ready) begin
         model.fab_out_beat(lane, data);
         taken++;
+        if (hold_after_index >= 0 && int'(data[119:118]) == hold_after_index) begin
+          held_low         = 1;
+          hold_after_index = -1;
+        end
       end
       stalled      = valid && !ready;
       stalled_beat = data;
