@@ -204,7 +204,7 @@ the Incheon-CTU testbench, and model names the protocol models under
      - Medium
      - A ``fab_in`` packet whose domain was at or above ``ND`` was never granted. It stalled its lane until a core reset, and nothing counted or reported it.
      - The transmit crossbar takes such a packet whole, with ``fab_in_ready`` high once its beat 0 is at the head of the lane, takes no credit and no port, and drops it. The next packet of the lane follows, and other lanes are not held. The drop counts in ``COUNT[P][7]`` of the port named in beat 0 and sets ``IRQ_STATUS`` bit 10 (FAB_ERR). Errors of several lanes for one port in one cycle are queued per lane, so each is counted. Specified in sections 5.2 and 6 of the interface specification.
-     - ``fab_error`` (bad domains between good packets on lanes 0, 1 and 3), seen to fail on the RTL before the change with the lanes stalled
+     - ``fab_error`` (bad domains between good packets on lanes 0, 1 and 3), seen to fail on the RTL before the change with the lanes stalled, and since extended to every lane, to pauses inside packets and to other fields in beats 1 to 3; ``fabin_rate`` (a bad packet beside a lone good one on a higher lane, beats 0 on the same edge)
    * - F-3
      - Medium
      - A credit return that took a domain's counter above ``SPD`` was applied, so the port could send more packets than its partner had slots.

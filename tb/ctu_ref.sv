@@ -776,9 +776,10 @@ package ctu_ref;
     // (Up with data), fewer than SPD packets of the port and domain since
     // that training (a credit held), every earlier packet for the port sent
     // on the PHY (port and staging free), no other lane on its way to the
-    // port and no beat 0 on a lower lane in the same cycle. A watch is judged
-    // 16 cycles after beat 0 and dropped if the port has trained since, as a
-    // port that left Up in the grant cycle does well within that time.
+    // port and no beat 0 of a domain below ND on a lower lane in the same
+    // cycle. A watch is judged 16 cycles after beat 0 and dropped if the
+    // port has trained since, as a port that left Up in the grant cycle does
+    // well within that time.
     function void lone_packets_start();
       for (int l = 0; l < LANES; l++) begin
         lone_packet_t watch;
@@ -793,7 +794,7 @@ package ctu_ref;
         for (int m = 0; m < LANES; m++) begin
           if (m != l && lane_busy[m] && lane_packet[m].port == p)
             lone = 0;
-          if (m < l && lane_packet[m].accepted == now)
+          if (m < l && lane_packet[m].accepted == now && lane_packet[m].dom < ND)
             lone = 0;
         end
         for (int e = 0; e < ND; e++)

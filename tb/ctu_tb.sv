@@ -2369,25 +2369,33 @@ module ctu_tb;
     if (ND >= 16)
       $display("NOTE: no domain field value lies at or above NUM_DOMAINS = 16, so no bad packet is sent");
 
-    // Lanes 0, 1 and 3 carry bad packets between good ones, lane 2 none.
-    // The bad domains run through every value from ND up, ND itself first.
+    // Every lane carries bad packets between good ones, whose domains run
+    // through every value from ND up, ND itself first. The second pass adds
+    // pauses inside the packets and other fields in beats 1 to 3.
     bad_count = 0;
-    for (int i = 0; i < 24; i++) begin
-      for (int l = 0; l < LANES; l++) begin
-        source[l].push((l + i) % PORTS, i % ND);
-        if (ND < 16 && l != 2 && i % 6 == 3 - l % 2) begin
-          source[l].push((l + i + 1) % PORTS, ND + bad_count % (16 - ND));
-          bad_count++;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 24; i++) begin
+        for (int l = 0; l < LANES; l++) begin
+          source[l].push((l + i) % PORTS, i % ND);
+          if (ND < 16 && i % 6 == 3 - l % 2) begin
+            source[l].push((l + i + 1) % PORTS, ND + bad_count % (16 - ND));
+            bad_count++;
+          end
         end
+        for (int p = 0; p < PORTS; p++)
+          partner[p].queue_packet(i % ND);
       end
-      for (int p = 0; p < PORTS; p++)
-        partner[p].queue_packet(i % ND);
+      for (int l = 0; l < LANES; l++) begin
+        source[l].gap_percent       = 10;
+        source[l].inner_gap_percent = 30 * pass;
+        source[l].vary_fields       = pass == 1;
+      end
+      wait_quiet(3000);
     end
-    for (int l = 0; l < LANES; l++)
-      source[l].gap_percent = 10;
-    wait_quiet(3000);
     for (int l = 0; l < LANES; l++) begin
-      source[l].gap_percent = 0;
+      source[l].gap_percent       = 0;
+      source[l].inner_gap_percent = 0;
+      source[l].vary_fields       = 0;
       if (source[l].bad_stalls != 0)
         model.fail($sformatf("fab_in lane %0d held beats 1 to 3 of a bad packet for %0d cycles", l, source[l].bad_stalls));
     end
@@ -2427,11 +2435,32 @@ module ctu_tb;
                            model.lane_packet[first_lane].accepted, model.lane_packet[second_lane].accepted, delay));
     partner[p].hold[d] = 0;
     wait_quiet(800);
+    check_lane_log(p, d, sent_before, first_lane, second_lane);
+  endtask
+
+  function automatic void check_lane_log(int p, int d, int sent_before, int first_lane, int second_lane);
     if (model.tx_lane_log[p].size() != sent_before + 2)
       model.fail($sformatf("port %0d sent %0d packets, 2 expected", p, model.tx_lane_log[p].size() - sent_before));
     else if (model.tx_lane_log[p][sent_before] != first_lane || model.tx_lane_log[p][sent_before + 1] != second_lane)
       model.fail($sformatf("port %0d sent domain %0d from lanes %0d then %0d, arrival order gives %0d then %0d", p, d,
                            model.tx_lane_log[p][sent_before], model.tx_lane_log[p][sent_before + 1], first_lane, second_lane));
+  endfunction
+
+  // Beats 0 in one cycle with the port free and a credit held. A packet
+  // from last_lane sets round robin first, so that it favours the higher lane.
+  task automatic same_cycle_case(int p, int d, int last_lane, int low_lane, int high_lane);
+    int sent_before;
+
+    feed_lane(last_lane, p, d, 1);
+    wait_quiet(400);
+    sent_before = model.tx_lane_log[p].size();
+    feed_lane(low_lane, p, d, 1);
+    feed_lane(high_lane, p, d, 1);
+    wait_quiet(400);
+    if (model.lane_packet[low_lane].accepted != model.lane_packet[high_lane].accepted)
+      model.fail($sformatf("beats 0 on lanes %0d and %0d moved in cycles %0d and %0d, the same cycle intended", low_lane, high_lane,
+                           model.lane_packet[low_lane].accepted, model.lane_packet[high_lane].accepted));
+    check_lane_log(p, d, sent_before, low_lane, high_lane);
   endtask
 
   task automatic run_lane_order();
@@ -2446,52 +2475,115 @@ module ctu_tb;
     // Beats 0 in the same cycle on lanes 3 and 1, round robin at lane 3
     order_case(1, 2, 2, 1, 3, 0);
 
-    // One domain for one port on all four lanes at once, with gaps
+    // Beats 0 in the same cycle on lanes 1 and 3 and on lanes 0 and 2,
+    // round robin at the higher lane, port free
+    same_cycle_case(2, 1, 2, 1, 3);
+    same_cycle_case(0, ND - 1, 1, 0, 2);
+
+    // Lane 3 first and lane 0 a cycle later, round robin at lane 0. Beats 1
+    // and 2 of lane 3 name another port and domain while its packet waits.
+    source[3].vary_fields = 1;
+    order_case(3, 0, 3, 3, 0, 1);
+    source[3].vary_fields = 0;
+
+    // One domain for one port on all four lanes at once, with gaps and
+    // other fields in beats 1 to 3
     for (int l = 0; l < LANES; l++) begin
       source[l].gap_percent = 25 + 10 * l;
+      source[l].vary_fields = 1;
       feed_lane(l, 2, ND - 1, 8);
       feed_lane(l, 3, 0, 4);
     end
     wait_quiet(2000);
-    for (int l = 0; l < LANES; l++)
+    for (int l = 0; l < LANES; l++) begin
       source[l].gap_percent = 0;
+      source[l].vary_fields = 0;
+    end
     check_counters();
   endtask
 
   // ==========================================================================
   // Run: fabin_rate
   // ==========================================================================
-  // Lone packets, one at a time, for every domain and port from every lane.
-  // Each port and domain gets one packet per lane, which is at most SPD, so
-  // the port holds a credit without any return.
-  task automatic run_fabin_rate();
-    int lane;
+  function automatic void check_beats_in_a_row(int lane, int port, int d, string what);
+    if (source[lane].beat_time[3] - source[lane].beat_time[0] != 3)
+      model.fail($sformatf("fab_in lane %0d took %s for port %0d domain %0d in cycles %0d, %0d, %0d and %0d, four in a row expected",
+                           lane, what, port, d, source[lane].beat_time[0], source[lane].beat_time[1],
+                           source[lane].beat_time[2], source[lane].beat_time[3]));
+  endfunction
+
+  task automatic lone_packet(int lane, int port, int d);
     int taken_before;
     int waited;
+
+    taken_before = source[lane].accepted;
+    source[lane].push(port, d);
+    waited = 0;
+    while (source[lane].accepted == taken_before && waited < 40) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (source[lane].accepted == taken_before)
+      model.fail($sformatf("fab_in lane %0d took no lone packet for port %0d domain %0d within 40 cycles", lane, port, d));
+    else
+      check_beats_in_a_row(lane, port, d, "a lone packet");
+    wait_quiet(200);
+  endtask
+
+  // A bad packet on lane low and a lone packet on lane high, both beats 0
+  // at one edge. The bad packet holds no port, so the lone one is still
+  // granted at once.
+  task automatic lone_beside_bad(int low, int high, int port, int d, int bad_port, int bad_dom);
+    int taken_low;
+    int taken_high;
+    int waited;
+
+    taken_low  = source[low].accepted;
+    taken_high = source[high].accepted;
+    source[low].push(bad_port, bad_dom);
+    source[high].push(port, d);
+    waited = 0;
+    while ((source[low].accepted == taken_low || source[high].accepted == taken_high) && waited < 40) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (source[low].accepted == taken_low || source[high].accepted == taken_high)
+      model.fail($sformatf("fab_in lanes %0d and %0d took %0d and %0d of their packets within 40 cycles, 1 and 1 expected",
+                           low, high, source[low].accepted - taken_low, source[high].accepted - taken_high));
+    else if (source[low].beat_time[0] != source[high].beat_time[0])
+      model.fail($sformatf("beats 0 on lanes %0d and %0d moved in cycles %0d and %0d, the same cycle intended",
+                           low, high, source[low].beat_time[0], source[high].beat_time[0]));
+    else begin
+      check_beats_in_a_row(high, port, d, "a lone packet beside a bad one");
+      check_beats_in_a_row(low, bad_port, bad_dom, "a bad packet");
+    end
+    wait_quiet(200);
+  endtask
+
+  task automatic run_fabin_rate();
+    int port;
 
     start_up();
     for (int d = 0; d < ND; d++)
       set_domain(d, 4'hF, 700 + 30 * d);
 
+    // Lone packets, one at a time, for every domain and port from every
+    // lane. Each port and domain gets one packet per lane, which is at most
+    // SPD, so the port holds a credit without any return.
     for (int round = 0; round < LANES; round++)
       for (int d = 0; d < ND; d++)
-        for (int p = 0; p < PORTS; p++) begin
-          lane         = (p + d + round) % LANES;
-          taken_before = source[lane].accepted;
-          source[lane].push(p, d);
-          waited = 0;
-          while (source[lane].accepted == taken_before && waited < 40) begin
-            core_cycles(1);
-            waited++;
+        for (int p = 0; p < PORTS; p++)
+          lone_packet((p + d + round) % LANES, p, d);
+
+    // Every lane pair, the bad domain ND and 15, the bad port the same or
+    // the next
+    if (ND < 16)
+      for (int low = 0; low < LANES - 1; low++)
+        for (int high = low + 1; high < LANES; high++)
+          for (int k = 0; k < 4; k++) begin
+            port = (low + high + k) % PORTS;
+            lone_beside_bad(low, high, port, k % ND, (port + k % 2) % PORTS, k < 2 ? ND : 15);
           end
-          if (source[lane].accepted == taken_before)
-            model.fail($sformatf("fab_in lane %0d took no lone packet for port %0d domain %0d within 40 cycles", lane, p, d));
-          else if (source[lane].beat_time[3] - source[lane].beat_time[0] != 3)
-            model.fail($sformatf("fab_in lane %0d took a lone packet for port %0d domain %0d in cycles %0d, %0d, %0d and %0d, four in a row expected",
-                                 lane, p, d, source[lane].beat_time[0], source[lane].beat_time[1],
-                                 source[lane].beat_time[2], source[lane].beat_time[3]));
-          wait_quiet(200);
-        end
     check_counters();
   endtask
 

@@ -25,6 +25,7 @@ package ctu_tb_fabric;
     beat_t          data;
     int             gap_percent;
     int             inner_gap_percent;
+    bit             vary_fields;
     bit             paused;
     int             accepted;
     longint         stalled_since;
@@ -40,6 +41,7 @@ package ctu_tb_fabric;
       data              = '0;
       gap_percent       = 0;
       inner_gap_percent = 0;
+      vary_fields       = 0;
       paused            = 0;
       accepted          = 0;
       stalled_since     = -1;
@@ -107,6 +109,13 @@ package ctu_tb_fabric;
       end
       valid = 1;
       data  = fabric_beat(queue[0].sig, queue[0].dom, queue[0].port, index, 0, 1'b0);
+
+      // The CTU reads port and domain from beat 0 alone, so beats 1 to 3 may
+      // name any other pair.
+      if (vary_fields && index > 0) begin
+        data[115:112] = 4'(queue[0].dom + index);
+        data[117:116] = 2'(queue[0].port + index);
+      end
     endfunction
 
   endclass
