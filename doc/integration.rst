@@ -324,11 +324,10 @@ the folder. Without a report it says so.
 
 The block and its views have the limits below.
 
-- The design is not signed off as a whole. Every level passes sign-off, but
-  the placed cell count over all levels (134,977) is 20% over the planned
-  112,000, which stands in ``signoff/pending``.
-- The eco version exists only once the ECO is built and signed off, and its
-  views were not yet packed from a real ECO build.
+- Release 1.0 (commit 94427ae) passed sign-off at every level before and
+  after the ECO in one clean run. Its placed cell count over all levels is
+  133,998, against an early estimate of about 112,000. The implementation
+  plan, section 4.1, gives the planned size of each level.
 - The SRAM macro has a typical-only view. Its timing carries a 10% derate,
   and the power and drop figures that rest on it are estimates.
 - The platform has one set of extraction rules, so the three SPEF files of a
@@ -336,10 +335,14 @@ The block and its views have the limits below.
 - The top's timing views leave out path exceptions given with ``-to`` or
   ``-through``, which makes them tighter than the block. Flat timing with the
   netlists and SPEF of both levels is exact.
-- The fabric must keep the cycles of one domain for one port on one fabric
-  lane, or they can be stamped out of order.
+- The fabric may send the cycles of one domain for one port on several
+  lanes only in the arrival order of the interface specification, section
+  5.2 (each cycle's beat 0 before the next cycle's, or in the same cycle on a
+  lower lane). Cycles whose beats 0 come out of that order are stamped in
+  the order of their beats 0.
 - A ``fab_in`` packet for a domain at or above ``NUM_DOMAINS`` (4 in this
-  build) is never granted and stalls its lane until a core reset.
+  build) is dropped whole and reported in ``COUNT[P][7]`` and ``IRQ_STATUS``
+  bit 10, and its cycle is lost at the partner until the domain is preset.
 - A port that carries a single active domain moves 56 to 64 Gb/s. Full rate
   needs two or more domains on each port.
 - Software must preset a domain after changing its ``EXPECT`` bits, because
@@ -348,7 +351,10 @@ The block and its views have the limits below.
   link, which software can judge only by time.
 - A flush does not set ``SEQ_ERR``, so the restart procedure must stop the
   domains before it.
-- The ECC correction and the uncorrectable flag cannot be reached from the
-  pins and are not checked at the top.
+- The testbench checks single-bit correction and two-bit detection of the
+  queue's SEC-DED code at the pins, with upsets injected by the macro's
+  simulation model, together with ``COUNT[P][3]``, ``COUNT[P][4]`` and
+  ``UNCORR``. Errors of three or more bits in one entry, upsets in the check
+  bits or the tag, and correction at every bit position are not checked.
 
 The open points of the design are listed in the design review, section 2.

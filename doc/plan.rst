@@ -246,20 +246,23 @@ assertions", and every level reached SIGNOFF PASS on its routed layout. The
 RTL was then reopened for the findings F-1 to F-6 of the review of that
 first full pass and for the cases E-1 to E-12 of the review of the changed
 specification ("Incheon-CTU design review"). Every level is rebuilt from the
-changed RTL and went through sign-off again, in one clean run of commit
-310d7da (run record "Clean sign-off run of release 1.0"). The MBIST scramble
-is the one change made as an ECO, on the routed databases of the rebuild,
-with its RTL change kept as a patch. The outline of the first freeze is now
-a limit of the specification, so the rebuild keeps it, and the sizing of
-section 4.1 follows the rebuild. The table below gives the outline and the
-utilization after routing in that run.
+changed RTL. The MBIST scramble is the one change made as an ECO, on the
+routed databases of the rebuild, with its RTL change kept as a patch. The
+outline of the first freeze is now a limit of the specification, so the
+rebuild keeps it, and the scheduler's core was widened within its die to
+hold the new logic at its target utilization. Release 1.0 is commit
+94427ae, whose one clean run gave SIGNOFF PASS on every level before and
+after the ECO, with the project's own checks passing (run record "Clean
+sign-off run of release 1.0"). The sizing of section 4.1 follows the
+rebuild. The table below gives the outline and the utilization after
+routing in that run.
 
 =====================  ==================  =========================================
 Region                 Size (um)           Note
 =====================  ==================  =========================================
 Die                    545.616 x 110.700   4.93:1, channels 6.1 um
 ``ctu_port``           105.786 x 98.280    four copies, 53.4% after routing
-``ctu_sched``          85.914 x 64.800     53.5% after routing (target 52%)
+``ctu_sched``          85.914 x 64.800     52.8% after routing
 Hub region             85.968 x 30.696     under the scheduler, 3 um channel
 =====================  ==================  =========================================
 

@@ -28,12 +28,14 @@ PASS; the RTL commit after it removes only assertions, so every netlist and
 layout is the same. Rows of level ``ctu`` are runs of the top, timed with the
 partitions by their views, and the row ``flat`` is the timing across both
 levels, with setup at SS and hold the worst over SS, TT and FF. The rows
-named signoff-release come from the clean ``make signoff`` of commit
-310d7da (record ``signoff-release.rst``); from it on every row names the
-commit of its RTL and flow, and the rows named release-eco are the
+named clean-310d7da come from the clean ``make signoff`` of commit
+310d7da (record ``signoff-310d7da.rst``); from it on every row names the
+commit of its RTL and flow, and the rows named clean-310d7da-eco are the
 sign-off runs of the same clean run after the MBIST scramble ECO. The rows
 named sched-margin were built from commit 922dc54 with the scheduler's core
-margins of record ``sched-utilization.rst``.
+margins of record ``sched-utilization.rst``. The rows named signoff-release
+and release-eco come from the clean ``make signoff`` of commit 94427ae
+(record ``signoff-release.rst``), before and after the ECO.
 
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 Run                 Commit   Level      Stage    WNS ps  TNS ps  Hold ps  Overflow  DRC   Cells  Area um2
@@ -115,18 +117,25 @@ ctu-signoff-util    --       ctu        signoff  40.6    0.0     7.6      --    
 signoff-pass        d42eb53  ctu_port   signoff  32.1    0.0     8.9      0         0     25417  4286.1
 signoff-pass        d42eb53  ctu_sched  signoff  31.6    0.0     8.5      0         0     18202  2750.0
 signoff-pass        d42eb53  ctu        signoff  40.6    0.0     7.6      0         0     15086  1748.6
-signoff-release     310d7da  ctu_port   signoff  21.0    0.0     9.0      0         0     24759  4256.5
-signoff-release     310d7da  ctu_sched  signoff  21.1    0.0     9.8      0         0     18702  2868.2
-signoff-release     310d7da  ctu        signoff  51.7    0.0     10.2     0         0     16293  1881.1
-signoff-release     310d7da  ctu        flat     45.5    0.0     9.6      --        --    --     --
-release-eco         310d7da  ctu_port   signoff  21.8    0.0     9.0      0         0     24759  4256.5
-release-eco         310d7da  ctu        signoff  51.7    0.0     10.2     0         0     16293  1881.1
-release-eco         310d7da  ctu        flat     36.8    0.0     9.6      --        --    --     --
+clean-310d7da       310d7da  ctu_port   signoff  21.0    0.0     9.0      0         0     24759  4256.5
+clean-310d7da       310d7da  ctu_sched  signoff  21.1    0.0     9.8      0         0     18702  2868.2
+clean-310d7da       310d7da  ctu        signoff  51.7    0.0     10.2     0         0     16293  1881.1
+clean-310d7da       310d7da  ctu        flat     45.5    0.0     9.6      --        --    --     --
+clean-310d7da-eco   310d7da  ctu_port   signoff  21.8    0.0     9.0      0         0     24759  4256.5
+clean-310d7da-eco   310d7da  ctu        signoff  51.7    0.0     10.2     0         0     16293  1881.1
+clean-310d7da-eco   310d7da  ctu        flat     36.8    0.0     9.6      --        --    --     --
 sched-margin-row    922dc54  ctu_sched  final    --      --      --       0         0     18963  2889.2
 sched-margin-none   922dc54  ctu        routed   --      --      --       --        4535  --     --
 sched-margin-ends   922dc54  ctu_sched  signoff  34.3    0.0     9.4      0         0     18699  2890.8
 sched-margin-ends   922dc54  ctu        signoff  33.5    0.0     10.2     0         0     16242  1903.2
 sched-margin-ends   922dc54  ctu        flat     28.0    0.0     9.5      --        --    --     --
+signoff-release     94427ae  ctu_port   signoff  21.0    0.0     9.0      0         0     24759  4256.5
+signoff-release     94427ae  ctu_sched  signoff  34.3    0.0     9.4      0         0     18699  2890.8
+signoff-release     94427ae  ctu        signoff  33.5    0.0     10.2     0         0     16242  1903.2
+signoff-release     94427ae  ctu        flat     28.0    0.0     9.5      --        --    --     --
+release-eco         94427ae  ctu_port   signoff  21.8    0.0     9.0      0         0     24759  4256.5
+release-eco         94427ae  ctu        signoff  33.5    0.0     10.2     0         0     16242  1903.2
+release-eco         94427ae  ctu        flat     28.0    0.0     9.5      --        --    --     --
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 
 2. Records
@@ -156,11 +165,12 @@ Record                         Subject
 ``rebuild-review.rst``         rebuild after the review of the first full pass
 ``eco-mbist.rst``              MBIST row check before and after the scramble
 ``eco-port.rst``               the scramble ECO on the routed port
-``signoff-release.rst``        clean sign-off run of release 1.0
+``signoff-310d7da.rst``        clean sign-off run of commit 310d7da
 ``sched-utilization.rst``      scheduler core within its fixed outline
+``signoff-release.rst``        clean sign-off run of release 1.0
 =============================  ================================================
 
-The sign-off summaries of the clean run of release 1.0 are kept in
+The sign-off summaries of the clean run of release 1.0 (commit 94427ae) are kept in
 ``signoff-ctu_port.txt``, ``signoff-ctu_sched.txt``, ``signoff-ctu.txt``
 (the top), ``signoff-ctu_port_eco.txt`` and ``signoff-ctu_eco.txt``, and the layout
 pictures in ``ctu_port-layout.png``, ``ctu_sched-layout.png`` and

@@ -33,7 +33,7 @@ flow's own final report, and the result at the top.
 ==================  ==================  ========  ======  ===========  ==================================
 Run                 Core (um)           Core um2  Cells   Utilization  Top
 ==================  ==================  ========  ======  ===========  ==================================
-signoff-release     84.834 x 63.72      5,405.6   18,702  53.5%        routed clean (310d7da)
+clean-310d7da       84.834 x 63.72      5,405.6   18,702  53.5%        routed clean (310d7da)
 sched-margin-row    85.374 x 64.26      5,486.1   18,963  53.1%        not built
 sched-margin-none   85.914 x 64.80      5,567.2   18,895  52.6%        4,535 violations after routing
 sched-margin-ends   85.914 x 64.26      5,520.8   18,699  52.8%        routed clean
@@ -61,7 +61,7 @@ check but the known ones (the scheduler's mutant check, and the top's
 levels check through it), with figures as below.
 
 =========================  ===================  ===================
-Figure                     signoff-release      sched-margin-ends
+Figure                     clean-310d7da        sched-margin-ends
 =========================  ===================  ===================
 Scheduler setup, SS        +21.1 ps             +34.3 ps
 Scheduler hold             +9.8 ps              +9.4 ps

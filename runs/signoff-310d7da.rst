@@ -1,10 +1,16 @@
 .. ============================================================================
-.. signoff-release.rst : clean sign-off run of release 1.0
+.. signoff-310d7da.rst : clean sign-off run of commit 310d7da
 .. ============================================================================
 
-==================================
-Clean sign-off run of release 1.0
-==================================
+=====================================
+Clean sign-off run of commit 310d7da
+=====================================
+
+This was the first clean run after the review's rebuild. Its misses were
+mended afterwards, and release 1.0 rests on the later clean run of record
+"Clean sign-off run of release 1.0". The report excerpts that this record
+cites were replaced by those of the later run and remain in the history of
+``runs/``.
 
 1. Run
 ======

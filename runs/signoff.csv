@@ -4,37 +4,37 @@ ctu,bench_enable_latency_cycles,8
 ctu,bench_link_start_cycles,45
 ctu,bench_link_up_cycles,31
 ctu,bench_port_gbps,112
-ctu,cell_area_um2,1881.14
+ctu,cell_area_um2,1903.16
 ctu,core_area_um2,59692
 ctu,die_area_um2,60399.7
 ctu,excepted_endpoints,5080
 ctu,exceptions,11
-ctu,hold_slack_ns,0.010188
+ctu,hold_slack_ns,0.010168
 ctu,max_delays_ns,33
 ctu,period_ns,1
-ctu,power_mw,183.467
-ctu,setup_slack_ns,0.051672
-ctu,synth_cells,9177
+ctu,power_mw,183.67
+ctu,setup_slack_ns,0.033462
+ctu,synth_cells,9158
 ctu,timed_endpoints,12242
-ctu,wire_length_um,259249
+ctu,wire_length_um,256238
 ctu_eco,bench_credit_latency_cycles,4
 ctu_eco,bench_enable_latency_cycles,8
 ctu_eco,bench_link_start_cycles,45
 ctu_eco,bench_link_up_cycles,31
 ctu_eco,bench_port_gbps,112
-ctu_eco,cell_area_um2,1881.14
+ctu_eco,cell_area_um2,1903.16
 ctu_eco,core_area_um2,59692
 ctu_eco,die_area_um2,60399.7
 ctu_eco,excepted_endpoints,5080
 ctu_eco,exceptions,11
-ctu_eco,hold_slack_ns,0.010188
+ctu_eco,hold_slack_ns,0.010168
 ctu_eco,max_delays_ns,33
 ctu_eco,period_ns,1
-ctu_eco,power_mw,183.468
-ctu_eco,setup_slack_ns,0.051672
-ctu_eco,synth_cells,9177
+ctu_eco,power_mw,183.67
+ctu_eco,setup_slack_ns,0.033462
+ctu_eco,synth_cells,9158
 ctu_eco,timed_endpoints,12242
-ctu_eco,wire_length_um,259249
+ctu_eco,wire_length_um,256238
 ctu_port,bench_credit_latency_cycles,4
 ctu_port,bench_enable_latency_cycles,8
 ctu_port,bench_link_start_cycles,45
@@ -74,15 +74,15 @@ ctu_sched,bench_enable_latency_cycles,8
 ctu_sched,bench_link_start_cycles,45
 ctu_sched,bench_link_up_cycles,31
 ctu_sched,bench_port_gbps,112
-ctu_sched,cell_area_um2,2868.19
-ctu_sched,core_area_um2,5405.62
+ctu_sched,cell_area_um2,2890.85
+ctu_sched,core_area_um2,5520.83
 ctu_sched,die_area_um2,5567.23
 ctu_sched,excepted_endpoints,0
 ctu_sched,exceptions,4
-ctu_sched,hold_slack_ns,0.009834
+ctu_sched,hold_slack_ns,0.009422
 ctu_sched,period_ns,1
-ctu_sched,power_mw,6.42992
-ctu_sched,setup_slack_ns,0.021099
+ctu_sched,power_mw,6.55442
+ctu_sched,setup_slack_ns,0.034322
 ctu_sched,synth_cells,13505
 ctu_sched,timed_endpoints,19664
-ctu_sched,wire_length_um,150992
+ctu_sched,wire_length_um,151451

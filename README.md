@@ -18,61 +18,66 @@ the pin groups on each edge. The partitions are drawn in
 
 ## Release 1.0
 
-Release 1.0 is commit 310d7da, judged by one `make signoff` from a clean
+Release 1.0 is commit 94427ae, judged by one `make signoff` from a clean
 checkout with `build/` linked to an empty folder (run record
 `runs/signoff-release.rst`). It contains the changes of the review of the
 first full pass (findings F-1 to F-12 and cases E-1 to E-12 in
 `doc/design_review.rst`) and the MBIST scramble ECO on the port, made on
 the routed port by a script and signed off as `ctu_port_eco` and `ctu_eco`.
 
-Release 1.0 is not signed off as a whole. In that run `ctu_port` and
-`ctu_port_eco` gave SIGNOFF PASS. `ctu_sched` failed its mutant check alone,
-with 25 of 30 mutants caught against a bar of 26, and the top's levels check
-of `ctu` and `ctu_eco` fails because the scheduler's run is not PASS. The
-top also failed its structure check on one stale entry of its list of
-unread inputs (`apb_pwdata[10]`, which the new `IRQ_ENABLE` bit 10 reads);
-the entry was removed in commit 29d8249 and the check passes on the same
-layout. Every other check of every level passed. Of the project's own
-checks, flat timing, scan shift, the four-state reset simulation, the MBIST
-row check, the ECO equivalence and the hand-off passed; the floorplan check
-failed on a stale utilization target of the scheduler and the target check
-on where it looked for the testbench figures, and both were corrected after
-the run on the same layouts (commits f68a7bb and c88f58e). The scheduler's
-routed utilization of 53.5% misses its 52% +/- 1. The misses stand in
-`signoff/pending` with their figures and causes. The
-protocol models pass (`make model` on the models of commit ca921ab: credit 20.6 million states in 144 s, its liveness run and the release model). The open protocol points are listed
-in `doc/design_review.rst`, section 2, and `doc/integration.rst` gives the
+In that run all five configurations, `ctu_port`, `ctu_sched`, `ctu`,
+`ctu_port_eco` and `ctu_eco`, gave SIGNOFF PASS. `signoff run --release`
+gave SIGNOFF PASS on `ctu_port`, `ctu_sched` and `ctu_port_eco`; its runs
+of `ctu` and `ctu_eco` had not ended at this commit. The project's own checks passed:
+flat timing across both levels before and after the ECO, the floorplan
+check, scan shift through every chain, the four-state reset simulation,
+the target check (15 of 15), the MBIST row check before and after the
+patch, the equivalence of the ECO netlist and the hand-off views.
+`signoff/pending` is empty. An earlier clean run of commit 310d7da had
+missed on the scheduler's mutant check and its utilization
+(`runs/signoff-310d7da.rst`). The testbench now catches those mutants, and
+the scheduler's core was widened within its fixed outline
+(`runs/sched-utilization.rst`).
+
+Commit 5b12cca, after the release, adds testbench checks only (bad `fab_in`
+packets on every lane and beside lone packets); its bench and mutant
+figures come from `signoff run --only design,bench,mutants` on it, and no
+whole run of it was made. The protocol models pass (`make model` on the
+models of commit ca921ab: credit 20.6 million states in 144 s, its liveness
+run and the release model). The open protocol points are listed in
+`doc/design_review.rst`, section 2, and `doc/integration.rst` gives the
 chip integrator the block's pins, clocks, budgets, supplies, test access
 and limits.
 
 ## Targets and results
 
-Figures come from the clean run of commit 310d7da (`runs/signoff-release.rst`
+Figures come from the clean run of commit 94427ae (`runs/signoff-release.rst`
 and the report excerpts `runs/signoff-*.txt`) unless the row names another
 run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | slack >= 0 | port +21.0 ps, scheduler +21.1 ps, top +51.7 ps; after the ECO port +21.8 ps, top +51.7 ps | sign-off `slack` |
-| Hold at SS, TT and FF | slack >= 0 | port +9.0 ps, scheduler +9.8 ps, top +10.2 ps; after the ECO port +9.0 ps, top +10.2 ps | sign-off `slack` |
-| Flat timing across both levels | slack >= 0 | setup +45.5 ps (SS), hold +9.6 ps (FF), release path +157.2 ps; after the ECO setup +36.8 ps (SS), hold +9.6 ps (FF) | `make flat-timing`, `make eco-flat` |
+| Setup at SS, 1.0 GHz | slack >= 0 | port +21.0 ps, scheduler +34.3 ps, top +33.5 ps; after the ECO port +21.8 ps, top +33.5 ps | sign-off `slack` |
+| Hold at SS, TT and FF | slack >= 0 | port +9.0 ps, scheduler +9.4 ps, top +10.2 ps; after the ECO port +9.0 ps, top +10.2 ps | sign-off `slack` |
+| Flat timing across both levels | slack >= 0 | setup +28.0 ps (SS), hold +9.5 ps (FF), release path +178.7 ps; the same after the ECO | `make flat-timing`, `make eco-flat` |
 | Modes | func with MBIST, scan shift | both timed at every corner | sign-off `slack`, `sdc` |
 | I/O budgets | PHY 350 ps, fabric 450 ps, `dom_en` 550 ps, APB 5 ns, scan 40% | met at the top | sign-off `sdc`, `slack` (top) |
 | Outline | at most 10,397, 5,568 and 60,400 um2 (RTL freeze) | 10,396.6, 5,567.2 and 60,399.7 um2; strip 545.6 x 110.7 um (4.93:1), channels 6.1 um | sign-off `goals`, `make check-targets` |
-| Utilization | ports 54%, scheduler 52%, each +/- 1 | 53.4% and 53.5%; the scheduler misses, listed in `signoff/pending` | `make check-targets` |
+| Utilization | ports 54%, scheduler 52%, each +/- 1 | 53.4% and 52.8% | `make check-targets` |
 | Routing layers | partitions M1 to M5, top to M7, M8 and M9 power | met | sign-off `routing` |
-| SLVT share | at most 25% of cells | 5.7% over all levels (port 6.7%, scheduler 3.1%, top 3.0%) | `make check-targets` |
-| Static IR drop | 3% per rail, shared 0.5% per partition and 2.5% at the top | port 0.47%, scheduler 0.36%, top 1.01%; 1.48% summed with a partition's | sign-off `ir` |
+| SLVT share | at most 25% of cells | 5.5% over all levels (port 6.7%, scheduler 0.8%, top 3.8%) | `make check-targets` |
+| Static IR drop | 3% per rail, shared 0.5% per partition and 2.5% at the top | port 0.47%, scheduler 0.23%, top 0.97%; 1.44% summed with a partition's | sign-off `ir` |
 | Enable latency | at most 13 cycles | 8 cycles | testbench `latency` |
 | Credit latency | at most 10 cycles | 4 cycles (7 with the transmitter busy) | testbench `latency` |
 | Throughput per port and direction | 112 Gb/s | 112.0 Gb/s | testbench `workload` |
 | Link-up time | 31 cycles (interface specification, section 4.1) | 31 cycles | testbench `link_up` |
-| Placed cells, all levels | estimate of about 112,000; planned 134,031 (implementation plan, section 4.1) | 134,052 by the project's count | `make check-targets` |
+| Placed cells, all levels | estimate of about 112,000; planned 134,031 (implementation plan, section 4.1) | 133,998 by the project's count | `make check-targets` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.4%, port 99.8% and 99.4%, scheduler 100% and 100% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20, port 26 and 17, scheduler 25 and 18 (miss, listed in `signoff/pending`) | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20, port 26 and 17, scheduler 27 and 18; on commit 5b12cca top 27 and 17, port 26 and 17, scheduler 28 and 20 (`--only design,bench,mutants`) | sign-off `mutants` |
 | DRC and LVS | clean | every level clean, before and after the ECO | sign-off `drc`, `lvs` |
-| Power on the workload | estimate | port 43.1 mW (34.1 mW in the macros), scheduler 6.4 mW, top 183.5 mW in all | sign-off `power` |
+| Power on the workload | estimate | port 43.1 mW (34.1 mW in the macros), scheduler 6.6 mW, top 183.7 mW in all | sign-off `power` |
 | MBIST scramble ECO | physical checkerboard at every macro, outline and pins kept | metal-only: three spare XOR2 cells rewired, 9 nets rerouted, 0 cells added or moved; the row check passes on all 16 macros and fails at rows 63 and 64 without the patch; ECO netlist equivalent to the patched RTL | `make eco-mbist`, `eco-mbist-frozen`, `eco-equiv`, sign-off `frozen` |
+| Release bars | every configuration | SIGNOFF PASS with `--release` on `ctu_port`, `ctu_sched` and `ctu_port_eco`; `ctu` and `ctu_eco` not yet ended | `signoff run --release` |
 
 The macros' power and drop rest on the memory team's 3 mW a macro and a
 typical-only Liberty view, so those figures are estimates. The top's drop is
