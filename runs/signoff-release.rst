@@ -115,13 +115,14 @@ Configuration       Verdict       Passed
 ==================  ============  ======
 ``ctu_port``        SIGNOFF PASS  29
 ``ctu_sched``       SIGNOFF PASS  28
-``ctu``             not yet read
+``ctu``             SIGNOFF PASS  30
 ``ctu_port_eco``    SIGNOFF PASS  30
-``ctu_eco``         not yet read
+``ctu_eco``         SIGNOFF PASS  31
 ==================  ============  ======
 
 A release run adds the record check against ``signoff.csv``, which every
-configuration read so far passed within its 2% bounds.
+configuration passed within its 2% bounds. Nothing was open in any of
+them.
 
 5. After the run
 ================

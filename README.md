@@ -26,9 +26,8 @@ first full pass (findings F-1 to F-12 and cases E-1 to E-12 in
 the routed port by a script and signed off as `ctu_port_eco` and `ctu_eco`.
 
 In that run all five configurations, `ctu_port`, `ctu_sched`, `ctu`,
-`ctu_port_eco` and `ctu_eco`, gave SIGNOFF PASS. `signoff run --release`
-gave SIGNOFF PASS on `ctu_port`, `ctu_sched` and `ctu_port_eco`; its runs
-of `ctu` and `ctu_eco` had not ended at this commit. The project's own checks passed:
+`ctu_port_eco` and `ctu_eco`, gave SIGNOFF PASS, and so did
+`signoff run --release` on each of them, on the same build. The project's own checks passed:
 flat timing across both levels before and after the ECO, the floorplan
 check, scan shift through every chain, the four-state reset simulation,
 the target check (15 of 15), the MBIST row check before and after the
@@ -77,7 +76,7 @@ run.
 | DRC and LVS | clean | every level clean, before and after the ECO | sign-off `drc`, `lvs` |
 | Power on the workload | estimate | port 43.1 mW (34.1 mW in the macros), scheduler 6.6 mW, top 183.7 mW in all | sign-off `power` |
 | MBIST scramble ECO | physical checkerboard at every macro, outline and pins kept | metal-only: three spare XOR2 cells rewired, 9 nets rerouted, 0 cells added or moved; the row check passes on all 16 macros and fails at rows 63 and 64 without the patch; ECO netlist equivalent to the patched RTL | `make eco-mbist`, `eco-mbist-frozen`, `eco-equiv`, sign-off `frozen` |
-| Release bars | every configuration | SIGNOFF PASS with `--release` on `ctu_port`, `ctu_sched` and `ctu_port_eco`; `ctu` and `ctu_eco` not yet ended | `signoff run --release` |
+| Release bars | every configuration | SIGNOFF PASS with `--release` on all five | `signoff run --release` |
 
 The macros' power and drop rest on the memory team's 3 mW a macro and a
 typical-only Liberty view, so those figures are estimates. The top's drop is
