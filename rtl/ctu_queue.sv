@@ -121,6 +121,7 @@ module ctu_queue
 
     ctu_sram_128x64 u_sram_low (
       .core_clk       (core_clk),
+      .scan_en        (scan_en),
       .read_enable    (macro_read),
       .read_address   (macro_read_address),
       .read_data      (read_low),
@@ -131,6 +132,7 @@ module ctu_queue
 
     ctu_sram_128x64 u_sram_high (
       .core_clk       (core_clk),
+      .scan_en        (scan_en),
       .read_enable    (macro_read),
       .read_address   (macro_read_address),
       .read_data      (read_high),

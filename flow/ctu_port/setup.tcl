@@ -57,6 +57,7 @@ set scan_chain_count    4
 set clock_port          core_clk
 set hold_margin         10
 set macro_clock_buffer  BUFx12f_ASAP7_75t_R
+set macro_gate_sizes    {ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
 
 # Release outputs, clocked early, whose inverter is sized for both checks.
 set window_ports        {holds[*]}
