@@ -185,8 +185,8 @@ TARGETS_REPORT := python3 scripts/targets_report.py
 check-targets:
 	$(TARGETS_REPORT) --build $(BUILD)
 
-# The bad case adds up to 3.3% of drop and misses the port rate and the
-# enable latency.
+# The bad case adds up to 3.3% of drop, misses the port rate and the
+# enable latency, and gives the top the power of release 1.0.
 check-targets-bad:
 	@mkdir -p $(BUILD)/targets
 	@! $(TARGETS_REPORT) --build $(BUILD) --signoff tests/cases/targets_bad/signoff \
@@ -194,8 +194,30 @@ check-targets-bad:
 	@grep -E 'IR drop, partition and top .* MISS' $(BUILD)/targets/bad.log
 	@grep -E 'bench port_gbps .* MISS' $(BUILD)/targets/bad.log
 	@grep -E 'bench enable_latency_cycles .* MISS' $(BUILD)/targets/bad.log
+	@grep -E 'top power on the workload .* MISS' $(BUILD)/targets/bad.log
 
 .PHONY: check-targets check-targets-bad
+
+# Each queue macro is clocked only in cycles with an access, by the activity
+# of the port's power run, before and after the ECO. The bad case is the
+# activity of release 1.0, whose macro clocks ran free.
+MACRO_CLOCK_LEVELS := ctu_port ctu_port_eco
+MACRO_CLOCKS       := python3 scripts/check_macro_clocks.py
+
+check-macro-clocks:
+	@for level in $(MACRO_CLOCK_LEVELS); do \
+	  echo "$$level:"; \
+	  $(MACRO_CLOCKS) --activity $(BUILD)/signoff/$$level/activity/activity.tcl \
+	    --report $(BUILD)/signoff/$$level/report.json || exit 1; \
+	done
+
+check-macro-clocks-bad:
+	@mkdir -p $(BUILD)/macro_clocks
+	@! $(MACRO_CLOCKS) --activity tests/cases/macro_clocks_bad/activity.tcl \
+	  --report tests/cases/macro_clocks_bad/report.json > $(BUILD)/macro_clocks/bad.log
+	@grep -E 'FAIL, 8 macro clock pins' $(BUILD)/macro_clocks/bad.log
+
+.PHONY: check-macro-clocks check-macro-clocks-bad
 
 # Routed cells of each level by class, against its synthesized netlist
 CELL_CLASS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(if $(filter ctu,$(1)),$(VIEW_LEFS))
@@ -208,7 +230,17 @@ cell-classes-%: $(BUILD)/%/final.def
 
 cell-classes: $(addprefix cell-classes-,$(ALL_LEVELS))
 
-.PHONY: cell-classes
+# Registers and macro clock pins of each routed level behind a clock gate.
+# The top counts its own registers, since a partition is one instance there.
+clock-gating-%: $(BUILD)/%/final.def
+	@LEFS="$(call CELL_CLASS_LEFS,$*)" DEF=$< REPORT=$(BUILD)/$*/clock_gating.txt \
+	  $(call run_layout,scripts/clock_gating.tcl,$(BUILD)/$*/clock_gating.log) \
+	  || { tail -n 5 $(BUILD)/$*/clock_gating.log; exit 1; }
+	@echo "$*:"; cat $(BUILD)/$*/clock_gating.txt
+
+clock-gating: $(addprefix clock-gating-,$(ALL_LEVELS))
+
+.PHONY: cell-classes clock-gating
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -221,7 +253,7 @@ CI_STEPS := ci-function-ctu ci-function-ctu_port ci-function-ctu_sched \
             ci-early-ctu_port ci-early-ctu_sched ci-early-ctu \
             check-floorplan check-floorplan-bad \
             check-scan-shift-ctu_port check-scan-shift-ctu_sched check-scan-shift-bad \
-            check-reset-x check-reset-x-bad
+            check-reset-x check-reset-x-bad check-targets-bad check-macro-clocks-bad
 
 # $(call run_steps,FOLDER,STEPS)
 run_steps = mkdir -p $(1); : > $(1)/steps.txt; passed=0; failed=0; \
@@ -283,7 +315,7 @@ signoff-wave-%:
 
 # The ECO configurations run the whole testbench on the patched sources.
 SIGNOFF_STEPS := signoff-build $(addprefix signoff-wave-,$(SIGNOFF_WAVES)) \
-                 flat-timing check-floorplan check-scan-shift check-reset-x check-targets \
+                 flat-timing check-floorplan check-scan-shift check-reset-x check-targets check-macro-clocks \
                  eco-mbist eco-mbist-frozen eco-equiv eco-flat handoff
 
 signoff:

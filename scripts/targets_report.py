@@ -29,6 +29,8 @@ CELLS_ESTIMATE = 112000
 CELLS_PLANNED = 134031
 CELLS_BAND = 0.05
 IR_DROP_MAX_PCT = 3.0
+# Release 1.1 recovers the macros' idle clock power, against 183.7 mW in 1.0.
+TOP_POWER_MAX_MW = 160.0
 BENCH = [("port_gbps", "min", 112.0), ("enable_latency_cycles", "max", 13.0),
          ("credit_latency_cycles", "max", 10.0)]
 
@@ -235,6 +237,16 @@ def main():
                    worst <= IR_DROP_MAX_PCT)
     else:
         report.missing("IR drop, partition and top", f"<= {IR_DROP_MAX_PCT:.0f}%", "a level has no drop")
+
+    # Power of the whole block on the workload
+    figures = signoff_figures(signoff, "ctu")
+    if not figures or "power_mw" not in figures:
+        report.missing("top power on the workload", f"<= {TOP_POWER_MAX_MW:g} mW",
+                       f"no power_mw in {os.path.join(signoff, 'ctu')}")
+    else:
+        power = float(figures["power_mw"])
+        report.add("top power on the workload", f"{power:.1f} mW", f"<= {TOP_POWER_MAX_MW:g} mW",
+                   power <= TOP_POWER_MAX_MW)
 
     # Throughput and latency from the testbench: its own logs where make
     # bench left them, else the top's whole sign-off run, which measured
