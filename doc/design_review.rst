@@ -16,7 +16,9 @@ these fixes made to the architecture were reviewed again in the same way,
 from the requirements and the plan alone (C-1 to C-12). A review of the
 first full pass of every level brought findings F-1 to F-12, and the plan
 that F-1 to F-6 changed was reviewed once more, from the specification and
-the plan alone (E-1 to E-12). The findings are listed in the table below
+the plan alone (E-1 to E-12). Release 1.1 gates the queue macros' clocks
+by their accesses, and the plan that this changed was reviewed from the
+specification and the plan alone (G-1 to G-8). The findings are listed in the table below
 with their fixes and the test or run that covers each one. Test names are the testbench runs (``+test=NAME``) of
 the Incheon-CTU testbench, and model names the protocol models under
 ``model/``.
@@ -320,6 +322,46 @@ the Incheon-CTU testbench, and model names the protocol models under
      - ``RETRAIN`` with training after data or with the move to Up, a flit checked at the edge of entering Up, and a return above ``SPD`` with a grant of the last credit in the same cycle were not specified.
      - None in the RTL. Section 6.1 now says that ``RETRAIN`` wins and the port enters Down without a link-down event, that a flit checked in the cycle of the move to Up is not data, and that the return is checked against the counter before the grant. Section 5.4 assumes that data has been received.
      - Not run: the same-cycle cases need exact cycle placement of an APB write against link events, which the testbench does not steer.
+   * - G-1
+     - High
+     - The plan's status still said that the RTL was frozen and that the MBIST scramble was the one change after sign-off, while the gates change the port's RTL and clock tree, so the signed-off databases and the ECO would no longer describe the design.
+     - Plan section 11 now gives release 1.1 as a full rebuild of every level from the changed RTL, with the scramble ECO applied again by its script to the new routed port, and one clean sign-off run of all five configurations.
+     - run record "Clean sign-off run of release 1.1"; ``eco-mbist``, ``eco-mbist-frozen``, ``eco-equiv`` and ``eco-flat`` in that run
+   * - G-2
+     - Medium
+     - The late ``pop_valid`` path now ends at the read gate's enable, whose clock pin rises ahead of the registers and which adds its own setup, and no slack was given for it.
+     - The exact read enable is kept, because it meets the gate's setup with over 100 ps to spare at SS. A registered enable that covers every read is named as the fallback in "Receive queue and MBIST units", section 7.
+     - sign-off ``slack`` of ``ctu_port`` (clock-gating checks at every corner); the path before and after in the run record "Power recovery"
+   * - G-3
+     - Medium
+     - A read and a write of one word in one cycle returned the old contents "as with one clock", while the two clocks now come from two gates with no stated skew.
+     - The only such case is an empty pop, which reads the head position that the domain's next packet may be written to. Its beats carry the ``uncorrected`` bit whatever the word, so the outcome is free; the unit document says so. Both gates of a macro are fed from one net with one size.
+     - the empty-pop rule of "Receive queue and MBIST units", section 8, in the reference model of every testbench run; ``macro_gates.rpt`` of the port's clock tree stage
+   * - G-4
+     - Low
+     - The gates were said to be closed from the first cycle, but their latches have no reset and pass edges under unknown enables until reset acts.
+     - Reworded: the gates are closed from the edge at which the port's reset register clears the enables. Before that the macros may take accesses at unknown addresses, as with the free clock, and no list or count depends on them.
+     - ``make check-reset-x`` (four-state simulation of the top RTL, whose gates are the kit's cell models, with no control output unknown after reset)
+   * - G-5
+     - Low
+     - The gate's size was matched to the leaf buffer without a corner or a residual skew, which falls on hold at the macro pins and from ``rdata_out``.
+     - The match is made at SS and leaves the macro pins within about 20 ps of the leaf's output; setup and hold at the macro pins and from ``rdata_out`` are judged at every corner.
+     - ``macro_gates.rpt``; sign-off ``slack`` of ``ctu_port`` and ``ctu_port_eco``; flat timing
+   * - G-6
+     - Low
+     - The unit document left open whether ``ren_in`` and ``wen_in`` still drive the macro, and put the gates inside the wrapper while the plan puts every gate behind ``ctu_clock_gate``.
+     - Reworded: ``ren_in`` and ``wen_in`` still drive the macro, and the gates are ``ctu_clock_gate`` instances inside ``ctu_sram_128x64``.
+     - not run: a wording change; the netlist is checked by ``equiv`` and ``gatesim``
+   * - G-7
+     - Low
+     - In two-state simulation a model behind a clock gate can see an input changed at the edge, and the macro model was written for one free clock.
+     - The model updates its memory and ``rdata_out`` only by nonblocking assignment on its own clock. The gates are the kit's cell model in both simulators.
+     - ``make bench`` (every run in Verilator and in the four-state simulator); sign-off ``bench`` and ``gatesim`` on the RTL and both netlists
+   * - G-8
+     - Low
+     - The power figures of the plan did not say how the macros are counted or whether the saving could show in them.
+     - Plan section 7 and the README now say that each macro counts 3.0 mW from the specification plus the internal power of its clock pins from its typical-only Liberty view, that the static-drop run draws the sum, and that the saving is in the Liberty part and so an estimate.
+     - sign-off ``power`` and ``ir`` of ``ctu_port`` and ``ctu``; ``make check-macro-clocks``
 
 2. Open points
 ==============

@@ -177,6 +177,14 @@ clocks or ends on a synchronizer's first stage. Flops are swapped for scan
 flops after the floorplan and stitched by location after global placement.
 Clock gates are ASAP7 ICG cells with their test enable on ``scan_en``.
 
+Each queue macro's read and write clocks pass a gate of their own, enabled
+by the macro's read or write enable ("Receive queue and MBIST units",
+section 7). The layout flow takes these gates off the clock net before the
+tree is built and then feeds each from the net that drives the leaf buffer
+nearest its macro. The gate stands beside the macro clock pin that it
+drives, and takes the size that brings that pin nearest the leaf buffer's
+output, so that the macro is clocked with the registers around it.
+
 7. Power
 ========
 
@@ -184,10 +192,26 @@ The supplies are VDD and VSS at 0.7 V typical. A partition's grid uses M1 and
 M2 rails and M3 to M5 straps, and its M5 straps are its supply pins. The top
 joins them through M6 and M7 from an M8 and M9 mesh, which is fed at the
 bump sites. The static drop limit of 3% per rail is shared out as 0.5% inside
-each partition and 2.5% at the top, because the drops of the levels add. The
-queue macros are taken at 3 mW each. The workload gives 183.3 mW at the top,
-and the bump currents and drop budget follow from it in "Incheon-CTU
-top-level floorplan", section 5.2.
+each partition and 2.5% at the top, because the drops of the levels add.
+
+Sign-off counts each queue macro twice over: the memory team's 3.0 mW from
+the specification, and the internal power that the macro's typical-only
+Liberty view gives its ``rclk`` and ``wclk`` pins for each edge, with the
+small switching and leakage power of its pins. The static-drop run draws
+each macro's current from that sum, so both parts reach the grid, and every
+macro figure is an estimate. The top's figure is its own cells plus the
+whole-run power of each partition copy.
+
+In release 1.0 both macro clocks were tied to ``core_clk``, so the Liberty
+part was the same 5.5 mW on every macro whatever its accesses. The port's
+43.1 mW held 34.1 mW of macros (4 x 3.0 mW from the specification and
+4 x 5.5 mW from Liberty), and the top's 183.7 mW held 16 x 5.5 mW = 88 mW of
+Liberty macro power. Release 1.1 gates each macro clock by its access
+(section 6), so the Liberty part follows the accesses, 21% of the cycles in
+the workload. The bump currents and the drop budget follow from the
+measured power in
+"Incheon-CTU top-level floorplan", section 5.2, and the figures of both
+releases are in the run record "Power recovery".
 
 8. Timing budgets
 =================
@@ -253,8 +277,14 @@ rebuild keeps it, and the scheduler's core was widened within its die to
 hold the new logic at its target utilization. Release 1.0 is commit
 94427ae, whose one clean run gave SIGNOFF PASS on every level before and
 after the ECO, with the project's own checks passing (run record "Clean
-sign-off run of release 1.0"). The sizing of section 4.1 follows the
-rebuild. The table below gives the outline and the utilization after
+sign-off run of release 1.0").
+
+Release 1.1 changes one thing, the power of the queue macros. The RTL was
+reopened for the macro clock gates of section 6 alone, and every level is
+rebuilt from it. The MBIST scramble stays the one ECO: its script is
+applied again to the new routed port, and ``ctu_port_eco`` and ``ctu_eco``
+are signed off as before. Release 1.0 stays buildable from its commit. The
+sizing of section 4.1 follows the rebuild. The table below gives the outline and the utilization after
 routing in that run.
 
 =====================  ==================  =========================================

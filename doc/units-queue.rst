@@ -27,7 +27,7 @@ Module                   Instances  Function
 ``ctu_secded_encode``    2 (+2)     check bits of one entry (one more inside each decoder)
 ``ctu_secded_decode``    2          syndrome, single-bit correction, double-error detection
 ``ctu_mbist_bank``       2          MBIST access muxes, background and compare of one bank
-``ctu_sram_128x64``      4          macro wrapper, full-word writes
+``ctu_sram_128x64``      4          macro wrapper, full-word writes, clock gates
 ``ctu_mbist``            1          March C- sequencer
 =======================  =========  =======================================================
 
@@ -149,7 +149,70 @@ that its compare is included. A miscompare in either bank sets
 taken from the engine. The queue's lists are left as they were, so the
 port must be retrained afterwards.
 
-7. Open points
+7. Macro clocks
+===============
+
+Each macro's read clock passes a clock gate enabled by the macro's read
+enable, and its write clock a gate enabled by its write enable. Both gates
+are ``ctu_clock_gate`` instances inside ``ctu_sram_128x64``. A macro that
+is neither read nor written in a cycle therefore gets no clock edge. The
+gates replace a free-running clock whose macro clock pins drew the same
+internal power on every edge, whatever the enables did (run record "Power
+recovery").
+
+``ren_in`` and ``wen_in`` still drive the macro, and each gate is enabled
+by the same signal, taken from ``ctu_mbist_bank`` after the MBIST access
+mux. The gate latches it while the clock is low, so it must settle before
+the rising edge at the gate's clock pin, which stands one gate delay ahead
+of the macro pin. The write enable comes from the registers ``write_first``
+and ``write_second``. The read enable is ``second_half`` or a read start,
+which the late ``pop_valid`` input can decide in the pop's own cycle. Its
+latest path therefore ends at the read gate's enable, as a clock-gating
+check, and no longer at the macro's ``ren_in``. A registered enable that
+covers every read would serve as well, at some power, because the macro's
+own ``ren_in`` still decides the read. It is not needed, since the exact
+enable meets its setup with over 100 ps to spare at SS (run record "Power
+recovery").
+
+The cases that the gates must keep are listed in the table below.
+
+=========================  ==================================================================
+Case                       Behaviour
+=========================  ==================================================================
+MBIST                      the engine's read and write strobes pass the access mux, so each
+                           test access opens the gate of its own edge
+Scan shift                 ``scan_en`` opens both gates, so the macros see every edge and
+                           act only on their enables, as before
+Scan capture               the gates follow the enables loaded by the chains
+Before reset acts          the latches have no reset, so the gates pass edges under unknown
+                           enables, as the free clock did; no list or count depends on it
+First access after reset   the enables are low from the edge at which the port's reset
+                           register clears them; the first access opens its gate at its own
+                           edge, since the latch is transparent through the low phase before
+Read after a long idle     the read clock is held while ``ren_in`` is low; the first read
+                           opens the gate for its edge only, and ``rdata_out`` changes at
+                           that edge as it did with a free clock
+=========================  ==================================================================
+
+With a free clock the macro keeps ``rdata_out`` at every edge without
+``ren_in``, so holding its read clock changes nothing at that pin. The
+queue's read register takes ``rdata_out`` on every edge, but the decoder's
+result is used only two cycles after a read, when it holds that read's word
+in both cases.
+
+A read and a write of one word meet in one cycle only in an empty pop, which
+reads the head position while the domain's next packet may be written there.
+Its beats carry the ``uncorrected`` bit whatever the word, so the outcome of
+the collision is free. The two gates of a macro are fed from one net and
+have the same size, and their edges at the macro differ by a few ps.
+
+The layout sizes each gate at the slow corner so that its macro pin is
+clocked within about 20 ps of the registers on the nearest leaf buffer
+(report ``macro_gates.rpt`` of the port's clock tree stage). Setup and hold
+at the macro pins and from ``rdata_out`` are judged by sign-off at every
+corner.
+
+8. Open points
 ==============
 
 The following behaviour was decided in these units and is listed for

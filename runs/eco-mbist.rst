@@ -47,36 +47,43 @@ patch alone. A patch that does not apply exactly stops the target.
 3. Result
 =========
 
-The table lists the simulations of the change. The MBIST simulation runs
-are those of ``make eco-mbist`` and ``make eco-mbist-frozen``. The testbench
-ran twice: on the committed sources with both patches, and on a later
-working tree with five more testbench runs, once patched (``make
-eco-bench``) and once as frozen, from one copy of ``rtl/`` and ``tb/``.
+The table lists the simulations of the change with the commit and run of
+each. The MBIST simulation runs are those of ``make eco-mbist`` and ``make
+eco-mbist-frozen``, which every ``make signoff`` runs after the sign-off
+waves. The first rows come from the commit that added the ECO. The rows
+marked "tree after 7bb27f8" ran on an uncommitted working tree of that
+time with five more testbench runs, from one copy of ``rtl/`` and ``tb/``,
+and are kept for their finding only.
 
 =======================  =====================  ===============================  ====================================
-Run                      Commit                 Sources                          Result
+Run                      Commit and run         Sources                          Result
 =======================  =====================  ===============================  ====================================
-eco-mbist-frozen         (integrator fills in)  frozen generator, row view       32 of 32 checks fail, all at rows
+eco-mbist-frozen         7bb27f8, by hand       frozen generator, row view       32 of 32 checks fail, all at rows
                                                                                  63 and 64
-eco-mbist                (integrator fills in)  both patches                     32 of 32 checks pass
-bench, Verilator         (integrator fills in)  04183fb, both patches            10 of 10 pass
-bench, simulator         (integrator fills in)  04183fb, both patches            10 of 10 pass
-eco-bench, Verilator     (integrator fills in)  working tree, both patches       14 of 15 pass, ``link_up`` fails
-bench, Verilator         (integrator fills in)  working tree, frozen             14 of 15 pass, ``link_up`` fails
-eco-bench, simulator     (integrator fills in)  working tree, both patches       14 of 15 end in BENCH PASS,
-                                                                                 ``link_up`` fails
-bench, simulator         (integrator fills in)  working tree, frozen             14 of 15 end in BENCH PASS,
-                                                                                 ``link_up`` fails
+eco-mbist                7bb27f8, by hand       both patches                     32 of 32 checks pass
+bench, Verilator         7bb27f8, by hand       RTL of 04183fb, both patches     10 of 10 pass
+bench, simulator         7bb27f8, by hand       RTL of 04183fb, both patches     10 of 10 pass
+eco-bench, Verilator     tree after 7bb27f8     working tree, both patches       14 of 15 pass, ``link_up`` fails
+bench, Verilator         tree after 7bb27f8     working tree, frozen             14 of 15 pass, ``link_up`` fails
+eco-mbist-frozen         94427ae, clean run     frozen generator, row view       refused at rows 63 and 64 of all
+                         of release 1.0                                          16 macros, both passes
+eco-mbist                94427ae, clean run     both patches                     32 of 32 checks pass
+                         of release 1.0
+ctu_port_eco, ctu_eco    94427ae, clean run     patched RTL, routed ECO          SIGNOFF PASS, the whole testbench
+                         of release 1.0         database                         on the patched sources included
+eco-equiv, eco-flat      94427ae, clean run     ECO netlist and layout           pass; flat setup +28.0 ps (SS),
+                         of release 1.0                                          hold +9.5 ps (FF)
 =======================  =====================  ===============================  ====================================
 
-The working tree's ``link_up`` run fails in the same way with and without
+The working tree's ``link_up`` run failed in the same way with and without
 the patches, at its retrain step (``RETRAIN: the ports do not train``), so
-the failure is not part of this change. In the simulator the testbench's
-verdict rule marked all 15 runs of that tree failed, on both sources,
-because the simulator's closing summary line now follows ``BENCH PASS``.
-The counts above are read from the logs. The testbench's figures are the
-same on every source: 112.0 Gb/s a port, 8 cycles of enable latency and 4
-of credit latency.
+the failure was not part of this change. In the clean run of release 1.0
+every testbench run, ``link_up`` included, passed on the patched sources
+(sign-off ``bench`` of ``ctu_port_eco`` and ``ctu_eco``). The
+testbench's figures are the same on every source: 112.0 Gb/s a port, 8
+cycles of enable latency and 4 of credit latency. Release 1.1 applies the
+same script to its own routed port; its runs are in the record "Clean
+sign-off run of release 1.1".
 
 4. Not checked
 ==============
@@ -84,7 +91,8 @@ of credit latency.
 The row view follows the memory team's description of the word order. The
 macro's layout is not part of the kit, so the order could not be read from
 it, and the bit order inside a row is taken as the pin order. The MBIST
-simulation runs on the RTL only. The netlist of the changed port, its
-layout and its sign-off are recorded with the layout change. The MBIST
-simulation reaches inside the design, so it is not one of the sign-off
-testbench runs and does not count toward coverage or mutants.
+simulation runs on the RTL only, not on the ECO netlist; the netlist is
+tied to that RTL by the ECO equivalence check and by sign-off's ``equiv``
+and ``gatesim`` checks of ``ctu_port_eco``. The MBIST simulation reaches
+inside the design, so it is not one of the sign-off testbench runs and does
+not count toward coverage or mutants.

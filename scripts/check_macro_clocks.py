@@ -16,6 +16,7 @@ window.
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -62,6 +63,10 @@ def main():
     parser.add_argument("--macros", type=int, default=4, help="macro instances expected")
     args = parser.parse_args()
 
+    for path in (args.activity, args.report):
+        if not os.path.isfile(path):
+            print(f"check_macro_clocks: FAIL, {path} is missing")
+            return 1
     pins = read_activity(args.activity)
     window_ns = read_window(args.report)
     if CLOCK_PORT not in pins:
