@@ -407,3 +407,11 @@ The cases below are known and not closed by the design.
   checked there.
 - The protocol models prove no progress after a fault: the liveness run
   ``credit_live`` fits its time only without faults.
+- The gates of release 1.1 are enabled by the same signals that drive the
+  macros' ``ren_in`` and ``wen_in``, so those pins only matter in scan
+  shift, when ``scan_en`` opens the gates. A mutant that holds one macro's
+  ``wen_in`` at 1 survives the top's mutant draw of release 1.1 (26 of 30
+  caught, the bar). It acts only while the chains shift, when the macro
+  would take writes at whatever address the chains hold, and no testbench
+  run shifts the chains. The testbench is held for this release, so the
+  point stays open.

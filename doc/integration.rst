@@ -205,16 +205,19 @@ the figures of the signed-off layouts are given in the table below.
 =============  =======  ==========================================
 Level          Share    Measured
 =============  =======  ==========================================
-Partition      0.5%     0.47%, worst rail of the port and scheduler
-Top            2.5%     1.11% (VDD), 0.97% (VSS)
-Block, summed  3.0%     1.58%
+Partition      0.5%     0.39%, worst rail of the port and scheduler
+Top            2.5%     0.78% (VDD), 0.83% (VSS)
+Block, summed  3.0%     1.22%
 =============  =======  ==========================================
 
-The block leaves 1.42% of its 3% unused on the worse rail.
+The block leaves 1.78% of its 3% unused on the worse rail.
 
-The workload run draws 183.3 mW in all, or about 262 mA from each rail and
-10 mA from each bump on average. These figures rest on 3 mW for each SRAM
-macro and on the macro's typical-only view, so they are estimates.
+The workload run draws 116.3 mW in all, or about 166 mA from each rail and
+6.4 mA from each bump on average. These figures rest on 3 mW for each SRAM
+macro plus the clock-pin power of the macro's typical-only view, so they
+are estimates. Each macro clock is gated by its access, so the macros' share
+grows with the traffic: in the workload each macro is read and written in
+21% of the cycles.
 
 7. Test
 =======
@@ -324,10 +327,11 @@ the folder. Without a report it says so.
 
 The block and its views have the limits below.
 
-- Release 1.0 (commit 94427ae) passed sign-off at every level before and
-  after the ECO in one clean run. Its placed cell count over all levels is
-  133,998, against an early estimate of about 112,000. The implementation
-  plan, section 4.1, gives the planned size of each level.
+- Release 1.1 (commit 78848b2) passed sign-off at every level before and
+  after the ECO in one clean run, as release 1.0 (commit 94427ae) did. Its
+  placed cell count over all levels is 133,556, against an early estimate
+  of about 112,000. The implementation plan, section 4.1, gives the planned
+  size of each level.
 - The SRAM macro has a typical-only view. Its timing carries a 10% derate,
   and the power and drop figures that rest on it are estimates.
 - The platform has one set of extraction rules, so the three SPEF files of a

@@ -125,24 +125,25 @@ pins, is fed every 5.4 um.
 
 The limit of 3% of the 0.7 V supply for each rail is shared out as 0.5% inside
 each partition and 2.5% (17.5 mV) at the top, because the drops of the levels
-add. The currents below come from the sign-off power run of the top on the
-layouts of commit d42eb53 (``runs/signoff-ctu.txt``), with the workload's
-activity, and replace the 120 mW of the first estimate. The table below
-gives them by level.
+add. The currents below come from the sign-off power run of the top in the
+clean run of release 1.1 (commit 78848b2, ``runs/signoff-ctu.txt``), with
+the workload's activity. The table below gives them by level.
 
-==========================  ==========  ===========  ==========
-Consumer                    Power (mW)  Current (mA) Share
-==========================  ==========  ===========  ==========
-One port                    43.1        61.5         23.5%
-Four ports                  172.3       246.2        94.0%
-Scheduler                   6.2         8.9          3.4%
-Top cells (hub, buffers)    4.7         6.7          2.6%
-Whole top                   183.3       261.9        100%
-==========================  ==========  ===========  ==========
+==========================  ==========  ============  ==========
+Consumer                    Power (mW)  Current (mA)  Share
+==========================  ==========  ============  ==========
+One port                    26.2        37.5          22.6%
+Four ports                  104.9       149.9         90.2%
+Scheduler                   6.6         9.4           5.6%
+Top cells (hub, buffers)    4.8         6.8           4.1%
+Whole top                   116.3       166.1         100%
+==========================  ==========  ============  ==========
 
-Each rail carries 261.9 mA, so each of its 26 bumps feeds 10.1 mA on
-average. The ports draw most of their current in the macro band along the
-south edge, which the lowest bump row of each rail (13 bumps) covers.
+Each rail carries 166.1 mA, so each of its 26 bumps feeds 6.4 mA on
+average. Release 1.0 drew 261.9 mA (183.7 mW), 10.1 mA a bump, before the
+macro clocks were gated. The ports draw most of their current in the macro
+band along the south edge, which the lowest bump row of each rail (13
+bumps) covers.
 
 The drops measured at this power are given in the table below against
 their shares. A static drop scales with the current, so the margin of each
@@ -151,14 +152,14 @@ share is also given as the power that would use it up.
 ================  ==========  ==========  ==========  =====================
 Level             VDD         VSS         Share       Power at the share
 ================  ==========  ==========  ==========  =====================
-Port              0.47%       --          0.50%       45.7 mW a port
-Scheduler         0.47%       --          0.50%       6.7 mW
-Top               1.11%       0.97%       2.50%       about 410 mW in all
-Port and top      1.58%       --          3.00%       --
+Port              0.39%       0.39%       0.50%       34.0 mW a port
+Scheduler         0.23%       0.20%       0.50%       14.4 mW
+Top               0.78%       0.83%       2.50%       about 350 mW in all
+Port and top      1.22%       --          3.00%       --
 ================  ==========  ==========  ==========  =====================
 
-The partitions' shares are the tight ones. The top's grid has room for
-more than twice the measured current.
+The port's share is the tight one. The top's grid has room for about three
+times the measured current.
 
 The top's drop analysis feeds each partition at its supply pin shapes. It
 puts a share of the partition's current, from the partition's own power
@@ -183,16 +184,21 @@ across a cut would get no via, so the cuts must lie between the top's M6
 straps. In the present strip they fall 0.65 um (ports) and 1.94 um
 (scheduler) into each 5.4 um period of the M6 grid, whose VDD and VSS straps
 take 1.54 to 1.83 um and 2.18 to 2.47 um of it, and the grid drops a via at
-every crossing (176 for each rail in the scheduler). Sign-off then reads
-1.11% on VDD and 0.97% on VSS, worst at a clock buffer in the channel east
-of ``u_port2`` and at the middle of ``u_port3``.
+every crossing (176 for each rail in the scheduler). Sign-off then read
+1.11% on VDD and 0.97% on VSS at the layouts of commit d42eb53, and reads
+0.78% and 0.83% in release 1.1, worst at a clock buffer of the top's tree in
+the middle column (295.9, 37.0 um).
 
 The piece model has two limits. The drop along the M5 strap between a cell
 and its via belongs to the partition and is counted in the partition's own
 0.5%, which feeds the same pins as ideal sources. The pieces also share a
 partition's current evenly, while a port draws most of it in the macro
 band, so the top's drop under the macro band is read low by an amount that
-was not measured. A run with one port analysed flat inside the top was
+was not measured. In release 1.1 the macros are 66% of a port's power
+(17.2 of 26.2 mW, of which 12.0 mW are the specification's fixed 3.0 mW a
+macro), against 79% in release 1.0 (34.1 of 43.1 mW), so the current is
+less gathered in the macro band than before, and the error is smaller in
+proportion but still not measured. A run with one port analysed flat inside the top was
 planned as a cross-check and not made (run record "Static drop with one
 port flat in the top").
 

@@ -103,28 +103,32 @@ The count of about 112,000 placed cells is an estimate, not a target of
 the specification. Each level grows after synthesis by its clock tree,
 hold and setup repair and port buffers. The planned size of each level is
 its synthesized count times the growth measured on the routed layouts of
-the rebuild after the review of the first full pass (run records "Cell
-growth after synthesis" and "Rebuild after the review of the first full
-pass"), as the table below gives it.
+release 1.1 (run record "Clean sign-off run of release 1.1"), as the table
+below gives it.
 
 =============  ===========  ======  =======  ======  ===========
 Level          Synthesized  Growth  Planned  Copies  All copies
 =============  ===========  ======  =======  ======  ===========
-``ctu_port``   20,623       1.201   24,759   4       99,036
-``ctu_sched``  13,505       1.385   18,702   1       18,702
-``ctu``        9,182        1.774   16,293   1       16,293
-Total                                                134,031
+``ctu_port``   20,619       1.207   24,895   4       99,580
+``ctu_sched``  13,505       1.385   18,701   1       18,701
+``ctu``        9,169        1.666   15,275   1       15,275
+Total                                                133,556
 =============  ===========  ======  =======  ======  ===========
 
 The total leaves out taps, fill and the 16 macros. The growth is buffers
-and repair cells, since logic changes by less than 1% at every level. At
-the first freeze (commit d42eb53) the levels grew by 1.256, 1.424 and
-1.847. Stitching the scan chains per clock gate took the port's hold
-buffers from 2,837 to 1,693, while the top's hold and setup repair grew
-with the new counters and the arrival-order registers. The project's check of
-the targets holds the count within 5% of the planned total. The locked
-``cells`` ceilings stand: 40,000 for the port and for the scheduler, and
-24,000 at the top.
+and repair cells, since logic changes by less than 1% at every level. The
+plan of release 1.0 gave 24,759, 18,702 and 16,293, 134,031 in all. The
+macro clock gates of release 1.1 took the port 136 cells above its line:
+the eight gates, and the hold and repair cells that follow the macros' new
+clock arrivals (1,276 hold buffers at the tree against 1,142). The top came
+out 1,018 cells under its line, since its hold repair met the partitions'
+new views with 918 hold buffers against 1,767. At the first freeze (commit
+d42eb53) the levels grew by 1.256, 1.424 and 1.847. Stitching the scan
+chains per clock gate took the port's hold buffers from 2,837 to 1,693,
+while the top's hold and setup repair grew with the new counters and the
+arrival-order registers. The project's check of the targets holds the
+count within 5% of the planned total. The locked ``cells`` ceilings stand:
+40,000 for the port and for the scheduler, and 24,000 at the top.
 
 5. Floorplan
 ============

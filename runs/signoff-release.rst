@@ -19,7 +19,8 @@ time at 6 threads each, with ``--record``, and the project's own checks.
 The summaries are in ``signoff-ctu_port.txt``, ``signoff-ctu_sched.txt``,
 ``signoff-ctu.txt``, ``signoff-ctu_port_eco.txt`` and ``signoff-ctu_eco.txt``,
 written from each ``report.json`` by ``scripts/signoff_excerpt.py``, and
-``signoff.csv`` holds the figures that the run recorded.
+``signoff.csv`` holds the figures that the run recorded. Later runs
+overwrite these files; the ones named here are those of commit 3bde54a.
 
 Against the earlier clean run of commit 310d7da (record "Clean sign-off run
 of commit 310d7da"), this commit widens the scheduler's core within its

@@ -26,7 +26,7 @@ SLVT_MAX_PCT = 25.0
 # derived from the synthesized counts and their measured growth, is what
 # the layouts are held to, within 5% either way.
 CELLS_ESTIMATE = 112000
-CELLS_PLANNED = 134031
+CELLS_PLANNED = 133556
 CELLS_BAND = 0.05
 IR_DROP_MAX_PCT = 3.0
 # Release 1.1 recovers the macros' idle clock power, against 183.7 mW in 1.0.
