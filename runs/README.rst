@@ -35,7 +35,12 @@ sign-off runs of the same clean run after the MBIST scramble ECO. The rows
 named sched-margin were built from commit 922dc54 with the scheduler's core
 margins of record ``sched-utilization.rst``. The rows named signoff-release
 and release-eco come from the clean ``make signoff`` of commit 94427ae
-(record ``signoff-release.rst``), before and after the ECO.
+(record ``signoff-release.rst``), before and after the ECO. The rows named
+gate-icgx1 and gate-sized are the port's builds with the macro clock gates
+at the size that synthesis gave them and at the size that the tree stage
+chooses (record ``power-recovery.rst``), and the rows named signoff-1.1 and
+release-1.1-eco come from the clean ``make signoff`` of commit 78848b2
+(record ``signoff-release-1.1.rst``), before and after the ECO.
 
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 Run                 Commit   Level      Stage    WNS ps  TNS ps  Hold ps  Overflow  DRC   Cells  Area um2
@@ -136,6 +141,16 @@ signoff-release     94427ae  ctu        flat     28.0    0.0     9.5      --    
 release-eco         94427ae  ctu_port   signoff  21.8    0.0     9.0      0         0     24759  4256.5
 release-eco         94427ae  ctu        signoff  33.5    0.0     10.2     0         0     16242  1903.2
 release-eco         94427ae  ctu        flat     28.0    0.0     9.5      --        --    --     --
+gate-icgx1          --       ctu_port   cts      -1.1    -1.1    3.4      --        --    25617  4347.2
+gate-sized          6d83762  ctu_port   cts      1.4     0.0     4.0      --        --    24257  4230.6
+gate-sized          6d83762  ctu_port   signoff  38.1    0.0     9.1      0         0     24895  4286.5
+signoff-1.1         78848b2  ctu_port   signoff  38.1    0.0     9.1      0         0     24895  4286.5
+signoff-1.1         78848b2  ctu_sched  signoff  34.0    0.0     9.4      0         0     18701  2891.1
+signoff-1.1         78848b2  ctu        signoff  84.1    0.0     11.5     0         0     15275  1876.0
+signoff-1.1         78848b2  ctu        flat     25.9    0.0     9.2      --        --    --     --
+release-1.1-eco     78848b2  ctu_port   signoff  37.9    0.0     9.1      0         0     24895  4286.5
+release-1.1-eco     78848b2  ctu        signoff  84.1    0.0     11.5     0         0     15275  1876.0
+release-1.1-eco     78848b2  ctu        flat     25.9    0.0     9.2      --        --    --     --
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 
 2. Records
@@ -168,10 +183,13 @@ Record                         Subject
 ``signoff-310d7da.rst``        clean sign-off run of commit 310d7da
 ``sched-utilization.rst``      scheduler core within its fixed outline
 ``signoff-release.rst``        clean sign-off run of release 1.0
+``power-recovery.rst``         queue macro clocks gated by access
+``signoff-release-1.1.rst``    clean sign-off run of release 1.1
 =============================  ================================================
 
-The sign-off summaries of the clean run of release 1.0 (commit 94427ae) are kept in
+The sign-off summaries of the clean run of release 1.1 (commit 78848b2) are kept in
 ``signoff-ctu_port.txt``, ``signoff-ctu_sched.txt``, ``signoff-ctu.txt``
 (the top), ``signoff-ctu_port_eco.txt`` and ``signoff-ctu_eco.txt``, and the layout
 pictures in ``ctu_port-layout.png``, ``ctu_sched-layout.png`` and
 ``ctu-layout.png`` (the top).
+Those of release 1.0 are the same files at commit 3bde54a.

@@ -16,75 +16,89 @@ region, the macros, the M9 supply straps with their bump feed points and
 the pin groups on each edge. The partitions are drawn in
 `runs/ctu_port-layout.png` and `runs/ctu_sched-layout.png`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 94427ae, judged by one `make signoff` from a clean
-checkout with `build/` linked to an empty folder (run record
-`runs/signoff-release.rst`). It contains the changes of the review of the
-first full pass (findings F-1 to F-12 and cases E-1 to E-12 in
-`doc/design_review.rst`) and the MBIST scramble ECO on the port, made on
-the routed port by a script and signed off as `ctu_port_eco` and `ctu_eco`.
+The table lists the releases. Each is one commit, judged by one `make
+signoff` from a clean checkout with `build/` linked to an empty folder, and
+by `signoff run --release` on each of the five configurations of that
+build.
 
-In that run all five configurations, `ctu_port`, `ctu_sched`, `ctu`,
-`ctu_port_eco` and `ctu_eco`, gave SIGNOFF PASS, and so did
-`signoff run --release` on each of them, on the same build. The project's own checks passed:
-flat timing across both levels before and after the ECO, the floorplan
-check, scan shift through every chain, the four-state reset simulation,
-the target check (15 of 15), the MBIST row check before and after the
-patch, the equivalence of the ECO netlist and the hand-off views.
-`signoff/pending` is empty. An earlier clean run of commit 310d7da had
-missed on the scheduler's mutant check and its utilization
-(`runs/signoff-310d7da.rst`). The testbench now catches those mutants, and
-the scheduler's core was widened within its fixed outline
-(`runs/sched-utilization.rst`).
+| Release | Commit | Change | Top power | Port setup, hold | Record |
+|---|---|---|---|---|---|
+| 1.0 | 94427ae | review of the first full pass (F-1 to F-12, E-1 to E-12) and the MBIST scramble ECO | 183.7 mW | +21.0 ps, +9.0 ps | `runs/signoff-release.rst` |
+| 1.1 | 78848b2 | queue macro clocks gated by access, nothing else | 116.3 mW | +38.1 ps, +9.1 ps | `runs/signoff-release-1.1.rst`, `runs/power-recovery.rst` |
 
-Commit 5b12cca, after the release, adds testbench checks only (bad `fab_in`
-packets on every lane and beside lone packets); its bench and mutant
-figures come from `signoff run --only design,bench,mutants` on it, and no
-whole run of it was made. The protocol models pass (`make model` on the
-models of commit ca921ab: credit 20.6 million states in 144 s, its liveness
-run and the release model). The open protocol points are listed in
-`doc/design_review.rst`, section 2, and `doc/integration.rst` gives the
-chip integrator the block's pins, clocks, budgets, supplies, test access
-and limits.
+Either release rebuilds from its commit: check the commit out into a fresh
+folder, link `build/` to an empty folder and run `make signoff`, then
+`signoff run signoff/NAME.toml --release --out build/signoff/release/NAME`
+for each configuration. The clean run writes its figures to
+`runs/signoff.csv`, which the release runs compare with. The baseline of
+release 1.1 came from such a rebuild of the RTL and flow of release 1.0
+(commit 3bde54a), whose power runs gave the figures of the 1.0 run to the
+last digit (`runs/power-recovery.rst`).
+
+Release 1.1 gates each queue macro's read and write clock by the enable
+that the macro samples at that edge, so a macro that is neither read nor
+written gets no clock edge. In release 1.0 every macro clock pin edged on
+all 5,618 cycles of the workload against 1,202 accesses, and those idle
+edges were about 68 mW of the top's 183.7 mW. The function, the outline,
+the pins, the constraints and the ECO are those of 1.0. In the clean run of
+commit 78848b2 all five configurations, `ctu_port`, `ctu_sched`, `ctu`,
+`ctu_port_eco` and `ctu_eco`, gave SIGNOFF PASS, and so did `signoff run
+--release` on each of them, on the same build. The project's own checks
+passed: flat timing across both levels before and after the ECO, the
+floorplan check, scan shift through every chain, the four-state reset
+simulation, the target check, the macro clock check, the MBIST row check
+before and after the patch, the equivalence of the ECO netlist and the
+hand-off views. `signoff/pending` is empty.
+
+The open protocol points are listed in `doc/design_review.rst`, section 2,
+whose table also holds the review of the changed plan (G-1 to G-8), and
+`doc/integration.rst` gives the chip integrator the block's pins, clocks,
+budgets, supplies, test access and limits. The protocol models pass (`make
+model` on the models of commit ca921ab), and are unchanged since.
 
 ## Targets and results
 
-Figures come from the clean run of commit 94427ae (`runs/signoff-release.rst`
-and the report excerpts `runs/signoff-*.txt`) unless the row names another
-run.
+Figures are those of release 1.1, from the clean run of commit 78848b2
+(`runs/signoff-release-1.1.rst` and the report excerpts
+`runs/signoff-*.txt`), unless the row names another run. The figures of
+release 1.0 are in `runs/signoff-release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | slack >= 0 | port +21.0 ps, scheduler +34.3 ps, top +33.5 ps; after the ECO port +21.8 ps, top +33.5 ps | sign-off `slack` |
-| Hold at SS, TT and FF | slack >= 0 | port +9.0 ps, scheduler +9.4 ps, top +10.2 ps; after the ECO port +9.0 ps, top +10.2 ps | sign-off `slack` |
-| Flat timing across both levels | slack >= 0 | setup +28.0 ps (SS), hold +9.5 ps (FF), release path +178.7 ps; the same after the ECO | `make flat-timing`, `make eco-flat` |
+| Setup at SS, 1.0 GHz | slack >= 0 | port +38.1 ps, scheduler +34.0 ps, top +84.1 ps; after the ECO port +37.9 ps, top +84.1 ps | sign-off `slack` |
+| Hold at SS, TT and FF | slack >= 0 | port +9.1 ps, scheduler +9.4 ps, top +11.5 ps (worst at FF); after the ECO port +9.1 ps, top +11.5 ps | sign-off `slack` |
+| Flat timing across both levels | slack >= 0 | setup +25.9 ps (SS), hold +9.2 ps (FF), release path +257.8 ps (SS); the same after the ECO | `make flat-timing`, `make eco-flat` |
 | Modes | func with MBIST, scan shift | both timed at every corner | sign-off `slack`, `sdc` |
 | I/O budgets | PHY 350 ps, fabric 450 ps, `dom_en` 550 ps, APB 5 ns, scan 40% | met at the top | sign-off `sdc`, `slack` (top) |
 | Outline | at most 10,397, 5,568 and 60,400 um2 (RTL freeze) | 10,396.6, 5,567.2 and 60,399.7 um2; strip 545.6 x 110.7 um (4.93:1), channels 6.1 um | sign-off `goals`, `make check-targets` |
-| Utilization | ports 54%, scheduler 52%, each +/- 1 | 53.4% and 52.8% | `make check-targets` |
+| Utilization | ports 54%, scheduler 52%, each +/- 1 | 53.7% and 52.8% | `make check-targets` |
 | Routing layers | partitions M1 to M5, top to M7, M8 and M9 power | met | sign-off `routing` |
-| SLVT share | at most 25% of cells | 5.5% over all levels (port 6.7%, scheduler 0.8%, top 3.8%) | `make check-targets` |
-| Static IR drop | 3% per rail, shared 0.5% per partition and 2.5% at the top | port 0.47%, scheduler 0.23%, top 0.97%; 1.44% summed with a partition's | sign-off `ir` |
+| SLVT share | at most 25% of cells | 7.2% over all levels (port 8.8%, scheduler 0.8%, top 4.5%) | `make check-targets` |
+| Static IR drop | 3% per rail, shared 0.5% per partition and 2.5% at the top | port 0.39% (VDD and VSS), scheduler 0.23% and 0.20%, top 0.78% and 0.83%; 1.22% summed with a partition's | sign-off `ir` |
 | Enable latency | at most 13 cycles | 8 cycles | testbench `latency` |
 | Credit latency | at most 10 cycles | 4 cycles (7 with the transmitter busy) | testbench `latency` |
 | Throughput per port and direction | 112 Gb/s | 112.0 Gb/s | testbench `workload` |
 | Link-up time | 31 cycles (interface specification, section 4.1) | 31 cycles | testbench `link_up` |
-| Placed cells, all levels | estimate of about 112,000; planned 134,031 (implementation plan, section 4.1) | 133,998 by the project's count | `make check-targets` |
+| Placed cells, all levels | estimate of about 112,000; planned 133,556 (implementation plan, section 4.1) | 133,577 by the project's count (133,556 by the sign-off placement figures) | `make check-targets` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.4%, port 99.8% and 99.4%, scheduler 100% and 100% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20, port 26 and 17, scheduler 27 and 18; on commit 5b12cca top 27 and 17, port 26 and 17, scheduler 28 and 20 (`--only design,bench,mutants`) | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20, port 27 and 17, scheduler 28 and 20 | sign-off `mutants` |
 | DRC and LVS | clean | every level clean, before and after the ECO | sign-off `drc`, `lvs` |
-| Power on the workload | estimate | port 43.1 mW (34.1 mW in the macros), scheduler 6.6 mW, top 183.7 mW in all | sign-off `power` |
-| MBIST scramble ECO | physical checkerboard at every macro, outline and pins kept | metal-only: three spare XOR2 cells rewired, 9 nets rerouted, 0 cells added or moved; the row check passes on all 16 macros and fails at rows 63 and 64 without the patch; ECO netlist equivalent to the patched RTL | `make eco-mbist`, `eco-mbist-frozen`, `eco-equiv`, sign-off `frozen` |
+| Power on the workload | at most 160 mW at the top (release 1.1) | port 26.2 mW, of which 17.2 mW are the four macros (4 x 3.0 mW from the specification and 4 x 1.3 mW from the macro's Liberty view); scheduler 6.6 mW; top 116.3 mW in all (1.0: 183.7 mW) | sign-off `power`, `make check-targets` |
+| Macro clocks | no edge without an access | 1,202 edges against 1,202 accesses on each of the eight macro clock pins, before and after the ECO | `make check-macro-clocks` |
+| MBIST scramble ECO | physical checkerboard at every macro, outline and pins kept | metal-only: two spare XOR2 cells rewired, 7 nets rerouted, 0 cells added or moved; the row check passes on all 16 macros and fails at rows 63 and 64 without the patch; ECO netlist equivalent to the patched RTL | `make eco-mbist`, `eco-mbist-frozen`, `eco-equiv`, sign-off `frozen` |
 | Release bars | every configuration | SIGNOFF PASS with `--release` on all five | `signoff run --release` |
 
-The macros' power and drop rest on the memory team's 3 mW a macro and a
-typical-only Liberty view, so those figures are estimates. The top's drop is
-read with each partition's M5 supply straps written to its abstract in
-5.4 um pieces, so that the check feeds each port along its straps; with one
-pin shape a strap it read 4.2% (`runs/rebuild-utilization.rst`). The metal
-is the same in both, and a cross-check with one port analysed flat inside
-the top could not be run (`runs/ir-flat-port.rst`).
+The macros' power rests on the memory team's 3 mW a macro and on the
+Liberty view's clock-pin power for each edge, from a typical-only view, so
+the power and drop figures are estimates. The static-drop run draws each
+macro's current from the sum of both parts. The top's drop is read with
+each partition's M5 supply straps written to its abstract in 5.4 um pieces,
+so that the check feeds each port along its straps; with one pin shape a
+strap it read 4.2% in release 1.0 (`runs/rebuild-utilization.rst`). The
+metal is the same in both, and a cross-check with one port analysed flat
+inside the top could not be run (`runs/ir-flat-port.rst`).
 
 ## Building and testing
 
@@ -93,15 +107,16 @@ runs the sign-off command's lock, design, bench, coverage and mutant checks,
 the port and scheduler flows through placement with their stage checks,
 the equivalence proof of both placed netlists, the early sign-off of every
 level, the floorplan check, the scan-shift and four-state reset
-simulations, and prints `N passed, N failed`.
+simulations, the bad cases of the target and macro clock checks, and
+prints `N passed, N failed`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the ECO
 included, then runs the sign-off command on `ctu_port`, `ctu_sched`, `ctu`,
 `ctu_port_eco` and `ctu_eco`, and the project's own checks: flat timing
 across both levels before and after the ECO, the floorplan check, scan
 shift through every chain, the four-state reset simulation, the target
-checks, the MBIST row check before and after the ECO, the equivalence of
-the ECO netlist and the hand-off views. It runs outside CI. `make views`
+checks, the macro clock check, the MBIST row check before and after the
+ECO, the equivalence of the ECO netlist and the hand-off views. It runs outside CI. `make views`
 writes the hand-off views of every level before and after the ECO (GDS,
 LEF, Liberty per corner, netlist, SPEF, SDC per mode and a manifest) into
 `build/handoff/`. `make model` runs the protocol models. `make help` lists
