@@ -140,10 +140,11 @@ at the ports.
 
 The table below gives the hold buffers that each repair call inserted, by
 stage, from ``cts.log``, ``grt.log``, ``route.log`` and ``eco.log`` of
-each level, with the ends that the second route call padded for coupling
-and variation (``RSZ-9495``) and the tie cells that placement added
-(``RSZ-9912`` in ``place.log``). The sums agree with the routed hold
-buffers of section 1.1.
+each level, with the ends that a repair call at a margin of 0 padded
+although they met hold, which the router reports as met too narrowly for
+coupling and variation, and the tie cells that placement added
+(``place.log``). The sums agree with the routed hold buffers of section
+1.1.
 
 ==================================  ==================  ==========  ==========
 Figure                              Port                Scheduler   Top
@@ -153,7 +154,7 @@ Global route                        --                  --          259
 Route, per call                     408, 229            154, 111    0
 ECO round                           0                   13          --
 Hold buffers inserted               1,913               3,408       918
-Ends padded, ``RSZ-9495``           0                   769, 32     0
+Ends padded at a margin of 0        0                   769, 32     0
 Tie cells added at placement        265                 16          4
 ==================================  ==================  ==========  ==========
 
@@ -165,19 +166,10 @@ round. The clock tree step of the scheduler reported the following.
   [INFO RSZ-0046] Found 2033 endpoints with hold violations.
   [INFO RSZ-0032] Inserted 3005 hold buffers.
 
-Its route stage reported the following.
-
-::
-
-  [INFO RSZ-0032] Inserted 154 hold buffers.
-  [INFO RSZ-9495] 769 endpoints meet hold too narrowly for coupling and variation. ...
-  [INFO RSZ-0032] Inserted 111 hold buffers.
-
-The port's placement reported its tie cells as follows.
-
-::
-
-  [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 265, moved 0, removed 0 buffers behind them.
+In its route stage the call at the 10 ps margin inserted 154 buffers,
+and the call at a margin of 0 found no end below 0 and padded 769 ends that
+met hold with 111 buffers. The port's placement gave each of the 256 write
+mask pins of its four macros a tie cell of its own, 265 in all.
 
 1.5 Top-level repeaters
 -----------------------
