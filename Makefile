@@ -243,6 +243,45 @@ clock-gating: $(addprefix clock-gating-,$(ALL_LEVELS))
 .PHONY: cell-classes clock-gating
 
 # ----------------------------------------------------------------------------
+# Partition minimum budgets
+# ----------------------------------------------------------------------------
+# The minimum input and output delays between the levels are derived from
+# the partitions' fast views and written into the partition SDCs. The views
+# and routed databases are read as they stand and are never remade here.
+BUDGETS_DIR     := $(BUILD)/budgets
+BUDGET_CLOCKS   := $(foreach partition,$(PARTITIONS),$(BUDGETS_DIR)/$(partition)_FF.clock)
+BUDGET_COMPARE  := python3 scripts/check_budgets.py
+
+$(BUDGETS_DIR)/%_FF.clock: $(VIEWS)/%.sdc scripts/partition_clock.tcl
+	@mkdir -p $(@D)
+	@$(call VIEW_ENV,$*) CORNER=FF VIEW_SDC=$(VIEWS)/$*.sdc CORNER_LIBS="$(call corner_libs,FF)" REPORT=$@ \
+	  $(call run_layout,scripts/partition_clock.tcl,$(BUDGETS_DIR)/$*_FF_clock.log) \
+	  || { tail -n 5 $(BUDGETS_DIR)/$*_FF_clock.log; exit 1; }
+	@cat $@
+
+$(BUDGET_CLOCKS): private THREADS := $(TOP_THREADS)
+
+partition-budgets: $(BUDGET_CLOCKS)
+	python3 scripts/partition_budgets.py --views $(VIEWS) --clocks $(BUDGET_CLOCKS) \
+	  --kit-libs $(FAST_LIBS) --sdc constraints/ctu_port.sdc constraints/ctu_sched.sdc
+
+# Each partition input's minimum budget against the earliest arrival in
+# flat timing at the fast corner.
+check-budgets:
+	@$(BUDGET_COMPARE) --sdc constraints/ctu_port.sdc constraints/ctu_sched.sdc \
+	  --arrivals $(FLAT_DIR)/func_FF.arrivals
+
+# The bad case raises one budget above its committed arrival.
+check-budgets-bad:
+	@mkdir -p $(BUDGETS_DIR)
+	@! $(BUDGET_COMPARE) --sdc tests/cases/budgets_bad/ctu_port.sdc tests/cases/budgets_bad/ctu_sched.sdc \
+	  --arrivals tests/cases/budgets_bad/func_FF.arrivals > $(BUDGETS_DIR)/bad.log
+	@cat $(BUDGETS_DIR)/bad.log
+	@grep -E '^FAIL u_port[0-3]/pop_valid ' $(BUDGETS_DIR)/bad.log > /dev/null
+
+.PHONY: partition-budgets check-budgets check-budgets-bad
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 # Each step runs in a make of its own, so one failure does not hide the
@@ -253,7 +292,7 @@ CI_STEPS := ci-function-ctu ci-function-ctu_port ci-function-ctu_sched \
             ci-early-ctu_port ci-early-ctu_sched ci-early-ctu \
             check-floorplan check-floorplan-bad \
             check-scan-shift-ctu_port check-scan-shift-ctu_sched check-scan-shift-bad \
-            check-reset-x check-reset-x-bad check-targets-bad check-macro-clocks-bad
+            check-reset-x check-reset-x-bad check-targets-bad check-macro-clocks-bad check-budgets-bad
 
 # $(call run_steps,FOLDER,STEPS)
 run_steps = mkdir -p $(1); : > $(1)/steps.txt; passed=0; failed=0; \
@@ -315,7 +354,7 @@ signoff-wave-%:
 
 # The ECO configurations run the whole testbench on the patched sources.
 SIGNOFF_STEPS := signoff-build $(addprefix signoff-wave-,$(SIGNOFF_WAVES)) \
-                 flat-timing check-floorplan check-scan-shift check-reset-x check-targets check-macro-clocks \
+                 flat-timing check-budgets check-floorplan check-scan-shift check-reset-x check-targets check-macro-clocks \
                  eco-mbist eco-mbist-frozen eco-equiv eco-flat handoff
 
 signoff:
@@ -361,6 +400,8 @@ help:
 	@echo "  check-scan-shift    shift through every scan chain of each level"
 	@echo "  check-reset-x       control outputs known after reset, in four states"
 	@echo "  check-targets       targets across the levels"
+	@echo "  check-budgets       partition minimum budgets against flat arrivals at FF"
+	@echo "  partition-budgets   minimum budgets from the fast views into the partition SDCs"
 	@echo "  check-flow-bad      each stage check refuses its bad input (also the other -bad targets)"
 	@echo ""
 	@echo "  tool-versions       versions of the implementation tools"

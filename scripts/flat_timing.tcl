@@ -136,6 +136,102 @@ dict for {bus pins} $buses {
 
 close $report
 
+# ----------------------------------------------------------------------------
+# Partition input arrivals
+# ----------------------------------------------------------------------------
+# Each partition input is given the earliest arrival at the leaf pin that
+# drives it. That pin is reached across partition pins, and the arrival
+# leaves out the wire beyond it, so it errs early. A pin whose source is a
+# tie cell, through buffers and inverters, is written as constant.
+proc leaf_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach other [get_ports -quiet -of_objects $net -filter "direction == input"] {
+    return $other
+  }
+  foreach other [get_pins -of_objects $net -filter "direction == output"] {
+    if {![get_property $other is_hierarchical]} {
+      return $other
+    }
+    set inner [get_nets -quiet [get_full_name $other]]
+    if {$inner eq ""} continue
+    foreach leaf [get_pins -of_objects $inner -filter "direction == output"] {
+      if {![get_property $leaf is_hierarchical]} {
+        return $leaf
+      }
+    }
+  }
+  return ""
+}
+
+proc tied {driver} {
+  for {set step 0} {$step < 8 && $driver ne ""} {incr step} {
+    if {[get_property $driver is_port]} {
+      return 0
+    }
+    set cell [get_property [get_property $driver instance] ref_name]
+    if {[string match TIE* $cell]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|HB)} $cell]} {
+      return 0
+    }
+    set input [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+    if {[llength $input] != 1} {
+      return 0
+    }
+    set driver [leaf_driver $input]
+  }
+  return 0
+}
+
+set arrival_file $report_dir/${mode}_$corner.arrivals
+set arrivals [open $arrival_file w]
+
+# Mean register clock arrival of each level, without the queue macros, as
+# the partitions' own budgets count it.
+set level_times {}
+dict for {scene register_pins} [::clock_arrival::sinks core_clk] {
+  dict for {register_pin time} $register_pins {
+    if {[get_property [$register_pin instance] ref_name] eq "fakeregfile_128x64"} continue
+    set level hub
+    regexp {^(u_port[0-3]|u_sched)/} [get_full_name $register_pin] -> level
+    dict lappend level_times $level $time
+  }
+}
+if {![dict size $level_times]} {
+  puts $arrivals "clock -- no registers"
+}
+dict for {level times} $level_times {
+  puts $arrivals [format "clock %-8s %5d registers mean %9.2f min %9.2f max %9.2f ps" $level [llength $times] \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+foreach inst [get_cells * -filter "is_hierarchical == true"] {
+  set level [get_full_name $inst]
+  foreach partition_pin [get_pins -of_objects $inst -filter "direction == input"] {
+    set port_name [get_property $partition_pin lib_pin_name]
+    if {$port_name eq "core_clk"} continue
+    set driver [leaf_driver $partition_pin]
+    set earliest --
+    set source --
+    if {$driver ne ""} {
+      set source [get_full_name $driver]
+      # A pin without a clocked arrival reads as empty or inf.
+      set earliest [get_property $driver arrival_min]
+      if {![string is double -strict $earliest] || [string match -nocase *inf* $earliest]} {
+        set earliest [expr {[tied $driver] ? "constant" : "--"}]
+      } else {
+        set earliest [format %.2f $earliest]
+      }
+    }
+    puts $arrivals [format "pin %-32s %9s %s" $level/$port_name $earliest $source]
+  }
+}
+close $arrivals
+
 if {[llength $holds]} {
   report_checks -through $holds -path_delay max -fields {slew cap fanout} -digits 1 >> $report_file
 }
