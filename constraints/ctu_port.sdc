@@ -69,7 +69,6 @@ set phy_inputs  [get_ports {phy_rx_data[*] phy_rx_lock[*]}]
 set phy_outputs [get_ports {phy_tx_data[*]}]
 
 set_input_delay  {*}$outside -max $phy_budget $phy_inputs
-set_input_delay  {*}$outside -min 0           $phy_inputs
 set_output_delay {*}$outside -max $phy_budget $phy_outputs
 set_output_delay {*}$outside -min 0           $phy_outputs
 
@@ -99,13 +98,54 @@ set partition_outputs [get_ports {
 }]
 
 set_input_delay  {*}$outside -max $partition_in  $partition_inputs
-set_input_delay  {*}$outside -min 0              $partition_inputs
 set_output_delay {*}$outside -max $partition_out $partition_outputs
-set_output_delay {*}$outside -min 0              $partition_outputs
 
 # Release path: holds leaves with 120 ps spent inside the port.
 set_output_delay {*}$outside -max [expr {$period - 120}] [get_ports {holds[*]}]
-set_output_delay {*}$outside -min 0                       [get_ports {holds[*]}]
+
+# ----------------------------------------------------------------------------
+# Minimum budgets, derived by scripts/partition_budgets.py
+# ----------------------------------------------------------------------------
+# Written by make partition-budgets from the fast views. Each figure is
+# the bus minimum over every bit and partition copy. Outputs into the
+# other partition get a negative -min, so that their own hold check
+# demands the arrival that the receiver's budget assumes.
+
+# Inputs
+# pop_valid: ctu_sched arc 157.1, insertion 125.4, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 2    [get_ports {pop_valid}]
+# pop_domain: ctu_sched arc 155.4, insertion 125.4, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 0    [get_ports {pop_domain[*]}]
+# rx_beat_ready: ctu_sched arc 162.8, insertion 125.4, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 8    [get_ports {rx_beat_ready}]
+# tx_beat_valid: ctu_sched arc 164.1, insertion 125.4, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 9    [get_ports {tx_beat_valid}]
+# tx_beat_data: ctu_sched arc 156.3, insertion 125.4, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 1    [get_ports {tx_beat_data[*]}]
+# credit_take_valid: ctu_sched arc 160.6, insertion 125.4, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 6    [get_ports {credit_take_valid}]
+# credit_take_domain: ctu_sched arc 160.9, insertion 125.4, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 6    [get_ports {credit_take_domain[*]}]
+# Hub: DFFHQNx1_ASAP7_75t_SL 22.3, BUFx6f_ASAP7_75t_SL 8.7, top derate 11, clock 20, uncertainty 8, derived -9, kept at 0
+set_input_delay  {*}$outside -min 0    [get_ports {rst_n cfg_preset_valid cfg_preset_domain[*] cfg_preset_cycle[*] cfg_retrain mbist_start}]
+# Die pins: budget 0, no pin buffer, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min -18  [get_ports {phy_rx_data[*] phy_rx_lock[*]}]
+
+# Outputs into the other partition
+# rx_beat_valid: ctu_sched port_rx_beat_valid budget 15, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -28  [get_ports {rx_beat_valid}]
+# rx_beat_data: ctu_sched port_rx_beat_data budget 1, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -14  [get_ports {rx_beat_data[*]}]
+# tx_beat_ready: ctu_sched port_tx_beat_ready budget 16, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -29  [get_ports {tx_beat_ready}]
+# credit_avail: ctu_sched port_credit_avail budget 9, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -22  [get_ports {credit_avail[*]}]
+# holds: ctu_sched port_holds budget -11, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -2   [get_ports {holds[*]}]
+
+# Outputs into the hub, timed at the top on this view
+set_output_delay {*}$outside -min 0    [get_ports {link_up link_error seq_halt[*] events[*] mbist_done mbist_fail}]
+# End of derived budgets
 
 # ----------------------------------------------------------------------------
 # Scan
