@@ -88,7 +88,7 @@ FLOORPLAN_SCRIPTS = flow/common/floorplan_stage.tcl $(COMMON_VIEWS) \
                     flow/common/reports.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl
 
 PLACE_SCRIPTS = flow/common/place_stage.tcl $(COMMON_VIEWS) \
-                flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/reports.tcl \
+                flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/macro_ties.tcl flow/common/reports.tcl \
                 flow/$(1)/setup.tcl flow/$(1)/eco.tcl
 
 CORNER_VIEWS := flow/common/read_corners.tcl

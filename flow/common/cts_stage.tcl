@@ -278,8 +278,8 @@ if {[info exists input_hold_ports]} {
 }
 
 # Some ends have a window between setup and hold narrower than the margin,
-# and the first pass leaves them short. They get what fits.
-repair_timing -hold -hold_margin 0
+# and the first pass leaves them short. The window step sizes them. A pass
+# at a margin of 0 would pad ends that meet hold already.
 if {[info exists window_ports]} {
   source $flow/common/port_windows.tcl
 }

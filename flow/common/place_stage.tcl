@@ -51,6 +51,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Die inputs enter through a hold buffer, which repair keeps.
+if {[info exists die_input_ports]} {
+  set hold_master [$db findMaster $die_input_buffer]
+  foreach port [get_ports $die_input_ports] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    $buffer swapMaster $hold_master
+    $buffer setDoNotTouch 1
+  }
+}
+
 global_placement -timing_driven -routability_driven -density $density
 
 # ----------------------------------------------------------------------------
@@ -59,6 +70,10 @@ global_placement -timing_driven -routability_driven -density $density
 source $flow/common/scan_stitch.tcl
 set eco_step spares
 source $flow/$level/eco.tcl
+
+if {[info exists macro_tie_group]} {
+  source $flow/common/macro_ties.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Electrical repair and legalization

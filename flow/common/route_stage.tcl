@@ -44,7 +44,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -hold -hold_margin 0
+
+# The margin pass leaves only the window ends short, and those are sized
+# by the window step. A second pass at a margin of 0 pads ends that meet
+# hold already, so there is none.
 if {[info exists window_ports]} {
   source $flow/common/port_windows.tcl
 }

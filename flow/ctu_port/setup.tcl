@@ -7,12 +7,10 @@
 # ----------------------------------------------------------------------------
 set core_height         97.20
 set core_margin         0.54
-# The tree, hold repair and buffering add about 9% of area after placement,
-# so the core is sized below the routed target of 54%.
-set target_utilization  0.494
+# The tree, hold repair and buffering add about 6.5% of area after
+# placement, so the core is sized below the routed target of 54%.
+set target_utilization  0.507
 set site_name           asap7sc7p5t
-# Outline of the RTL freeze, a die of 105.786 x 98.280 um
-set fixed_core_width    104.706
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -21,6 +19,8 @@ set macro_master        fakeregfile_128x64
 set macro_keepout       1.08
 set phy_band            6.48
 set bank_channel        17.28
+# Constant macro pins share a tie cell in groups along the macro edge.
+set macro_tie_group     16
 
 # Four macros, two bank channels and 14 um of rows between the pairs, so
 # that the middle rows get taps.
@@ -45,6 +45,14 @@ set strap_pitch_m5      5.4
 # ----------------------------------------------------------------------------
 set density_margin      0.10
 set routing_layers      M1-M5
+
+# ----------------------------------------------------------------------------
+# Die inputs
+# ----------------------------------------------------------------------------
+# Inputs wired to a die pin arrive ahead of the partition's mean clock by
+# the top tree's spread, so their input buffers are hold buffers.
+set die_input_ports     {phy_rx_data[*] phy_rx_lock[*]}
+set die_input_buffer    HB4xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Scan

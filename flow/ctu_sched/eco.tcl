@@ -43,11 +43,18 @@ if {$eco_step eq "spares"} {
     lsort -real -index 0 $chain
   }
 
+  # A stage's delay is read from its own pins, so that a chain of one
+  # stage gives it too.
   set chain [delay_chain]
-  if {[llength $chain] < 2} {
-    error "eco: the clock delay chain has [llength $chain] stages"
+  if {[llength $chain] < 1} {
+    error "eco: the clock delay chain has no stage"
   }
-  set ::stage_delay [expr {([lindex $chain end 0] - [lindex $chain 0 0]) / ([llength $chain] - 1)}]
+  set total_delay 0.0
+  foreach entry $chain {
+    set cell [get_full_name [lindex $entry 1]]
+    set total_delay [expr {$total_delay + [lindex $entry 0] - [get_property [get_pins $cell/A] arrival_max_rise]}]
+  }
+  set ::stage_delay [expr {$total_delay / [llength $chain]}]
   set ::own_latency [mean_clock_arrival $clock_port slow]
   set ::latency_gap [expr {$::port_latency - $::own_latency}]
   set ::stage_change [expr {round($::latency_gap / $::stage_delay)}]
