@@ -61,33 +61,33 @@ register and its output buffer, so ``holds`` has an output delay of
 
 The PHY and fabric ports of the partitions are wired straight to die pins.
 The top-level budgets at the die pins are 350 ps for the PHY, 450 ps for the
-fabric lanes and 550 ps for ``dom_en``. The partition adds 30 ps for the wire
-between die pin and partition pin, which gives the budgets below.
+fabric lanes and 550 ps for ``dom_en``. The partition adds the wire between
+die pin and partition pin, and on an input the top's buffer at the die pin,
+which gives the budgets below.
 
-=====================  =================  ===================
-Ports                  Die budget         Partition budget
-=====================  =================  ===================
-``phy_*`` (port)       350                380
-``fab_*`` (scheduler)  450                480
-``dom_en``             550 (output)       580 (output)
-=====================  =================  ===================
+=====================  =================  ==================  ==================
+Ports                  Die budget         Partition, input    Partition, output
+=====================  =================  ==================  ==================
+``phy_*`` (port)       350                440                 380
+``fab_*`` (scheduler)  450                580                 480
+``dom_en``             550 (output)       --                  580
+=====================  =================  ==================  ==================
 
-The 30 ps are sized on the longest of these wires. The fabric pins spread
-over the middle third of the north edge, about 170 um, while the scheduler
-is under 105 um wide, so an outer lane runs up to 45 um sideways. On M5
-(19.3 ohm/um, 0.17 fF/um) such a wire has 0.87 kohm and 7.7 fF. The outside
-driver (``BUFx4_ASAP7_75t_R``) slows by about 1.8 ps/fF at the slow corner,
-or 14 ps for that load, and the wire adds an Elmore delay of about 5 ps, so
-the worst case is 20 ps with the 5% derate. The PHY wires cross only the
-6 um channel under a port and take under 5 ps. This budget holds only if the
-top puts no buffer on these nets.
+The 30 ps of an output are sized on the longest of these wires. The fabric
+pins spread over the middle third of the north edge, about 170 um, while
+the scheduler is under 105 um wide, so an outer lane runs up to 45 um
+sideways. On M5 (19.3 ohm/um, 0.17 fF/um) such a wire has 0.87 kohm and
+7.7 fF. The outside driver (``BUFx4_ASAP7_75t_R``) slows by about 1.8 ps/fF
+at the slow corner, or 14 ps for that load, and the wire adds an Elmore
+delay of about 5 ps, so the worst case is 20 ps with the 5% derate. The PHY
+wires cross only the 6 um channel under a port and take under 5 ps. The
+top puts no buffer on a die output, because the partition drives every
+such pin through an inverter of its own (section 1.4).
 
-On the routed top the die pin, input buffer and wire of ``fab_out_ready``
-take about 25 ps at SS, and the flat setup slack of that input is +49.3 ps. The
-registers behind ``fab_out_ready`` are clocked 25 to 35 ps later at FF
-against the top's reference than against the scheduler's own, so the
-scheduler repairs hold on these inputs with a margin of 30 ps of its own.
-The top then puts no hold buffer on them.
+A die input passes the top's hold buffer ``HB4xp67_ASAP7_75t_R`` at the die
+pin. At SS it takes up to 85 ps into the short PHY wire and up to 130 ps
+into the 7.7 fF of a fabric wire, which the partitions' input budgets of
+440 ps and 580 ps hold. Section 1.4 gives the reason for the hold buffer.
 
 1.3 Test mode
 -------------
@@ -97,6 +97,58 @@ which times the functional paths and MBIST, and both at 1 in shift, which
 opens every clock gate and bypasses the synchronizers so that only the
 chains are timed. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every
 output drives 4 fF.
+
+1.4 Minimum budgets
+-------------------
+
+Each partition input has a minimum input delay, and each output towards
+the other partition a minimum output requirement, which follow from the
+earliest arrival that the driver can give at FF. ``make
+partition-budgets`` (``scripts/partition_budgets.py``) derives them from
+the partitions' fast views and writes them into the partition SDCs between
+two marker lines, with the derivation beside each figure. Every figure
+counts from the receiving partition's mean clock arrival, and is the
+minimum over the bits of a bus and the four port copies. The terms are
+given in the table below, in ps.
+
+==========================  ==================================  ============  ===========
+Driver                      Earliest arrival                    Clock         Uncertainty
+==========================  ==================================  ============  ===========
+Other partition             view's clock-to-output arc, less    10 + 11       8
+                            the driver's FF insertion
+Hub register and buffer     fastest flop and buffer of the      20 + 11       8
+                            kit at FF
+Die pin                     0 at the die pin, plus 0.95 x the   35            8
+                            hold buffer (33.8 ps at FF)
+==========================  ==================================  ============  ===========
+
+The clock term bounds how much later the receiving partition's registers
+are clocked than the launch. On the routed top of release 1.1 the
+partitions' mean register arrivals at FF lay within 4.2 ps of each other
+and of the hub's, and the earliest hub register 11.9 ps before them, which
+the bounds of 10 ps and 20 ps cover. The early derate also shortens the
+top's own tree to the driving partition, 203 to 210 ps at FF, by up to
+11 ps. A die pin's budget counts from the mean arrival at the top as the
+early derate leaves it, and the partitions' means stood 26.0 to 30.9 ps
+after it at FF, which the 35 ps cover. The hold uncertainty is taken off
+as well. An output's requirement is the receiver's budget plus the same
+clock terms, less the uncertainty.
+
+Die inputs arrive up to 31 ps ahead of the partition's registers, so with
+a plain buffer at the die pin their budget would be -26 ps. In a build
+with that budget, the scheduler needed 1,650 more hold buffers and filled
+its fixed outline to 54.8%, out of its band. The top's buffer at each die
+input is therefore the hold buffer ``HB4xp67_ASAP7_75t_R``, and the
+partition's own input buffer on such a pin is one too, so that the delay
+is spent once for every register behind the pin. The budget is then
+-11 ps. Both hold buffers are dont_touch, since the flow's repair does not
+use the kit's ``xp`` cells.
+
+``make check-budgets`` holds every budget to flat timing across both
+levels at FF: it fails where a partition input's budget is later than the
+earliest arrival that the flat run finds at that pin, counted from the mean
+clock arrival at that partition's registers. ``make check-budgets-bad``
+shows it failing on a budget raised on purpose.
 
 2. Floorplans
 =============
@@ -115,20 +167,23 @@ target:
 
 Cells are counted at the size of their scan twins, because the scan swap
 follows the floorplan. The sizing utilization comes from the growth of the
-previous routed layouts, as the table below shows.
+previous routed layouts, as the table below shows for the layouts of
+release 1.2.
 
 =====================================  ==============  ==============
 Figure                                 Port            Scheduler
 =====================================  ==============  ==============
-Cells, taps and macros, floorplan      4,994 um2       2,303 um2
-Cells, taps and macros, routed         5,480 um2       2,819 um2
-Growth after the floorplan             9.7%            22.4%
-Core area at the routed target         10,150 um2      5,420 um2
-Sizing utilization                     49.4%           43%
+Cells, taps and macros, floorplan      5,047 um2       2,430 um2
+Cells, taps and macros, routed         5,370 um2       2,823 um2
+Growth after the floorplan             6.4%            16.2%
+Core area at the routed target         9,944 um2       5,428 um2
+Sizing utilization                     50.7%           45.6%
 =====================================  ==============  ==============
 
 The scheduler grows more because its insertion-delay chain and hold buffers
-are large against its logic.
+are large against its logic. Release 1.2 took away about a third of the
+growth of both partitions (run record "Area recovery"), and each outline
+shrank to its target utilization.
 
 The heights follow from the 5:1 strip of four ports, the middle column and
 six channels of 6 um, with a core margin of 0.54 um on every side. With a
@@ -147,32 +202,28 @@ whole number of M4 strap pitches (9 x 10.8 um), so that the grid is the
 same at both core edges. The scheduler core then takes 63.72 um (236 rows),
 which leaves the hub region 97.2 + 1.08 - 64.8 - 3 = 30.48 um. The strip
 comes out at 4.93:1, because the taller port is narrower than the solution.
-The table below gives the measured figures of the final layouts.
+The table below gives the figures of the layouts of release 1.2.
 
 =======================  ====================  ====================
 Figure                   Port                  Scheduler
 =======================  ====================  ====================
-Core height              97.20 um (360 rows)   63.72 um (236 rows)
-Core width               104.706 um            84.834 um
-Die                      105.786 x 98.280 um   85.914 x 64.800 um
-Core area                10,177 um2            5,406 um2
-Utilization, floorplan   49.2%                 42.7%
-Utilization, routed      53.7%                 51.3%
+Core height              97.20 um (360 rows)   64.26 um (238 rows)
+Core width               102.870 um            83.538 um
+Die                      103.950 x 98.280 um   83.538 x 64.800 um
+Core area                9,999 um2             5,368 um2
+Utilization, floorplan   50.5%                 45.3%
+Utilization, routed      53.7%                 52.6%
 Target                   54%                   52%
 =======================  ====================  ====================
 
-Both routed figures lie within one point of the target, so the sizing
-utilization was kept after the first routed result.
-
-The outline of that layout is now a limit of the specification. The logic
-of findings F-2 and F-4 then filled the scheduler's core to 53.5%, so its
-core was widened within the same die. It takes the whole die width
-(85.914 um) and 64.26 um of height (238 rows), 5,521 um2, with one row of
+The outlines of the RTL freeze (105.786 x 98.280 um and 85.914 x 64.800 um)
+are limits of the specification and hold as ceilings. The scheduler's core
+takes the whole die width and 64.26 um of height (238 rows), with one row of
 margin at the south and north edges only. The supply rails end at the west
 and east core edges, so they stay inside the outline there, whereas a rail
 on the south or north die edge stands half its width outside it and blocks
 the top's router at the scheduler's pins (run record "Scheduler core within
-its fixed outline"). The routed utilization is 52.8%.
+its fixed outline").
 
 2.2 Port
 --------

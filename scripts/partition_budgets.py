@@ -22,10 +22,20 @@ CLOCK_DIFFERENCE = 10
 HUB_CLOCK_DIFFERENCE = 20
 HOLD_UNCERTAINTY = 8
 
+# A die pin's minimum budget counts from the top's mean arrival as the early
+# derate leaves it. On the same top the partition means stood 26.0 to 30.9 ps
+# after that reference at FF, read off the die inputs' buffer outputs.
+DIE_CLOCK_DIFFERENCE = 35
+EARLY_DERATE = 0.95
+
 # A view's arcs start at the partition's clock pin. At the top the early
 # derate (5%) also shortens the top's own tree to that pin, which was 203
 # to 210 ps at FF on the same top, so a launch comes up to 11 ps earlier.
 TOP_CLOCK_DERATE = 11
+
+# The top's buffer on a die input, ahead of the partition pin: a hold
+# buffer on the PHY inputs, a plain buffer on the fabric inputs
+DIE_PIN_BUFFERS = {"ctu_port": "HB4xp67_ASAP7_75t_R", "ctu_sched": "BUFx4_ASAP7_75t_R"}
 
 # Hub drivers: any flop of the kit, then one buffer
 HUB_FLOPS = re.compile(r"^(DFFH|DFFASRH|SDFH)")
@@ -138,6 +148,7 @@ def read_clock(path):
 
 def kit_hub_driver(libraries):
     flop = buffer = None
+    die_buffers = {}
     flop_cell = buffer_cell = None
     for path in libraries:
         for cell in liberty_tables.cells(liberty_tables.parse(path)):
@@ -152,13 +163,15 @@ def kit_hub_driver(libraries):
                     elif HUB_BUFFERS.match(cell.name) and pin.attributes.get("direction") == "output":
                         if buffer is None or delay < buffer:
                             buffer, buffer_cell = delay, cell.name
-    if flop is None or buffer is None:
-        raise ValueError("no flop or buffer found in the fast libraries")
-    return flop, flop_cell, buffer, buffer_cell
+                        if cell.name in DIE_PIN_BUFFERS.values():
+                            die_buffers[cell.name] = min(delay, die_buffers.get(cell.name, delay))
+    if flop is None or buffer is None or set(die_buffers) != set(DIE_PIN_BUFFERS.values()):
+        raise ValueError(f"no flop, buffer or {', '.join(DIE_PIN_BUFFERS.values())} found in the fast libraries")
+    return flop, flop_cell, buffer, buffer_cell, die_buffers
 
 
 def derive(views, clocks, hub):
-    flop, flop_cell, buffer, buffer_cell = hub
+    flop, flop_cell, buffer, buffer_cell, die_buffers = hub
     budgets = {}
     for partition, inputs in INPUTS.items():
         for bus, kind, driver, driver_bus in inputs:
@@ -170,25 +183,24 @@ def derive(views, clocks, hub):
                 if not timed:
                     raise ValueError(f"{driver} view has no clock arc on {driver_bus}")
                 tied = len(arcs) - len(timed)
-                arrival = min(timed) - clocks[driver] - TOP_CLOCK_DERATE
+                # A view's arcs carry no derate, so the early derate is
+                # taken on the whole arc.
+                arrival = EARLY_DERATE * min(timed) - clocks[driver] - TOP_CLOCK_DERATE
                 difference = CLOCK_DIFFERENCE
-                note = (f"{driver} arc {min(timed):.1f}, insertion {clocks[driver]:.1f}, top derate {TOP_CLOCK_DERATE}"
+                note = (f"{driver} arc {min(timed):.1f} at {EARLY_DERATE}, insertion {clocks[driver]:.1f}, "
+                        f"top derate {TOP_CLOCK_DERATE}"
                         + (f", {tied} tied bits" if tied else ""))
             elif kind == "hub":
                 arrival = flop + buffer - TOP_CLOCK_DERATE
                 difference = HUB_CLOCK_DIFFERENCE
                 note = f"Hub: {flop_cell} {flop:.1f}, {buffer_cell} {buffer:.1f}, top derate {TOP_CLOCK_DERATE}"
             else:
-                arrival = 0.0
-                difference = CLOCK_DIFFERENCE
-                note = "Die pins: budget 0, no pin buffer"
+                cell = DIE_PIN_BUFFERS[partition]
+                arrival = EARLY_DERATE * die_buffers[cell]
+                difference = DIE_CLOCK_DIFFERENCE
+                note = f"Die pins: budget 0, {cell} {die_buffers[cell]:.1f} at {EARLY_DERATE}"
             budget = math.floor(arrival - difference - HOLD_UNCERTAINTY)
-            # The kit's figures cannot show a hub budget above 0, which then
-            # stays, held to flat timing by check-budgets.
             kept = ""
-            if kind == "hub" and budget < 0:
-                kept = f", derived {budget}, kept at 0"
-                budget = 0
             budgets[(partition, bus)] = dict(kind=kind, driver=driver, driver_bus=driver_bus, arrival=arrival,
                                              difference=difference, budget=budget, note=note, kept=kept)
     return budgets
