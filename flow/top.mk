@@ -55,9 +55,12 @@ $(VIEWS)/$(1)_$(2).lib: $(BUILD)/$(1)/$(PARTITION_STAGE).odb $(VIEWS)/$(1).sdc f
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call lef_rule,$(partition))))
+$(VIEWS)/%.ports: $(VIEWS)/%.lef
+	@test -f $@
 $(foreach partition,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call lib_rule,$(partition),$(corner)))))
 
 VIEW_LEFS      := $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition).lef)
+VIEW_PORTS     := $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition).ports)
 VIEW_SLOW_LIBS := $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition)_SS.lib)
 VIEW_FAST_LIBS := $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition)_FF.lib)
 VIEW_FILES     := $(VIEW_LEFS) \
@@ -118,8 +121,8 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.digest
 	rm -f $@
 	$(TOP_ENV) $(call run_layout,flow/$(TOP)/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
 
-$(TOP_BUILD)/place.digest: $(TOP_BUILD)/floorplan.odb FORCE
-	@$(call update_digest,$< constraints/$(TOP).sdc $(TOP_PLACE_SCRIPTS) $(PARTITION_CHAINS),,$@)
+$(TOP_BUILD)/place.digest: $(TOP_BUILD)/floorplan.odb $(VIEW_PORTS) FORCE
+	@$(call update_digest,$< constraints/$(TOP).sdc $(TOP_PLACE_SCRIPTS) $(PARTITION_CHAINS) $(VIEW_PORTS),,$@)
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.digest
 	rm -f $@ $(TOP_BUILD)/placed.def

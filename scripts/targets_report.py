@@ -21,6 +21,9 @@ PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 UTILIZATION = {"ctu_port": 54.0, "ctu_sched": 52.0}
 UTILIZATION_BAND = 1.0
 CHANNEL_MAX_UM = 10.0
+# The strip is 5:1, held within 5% either way.
+STRIP_RATIO = 5.0
+STRIP_BAND = 0.05
 SLVT_MAX_PCT = 25.0
 # The specification estimates about 112,000 placed cells. The plan's size,
 # derived from the synthesized counts and their measured growth, is what
@@ -195,6 +198,16 @@ def main():
                        max(gaps) <= CHANNEL_MAX_UM)
     else:
         report.missing("channel width", f"<= {CHANNEL_MAX_UM:.0f} um", "no top layout")
+
+    # Strip shape
+    limit = f"{STRIP_RATIO:.0f}:1 +-{100 * STRIP_BAND:.0f}%"
+    if "ctu" in designs:
+        low_x, low_y, high_x, high_y = designs["ctu"][1]["die"]
+        ratio = (high_x - low_x) / (high_y - low_y)
+        report.add("strip aspect ratio", f"{ratio:.2f}:1 ({high_x - low_x:.1f} x {high_y - low_y:.1f} um)", limit,
+                   abs(ratio - STRIP_RATIO) <= STRIP_BAND * STRIP_RATIO)
+    else:
+        report.missing("strip aspect ratio", limit, "no top layout")
 
     # SLVT share and placed cells
     copies = {"ctu_port": PORT_COPIES, "ctu_sched": 1, "ctu": 1}
