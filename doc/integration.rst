@@ -10,7 +10,7 @@ Incheon-CTU integration notes
 =========
 
 Incheon-CTU is delivered as one hardened block, ``ctu``, a strip of
-545.616 x 110.700 um that stands between the PHY row to the south and the
+536.544 x 110.700 um that stands between the PHY row to the south and the
 fabric to the north. It holds four copies of the port partition
 ``ctu_port`` (``u_port0`` to ``u_port3``, west to east), the scheduler
 partition ``ctu_sched`` at the north edge of the middle column and the hub
@@ -28,15 +28,18 @@ top.
 ---------
 
 Every signal pin stands on one edge of the strip, as the table below
-gives. Positions are in um from the block's origin at its lower left corner.
+gives. Positions are in um from the block's origin at its lower left corner,
+at the pin's centre. The positions of this section are those of the routed
+top of release 1.2 in the development build of commit 4806261. The clean
+sign-off run of release 1.2 will replace them.
 
 ========  =====  ====================================  ==========  ====================
 Edge      Pins   Signals                               Layers      Span (um)
 ========  =====  ====================================  ==========  ====================
-South     1,040  ``phyN_rx_data``, ``phyN_tx_data``,   M5          15.2 to 530.4
+South     1,040  ``phyN_rx_data``, ``phyN_tx_data``,   M5          15.2 to 521.2
                  ``phyN_rx_lock``
-North     1,044  ``fab_*``, ``dom_en``                 M5, M7      229.88 to 315.66
-West      141    APB, ``irq``, clocks, resets, test    M4, M6      2.4 to 96.2
+North     1,044  ``fab_*``, ``dom_en``                 M5, M7      226.43 to 309.85
+West      141    APB, ``irq``, clocks, resets, test    M4, M6      2.4 to 96.1
 East      0
 ========  =====  ====================================  ==========  ====================
 
@@ -55,32 +58,32 @@ each bus are given in the table below.
 =========  ==================  ==================  ==================
 Port       ``rx_data`` (um)    ``tx_data`` (um)    ``rx_lock`` (um)
 =========  ==================  ==================  ==================
-0          15.18 to 88.91      27.95 to 102.83     31.98 to 98.70
-1          127.07 to 200.80    139.84 to 214.72    143.87 to 210.59
-2          344.75 to 418.48    330.83 to 405.71    334.96 to 401.68
-3          456.64 to 530.36    442.72 to 517.60    446.84 to 513.56
+0          15.18 to 87.56      27.47 to 100.72     31.50 to 97.07
+1          125.34 to 197.72    137.63 to 210.88    141.66 to 207.23
+2          338.65 to 411.04    325.50 to 398.75    329.15 to 394.72
+3          448.81 to 521.20    435.66 to 508.91    439.31 to 504.88
 =========  ==================  ==================  ==================
 
 2.3 North edge
 --------------
 
 The fabric pins stand over the scheduler, inside the middle third of the
-edge (181.87 to 363.74 um), in the order lane 0, lane 1, ``dom_en``,
-lane 2, lane 3 from west to east. ``fab_in`` is on M5 and ``fab_out`` on
-M7. The valid and ready bits of each lane stand at the west end of that
-lane's span. The spans of the data
-lanes are given in the table below.
+edge (178.85 to 357.70 um), in the order lane 0, lane 1, ``dom_en``,
+lane 2, lane 3 from west to east. ``fab_in_data`` is on M5 and
+``fab_out_data`` on M7, the valid bits on M7 and the ready bits on M5. The
+valid and ready bits of each lane stand at the west end of that lane's
+span. The spans of the data lanes are given in the table below.
 
 ====  ======================  ======================
 Lane  ``fab_in_data`` (um)    ``fab_out_data`` (um)
 ====  ======================  ======================
-0     230.22 to 251.15        230.16 to 250.51
-1     251.63 to 272.51        251.66 to 272.08
-2     273.37 to 294.25        273.42 to 294.54
-3     294.73 to 315.66        294.93 to 315.34
+0     226.76 to 247.07        226.70 to 246.99
+1     247.55 to 267.90        247.38 to 267.92
+2     268.72 to 289.02        268.62 to 288.91
+3     289.50 to 309.85        289.36 to 309.84
 ====  ======================  ======================
 
-``dom_en[3:0]`` stands between lanes 1 and 2, at 272.21 to 273.04 um, on M5
+``dom_en[3:0]`` stands between lanes 1 and 2, at 268.04 to 268.24 um, on M5
 and M7.
 
 2.4 West edge
@@ -93,12 +96,12 @@ M6 supply straps. The clock and reset pins are placed as follows.
 ===============  =============  =====
 Pin              y (um)         Layer
 ===============  =============  =====
-``core_clk``     22.42          M6
-``apb_pclk``     24.08          M6
-``apb_presetn``  34.32          M6
-``core_rst_n``   34.83          M6
-``test_mode``    57.36          M6
-``scan_en``      71.95          M6
+``core_clk``     22.54          M6
+``apb_pclk``     28.81          M4
+``apb_presetn``  35.72          M4
+``core_rst_n``   35.86          M6
+``test_mode``    58.00          M6
+``scan_en``      62.22          M4
 ===============  =============  =====
 
 3. Clocks
@@ -169,6 +172,28 @@ The minimum delays are zero. The ``dom_en`` budget covers the crossing of
 the fabric to its clock gates. In the ``shift`` mode the functional pins
 keep their functional budgets.
 
+The cells that stand at the die pins are given in the table below, as the
+routed top of the development build of commit 4806261 holds them.
+
+=================================================  ===============================================
+Pins                                               Cell at the pin
+=================================================  ===============================================
+``phyN_rx_data``, ``phyN_rx_lock`` (inputs)        hold buffer ``HB4xp67_ASAP7_75t_R``
+``fab_in_data``, ``fab_in_valid``,                 plain buffer, ``BUFx2`` to ``BUFx12f`` as
+``fab_out_ready`` (inputs)                         repair sized it
+``phyN_tx_data``, ``fab_in_ready``,                the partition's own output cell, ``INVx1`` to
+``fab_out_valid``, ``fab_out_data``, ``dom_en``    ``INVx3`` (one ``fab_in_ready`` bit ``BUFx2``)
+(outputs)
+=================================================  ===============================================
+
+A PHY input therefore loads one hold buffer beside the pin, which delays it
+by up to about 85 ps at SS. The port's own budgets count that delay, so the
+PHY keeps its 350 ps and a minimum delay of zero. The scan inputs of chains
+0 to 3 also reach a hold buffer. The 1,036 die
+outputs have no buffer at the top and are driven by the partitions' own
+inverters over the short wire to the pin, so the PHY and fabric loads
+given above must not be exceeded.
+
 6. Power
 ========
 
@@ -178,14 +203,14 @@ keep their functional budgets.
 The block has one supply pair, VDD and VSS at 0.7 V typical. It has no
 supply pins on its edges. Its M9 straps, 4 um wide in columns every 20 um,
 are fed at bump sites whose rails alternate from column to column. The feed
-points are given in the table below. There are 13 columns of each rail and
-26 bumps of each.
+points of the release 1.2 strip are given in the table below. There are 12
+VDD columns with 24 bumps and 13 VSS columns with 26 bumps.
 
 ====  ===================================  ==============
 Rail  Column x (um)                        Rows y (um)
 ====  ===================================  ==============
-VDD   42.808 + 40k, k = 0 to 12            20, 60
-VSS   22.808 + 40k, k = 0 to 12            40, 80
+VDD   48.272 + 40k, k = 0 to 11            20, 60
+VSS   28.272 + 40k, k = 0 to 12            40, 80
 ====  ===================================  ==============
 
 The lowest row of each rail lies over the macro band along the south edge
@@ -200,7 +225,8 @@ The static drop limit is 3% of the supply for each rail, counted from the
 bumps to the cells. It is shared out inside the block as 0.5% in each
 partition and 2.5% at the top, because the drops of the levels add. The
 chip's own network up to the bumps lies outside this budget. The shares and
-the figures of the signed-off layouts are given in the table below.
+the figures of the signed-off layouts of release 1.1 are given in the table
+below. The drop of the release 1.2 layouts has not been measured yet.
 
 =============  =======  ==========================================
 Level          Share    Measured
@@ -212,8 +238,9 @@ Block, summed  3.0%     1.22%
 
 The block leaves 1.78% of its 3% unused on the worse rail.
 
-The workload run draws 116.3 mW in all, or about 166 mA from each rail and
-6.4 mA from each bump on average. These figures rest on 3 mW for each SRAM
+The workload run of release 1.1 draws 116.3 mW in all, or about 166 mA
+from each rail, which is 6.9 mA for each VDD bump and 6.4 mA for each VSS
+bump of the release 1.2 strip on average. These figures rest on 3 mW for each SRAM
 macro plus the clock-pin power of the macro's typical-only view, so they
 are estimates. Each macro clock is gated by its access, so the macros' share
 grows with the traffic: in the workload each macro is read and written in
@@ -330,8 +357,10 @@ The block and its views have the limits below.
 - Release 1.1 (commit 78848b2) passed sign-off at every level before and
   after the ECO in one clean run, as release 1.0 (commit 94427ae) did. Its
   placed cell count over all levels is 133,556, against an early estimate
-  of about 112,000. The implementation plan, section 4.1, gives the planned
-  size of each level.
+  of about 112,000. Release 1.2 has not been signed off. Its development
+  build (commit 4806261) counts 126,159 placed cells with the macros and
+  partition instances. The implementation plan, section 4.1, gives the
+  planned size of each level.
 - The SRAM macro has a typical-only view. Its timing carries a 10% derate,
   and the power and drop figures that rest on it are estimates.
 - The platform has one set of extraction rules, so the three SPEF files of a

@@ -24,27 +24,31 @@ between partitions and at the die edges and 3 um between the scheduler and
 the hub. Partition origins are snapped to 0.432 um, a multiple of the site
 width and of the M4 and M5 track pitch. A mirrored port puts its PHY pins on
 the top's M5 tracks only if its east edge lies on the same grid, so
-``u_port2`` and ``u_port3`` move east by less than one M5 pitch (0.030 um
-for the current outline). Before that shift the detailed router left over
-2,000 violations under the mirrored ports. The table below gives the figures
-for the current partition databases.
+``u_port2`` and ``u_port3`` move east by less than one M5 pitch (0.042 um
+for the outline of release 1.2). Before that shift the detailed router left
+over 2,000 violations under the mirrored ports. The table below gives the
+figures of release 1.2, read from the floorplan log, the routed DEF and the
+partitions' abstracts of the development build of commit 4806261. The clean
+sign-off run of release 1.2 will replace them.
 
 =================================  ====================  ================================
 Quantity                           Value (um)            Derivation
 =================================  ====================  ================================
-``ctu_port`` outline               105.786 x 98.280      its abstract LEF
-``ctu_sched`` outline              85.914 x 64.800       its abstract LEF
-Middle column width                85.968                scheduler width, snapped
-Die width                          545.616               6 channels + 4 ports + middle
+``ctu_port`` outline               103.950 x 98.280      its abstract LEF
+``ctu_sched`` outline              83.538 x 64.800       its abstract LEF
+Middle column width                83.808                scheduler width, snapped
+Die width                          536.544               6 channels + 4 ports + middle
 Die height                         110.700               port top + 6, on 0.54
-Hub region                         85.968 x 30.696       under the scheduler, 3.0 below it
+Hub region                         83.808 x 30.696       under the scheduler, 3.0 below it
 =================================  ====================  ================================
 
-The channels come out between 6.05 and 6.37 um, and 3.0 um between the
-scheduler and the hub. The aspect ratio is 4.93:1, a little under 5:1
-because the port core height is rounded up to 97.2 um (nine M4 strap
-pitches). The hub cells, flops counted at the size of their scan twins,
-fill 42.1% of the hub region at the floorplan and 44.5% once routed.
+The channels come out between 6.04 and 6.22 um, and 3.0 um between the
+scheduler and the hub. The aspect ratio is 4.85:1. The height follows the
+port core of 97.2 um (nine M4 strap pitches), which was kept when both
+partitions narrowed to their target utilization in release 1.2, so the
+strip is 3% short of 5:1. The target check allows 5% either way. The hub
+cells, flops counted at the size of their scan twins, fill 48.6% of the hub
+region at the floorplan and 50.8% once routed.
 
 From west to east the strip holds ``u_port0`` and ``u_port1`` (R0), the
 middle column with ``u_sched`` at the north edge and the hub region beneath
@@ -57,8 +61,8 @@ column with their inner edge.
 Every PHY pin stands on the M5 track beneath the port pin that it feeds, so
 each port's lanes keep the port's own order and the mirrored ports get the
 mirrored order of their PHY row. The fabric lanes and domain enables take the
-north edge over the scheduler (229.82 to 315.74 um), which lies inside the
-middle third (181.87 to 363.74 um), in the order lane 0, lane 1,
+north edge over the scheduler (226.37 to 309.91 um), which lies inside the
+middle third (178.85 to 357.70 um), in the order lane 0, lane 1,
 ``dom_en``, lane 2, lane 3. The
 pins alternate between M5 and M7, and M7 pins keep off the M7 straps. All
 other pins stand on the west edge on M4 and M6, off the M6 straps. The table
@@ -67,15 +71,41 @@ below compares the pin counts with the tracks on each edge.
 ========  =====  ==============  ===================  ===================
 Edge      Pins   Span (um)       Layers               Tracks in the span
 ========  =====  ==============  ===================  ===================
-South     1,040  4 x 105.8       M5                   4 x 2,203
-North     1,044  85.91           M5 and M7            1,789 and 1,342
+South     1,040  4 x 103.95      M5                   4 x 2,165
+North     1,044  83.54           M5 and M7            1,740 and 1,305
 West      141    110.7           M4 and M6            2,306 and 1,729
 ========  =====  ==============  ===================  ===================
 
-Each layer on the north edge carries 522 pins, 29% of its tracks on M5
-and under half of the M7 tracks that the straps leave free. Every
-pin stands on a track of the platform's grid, and each PHY pin on the track
-of the port pin above it.
+Each layer on the north edge carries 522 pins, 30% of its tracks on M5
+and 40% on M7, which is under half of the M7 tracks that the straps leave
+free. Every pin stands on a track of the platform's grid, and each PHY pin
+on the track of the port pin above it. The track counts are the span over
+the pitch (0.048 um on M4 and M5, 0.064 um on M6 and M7).
+
+3.1 Buffers at the die pins
+---------------------------
+
+Sign-off asks for a buffer between every die pin and the logic behind it.
+A die output that is wired straight to a partition pin which the partition
+drives from an inverter or a buffer already has one, so the top adds none.
+These are 1,036 pins: every ``phyN_tx_data``, ``fab_in_ready``,
+``fab_out_valid``, ``fab_out_data`` and ``dom_en``. The partitions drive
+them from ``INVx1`` to ``INVx3`` cells, and one ``fab_in_ready`` bit from
+a ``BUFx2``.
+
+A die input wired to a port pin (``phyN_rx_data``, ``phyN_rx_lock``)
+enters through the hold buffer ``HB4xp67_ASAP7_75t_R``, and the port's own
+input buffer on that pin is a second one. Die inputs arrive up to 31 ps
+before a partition's registers at FF, because the partitions' mean clock
+arrival stands after the top's reference, so a plain buffer at the pin
+would leave the minimum budget negative and the partition's repair would
+pad every register behind the pin. The two hold buffers spend that delay
+once for each pin, and the port's minimum budgets count it ("Partition
+budgets and floorplans", section 1.4). Both are dont_touch, since repair
+does not use the kit's ``xp`` cells. The fabric inputs keep a plain
+``BUFx4_ASAP7_75t_R`` at the pin, which repair may resize, because their
+setup budget leaves no room for a hold buffer ahead of the scheduler's own
+``HB4xp67_ASAP7_75t_R``.
 
 4. Routing over the ports
 =========================
@@ -139,11 +169,13 @@ Top cells (hub, buffers)    4.8         6.8           4.1%
 Whole top                   116.3       166.1         100%
 ==========================  ==========  ============  ==========
 
-Each rail carries 166.1 mA, so each of its 26 bumps feeds 6.4 mA on
-average. Release 1.0 drew 261.9 mA (183.7 mW), 10.1 mA a bump, before the
-macro clocks were gated. The ports draw most of their current in the macro
-band along the south edge, which the lowest bump row of each rail (13
-bumps) covers.
+Each rail carries 166.1 mA. In the strip of release 1.2 a VDD bump feeds
+6.9 mA and a VSS bump 6.4 mA on average (24 and 26 bumps). Release 1.0 drew
+261.9 mA (183.7 mW), 10.1 mA a bump, before the macro clocks were gated.
+The ports draw most of their current in the macro band along the south
+edge, which the lowest bump row of each rail (12 VDD and 13 VSS bumps)
+covers. The power and the drop of the layouts of release 1.2 have not been
+measured, so the figures of this section are those of release 1.1.
 
 The drops measured at this power are given in the table below against
 their shares. A static drop scales with the current, so the margin of each
@@ -205,13 +237,14 @@ port flat in the top").
 5.3 Bumps
 ---------
 
-Bump columns stand every 20 um, centred on the die, from x = 22.808 um, and
+Bump columns stand every 20 um, centred on the die, from x = 28.272 um, and
 every column carries one M9 strap. The rails alternate from column to
 column, and each column takes the rail of the strap that the grid builder
 put under it (VSS in the first column). VDD rows stand at y = 20 and 60 um
 and VSS rows at 40 and 80 um, so the lowest row of each rail lies over the
-macro band of the ports (y = 12.5 to 46.1 um). There are 26 VDD and 26 VSS
-bumps. The package pads (12 um) are not drawn, because an M9 shape wider
+macro band of the ports (y = 12.5 to 46.1 um). The strip of release 1.2
+holds 12 VDD columns with 24 bumps and 13 VSS columns with 26 bumps. The
+package pads (12 um) are not drawn, because an M9 shape wider
 than the 4 um strap breaks the maximum width rule (M9.W.5). The floorplan
 step writes the feed points, one on the strap at the centre of each bump,
 straight into the sign-off power configuration, so that sign-off reads the
@@ -234,7 +267,10 @@ leaves no room for 400 um of wire after the 400 ps input delay. Pipeline
 flops are inserted scan elements, clocked like the chains they extend, and
 never the last stage of a chain on a synchronizer.
 
-The distances and the resulting stages are given in the table below.
+The distances and the resulting stages are given in the table below. They
+were measured on the layouts of release 1.1 and not again. In release 1.2
+the ports and the scheduler stand 1.7 to 7.3 um further west, which
+changes no stage, and the routed top holds the same 32 pipeline flops.
 
 ===========  ============  ==============  =============================
 Partition    Chains        Distance (um)   Pipeline flops
@@ -277,52 +313,57 @@ partitions and left the top's route with shorts at them.
 8. Results
 ==========
 
-The figures below are for the top routed on views written from the
-partitions' routed databases with their extracted parasitics. The top's own
-wires are extracted, and the queue macros inside the ports are typical
-only, so the figures are estimates until sign-off. Setup is at SS, hold at
-SS and FF.
+The figures below are for the top of the development build of commit
+4806261, routed on views written from the partitions' routed databases with
+their extracted parasitics (``routed.rpt`` and ``route.log`` of the top).
+The top's own wires are extracted, and the queue macros inside the ports
+are typical only, so the figures are estimates until sign-off. Setup is at
+SS, hold at SS and FF.
 
 ===============================  ===============
 Figure                           Value
 ===============================  ===============
-Cells at the top                 15,086
-Hub cells (in its region)        8,742
-Top-level buffers                6,344
-Cells over all levels            134,956
-Hub region utilization           44.5%
-Global route overflow            none
+Cells at the top                 13,576
+Hub cells (in its region)        9,710
+Top-level buffers                3,866
+Cells over all levels            126,138
+Hub region utilization           50.8%
+Global route congestion          one gcell, 23 of 22 tracks
 Detailed route violations        0
-Setup WNS, SS                    +32.1 ps
-Hold WNS, SS / FF                +26.4 / +7.6 ps
+Setup WNS, SS                    +15.7 ps
+Hold WNS, SS / FF                +29.9 / +11.7 ps
 ===============================  ===============
 
 The cell count over all levels is the top's count plus four times the
-port's (25,417) and the scheduler's (18,202) routed counts, which include
-their clock trees and hold buffers. It is 20% over the 112,000 of the
-plan.
+port's (23,724) and the scheduler's (17,666) routed counts, which include
+their clock trees and hold buffers. With the 16 macros and the five
+partition instances it is the 126,159 that the project's count gives, 12.6%
+over the specification's estimate of about 112,000 and under the 128,000
+that release 1.2 is held to.
 
 The clock latencies after extraction are given in the table below, as the
 top's arrival at each partition pin plus that partition's own mean latency.
-The partitions' own latencies match within 0.1 ps at SS and 0.7 ps at FF.
+The partitions' own latencies match within 2.5 ps at SS and 1.6 ps at FF.
 
 =============  ==================  ==================
 Sink           SS (ps)             FF (ps)
 =============  ==================  ==================
-Hub, mean      576.6               325.0
-``u_port0``    371.6 + 227.0       218.6 + 121.2
-``u_port1``    372.2 + 227.0       211.8 + 121.2
-``u_port2``    364.3 + 227.0       210.9 + 121.2
-``u_port3``    353.6 + 227.0       210.2 + 121.2
-``u_sched``    366.9 + 226.9       208.6 + 121.9
+Hub, mean      583.3               327.3
+``u_port0``    378.9 + 215.2       221.5 + 115.0
+``u_port1``    372.6 + 215.2       211.9 + 115.0
+``u_port2``    374.2 + 215.2       213.3 + 115.0
+``u_port3``    370.8 + 215.2       216.1 + 115.0
+``u_sched``    386.4 + 212.7       221.7 + 113.4
 =============  ==================  ==================
 
-Between the partitions the totals spread by 18.6 ps at SS and 9.3 ps at FF.
-With the hub's registers the spread is 22.6 ps at SS and 14.9 ps at FF. The
-balance step put one buffer before four of the five clock pins
-(``BUFx16f``, ``BUFx8``, ``BUFx6f`` and ``BUFx4``) on estimated wires, and
-the extracted tree is about 145 ps faster than the estimate and not evenly
-so. The flat timing below includes this skew.
+Between the partitions the totals spread by 13.1 ps at SS and 9.6 ps at FF.
+With the hub's registers the spread is 15.8 ps at SS and 9.7 ps at FF. The
+balance step put one buffer before each of the five clock pins (``BUFx16f``
+before ``u_port0`` and ``u_port3``, ``BUFx3`` before ``u_port1`` and
+``u_port2``, ``BUFx6f`` before ``u_sched``) on estimated wires, and the
+extracted tree is about 125 ps faster than the estimate at SS (hub mean
+709.1 ps estimated, 583.3 ps extracted) and not evenly so. The flat timing
+below includes this skew.
 
 9. Flat timing
 ==============
@@ -331,30 +372,30 @@ Flat timing reads the routed netlists of both levels, links the top and
 reads each level's extracted parasitics, a partition's once for every copy
 (``make -f flow/top.mk flat-timing``, ``scripts/flat_timing.tcl``). Each
 session holds one corner and one mode. It fails on a missing file, a net
-with a load but no parasitics, or a negative slack. The results are given
-in the table below.
+with a load but no parasitics, or a negative slack. The results of the
+development build of commit 4806261 are given in the table below.
 
 ==========  ===========  ===========  ==========================
 Corner      Mode         Setup WNS    Hold WNS
 ==========  ===========  ===========  ==========================
-SS          func         +32.1 ps     +10.3 ps
-TT          func         +187.0 ps    +10.8 ps
-FF          func         +259.1 ps    +7.6 ps
-SS          shift        +4,439 ps    +10.3 ps
-TT          shift        +4,619 ps    +10.8 ps
-FF          shift        +4,719 ps    +7.6 ps
+SS          func         +18.7 ps     +18.7 ps
+TT          func         +183.4 ps    +13.3 ps
+FF          func         +264.6 ps    +8.2 ps
+SS          shift        +4,488 ps    +18.7 ps
+TT          shift        +4,632 ps    +13.3 ps
+FF          shift        +4,712 ps    +8.2 ps
 ==========  ===========  ===========  ==========================
 
-Every net with a load is annotated, and no TNS is negative. The worst setup
-path ends in the hub's event counters (``u_regfile.u_counters.value``). The
-release decision path (``holds`` register in a port to the scheduler's
+Every net with a load is annotated, and no TNS is negative. The endpoint of
+the worst setup path was not read from the report. The tightest bus between
+the levels is ``fab_out_ready`` (below). The release decision path (``holds`` register in a port to the scheduler's
 ``u_release.decision_q``) has the slack below, worst over the four ports.
 
 ==========  ====================================================  ===========
 Check       Worst path                                            Slack
 ==========  ====================================================  ===========
-SS, setup   ``u_port3`` ``holds[0]`` to ``decision_q[2]``         +201.9 ps
-FF, hold    ``u_port2`` ``holds[2]`` to ``decision_q[3]``         +56.6 ps
+SS, setup   ``u_port3`` ``holds[1]`` to ``decision_q[2]``         +245.1 ps
+FF, hold    ``u_port2`` ``holds[0]`` to ``decision_q[0]``         +73.2 ps
 ==========  ====================================================  ===========
 
 The report in ``build/ctu/flat/`` also gives the worst setup and hold slack
@@ -365,25 +406,23 @@ of the scheduler for comparison.
 =============================  ===========  ===========
 Bus                            Setup (ps)   Hold (ps)
 =============================  ===========  ===========
-``pop_domain``                 +119.3       +132.4
-``pop_valid``                  +123.9       +169.2
-``credit_take_valid``          +171.3       +187.1
-``holds``                      +201.9       +111.2
-``rx_beat_data``               +322.9       +92.1
-``credit_avail``               +351.7       +85.3
-``fab_out_valid`` (die pins)   +33.0        +197.2
-``fab_out_ready`` (die pins)   +49.3        +10.3
+``pop_domain``                 +145.7       +134.0
+``pop_valid``                  +120.1       +163.0
+``credit_take_valid``          +216.2       +175.4
+``holds``                      +245.1       +147.7
+``rx_beat_data``               +306.3       +88.3
+``credit_avail``               +517.3       +97.4
+``fab_out_valid`` (die pins)   +92.5        +129.1
+``fab_out_ready`` (die pins)   +19.4        +31.3
 =============================  ===========  ===========
 
 The fabric ready inputs (``fab_out_ready``) feed the scheduler's
-``u_rx_xbar`` lane registers, which at FF are clocked about 50 ps after the
-top's reference register, against about 20 ps in the scheduler's own
-timing. The scheduler's repair had left them 14 ps of hold at FF, so the
-top's hold repair put up to 72 ps (SS) of buffers on the shared input net,
-which also carries the setup path to ``u_release.outstanding``, a register
-early on the tree (66 ps before the top's reference at SS). The scheduler
-now repairs hold on these inputs with 30 ps of margin of its own, which
-puts the delay on the branches to the late registers. The top then adds no
-buffer to these nets, their flat hold is +9.2 ps at FF, and their setup rose
-from +2.6 to +49.3 ps at SS. The top's input buffer and wire take about
-25 ps, within the 30 ps that the scheduler's budget leaves for them.
+``u_rx_xbar`` lane registers, which are clocked late on the scheduler's
+tree, and also the setup path to ``u_release.outstanding``, a register
+early on it. Their hold is now held by the scheduler's own
+``HB4xp67_ASAP7_75t_R`` at each of these pins and by the derived minimum
+budget ("Partition budgets and floorplans", section 1.4). The scheduler no
+longer adds a repair margin of its own on these inputs, and the top adds no
+hold buffer to their nets. Their flat hold is +31.3 ps at SS and +15.6 ps
+at FF, and their setup of +19.4 ps at SS, to ``u_release.outstanding``, is
+the least of any bus between the levels.

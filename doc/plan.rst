@@ -103,20 +103,26 @@ The count of about 112,000 placed cells is an estimate, not a target of
 the specification. Each level grows after synthesis by its clock tree,
 hold and setup repair and port buffers. The planned size of each level is
 its synthesized count times the growth measured on the routed layouts of
-release 1.1 (run record "Clean sign-off run of release 1.1"), as the table
-below gives it.
+the development build of commit 4806261 (``make cell-classes``), as the
+table below gives it. The clean sign-off run of release 1.2 will replace
+these figures.
 
 =============  ===========  ======  =======  ======  ===========
 Level          Synthesized  Growth  Planned  Copies  All copies
 =============  ===========  ======  =======  ======  ===========
-``ctu_port``   20,619       1.207   24,895   4       99,580
-``ctu_sched``  13,505       1.385   18,701   1       18,701
-``ctu``        9,169        1.666   15,275   1       15,275
-Total                                                133,556
+``ctu_port``   20,596       1.152   23,728   4       94,912
+``ctu_sched``  13,505       1.308   17,666   1       17,666
+``ctu``        9,201        1.476   13,581   1       13,581
+Total                                                126,159
 =============  ===========  ======  =======  ======  ===========
 
-The total leaves out taps, fill and the 16 macros. The growth is buffers
-and repair cells, since logic changes by less than 1% at every level. The
+The counts leave out taps and fill, and count the 16 macros and the five
+partition instances, as the project's target check does (126,138 without
+them). The total is below the 128,000 that release 1.2 is held to, against
+133,577 in release 1.1 (24,899, 18,701 and 15,280). The port and the
+scheduler lost hold buffers and tie cells, and the top its buffers on
+1,036 die outputs (run record "Area recovery"). The growth is buffers and
+repair cells, since logic changes by less than 1% at every level. The
 plan of release 1.0 gave 24,759, 18,702 and 16,293, 134,031 in all. The
 macro clock gates of release 1.1 took the port 136 cells above its line:
 the eight gates, and the hold and repair cells that follow the macros' new
@@ -152,9 +158,10 @@ under the scheduler. With a port core height ``h`` the strip is
 the port's area and ``Am`` the middle column's, and the 5:1 ratio gives
 ``h`` of about 96 um. The port core is 97.2 um high (360 rows, nine M4
 strap pitches), the scheduler core 64.26 um (238 rows, widened within its
-die after the review) and the hub region 30.5 um. The tree, hold repair and buffering add area after placement, so
-the floorplan sizes each core from the synthesized netlist at 49.4% (port)
-and 43% (scheduler). The derivation and the measured outlines are given in
+die after the review) and the hub region 30.5 um. The tree, hold repair
+and buffering add area after placement, so the floorplan sizes each core
+from the synthesized netlist at 50.7% (port) and 45.6% (scheduler) in
+release 1.2. The derivation and the measured outlines are given in
 "Partition budgets and floorplans" and "Incheon-CTU top-level floorplan",
 with the macro arrangement, pins and power grids of each level.
 
@@ -288,17 +295,24 @@ reopened for the macro clock gates of section 6 alone, and every level is
 rebuilt from it. The MBIST scramble stays the one ECO: its script is
 applied again to the new routed port, and ``ctu_port_eco`` and ``ctu_eco``
 are signed off as before. Release 1.0 stays buildable from its commit. The
-sizing of section 4.1 follows the rebuild. The table below gives the outline and the utilization after
-routing in that run.
+sizing of the rebuild gave 133,577 placed cells.
+
+Release 1.2 recovers area. The partitions lost hold buffers and tie cells
+and shrank to their target utilization, the top leaves die outputs on the
+partitions' own inverters unbuffered, and the strip and its bump feed
+points follow the smaller outlines. The outlines of the RTL freeze stay
+ceilings. The table below gives the outlines and the utilization after
+routing in the development build of commit 4806261. The clean sign-off run
+of release 1.2 will replace these figures.
 
 =====================  ==================  =========================================
 Region                 Size (um)           Note
 =====================  ==================  =========================================
-Die                    545.616 x 110.700   4.93:1, channels 6.1 um
-``ctu_port``           105.786 x 98.280    four copies, 53.4% after routing
-``ctu_sched``          85.914 x 64.800     52.8% after routing
-Hub region             85.968 x 30.696     under the scheduler, 3 um channel
+Die                    536.544 x 110.700   4.85:1, channels 6.0 to 6.2 um
+``ctu_port``           103.950 x 98.280    four copies, 53.7% after routing
+``ctu_sched``          83.538 x 64.800     52.6% after routing
+Hub region             83.808 x 30.696     under the scheduler, 3 um channel
 =====================  ==================  =========================================
 
-The strip is a little under 5:1 because the port height is rounded up to
-whole rows and strap pitches.
+The strip is 3% short of 5:1, because its height follows the port core
+of 97.2 um, which was kept while both partitions narrowed.
