@@ -29,8 +29,10 @@ SLVT_MAX_PCT = 25.0
 # derived from the synthesized counts and their measured growth, is what
 # the layouts are held to, within 5% either way.
 CELLS_ESTIMATE = 112000
-CELLS_PLANNED = 133556
+CELLS_PLANNED = 126159
 CELLS_BAND = 0.05
+# Release 1.2 recovers the buffers of release 1.1, against 133,577.
+CELLS_MAX = 128000
 IR_DROP_MAX_PCT = 3.0
 # Release 1.1 recovers the macros' idle clock power, against 183.7 mW in 1.0.
 TOP_POWER_MAX_MW = 160.0
@@ -232,6 +234,7 @@ def main():
         report.add("placed cells, all levels", f"{cells} (estimate {CELLS_ESTIMATE})",
                    f"planned {CELLS_PLANNED} +-{100 * CELLS_BAND:.0f}%",
                    abs(cells - CELLS_PLANNED) <= CELLS_BAND * CELLS_PLANNED)
+        report.add("placed cells, release 1.2", f"{cells}", f"<= {CELLS_MAX}", cells <= CELLS_MAX)
     else:
         report.missing("placed cells, all levels", f"planned {CELLS_PLANNED}", "a level has no layout")
 
