@@ -224,6 +224,16 @@ measured power in
 "Incheon-CTU top-level floorplan", section 5.2, and the figures of both
 releases are in the run record "Power recovery".
 
+The power and static drop of release 1.1 and later therefore rest on the
+workload's access rate, a macro clock edge in 21% of the cycles. At a
+higher rate the macros draw more, up to the always-clocked figures of
+release 1.0, whose drop was 0.47% in the port and 0.97% at the top.
+Those figures bound the drop at any traffic on the grid of releases 1.0
+and 1.1, and both lie within the 0.5% and 2.5% shares. Release 1.2 has
+the same straps on a strip 1.7% narrower, with one column of VDD bumps
+less, so the bound holds for it only as an estimate. No drop run at full
+access rate was made.
+
 8. Timing budgets
 =================
 
