@@ -55,14 +55,12 @@ $(VIEWS)/$(1)_$(2).lib: $(BUILD)/$(1)/$(PARTITION_STAGE).odb $(VIEWS)/$(1).sdc f
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call lef_rule,$(partition))))
-$(VIEWS)/%.ports: $(VIEWS)/%.lef
-	@test -f $@
 $(foreach partition,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call lib_rule,$(partition),$(corner)))))
 
 VIEW_LEFS      := $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition).lef)
-VIEW_PORTS     := $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition).ports)
 VIEW_SLOW_LIBS := $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition)_SS.lib)
 VIEW_FAST_LIBS := $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition)_FF.lib)
+VIEW_TYPICAL_LIBS := $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition)_TT.lib)
 VIEW_FILES     := $(VIEW_LEFS) \
                   $(foreach partition,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(partition)_$(corner).lib))
 
@@ -100,6 +98,8 @@ TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATF
           TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS) $(VIEW_LEFS)" \
           SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS) $(VIEW_SLOW_LIBS)" DONT_USE="$(DONT_USE)" \
           FAST_LIBS="$(FAST_LIBS)" FAST_MACRO_LIBS="$(MACRO_LIBS) $(VIEW_FAST_LIBS)" \
+          TYPICAL_LIBS="$(filter-out $(MACRO_LIBS),$(call corner_libs,TT))" \
+          TYPICAL_MACRO_LIBS="$(MACRO_LIBS) $(VIEW_TYPICAL_LIBS)" \
           SDC_FILE=constraints/$(TOP).sdc SIGNOFF_MODE=func POWER_SOURCES=signoff/$(TOP)_power.toml \
           PARTITION_REPORT=$(BUILD)/%s/$(PARTITION_STAGE).rpt
 
@@ -121,15 +121,15 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.digest
 	rm -f $@
 	$(TOP_ENV) $(call run_layout,flow/$(TOP)/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
 
-$(TOP_BUILD)/place.digest: $(TOP_BUILD)/floorplan.odb $(VIEW_PORTS) FORCE
-	@$(call update_digest,$< constraints/$(TOP).sdc $(TOP_PLACE_SCRIPTS) $(PARTITION_CHAINS) $(VIEW_PORTS),,$@)
+$(TOP_BUILD)/place.digest: $(TOP_BUILD)/floorplan.odb FORCE
+	@$(call update_digest,$< constraints/$(TOP).sdc $(TOP_PLACE_SCRIPTS) $(PARTITION_CHAINS),,$@)
 
 $(TOP_BUILD)/placed.odb: $(TOP_BUILD)/place.digest
 	rm -f $@ $(TOP_BUILD)/placed.def
 	$(TOP_ENV) $(call run_layout,flow/$(TOP)/place.tcl,$(TOP_BUILD)/place.log)
 
-$(TOP_BUILD)/cts.digest: $(TOP_BUILD)/placed.odb $(VIEW_FAST_LIBS) FORCE
-	@$(call update_digest,$< constraints/$(TOP).sdc $(TOP_CLOCK_SCRIPTS) $(VIEW_FAST_LIBS),,$@)
+$(TOP_BUILD)/cts.digest: $(TOP_BUILD)/placed.odb $(VIEW_FAST_LIBS) $(VIEW_TYPICAL_LIBS) FORCE
+	@$(call update_digest,$< constraints/$(TOP).sdc $(TOP_CLOCK_SCRIPTS) $(VIEW_FAST_LIBS) $(VIEW_TYPICAL_LIBS),,$@)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 	rm -f $@ $(TOP_BUILD)/cts.def

@@ -26,55 +26,22 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# Sign-off wants a buffer between every pin and the logic behind it. A die
-# output wired straight to a partition pin that the partition drives with a
-# buffer or an inverter has one already, so its net is held out of
-# buffering. Die inputs keep their buffers, since the partitions' minimum
-# budgets on the PHY and fabric inputs count that buffer's delay.
-# test_mode and scan_en are held by case analysis, which keeps buffering
-# and repair off their nets, so both are freed until the electrical repair
-# is done. Their nets reach every partition.
-set port_cells {}
-foreach lef [split $::env(MACRO_LEFS)] {
-  set table [file rootname $lef].ports
-  if {![file exists $table]} continue
-  set partition [file rootname [file tail $lef]]
-  set handle [open $table]
-  foreach line [split [read $handle] "\n"] {
-    if {[llength $line] != 3} continue
-    lassign $line pin direction cell
-    dict set port_cells $partition/$pin $cell
-  }
-  close $handle
-}
-
-# The scan pins are rewired through the scan pipeline flops later.
-set unbuffered {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [string match scan_* [$bterm getName]]} continue
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
-  set iterm [lindex [$net getITerms] 0]
-  set inst [$iterm getInst]
-  if {![[$inst getMaster] isBlock]} continue
-  set key [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
-  if {![dict exists $port_cells $key]} {
-    error "place: no port cell listed for $key"
-  }
-  if {[regexp {^(BUF|INV)} [dict get $port_cells $key]]} {
-    $net setDoNotTouch 1
-    lappend unbuffered $net
-  }
-}
-
+# Every switching port gets its own buffer at the top. Sign-off wants a
+# buffer between every pin and the logic behind it, and a partition's
+# inverter does not count as one, so the output pins wired straight to a
+# partition pin keep theirs too. test_mode and scan_en are held by case
+# analysis, which keeps buffering and repair off their nets, so both are
+# freed until the electrical repair is done. Their nets reach every
+# partition.
 unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# A die input wired to a port pin arrives ahead of the port's mean clock
-# by the spread of the top's tree, so its buffer is a hold buffer, which
-# repair keeps. The port's minimum budgets count its delay. The fabric
-# inputs keep a plain buffer, because their setup budget has no room for a
-# second hold buffer ahead of the scheduler's own.
+# A die input wired to a partition pin arrives ahead of the partition's
+# mean clock by the spread of the top's tree, and the partition's minimum
+# budget counts the buffer at the die pin, which repair therefore keeps. A
+# PHY input's is a hold buffer. The fabric inputs keep a plain buffer,
+# because their setup budget has no room for a second hold buffer ahead of
+# the scheduler's own.
 set die_inputs 0
 set hold_master [$db findMaster $die_input_buffer]
 foreach bterm [$block getBTerms] {
@@ -85,15 +52,16 @@ foreach bterm [$block getBTerms] {
   set loads [[[$buffer findITerm Y] getNet] getITerms]
   if {[llength $loads] != 2} continue
   foreach load $loads {
-    if {[[[$load getInst] getMaster] getName] in $die_input_hold_partitions} {
+    set master [[$load getInst] getMaster]
+    if {![$master isBlock]} continue
+    if {[$master getName] in $die_input_hold_partitions} {
       $buffer swapMaster $hold_master
-      $buffer setDoNotTouch 1
-      incr die_inputs
     }
+    $buffer setDoNotTouch 1
+    incr die_inputs
   }
 }
-puts "place: $die_inputs die inputs wired to a port pin through $die_input_buffer"
-puts "place: [llength $unbuffered] die outputs driven by a partition buffer or inverter, left unbuffered"
+puts "place: $die_inputs die inputs wired to a partition pin, their buffers held"
 
 # ----------------------------------------------------------------------------
 # Global placement

@@ -60,32 +60,6 @@ if {$::env(VIEW) eq "lef"} {
   puts -nonewline $handle [join $pieces "\n"]
   close $handle
 
-  # --------------------------------------------------------------------------
-  # Port cells
-  # --------------------------------------------------------------------------
-  # The cell behind each signal pin: an input's only load, an output's
-  # driver. The top leaves a die pin unbuffered where this is a buffer or
-  # an inverter.
-  set handle [open $views/$partition.ports w]
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set cell "-"
-    if {[$bterm getIoType] eq "INPUT"} {
-      if {[llength [$net getITerms]] == 1} {
-        set cell [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]
-      }
-    } else {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set cell [[[$iterm getInst] getMaster] getName]
-        }
-      }
-    }
-    puts $handle [format "%-32s %-6s %s" [$bterm getName] [string tolower [$bterm getIoType]] $cell]
-  }
-  close $handle
-
 } else {
 
   # --------------------------------------------------------------------------
