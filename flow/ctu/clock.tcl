@@ -7,6 +7,7 @@ set build $::env(BUILD_DIR)
 set flow  $::env(FLOW_DIR)
 
 read_db $build/placed.odb
+set ::typical_corner 1
 source $flow/ctu/corners.tcl
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -36,12 +36,12 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 unset_case_analysis [get_ports {test_mode scan_en}]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# A die input wired to a partition pin arrives ahead of the partition's
-# mean clock by the spread of the top's tree, and the partition's minimum
-# budget counts the buffer at the die pin, which repair therefore keeps. A
-# PHY input's is a hold buffer. The fabric inputs keep a plain buffer,
-# because their setup budget has no room for a second hold buffer ahead of
-# the scheduler's own.
+# A die input wired to a port pin arrives ahead of the port's mean clock
+# by the spread of the top's tree, so its buffer is a hold buffer, which
+# repair keeps. The port's minimum budgets count its delay. The fabric
+# inputs keep a plain buffer, which setup repair sizes, because their
+# setup budget has no room for a second hold buffer ahead of the
+# scheduler's own.
 set die_inputs 0
 set hold_master [$db findMaster $die_input_buffer]
 foreach bterm [$block getBTerms] {
@@ -52,16 +52,14 @@ foreach bterm [$block getBTerms] {
   set loads [[[$buffer findITerm Y] getNet] getITerms]
   if {[llength $loads] != 2} continue
   foreach load $loads {
-    set master [[$load getInst] getMaster]
-    if {![$master isBlock]} continue
-    if {[$master getName] in $die_input_hold_partitions} {
+    if {[[[$load getInst] getMaster] getName] in $die_input_hold_partitions} {
       $buffer swapMaster $hold_master
+      $buffer setDoNotTouch 1
+      incr die_inputs
     }
-    $buffer setDoNotTouch 1
-    incr die_inputs
   }
 }
-puts "place: $die_inputs die inputs wired to a partition pin, their buffers held"
+puts "place: $die_inputs die inputs wired to a port pin through $die_input_buffer"
 
 # ----------------------------------------------------------------------------
 # Global placement

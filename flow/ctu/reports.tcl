@@ -82,7 +82,7 @@ dict set figures all_levels_cells $all_levels
 if {![info exists parasitics]} {
   set parasitics placement
 }
-set corners [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? {slow typical fast} : {}}]
+set corners [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? $::top_corners : {}}]
 if {$stage ne "floorplan"} {
   if {$parasitics ne "extracted"} {
     estimate_parasitics -$parasitics

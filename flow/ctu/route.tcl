@@ -60,7 +60,7 @@ write_verilog -remove_cells $physical_only $build/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef
-foreach corner {slow typical fast} {
+foreach corner $::top_corners {
   read_spef -corner $corner $build/final.spef
 }
 
