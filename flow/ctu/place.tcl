@@ -43,7 +43,7 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # setup budget has no room for a second hold buffer ahead of the
 # scheduler's own.
 set die_inputs 0
-set hold_master [$db findMaster $die_input_buffer]
+set hold_master [$db findMaster $die_hold_buffer]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
@@ -52,14 +52,36 @@ foreach bterm [$block getBTerms] {
   set loads [[[$buffer findITerm Y] getNet] getITerms]
   if {[llength $loads] != 2} continue
   foreach load $loads {
-    if {[[[$load getInst] getMaster] getName] in $die_input_hold_partitions} {
+    if {[[[$load getInst] getMaster] getName] in $die_hold_partitions} {
       $buffer swapMaster $hold_master
       $buffer setDoNotTouch 1
       incr die_inputs
     }
   }
 }
-puts "place: $die_inputs die inputs wired to a port pin through $die_input_buffer"
+puts "place: $die_inputs die inputs wired to a port pin through $die_hold_buffer"
+
+# A die output wired to a port pin leaves the port ahead of the top's
+# reference by the same spread, so its buffer is a hold buffer too, which
+# takes one hold buffer off each such pin. The PHY budget leaves these
+# paths room for its delay at SS, and the fabric budget does not.
+set die_outputs 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {[[$buffer getMaster] getName] ne $port_buffer} continue
+  set drivers [[[$buffer findITerm A] getNet] getITerms]
+  if {[llength $drivers] != 2} continue
+  foreach driver $drivers {
+    if {[[[$driver getInst] getMaster] getName] in $die_hold_partitions} {
+      $buffer swapMaster $hold_master
+      $buffer setDoNotTouch 1
+      incr die_outputs
+    }
+  }
+}
+puts "place: $die_outputs die outputs wired to a port pin through $die_hold_buffer"
 
 # ----------------------------------------------------------------------------
 # Global placement

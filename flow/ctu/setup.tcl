@@ -67,8 +67,8 @@ set bump_edge_margin    20.0
 set routing_layers      M2-M7
 set density_margin      0.10
 set port_buffer         BUFx4_ASAP7_75t_R
-set die_input_buffer    HB4xp67_ASAP7_75t_R
-set die_input_hold_partitions {ctu_port}
+set die_hold_buffer     HB4xp67_ASAP7_75t_R
+set die_hold_partitions {ctu_port}
 
 # ----------------------------------------------------------------------------
 # Routing
