@@ -18,7 +18,8 @@ first full pass of every level brought findings F-1 to F-12, and the plan
 that F-1 to F-6 changed was reviewed once more, from the specification and
 the plan alone (E-1 to E-12). Release 1.1 gates the queue macros' clocks
 by their accesses, and the plan that this changed was reviewed from the
-specification and the plan alone (G-1 to G-8). The findings are listed in the table below
+specification and the plan alone (G-1 to G-8). Release 1.2 recovers area,
+and its budgets and floorplan were reviewed in the same way (H-1 to H-11). The findings are listed in the table below
 with their fixes and the test or run that covers each one. Test names are the testbench runs (``+test=NAME``) of
 the Incheon-CTU testbench, and model names the protocol models under
 ``model/``.
@@ -362,6 +363,61 @@ the Incheon-CTU testbench, and model names the protocol models under
      - The power figures of the plan did not say how the macros are counted or whether the saving could show in them.
      - Plan section 7 and the README now say that each macro counts 3.0 mW from the specification plus the internal power of its clock pins from its typical-only Liberty view, that the static-drop run draws the sum, and that the saving is in the Liberty part and so an estimate.
      - sign-off ``power`` and ``ir`` of ``ctu_port`` and ``ctu``; ``make check-macro-clocks``
+   * - H-1
+     - High
+     - The port's PHY input budget of 440 ps left 85 ps for the top's hold buffer at the die pin, its rising edge. Its falling edge takes 112.9 ps at SS into the port's own hold buffer, so 350 + 1.05 x 112.9 = 469 ps.
+     - None to the port. A trial with PHY budgets of 470 and 400 ps and fabric budgets of 500 and 510 ps synthesized both partitions anew and took 1,850 more hold buffers, the scheduler to 54.2%, out of its band, and its setup to -8.7 ps. The budgets stay, the shortfall is stated in the plan, and the die budgets are measured with the real cells at the top.
+     - Sign-off ``slack`` of ``ctu``; ``make flat-timing`` (PHY and fabric buses)
+   * - H-2
+     - High
+     - Die outputs left without a top buffer were driven by the scheduler's ``INVx1`` to ``INVx3``: 88 to 133 ps into the die pin's load at SS, against 30 ps in the budget, and a transition of 174 to 276 ps.
+     - Every die output keeps its top buffer, since sign-off's ``port_buffers`` item also failed on all 1,036 of them, and the slew of 19 fabric outputs failed too.
+     - Sign-off ``electrical`` (``port_buffers``, ``slew``) and ``slack`` of ``ctu``
+   * - H-3
+     - Medium
+     - The fabric input budget of 480 ps left 30 ps for the top's buffer and wire, and ``BUFx4`` takes about 44 ps at SS into that wire, so 494 ps.
+     - None, as for H-1: the shortfall is stated in the plan, and the die budget is measured with the real cells at the top.
+     - Sign-off ``slack`` of ``ctu``; ``make flat-timing``
+   * - H-4
+     - Medium
+     - The fabric inputs' minimum budget counts the top's ``BUFx4`` (17.9 ps at FF), but repair could resize it to ``BUFx12f`` (12.1 ps), which puts the budget 5.5 ps after the real arrival.
+     - None. Holding the buffers at ``BUFx4`` took the top's setup on ``fab_out_ready`` to -52.6 ps at global route in a trial, so repair keeps sizing them, and the flat check compares the budget with the arrival through the buffer that repair chose.
+     - ``make check-budgets``
+   * - H-5
+     - Medium
+     - The driver's insertion in the budgets is the partition's own mean at FF (104.9 and 110.6 ps), while the top plan gives the partitions' mean latency at the top as 115.0 and 113.4 ps, which would put the port-driven budgets 10 ps later than the arrival.
+     - None to the term. The top's latencies in the top plan run from the top's clock pin and hold the top's tree and balance buffers, which the clock terms of the budgets bound, and the budgets subtract the same partition insertion that the view's arc holds. The flat check, which compares each budget with the real arrival, is the proof.
+     - ``make check-budgets`` on the release layouts
+   * - H-6
+     - Medium
+     - The abstracts cut each M5 supply strap every 5.4 um from the partition origin, and some end pieces meet no M6 strap of their rail: a 0.54 um piece at the top of each port, and pieces at both ends of the scheduler that only partly overlap one. Their share of the current has no via.
+     - None in this release. The pieces and the partition origins in y are those of releases 1.0 and 1.1, which the shrink does not move, and the top's drop stays within its share. Listed as an open point.
+     - Sign-off ``ir`` of ``ctu`` (drop per rail); open point in section 2
+   * - H-7
+     - Medium
+     - The scheduler's sizing of 45.6% does not follow from the table beside it (2,430 / 5,428 um2 = 44.8%), and at 44.8% the scheduler would route to 52.0%.
+     - The table now says that 45.6% came from the growth of the build before, and the routed 52.6% lies within the band of 52% +/- 1, so the outline stays.
+     - ``make check-targets`` (utilization)
+   * - H-8
+     - Low
+     - The strip is 4.85:1. Channels of 8.98 um, within the 10 um limit, would make it 5.00:1 without a change to any partition.
+     - None. Wider channels add 1,880 um2 of die for the shape alone, and the die area is a goal of the specification. The target check holds the strip to 5:1 within 5%.
+     - ``make check-targets`` (strip aspect ratio)
+   * - H-9
+     - Low
+     - Figures in the text disagreed with the tables: channel widths of 6.04 to 6.22 um against up to 6.37 um between the outlines, the scheduler's 63.72 um core in the text against 64.26 um in the table, older areas in plan section 5, and a drop sum listed under VDD that is the VSS sum.
+     - The text was corrected from the release layouts.
+     - ``make check-targets`` (channel width)
+   * - H-10
+     - Low
+     - The hub-driven budgets assume a buffer after the hub register, which the plan does not require. A bare ``DFFHQNx1`` gives -18 ps, not -9 ps.
+     - None. Every hub output reaches a partition through a cell of the top's repair or logic after the register, and the flat check holds each hub-driven pin.
+     - ``make check-budgets``
+   * - H-11
+     - Low
+     - The placed cells exceed the specification's estimate of about 112,000 by 12.6%.
+     - The deviation stands in the README and the plan, section 4.1, with the planned size that the layouts are held to.
+     - ``make check-targets`` (placed cells)
 
 2. Open points
 ==============
@@ -415,3 +471,15 @@ The cases below are known and not closed by the design.
   would take writes at whatever address the chains hold, and no testbench
   run shifts the chains. The testbench is held for this release, so the
   point stays open.
+- The supply abstracts of the partitions cut each M5 strap every 5.4 um
+  from the partition origin, and a few end pieces meet no M6 strap of
+  their rail at the top (H-6): a 0.54 um piece at the top end of each
+  port's straps, and the pieces at both ends of the scheduler's. The top's
+  drop analysis draws their share of the partition current without a via
+  of its own. The drop stays within its share in sign-off, and the pieces
+  are those of releases 1.0 and 1.1.
+- The partitions' minimum budgets are derived and checked at FF. At SS and
+  TT the fabric inputs arrive earlier than the scheduler's budget assumes,
+  and their hold rests there on the scheduler's longer internal delays at
+  those corners and on the top's repair at TT, which flat timing and the
+  top's sign-off check.

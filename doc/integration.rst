@@ -172,27 +172,21 @@ The minimum delays are zero. The ``dom_en`` budget covers the crossing of
 the fabric to its clock gates. In the ``shift`` mode the functional pins
 keep their functional budgets.
 
-The cells that stand at the die pins are given in the table below, as the
-routed top of the development build of commit 4806261 holds them.
+The cells that stand at the die pins are given in the table below.
 
 =================================================  ===============================================
 Pins                                               Cell at the pin
 =================================================  ===============================================
-``phyN_rx_data``, ``phyN_rx_lock`` (inputs)        hold buffer ``HB4xp67_ASAP7_75t_R``
-``fab_in_data``, ``fab_in_valid``,                 plain buffer, ``BUFx2`` to ``BUFx12f`` as
-``fab_out_ready`` (inputs)                         repair sized it
-``phyN_tx_data``, ``fab_in_ready``,                the partition's own output cell, ``INVx1`` to
-``fab_out_valid``, ``fab_out_data``, ``dom_en``    ``INVx3`` (one ``fab_in_ready`` bit ``BUFx2``)
-(outputs)
+``phyN_rx_data``, ``phyN_rx_lock``,                hold buffer ``HB4xp67_ASAP7_75t_R``
+``phyN_tx_data``
+``fab_*``, ``dom_en``, APB, ``irq``, scan          ``BUFx4_ASAP7_75t_R`` or the size that repair
+                                                   gave it
 =================================================  ===============================================
 
 A PHY input therefore loads one hold buffer beside the pin, which delays it
-by up to about 85 ps at SS. The port's own budgets count that delay, so the
-PHY keeps its 350 ps and a minimum delay of zero. The scan inputs of chains
-0 to 3 also reach a hold buffer. The 1,036 die
-outputs have no buffer at the top and are driven by the partitions' own
-inverters over the short wire to the pin, so the PHY and fabric loads
-given above must not be exceeded.
+by up to 113 ps at SS (falling edge), and a PHY output is driven by one
+into the 4 fF of the PHY. The block is timed with these cells, so the PHY keeps its 350 ps and a minimum
+delay of zero. The scan inputs of chains 0 to 3 also reach a hold buffer.
 
 6. Power
 ========

@@ -59,35 +59,43 @@ register and its output buffer, so ``holds`` has an output delay of
 1.2 Die pins
 ------------
 
-The PHY and fabric ports of the partitions are wired straight to die pins.
-The top-level budgets at the die pins are 350 ps for the PHY, 450 ps for the
-fabric lanes and 550 ps for ``dom_en``. The partition adds the wire between
-die pin and partition pin, and on an input the top's buffer at the die pin,
-which gives the budgets below.
+The PHY and fabric ports of the partitions are wired to die pins through
+one buffer of the top at the die pin. The top-level budgets at the die pins
+are 350 ps for the PHY, 450 ps for the fabric lanes and 550 ps for
+``dom_en``. The partition adds that buffer and the wire between die pin
+and partition pin, which gives the budgets below.
 
 =====================  =================  ==================  ==================
 Ports                  Die budget         Partition, input    Partition, output
 =====================  =================  ==================  ==================
 ``phy_*`` (port)       350                440                 380
-``fab_*`` (scheduler)  450                580                 480
+``fab_*`` (scheduler)  450                480                 480
 ``dom_en``             550 (output)       --                  580
 =====================  =================  ==================  ==================
 
-The 30 ps of an output are sized on the longest of these wires. The fabric
-pins spread over the middle third of the north edge, about 170 um, while
-the scheduler is under 105 um wide, so an outer lane runs up to 45 um
-sideways. On M5 (19.3 ohm/um, 0.17 fF/um) such a wire has 0.87 kohm and
-7.7 fF. The outside driver (``BUFx4_ASAP7_75t_R``) slows by about 1.8 ps/fF
-at the slow corner, or 14 ps for that load, and the wire adds an Elmore
-delay of about 5 ps, so the worst case is 20 ps with the 5% derate. The PHY
+The 30 ps of release 1.0 were sized on the longest fabric wire. The fabric
+pins spread over the middle third of the north edge, while the scheduler
+is narrower, so an outer lane runs up to 45 um sideways, which on M5
+(19.3 ohm/um, 0.17 fF/um) adds an Elmore delay of about 5 ps, and the PHY
 wires cross only the 6 um channel under a port and take under 5 ps. The
-top puts no buffer on a die output, because the partition drives every
-such pin through an inverter of its own (section 1.4).
+top's ``BUFx4_ASAP7_75t_R`` at the pin takes more than the rest: about
+44 ps at SS into the short wire of an input and up to 55 ps into the
+10 fF of a die output. A PHY input passes the hold buffer
+``HB4xp67_ASAP7_75t_R`` at the die pin in place of the ``BUFx4``, whose
+rising edge takes 85 ps at SS and its falling edge 113 ps, and so does a
+PHY output. The partition budgets therefore fall short of the die budget
+plus the top's cells by up to 29 ps (PHY inputs), 14 ps (fabric inputs),
+25 ps (fabric outputs) and about 80 ps (PHY outputs). The
+partitions' registers are clocked 4.5 to 15.8 ps after the top's
+reference at SS, which takes part of it, and the top's sign-off and flat
+timing measure the die budgets with the real cells. Section 1.4 gives the
+reason for the hold buffers.
 
-A die input passes the top's hold buffer ``HB4xp67_ASAP7_75t_R`` at the die
-pin. At SS it takes up to 85 ps into the short PHY wire and up to 130 ps
-into the 7.7 fF of a fabric wire, which the partitions' input budgets of
-440 ps and 580 ps hold. Section 1.4 gives the reason for the hold buffer.
+Every die pin keeps its buffer at the top. Sign-off wants a buffer or pad
+between each die pin and the logic behind it, and it counts the
+partitions' output inverters as logic: a top without buffers on the 1,036
+die outputs that a partition inverter drives failed its ``port_buffers``
+item on all of them.
 
 1.3 Test mode
 -------------
@@ -134,15 +142,29 @@ after it at FF, which the 35 ps cover. The hold uncertainty is taken off
 as well. An output's requirement is the receiver's budget plus the same
 clock terms, less the uncertainty.
 
-Die inputs arrive up to 31 ps ahead of the partition's registers, so with
-a plain buffer at the die pin their budget would be -26 ps. In a build
-with that budget, the scheduler needed 1,650 more hold buffers and filled
-its fixed outline to 54.8%, out of its band. The top's buffer at each die
-input is therefore the hold buffer ``HB4xp67_ASAP7_75t_R``, and the
-partition's own input buffer on such a pin is one too, so that the delay
-is spent once for every register behind the pin. The budget is then
--11 ps. Both hold buffers are dont_touch, since the flow's repair does not
-use the kit's ``xp`` cells.
+Die inputs arrive up to 31 ps ahead of the partition's registers at FF,
+so with the top's plain buffer at the die pin their budget is -26 ps. In a
+build with that budget and plain input buffers in the partitions, the
+scheduler needed 1,650 more hold buffers and filled its fixed outline to
+54.8%, out of its band. The partition's own input buffer on a die input is
+therefore the hold buffer ``HB4xp67_ASAP7_75t_R``, so that the delay is
+spent once for every register behind the pin, and the top's buffer at a
+PHY pin is one too, which lifts the port's budget to -11 ps. The fabric
+inputs keep the top's ``BUFx4`` and the budget of -26 ps, because a second
+hold buffer took their setup at SS below 0. A PHY output's buffer at the
+die pin is a hold buffer too, since the port's outputs leave ahead of the
+top's reference by the same spread. The hold buffers are
+dont_touch, since the flow's repair does not use the kit's ``xp`` cells.
+Repair sizes the top's plain buffers on the fabric inputs for setup, so
+the budget rests there on the flat check below.
+
+The budgets are derived and checked at FF. At SS and TT the fabric inputs
+arrive earlier still against the scheduler's mean clock (by up to 17.7 ps
+and 2.8 ps beyond the budget in the build of release 1.2), which the
+scheduler's longer internal delays at those corners cover. Flat timing at
+every corner and the top's sign-off are the proof there, and the top
+repairs hold at TT as well as at SS and FF, since the partitions' timing
+views are more pessimistic than flat timing at the die inputs.
 
 ``make check-budgets`` holds every budget to flat timing across both
 levels at FF: it fails where a partition input's budget is later than the

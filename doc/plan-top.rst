@@ -85,27 +85,26 @@ the pitch (0.048 um on M4 and M5, 0.064 um on M6 and M7).
 3.1 Buffers at the die pins
 ---------------------------
 
-Sign-off asks for a buffer between every die pin and the logic behind it.
-A die output that is wired straight to a partition pin which the partition
-drives from an inverter or a buffer already has one, so the top adds none.
-These are 1,036 pins: every ``phyN_tx_data``, ``fab_in_ready``,
-``fab_out_valid``, ``fab_out_data`` and ``dom_en``. The partitions drive
-them from ``INVx1`` to ``INVx3`` cells, and one ``fab_in_ready`` bit from
-a ``BUFx2``.
+Every switching die pin has a buffer of the top. Sign-off asks for a buffer
+between every die pin and the logic behind it, and it counts a partition's
+output inverter as logic: a build that left the 1,036 die outputs on the
+partitions' inverters without a top buffer failed its ``port_buffers``
+item on all of them.
 
-A die input wired to a port pin (``phyN_rx_data``, ``phyN_rx_lock``)
-enters through the hold buffer ``HB4xp67_ASAP7_75t_R``, and the port's own
-input buffer on that pin is a second one. Die inputs arrive up to 31 ps
-before a partition's registers at FF, because the partitions' mean clock
-arrival stands after the top's reference, so a plain buffer at the pin
-would leave the minimum budget negative and the partition's repair would
-pad every register behind the pin. The two hold buffers spend that delay
-once for each pin, and the port's minimum budgets count it ("Partition
-budgets and floorplans", section 1.4). Both are dont_touch, since repair
-does not use the kit's ``xp`` cells. The fabric inputs keep a plain
-``BUFx4_ASAP7_75t_R`` at the pin, which repair may resize, because their
-setup budget leaves no room for a hold buffer ahead of the scheduler's own
-``HB4xp67_ASAP7_75t_R``.
+Die inputs arrive up to 31 ps before a partition's registers at FF,
+because the partitions' mean clock arrival stands after the top's
+reference, and die outputs leave their partition ahead of the top's
+reference by the same spread. With plain buffers at the pins the hold
+repair padded every register behind a die input and both ends of every
+die output. Each PHY pin (``phyN_rx_data``, ``phyN_rx_lock`` and
+``phyN_tx_data``) therefore has the hold buffer ``HB4xp67_ASAP7_75t_R`` at
+the die pin, and the port's own input buffer on a PHY input is a second
+one, so that the delay is spent once for each pin. The port's minimum
+budgets count it ("Partition budgets and floorplans", section 1.4). The
+fabric pins keep a plain ``BUFx4_ASAP7_75t_R``, which repair sizes for
+setup, because their setup budget leaves no room for a hold buffer: with
+one on the fabric outputs, setup missed by 114.7 ps on ``fab_out_data``.
+The hold buffers are dont_touch.
 
 4. Routing over the ports
 =========================

@@ -308,9 +308,9 @@ are signed off as before. Release 1.0 stays buildable from its commit. The
 sizing of the rebuild gave 133,577 placed cells.
 
 Release 1.2 recovers area. The partitions lost hold buffers and tie cells
-and shrank to their target utilization, the top leaves die outputs on the
-partitions' own inverters unbuffered, and the strip and its bump feed
-points follow the smaller outlines. The outlines of the RTL freeze stay
+and shrank to their target utilization, die inputs pass hold buffers in
+place of chains of hold buffers behind them, and the strip and its bump
+feed points follow the smaller outlines. The outlines of the RTL freeze stay
 ceilings. The table below gives the outlines and the utilization after
 routing in the development build of commit 4806261. The clean sign-off run
 of release 1.2 will replace these figures.

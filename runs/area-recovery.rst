@@ -228,3 +228,259 @@ Hold chains are classed by the pins of the routed netlist, not by timing
 paths, so a chain's start is the cell that drives it, and no slack is
 given for it. No layout was built or changed for this section, and no
 sign-off was run.
+
+2. Changes
+==========
+
+Each change was judged on a build of the partitions to their routed and
+repaired layout (``make ctu_port-eco ctu_sched-eco``, 8 threads a level),
+and the last three also on the top and on flat timing. The table at the
+end of this section gives the counts after each build.
+
+2.1 Hold passes at a margin of 0
+--------------------------------
+
+The clock tree and route stages of both partitions ran a second hold repair
+at a margin of 0 after the one at 10 ps. Its only purpose was the ``holds``
+window ends of the port, which a margin of 10 ps cannot reach without
+breaking setup. In release 1.1 that call found only those four ends below
+0 in the port and none in the scheduler, could mend none of them, and
+padded ends that met hold already: 229 buffers in the port's route stage
+and 111 in the scheduler's, for 769 ends. The window step
+(``flow/common/port_windows.tcl``) sizes the four ``holds`` ends after the
+margin pass in both stages, so both calls were removed. The ECO round's
+call at a margin of 0 stays, since it mends real misses on extracted wires
+(13 buffers in the scheduler in release 1.1).
+
+2.2 Tie cells
+-------------
+
+Placement's repair gave each of the 256 write mask pins of the port's four
+macros a tie cell of its own. The kit's tie cells carry no capacitance,
+fanout or transition limit, and a write mask pin loads 5 fF. The place
+stage now ties the constant pins of each macro in groups of 16 adjacent
+pins, 2.2 um of the pin edge, to one tie cell beside the group, on a net
+held with dont_touch so that repair keeps it whole
+(``flow/common/macro_ties.tcl``). The port's tie cells fell from 267 to 27,
+of which 16 serve the macros.
+
+With these two changes alone the port had 24,556 routed cells (hold
+buffers 1,913 to 1,741) and the scheduler 18,356 (3,408 to 3,057).
+
+2.3 Minimum budgets
+-------------------
+
+The partition inputs' minimum input delays of 0 were replaced by the
+derived budgets of the implementation plan, section "Minimum budgets"
+(``scripts/partition_budgets.py``). The first derivation took a die pin's
+budget from the top's ``BUFx4`` input buffer and the measured clock
+difference between the top's reference and a partition's registers, 26.0
+to 30.9 ps at FF on the top of release 1.1 (bound 35 ps), less the hold
+uncertainty, which gave -26 ps on the PHY and fabric inputs. That is what
+those inputs really see: on the routed top of release 1.1 a fabric input
+arrived 13.9 ps before the scheduler's mean clock, against the budget of
+0 that the scheduler had assumed, and the top padded 587 die-pin nets
+against the views' hold arcs. Built with -26 ps, the scheduler needed
+4,709 hold buffers and filled its outline of the RTL freeze to 54.8%, out
+of its band of 52% +/- 1, and the port 1,988.
+
+The hold delay was therefore put where it serves every register behind
+a pin once. Each partition enters a die input through ``HB4xp67`` (33.8 ps
+at FF, against 12.8 ps for ``BUFx2``), and the top feeds each PHY input
+through one too, which lifts the port's budget to -11 ps. With the top's
+hold buffer also on the fabric inputs, flat setup at SS missed by 11.1 ps
+on them (``fab_out_ready[0]``, top hold buffer 106.9 ps), since the
+scheduler's own hold buffer already spends part of the fabric budget. The
+fabric inputs keep the top's ``BUFx4`` and the -26 ps budget, and the
+scheduler's 30 ps repair margin on ``fab_out_ready`` and the fabric
+fields, which the budget now carries, was removed. The port's PHY input
+budget grew to 440 ps for the top's hold buffer.
+
+A review of the changed plan (design review, H-1 to H-3) found the
+partitions' maximum budgets on die pins short of the top's cells at SS,
+by up to 29 ps on the PHY inputs. A build with them raised (PHY 470 and
+400 ps, fabric 500 and 510 ps, ``dom_en`` 610 ps) synthesized both
+partitions anew and came out with 2,034 hold buffers in the port and
+3,391 in the scheduler, which filled its outline to 54.2% and missed setup
+by 8.7 ps on ``port_tx_beat_data``. Most of the new hold chains ran
+between the partitions' own registers, where the budgets do not reach,
+so the trial shows how far a new synthesis moves the repair. The budgets
+of release 1.1 stay, and the shortfall is stated in the plan.
+
+A first check of the derived budgets against flat timing failed by 2.1 ps
+on ``port_credit_avail``, because a view's clock-to-output arc carries no
+derate. The early derate is now taken on the whole arc. Partition to
+partition budgets came out between -6 and +15 ps, so they save little;
+the hold chains at partition inputs are mostly at the die inputs.
+
+2.4 Die pin buffers
+-------------------
+
+Each partition view listed the cell behind every pin, and a top was built
+that left without its buffer every die output that a partition inverter
+drives (1,036 pins: ``phyN_tx_data``, ``fab_out_*``, ``fab_in_ready``,
+``dom_en``), which took the top's port buffers from 2,153 to 1,136. The
+sign-off command's ``electrical`` group failed on it (``--only
+slack,electrical,sdc,clocks``, development build of commit 4806261)::
+
+  fail port_buffers: 1036 ports meet logic with no buffer or pad between: dom_en[0], dom_en[1], dom_en[2], dom_en[3], fab_in_ready[0] and 1031 more
+  fail slew/func/SS: 19 pins over; worst u_sched/fab_out_data[30] 0.3458 ns (at most 0.32)
+
+The command counts a partition's output inverter as logic, and an
+``INVx1`` of the scheduler could not drive the die pin's 10 fF. Every die
+output has its buffer again, and the view's list of cells went with it.
+The die inputs keep theirs too (section 2.3), so no die pin buffer was
+removed. The same run found the top's hold at TT missed by 16.2 ps on 269
+fabric input paths (``fab_in_data[447]`` worst), with SS and FF met,
+because the top's tree and the partitions' trees scale apart between the
+corners and the top repaired hold at SS and FF only. The top's clock tree
+stage now repairs hold at TT as well.
+
+With the output buffers back, the top's hold repair at global route
+padded 1,038 ends, almost all of them on the paths from the ports to the
+PHY outputs, which leave the port ahead of the top's reference by the
+same spread as a die input arrives. A PHY output's buffer at the die pin
+is now the hold buffer ``HB4xp67`` as well, which took the top's hold
+buffers from 1,109 to 123. On the fabric outputs it missed setup by
+114.7 ps at ``fab_out_data``, so they keep ``BUFx4``.
+
+A top that also held the plain buffers on the fabric inputs at ``BUFx4``,
+so that repair could not speed what the scheduler's budget counts, missed
+setup by 52.6 ps at global route on ``fab_out_ready[1]``, and its repair
+added 1,134 buffers and then 1,308 hold buffers without closing it. Repair
+sizes those buffers again, and the budget check measures the arrival
+through the buffer that it chose.
+
+2.5 Top repeaters
+-----------------
+
+The top's setup repair and slew repair cells stay at 2,891 (2,851 in
+release 1.1), 20% of the top. As in release 1.1 the two beat buses between
+the scheduler and the ports hold half of them, 1,445 repeaters on 1,024
+nets whose routed wires average 104 um, most of it on M6. Such a net
+crosses up to two ports' width in the 20% of the cycle that the partition
+budgets leave the top-level wire, so the repeaters follow from the
+floorplan and the budget split, and none was removed. Setup repair also
+put a ``BUFx2`` behind the top's hold buffer on 34 PHY inputs of each
+port, 136 in all, which the hold buffers of section 2.3 cost.
+
+2.6 Counts after each change
+----------------------------
+
+The table below gives the routed cells (hold buffers in parentheses) and
+routed utilization of each build. The builds are those of the development
+build folder, one after the other, at commits before 4806261 with the
+changes of this section in the working tree.
+
+============================================  =================  =================  =================
+Build                                         Port               Scheduler          Top
+============================================  =================  =================  =================
+Release 1.1 (baseline)                        24,899 (1,913)     18,701 (3,408)     15,280 (918)
+Hold passes and tie cells                     24,556 (1,741)     18,356 (3,057)     --
+Budgets, die pins -26 ps                      24,793 (1,988)     20,043 (4,709)     --
+                                              53.6%              54.8%
+Hold buffers at die inputs, fixed outlines    24,229 (1,655)     17,267 (1,902)     --
+                                              53.1%              50.5%
+Outlines at target, top hold buffers on all   23,711 (1,220)     17,716 (2,330)     14,466 (172)
+die inputs                                    53.7%              52.5%
+Fabric inputs on BUFx4, derated view arcs     23,728 (1,263)     17,666 (2,298)     13,581 (137)
+                                              53.7%              52.6%
+Maximum budgets raised (not kept)             24,723 (2,034)     18,887 (3,391)     --
+                                              54.6%              54.2%
+Die outputs buffered again, hold at TT        23,728 (1,263)     17,666 (2,298)     15,492 (1,109)
+Hold buffers on the PHY outputs               23,728 (1,263)     17,666 (2,298)     14,603 (123)
+============================================  =================  =================  =================
+
+3. Outlines
+===========
+
+Each partition's core is now sized from its synthesized cells at the
+sizing utilization that the measured growth takes to its target
+(implementation plan, section 2.1), 50.7% in the port and 45.6% in the
+scheduler. The outlines of the RTL freeze stay limits and are ceilings.
+The top's floorplan, pins, bumps and the supply pieces of the partition
+abstracts follow by the scripts' queries.
+
+============================  ========================  ========================
+Outline                       Release 1.1               Release 1.2
+============================  ========================  ========================
+Port die                      105.786 x 98.280 um       103.950 x 98.280 um
+Port die area                 10,396.6 um2              10,216.2 um2
+Scheduler die                 85.914 x 64.800 um        83.538 x 64.800 um
+Scheduler die area            5,567.2 um2               5,413.3 um2
+Strip                         545.616 x 110.700 um      536.544 x 110.700 um
+Strip aspect ratio            4.93:1                    4.85:1
+Top die area                  60,399.7 um2              59,395.4 um2
+============================  ========================  ========================
+
+
+4. Results
+==========
+
+The layouts of commit 25eb4b9 were counted as in section 1
+(``runs/area-1.2-ctu_port.txt``, ``runs/area-1.2-ctu_sched.txt`` and
+``runs/area-1.2-ctu.txt``). The clean sign-off build of that commit gave
+the same ``final.def`` of every level to the byte. The table below gives
+the routed classes beside those of release 1.1.
+
+========================================  =================  =================  =================
+Class, routed (1.2, with 1.1)             Port               Scheduler          Top
+========================================  =================  =================  =================
+Logic and logic rebuilt by repair         14,367 (14,547)    8,816 (8,819)      7,835 (7,793)
+Flops and clock gates                     6,090 (6,090)      4,610 (4,610)      1,369 (1,369)
+Clock buffers and inverters               244 (229)          89 (71)            132 (123)
+Hold buffers                              1,263 (1,913)      2,298 (3,408)      123 (918)
+Setup repair buffers and inverters        1,382 (1,499)      681 (625)          2,409 (2,396)
+Slew, capacitance and wire repair         3 (2)              6 (2)              482 (455)
+Port buffers                              286 (286)          1,118 (1,118)      2,180 (2,153)
+Spare, tie and scan pipeline cells        89 (329)           48 (48)            68 (68)
+Placed cells                              23,724 (24,895)    17,666 (18,701)    14,598 (15,275)
+Standard cells with taps, um2             4,246.3 (4,338.4)  2,822.6 (2,915.5)  1,932.6 (2,018.3)
+Die, um2                                  10,216.2           5,413.3            59,395.4
+                                          (10,396.6)         (5,567.2)          (60,399.7)
+Utilization                               53.7% (53.7%)      52.6% (52.8%)      82.1% (82.4%)
+========================================  =================  =================  =================
+
+With the 16 macros and the five partition instances the levels hold
+127,181 cells by the project's count, against 133,577 in release 1.1 and
+the 128,000 of this release. The hold chains by the kind of their start
+are given in the next table, as chains and buffers.
+
+=====================  ==================  ==================  ==================
+Start (1.2, with 1.1)  Port                Scheduler           Top
+=====================  ==================  ==================  ==================
+Input port             267/538 (299/881)   961/1,743           0/0 (630/636)
+                                           (1,094/2,335)
+Flop output            163/182 (179/194)   65/65 (97/98)       48/54 (52/54)
+Logic output           375/543 (568/838)   444/490 (655/975)   21/45 (15/30)
+Partition output       --                  --                  10/24 (183/198)
+All                    805/1,263           1,470/2,298         79/123 (880/918)
+                       (1,046/1,913)       (1,846/3,408)
+=====================  ==================  ==================  ==================
+
+The hold buffers fell by 650 in each port, 1,110 in the scheduler and 795
+at the top. The scheduler's input chains are now mostly on its fabric
+inputs, whose budget of -26 ps the hold buffer inside the scheduler
+serves once for each pin. The top has no chain left at its die pins.
+
+5. Sign-off
+===========
+
+The clean sign-off run of commit 25eb4b9 and the release runs are
+recorded in "Clean sign-off run of release 1.2". Flat timing across both
+levels and ``make check-budgets`` on the development build of the same
+commit read setup +11.8 ps at SS, hold +8.2 ps at FF and every partition
+input's budget at or before its flat arrival at FF, the least margin
+2.9 ps on ``u_sched/port_rx_beat_data``.
+
+6. Not checked
+==============
+
+The budgets are derived and checked at FF only. At SS and TT the
+scheduler's fabric inputs arrive up to 17.7 ps and 2.8 ps earlier than
+their budget against the scheduler's mean clock, which flat timing and the
+top's sign-off at those corners cover. The trials of section 2 were judged
+on the layout tool's figures, flat timing and, where named, sign-off runs
+with ``--only``; only the final commit ran a whole sign-off. The thread
+count was 8 for every partition and 4 for the top in all builds, so each
+build repeats. Wire lengths and hold chains are counted as in section 1.

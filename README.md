@@ -107,13 +107,14 @@ runs the sign-off command's lock, design, bench, coverage and mutant checks,
 the port and scheduler flows through placement with their stage checks,
 the equivalence proof of both placed netlists, the early sign-off of every
 level, the floorplan check, the scan-shift and four-state reset
-simulations, the bad cases of the target and macro clock checks, and
-prints `N passed, N failed`.
+simulations, the bad cases of the target, macro clock and budget checks,
+and prints `N passed, N failed`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the ECO
 included, then runs the sign-off command on `ctu_port`, `ctu_sched`, `ctu`,
 `ctu_port_eco` and `ctu_eco`, and the project's own checks: flat timing
-across both levels before and after the ECO, the floorplan check, scan
+across both levels before and after the ECO, the check of the partitions'
+minimum budgets against it, the floorplan check, scan
 shift through every chain, the four-state reset simulation, the target
 checks, the macro clock check, the MBIST row check before and after the
 ECO, the equivalence of the ECO netlist and the hand-off views. It runs outside CI. `make views`
