@@ -221,7 +221,7 @@ strip is
 which gives ``h`` = 96.5 um, ``M`` = 86.5 um and a hub region 30.5 um
 high. The port core takes 97.2 um (360 rows), the nearest height that is a
 whole number of M4 strap pitches (9 x 10.8 um), so that the grid is the
-same at both core edges. The scheduler core then takes 63.72 um (236 rows),
+same at both core edges. The scheduler core then took 63.72 um (236 rows),
 which leaves the hub region 97.2 + 1.08 - 64.8 - 3 = 30.48 um. The strip
 came out at 4.93:1, because the taller port is narrower than the solution,
 and at the outlines of release 1.2 it is 4.85:1.

@@ -42,7 +42,8 @@ Die height                         110.700               port top + 6, on 0.54
 Hub region                         83.808 x 30.696       under the scheduler, 3.0 below it
 =================================  ====================  ================================
 
-The channels come out between 6.04 and 6.22 um, and 3.0 um between the
+The channels between partitions come out between 6.21 and 6.31 um, those
+at the die edges between 6.05 and 6.37 um, and 3.0 um between the
 scheduler and the hub. The aspect ratio is 4.85:1. The height follows the
 port core of 97.2 um (nine M4 strap pitches), which was kept when both
 partitions narrowed to their target utilization in release 1.2, so the
@@ -322,21 +323,21 @@ SS, hold at SS and FF.
 ===============================  ===============
 Figure                           Value
 ===============================  ===============
-Cells at the top                 13,576
-Hub cells (in its region)        9,710
-Top-level buffers                3,866
-Cells over all levels            126,138
-Hub region utilization           50.8%
-Global route congestion          one gcell, 23 of 22 tracks
+Cells at the top                 14,598
+Hub cells (in its region)        9,727
+Top-level buffers                4,871
+Cells over all levels            127,160
+Hub region utilization           50.9%
+Global route congestion          three gcells, one track over
 Detailed route violations        0
-Setup WNS, SS                    +15.7 ps
-Hold WNS, SS / FF                +29.9 / +11.7 ps
+Setup WNS, SS                    +16.2 ps
+Hold WNS, SS / FF                +25.2 / +11.3 ps
 ===============================  ===============
 
 The cell count over all levels is the top's count plus four times the
 port's (23,724) and the scheduler's (17,666) routed counts, which include
 their clock trees and hold buffers. With the 16 macros and the five
-partition instances it is the 126,159 that the project's count gives, 12.6%
+partition instances it is the 127,181 that the project's count gives, 13.6%
 over the specification's estimate of about 112,000 and under the 128,000
 that release 1.2 is held to.
 

@@ -103,25 +103,25 @@ The count of about 112,000 placed cells is an estimate, not a target of
 the specification. Each level grows after synthesis by its clock tree,
 hold and setup repair and port buffers. The planned size of each level is
 its synthesized count times the growth measured on the routed layouts of
-the development build of commit 4806261 (``make cell-classes``), as the
-table below gives it. The clean sign-off run of release 1.2 will replace
-these figures.
+release 1.2 (commit 25eb4b9, ``make cell-classes``), as the table below
+gives it.
 
 =============  ===========  ======  =======  ======  ===========
 Level          Synthesized  Growth  Planned  Copies  All copies
 =============  ===========  ======  =======  ======  ===========
 ``ctu_port``   20,596       1.152   23,728   4       94,912
 ``ctu_sched``  13,505       1.308   17,666   1       17,666
-``ctu``        9,201        1.476   13,581   1       13,581
-Total                                                126,159
+``ctu``        9,201        1.587   14,603   1       14,603
+Total                                                127,181
 =============  ===========  ======  =======  ======  ===========
 
 The counts leave out taps and fill, and count the 16 macros and the five
-partition instances, as the project's target check does (126,138 without
+partition instances, as the project's target check does (127,160 without
 them). The total is below the 128,000 that release 1.2 is held to, against
 133,577 in release 1.1 (24,899, 18,701 and 15,280). The port and the
-scheduler lost hold buffers and tie cells, and the top its buffers on
-1,036 die outputs (run record "Area recovery"). The growth is buffers and
+scheduler lost hold buffers and tie cells, and the top its hold buffers
+behind the die pins, which now have hold buffers at the PHY pins (run
+record "Area recovery"). The growth is buffers and
 repair cells, since logic changes by less than 1% at every level. The
 plan of release 1.0 gave 24,759, 18,702 and 16,293, 134,031 in all. The
 macro clock gates of release 1.1 took the port 136 cells above its line:
@@ -150,10 +150,11 @@ the hub.
 
 The partition outlines follow from the 5:1 strip and the utilization
 targets, 54% in the ports and 52% in the scheduler, measured on the routed
-layout. The routed areas (cells with taps, plus macros) are about
-5,480 um2 for a port and 2,820 um2 for the scheduler, so the cores are
-about 10,150 um2 and 5,420 um2, and the hub region takes about 2,600 um2
-under the scheduler. With a port core height ``h`` the strip is
+layout. The routed areas (cells with taps, plus macros) were about
+5,480 um2 for a port and 2,820 um2 for the scheduler when the strip was
+first sized, so the cores were about 10,150 um2 and 5,420 um2, and the hub
+region took about 2,600 um2 under the scheduler. In release 1.2 they are
+5,370 um2 and 2,823 um2, in cores of 9,999 um2 and 5,368 um2. With a port core height ``h`` the strip is
 ``4 Ap / h + Am / h + 36`` um wide and ``h + 12`` um high, where ``Ap`` is
 the port's area and ``Am`` the middle column's, and the 5:1 ratio gives
 ``h`` of about 96 um. The port core is 97.2 um high (360 rows, nine M4

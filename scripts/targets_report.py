@@ -29,7 +29,7 @@ SLVT_MAX_PCT = 25.0
 # derived from the synthesized counts and their measured growth, is what
 # the layouts are held to, within 5% either way.
 CELLS_ESTIMATE = 112000
-CELLS_PLANNED = 126159
+CELLS_PLANNED = 127181
 CELLS_BAND = 0.05
 # Release 1.2 recovers the buffers of release 1.1, against 133,577.
 CELLS_MAX = 128000
