@@ -30,8 +30,7 @@ top.
 Every signal pin stands on one edge of the strip, as the table below
 gives. Positions are in um from the block's origin at its lower left corner,
 at the pin's centre. The positions of this section are those of the routed
-top of release 1.2 in the development build of commit 4806261. The clean
-sign-off run of release 1.2 will replace them.
+top of release 1.2 (commit 25eb4b9).
 
 ========  =====  ====================================  ==========  ====================
 Edge      Pins   Signals                               Layers      Span (um)
@@ -121,7 +120,7 @@ The two clocks are asynchronous. Every crossing between them goes through
 the hub's synchronizers. Sign-off uses 30 ps of setup and 8 ps of hold
 uncertainty and 5% OCV. ``core_clk`` enters on the west edge and is
 buffered inside the block to all five partitions and the hub, with an
-insertion delay of about 0.6 ns at SS and 0.3 ns at FF (section 5).
+insertion delay of about 0.62 ns at SS and 0.35 ns at FF (section 5).
 
 4. Resets
 =========
@@ -172,21 +171,25 @@ The minimum delays are zero. The ``dom_en`` budget covers the crossing of
 the fabric to its clock gates. In the ``shift`` mode the functional pins
 keep their functional budgets.
 
-The cells that stand at the die pins are given in the table below.
+The cells that stand at the die pins of release 1.2 (commit 25eb4b9) are
+given in the table below.
 
 =================================================  ===============================================
 Pins                                               Cell at the pin
 =================================================  ===============================================
 ``phyN_rx_data``, ``phyN_rx_lock``,                hold buffer ``HB4xp67_ASAP7_75t_R``
 ``phyN_tx_data``
-``fab_*``, ``dom_en``, APB, ``irq``, scan          ``BUFx4_ASAP7_75t_R`` or the size that repair
-                                                   gave it
+``scan_in[15:0]``, ``scan_out[15:0]``              hold buffer ``HB4xp67_ASAP7_75t_R``, behind
+                                                   buffers that repair added on ``scan_in``
+``fab_*``, ``dom_en``, APB, ``irq``, the other     ``BUFx4_ASAP7_75t_R`` or the size that repair
+scan pins, resets, ``test_mode``, ``scan_en``      gave it
+``core_clk``, ``apb_pclk``                         first buffer of the clock's tree
 =================================================  ===============================================
 
-A PHY input therefore loads one hold buffer beside the pin, which delays it
-by up to 113 ps at SS (falling edge), and a PHY output is driven by one
-into the 4 fF of the PHY. The block is timed with these cells, so the PHY keeps its 350 ps and a minimum
-delay of zero. The scan inputs of chains 0 to 3 also reach a hold buffer.
+A PHY input therefore loads one hold buffer beside the pin, and a PHY
+output is driven by one into the 4 fF of the PHY. The block is timed with
+these cells, so the PHY keeps its 350 ps and a minimum delay of zero. The
+unused inputs ``apb_pprot[2:0]`` and ``apb_pwdata[15:11]`` reach no cell.
 
 6. Power
 ========
@@ -351,10 +354,10 @@ The block and its views have the limits below.
 - Release 1.1 (commit 78848b2) passed sign-off at every level before and
   after the ECO in one clean run, as release 1.0 (commit 94427ae) did. Its
   placed cell count over all levels is 133,556, against an early estimate
-  of about 112,000. Release 1.2 has not been signed off. Its development
-  build (commit 4806261) counts 126,159 placed cells with the macros and
-  partition instances. The implementation plan, section 4.1, gives the
-  planned size of each level.
+  of about 112,000. Release 1.2 is commit 25eb4b9, whose layouts count
+  127,181 placed cells with the macros and partition instances. Its
+  sign-off results are not yet given in these notes. The implementation
+  plan, section 4.1, gives the planned size of each level.
 - The SRAM macro has a typical-only view. Its timing carries a 10% derate,
   and the power and drop figures that rest on it are estimates.
 - The platform has one set of extraction rules, so the three SPEF files of a

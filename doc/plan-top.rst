@@ -28,8 +28,7 @@ the top's M5 tracks only if its east edge lies on the same grid, so
 for the outline of release 1.2). Before that shift the detailed router left
 over 2,000 violations under the mirrored ports. The table below gives the
 figures of release 1.2, read from the floorplan log, the routed DEF and the
-partitions' abstracts of the development build of commit 4806261. The clean
-sign-off run of release 1.2 will replace them.
+partitions' abstracts of the release 1.2 layouts (commit 25eb4b9).
 
 =================================  ====================  ================================
 Quantity                           Value (um)            Derivation
@@ -49,7 +48,7 @@ port core of 97.2 um (nine M4 strap pitches), which was kept when both
 partitions narrowed to their target utilization in release 1.2, so the
 strip is 3% short of 5:1. The target check allows 5% either way. The hub
 cells, flops counted at the size of their scan twins, fill 48.6% of the hub
-region at the floorplan and 50.8% once routed.
+region at the floorplan and 50.9% once routed.
 
 From west to east the strip holds ``u_port0`` and ``u_port1`` (R0), the
 middle column with ``u_sched`` at the north edge and the hub region beneath
@@ -105,7 +104,8 @@ budgets count it ("Partition budgets and floorplans", section 1.4). The
 fabric pins keep a plain ``BUFx4_ASAP7_75t_R``, which repair sizes for
 setup, because their setup budget leaves no room for a hold buffer: with
 one on the fabric outputs, setup missed by 114.7 ps on ``fab_out_data``.
-The hold buffers are dont_touch.
+The scan pins of chains 0 to 15, which are wired to port pins as well, get
+the same hold buffer. The hold buffers are dont_touch.
 
 4. Routing over the ports
 =========================
@@ -313,12 +313,14 @@ partitions and left the top's route with shorts at them.
 8. Results
 ==========
 
-The figures below are for the top of the development build of commit
-4806261, routed on views written from the partitions' routed databases with
-their extracted parasitics (``routed.rpt`` and ``route.log`` of the top).
-The top's own wires are extracted, and the queue macros inside the ports
-are typical only, so the figures are estimates until sign-off. Setup is at
-SS, hold at SS and FF.
+The figures below are for the top of release 1.2 (commit 25eb4b9), routed
+on views written from the partitions' routed databases with their extracted
+parasitics (``routed.rpt`` and ``route.log`` of the top). The top's own
+wires are extracted, and the queue macros inside the ports are typical
+only, so the figures are estimates until sign-off. Setup is at SS, hold at
+SS and FF. The clock tree stage repairs the top's hold at TT as well,
+because the scheduler's TT view is the more pessimistic one on the fabric
+inputs, and the later stages repair at SS and FF.
 
 ===============================  ===============
 Figure                           Value
@@ -342,28 +344,34 @@ over the specification's estimate of about 112,000 and under the 128,000
 that release 1.2 is held to.
 
 The clock latencies after extraction are given in the table below, as the
-top's arrival at each partition pin plus that partition's own mean latency.
-The partitions' own latencies match within 2.5 ps at SS and 1.6 ps at FF.
+top's arrival at each partition pin plus that partition's own mean latency
+(the ``routed:`` lines of ``route.log``). The hub's figure is the mean
+clock arrival at its registers, which flat timing reads the same at both
+corners. The partitions' own latencies match within 2.5 ps at SS and
+1.6 ps at FF.
 
 =============  ==================  ==================
 Sink           SS (ps)             FF (ps)
 =============  ==================  ==================
-Hub, mean      583.3               327.3
-``u_port0``    378.9 + 215.2       221.5 + 115.0
-``u_port1``    372.6 + 215.2       211.9 + 115.0
-``u_port2``    374.2 + 215.2       213.3 + 115.0
-``u_port3``    370.8 + 215.2       216.1 + 115.0
-``u_sched``    386.4 + 212.7       221.7 + 113.4
+Hub, mean      618.8               349.9
+``u_port0``    419.9 + 215.2       242.2 + 115.0
+``u_port1``    415.7 + 215.2       244.6 + 115.0
+``u_port2``    415.8 + 215.2       240.7 + 115.0
+``u_port3``    415.5 + 215.2       236.7 + 115.0
+``u_sched``    424.2 + 212.7       244.0 + 113.4
 =============  ==================  ==================
 
-Between the partitions the totals spread by 13.1 ps at SS and 9.6 ps at FF.
-With the hub's registers the spread is 15.8 ps at SS and 9.7 ps at FF. The
-balance step put one buffer before each of the five clock pins (``BUFx16f``
-before ``u_port0`` and ``u_port3``, ``BUFx3`` before ``u_port1`` and
-``u_port2``, ``BUFx6f`` before ``u_sched``) on estimated wires, and the
-extracted tree is about 125 ps faster than the estimate at SS (hub mean
-709.1 ps estimated, 583.3 ps extracted) and not evenly so. The flat timing
-below includes this skew.
+Between the partitions the totals spread by 6.2 ps at SS and 7.9 ps at FF.
+With the hub's mean the spread is 18.0 ps at SS and 9.6 ps at FF. The
+balance step put eight buffers before the five clock pins on estimated
+wires (``BUFx2`` and ``BUFx16f`` before ``u_port0``, ``BUFx4`` before
+``u_port1``, ``BUFx2`` and ``BUFx6f`` before ``u_port2``, ``BUFx2`` and
+``BUFx3`` before ``u_port3``, ``BUFx6f`` before ``u_sched``), which left a
+spread of 9.8 ps at SS. The extracted tree is faster than the estimate of
+the tree stage (``cts.rpt`` against ``routed.rpt``), and not evenly so: by
+145.3 ps at the hub (764.1 ps estimated, 618.8 ps extracted) and by 129.8
+to 137.0 ps at the partition pins. The flat timing below includes this
+skew.
 
 9. Flat timing
 ==============
@@ -372,30 +380,32 @@ Flat timing reads the routed netlists of both levels, links the top and
 reads each level's extracted parasitics, a partition's once for every copy
 (``make -f flow/top.mk flat-timing``, ``scripts/flat_timing.tcl``). Each
 session holds one corner and one mode. It fails on a missing file, a net
-with a load but no parasitics, or a negative slack. The results of the
-development build of commit 4806261 are given in the table below.
+with a load but no parasitics, or a negative slack. The results for the
+release 1.2 layouts (commit 25eb4b9, ``build/ctu/flat/*.log``) are given in
+the table below.
 
 ==========  ===========  ===========  ==========================
 Corner      Mode         Setup WNS    Hold WNS
 ==========  ===========  ===========  ==========================
-SS          func         +18.7 ps     +18.7 ps
-TT          func         +183.4 ps    +13.3 ps
-FF          func         +264.6 ps    +8.2 ps
-SS          shift        +4,488 ps    +18.7 ps
-TT          shift        +4,632 ps    +13.3 ps
-FF          shift        +4,712 ps    +8.2 ps
+SS          func         +11.8 ps     +18.7 ps
+TT          func         +176.8 ps    +13.3 ps
+FF          func         +262.0 ps    +8.2 ps
+SS          shift        +4,477 ps    +18.7 ps
+TT          shift        +4,643 ps    +13.3 ps
+FF          shift        +4,733 ps    +8.2 ps
 ==========  ===========  ===========  ==========================
 
-Every net with a load is annotated, and no TNS is negative. The endpoint of
-the worst setup path was not read from the report. The tightest bus between
-the levels is ``fab_out_ready`` (below). The release decision path (``holds`` register in a port to the scheduler's
-``u_release.decision_q``) has the slack below, worst over the four ports.
+Every net with a load is annotated, and no TNS is negative. The worst
+setup path at SS ends at the scheduler's ``u_release.outstanding[13]``,
+from the die input ``fab_out_ready[3]`` (below). The release decision path
+(``holds`` register in a port to the scheduler's ``u_release.decision_q``)
+has the slack below, worst over the four ports.
 
 ==========  ====================================================  ===========
 Check       Worst path                                            Slack
 ==========  ====================================================  ===========
-SS, setup   ``u_port3`` ``holds[1]`` to ``decision_q[2]``         +245.1 ps
-FF, hold    ``u_port2`` ``holds[0]`` to ``decision_q[0]``         +73.2 ps
+SS, setup   ``u_port3`` ``holds[1]`` to ``decision_q[2]``         +188.5 ps
+FF, hold    ``u_port2`` ``holds[0]`` to ``decision_q[0]``         +77.7 ps
 ==========  ====================================================  ===========
 
 The report in ``build/ctu/flat/`` also gives the worst setup and hold slack
@@ -406,23 +416,27 @@ of the scheduler for comparison.
 =============================  ===========  ===========
 Bus                            Setup (ps)   Hold (ps)
 =============================  ===========  ===========
-``pop_domain``                 +145.7       +134.0
-``pop_valid``                  +120.1       +163.0
-``credit_take_valid``          +216.2       +175.4
-``holds``                      +245.1       +147.7
-``rx_beat_data``               +306.3       +88.3
-``credit_avail``               +517.3       +97.4
-``fab_out_valid`` (die pins)   +92.5        +129.1
-``fab_out_ready`` (die pins)   +19.4        +31.3
+``pop_domain``                 +156.0       +126.2
+``pop_valid``                  +143.1       +161.4
+``credit_take_valid``          +144.3       +167.4
+``holds``                      +188.5       +147.9
+``rx_beat_data``               +313.5       +89.4
+``credit_avail``               +497.1       +97.1
+``fab_out_valid`` (die pins)   +102.0       +155.4
+``fab_out_ready`` (die pins)   +11.8        +28.3
 =============================  ===========  ===========
 
 The fabric ready inputs (``fab_out_ready``) feed the scheduler's
 ``u_rx_xbar`` lane registers, which are clocked late on the scheduler's
-tree, and also the setup path to ``u_release.outstanding``, a register
-early on it. Their hold is now held by the scheduler's own
-``HB4xp67_ASAP7_75t_R`` at each of these pins and by the derived minimum
-budget ("Partition budgets and floorplans", section 1.4). The scheduler no
-longer adds a repair margin of its own on these inputs, and the top adds no
-hold buffer to their nets. Their flat hold is +31.3 ps at SS and +15.6 ps
-at FF, and their setup of +19.4 ps at SS, to ``u_release.outstanding``, is
-the least of any bus between the levels.
+tree, and the setup paths to ``u_release.outstanding``, registers early on
+it. The worst of these starts at ``fab_out_ready[3]``, passes the top's die
+buffer, which repair sized to ``BUFx6f``, and the scheduler's own
+``HB4xp67_ASAP7_75t_R`` (105.8 ps at SS), and ends at
+``u_release.outstanding[13]``. Its capture clock arrives at 592.6 ps,
+69.0 ps before the 661.6 ps from which the input delay counts, and the path
+meets setup by 11.8 ps at SS, the least of any bus between the levels. The
+worst setup path at TT (+176.8 ps) also runs from a fabric ready input to
+``u_release.outstanding``. The hold of these pins rests on the scheduler's
+hold buffers and the derived minimum budget ("Partition budgets and
+floorplans", section 1.4), and the top adds no hold buffer to their nets.
+Their flat hold is +28.3 ps at SS and +13.9 ps at FF.

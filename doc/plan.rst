@@ -309,20 +309,20 @@ are signed off as before. Release 1.0 stays buildable from its commit. The
 sizing of the rebuild gave 133,577 placed cells.
 
 Release 1.2 recovers area. The partitions lost hold buffers and tie cells
-and shrank to their target utilization, die inputs pass hold buffers in
-place of chains of hold buffers behind them, and the strip and its bump
-feed points follow the smaller outlines. The outlines of the RTL freeze stay
-ceilings. The table below gives the outlines and the utilization after
-routing in the development build of commit 4806261. The clean sign-off run
-of release 1.2 will replace these figures.
+and shrank to their target utilization, the PHY pins pass a hold buffer at
+the die pin in place of chains of hold buffers behind it, and the strip and
+its bump feed points follow the smaller outlines. The outlines of the RTL
+freeze stay ceilings. The table below gives the outlines and the
+utilization after routing of the release 1.2 layouts (commit 25eb4b9).
 
 =====================  ==================  =========================================
 Region                 Size (um)           Note
 =====================  ==================  =========================================
-Die                    536.544 x 110.700   4.85:1, channels 6.0 to 6.2 um
+Die                    536.544 x 110.700   4.85:1, channels 6.05 to 6.37 um
 ``ctu_port``           103.950 x 98.280    four copies, 53.7% after routing
 ``ctu_sched``          83.538 x 64.800     52.6% after routing
-Hub region             83.808 x 30.696     under the scheduler, 3 um channel
+Hub region             83.808 x 30.696     under the scheduler, 3 um channel,
+                                           50.9% after routing
 =====================  ==================  =========================================
 
 The strip is 3% short of 5:1, because its height follows the port core
