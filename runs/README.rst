@@ -40,7 +40,12 @@ gate-icgx1 and gate-sized are the port's builds with the macro clock gates
 at the size that synthesis gave them and at the size that the tree stage
 chooses (record ``power-recovery.rst``), and the rows named signoff-1.1 and
 release-1.1-eco come from the clean ``make signoff`` of commit 78848b2
-(record ``signoff-release-1.1.rst``), before and after the ECO.
+(record ``signoff-release-1.1.rst``), before and after the ECO. The rows
+named area-* are the development builds of record ``area-recovery.rst``,
+one after the other at 8 threads a partition, with the changes in the
+working tree before the commit named, and the rows named signoff-1.2 and
+release-1.2-eco come from the clean ``make signoff`` of commit 25eb4b9
+(record ``signoff-release-1.2.rst``).
 
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 Run                 Commit   Level      Stage    WNS ps  TNS ps  Hold ps  Overflow  DRC   Cells  Area um2
@@ -151,6 +156,21 @@ signoff-1.1         78848b2  ctu        flat     25.9    0.0     9.2      --    
 release-1.1-eco     78848b2  ctu_port   signoff  37.9    0.0     9.1      0         0     24895  4286.5
 release-1.1-eco     78848b2  ctu        signoff  84.1    0.0     11.5     0         0     15275  1876.0
 release-1.1-eco     78848b2  ctu        flat     25.9    0.0     9.2      --        --    --     --
+area-ties           f996b72  ctu_port   final    --      --      --       --        --    24552  4254.5
+area-ties           f996b72  ctu_sched  final    --      --      --       --        --    18356  2842.7
+area-die-hold       f996b72  ctu_port   final    --      --      --       --        --    24225  4228.7
+area-die-hold       f996b72  ctu_sched  final    -9.1    --      1.8      --        --    17267  2763.6
+area-outline        6f3e0f8  ctu_port   final    7.1     0.0     8.1      --        --    23707  4192.4
+area-outline        6f3e0f8  ctu_sched  final    5.1     0.0     8.4      --        --    17716  2794.6
+area-outline        4806261  ctu        flat     -11.1   -70.3   10.6     --        --    --     --
+area-phy-hold       25eb4b9  ctu        routed   16.2    0.0     11.3     3         0     14598  1790.2
+area-phy-hold       25eb4b9  ctu        flat     11.8    0.0     8.2      --        --    --     --
+signoff-1.2         25eb4b9  ctu_port   signoff  33.6    0.0     9.5      0         0     23724  4194.3
+signoff-1.2         25eb4b9  ctu_sched  signoff  29.4    0.0     6.0      0         0     17666  2798.2
+signoff-1.2         25eb4b9  ctu        signoff  12.8    0.0     11.0     0         0     14598  1790.2
+signoff-1.2         25eb4b9  ctu        flat     11.8    0.0     8.2      --        --    --     --
+release-1.2-eco     0922d11  ctu_port   signoff  32.7    0.0     9.5      0         0     23724  4194.3
+release-1.2-eco     0922d11  ctu        flat     12.0    0.0     8.2      --        --    --     --
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 
 2. Records
@@ -185,6 +205,8 @@ Record                         Subject
 ``signoff-release.rst``        clean sign-off run of release 1.0
 ``power-recovery.rst``         queue macro clocks gated by access
 ``signoff-release-1.1.rst``    clean sign-off run of release 1.1
+``area-recovery.rst``          area recovery of release 1.2 at its causes
+``signoff-release-1.2.rst``    clean sign-off run of release 1.2
 =============================  ================================================
 
 The sign-off summaries of the clean run of release 1.1 (commit 78848b2) are kept in

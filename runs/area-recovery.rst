@@ -468,10 +468,12 @@ serves once for each pin. The top has no chain left at its die pins.
 
 The clean sign-off run of commit 25eb4b9 and the release runs are
 recorded in "Clean sign-off run of release 1.2". Flat timing across both
-levels and ``make check-budgets`` on the development build of the same
-commit read setup +11.8 ps at SS, hold +8.2 ps at FF and every partition
-input's budget at or before its flat arrival at FF, the least margin
-2.9 ps on ``u_sched/port_rx_beat_data``.
+levels in that run read setup +11.8 ps at SS and hold +8.2 ps at FF, and
+``make check-budgets`` found every partition input's budget at or before
+its flat arrival at FF, the least margin 4.5 ps on
+``u_sched/fab_out_ready``. The top's setup slack at sign-off fell from
++84.1 ps to +12.8 ps: its worst path now runs from ``fab_out_ready``
+through the scheduler's hold buffer to ``u_release.outstanding``.
 
 6. Not checked
 ==============
