@@ -222,26 +222,27 @@ The static drop limit is 3% of the supply for each rail, counted from the
 bumps to the cells. It is shared out inside the block as 0.5% in each
 partition and 2.5% at the top, because the drops of the levels add. The
 chip's own network up to the bumps lies outside this budget. The shares and
-the figures of the signed-off layouts of release 1.1 are given in the table
-below. The drop of the release 1.2 layouts has not been measured yet.
+the figures of the signed-off layouts of release 1.2 are given in the table
+below.
 
 =============  =======  ==========================================
 Level          Share    Measured
 =============  =======  ==========================================
-Partition      0.5%     0.39%, worst rail of the port and scheduler
-Top            2.5%     0.78% (VDD), 0.83% (VSS)
-Block, summed  3.0%     1.22%
+Partition      0.5%     0.31%, worst rail of the port and scheduler
+Top            2.5%     0.85% (VDD), 0.74% (VSS)
+Block, summed  3.0%     1.16% (VDD)
 =============  =======  ==========================================
 
-The block leaves 1.78% of its 3% unused on the worse rail.
+The block leaves 1.84% of its 3% unused on the worse rail.
 
-The workload run of release 1.1 draws 116.3 mW in all, or about 166 mA
-from each rail, which is 6.9 mA for each VDD bump and 6.4 mA for each VSS
-bump of the release 1.2 strip on average. These figures rest on 3 mW for each SRAM
-macro plus the clock-pin power of the macro's typical-only view, so they
-are estimates. Each macro clock is gated by its access, so the macros' share
-grows with the traffic: in the workload each macro is read and written in
-21% of the cycles.
+The workload run of release 1.2 draws 114.2 mW in all, or about 163 mA
+from each rail, which is 6.8 mA for each VDD bump and 6.3 mA for each VSS
+bump on average. These figures rest on 3 mW for each SRAM macro plus the
+clock-pin power of the macro's typical-only view, so they are estimates.
+Each macro clock is gated by its access, so the macros' share grows with
+the traffic: in the workload each macro is read and written in 21% of the
+cycles. At every cycle the macros drew about 68 mW more in release 1.0,
+whose drop was 0.97% at the top on the grid of releases 1.0 and 1.1.
 
 7. Test
 =======

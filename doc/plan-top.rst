@@ -156,26 +156,25 @@ pins, is fed every 5.4 um.
 The limit of 3% of the 0.7 V supply for each rail is shared out as 0.5% inside
 each partition and 2.5% (17.5 mV) at the top, because the drops of the levels
 add. The currents below come from the sign-off power run of the top in the
-clean run of release 1.1 (commit 78848b2, ``runs/signoff-ctu.txt``), with
-the workload's activity. The table below gives them by level.
+clean run of release 1.2 (build of commit 25eb4b9, ``runs/signoff-ctu.txt``),
+with the workload's activity. The table below gives them by level.
 
 ==========================  ==========  ============  ==========
 Consumer                    Power (mW)  Current (mA)  Share
 ==========================  ==========  ============  ==========
-One port                    26.2        37.5          22.6%
-Four ports                  104.9       149.9         90.2%
-Scheduler                   6.6         9.4           5.6%
-Top cells (hub, buffers)    4.8         6.8           4.1%
-Whole top                   116.3       166.1         100%
+One port                    25.8        36.9          22.6%
+Four ports                  103.3       147.6         90.5%
+Scheduler                   6.2         8.9           5.4%
+Top cells (hub, buffers)    4.6         6.6           4.1%
+Whole top                   114.2       163.1         100%
 ==========================  ==========  ============  ==========
 
-Each rail carries 166.1 mA. In the strip of release 1.2 a VDD bump feeds
-6.9 mA and a VSS bump 6.4 mA on average (24 and 26 bumps). Release 1.0 drew
+Each rail carries 163.1 mA. In the strip of release 1.2 a VDD bump feeds
+6.8 mA and a VSS bump 6.3 mA on average (24 and 26 bumps). Release 1.0 drew
 261.9 mA (183.7 mW), 10.1 mA a bump, before the macro clocks were gated.
 The ports draw most of their current in the macro band along the south
 edge, which the lowest bump row of each rail (12 VDD and 13 VSS bumps)
-covers. The power and the drop of the layouts of release 1.2 have not been
-measured, so the figures of this section are those of release 1.1.
+covers.
 
 The drops measured at this power are given in the table below against
 their shares. A static drop scales with the current, so the margin of each
@@ -184,14 +183,14 @@ share is also given as the power that would use it up.
 ================  ==========  ==========  ==========  =====================
 Level             VDD         VSS         Share       Power at the share
 ================  ==========  ==========  ==========  =====================
-Port              0.39%       0.39%       0.50%       34.0 mW a port
-Scheduler         0.23%       0.20%       0.50%       14.4 mW
-Top               0.78%       0.83%       2.50%       about 350 mW in all
-Port and top      1.22%       --          3.00%       --
+Port              0.31%       0.31%       0.50%       41.4 mW a port
+Scheduler         0.25%       0.22%       0.50%       12.2 mW
+Top               0.85%       0.74%       2.50%       about 335 mW in all
+Port and top      1.16%       1.05%       3.00%       --
 ================  ==========  ==========  ==========  =====================
 
-The port's share is the tight one. The top's grid has room for about three
-times the measured current.
+The port's share is the tight one. The top's grid has room for nearly
+three times the measured current.
 
 The top's drop analysis feeds each partition at its supply pin shapes. It
 puts a share of the partition's current, from the partition's own power
@@ -217,9 +216,10 @@ straps. In the present strip they fall 0.65 um (ports) and 1.94 um
 (scheduler) into each 5.4 um period of the M6 grid, whose VDD and VSS straps
 take 1.54 to 1.83 um and 2.18 to 2.47 um of it, and the grid drops a via at
 every crossing (176 for each rail in the scheduler). Sign-off then read
-1.11% on VDD and 0.97% on VSS at the layouts of commit d42eb53, and reads
-0.78% and 0.83% in release 1.1, worst at a clock buffer of the top's tree in
-the middle column (295.9, 37.0 um).
+1.11% on VDD and 0.97% on VSS at the layouts of commit d42eb53, 0.78% and
+0.83% in release 1.1, and 0.85% and 0.74% in release 1.2, worst on VDD at a
+repeater of the top in the channel between ``u_port0`` and ``u_port1``
+(111.3, 40.2 um).
 
 The piece model has two limits. The drop along the M5 strap between a cell
 and its via belongs to the partition and is counted in the partition's own
