@@ -355,9 +355,12 @@ The block and its views have the limits below.
 - Release 1.1 (commit 78848b2) passed sign-off at every level before and
   after the ECO in one clean run, as release 1.0 (commit 94427ae) did. Its
   placed cell count over all levels is 133,556, against an early estimate
-  of about 112,000. Release 1.2 is commit 25eb4b9, whose layouts count
-  127,181 placed cells with the macros and partition instances. Its
-  sign-off results are not yet given in these notes. The implementation
+  of about 112,000. Release 1.2 is built by commit 25eb4b9, whose layouts count
+  127,181 placed cells with the macros and partition instances, and its
+  release commit is 0922d11. Its clean run passed sign-off at every level
+  before and after the ECO, the two ECO configurations in whole runs
+  repeated on the same build (run record "Clean sign-off run of release
+  1.2"). The implementation
   plan, section 4.1, gives the planned size of each level.
 - The SRAM macro has a typical-only view. Its timing carries a 10% derate,
   and the power and drop figures that rest on it are estimates.

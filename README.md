@@ -27,8 +27,9 @@ build.
 |---|---|---|---|---|---|
 | 1.0 | 94427ae | review of the first full pass (F-1 to F-12, E-1 to E-12) and the MBIST scramble ECO | 183.7 mW | +21.0 ps, +9.0 ps | `runs/signoff-release.rst` |
 | 1.1 | 78848b2 | queue macro clocks gated by access, nothing else | 116.3 mW | +38.1 ps, +9.1 ps | `runs/signoff-release-1.1.rst`, `runs/power-recovery.rst` |
+| 1.2 | 0922d11 | area recovery: 127,181 cells (1.1: 133,577), derived two-sided partition budgets, outlines at target, die area 59,395.4 um2 | 114.2 mW | +33.6 ps, +9.5 ps | `runs/signoff-release-1.2.rst`, `runs/area-recovery.rst` |
 
-Either release rebuilds from its commit: check the commit out into a fresh
+Every release rebuilds from its commit: check the commit out into a fresh
 folder, link `build/` to an empty folder and run `make signoff`, then
 `signoff run signoff/NAME.toml --release --out build/signoff/release/NAME`
 for each configuration. The clean run writes its figures to
@@ -36,6 +37,38 @@ for each configuration. The clean run writes its figures to
 release 1.1 came from such a rebuild of the RTL and flow of release 1.0
 (commit 3bde54a), whose power runs gave the figures of the 1.0 run to the
 last digit (`runs/power-recovery.rst`).
+
+Release 1.2 recovers area at the causes that the run record "Cell growth
+after synthesis" found, with the function, the pin order and the ECO of
+1.1. The hold repair no longer pads ends that meet hold, the port's macro
+write mask pins share 16 tie cells, and every partition input and output
+has a minimum budget derived from the driver's fast view
+(`scripts/partition_budgets.py`), which `make check-budgets` holds to
+flat timing at FF. Die pins arrive up to 31 ps before a partition's
+registers at FF, so each die input enters its partition through a hold
+buffer, and the top's buffer at every PHY pin is one too. Each partition
+outline shrank to its target utilization (port 103.950 x 98.280 um,
+scheduler 83.538 x 64.800 um) and the strip followed (536.544 x 110.700
+um). The levels hold 127,181 placed cells against 133,577, under the
+128,000 of this release. Removing die pin buffers was tried and not
+kept, because sign-off's `port_buffers` item counts a partition's output
+inverter as logic. Power and static drop rest on the workload's access
+rate, a macro clock edge in 21% of the cycles. The always-clocked drop of
+release 1.0 (port 0.47%, top 0.97%) bounds the drop at any traffic on that
+grid, and only as an estimate on the narrower strip of 1.2, where no
+full-rate run was made. The top's setup slack fell from +84.1 ps to
++12.8 ps, on the path from `fab_out_ready` through the scheduler's hold
+buffer. In the clean run of the release's build (commit 25eb4b9, with the
+configuration fix of commit 0922d11 for `ctu_port_eco`) all five
+configurations gave SIGNOFF PASS, `ctu_port_eco` and `ctu_eco` in whole
+runs repeated on the same build after the fix, and `signoff run --release`
+passed on four of them, with the fifth, `ctu_eco`, not finished when this
+was written (`runs/signoff-release-1.2.rst`).
+The project's own checks passed: flat timing before and after the ECO,
+the budget check, the floorplan check, scan shift, the four-state reset
+simulation, the target check, the macro clock check, the MBIST row check
+before and after the patch, the equivalence of the ECO netlist and the
+hand-off views. `signoff/pending` is empty.
 
 Release 1.1 gates each queue macro's read and write clock by the enable
 that the macro samples at that edge, so a macro that is neither read nor
@@ -53,42 +86,45 @@ before and after the patch, the equivalence of the ECO netlist and the
 hand-off views. `signoff/pending` is empty.
 
 The open protocol points are listed in `doc/design_review.rst`, section 2,
-whose table also holds the review of the changed plan (G-1 to G-8), and
+whose table also holds the reviews of the changed plans (G-1 to G-8 for
+release 1.1, H-1 to H-11 for release 1.2), and
 `doc/integration.rst` gives the chip integrator the block's pins, clocks,
 budgets, supplies, test access and limits. The protocol models pass (`make
 model` on the models of commit ca921ab), and are unchanged since.
 
 ## Targets and results
 
-Figures are those of release 1.1, from the clean run of commit 78848b2
-(`runs/signoff-release-1.1.rst` and the report excerpts
+Figures are those of release 1.2, from the clean run of its build (commit
+25eb4b9, release commit 0922d11; `runs/signoff-release-1.2.rst` and the report excerpts
 `runs/signoff-*.txt`), unless the row names another run. The figures of
-release 1.0 are in `runs/signoff-release.rst`.
+releases 1.0 and 1.1 are in `runs/signoff-release.rst` and
+`runs/signoff-release-1.1.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | slack >= 0 | port +38.1 ps, scheduler +34.0 ps, top +84.1 ps; after the ECO port +37.9 ps, top +84.1 ps | sign-off `slack` |
-| Hold at SS, TT and FF | slack >= 0 | port +9.1 ps, scheduler +9.4 ps, top +11.5 ps (worst at FF); after the ECO port +9.1 ps, top +11.5 ps | sign-off `slack` |
-| Flat timing across both levels | slack >= 0 | setup +25.9 ps (SS), hold +9.2 ps (FF), release path +257.8 ps (SS); the same after the ECO | `make flat-timing`, `make eco-flat` |
+| Setup at SS, 1.0 GHz | slack >= 0 | port +33.6 ps, scheduler +29.4 ps, top +12.8 ps; after the ECO port +32.7 ps, top +12.8 ps | sign-off `slack` |
+| Hold at SS, TT and FF | slack >= 0 | port +9.5 ps, scheduler +6.0 ps, top +11.0 ps (worst at FF); after the ECO port +9.5 ps, top +11.0 ps | sign-off `slack` |
+| Flat timing across both levels | slack >= 0 | setup +11.8 ps (SS), hold +8.2 ps (FF), release path +188.5 ps (SS); after the ECO setup +12.0 ps and hold +8.2 ps | `make flat-timing`, `make eco-flat` |
+| Partition minimum budgets | at or before the earliest flat arrival at FF | 2,298 partition input pins timed, 12 constant, no budget later than its arrival; the least margin 4.5 ps (`u_sched/fab_out_ready`) | `make check-budgets` |
 | Modes | func with MBIST, scan shift | both timed at every corner | sign-off `slack`, `sdc` |
 | I/O budgets | PHY 350 ps, fabric 450 ps, `dom_en` 550 ps, APB 5 ns, scan 40% | met at the top | sign-off `sdc`, `slack` (top) |
-| Outline | at most 10,397, 5,568 and 60,400 um2 (RTL freeze) | 10,396.6, 5,567.2 and 60,399.7 um2; strip 545.6 x 110.7 um (4.93:1), channels 6.1 um | sign-off `goals`, `make check-targets` |
-| Utilization | ports 54%, scheduler 52%, each +/- 1 | 53.7% and 52.8% | `make check-targets` |
+| Outline | at most 10,397, 5,568 and 60,400 um2 (RTL freeze) | 10,216.2, 5,413.3 and 59,395.4 um2; strip 536.5 x 110.7 um (4.85:1), channels 6.05 to 6.37 um | sign-off `goals`, `make check-targets` |
+| Utilization | ports 54%, scheduler 52%, each +/- 1 | 53.7% and 52.6% | `make check-targets` |
 | Routing layers | partitions M1 to M5, top to M7, M8 and M9 power | met | sign-off `routing` |
-| SLVT share | at most 25% of cells | 7.2% over all levels (port 8.8%, scheduler 0.8%, top 4.5%) | `make check-targets` |
-| Static IR drop | 3% per rail, shared 0.5% per partition and 2.5% at the top | port 0.39% (VDD and VSS), scheduler 0.23% and 0.20%, top 0.78% and 0.83%; 1.22% summed with a partition's | sign-off `ir` |
+| SLVT share | at most 25% of cells | 5.5% over all levels (port 6.6%, scheduler 0.2%, top 4.6%) | `make check-targets` |
+| Static IR drop | 3% per rail, shared 0.5% per partition and 2.5% at the top | port 0.31% and 0.31% (VDD, VSS), scheduler 0.25% and 0.22%, top 0.85% and 0.74%; 1.16% summed with a partition's | sign-off `ir` |
 | Enable latency | at most 13 cycles | 8 cycles | testbench `latency` |
 | Credit latency | at most 10 cycles | 4 cycles (7 with the transmitter busy) | testbench `latency` |
 | Throughput per port and direction | 112 Gb/s | 112.0 Gb/s | testbench `workload` |
 | Link-up time | 31 cycles (interface specification, section 4.1) | 31 cycles | testbench `link_up` |
-| Placed cells, all levels | estimate of about 112,000; planned 133,556 (implementation plan, section 4.1) | 133,577 by the project's count (133,556 by the sign-off placement figures) | `make check-targets` |
+| Placed cells, all levels | estimate of about 112,000; at most 128,000 in release 1.2; planned 127,181 (implementation plan, section 4.1) | 127,181 by the project's count (port 23,728, scheduler 17,666, top 14,603); 1.1: 133,577 | `make check-targets`, `runs/area-recovery.rst` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.4%, port 99.8% and 99.4%, scheduler 100% and 100% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 17 of 20, port 27 and 17, scheduler 28 and 20 | sign-off `mutants` |
 | DRC and LVS | clean | every level clean, before and after the ECO | sign-off `drc`, `lvs` |
-| Power on the workload | at most 160 mW at the top (release 1.1) | port 26.2 mW, of which 17.2 mW are the four macros (4 x 3.0 mW from the specification and 4 x 1.3 mW from the macro's Liberty view); scheduler 6.6 mW; top 116.3 mW in all (1.0: 183.7 mW) | sign-off `power`, `make check-targets` |
+| Power on the workload | at most 160 mW at the top (release 1.1) | port 25.8 mW, scheduler 6.2 mW, top 114.2 mW in all (1.1: 116.3 mW) | sign-off `power`, `make check-targets` |
 | Macro clocks | no edge without an access | 1,202 edges against 1,202 accesses on each of the eight macro clock pins, before and after the ECO | `make check-macro-clocks` |
-| MBIST scramble ECO | physical checkerboard at every macro, outline and pins kept | metal-only: two spare XOR2 cells rewired, 7 nets rerouted, 0 cells added or moved; the row check passes on all 16 macros and fails at rows 63 and 64 without the patch; ECO netlist equivalent to the patched RTL | `make eco-mbist`, `eco-mbist-frozen`, `eco-equiv`, sign-off `frozen` |
-| Release bars | every configuration | SIGNOFF PASS with `--release` on all five | `signoff run --release` |
+| MBIST scramble ECO | physical checkerboard at every macro, outline and pins kept | metal-only: two spare cells rewired (`spare_0_22`, `spare_0_23`), 7 nets rerouted, 0 cells added or moved; the row check passes on all 16 macros and fails at rows 63 and 64 without the patch; ECO netlist equivalent to the patched RTL | `make eco-mbist`, `eco-mbist-frozen`, `eco-equiv`, sign-off `frozen` |
+| Release bars | every configuration | SIGNOFF PASS with `--release` on `ctu_port`, `ctu_sched`, `ctu` and `ctu_port_eco`; the release run of `ctu_eco` had not finished when this table was written | `signoff run --release` |
 
 The macros' power rests on the memory team's 3 mW a macro and on the
 Liberty view's clock-pin power for each edge, from a typical-only view, so
