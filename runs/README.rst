@@ -44,7 +44,8 @@ release-1.1-eco come from the clean ``make signoff`` of commit 78848b2
 named area-* are the development builds of record ``area-recovery.rst``,
 one after the other at 8 threads a partition, with the changes in the
 working tree before the commit named, and the rows named signoff-1.2 and
-release-1.2-eco come from the clean ``make signoff`` of commit 25eb4b9
+release-1.2-eco come from the clean ``make signoff`` of commit 25eb4b9,
+the ECO rows from the whole runs repeated on its build at commit 0922d11
 (record ``signoff-release-1.2.rst``).
 
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
@@ -170,6 +171,7 @@ signoff-1.2         25eb4b9  ctu_sched  signoff  29.4    0.0     6.0      0     
 signoff-1.2         25eb4b9  ctu        signoff  12.8    0.0     11.0     0         0     14598  1790.2
 signoff-1.2         25eb4b9  ctu        flat     11.8    0.0     8.2      --        --    --     --
 release-1.2-eco     0922d11  ctu_port   signoff  32.7    0.0     9.5      0         0     23724  4194.3
+release-1.2-eco     0922d11  ctu        signoff  12.8    0.0     11.0     0         0     14598  1790.2
 release-1.2-eco     0922d11  ctu        flat     12.0    0.0     8.2      --        --    --     --
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 
@@ -209,9 +211,10 @@ Record                         Subject
 ``signoff-release-1.2.rst``    clean sign-off run of release 1.2
 =============================  ================================================
 
-The sign-off summaries of the clean run of release 1.1 (commit 78848b2) are kept in
+The sign-off summaries of the clean run of release 1.2 (build of commit 25eb4b9) are kept in
 ``signoff-ctu_port.txt``, ``signoff-ctu_sched.txt``, ``signoff-ctu.txt``
 (the top), ``signoff-ctu_port_eco.txt`` and ``signoff-ctu_eco.txt``, and the layout
 pictures in ``ctu_port-layout.png``, ``ctu_sched-layout.png`` and
 ``ctu-layout.png`` (the top).
-Those of release 1.0 are the same files at commit 3bde54a.
+Those of release 1.1 are the same files at commit f996f76, and those of
+release 1.0 at commit 3bde54a.
