@@ -151,14 +151,14 @@ Configuration       Verdict       Passed
 ``ctu_sched``       SIGNOFF PASS  28
 ``ctu``             SIGNOFF PASS  30
 ``ctu_port_eco``    SIGNOFF PASS  30
-``ctu_eco``         not finished  --
+``ctu_eco``         SIGNOFF PASS  31
 ==================  ============  ======
 
 A release run adds the record check against ``signoff.csv``, which every
-configuration that finished passed within its 2% bounds. Nothing was open
+configuration passed within its 2% bounds. Nothing was open
 in any of them. The release run of ``ctu_eco`` started at 20:34 UTC, beside
 the repeated whole run of the same configuration, whose figures it
-compares with, and had not finished when this record was written.
+compares with, and passed at 21:50 UTC.
 
 5. Observations
 ===============

@@ -61,9 +61,8 @@ full-rate run was made. The top's setup slack fell from +84.1 ps to
 buffer. In the clean run of the release's build (commit 25eb4b9, with the
 configuration fix of commit 0922d11 for `ctu_port_eco`) all five
 configurations gave SIGNOFF PASS, `ctu_port_eco` and `ctu_eco` in whole
-runs repeated on the same build after the fix, and `signoff run --release`
-passed on four of them, with the fifth, `ctu_eco`, not finished when this
-was written (`runs/signoff-release-1.2.rst`).
+runs repeated on the same build after the fix, and so did `signoff run
+--release` on each of them (`runs/signoff-release-1.2.rst`).
 The project's own checks passed: flat timing before and after the ECO,
 the budget check, the floorplan check, scan shift, the four-state reset
 simulation, the target check, the macro clock check, the MBIST row check
@@ -124,7 +123,7 @@ releases 1.0 and 1.1 are in `runs/signoff-release.rst` and
 | Power on the workload | at most 160 mW at the top (release 1.1) | port 25.8 mW, scheduler 6.2 mW, top 114.2 mW in all (1.1: 116.3 mW) | sign-off `power`, `make check-targets` |
 | Macro clocks | no edge without an access | 1,202 edges against 1,202 accesses on each of the eight macro clock pins, before and after the ECO | `make check-macro-clocks` |
 | MBIST scramble ECO | physical checkerboard at every macro, outline and pins kept | metal-only: two spare cells rewired (`spare_0_22`, `spare_0_23`), 7 nets rerouted, 0 cells added or moved; the row check passes on all 16 macros and fails at rows 63 and 64 without the patch; ECO netlist equivalent to the patched RTL | `make eco-mbist`, `eco-mbist-frozen`, `eco-equiv`, sign-off `frozen` |
-| Release bars | every configuration | SIGNOFF PASS with `--release` on `ctu_port`, `ctu_sched`, `ctu` and `ctu_port_eco`; the release run of `ctu_eco` had not finished when this table was written | `signoff run --release` |
+| Release bars | every configuration | SIGNOFF PASS with `--release` on all five | `signoff run --release` |
 
 The macros' power rests on the memory team's 3 mW a macro and on the
 Liberty view's clock-pin power for each edge, from a typical-only view, so
