@@ -221,7 +221,8 @@ freeing returns no credit. In Down and Ack the
 port shows no credit to the scheduler, and a packet staged for transmit is
 dropped, so a packet granted before the reload never leaves without a credit
 of the new link. Section 5.2 gives how the rest of such a packet is taken
-from the fabric, and the one case in which it is sent after all.
+from the fabric, and the one case in which it is sent after all. Section 4.5
+gives the domains that such a discard stops.
 
 The credit state at link up is: a credit counter of ``SPD`` for every domain,
 every ``last_count`` zero and every freed-slot count zero.
@@ -315,7 +316,8 @@ counts up by one. If it does not match, the packet is dropped, the domain's
 domain is dropped until a preset of the domain. The credit of a packet
 dropped in this way is queued for return at once, as if its slot had been
 freed, so the partner loses no credit. A packet whose CRC fails is never
-written.
+written. A discard of queued packets at a flush stops domains in the same way
+(section 4.5), and the queue's error protection is given in section 4.6.
 
 Each port keeps, for each domain, a list of ``SPD`` slots in arrival order.
 ``holds[d]`` is high while the oldest slot of domain ``d`` is complete.
@@ -337,6 +339,100 @@ header also carries one waiting credit return, if there is one. A slot's
 credit waits from the cycle after its last entry is read. Until the port has
 received data in Up (section 4.1), it sends idle flits only, and its credit
 returns wait.
+
+4.5 Discards and sequence errors
+--------------------------------
+
+A domain's expected cycle counts up when a packet passes the receive check,
+before the packet reaches ``fab_out``. A discard of queued packets therefore
+moves the expected cycle past cycles that the fabric never receives. A
+discard of this kind happens at a flush, which is each of the following:
+entering Down by a write to ``RETRAIN``, training received in Up after data,
+and training accepted in Error after data (sections 4.1 and 4.2). A preset
+(section 7.3) also discards the queued packets of its domain.
+
+At a flush, every domain of which the port discards at least one slot is
+stopped as after a sequence error (section 4.3): the port sets the domain's
+``SEQ_ERR`` bit and ``IRQ_STATUS`` bit 8, and drops every later packet of
+that domain until a preset of the domain. The discarded slots of a domain
+are its queued slots that were not popped, complete or still being written,
+and a packet of the domain that passed the receive check but whose queue
+write is cut off by the flush. A flush that stops one or more domains counts
+one sequence error in ``COUNT[P][5]``. The stop is in place before the port
+can take another packet, since it takes none until it is in Up again.
+
+A domain of which the flush discards no slot is not stopped. A packet of
+such a domain that was lost on the link, or dropped from the partner's
+staging by the partner's own flush, took its cycle stamp at the partner, so
+the domain's next packet fails the sequence check when it arrives. No cycle
+of a domain is therefore skipped without a sequence error, also when the
+fabric goes on sending before software stops the domain. A link error alone
+discards no queued packet: the port keeps its complete slots in Error and
+releases them as usual, and the packets lost with the error leave a gap in
+the cycle numbers, which the sequence check reports.
+
+A preset discards the queued slots of its domain on purpose. It sets the
+expected cycle to the preset cycle, so no cycle is skipped that software did
+not choose, and it clears ``SEQ_ERR[d]`` instead of setting it.
+
+When a flush meets another event of the same port in one cycle:
+
+- A pop of a domain in the cycle of the flush is taken first. That slot is
+  read and delivered on ``fab_out``, is not a discarded slot, and its
+  freeing returns no credit (section 4.1).
+- A packet at the receive check in the cycle of the flush, or whose queue
+  write is in progress then, is not written and counts as a discarded slot
+  of its domain. A packet that fails the sequence check in that cycle stops
+  its domain once, and the port counts one sequence error in all.
+- A preset of domain ``d`` that takes effect in the cycle of the flush takes
+  effect in full: the discarded slots of ``d`` do not stop it, its expected
+  cycle and read counter take the preset cycle, and ``SEQ_ERR[d]`` is clear
+  afterwards. The other domains are stopped by the flush as above.
+
+4.6 Queue error protection
+--------------------------
+
+The port stores each of a packet's four entries as a 128-bit word:
+signal bits 111:0 of the entry's beat in bits 111:0, a tag
+``{cycle[5:0], k}`` in bits 119:112, where ``k`` is the entry's index and
+``cycle`` the packet's cycle number, and eight check bits of a (128,120)
+SEC-DED code in bits 127:120. Check bit ``j`` (``j`` = 0 to 6) stands at
+Hamming position ``2^j``, data bit ``i`` (tag above signals) at the ``i``-th
+position from 3 upwards that is not a power of two, and check bit 7 is the
+parity of the other 127 bits. Every entry is checked when it is read for
+``fab_out``. The outcome of an entry with flipped bits, counted over all 128
+bits of the stored word, is given in the table below.
+
+===================  =========================================================  ==============================
+Flipped bits         Beat on ``fab_out``                                        Counted
+===================  =========================================================  ==============================
+none                 as written, ``uncorrected`` = 0                            nothing
+one, at any of the   corrected: signals as written, ``uncorrected`` = 0         ``COUNT[P][3]``
+128 positions
+(signals, tag or
+check bits)
+two, at any two      signals as read, not corrected, ``uncorrected`` = 1        ``COUNT[P][4]``, ``UNCORR``
+positions
+three or more, an    taken for a single error: the bit at the position that     ``COUNT[P][3]``, or
+odd number           the syndrome names is inverted (none where it names a      ``COUNT[P][4]`` and ``UNCORR``
+                     check bit or is zero), ``uncorrected`` = 0 unless the      on a tag mismatch
+                     tag check fails
+four or more, an     with a syndrome other than zero as for two; with a zero    as for two, or nothing
+even number          syndrome as written, so the flipped bits pass unseen
+===================  =========================================================  ==============================
+
+After the correction the tag must equal ``{cycle[5:0], k}`` of the cycle
+that the port expects to read for the domain and of the entry's index.
+Otherwise the beat is sent with ``uncorrected`` = 1 and counts in
+``COUNT[P][4]`` with ``UNCORR``. An entry with an uncorrectable error and a
+wrong tag counts once. Each entry is counted on its own, also when two
+entries of a packet are checked in one cycle. The beat's cycle field carries
+the expected cycle in either case.
+
+The code therefore corrects every single flipped bit of a word and detects
+every two. Three or more flipped bits in one word can pass with wrong signal
+bits, counted only as a corrected error, or unseen; the tag check catches
+them only where they change the tag as corrected.
 
 5. Fabric interface
 ===================
@@ -434,14 +530,43 @@ is lost. Only the domain and port of beat 0 are read. Every other field of
 the four beats, the beat indices included, is ignored, because the
 scheduler counts four beats to a packet.
 
-The beat indices of a granted packet are not checked either. The port
-places each beat in its staging buffer by its index. The beat with index 0
-takes the cycle stamp and gives the header its domain, and the beat with
-index 3 completes the packet. A packet whose indices are not 0 to 3 in order
-is therefore sent with wrong contents, or split or merged with a neighbouring
-packet on that port, so the port can send more or fewer packets than it took
-credits for, and no error is reported. The port and domain fields of beats 1
-to 3 are ignored.
+The beat indices of a granted packet are checked. The scheduler counts the
+four beats of a granted packet in the order in which they move on
+``fab_in``, and beat ``k`` of that order (``k`` = 0 to 3) must carry index
+``k``. Whatever their indices, the packet's domain and its cycle stamp come
+from its first beat, its signal bits ``112k+111:112k`` from beat ``k``, and
+its fourth beat completes it, so a packet is never split or merged with
+another. The port and domain fields of beats 1 to 3 are ignored.
+
+A granted packet with any beat whose index is not its place in that order
+(an index skipped, repeated or out of order, an index 0 after the first
+beat, an index 3 before the fourth) is a fabric error, and is handled as
+follows.
+
+- Its four beats are taken from the lane as for any granted packet, with
+  ``fab_in_ready`` high as the rule above gives, and the lane then goes on
+  with its next packet.
+- Its port drops it after its fourth beat. It is not sent, and it is not
+  counted in ``COUNT[P][1]``.
+- Its cycle stamp is used up: the domain's transmit counter counted up when
+  the packet was stamped and is not set back. The partner therefore misses
+  that cycle, and the domain's next packet on the link fails the partner's
+  sequence check (section 4.3), which stops the domain there.
+- Its credit, taken at the grant, is given back to the port's credit counter
+  of the domain, and the scheduler can grant with it again from 8 cycles
+  after the packet's fourth beat moved on ``fab_in`` at the latest. A credit
+  taken before a reload of the port's credit state (section 4.1) is not
+  given back, because the reload has replaced it.
+- It counts one fabric error in ``COUNT[P][7]`` of its port ``P`` and sets
+  ``IRQ_STATUS`` bit 10 (``FAB_ERR``). These errors and those of dropped
+  packets with a domain at or above ``ND`` for the same port are counted one
+  a cycle, and none is lost.
+
+Each granted packet is checked on its own. Packets of other lanes, also
+those that wait for the same port in round robin or that met the wrong
+packet's lane on the port in one cycle, are granted and sent as usual, and
+the next packet of the lane and of the port is sent whole with its own
+contents and its own stamp.
 
 5.3 Receive direction and release
 ---------------------------------
@@ -515,7 +640,7 @@ those after ``core_rst_n``, since every register lives in the core domain.
 =======  ===============  ======  ===========  ==========================================================================================
 Offset   Name             Access  Reset        Fields
 =======  ===============  ======  ===========  ==========================================================================================
-0x000    ``ID``           RO      0xC7D002nn   ``[7:0]`` = ``ND``, ``[15:8]`` = version 2, ``[31:16]`` = 0xC7D0
+0x000    ``ID``           RO      0xC7D003nn   ``[7:0]`` = ``ND``, ``[15:8]`` = version 3, ``[31:16]`` = 0xC7D0
 0x004    ``DOM_ACTIVE``   RW      0            ``[ND-1:0]`` domain may be released
 0x008    ``LANE_MAP``     RW      0xE4         ``[2P+1:2P]`` = ``fab_out`` lane of port P
 0x00C    ``PRESET``       WO      --           ``[3:0]`` domain, ``[31:16]`` cycle: section 7.3
@@ -533,16 +658,18 @@ Offset   Name             Access  Reset        Fields
 
 The event counters of each port count, with ``K``: 0 packets received and
 written, 1 packets sent, 2 link errors, 3 corrected ECC errors, 4
-uncorrectable ECC errors and tag errors, 5 sequence errors, 6 link-down
-events, 7 fabric errors (section 5.2). They wrap at 2^32. ``EXPECT[d]`` and
+uncorrectable ECC errors and tag errors (section 4.6), 5 sequence errors and
+flushes that stop domains (sections 4.3 and 4.5), 6 link-down events, 7
+fabric errors: dropped packets and wrong beat indices (section 5.2). They wrap at 2^32. ``EXPECT[d]`` and
 ``CYCLE[d]`` exist for ``d < ND``, and other addresses in their ranges are
 unused. ``EXPECT[d]`` must be written only while ``DOM_ACTIVE[d]`` is clear,
 and ``LANE_MAP`` only while every domain is inactive and ``fab_out`` is
 idle.
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
-``IRQ_ENABLE``. ``IRQ_STATUS`` bit 8 is set by any new sequence error, bit 9
-by any uncorrectable or tag error and bit 10 by any fabric error.
+``IRQ_ENABLE``. ``IRQ_STATUS`` bit 8 is set by any new sequence error and
+by a flush that stops a domain, bit 9 by any uncorrectable or tag error and
+bit 10 by any fabric error.
 
 A write to ``LANE_MAP`` whose four fields are not a permutation of 0 to 3
 completes with ``apb_pslverr`` and has no effect. A write to ``PRESET`` for a
@@ -563,8 +690,11 @@ outcome is as follows:
   receive check in the same cycle: the packet is checked against the preset
   cycle and kept if it matches. A packet checked in an earlier cycle is
   discarded by the preset, even if its queue write is still in progress.
-- A credit taken at a grant and a credit return for the same port and domain
-  in the same cycle both count.
+- A credit taken at a grant, a credit return and a credit given back for a
+  packet with wrong beat indices (section 5.2), for the same port and domain
+  in the same cycle, all count.
+- A flush and a pop, a packet's receive check or queue write, or a preset of
+  the same port in one cycle: section 4.5.
 - ``RETRAIN`` and a link error of the same port in the same cycle: the port
   enters Down.
 - ``RETRAIN`` and training that would move the port to Ack, or the move from
@@ -658,11 +788,38 @@ left, the second preset sets the agreed start cycle and clears
 ``SEQ_ERR[d]``. The domains are then set active again.
 
 A fabric error (``FAB_ERR``, ``COUNT[P][7]``) is also a reason to restart.
-The dropped packet was probably meant for one of the domains sent on port
-``P``. It took no cycle stamp, so every later cycle of that domain is
-stamped with the number of the cycle before it, and the partner sees no
-sequence error. Software therefore restarts every domain sent on port ``P``
-in the same way.
+A packet dropped for its domain was probably meant for one of the domains
+sent on port ``P``. It took no cycle stamp, so every later cycle of that
+domain is stamped with the number of the cycle before it, and the partner
+sees no sequence error. Software therefore restarts every domain sent on
+port ``P`` in the same way. A packet dropped for its beat indices took its
+stamp, so the partner stops its domain with a sequence error (section 5.2).
+
+A flush stops the domains of which it discards queued slots (section 4.5).
+Their ``SEQ_ERR`` bits show software which domains to restart after a link
+error or a partner reset, in addition to those that the sequence check
+stops later.
+
+7.4 Scan test
+-------------
+
+While ``scan_en`` is high, the clock gates of the queue macros are open, so
+the read and write clocks of every macro run at each ``core_clk`` edge, and
+the block holds every macro's read enable and write enable low. No macro is
+read or written while the chains shift: its contents after a shift are
+those before it, and its read data output keeps the word that it last read.
+The write enable is held low for two reasons. Writes on every shift edge at
+the addresses that the chains happen to hold would add the write current of
+all 16 macros to the shift's register toggling, at the peak of the supply
+current and outside the access rate on which the power and drop figures
+rest. They would also overwrite the queue and the words of a memory test,
+which a shift then keeps. The read enable is held low for the first reason.
+
+With ``scan_en`` low the macros work as in functional operation, also in the
+capture cycles of a test with ``test_mode`` high. After a scan test the
+block is reset by ``core_rst_n`` before functional use, because its
+registers hold the test's values. The queue lists are then empty, whatever
+the macros hold.
 
 8. Resets
 =========
