@@ -329,7 +329,7 @@ The port stamps each packet that it accepts from the fabric with its
 transmit cycle counter for the packet's domain and then counts that counter
 up by one. The counters are set by a preset (section 7.3). A packet is sent
 as soon as the previous packet has left, and its header stands at the PHY
-pins at most five cycles after its beat 3 is accepted when the transmitter
+pins at most five cycles after its fourth beat is accepted when the transmitter
 is idle. A packet is accepted from the fabric only with a credit, which is
 taken at the grant.
 
@@ -347,19 +347,36 @@ A domain's expected cycle counts up when a packet passes the receive check,
 before the packet reaches ``fab_out``. A discard of queued packets therefore
 moves the expected cycle past cycles that the fabric never receives. A
 discard of this kind happens at a flush, which is each of the following:
-entering Down by a write to ``RETRAIN``, training received in Up after data,
-and training accepted in Error after data (sections 4.1 and 4.2). A preset
-(section 7.3) also discards the queued packets of its domain.
+entering Down by a write to ``RETRAIN``, training received in Up after data
+or an accepted pair with ``ack = 0`` in Up before data, and training
+accepted in Error (sections 4.1 and 4.2). Only a flush after data can find
+queued packets. A preset (section 7.3) also discards the queued packets of
+its domain.
+
+Each domain has a read counter, the cycle number of its next slot to be
+popped. It counts up at each pop, skips the slots that a flush discards and
+takes the cycle of a preset. A popped slot keeps the read counter's value of
+its pop as its own cycle (section 4.6).
 
 At a flush, every domain of which the port discards at least one slot is
 stopped as after a sequence error (section 4.3): the port sets the domain's
 ``SEQ_ERR`` bit and ``IRQ_STATUS`` bit 8, and drops every later packet of
 that domain until a preset of the domain. The discarded slots of a domain
 are its queued slots that were not popped, complete or still being written,
-and a packet of the domain that passed the receive check but whose queue
-write is cut off by the flush. A flush that stops one or more domains counts
-one sequence error in ``COUNT[P][5]``. The stop is in place before the port
-can take another packet, since it takes none until it is in Up again.
+and a packet of the domain that passed its CRC and the sequence check but
+whose queue write is cut off by the flush. A flush that stops one or more
+domains, stopped before or not, counts one sequence error in
+``COUNT[P][5]`` and sets ``IRQ_STATUS`` bit 8. The stop is in place before
+the port can take another packet, since it takes none until it is in Up
+again.
+
+A pop reaches the port two cycles after the release read the port's
+``holds`` (section 5.3). A pop that reaches the port after a flush has
+discarded the slot that it was decided for finds the domain's list empty. The port then
+delivers four beats with ``uncorrected`` = 1, each counted in
+``COUNT[P][4]``, with ``UNCORR``, so that the delivery wait ends and the fabric sees that
+the enable carried no signals from this port. Its domain is stopped by the
+flush.
 
 A domain of which the flush discards no slot is not stopped. A packet of
 such a domain that was lost on the link, or dropped from the partner's
@@ -384,10 +401,19 @@ When a flush meets another event of the same port in one cycle:
   write is in progress then, is not written and counts as a discarded slot
   of its domain. A packet that fails the sequence check in that cycle stops
   its domain once, and the port counts one sequence error in all.
-- A preset of domain ``d`` that takes effect in the cycle of the flush takes
-  effect in full: the discarded slots of ``d`` do not stop it, its expected
-  cycle and read counter take the preset cycle, and ``SEQ_ERR[d]`` is clear
-  afterwards. The other domains are stopped by the flush as above.
+- A preset of domain ``d`` that takes effect in the cycle of the flush: the
+  discarded slots of ``d`` do not stop it, its expected cycle and read
+  counter take the preset cycle, and ``SEQ_ERR[d]`` is clear afterwards. A
+  packet of ``d`` at the receive check in that cycle is not written. The
+  credit state is reloaded by the flush, so no credit of the slots that the
+  preset discards is returned. The other domains are stopped by the flush as
+  above.
+
+A slot that was popped before a flush and is still unread when the link is
+up again keeps its place until its last read, while the partner starts with
+``SPD`` credits. A lane held by ``fab_out_ready`` for that long can
+therefore make the partner's last packet find no free slot, a link error
+(section 4.2).
 
 4.6 Queue error protection
 --------------------------
@@ -396,12 +422,17 @@ The port stores each of a packet's four entries as a 128-bit word:
 signal bits 111:0 of the entry's beat in bits 111:0, a tag
 ``{cycle[5:0], k}`` in bits 119:112, where ``k`` is the entry's index and
 ``cycle`` the packet's cycle number, and eight check bits of a (128,120)
-SEC-DED code in bits 127:120. Check bit ``j`` (``j`` = 0 to 6) stands at
-Hamming position ``2^j``, data bit ``i`` (tag above signals) at the ``i``-th
-position from 3 upwards that is not a power of two, and check bit 7 is the
-parity of the other 127 bits. Every entry is checked when it is read for
-``fab_out``. The outcome of an entry with flipped bits, counted over all 128
-bits of the stored word, is given in the table below.
+SEC-DED code in bits 127:120. The 120 data bits (bits 119:0, the tag above
+the signals) take the Hamming positions from 3 to 127 that are not powers
+of two, in ascending order: bit 0 at position 3, bit 1 at 5, bit 2 at 6,
+bit 3 at 7, bit 4 at 9, and so on up to bit 119 at 127. Check bit ``j``
+(``j`` = 0 to 6, stored in bit ``120+j``) is the parity of the data bits
+whose position has bit ``j`` set, and check bit 7 (bit 127) is the parity
+of the other 127 bits. The syndrome is the 7-bit position of a single
+flipped bit, zero where none or only check bit 7 flipped. Every entry is
+checked when it is read for ``fab_out``. The outcome of an entry with
+flipped bits, counted over all 128 bits of the stored word, is given in the
+table below.
 
 ===================  =========================================================  ==============================
 Flipped bits         Beat on ``fab_out``                                        Counted
@@ -421,18 +452,22 @@ four or more, an     with a syndrome other than zero as for two; with a zero    
 even number          syndrome as written, so the flipped bits pass unseen
 ===================  =========================================================  ==============================
 
-After the correction the tag must equal ``{cycle[5:0], k}`` of the cycle
-that the port expects to read for the domain and of the entry's index.
-Otherwise the beat is sent with ``uncorrected`` = 1 and counts in
+After the correction the tag must equal ``{cycle[5:0], k}`` of the slot's
+own cycle (the read counter at its pop, section 4.5) and of the entry's
+index. Otherwise the beat is sent with ``uncorrected`` = 1 and counts in
 ``COUNT[P][4]`` with ``UNCORR``. An entry with an uncorrectable error and a
-wrong tag counts once. Each entry is counted on its own, also when two
-entries of a packet are checked in one cycle. The beat's cycle field carries
-the expected cycle in either case.
+wrong tag counts once, in ``COUNT[P][4]``. An entry with a corrected error
+and a wrong tag counts in both ``COUNT[P][3]`` and ``COUNT[P][4]``. Each
+entry is counted on its own, also
+when two entries of a packet are checked in one cycle. The beat's cycle
+field carries the slot's own cycle in every case.
 
-The code therefore corrects every single flipped bit of a word and detects
-every two. Three or more flipped bits in one word can pass with wrong signal
-bits, counted only as a corrected error, or unseen; the tag check catches
-them only where they change the tag as corrected.
+The code corrects every single flipped bit of a word and detects every two.
+Three or more flipped bits in one word can pass with wrong signal bits,
+counted only as a corrected error, or unseen. The tag catches a read of the
+wrong slot or entry of the same domain and the flipped bits that change the
+tag as corrected. It holds no domain, so a read of another domain's slot
+with an equal cycle number and index passes it.
 
 5. Fabric interface
 ===================
@@ -468,9 +503,9 @@ The fabric sends each cycle of a domain to a port as four beats, indices 0 to
 that lane. The destination port and the domain are taken from beat 0, and
 any lane may carry packets for any port. Each lane accepts up to two beats
 into its input buffer before its packet is granted, and the rest as the port
-takes them. A granted packet holds its port until its beat 3 has moved, so
+takes them. A granted packet holds its port until its fourth beat has moved, so
 the fabric should send the four beats on consecutive cycles. The transmit
-latency of section 4.4 counts from the packet's beat 3. The scheduler grants
+latency of section 4.4 counts from the packet's fourth beat. The scheduler grants
 a lane's packet to its port only when that port holds a credit for the
 domain and has a free staging buffer, and then takes the credit at once. A
 lane whose packet cannot be granted stalls (``fab_in_ready`` low). It holds
@@ -494,25 +529,25 @@ lane ``L`` is served, starts at lane ``L+1``. Full rate (one packet per four
 cycles per port) is reached when each port is fed by one lane at a time.
 
 A packet is granted in the cycle after its beat 0 moves when, in that
-cycle, its port is free (the port's previous packet took its beat 3 from
+cycle, its port is free (the port's previous packet took its fourth beat from
 ``fab_in`` before the cycle of this beat 0, and a staging buffer is free),
 the port has held a credit for the packet's domain since the cycle of
 beat 0, no other lane has a packet waiting for the port, and no beat 0 of a
 domain below ``ND`` moved on a lower lane in the same cycle as its own. A
 packet whose beat 0 moved together with such a beat 0 on a lower lane, or in
-the same cycle as its port's previous beat 3, is granted one cycle later.
+the same cycle as its port's previous fourth beat, is granted one cycle later.
 The lane then accepts the packet's four beats on consecutive cycles, with
 ``fab_in_ready`` high throughout, whatever the packet's domain.
 
 A granted packet is always taken whole. When its port enters Down or Ack
 before the packet has started on the link (section 4.1), the port drops it.
 Its remaining beats are still accepted as the fabric presents them, the port
-stays held until beat 3 has moved, and the lane then goes on with its next
+stays held until the fourth beat has moved, and the lane then goes on with its next
 packet. The packet keeps the cycle stamp that it took at the grant, so that
 cycle is missing at the partner until the domain is preset (section 7.3),
 and it is not counted in ``COUNT[P][1]``, which counts packets whose last
 flit has been sent. A packet that has started on the link is finished and
-counted. If beat 3 moves only after the port has received data in Up again,
+counted. If the fourth beat moves only after the port has received data in Up again,
 which takes at least the 16 cycles of the Ack hold, the packet is sent after
 all, with its old stamp and without a credit of the new link.
 
@@ -535,8 +570,8 @@ four beats of a granted packet in the order in which they move on
 ``fab_in``, and beat ``k`` of that order (``k`` = 0 to 3) must carry index
 ``k``. Whatever their indices, the packet's domain and its cycle stamp come
 from its first beat, its signal bits ``112k+111:112k`` from beat ``k``, and
-its fourth beat completes it, so a packet is never split or merged with
-another. The port and domain fields of beats 1 to 3 are ignored.
+its fourth beat completes it, so a port never sends more packets than it
+took credits for. The port and domain fields of beats 1 to 3 are ignored.
 
 A granted packet with any beat whose index is not its place in that order
 (an index skipped, repeated or out of order, an index 0 after the first
@@ -556,7 +591,10 @@ follows.
   of the domain, and the scheduler can grant with it again from 8 cycles
   after the packet's fourth beat moved on ``fab_in`` at the latest. A credit
   taken before a reload of the port's credit state (section 4.1) is not
-  given back, because the reload has replaced it.
+  given back, because the reload has replaced it. A give-back never takes
+  the counter above ``SPD``: one that would is not applied and is a link
+  error of the port (section 4.2), because only a credit return above the
+  slot count that passed its check can have caused it.
 - It counts one fabric error in ``COUNT[P][7]`` of its port ``P`` and sets
   ``IRQ_STATUS`` bit 10 (``FAB_ERR``). These errors and those of dropped
   packets with a domain at or above ``ND`` for the same port are counted one
@@ -567,6 +605,14 @@ those that wait for the same port in round robin or that met the wrong
 packet's lane on the port in one cycle, are granted and sent as usual, and
 the next packet of the lane and of the port is sent whole with its own
 contents and its own stamp.
+
+The check finds beats in the wrong order, not beats that the fabric loses
+or repeats, which the valid/ready rule of section 5.1 does not allow. A
+lane that loses or repeats one to three beats stays misframed until a core
+reset: each later packet framed on it has wrong indices and is dropped and
+counted as above. Where exactly four beats are lost across two packets and
+the remaining beats carry indices 0 to 3 in order, the framed packet passes
+with the signals of two packets and no report.
 
 5.3 Receive direction and release
 ---------------------------------
@@ -688,7 +734,8 @@ outcome is as follows:
   cycle is not counted.
 - ``PRESET`` of domain ``d`` and the last flit of a packet of ``d`` at the
   receive check in the same cycle: the packet is checked against the preset
-  cycle and kept if it matches. A packet checked in an earlier cycle is
+  cycle and kept if it matches, unless a flush meets them in that cycle
+  (section 4.5). A packet checked in an earlier cycle is
   discarded by the preset, even if its queue write is still in progress.
 - A credit taken at a grant, a credit return and a credit given back for a
   packet with wrong beat indices (section 5.2), for the same port and domain
@@ -795,31 +842,34 @@ sees no sequence error. Software therefore restarts every domain sent on
 port ``P`` in the same way. A packet dropped for its beat indices took its
 stamp, so the partner stops its domain with a sequence error (section 5.2).
 
-A flush stops the domains of which it discards queued slots (section 4.5).
-Their ``SEQ_ERR`` bits show software which domains to restart after a link
-error or a partner reset, in addition to those that the sequence check
-stops later.
+A fabric error of either kind calls for the restart of every domain sent on
+port ``P``, since ``COUNT[P][7]`` does not tell them apart.
+
+A flush stops the domains of which it discards queued slots (section 4.5),
+so that their lost cycles are reported even if software restarts late. A
+link-down event or a link error still calls for the restart of every domain
+carried on the port: a packet dropped from this port's staging by the
+flush is reported only by the partner's sequence check at the domain's next
+packet, and a domain whose fabric waits for that cycle sends none.
 
 7.4 Scan test
 -------------
 
-While ``scan_en`` is high, the clock gates of the queue macros are open, so
-the read and write clocks of every macro run at each ``core_clk`` edge, and
-the block holds every macro's read enable and write enable low. No macro is
-read or written while the chains shift: its contents after a shift are
-those before it, and its read data output keeps the word that it last read.
-The write enable is held low for two reasons. Writes on every shift edge at
-the addresses that the chains happen to hold would add the write current of
-all 16 macros to the shift's register toggling, at the peak of the supply
-current and outside the access rate on which the power and drop figures
-rest. They would also overwrite the queue and the words of a memory test,
-which a shift then keeps. The read enable is held low for the first reason.
+While ``scan_en`` is high, no queue macro is clocked: the clock gates of the
+macros are closed, whatever the enables that the chains happen to form, and
+no macro is read or written while the chains shift. A macro's contents after
+a shift are those before it, and its read data output keeps its last word.
+With its gates open, each of the 16 macros would be clocked at every shift
+edge, as in the always-clocked design of release 1.0, at the peak of the
+supply current and far above the access rate on which the power and drop
+figures rest.
 
 With ``scan_en`` low the macros work as in functional operation, also in the
-capture cycles of a test with ``test_mode`` high. After a scan test the
-block is reset by ``core_rst_n`` before functional use, because its
-registers hold the test's values. The queue lists are then empty, whatever
-the macros hold.
+capture cycles of a test with ``test_mode`` high, so a whole scan test keeps
+their contents only where the capture cycles write none. After a scan test
+the block is reset by ``core_rst_n`` and ``apb_presetn`` before functional
+use, because its registers hold the test's values. The queue lists are then
+empty, whatever the macros hold.
 
 8. Resets
 =========

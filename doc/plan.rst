@@ -46,9 +46,15 @@ the credit at the grant. Packets for one port and domain are granted in the
 order in which their beat 0 arrived on ``fab_in``, across lanes, and
 round robin serves the rest. A packet whose domain is at or above
 ``NUM_DOMAINS`` is dropped whole and counted as a fabric error of its port.
-The hub holds the register map of the interface specification, with eight
-event counters per port, ``IRQ_STATUS`` bit 10 for fabric errors and version
-2 in ``ID``.
+The crossbar also counts the four beats of each granted packet, passes each
+beat to the port with its place as its index and flags the fourth beat of a
+packet whose indices were out of place. The port drops a flagged packet,
+keeps the stamp used and gives its credit back, and the crossbar counts it
+as a fabric error. A flush stops every domain of which the queue discards a
+slot, through the sequence check's own stop. The macros' clock gates stay
+closed while ``scan_en`` is high. The hub holds the register map of the
+interface specification, with eight event counters per port, ``IRQ_STATUS``
+bit 10 for fabric errors and version 3 in ``ID``.
 
 SRAMs, clock gates and synchronizers stand behind the wrappers
 ``ctu_sram_128x64``, ``ctu_clock_gate``, ``ctu_sync`` and ``ctu_reset_sync``.
@@ -187,7 +193,10 @@ Scan is full and mux-D. Each partition has four chains, and the hub two on
 ``core_clk`` and one on ``apb_pclk``, so the top has 23. No chain mixes
 clocks or ends on a synchronizer's first stage. Flops are swapped for scan
 flops after the floorplan and stitched by location after global placement.
-Clock gates are ASAP7 ICG cells with their test enable on ``scan_en``.
+Clock gates are ASAP7 ICG cells with their test enable on ``scan_en``,
+except the queue macros' gates, whose test enable is tied low and whose
+enables are held low while ``scan_en`` is high, so that no macro is clocked
+in shift ("Incheon-CTU interface", section 7.4).
 
 Each queue macro's read and write clocks pass a gate of their own, enabled
 by the macro's read or write enable ("Receive queue and MBIST units",
