@@ -560,7 +560,7 @@ takes no credit and no port, and it counts as a fabric error in
 packet, and no other lane is held. Each dropped packet is counted once, when
 its beat 0 reaches the head of the idle lane, so it is counted even if its
 other beats never arrive. When several lanes drop packets for the same port
-at once, their errors are counted one a cycle, lowest lane first, and none
+at once, their errors are counted one a cycle, and none
 is lost. Only the domain and port of beat 0 are read. Every other field of
 the four beats, the beat indices included, is ignored, because the
 scheduler counts four beats to a packet.

@@ -127,8 +127,24 @@ arrives is read to the end and reported as usual.
 presented in the same cycle, with no ``slot_freed`` report. Pops already
 taken by the port are still read and delivered, because their ``dom_en``
 pulses have been sent. Their slots stay occupied until the last read but
-return no credit. The read counter of each domain skips the discarded
-cycles, so that the next packet from the partner passes the tag check.
+return no credit. A pop in the cycle of the flush is taken first, so its
+slot is read and delivered and is not discarded. The read counter of each
+domain skips the discarded cycles, so that the next packet from the partner
+passes the tag check.
+
+In the cycle of ``link_flush``, ``flush_stop[d]`` is high for every domain
+of which the flush discards at least one slot: a queued slot that the pop
+of that cycle does not take, or the packet presented in that cycle.
+``ctu_rx_packet`` then stops those domains (units document "Incheon-CTU
+receive front end", section 4). ``flush_stop`` is formed from the list
+counts, ``pkt_valid`` and the preset, and the late ``pop_valid`` input only
+masks a domain with a single queued slot.
+
+A preset that takes effect in the cycle of a flush wins for its domain. The
+domain is not stopped, and its read counter takes the preset cycle, as the
+receive side's expected cycle does, so that the tag check matches on the
+preset cycle. Its ``slot_freed`` report is withdrawn by the flush like any
+other, because the partner's credit state starts afresh.
 
 6. MBIST
 ========
@@ -160,19 +176,27 @@ gates replace a free-running clock whose macro clock pins drew the same
 internal power on every edge, whatever the enables did (run record "Power
 recovery").
 
-``ren_in`` and ``wen_in`` still drive the macro, and each gate is enabled
-by the same signal, taken from ``ctu_mbist_bank`` after the MBIST access
-mux. The gate latches it while the clock is low, so it must settle before
-the rising edge at the gate's clock pin, which stands one gate delay ahead
-of the macro pin. The write enable comes from the registers ``write_first``
-and ``write_second``. The read enable is ``second_half`` or a read start,
-which the late ``pop_valid`` input can decide in the pop's own cycle. Its
-latest path therefore ends at the read gate's enable, as a clock-gating
-check, and no longer at the macro's ``ren_in``. A registered enable that
-covers every read would serve as well, at some power, because the macro's
-own ``ren_in`` still decides the read. It is not needed, since the exact
-enable meets its setup with over 100 ps to spare at SS (run record "Power
-recovery").
+``ren_in`` and ``wen_in`` still drive the macro, and outside scan shift each
+gate is enabled by the same signal, taken from ``ctu_mbist_bank`` after the
+MBIST access mux. The gate latches it while the clock is low, so it must
+settle before the rising edge at the gate's clock pin, which stands one gate
+delay ahead of the macro pin. The write enable comes from the registers
+``write_first`` and ``write_second``. The read enable is ``second_half`` or
+a read start, which the late ``pop_valid`` input can decide in the pop's own
+cycle. Its latest path therefore ends at the read gate's enable, as a
+clock-gating check, and no longer at the macro's ``ren_in``. A registered
+enable that covers every read would serve as well, at some power, because
+the macro's own ``ren_in`` still decides the read. It is not needed, since
+the exact enable meets its setup with over 100 ps to spare at SS (run record
+"Power recovery").
+
+While ``scan_en`` is high the wrapper holds both gate enables low, and the
+gates' test enables are tied low, so no macro is clocked on a shift edge.
+Open gates would clock all 16 macros at every shift edge, at the peak of
+the shift's current, and writes at whatever addresses the chains hold would
+overwrite the queue. The macros therefore keep their contents and their
+``rdata_out`` through a shift. The gates need no test enable, because no
+scan register lies behind them.
 
 The cases that the gates must keep are listed in the table below.
 
@@ -181,8 +205,8 @@ Case                       Behaviour
 =========================  ==================================================================
 MBIST                      the engine's read and write strobes pass the access mux, so each
                            test access opens the gate of its own edge
-Scan shift                 ``scan_en`` opens both gates, so the macros see every edge and
-                           act only on their enables, as before
+Scan shift                 ``scan_en`` holds both gate enables low, so no macro is clocked
+                           on a shift edge and ``rdata_out`` keeps the word last read
 Scan capture               the gates follow the enables loaded by the chains
 Before reset acts          the latches have no reset, so the gates pass edges under unknown
                            enables, as the free clock did; no list or count depends on it

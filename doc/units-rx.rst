@@ -86,7 +86,8 @@ long.
 ===================  ==============================================================================
 Signal               Raised when
 ===================  ==============================================================================
-``link_flush``       ``RETRAIN`` is written, or training follows data in Up
+``link_flush``       ``RETRAIN`` is written, training follows data in Up, or training is
+                     accepted in Error
 ``link_up_start``    the state moves to Up
 ``ev_link_down``     training follows data in Up, without a link error or retrain
 ``ev_link_error``    ``rx_error``, ``credit_error`` or a lost lock in Up, also when ``RETRAIN`` wins
@@ -101,6 +102,17 @@ the expected cycle. The expected cycle then becomes the header cycle plus one.
 A CRC failure, a domain at or above ``ND`` or a full domain is a link error.
 A cycle mismatch raises ``ev_seq_error`` and sets ``seq_halt`` for the domain.
 Later packets of a halted domain are dropped without another event.
+
+A flush halts domains in the same way. The queue control raises
+``flush_stop[d]`` in the cycle of ``link_flush`` for every domain of which
+it discards a slot, because that domain's expected cycle has already
+passed cycles that the fabric will never receive. ``seq_halt`` is set for
+each of those domains at the next edge, and ``ev_seq_error`` pulses once
+for the flush, however many domains it stops. A packet that fails the
+sequence check in the cycle before ``link_flush`` raises ``ev_seq_error`` in
+the flush cycle, and the flush then adds no second pulse, so the two count
+as one sequence error. A preset of a domain in the flush cycle keeps that
+domain running and clears its ``seq_halt``.
 
 A preset whose ``cfg_preset_valid`` is high in the cycle of a packet's
 ``pkt_valid`` does not reach that packet, which was checked against the old

@@ -17,7 +17,9 @@ crossbar carries each port's beats to its ``fab_out`` lane. The transmit
 crossbar steers whole packets from the ``fab_in`` lanes to the ports, granting
 each one against the port's credit for the packet's domain and in arrival
 order per port and domain. It drops a packet whose domain is at or above
-``ND`` and reports it to the hub as a fabric error of its port.
+``ND`` and reports it to the hub as a fabric error of its port. It also
+checks the beat indices of every granted packet and marks a packet with a
+wrong index for its port to drop, which counts as a fabric error too.
 
 The partition registers its ``rst_n`` input once (``rst_n_q``) and uses it as
 a synchronous active-low reset. Every signal that crosses the partition edge
@@ -38,7 +40,7 @@ Module           Function
 ``ctu_release``  ready vector, round-robin pick, decision, enables, pops, cycle counters
 ``ctu_rx_xbar``  port input buffers, lane map, ``fab_out`` output buffers, delivery
 ``ctu_tx_xbar``  lane input buffers, arrival order, per-port arbitration, credit takes,
-                 beat streams, bad-domain drops and ``fabric_error``
+                 beat streams, index check, bad-domain drops and ``fabric_error``
 ``ctu_rr_pick``  one-hot round-robin pick over a request vector, combinational
 ``ctu_skid``     two-entry buffer with registered ready and registered outputs
 ===============  ====================================================================
@@ -132,14 +134,37 @@ packet at an idle lane is therefore granted one cycle later only when one of
 these applies, and a lane that streams to one port keeps full rate, because
 its next beat 0 reaches the head in the first cycle after beat 3 moves.
 
+The beats of a granted packet are numbered by the port's ``beat_count_q``.
+Each beat leaves in ``port_tx_beat_data`` with its place (0 to 3) written
+into the index field, bits 119:118, so the port always sees a whole packet
+in order. The index that the fabric sent is compared with the place from
+the lane buffer's head register, for every lane and port, and the result
+of the bound lane is kept in ``index_bad_q``. Nothing is compared on
+``fab_in``. On the fourth beat, bit 127 of the beat is set when any of the
+four indices was wrong. That bit is zero in the beat format and unused by
+the port until then, so the partition pins are unchanged. The port drops a
+packet so marked and gives its credit back (units document "Incheon-CTU
+transmit, credits and port top", section 4). The marking adds no term to
+the grant, and the lane and port go on with their next packets as usual.
+
 A packet whose domain field is at or above ``ND`` has no domain bit, so it
 never requests a port. When its beat 0 reaches the head of an idle lane, the
 lane marks itself busy and pops that beat and the next three as they arrive,
-which keeps ``fab_in_ready`` high. The packet's port is kept in a pending
-error per lane. Each cycle every port takes the pending error of its lowest
-lane, and ``fabric_error[p]`` is registered from that. A lane drops at most
-one packet in four cycles, so its error is sent before the next one is due
-even when all four lanes report to one port.
+which keeps ``fab_in_ready`` high.
+
+The fabric errors of each port are counted in ``error_owed_q``, a 4-bit
+count of errors not yet reported. A dropped packet adds one in the cycle in
+which its beat 0 reaches the idle lane's head, and a packet with a wrong
+index adds one in the cycle in which its fourth beat is loaded for the port.
+Up to five errors can arrive for one port in one cycle. ``fabric_error[p]``
+is registered high in every cycle in which the count is not zero, and the
+count then goes down by one. Every use of a lane, a drop or a granted
+packet, lasts at least four cycles and adds at most one error, either in
+its first cycle (a drop) or in its last (a granted packet). A window of
+``W`` cycles therefore meets at most ``2 + (W - 2) / 4`` uses of each lane,
+rounded down, or ``W + 6`` errors for all four lanes. One error leaves in
+every cycle after the first while the count is not zero, so the count never
+exceeds 7, and no error is lost.
 
 4. Release timing
 =================
@@ -185,6 +210,13 @@ The partition relies on the port behaviour listed below.
   received data in Up.
 - ``rx_beat_data`` must carry zero in the port field, which the scheduler
   overwrites.
+- A packet whose fourth beat has bit 127 set must be dropped, and its
+  credit given back so that ``credit_avail[d]`` rises no later than the
+  fifth cycle after the port took that beat. The beat stands in
+  ``port_tx_beat_data`` in the second cycle after it moved on ``fab_in``, so
+  the scheduler then holds the credit in ``credit_q`` within the 8 cycles of
+  the specification. The port as built raises ``credit_avail[d]`` in the
+  second cycle after it took the beat, which gives 5 cycles.
 
 6. Design decisions
 ===================
@@ -208,8 +240,12 @@ choice.
   inactive.
 - A ``fab_in`` packet whose domain is at or above ``ND`` is dropped whole and
   counted, so that a fabric fault stops neither its lane nor the device.
-  Its errors are queued per lane because two lanes can drop packets for one
-  port in the same cycle, and a counter adds one a cycle.
+  The errors are owed per port in a count because up to four lanes can drop
+  packets for one port in the same cycle, and a packet with a wrong index
+  can end in that cycle too, while the hub's counter adds one a cycle.
+- A packet with a wrong beat index is taken whole from its lane and marked
+  on its fourth beat, rather than cut short, so that neither the lane nor
+  the port loses its place in the beat stream.
 - The pops and ``outstanding`` use the expected ports registered in the
   cycle after the decision. ``EXPECT`` of an active domain should not be
   changed.

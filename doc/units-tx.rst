@@ -117,7 +117,53 @@ A packet that passes its CRC in Up but fails the sequence check
 it. Its credit is returned as one freed slot of its domain. Such releases
 wait for a cycle without a ``slot_freed`` report.
 
-4. Decisions
+4. Packets with wrong beat indices
+==================================
+
+The scheduler writes each beat's place in the packet into its index field
+and sets bit 127 of the fourth beat when the fabric's own indices were
+wrong (units document "Scheduler partition units", section 3.3). ``ctu_tx``
+takes such a packet like any other. Its first beat takes the stamp and
+counts the domain's transmit cycle counter up, and its beats fill the
+staging buffer. When the flagged fourth beat moves, the buffer is not
+marked full and the fill pointer stays, so nothing is sent, ``ev_tx_packet``
+is not raised and the next packet fills the same buffer. The stamp is not
+taken back.
+
+The credit taken at the grant is given back with ``refund_valid`` and
+``refund_domain``, which are high in the cycle after ``ctu_tx`` takes the
+fourth beat. ``ctu_credit`` adds it to the domain's counter. A take, a
+received return and a refund of one domain in one cycle all count, and the
+return check counts a refund of its own cycle as it counts a take. The refund
+is made only when ``data_seen`` was high in every cycle from the packet's
+first beat to its fourth (``credit_current``). Otherwise the credit was taken
+from the link state before a retrain, which the reload at ``link_up_start``
+has replaced, and giving it back could take the counter above
+``SLOTS_PER_DOM``. A reload in the cycle of the refund wins over it for the
+same reason. A refund that would still take the counter above
+``SLOTS_PER_DOM`` is not applied and raises ``credit_error``, the link error
+of a return above the slot count, because only such a return that passed
+its check can have filled the counter. The path is given in the table below, with the fourth beat
+moving on ``fab_in`` in cycle 0.
+
+=====  ========================================================================
+Cycle  Registers and logic
+=====  ========================================================================
+0      fourth beat moves on ``fab_in``
+1      fourth beat at the head of the lane buffer, index compared
+2      fourth beat in ``port_tx_beat_data`` with bit 127, taken by ``ctu_tx``
+3      ``refund_valid``, the counter's next value counts the refund
+4      credit counter and ``credit_avail``
+5      ``credit_q`` in the scheduler, which can grant with the credit
+=====  ========================================================================
+
+The scheduler can therefore grant with the credit 5 cycles after the fourth
+beat moved, against the 8 cycles that the specification allows. The port
+keeps ``tx_beat_ready`` high for the rest of a packet once its first beat
+has moved, so the fourth beat never waits in the lane buffer and the figure
+does not depend on the traffic.
+
+5. Decisions
 ============
 
 The decisions below are not fixed by the specification and were taken in
@@ -129,9 +175,10 @@ these units.
   packets it is high only when the next buffer is free. A buffer is free
   again once its header has left, because the next packet's beats always
   arrive after the flits that they overwrite have been read.
-- The beat's own index field places its signals in the buffer, and beat 0
-  gives the domain. The port field and bits 127 to 120 of the beat are
-  not read.
+- The beat's index field, which the scheduler writes with the beat's place,
+  places its signals in the buffer, and beat 0 gives the domain. Bit 127
+  marks the fourth beat of a packet to drop. The port field and bits 126
+  to 120 of the beat are not read.
 - ``credit_avail`` is low outside Up and Error and until ``data_seen`` is
   set. Packets that are staged while ``data_seen`` is low are dropped,
   because their credits belong to the link state before the retrain.
@@ -156,7 +203,7 @@ these units.
 - ``scan_out`` is tied low and ``scan_in`` and ``test_mode`` are not read,
   because the scan chains are stitched in the layout.
 
-5. Clock gate model
+6. Clock gate model
 ===================
 
 The kit's own model of ``ICGx1_ASAP7_75t_R`` is read in place from the
@@ -166,7 +213,7 @@ changed at the clock edge from an ``initial`` block is seen with its new
 value by flip-flops behind a clock gate. Such inputs must be driven from a
 clocked process or a short delay after the edge.
 
-6. Checks
+7. Checks
 =========
 
 A loopback of two ports, each sending into the other's receive pins, was

@@ -13,6 +13,8 @@ module ctu_credit
   // Credits for the partner's slots
   input  logic                    credit_take_valid,
   input  logic [3:0]              credit_take_domain,
+  input  logic                    refund_valid,
+  input  logic [3:0]              refund_domain,
   input  logic [3:0]              rx_credit_valid,
   input  logic [15:0]             rx_credit_domain,
   input  logic [15:0]             rx_credit_count,
@@ -44,6 +46,8 @@ module ctu_credit
   logic [3:0]           checked_delta [ND];
   logic [3:0]           latest_count [ND];
   logic [ND-1:0]        credit_take;
+  logic [ND-1:0]        credit_refund;
+  logic [ND-1:0]        refund_over;
   logic [ND-1:0]        return_over;
   logic [CREDIT_W-1:0]  credit_count [ND];
   logic [CREDIT_W-1:0]  credit_next [ND];
@@ -85,15 +89,28 @@ module ctu_credit
   // Returns above the slot count
   // A return is checked in its own register stage, against the counter that
   // it will meet, so that neither the return decode nor the credit view
-  // grows. That counter already counts this cycle's take.
+  // grows. That counter already counts this cycle's take and refund.
   always_comb begin
     for (int d = 0; d < ND; d++) begin
       logic [CREDIT_W:0] reach;
-      credit_take[d] = credit_take_valid && credit_take_domain == 4'(d);
-      reach          = (CREDIT_W + 1)'(credit_count[d]) + (CREDIT_W + 1)'(checked_delta[d])
-                     + (CREDIT_W + 1)'(received_delta[d]);
-      return_over[d] = credit_take[d] ? reach > (CREDIT_W + 1)'(SLOTS_PER_DOM + 1)
-                                      : reach > (CREDIT_W + 1)'(SLOTS_PER_DOM);
+      credit_take[d]   = credit_take_valid && credit_take_domain == 4'(d);
+      credit_refund[d] = refund_valid && refund_domain == 4'(d);
+      reach            = (CREDIT_W + 1)'(credit_count[d]) + (CREDIT_W + 1)'(checked_delta[d])
+                       + (CREDIT_W + 1)'(received_delta[d]) + (CREDIT_W + 1)'(credit_refund[d]);
+      return_over[d]   = credit_take[d] ? reach > (CREDIT_W + 1)'(SLOTS_PER_DOM + 1)
+                                        : reach > (CREDIT_W + 1)'(SLOTS_PER_DOM);
+    end
+  end
+
+  // A refund that would take a counter above the slots is not applied. Only
+  // a return above the slot count that passed its check can cause it, so it
+  // is a link error like that return.
+  always_comb begin
+    for (int d = 0; d < ND; d++) begin
+      logic [CREDIT_W:0] level;
+      level          = (CREDIT_W + 1)'(credit_count[d]) + (CREDIT_W + 1)'(checked_delta[d]) + (CREDIT_W + 1)'(1);
+      refund_over[d] = credit_refund[d] && (credit_take[d] ? level > (CREDIT_W + 1)'(SLOTS_PER_DOM + 1)
+                                                           : level > (CREDIT_W + 1)'(SLOTS_PER_DOM));
     end
   end
 
@@ -104,7 +121,7 @@ module ctu_credit
         checked_delta[d] <= '0;
       end
     end else begin
-      credit_error <= return_over != '0;
+      credit_error <= return_over != '0 || refund_over != '0;
       for (int d = 0; d < ND; d++) begin
         checked_delta[d] <= (return_over[d] || credit_error) ? 4'd0 : received_delta[d];
       end
@@ -114,7 +131,8 @@ module ctu_credit
   // Counter update
   always_comb begin
     for (int d = 0; d < ND; d++) begin
-      credit_next[d] = credit_count[d] + CREDIT_W'(checked_delta[d]) - CREDIT_W'(credit_take[d]);
+      credit_next[d] = credit_count[d] + CREDIT_W'(checked_delta[d])
+                     + CREDIT_W'(credit_refund[d] && !refund_over[d]) - CREDIT_W'(credit_take[d]);
     end
   end
 

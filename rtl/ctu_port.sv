@@ -135,6 +135,7 @@ module ctu_port
   logic                       ev_rx_packet;
   logic                       ev_seq_error;
   logic                       pkt_dropped;
+  logic [NUM_DOMAINS-1:0]     flush_stop;
 
   ctu_rx_packet u_rx_packet (
     .core_clk           (core_clk),
@@ -148,6 +149,7 @@ module ctu_port
     .rx_idle            (rx_idle),
     .rx_error           (rx_error),
     .dom_full           (dom_full),
+    .flush_stop         (flush_stop),
     .pkt_valid          (pkt_valid),
     .pkt_domain         (pkt_domain),
     .pkt_entries        (pkt_entries),
@@ -188,6 +190,7 @@ module ctu_port
     .pkt_domain         (pkt_domain),
     .dom_full           (dom_full),
     .link_flush         (link_flush),
+    .flush_stop         (flush_stop),
     .cfg_preset_valid   (cfg_preset_valid),
     .cfg_preset_domain  (cfg_preset_domain),
     .cfg_preset_cycle   (cfg_preset_cycle[5:0]),
@@ -267,6 +270,8 @@ module ctu_port
   logic [15:0]  return_domain;
   logic [15:0]  return_count;
   logic [3:0]   return_taken;
+  logic         refund_valid;
+  logic [3:0]   refund_domain;
   logic         ev_tx_packet;
 
   ctu_credit u_credit (
@@ -277,6 +282,8 @@ module ctu_port
     .data_seen_next      (data_seen_next),
     .credit_take_valid   (credit_take_valid),
     .credit_take_domain  (credit_take_domain),
+    .refund_valid        (refund_valid),
+    .refund_domain       (refund_domain),
     .rx_credit_valid     (rx_credit_valid),
     .rx_credit_domain    (rx_credit_domain),
     .rx_credit_count     (rx_credit_count),
@@ -309,6 +316,8 @@ module ctu_port
     .return_domain      (return_domain),
     .return_count       (return_count),
     .return_taken       (return_taken),
+    .refund_valid       (refund_valid),
+    .refund_domain      (refund_domain),
     .phy_tx_data        (phy_tx_data),
     .ev_tx_packet       (ev_tx_packet)
   );

@@ -12,6 +12,7 @@ module ctu_queue_ctrl
   input  logic [DOM_W-1:0]           pkt_domain,
   output logic [NUM_DOMAINS-1:0]     dom_full,
   input  logic                       link_flush,
+  output logic [NUM_DOMAINS-1:0]     flush_stop,
   input  logic                       cfg_preset_valid,
   input  logic [DOM_W-1:0]           cfg_preset_domain,
   input  logic [5:0]                 cfg_preset_cycle,
@@ -264,13 +265,18 @@ module ctu_queue_ctrl
       end
 
       // Discard
+      // A preset in the cycle of a flush still sets its domain's read
+      // counter, or the tag check would fail from the preset cycle on. The
+      // flush withdraws the preset's credit report as usual. A pop in the
+      // flush cycle moves one slot from the discard into the counter, so the
+      // flush sum is taken from registers to keep the late pop off it.
       discard = CREDIT_W'(count) + CREDIT_W'(pkt_match[d] && pkt_dropped);
-      if (link_flush) begin
-        cycle = cycle + 6'(discard);
-      end else if (preset_match[d]) begin
+      if (preset_match[d]) begin
         cycle         = preset_cycle;
         preset_report = (discard != '0);
         preset_count  = discard;
+      end else if (link_flush) begin
+        cycle = read_cycle[d] + 6'(queued[d]) + 6'(pkt_match[d]);
       end
       if (link_flush || preset_match[d]) begin
         used  = used - count;
@@ -285,6 +291,16 @@ module ctu_queue_ctrl
       occupied_next[d]      = used;
       read_cycle_next[d]    = cycle;
       complete_next[d]      = done;
+    end
+  end
+
+  // Domains stopped by a flush
+  // The same discard test as above, written from registers so that the late
+  // pop input only masks a list of one slot.
+  always_comb begin
+    for (int d = 0; d < NUM_DOMAINS; d++) begin
+      flush_stop[d] = link_flush && !preset_match[d]
+                   && (pkt_match[d] || queued[d] > COUNT_W'(1) || (queued[d] == COUNT_W'(1) && !pop_match[d]));
     end
   end
 

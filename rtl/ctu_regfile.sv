@@ -63,7 +63,7 @@ module ctu_regfile
   localparam int          NUM_COUNTERS    = NUM_PORTS * NUM_COUNTS + 1;
   localparam int          RELEASE_COUNTER = NUM_PORTS * NUM_COUNTS;
   localparam int          IRQ_W           = 11;
-  localparam logic [31:0] ID_VALUE        = {16'hC7D0, 8'h02, 8'(NUM_DOMAINS)};
+  localparam logic [31:0] ID_VALUE        = {16'hC7D0, 8'h03, 8'(NUM_DOMAINS)};
 
   // ----------------------------------------------------------------------------
   // Request capture

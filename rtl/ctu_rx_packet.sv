@@ -21,6 +21,7 @@ module ctu_rx_packet
 
   // Queue
   input  logic [NUM_DOMAINS-1:0]        dom_full,
+  input  logic [NUM_DOMAINS-1:0]        flush_stop,
   output logic                          pkt_valid,
   output logic [DOM_W-1:0]              pkt_domain,
   output logic [4*ENTRY_DATA_W-1:0]     pkt_entries,
@@ -285,6 +286,8 @@ module ctu_rx_packet
   end
 
   // Cycle 3 register
+  // A flush that stops domains counts one sequence error, which it shares
+  // with a packet's own sequence error raised in the flush cycle.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       pkt_valid       <= 1'b0;
@@ -294,7 +297,7 @@ module ctu_rx_packet
       rx_credit_valid <= '0;
     end else begin
       pkt_valid       <= pkt_accept;
-      ev_seq_error    <= seq_fail;
+      ev_seq_error    <= seq_fail || (flush_stop != '0 && !ev_seq_error);
       pkt_dropped     <= packet_clean && crc_ok && (halt_now || !match_now);
       rx_error        <= error_next;
       rx_credit_valid <= credit_valid_next;
@@ -336,7 +339,9 @@ module ctu_rx_packet
 
   // Expected cycle and halt per domain
   // A packet accepted in the cycle of a preset of its domain was checked
-  // against the preset cycle, so its increment takes priority.
+  // against the preset cycle, so its increment takes priority. A flush
+  // stops the domains whose queued slots it discards, since their expected
+  // cycles have passed cycles that the fabric never receives.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       seq_halt <= '0;
@@ -356,6 +361,9 @@ module ctu_rx_packet
           if (seq_fail) begin
             seq_halt[domain] <= 1'b1;
           end
+        end
+        if (flush_stop[domain]) begin
+          seq_halt[domain] <= 1'b1;
         end
       end
     end

@@ -2,10 +2,10 @@
 // ctu_sram_128x64.sv : 128x64 1R1W register file wrapper
 // ============================================================================
 // Each macro clock is gated by the enable that the macro samples at the same
-// edge, so a macro that is neither read nor written in a cycle gets no clock
 // edge. A held read clock keeps rdata_out, which the macro does without a read
-// enable too, so the queue sees the same read data. scan_en opens both gates
-// for the scan shift.
+// enable too, so the queue sees the same read data. The gates stay closed
+// while scan_en is high, with their test enable tied low, so that the shift
+// clocks no macro and every macro keeps its contents.
 module ctu_sram_128x64
   import ctu_pkg::*;
 (
@@ -23,18 +23,23 @@ module ctu_sram_128x64
 
   logic read_clk;
   logic write_clk;
+  logic read_gate_enable;
+  logic write_gate_enable;
+
+  assign read_gate_enable  = read_enable && !scan_en;
+  assign write_gate_enable = write_enable && !scan_en;
 
   ctu_clock_gate u_read_gate (
     .clk          (core_clk),
-    .enable       (read_enable),
-    .test_enable  (scan_en),
+    .enable       (read_gate_enable),
+    .test_enable  (1'b0),
     .gated_clk    (read_clk)
   );
 
   ctu_clock_gate u_write_gate (
     .clk          (core_clk),
-    .enable       (write_enable),
-    .test_enable  (scan_en),
+    .enable       (write_gate_enable),
+    .test_enable  (1'b0),
     .gated_clk    (write_clk)
   );
 

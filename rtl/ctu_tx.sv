@@ -25,6 +25,8 @@ module ctu_tx
   input  logic [15:0]           return_domain,
   input  logic [15:0]           return_count,
   output logic [3:0]            return_taken,
+  output logic                  refund_valid,
+  output logic [DOM_W-1:0]      refund_domain,
 
   // PHY
   output logic [FLIT_W-1:0]     phy_tx_data,
@@ -47,15 +49,19 @@ module ctu_tx
   // --------------------------------------------------------------------------
   // Beat intake
   // --------------------------------------------------------------------------
+  // The scheduler numbers the beats by their place in the packet and flags
+  // the fourth beat of a packet whose own indices were wrong.
   logic              beat_accept;
   logic [1:0]        beat_index;
   logic [DOM_W-1:0]  beat_domain;
+  logic              beat_flagged;
   logic              unused_beat_fields;
 
   assign beat_accept        = tx_beat_valid && tx_beat_ready;
   assign beat_index         = tx_beat_data[BEAT_INDEX_LSB +: 2];
   assign beat_domain        = tx_beat_data[BEAT_DOM_LSB +: DOM_W];
-  assign unused_beat_fields = ^{tx_beat_data[BEAT_W-1:BEAT_CYCLE_LSB], tx_beat_data[BEAT_PORT_LSB +: 2]};
+  assign beat_flagged       = tx_beat_data[BEAT_W-1];
+  assign unused_beat_fields = ^{tx_beat_data[BEAT_W-2:BEAT_CYCLE_LSB], tx_beat_data[BEAT_PORT_LSB +: 2]};
 
   // Transmit cycle counters
   logic [CYCLE_W-1:0]  tx_cycle [ND];
@@ -183,7 +189,7 @@ module ctu_tx
 
     if (beat_accept) begin
       fill_active_next = beat_index != 2'd3;
-      if (beat_index == 2'd3) begin
+      if (beat_index == 2'd3 && !beat_flagged) begin
         full_next[fill_pointer] = 1'b1;
         fill_pointer_next       = !fill_pointer;
       end
@@ -224,6 +230,31 @@ module ctu_tx
       end
       middle2_select <= middle1_select;
       last_select    <= middle2_select;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Credit refund
+  // --------------------------------------------------------------------------
+  // A flagged packet is dropped after its fourth beat, and its buffer is
+  // filled again by the next packet. Its credit goes back only if data_seen
+  // held from its first beat to its fourth, because a credit taken before a
+  // retrain belongs to the old link and the reload has replaced it.
+  logic credit_current;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      credit_current <= 1'b0;
+      refund_valid   <= 1'b0;
+    end else begin
+      credit_current <= data_seen && (credit_current || (beat_accept && beat_index == 2'd0));
+      refund_valid   <= beat_accept && beat_index == 2'd3 && beat_flagged && credit_current && data_seen;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (beat_accept && beat_index == 2'd3) begin
+      refund_domain <= staged_domain[fill_pointer];
     end
   end
 

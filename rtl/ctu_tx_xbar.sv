@@ -237,17 +237,12 @@ module ctu_tx_xbar
   // Packets with a domain at or above ND
   // --------------------------------------------------------------------------
   // Such a packet is popped from its lane beat by beat as it arrives, and its
-  // lane counts as busy meanwhile. Its error waits in error_q until no lower
-  // lane has one for the same port, because a port counts one event a cycle.
+  // lane counts as busy meanwhile.
   logic [NL-1:0]          drop_start;
   logic [NL-1:0]          drop_move;
   logic [NL-1:0]          drop_end;
   logic [NL-1:0]          drop_q;
   logic [NL-1:0][1:0]     drop_count_q;
-  logic [NL-1:0]          error_q;
-  logic [NP-1:0]          error_port_q [NL];
-  logic [NL-1:0]          error_sent;
-  logic [NP-1:0]          error_any;
 
   always_comb begin
     for (int l = 0; l < NL; l++) begin
@@ -255,23 +250,12 @@ module ctu_tx_xbar
       drop_move[l]  = drop_q[l] & head_valid[l];
       drop_end[l]   = drop_move[l] & (drop_count_q[l] == 2'd3);
     end
-
-    error_sent = '0;
-    error_any  = '0;
-    for (int l = 0; l < NL; l++) begin
-      if (error_q[l] && !(|(error_port_q[l] & error_any))) begin
-        error_sent[l] = 1'b1;
-        error_any     = error_any | error_port_q[l];
-      end
-    end
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       drop_q       <= '0;
       drop_count_q <= '0;
-      error_q      <= '0;
-      fabric_error <= '0;
     end else begin
       for (int l = 0; l < NL; l++) begin
         if (drop_start[l]) begin
@@ -283,16 +267,6 @@ module ctu_tx_xbar
             drop_q[l] <= 1'b0;
           end
         end
-        error_q[l] <= drop_start[l] | (error_q[l] & ~error_sent[l]);
-      end
-      fabric_error <= error_any;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    for (int l = 0; l < NL; l++) begin
-      if (drop_start[l]) begin
-        error_port_q[l] <= head_port[l];
       end
     end
   end
@@ -324,7 +298,8 @@ module ctu_tx_xbar
   // Beat movement
   // --------------------------------------------------------------------------
   // Beat 0 moves in the grant cycle and beats 1 to 3 follow from the lane
-  // that the port is bound to.
+  // that the port is bound to. Each beat leaves with its place in the packet
+  // as its index, so the port never splits or merges packets.
   logic [NP-1:0][1:0] beat_count_q;
   logic [NP-1:0]      stream_move;
   logic [NP-1:0]      load;
@@ -333,6 +308,31 @@ module ctu_tx_xbar
   logic [DOM_W-1:0]   take_domain_next [NP];
 
   logic [NL-1:0]      lane_end;
+
+  // Index check
+  // Each lane's head index is compared with the place that the port expects,
+  // from registers only, and the result is picked by the bound lane.
+  logic [NL-1:0]      first_wrong;
+  logic [NL-1:0]      stream_wrong [NP];
+  logic [NP-1:0]      stream_bad;
+  logic [NP-1:0]      index_bad_q;
+  logic [NP-1:0]      index_bad_next;
+  logic [NP-1:0]      packet_bad;
+  logic [NP-1:0]      index_error;
+
+  always_comb begin
+    for (int l = 0; l < NL; l++) begin
+      first_wrong[l] = head_data[l][BEAT_INDEX_LSB +: 2] != 2'd0;
+    end
+    for (int p = 0; p < NP; p++) begin
+      for (int l = 0; l < NL; l++) begin
+        stream_wrong[p][l] = head_data[l][BEAT_INDEX_LSB +: 2] != beat_count_q[p];
+      end
+      stream_bad[p]     = index_bad_q[p] | (|(source_q[p] & stream_wrong[p]));
+      index_bad_next[p] = busy_q[p] ? stream_bad[p] : |(grant[p] & first_wrong);
+      packet_bad[p]     = busy_q[p] & (beat_count_q[p] == 2'd3) & stream_bad[p];
+    end
+  end
 
   always_comb begin
     head_pop   = drop_start | drop_move;
@@ -343,6 +343,7 @@ module ctu_tx_xbar
       stream_move[p] = busy_q[p] & (|(source_q[p] & head_valid))
                      & (~port_tx_beat_valid[p] | port_tx_beat_ready[p]);
       load[p]        = granted[p] | stream_move[p];
+      index_error[p] = stream_move[p] & packet_bad[p];
 
       beat_next[p]        = '0;
       take_domain_next[p] = '0;
@@ -355,11 +356,50 @@ module ctu_tx_xbar
         end
       end
 
+      // A packet with a wrong index is flagged in bit 127 of its fourth beat,
+      // which is zero in the beat format, so the port pins stay as they are.
+      beat_next[p][BEAT_INDEX_LSB +: 2] = busy_q[p] ? beat_count_q[p] : 2'd0;
+      beat_next[p][BEAT_W-1]            = packet_bad[p];
+
       head_pop   = head_pop | grant[p] | (stream_move[p] ? source_q[p] : '0);
       lane_start = lane_start | grant[p];
       if (stream_move[p] && beat_count_q[p] == 2'd3) begin
         lane_end = lane_end | source_q[p];
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fabric errors
+  // --------------------------------------------------------------------------
+  // Packets dropped for their domain and packets with wrong indices are owed
+  // to their port and sent one a cycle. A lane is used for four cycles at
+  // least and gives at most one error a use, so no port is owed more than 7.
+  localparam int OWED_W = 4;
+
+  logic [NP-1:0][OWED_W-1:0]  error_owed_q;
+  logic [NP-1:0][OWED_W-1:0]  error_new;
+  logic [NP-1:0]              error_due;
+
+  always_comb begin
+    for (int p = 0; p < NP; p++) begin
+      error_new[p] = OWED_W'(index_error[p]);
+      for (int l = 0; l < NL; l++) begin
+        error_new[p] = error_new[p] + OWED_W'(drop_start[l] & head_port[l][p]);
+      end
+      error_due[p] = error_owed_q[p] != '0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      error_owed_q <= '0;
+      fabric_error <= '0;
+    end else begin
+      for (int p = 0; p < NP; p++) begin
+        error_owed_q[p] <= error_owed_q[p] + error_new[p] - OWED_W'(error_due[p]);
+      end
+      fabric_error <= error_due;
     end
   end
 
@@ -375,10 +415,15 @@ module ctu_tx_xbar
       lane_busy_q            <= '0;
       port_tx_beat_valid     <= '0;
       port_credit_take_valid <= '0;
+      index_bad_q            <= '0;
     end else begin
       lane_busy_q <= (lane_busy_q & ~lane_end & ~drop_end) | lane_start | drop_start;
 
       for (int p = 0; p < NP; p++) begin
+        if (load[p]) begin
+          index_bad_q[p] <= index_bad_next[p];
+        end
+
         if (granted[p]) begin
           busy_q[p]       <= 1'b1;
           source_q[p]     <= grant[p];
