@@ -16,6 +16,8 @@ const
   WAIT_DATA    : true;  -- Up sends only idle flits until a flit other than training
   RETURN_CHECK : true;  -- a return above the slots is a link error
   OWN_RESTART  : false; -- software restarts a running domain unasked
+  FLUSH_STOP   : true;  -- a flush stops each domain whose queued slots it discards
+  LATE_STOP    : false; -- software stops a domain on SEQ_ERR only, not at link events
   CHECK_LIVE   : false; -- liveness, affordable only without events
 
 type
@@ -38,11 +40,13 @@ type
     count : Count;
   end;
 
-  -- Fields that a kind does not use stay undefined
+  -- Fields that a kind does not use stay undefined. skipped is a ghost: the
+  -- packet was stamped after a lost packet of its flow.
   Flit : record
     kind       : Kind;
     domain     : Domain;
     cycle      : Cycle;
+    skipped    : boolean;
     ret_valid  : boolean;
     ret_domain : Domain;
     ret_count  : Count;
@@ -50,8 +54,9 @@ type
   end;
 
   Queue : record
-    count : 0..SLOTS;
-    cycle : array [0..SLOTS-1] of Cycle;
+    count   : 0..SLOTS;
+    cycle   : array [0..SLOTS-1] of Cycle;
+    skipped : array [0..SLOTS-1] of boolean;
   end;
 
   Channel : record
@@ -60,9 +65,10 @@ type
   end;
 
   Staging : record
-    valid  : boolean;
-    domain : Domain;
-    cycle  : Cycle;
+    valid   : boolean;
+    domain  : Domain;
+    cycle   : Cycle;
+    skipped : boolean;
   end;
 
   PortState : record
@@ -94,6 +100,8 @@ var
   phase       : array [Domain] of Phase;
   preset_done : array [Port] of array [Domain] of boolean;
   next_out    : array [Port] of array [Domain] of Cycle;   -- ghost
+  lost        : array [Port] of array [Domain] of boolean; -- ghost, by sender
+  late_stop   : boolean;                                   -- ghost
   events      : 0..MAX_EVENTS;                             -- faults and restarts
 
 -- ============================================================================
@@ -136,13 +144,15 @@ begin
   port[p].staged.valid := false;
   undefine port[p].staged.domain;
   undefine port[p].staged.cycle;
+  undefine port[p].staged.skipped;
 end;
 
 procedure SendPacket(p : Port; var f : Flit);
 begin
-  f.kind   := PACKET;
-  f.domain := port[p].staged.domain;
-  f.cycle  := port[p].staged.cycle;
+  f.kind    := PACKET;
+  f.domain  := port[p].staged.domain;
+  f.cycle   := port[p].staged.cycle;
+  f.skipped := port[p].staged.skipped;
   Push(p, f);
   ClearStaging(p);
 end;
@@ -163,6 +173,60 @@ begin
   end;
 end;
 
+-- Ghost bookkeeping of lost cycles
+-- A packet of the flow of domain d from p was lost while the domain ran.
+-- Every packet of the flow stamped after it comes after a gap: with newer
+-- set, those still staged or on the link, and always those granted later.
+procedure Lose(p : Port; d : Domain; newer : boolean);
+begin
+  if phase[d] = RUN then
+    lost[p][d] := true;
+    if newer then
+      for i : 0..CAPACITY-1 do
+        if i < wire[p].count then
+          if wire[p].flit[i].kind = PACKET then
+            if wire[p].flit[i].domain = d then
+              wire[p].flit[i].skipped := true;
+            end;
+          end;
+        end;
+      end;
+      if port[p].staged.valid then
+        if port[p].staged.domain = d then
+          port[p].staged.skipped := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- The ghosts matter only while a domain runs, and a restart starts afresh
+procedure ClearLost(d : Domain);
+begin
+  for p : Port do
+    lost[p][d] := false;
+    for i : 0..CAPACITY-1 do
+      if i < wire[p].count then
+        if wire[p].flit[i].kind = PACKET then
+          if wire[p].flit[i].domain = d then
+            wire[p].flit[i].skipped := false;
+          end;
+        end;
+      end;
+    end;
+    if port[p].staged.valid then
+      if port[p].staged.domain = d then
+        port[p].staged.skipped := false;
+      end;
+    end;
+    for i : 0..SLOTS-1 do
+      if i < port[p].queue[d].count then
+        port[p].queue[d].skipped[i] := false;
+      end;
+    end;
+  end;
+end;
+
 function Gain(p : Port; d : Domain; count : Count) : 0..COUNT_MOD-1;
 begin
   return (count + COUNT_MOD - port[p].last[d]) % COUNT_MOD;
@@ -178,9 +242,8 @@ begin
   end;
 end;
 
--- Software deactivates the domain on both devices for a restart. It does so
--- in the step of the event that calls for it, so a sender never goes on
--- feeding a stopped receiver. The fabric may still hold one packet.
+-- Software deactivates the domain on both devices for a restart. The
+-- fabric may still hold one packet.
 procedure StopDomain(d : Domain);
 begin
   if phase[d] = RUN then
@@ -190,7 +253,20 @@ begin
       preset_done[p][d]  := false;
       undefine next_out[p][d];
     end;
+    ClearLost(d);
     phase[d] := STOPPED;
+    late_stop := LATE_STOP;
+  end;
+end;
+
+-- Software stops a domain in the step of the SEQ_ERR or core reset that
+-- calls for it. Without LATE_STOP it also stops every domain at a link
+-- error or flush, so a sender never goes on feeding a stopped receiver.
+-- With it, traffic resumes after a link event until a SEQ_ERR.
+procedure LinkEventStop(d : Domain);
+begin
+  if !LATE_STOP then
+    StopDomain(d);
   end;
 end;
 
@@ -198,7 +274,7 @@ procedure LinkError(p : Port);
 begin
   port[p].link := LINK_ERROR;
   for d : Domain do
-    StopDomain(d);
+    LinkEventStop(d);
   end;
 end;
 
@@ -214,17 +290,26 @@ begin
 end;
 
 -- Discard every queued packet without a credit, reload the credit state and
--- drop the staged packet. The discarded cycles never come again, so each
--- domain that the port receives stops as after a sequence error.
+-- drop the staged packet. The expected cycle already stands past the
+-- discarded packets, so each domain with one or more of them stops as after
+-- a sequence error.
 procedure Flush(p : Port);
 begin
   for d : Domain do
+    if port[p].queue[d].count > 0 then
+      Lose(Partner(p), d, true);
+      if FLUSH_STOP then
+        port[p].seq_err[d] := true;
+        StopDomain(d);
+      end;
+    end;
     port[p].queue[d].count := 0;
     undefine port[p].queue[d].cycle;
-    if Sends(Partner(p), d) then
-      port[p].seq_err[d] := true;
-    end;
-    StopDomain(d);
+    undefine port[p].queue[d].skipped;
+    LinkEventStop(d);
+  end;
+  if port[p].staged.valid then
+    Lose(p, port[p].staged.domain, false);
   end;
   FreshCredits(p);
   ClearStaging(p);
@@ -269,14 +354,17 @@ var d : Domain;
 begin
   d := f.domain;
   if port[q].seq_err[d] then
+    Lose(Partner(q), d, true);
     Free(q, d, 1);
   elsif f.cycle != port[q].expected[d] then
+    Lose(Partner(q), d, true);
     port[q].seq_err[d] := true;
     StopDomain(d);
     Free(q, d, 1);
   else
     assert port[q].queue[d].count < SLOTS "slot overflow";
-    port[q].queue[d].cycle[port[q].queue[d].count] := f.cycle;
+    port[q].queue[d].cycle[port[q].queue[d].count]   := f.cycle;
+    port[q].queue[d].skipped[port[q].queue[d].count] := f.skipped;
     port[q].queue[d].count := port[q].queue[d].count + 1;
     port[q].expected[d] := (port[q].expected[d] + 1) % CYCLE_MOD;
   end;
@@ -287,6 +375,7 @@ begin
   Free(p, d, port[p].queue[d].count);
   port[p].queue[d].count := 0;
   undefine port[p].queue[d].cycle;
+  undefine port[p].queue[d].skipped;
   if Sends(p, d) then
     port[p].tx_cycle[d] := cycle;
   end;
@@ -353,6 +442,7 @@ begin
   EnterDown(p);
   port[p].zeros := true;
   for d : Domain do
+    StopDomain(d);
     if Sends(p, d) then
       port[p].tx_cycle[d] := 0;
     end;
@@ -374,11 +464,21 @@ begin
   undefine port;
   undefine next_out;
   events := 0;
+  for p : Port do
+    for d : Domain do
+      lost[p][d] := false;
+    end;
+  end;
+  late_stop := false;
   for d : Domain do
     phase[d] := STOPPED;
   end;
   for p : Port do
     wire[p].count := 0;
+    port[p].staged.valid := false;
+    for d : Domain do
+      port[p].queue[d].count := 0;
+    end;
   end;
   for p : Port do
     ResetPort(p);
@@ -406,6 +506,7 @@ ruleset p : Port; d : Domain do
     port[p].staged.valid  := true;
     port[p].staged.domain := d;
     port[p].staged.cycle  := port[p].tx_cycle[d];
+    port[p].staged.skipped := lost[p][d];
     port[p].tx_cycle[d]   := (port[p].tx_cycle[d] + 1) % CYCLE_MOD;
     if !port[p].active[d] then
       port[p].backlog[d] := false;
@@ -538,6 +639,9 @@ ruleset q : Port do
     switch port[q].link
 
       case DOWN, ACK:
+        if f.kind = PACKET then
+          Lose(Partner(q), f.domain, true);
+        end;
 
       case UP:
         switch f.kind
@@ -548,6 +652,8 @@ ruleset q : Port do
             end;
             if port[q].link = UP then
               Arrive(q, f);
+            else
+              Lose(Partner(q), f.domain, true);
             end;
           case CREDIT, FORGED:
             port[q].data_seen := true;
@@ -570,6 +676,9 @@ ruleset q : Port do
         end;
 
       case LINK_ERROR:
+        if f.kind = PACKET then
+          Lose(Partner(q), f.domain, true);
+        end;
         if f.kind = TRAIN0 | f.kind = TRAIN1 then
           PartnerReset(q);
         end;
@@ -588,14 +697,15 @@ ruleset p : Port; d : Domain do
     port[p].active[d] & port[p].queue[d].count > 0
   ==>
   begin
-    assert port[p].queue[d].cycle[0] = next_out[p][d] "delivered cycle out of order";
     for i : 0..SLOTS-1 do
       if i + 1 < port[p].queue[d].count then
-        port[p].queue[d].cycle[i] := port[p].queue[d].cycle[i + 1];
+        port[p].queue[d].cycle[i]   := port[p].queue[d].cycle[i + 1];
+        port[p].queue[d].skipped[i] := port[p].queue[d].skipped[i + 1];
       end;
     end;
     port[p].queue[d].count := port[p].queue[d].count - 1;
     undefine port[p].queue[d].cycle[port[p].queue[d].count];
+    undefine port[p].queue[d].skipped[port[p].queue[d].count];
     next_out[p][d] := (next_out[p][d] + 1) % CYCLE_MOD;
     Free(p, d, 1);
   end;
@@ -611,10 +721,19 @@ ruleset p : Port do
   rule "corrupt flit"
     events < MAX_EVENTS & wire[p].count > 0 & wire[p].flit[0].kind != BROKEN
   ==>
+  var d : Domain;
+  var packet : boolean;
   begin
     events := events + 1;
+    packet := wire[p].flit[0].kind = PACKET;
+    if packet then
+      d := wire[p].flit[0].domain;
+    end;
     undefine wire[p].flit[0];
     wire[p].flit[0].kind := BROKEN;
+    if packet then
+      Lose(p, d, true);
+    end;
   end;
 
   rule "core reset"
@@ -802,6 +921,33 @@ end;
 invariant "no return of a correct partner exceeds the slots"
   (port[A].link = UP -> ReturnsFit(A, B)) & (port[B].link = UP -> ReturnsFit(B, A));
 
+-- The packets queued in a running domain are the cycles after the last one
+-- delivered, and none of them was stamped after a lost packet of its flow
+-- unless the domain was stopped first
+function InOrder(q : Port; d : Domain) : boolean;
+begin
+  if port[q].active[d] then
+    for i : 0..SLOTS-1 do
+      if i < port[q].queue[d].count then
+        if port[q].queue[d].skipped[i] |
+           port[q].queue[d].cycle[i] != (next_out[q][d] + i) % CYCLE_MOD then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+invariant "no cycle delivered out of order or skipped without SEQ_ERR"
+  forall q : Port do forall d : Domain do InOrder(q, d) end end;
+
+-- With LATE_STOP the search ends at the first stop. Restarts are left to
+-- the run without it, and whatever the other domain does after the stop it
+-- can also do while the stopped one runs but is sent nothing.
+assume "the first stop ends the search"
+  !LATE_STOP | !late_stop;
+
 -- From every state a packet of each flow can again be delivered
 function Deliverable(p : Port; d : Domain) : boolean;
 begin
@@ -824,12 +970,13 @@ begin
   return wire[Partner(q)].flit[0].kind = k;
 end;
 
--- Without events the covers below cannot all be reached
+-- Without events the covers below cannot all be reached, and with LATE_STOP
+-- those after a stop cannot
 cover "packet reaching a port in Ack"
   MAX_EVENTS = 0 | exists q : Port do port[q].link = ACK & Next(q, PACKET) end;
 
 cover "fabric packet held while the partner is in Ack"
-  MAX_EVENTS = 0 | !WAIT_DATA |
+  MAX_EVENTS = 0 | LATE_STOP | !WAIT_DATA |
   exists p : Port do exists d : Domain do
     AwaitsData(p) & port[Partner(p)].link = ACK & port[p].backlog[d]
   end end;
@@ -849,24 +996,37 @@ cover "port in Error still sending a packet"
   exists p : Port do port[p].link = LINK_ERROR & port[p].staged.valid end;
 
 cover "fabric packet granted after its domain stopped"
-  MAX_EVENTS = 0 |
+  MAX_EVENTS = 0 | LATE_STOP |
   exists p : Port do exists d : Domain do
     phase[d] != RUN & port[p].staged.valid & port[p].credits[d] < SLOTS &
     !port[p].backlog[d] & Sends(p, d)
   end end;
 
 cover "packet queued between the two presets"
-  MAX_EVENTS = 0 |
+  MAX_EVENTS = 0 | LATE_STOP |
   exists p : Port do exists d : Domain do
     phase[d] = DRAINING & port[p].queue[d].count > 0
   end end;
 
 cover "sequence error"
-  MAX_EVENTS = 0 |
+  MAX_EVENTS = 0 | LATE_STOP |
   exists p : Port do exists d : Domain do port[p].seq_err[d] end end;
 
 cover "both domains running again after the event"
-  events = MAX_EVENTS & phase[0] = RUN & phase[1] = RUN;
+  LATE_STOP | events = MAX_EVENTS & phase[0] = RUN & phase[1] = RUN;
 
 cover "forged return reaching a port in Up"
   MAX_EVENTS = 0 | exists q : Port do port[q].link = UP & Next(q, FORGED) end;
+
+-- A packet stamped after a lost one reaches a port in Up while its domain
+-- still runs
+function SkippedNext(q : Port) : boolean;
+begin
+  if !Next(q, PACKET) then
+    return false;
+  end;
+  return wire[Partner(q)].flit[0].skipped & phase[wire[Partner(q)].flit[0].domain] = RUN;
+end;
+
+cover "traffic after a lost cycle before software stops the domain"
+  !LATE_STOP | exists q : Port do port[q].link = UP & SkippedNext(q) end;

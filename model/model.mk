@@ -8,8 +8,8 @@
 MODEL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 BUILD         ?= build
 MODEL_BUILD   := $(BUILD)/model
-MODELS        := credit credit_live release
-MODELS_BAD    := credit_old_rule credit_no_check
+MODELS        := credit credit_live credit_late release
+MODELS_BAD    := credit_old_rule credit_no_check credit_late_old_flush
 
 RUMUR         ?= rumur
 MODEL_CC      ?= cc
@@ -37,8 +37,21 @@ $(MODEL_BUILD)/credit_live.m: $(MODEL_DIR)/credit.m | $(MODEL_BUILD)
 	grep -q '^  MAX_EVENTS *: *0;' $@
 	grep -q '^  CHECK_LIVE *: *true;' $@
 
-# Bad inputs: the link-up rule before the change, and returns applied
-# without the check against the slots
+# Software stops a domain on SEQ_ERR only, so traffic resumes after a flush
+# before the stop. A gap of two cycles must not wrap around the cycle
+# number, and one slot per domain keeps the run within the limit.
+late_stop_sed := -e 's/^\(  LATE_STOP *: *\)false;/\1true;/' \
+                 -e 's/^\(  CYCLE_MOD *: *\)2;/\13;/' \
+                 -e 's/^\(  SLOTS *: *\)2;/\11;/'
+
+$(MODEL_BUILD)/credit_late.m: $(MODEL_DIR)/credit.m | $(MODEL_BUILD)
+	sed $(late_stop_sed) $< > $@
+	grep -q '^  LATE_STOP *: *true;' $@
+	grep -q '^  CYCLE_MOD *: *3;' $@
+	grep -q '^  SLOTS *: *1;' $@
+
+# Bad inputs: the link-up rule before the change, returns applied without
+# the check against the slots, and a flush that stops no domain
 $(MODEL_BUILD)/credit_old_rule.m: $(MODEL_DIR)/credit.m | $(MODEL_BUILD)
 	sed -e 's/^\(  WAIT_DATA *: *\)true;/\1false;/' $< > $@
 	grep -q '^  WAIT_DATA *: *false;' $@
@@ -46,6 +59,12 @@ $(MODEL_BUILD)/credit_old_rule.m: $(MODEL_DIR)/credit.m | $(MODEL_BUILD)
 $(MODEL_BUILD)/credit_no_check.m: $(MODEL_DIR)/credit.m | $(MODEL_BUILD)
 	sed -e 's/^\(  RETURN_CHECK *: *\)true;/\1false;/' $< > $@
 	grep -q '^  RETURN_CHECK *: *false;' $@
+
+$(MODEL_BUILD)/credit_late_old_flush.m: $(MODEL_DIR)/credit.m | $(MODEL_BUILD)
+	sed $(late_stop_sed) -e 's/^\(  FLUSH_STOP *: *\)true;/\1false;/' $< > $@
+	grep -q '^  LATE_STOP *: *true;' $@
+	grep -q '^  SLOTS *: *1;' $@
+	grep -q '^  FLUSH_STOP *: *false;' $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) $(MODEL_FLAGS) --output $@ $<
@@ -71,8 +90,9 @@ $(addprefix model-,$(MODELS)): model-%: $(MODEL_BUILD)/%
 	fi
 
 # A bad input passes only when its run fails on the named check
-model_expect_credit_old_rule := no credit lost or gained while both ports are up
-model_expect_credit_no_check := credit counter above the slots
+model_expect_credit_old_rule       := no credit lost or gained while both ports are up
+model_expect_credit_no_check       := credit counter above the slots
+model_expect_credit_late_old_flush := no cycle delivered out of order or skipped without SEQ_ERR
 
 $(addprefix model-bad-,$(MODELS_BAD)): model-bad-%: $(MODEL_BUILD)/%
 	@cd $(MODEL_BUILD) && \
