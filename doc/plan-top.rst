@@ -207,19 +207,25 @@ each strap's 3 mA into the top's grid at mid-height, through the one or two
 vias nearest the middle, and read 4.2% on VDD and 4.1% on VSS. That
 current path does not exist in the metal.
 
-The abstract LEF therefore writes each supply strap as abutting pieces, cut
-at every multiple of 5.4 um from the partition's origin, so that each piece
-holds one M6 crossing and the current enters the top's grid at every via,
-as it does in the layout. The pieces cover the same metal. An M6 strap
-across a cut would get no via, so the cuts must lie between the top's M6
-straps. In the present strip they fall 0.65 um (ports) and 1.94 um
-(scheduler) into each 5.4 um period of the M6 grid, whose VDD and VSS straps
-take 1.54 to 1.83 um and 2.18 to 2.47 um of it, and the grid drops a via at
-every crossing (176 for each rail in the scheduler). Sign-off then read
-1.11% on VDD and 0.97% on VSS at the layouts of commit d42eb53, 0.78% and
-0.83% in release 1.1, and 0.85% and 0.74% in release 1.2, worst on VDD at a
-repeater of the top in the channel between ``u_port0`` and ``u_port1``
-(111.3, 40.2 um).
+The abstract LEF therefore writes each supply strap as abutting pieces, so
+that each piece holds M6 crossings of both rails and the current enters the
+top's grid along the strap, as it does in the layout. The pieces cover the
+same metal. An M6 strap across a cut would get no via, so each strap is cut
+halfway between successive pairs of the top's M6 VDD and VSS straps that
+lie wholly inside it. The cut positions are worked out when the abstract is
+written, from the top's strap rule (width, spacing, pitch and offset of the
+M6 straps and the core margin, set once for the top) and from the
+partition's row in the strip, so the views do not depend on the top's
+database. The scheduler's row follows the port's height, which the writer
+reads from the port's abstract. After the top's power grid, a check
+(``make check-supply-pieces``) places every partition instance's pieces in
+the top's coordinates and fails any piece that no M6 strap of its own net
+crosses completely. In release 1.2, whose pieces were cut at every multiple
+of 5.4 um from the partition's origin, it finds 16 such pieces, the bottom
+VDD piece of each of the scheduler's straps. Sign-off read 1.11% on VDD and
+0.97% on VSS at the layouts of commit d42eb53, 0.78% and 0.83% in release
+1.1, and 0.85% and 0.74% in release 1.2, worst on VDD at a repeater of the
+top in the channel between ``u_port0`` and ``u_port1`` (111.3, 40.2 um).
 
 The piece model has two limits. The drop along the M5 strap between a cell
 and its via belongs to the partition and is counted in the partition's own

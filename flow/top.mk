@@ -31,9 +31,13 @@ corner_libs = $(foreach vt,LVT RVT SLVT, \
                 $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
               $(MACRO_LIBS)
 
-VIEW_ENV = PARTITION=$(1) PARTITION_DB=$(BUILD)/$(1)/$(PARTITION_STAGE).odb VIEWS_DIR=$(VIEWS) \
+VIEW_ENV = PARTITION=$(1) PARTITION_DB=$(BUILD)/$(1)/$(PARTITION_STAGE).odb VIEWS_DIR=$(VIEWS) FLOW_DIR=flow \
            PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func CLOCK_TREE=$(if $(filter placed,$(PARTITION_STAGE)),0,1) \
            PARTITION_SPEF=$(if $(PARTITION_SPEF_NAME),$(BUILD)/$(1)/$(PARTITION_SPEF_NAME))
+
+# The abstracts cut their supply straps between the top's M6 straps, by the
+# top's grid rule and partition rows.
+VIEW_LEF_SCRIPTS := flow/ctu/views.tcl flow/ctu/setup.tcl flow/ctu/strip.tcl
 
 # The views are timed without set_driving_cell, which write_timing_model
 # would count into every arc.
@@ -42,7 +46,7 @@ $(VIEWS)/%.sdc: constraints/%.sdc
 	grep -v '^ *set_driving_cell' $< > $@
 
 define lef_rule
-$(VIEWS)/$(1).lef: $(BUILD)/$(1)/$(PARTITION_STAGE).odb flow/ctu/views.tcl
+$(VIEWS)/$(1).lef: $(BUILD)/$(1)/$(PARTITION_STAGE).odb $(VIEW_LEF_SCRIPTS)
 	mkdir -p $(VIEWS)
 	$$(call VIEW_ENV,$(1)) VIEW=lef $$(call run_layout,flow/ctu/views.tcl,$(VIEWS)/$(1)_lef.log)
 endef
@@ -55,6 +59,10 @@ $(VIEWS)/$(1)_$(2).lib: $(BUILD)/$(1)/$(PARTITION_STAGE).odb $(VIEWS)/$(1).sdc f
 endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call lef_rule,$(partition))))
+
+# The scheduler's row follows the port's height.
+$(VIEWS)/ctu_sched.lef: $(VIEWS)/ctu_port.lef
+
 $(foreach partition,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call lib_rule,$(partition),$(corner)))))
 
 VIEW_LEFS      := $(foreach partition,$(PARTITIONS),$(VIEWS)/$(partition).lef)
@@ -106,8 +114,8 @@ TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_BUILD) FLOW_DIR=flow PLATFORM_DIR=$(PLATF
 TOP_COMMON := flow/common/read_views.tcl flow/common/tapcells.tcl flow/common/scan_swap.tcl \
               flow/common/spares.tcl flow/$(TOP)/setup.tcl
 
-TOP_FLOORPLAN_SCRIPTS := $(TOP_COMMON) flow/$(TOP)/floorplan.tcl flow/$(TOP)/power.tcl flow/$(TOP)/pins.tcl \
-                         flow/$(TOP)/reports.tcl
+TOP_FLOORPLAN_SCRIPTS := $(TOP_COMMON) flow/$(TOP)/floorplan.tcl flow/$(TOP)/strip.tcl flow/$(TOP)/power.tcl \
+                         flow/$(TOP)/pins.tcl flow/$(TOP)/reports.tcl
 TOP_PLACE_SCRIPTS     := $(TOP_COMMON) flow/$(TOP)/place.tcl flow/$(TOP)/scan.tcl flow/$(TOP)/eco.tcl \
                          flow/$(TOP)/reports.tcl
 PARTITION_CHAINS      := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/scan_chains.txt)
@@ -149,6 +157,33 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/grt.odb
 	$(TOP_ENV) $(call run_layout,flow/$(TOP)/route.tcl,$(TOP_BUILD)/route.log)
 
 $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def
+
+# ----------------------------------------------------------------------------
+# Partition supply pieces
+# ----------------------------------------------------------------------------
+# Every M5 supply piece of every partition instance must be crossed by an
+# M6 strap of its net in the top's grid, or its current enters the grid
+# without a via.
+# $(call supply_pieces,FOLDER,DEFECT)
+supply_pieces = mkdir -p $(1); \
+                LEVEL_DB=$(TOP_BUILD)/floorplan.odb REPORT=$(1)/supply_pieces.rpt DEFECT=$(2) \
+                  $(call run_layout,scripts/check_supply_pieces.tcl,$(1)/supply_pieces.log); status=$$?; \
+                grep -h -E '^supply_pieces:|^Error' $(1)/supply_pieces.log | head -n 8; [ $$status -eq 0 ]
+
+check-supply-pieces: $(TOP_BUILD)/floorplan.odb
+	@$(call supply_pieces,$(TOP_BUILD),)
+
+# The bad case moves the scheduler off the row that its abstract was cut for.
+check-supply-pieces-bad: $(TOP_BUILD)/floorplan.odb
+	@if ( $(call supply_pieces,$(TOP_BUILD)/supply_pieces_bad,tests/cases/supply_pieces_bad/scheduler_moved.tcl) ); then \
+	  echo "check-supply-pieces-bad: the moved scheduler was not refused"; exit 1; \
+	fi
+	@grep -q -E '^supply_pieces: u_sched VSS: [0-9]+ pieces meet no M6 strap' $(TOP_BUILD)/supply_pieces_bad/supply_pieces.log \
+	  || { echo "check-supply-pieces-bad: refused, but not for the scheduler's VSS pieces"; exit 1; }
+
+check-supply-pieces check-supply-pieces-bad: private THREADS := $(TOP_THREADS)
+
+.PHONY: check-supply-pieces check-supply-pieces-bad
 
 # ----------------------------------------------------------------------------
 # Top-level GDS and picture

@@ -13,14 +13,11 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 source $flow/ctu/setup.tcl
+source $flow/ctu/strip.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-proc snap_up {value grid} {
-  expr {ceil($value / $grid - 1e-9) * $grid}
-}
 
 proc microns {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
@@ -77,7 +74,7 @@ foreach inst [$block getInsts] {
 set middle_width [snap_up $sched_width $placement_grid]
 set column_pitch [snap_up [expr {$port_width + $partition_channel}] $placement_grid]
 set first_x      [snap_up $edge_channel $placement_grid]
-set bottom_y     [snap_up $edge_channel $placement_grid]
+set bottom_y     [port_bottom]
 
 # A mirrored port's PHY pins land on the top's tracks only if its east
 # edge lies on the right grid, so ports 2 and 3 move east by less than one
@@ -111,9 +108,8 @@ set port_x [list \
   [expr {$east_x + $column_pitch}]]
 set middle_x [expr {$first_x + 2 * $column_pitch}]
 
-set hub_height [expr {$port_height - $sched_height - $hub_channel}]
 set sched_x    $middle_x
-set sched_y    [snap_up [expr {$bottom_y + $hub_height + $hub_channel}] $placement_grid]
+set sched_y    [scheduler_bottom $port_height $sched_height]
 set hub_top    [expr {$sched_y - $hub_channel}]
 
 set hub_utilization [expr {$hub_area / ($middle_width * ($hub_top - $bottom_y))}]

@@ -34,7 +34,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 
 foreach strap [list $strap_m3 $strap_m6 $strap_m7 $strap_m8] {
   lassign $strap layer strap_width spacing pitch
-  add_pdn_stripe -grid top -layer $layer -width $strap_width -spacing $spacing -pitch $pitch -offset 1.0
+  add_pdn_stripe -grid top -layer $layer -width $strap_width -spacing $spacing -pitch $pitch \
+    -offset $strap_offset
 }
 
 # One M9 strap runs under every bump column. The offset places the centre

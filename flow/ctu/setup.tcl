@@ -41,14 +41,15 @@ set pin_depth           0.384
 # fabric pins. M8 and M9 carry no signals and are wide.
 #
 # M6 is twice as dense as M7, so that each M5 supply strap of a partition is
-# fed every 5.4 um. The partitions' abstracts cut those straps every 5.4 um
-# from their origin, and an M6 strap across a cut gets no via, so a new
-# offset or partition origin must keep the M6 straps clear of the cuts.
+# fed every 5.4 um. The partitions' abstracts cut those straps halfway
+# between the M6 strap pairs that this rule and the partition rows of
+# strip.tcl give, and the views are written again when either changes.
 set strap_m3            {M3 0.090 0.090 5.4}
 set strap_m6            {M6 0.288 0.352 5.4}
 set strap_m7            {M7 0.544 0.480 10.8}
 set strap_m8            {M8 1.600 2.450 8.1}
 set strap_m9_width      4.0
+set strap_offset        1.0
 
 set cut_pitch_m6_m7     0.078
 set cut_pitch_m8_m9     0.114

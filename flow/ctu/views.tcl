@@ -17,48 +17,88 @@ if {$::env(VIEW) eq "lef"} {
   # router then shorts to them.
   write_abstract_lef -bloat_occupied_layers $views/$partition.lef
 
+  # --------------------------------------------------------------------------
+  # Supply pin pieces
+  # --------------------------------------------------------------------------
   # The top's drop analysis takes the current of each supply pin shape at
   # the shape's centre, so a whole-height M5 strap draws its share of the
   # partition's current through the one or two top-level vias nearest its
-  # middle. Each strap is written as abutting pieces cut at every multiple
-  # of 5.4 um from the partition's origin, so that the current enters the
-  # top's grid along the strap, as it does in the layout. The top keeps its
-  # M6 straps clear of these cuts, since a strap across a cut gets no via.
-  set supply_piece 5.4
-  set handle [open $views/$partition.lef]
-  set lines [split [read $handle] "\n"]
-  close $handle
+  # middle. Each strap is written as abutting pieces, cut halfway between
+  # the top's M6 strap pairs, so that every piece holds one M6 strap of
+  # each rail and its current enters the top's grid where it does in the
+  # layout. An M6 strap across a cut or over a piece's end gets no via.
+  # The top's own abstract has no supply pins and is left whole.
+  if {$partition in {ctu_port ctu_sched}} {
+    source $::env(FLOW_DIR)/ctu/setup.tcl
+    source $::env(FLOW_DIR)/ctu/strip.tcl
 
-  set supply_pin 0
-  set layer ""
-  set pieces {}
-  foreach line $lines {
-    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
-      set supply_pin [expr {$pin in {VDD VSS}}]
-    } elseif {[regexp {^\s*(END\s+\S+|OBS)} $line]} {
-      set supply_pin 0
+    # The scheduler's row follows the port's height, taken from the port's
+    # abstract as the top's floorplan takes it. No partition is mirrored
+    # north to south, so its row alone places its pieces under the grid.
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set height [expr {double([[$block getDieArea] dy]) / $dbu}]
+    if {$partition eq "ctu_port"} {
+      set bottom [port_bottom]
+    } else {
+      read_lef $views/ctu_port.lef
+      set port_height [expr {double([[[ord::get_db] findMaster ctu_port] getHeight]) / $dbu}]
+      set bottom [scheduler_bottom $port_height $height]
     }
-    regexp {^\s*LAYER\s+(\S+)} $line -> layer
-    if {$supply_pin && $layer eq "M5" &&
-        [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2] &&
-        $y2 - $y1 > 2 * $supply_piece} {
+    set pairs [lmap pair [m6_strap_pairs $bottom [expr {$bottom + $height}]] {
+      lmap edge $pair {expr {$edge - $bottom}}
+    }]
+    puts [format "views: %s at y %.3f um meets %d M6 strap pairs of the top" $partition $bottom [llength $pairs]]
+
+    set handle [open $views/$partition.lef]
+    set lines [split [read $handle] "\n"]
+    close $handle
+
+    set supply_pin 0
+    set layer ""
+    set straps 0
+    set pieces 0
+    set written {}
+    foreach line $lines {
+      if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        set supply_pin [expr {$pin in {VDD VSS}}]
+      } elseif {[regexp {^\s*(END\s+\S+|OBS)} $line]} {
+        set supply_pin 0
+      }
+      regexp {^\s*LAYER\s+(\S+)} $line -> layer
+      if {!($supply_pin && $layer eq "M5" &&
+            [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2])} {
+        lappend written $line
+        continue
+      }
+
+      set inside {}
+      foreach pair $pairs {
+        lassign $pair low high
+        if {$low >= $y1 - 1e-6 && $high <= $y2 + 1e-6} {
+          lappend inside $pair
+        }
+      }
+      if {[llength $inside] == 0} {
+        error "views: the $pin strap of $partition at x $x1 um meets no M6 strap pair of the top"
+      }
       set cuts [list $y1]
-      for {set cut [expr {ceil($y1 / $supply_piece + 0.5) * $supply_piece}]} \
-          {$cut < $y2 - $supply_piece / 2} {set cut [expr {$cut + $supply_piece}]} {
-        lappend cuts $cut
+      foreach below [lrange $inside 0 end-1] above [lrange $inside 1 end] {
+        lappend cuts [expr {([lindex $below 1] + [lindex $above 0]) / 2.0}]
       }
       lappend cuts $y2
       foreach low [lrange $cuts 0 end-1] high [lrange $cuts 1 end] {
-        lappend pieces [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x1 $low $x2 $high]
+        lappend written [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x1 $low $x2 $high]
       }
-      continue
+      incr straps
+      incr pieces [expr {[llength $cuts] - 1}]
     }
-    lappend pieces $line
-  }
+    puts "views: $straps M5 supply straps cut into $pieces pieces"
 
-  set handle [open $views/$partition.lef w]
-  puts -nonewline $handle [join $pieces "\n"]
-  close $handle
+    set handle [open $views/$partition.lef w]
+    puts -nonewline $handle [join $written "\n"]
+    close $handle
+  }
 
 } else {
 
