@@ -56,6 +56,10 @@ if {[info exists die_input_ports]} {
   set hold_master [$db findMaster $die_input_buffer]
   foreach port [get_ports $die_input_ports] {
     set net [[$block findBTerm [get_full_name $port]] getNet]
+    # An input that the logic does not read has no buffer
+    if {[llength [$net getITerms]] == 0} {
+      continue
+    }
     set buffer [[lindex [$net getITerms] 0] getInst]
     $buffer swapMaster $hold_master
     $buffer setDoNotTouch 1

@@ -10,6 +10,9 @@ set core_margin         0.54
 # The tree, hold repair and buffering add about 6.5% of area after
 # placement, so the core is sized below the routed target of 54%.
 set target_utilization  0.507
+# Release 1.3 keeps the outline of release 1.2, so its new logic raises the
+# utilization instead of the width.
+set fixed_core_width    102.870
 set site_name           asap7sc7p5t
 
 # ----------------------------------------------------------------------------

@@ -15,6 +15,9 @@ set core_margin_x       0.0
 # The tree, its insertion-delay chain and hold repair add about 14% of area
 # after placement, so the logic fills the core to 45.6% at placement.
 set target_utilization  0.456
+# Release 1.3 keeps the outline of release 1.2, so its new logic raises the
+# utilization instead of the width.
+set fixed_core_width    83.538
 set site_name           asap7sc7p5t
 
 # ----------------------------------------------------------------------------
