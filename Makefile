@@ -112,10 +112,15 @@ SCAN_DIR        := $(BUILD)/scan
 SCAN_STAGE      ?= placed
 STDCELL_MODELS  := $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
 MACRO_MODELS    := rtl/macros/fakeregfile_128x64.sv
+MACRO_MODULE    := $(basename $(notdir $(MACRO_MODELS)))
 
 scan_clocks_ctu_port  := core_clk
 scan_clocks_ctu_sched := core_clk
 scan_clocks_ctu       := core_clk apb_pclk
+
+scan_macros_ctu_port  := 4
+scan_macros_ctu_sched := 0
+scan_macros_ctu       := 16
 
 scan_netlists_ctu_port  := $(SCAN_DIR)/ctu_port/netlist.v
 scan_netlists_ctu_sched := $(SCAN_DIR)/ctu_sched/netlist.v
@@ -130,13 +135,17 @@ $(SCAN_DIR)/$(1)/netlist.v: $(BUILD)/$(1)/$(SCAN_STAGE).odb
 endef
 $(foreach level,$(ALL_LEVELS),$(eval $(call scan_netlist_rule,$(level))))
 
-# $(call scan_shift,LEVEL,CHAINS,FOLDER)
+# The queue macros are found by module name and must number as listed.
+# $(call scan_shift,LEVEL,CHAINS,FOLDER,EXTRA_FILES)
 scan_shift = mkdir -p $(3); \
-             python3 scripts/scan_shift.py --netlist $(SCAN_DIR)/$(1)/netlist.v --top $(1) --chains $(2) \
+             python3 scripts/scan_shift.py --netlist $(scan_netlists_$(1)) --top $(1) --chains $(2) \
+               --macro $(MACRO_MODULE) --macros $(scan_macros_$(1)) \
                $(addprefix --clock ,$(scan_clocks_$(1))) --out $(3)/scan_shift_tb.sv && \
-             printf '%s\n' $(scan_netlists_$(1)) $(STDCELL_MODELS) $(MACRO_MODELS) $(3)/scan_shift_tb.sv > $(3)/files.f && \
+             printf '%s\n' $(scan_netlists_$(1)) $(STDCELL_MODELS) $(MACRO_MODELS) $(3)/scan_shift_tb.sv $(4) \
+               > $(3)/files.f && \
              { $(call run_netlist_sim,$(3)/files.f,scan_shift_tb,) > $(3)/sim.log 2>&1; status=$$?; \
-               grep '^scan_shift:' $(3)/sim.log; [ $$status -eq 0 ] && grep -q 'chains shift$$' $(3)/sim.log; }
+               grep '^scan_shift:' $(3)/sim.log; [ $$status -eq 0 ] && grep -q 'chains shift$$' $(3)/sim.log && \
+               grep -q 'macros idle and kept$$' $(3)/sim.log; }
 
 .SECONDEXPANSION:
 check-scan-shift-%: $$(scan_netlists_$$*)
@@ -150,7 +159,17 @@ check-scan-shift-bad: $(scan_netlists_ctu_port)
 	fi
 	@grep -q 'chains failed' $(SCAN_DIR)/bad/sim.log
 
-.PHONY: check-scan-shift check-scan-shift-bad
+# The bad case clocks one macro's write port at every shift edge
+SCAN_MACRO_BAD := tests/cases/scan_macro_bad
+
+check-scan-shift-macro-bad: $(scan_netlists_ctu_port)
+	@if ( $(call scan_shift,ctu_port,$(BUILD)/ctu_port/scan_chains.txt,$(SCAN_DIR)/macro_bad,$(SCAN_MACRO_BAD)/open_gate.sv) ); then \
+	  echo "check-scan-shift-macro-bad: the open macro gate was not refused"; exit 1; \
+	fi
+	@grep -q -E 'g_bank\[1\]\.u_sram_low\.u_macro\): rclk high in [0-9]+ and wclk in ([0-9]+) of \1 cycles' \
+	  $(SCAN_DIR)/macro_bad/sim.log
+
+.PHONY: check-scan-shift check-scan-shift-bad check-scan-shift-macro-bad
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
@@ -176,6 +195,24 @@ check-reset-x-bad: $(RESET_X_DIR)/files.f
 	@grep -q 'control outputs unknown' $(RESET_X_DIR)/bad.log
 
 .PHONY: check-reset-x check-reset-x-bad
+
+# ----------------------------------------------------------------------------
+# Cells per unit
+# ----------------------------------------------------------------------------
+# Each partition is synthesized again with every module kept, so that the
+# cells of each RTL unit can be counted. RTL_DIR may name the sources of an
+# earlier release, with UNIT_DIR kept apart.
+UNIT_DIR    ?= $(BUILD)/unit_cells
+UNIT_LEVELS := ctu_port ctu_sched
+
+unit-cells-%:
+	@mkdir -p $(UNIT_DIR)/$*
+	@printf '%s\n' $(abspath $(call level_rtl,$*)) > $(UNIT_DIR)/$*/files.f
+	@$(call run_synth,$*,$(UNIT_DIR)/$*/files.f,constraints/$*.sdc,$(UNIT_DIR)/$*/synth.v,$(UNIT_DIR)/$*/synth,$(UNIT_DIR)/$*/synth.log)
+	@python3 scripts/unit_cells.py --netlist $(UNIT_DIR)/$*/synth.v --top $* | tee $(UNIT_DIR)/$*/units.txt
+
+unit-cells-%: SYNTH_KEEP_MODULES := ctu_*
+unit-cells: $(addprefix unit-cells-,$(UNIT_LEVELS))
 
 # ----------------------------------------------------------------------------
 # Targets across the levels
@@ -291,8 +328,9 @@ CI_STEPS := ci-function-ctu ci-function-ctu_port ci-function-ctu_sched \
             equiv-ctu_port equiv-ctu_sched \
             ci-early-ctu_port ci-early-ctu_sched ci-early-ctu \
             check-floorplan check-floorplan-bad \
-            check-scan-shift-ctu_port check-scan-shift-ctu_sched check-scan-shift-bad \
-            check-reset-x check-reset-x-bad check-targets-bad check-macro-clocks-bad check-budgets-bad
+            check-scan-shift-ctu_port check-scan-shift-ctu_sched check-scan-shift-bad check-scan-shift-macro-bad \
+            check-reset-x check-reset-x-bad check-targets-bad check-macro-clocks-bad check-budgets-bad \
+            check-eco-configs check-eco-configs-bad
 
 # $(call run_steps,FOLDER,STEPS)
 run_steps = mkdir -p $(1); : > $(1)/steps.txt; passed=0; failed=0; \
@@ -352,9 +390,11 @@ SIGNOFF_WAVES := ctu_port,ctu_sched ctu,ctu_port_eco ctu_eco
 signoff-wave-%:
 	@$(MAKE) --no-print-directory -j 2 $(addprefix signoff-run-,$(subst $(comma), ,$*))
 
-# The ECO configurations run the whole testbench on the patched sources.
-SIGNOFF_STEPS := signoff-build $(addprefix signoff-wave-,$(SIGNOFF_WAVES)) \
-                 flat-timing check-budgets check-floorplan check-scan-shift check-reset-x check-targets check-macro-clocks \
+# The ECO configurations run the whole testbench on the patched sources,
+# and are first held to their base files.
+SIGNOFF_STEPS := check-eco-configs signoff-build $(addprefix signoff-wave-,$(SIGNOFF_WAVES)) \
+                 flat-timing check-budgets check-floorplan check-supply-pieces check-supply-pieces-bad \
+                 check-scan-shift check-reset-x check-targets check-macro-clocks \
                  eco-mbist eco-mbist-frozen eco-equiv eco-flat handoff
 
 signoff:
@@ -391,12 +431,14 @@ help:
 	@echo "  eco-mbist           physical checkerboard at every macro on the patched RTL"
 	@echo "  eco-mbist-frozen    the same on the frozen RTL, which must fail at rows 63 and 64"
 	@echo "  eco-port            the ECO on the routed port (also eco-views, eco-top, eco-flat, eco-equiv, eco-bench)"
+	@echo "  eco-configs         ECO sign-off configurations from the base ones (check-eco-configs compares)"
 	@echo ""
 	@echo "  ctu_port-place      partition flow to placement (also -synth, -floorplan, -cts)"
 	@echo "  top-synth           top-level synthesis on the partition views (also top-place)"
 	@echo "  equiv-LEVEL         equivalence of a placed partition with its RTL"
 	@echo ""
 	@echo "  check-floorplan     placed partitions against the floorplan and scan plan"
+	@echo "  check-supply-pieces every partition supply piece under an M6 strap of its net at the top"
 	@echo "  check-scan-shift    shift through every scan chain of each level"
 	@echo "  check-reset-x       control outputs known after reset, in four states"
 	@echo "  check-targets       targets across the levels"

@@ -130,7 +130,7 @@ eco-port: $(ECO_PORT)/final.gds $(ECO_PORT)/synth.v
 
 # Views of the new port, one corner a session, from the SDC without
 # set_driving_cell.
-ECO_VIEW_ENV = PARTITION=ctu_port PARTITION_DB=$(ECO_PORT)/final.odb VIEWS_DIR=$(ECO_VIEWS) \
+ECO_VIEW_ENV = PARTITION=ctu_port PARTITION_DB=$(ECO_PORT)/final.odb VIEWS_DIR=$(ECO_VIEWS) FLOW_DIR=flow \
                PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=func CLOCK_TREE=1 \
                PARTITION_SPEF=$(ECO_PORT)/final.spef
 
@@ -138,7 +138,7 @@ $(ECO_VIEWS)/ctu_port.sdc: constraints/ctu_port.sdc
 	@mkdir -p $(@D)
 	@grep -v '^ *set_driving_cell' $< > $@
 
-$(ECO_VIEWS)/ctu_port.lef: $(ECO_PORT)/final.odb flow/ctu/views.tcl
+$(ECO_VIEWS)/ctu_port.lef: $(ECO_PORT)/final.odb $(VIEW_LEF_SCRIPTS)
 	@mkdir -p $(@D)
 	@$(ECO_VIEW_ENV) VIEW=lef $(call run_layout,flow/ctu/views.tcl,$(ECO_VIEWS)/ctu_port_lef.log)
 
@@ -198,3 +198,28 @@ $(ECO_PORT)/final.odb $(ECO_PORT)/final.gds $(ECO_PORT)/synth.v: private THREADS
 $(ECO_VIEW_FILES): private THREADS := $(ECO_THREADS)
 
 .PHONY: eco-port eco-views eco-top eco-flat eco-equiv
+
+# ----------------------------------------------------------------------------
+# Sign-off configurations
+# ----------------------------------------------------------------------------
+# The ECO's sign-off configurations and design files are written from the
+# base ones by the rules in eco/configs.toml, so that an entry added to a
+# base file reaches its ECO copy.
+ECO_CONFIGS := python3 scripts/eco_configs.py --rules eco/configs.toml
+
+eco-configs:
+	@$(ECO_CONFIGS) --write
+
+check-eco-configs:
+	@$(ECO_CONFIGS) --check
+
+# The bad case gives the base port configuration a budget for the MBIST
+# outputs and leaves the committed ECO copy as it is.
+check-eco-configs-bad:
+	@mkdir -p $(ECO_DIR)/configs
+	@! $(ECO_CONFIGS) --check --bases tests/cases/eco_configs_bad signoff/ctu_port_eco.toml \
+	  > $(ECO_DIR)/configs/bad.log
+	@cat $(ECO_DIR)/configs/bad.log
+	@grep -q -x -F '+name      = ["mbist_done", "mbist_fail"]' $(ECO_DIR)/configs/bad.log
+
+.PHONY: eco-configs check-eco-configs check-eco-configs-bad
