@@ -64,11 +64,18 @@ puts "place: $die_inputs die inputs wired to a port pin through $die_hold_buffer
 # A die output wired to a port pin leaves the port ahead of the top's
 # reference by the same spread, so its buffer is a hold buffer too, which
 # takes one hold buffer off each such pin. The PHY budget leaves these
-# paths room for its delay at SS, and the fabric budget does not.
+# paths room for its delay at SS, and the fabric and scan budgets do not.
 set die_outputs 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set held 0
+  foreach pattern $die_hold_outputs {
+    if {[string match $pattern [$bterm getName]]} {
+      set held 1
+    }
+  }
+  if {!$held} continue
   set buffer [[lindex [$net getITerms] 0] getInst]
   if {[[$buffer getMaster] getName] ne $port_buffer} continue
   set drivers [[[$buffer findITerm A] getNet] getITerms]

@@ -70,6 +70,10 @@ set density_margin      0.10
 set port_buffer         BUFx4_ASAP7_75t_R
 set die_hold_buffer     HB4xp67_ASAP7_75t_R
 set die_hold_partitions {ctu_port}
+# Only the PHY outputs take a hold buffer. A scan output leaves from a chain
+# end anywhere in a port, and its budget of 40% of the period has no room
+# for the hold buffer's delay.
+set die_hold_outputs    {phy*}
 
 # ----------------------------------------------------------------------------
 # Routing
