@@ -372,11 +372,12 @@ again.
 
 A pop reaches the port two cycles after the release read the port's
 ``holds`` (section 5.3). A pop that reaches the port after a flush has
-discarded the slot that it was decided for finds the domain's list empty. The port then
-delivers four beats with ``uncorrected`` = 1, each counted in
-``COUNT[P][4]``, with ``UNCORR``, so that the delivery wait ends and the fabric sees that
-the enable carried no signals from this port. Its domain is stopped by the
-flush.
+discarded the slot that it was decided for finds the domain's list empty.
+The port then delivers four beats with ``uncorrected`` = 1, each counted in
+``COUNT[P][4]``, with ``UNCORR``, so that the delivery wait ends and the
+fabric sees that the enable carried no signals from this port. Their signal
+bits are whatever the list's head position holds, and their cycle field is
+the read counter after the flush. Its domain is stopped by the flush.
 
 A domain of which the flush discards no slot is not stopped. A packet of
 such a domain that was lost on the link, or dropped from the partner's
@@ -444,8 +445,8 @@ one, at any of the   corrected: signals as written, ``uncorrected`` = 0         
 check bits)
 two, at any two      signals as read, not corrected, ``uncorrected`` = 1        ``COUNT[P][4]``, ``UNCORR``
 positions
-three or more, an    taken for a single error: the bit at the position that     ``COUNT[P][3]``, or
-odd number           the syndrome names is inverted (none where it names a      ``COUNT[P][4]`` and ``UNCORR``
+three or more, an    taken for a single error: the bit at the position that     ``COUNT[P][3]``, and also
+odd number           the syndrome names is inverted (none where it names a      ``COUNT[P][4]`` with ``UNCORR``
                      check bit or is zero), ``uncorrected`` = 0 unless the      on a tag mismatch
                      tag check fails
 four or more, an     with a syndrome other than zero as for two; with a zero    as for two, or nothing
