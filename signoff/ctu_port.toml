@@ -70,9 +70,8 @@ reason = "the scheduler fills the beat's port field, and bit 127 of a fabric bea
 [[allow]]
 what   = "unread_input"
 names  = ["test_mode", "tx_beat_data[116]", "tx_beat_data[117]", "tx_beat_data[120]", "tx_beat_data[121]",
-          "tx_beat_data[122]", "tx_beat_data[123]", "tx_beat_data[124]", "tx_beat_data[125]", "tx_beat_data[126]",
-          "tx_beat_data[127]"]
-reason = "the port has no reset synchronizer for test_mode to bypass, and a fab_in beat's port, cycle and flag fields are not used by the port"
+          "tx_beat_data[122]", "tx_beat_data[123]", "tx_beat_data[124]", "tx_beat_data[125]", "tx_beat_data[126]"]
+reason = "the port has no reset synchronizer for test_mode to bypass, and a fab_in beat's port, cycle and uncorrected fields are not used by the port; bit 127 carries the scheduler's wrong-index flag"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -81,8 +81,8 @@ load_ff    = 4.0
 what   = "unread_input"
 names  = ["test_mode", "port_rx_beat_data[116]", "port_rx_beat_data[117]", "port_rx_beat_data[244]",
           "port_rx_beat_data[245]", "port_rx_beat_data[372]", "port_rx_beat_data[373]", "port_rx_beat_data[500]",
-          "port_rx_beat_data[501]"]
-reason = "the scheduler has no reset synchronizer for test_mode to bypass, and the receive crossbar writes the source port into the port field (bits 116 and 117) of each port's beat"
+          "port_rx_beat_data[501]", "fab_in_data[127]", "fab_in_data[255]", "fab_in_data[383]", "fab_in_data[511]"]
+reason = "the scheduler has no reset synchronizer for test_mode to bypass, the receive crossbar writes the source port into the port field (bits 116 and 117) of each port's beat, and bit 127 of a fab_in beat is zero by the beat format, replaced by the wrong-index flag on the way to the port"
 
 # ----------------------------------------------------------------------------
 # Scan
