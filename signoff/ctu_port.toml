@@ -38,10 +38,10 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 # The holds outputs carry the minimum requirement that the scheduler's
-# derived budget on port_holds allows, 11 ps after the mean clock.
+# derived budget on port_holds allows, 15 ps after the mean clock.
 [[timing.port]]
 name      = ["holds"]
-output_ns = [0.011, 0.88]
+output_ns = [0.015, 0.88]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
