@@ -359,9 +359,9 @@ ci:
 # Full sign-off
 # ----------------------------------------------------------------------------
 # Every level is built to the files that its configuration names, then
-# judged in three waves of up to two runs side by side: the partitions, then
-# the top and the ECO port, then the ECO top, because a top's levels check
-# needs its partitions' verdicts.
+# judged in two waves of runs side by side: the partitions and the ECO
+# port, then the top and the ECO top, because a top's levels check needs
+# its partitions' verdicts.
 SIGNOFF_DIR     := $(BUILD)/signoff-all
 SIGNOFF_CONFIGS := $(addprefix signoff/,$(addsuffix .toml,$(ALL_LEVELS))) \
                    $(sort $(wildcard signoff/*_eco.toml))
@@ -380,15 +380,15 @@ signoff-build: $(SIGNOFF_BUILD)
 # check of later runs compares with.
 SIGNOFF_RUN_ARGS ?= --record
 
-SIGNOFF_THREADS  ?= 7
+SIGNOFF_THREADS  ?= 5
 
 signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_THREADS)
 
-SIGNOFF_WAVES := ctu_port,ctu_sched ctu,ctu_port_eco ctu_eco
+SIGNOFF_WAVES := ctu_port,ctu_sched,ctu_port_eco ctu,ctu_eco
 
 signoff-wave-%:
-	@$(MAKE) --no-print-directory -j 2 $(addprefix signoff-run-,$(subst $(comma), ,$*))
+	@$(MAKE) --no-print-directory -j 3 $(addprefix signoff-run-,$(subst $(comma), ,$*))
 
 # The ECO configurations run the whole testbench on the patched sources,
 # and are first held to their base files.
