@@ -61,12 +61,12 @@
       "+test=latency",
       "+test=fabout_stall+fabout_resume",
       "+test=credit",
-      "+test=link_error",
-      "+test=partner_reset+credit_split",
+      "+test=link_error+discard",
+      "+test=partner_reset+credit_split+flush_order",
       "+test=core_reset+apb_reset",
-      "+test=registers+mbist +sram_flip_key=5EC0DED1 +sram_flip_bits=1000",
-      "+test=link_up",
-      "+test=fab_error+lane_order+fabin_rate",
+      "+test=registers+mbist+queue_code +sram_flip_key=5EC0DED1 +sram_flip_bits=1000 +sram_flip_code=C0DE5E",
+      "+test=link_up+flush_preset",
+      "+test=fab_error+lane_order+fabin_rate+beat_index",
       "+test=ecc_count +sram_upset_all=1",
       "+test=restart+credit_wrap"
     ]

@@ -10,16 +10,16 @@ BENCH_FILES   := tb/files.f
 BENCH_TOP     := ctu_tb
 BENCH_PERIOD  := 1.0
 BENCH_SEED    := 1
-BENCH_RUNS    := workload latency fabout_stall+fabout_resume credit link_error partner_reset+credit_split \
-                 core_reset+apb_reset registers+mbist link_up fab_error+lane_order+fabin_rate \
-                 ecc_count restart+credit_wrap
+BENCH_RUNS    := workload latency fabout_stall+fabout_resume credit link_error+discard \
+                 partner_reset+credit_split+flush_order core_reset+apb_reset registers+mbist+queue_code \
+                 link_up+flush_preset fab_error+lane_order+fabin_rate+beat_index ecc_count restart+credit_wrap
 BENCH_SOURCES := $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)
 
 # A run joins parts with '+', since the sign-off bench takes at most twelve.
 # Plusargs beyond +test, as in the design's bench entry, are keyed by the run
 # with '+' written as '_'.
-BENCH_ARGS_registers_mbist := +sram_flip_key=5EC0DED1 +sram_flip_bits=1000
-BENCH_ARGS_ecc_count       := +sram_upset_all=1
+BENCH_ARGS_registers_mbist_queue_code := +sram_flip_key=5EC0DED1 +sram_flip_bits=1000 +sram_flip_code=C0DE5E
+BENCH_ARGS_ecc_count                  := +sram_upset_all=1
 
 # Sets args_RUN for every run, for the loops below
 bench_key        = $(subst +,_,$(1))

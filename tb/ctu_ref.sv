@@ -33,6 +33,7 @@ package ctu_ref;
     signals_t sig;
     longint   accepted;
     longint   complete;
+    bit       wrong_order;
   } tx_packet_t;
 
   typedef struct {
@@ -62,7 +63,7 @@ package ctu_ref;
   localparam logic [11:0] REG_CYCLE      = 12'h080;
   localparam logic [11:0] REG_COUNT      = 12'h100;
 
-  localparam logic [31:0] ID_VALUE       = {16'hC7D0, 8'h02, 8'(ND)};
+  localparam logic [31:0] ID_VALUE       = {16'hC7D0, 8'h03, 8'(ND)};
   localparam logic [31:0] LANE_MAP_RESET = 32'h0000_00E4;
 
   localparam int COUNT_RX       = 0;
@@ -220,6 +221,69 @@ package ctu_ref;
   endfunction
 
   // ==========================================================================
+  // Stored queue entries: signals 111:0, tag 119:112, check bits 127:120
+  // ==========================================================================
+  // Hamming position of entry bit b. Data bits take the positions from 3 up
+  // that are not powers of two, check bit j (j < 7) takes 2^j, and check bit
+  // 7, the parity of the word, stands outside the syndrome at 0.
+  function automatic int hamming_position(int b);
+    int data_bit = 0;
+    if (b == 127)
+      return 0;
+    if (b >= 120)
+      return 1 << (b - 120);
+    for (int position = 3; position < 128; position++)
+      if ((position & (position - 1)) != 0) begin
+        if (data_bit == b)
+          return position;
+        data_bit++;
+      end
+    return -1;
+  endfunction
+
+  function automatic int entry_bit_at(int position);
+    for (int b = 0; b < 128; b++)
+      if (hamming_position(b) == position)
+        return b;
+    return -1;
+  endfunction
+
+  function automatic int entry_syndrome(logic [127:0] flips);
+    int syndrome = 0;
+    for (int b = 0; b < 128; b++)
+      if (flips[b])
+        syndrome = syndrome ^ hamming_position(b);
+    return syndrome;
+  endfunction
+
+  // Coded upsets of the macro model (+sram_flip_code): a macro word whose
+  // bits 31:8 hold the code is stored with as many bits inverted as its
+  // bits 7:6 give, at the places in bits 5:0, 37:32 and 45:40.
+  function automatic logic [63:0] coded_flips(logic [47:0] word, logic [23:0] code);
+    logic [63:0] flips = '0;
+    if (word[31:8] != code)
+      return flips;
+    if (word[7:6] > 0)
+      flips[word[5:0]] = !flips[word[5:0]];
+    if (word[7:6] > 1)
+      flips[word[37:32]] = !flips[word[37:32]];
+    if (word[7:6] > 2)
+      flips[word[45:40]] = !flips[word[45:40]];
+    return flips;
+  endfunction
+
+  // The fields of a macro word that inverts the given places, at most three
+  function automatic logic [47:0] coded_word(logic [23:0] code, int places [$], logic [47:0] filler);
+    logic [47:0] word = filler;
+    word[31:8] = code;
+    word[7:6]  = 2'(places.size());
+    word[5:0]  = places.size() > 0 ? 6'(places[0]) : 6'd0;
+    word[37:32] = places.size() > 1 ? 6'(places[1]) : 6'd0;
+    word[45:40] = places.size() > 2 ? 6'(places[2]) : 6'd0;
+    return word;
+  endfunction
+
+  // ==========================================================================
   // Random numbers (xorshift64*), the same in every simulator
   // ==========================================================================
   class ctu_random;
@@ -275,6 +339,10 @@ package ctu_ref;
     bit          port_error [PORTS];
     rx_packet_t  held [PORTS][ND][$];
     beat_t       out_beats [PORTS][$];
+    bit          out_open [PORTS][$];
+    logic [1:0]  out_counted [PORTS][$];
+    int          emptied_left [PORTS];
+    int          emptied_pops;
     longint      beats_owed [PORTS];
     longint      beats_moved [PORTS];
     longint      owed_from [PORTS][$];
@@ -299,6 +367,16 @@ package ctu_ref;
     int          tx_stall_limit;
     int          fab_error_count [PORTS];
     bit          lane_bad [LANES];
+    int          lane_beats [LANES];
+    tx_packet_t  tx_wrong [PORTS][ND][$];
+    int          wrong_orders [PORTS];
+    longint      wrong_seen [PORTS];
+
+    // Flushes of a port's queue: pops are taken until flush_due, then the
+    // slots left are discarded
+    longint      flush_due [PORTS];
+    bit          flush_open [PORTS];
+    bit          flush_counted [PORTS];
 
     // Lone fab_in packets and what the pins prove about their ports
     longint       training_seen [PORTS];
@@ -320,6 +398,8 @@ package ctu_ref;
     logic [63:0] flip_bits;
     bit          flip_spent [PORTS][2][2];
     logic [63:0] upset_all;
+    bit          code_enabled;
+    logic [23:0] flip_code;
 
     // Figures
     bit          measure_latency;
@@ -340,6 +420,7 @@ package ctu_ref;
       flip_enabled = $value$plusargs("sram_flip_key=%h", flip_key) && $value$plusargs("sram_flip_bits=%h", flip_bits);
       if (!$value$plusargs("sram_upset_all=%h", upset_all))
         upset_all = '0;
+      code_enabled = $value$plusargs("sram_flip_code=%h", flip_code);
       for (int p = 0; p < PORTS; p++)
         for (int b = 0; b < 2; b++)
           flip_spent[p][b] = '{0, 0};
@@ -359,6 +440,7 @@ package ctu_ref;
       active_allow = '0;
       seq_err      = '0;
       releases     = 0;
+      emptied_pops = 0;
       release_log.delete();
       for (int d = 0; d < ND; d++) begin
         expect_mask[d] = 4'hF;
@@ -375,6 +457,9 @@ package ctu_ref;
         uncorrectable_count[p] = 0;
         fab_error_count[p]     = 0;
         out_beats[p].delete();
+        out_open[p].delete();
+        out_counted[p].delete();
+        emptied_left[p] = 0;
         beats_owed[p]  = 0;
         beats_moved[p] = 0;
         owed_from[p].delete();
@@ -390,14 +475,22 @@ package ctu_ref;
         clear_credits(p);
       end
       for (int l = 0; l < LANES; l++) begin
-        lane_busy[l] = 0;
-        lane_bad[l]  = 0;
+        lane_busy[l]  = 0;
+        lane_bad[l]   = 0;
+        lane_beats[l] = 0;
       end
       for (int p = 0; p < PORTS; p++) begin
         training_seen[p] = -1;
         header_seen[p]   = -1;
-        for (int d = 0; d < ND; d++)
+        wrong_orders[p]  = 0;
+        wrong_seen[p]    = -100;
+        flush_due[p]     = -1;
+        flush_open[p]    = 0;
+        flush_counted[p] = 0;
+        for (int d = 0; d < ND; d++) begin
           taken_since_training[p][d] = 0;
+          tx_wrong[p][d].delete();
+        end
       end
       lone_watch.delete();
       measure_latency      = 0;
@@ -438,6 +531,7 @@ package ctu_ref;
         tx_stamp[p][d]  = c & 16'hFFFF;
         rx_expect[p][d] = c & 16'hFFFF;
         seq_stop[p][d]  = 0;
+        tx_wrong[p][d].delete();
         while (held[p][d].size() > 0) begin
           void'(held[p][d].pop_front());
           slots_freed[p][d]++;
@@ -458,16 +552,48 @@ package ctu_ref;
       end
     endfunction
 
-    // Entering Down drops every queued packet of the port
+    // A flush (RETRAIN, training in Up after data, training accepted in
+    // Error after data) discards the port's queued slots and stops every
+    // domain that loses one. The port sends training from the flush on, so
+    // pops are taken from the start of the RETRAIN write or of the partner's
+    // training until the cycle after the port's first training flit.
     function void retrain(int p);
-      port_error[p] = 0;
-      for (int d = 0; d < ND; d++)
-        held[p][d].delete();
+      flush_open[p]    = 1;
+      flush_due[p]     = -1;
+      flush_counted[p] = 0;
     endfunction
 
     function void partner_link_down(int p);
+      flush_open[p]    = 1;
+      flush_due[p]     = -1;
+      flush_counted[p] = 0;
+    endfunction
+
+    function void flush_tick();
+      for (int p = 0; p < PORTS; p++)
+        if (!flush_open[p] && flush_due[p] >= 0 && flush_due[p] <= now)
+          flush(p);
+    endfunction
+
+    function void flush(int p);
+      bit [ND-1:0] stopped = '0;
       for (int d = 0; d < ND; d++)
-        held[p][d].delete();
+        if (held[p][d].size() > 0) begin
+          held[p][d].delete();
+          seq_stop[p][d] = 1;
+          seq_err[d]     = 1;
+          stopped[d]     = 1;
+        end
+      if (stopped != '0 && !flush_counted[p]) begin
+        seq_error_count[p]++;
+        flush_counted[p] = 1;
+      end
+      flush_due[p]  = -1;
+      port_error[p] = 0;
+    endfunction
+
+    function bit flush_pending(int p);
+      return flush_open[p] || flush_due[p] >= 0;
     endfunction
 
     function void link_up(int p);
@@ -516,6 +642,10 @@ package ctu_ref;
       if (upset_all != '0)
         for (int k = 0; k < 8; k++)
           flips[64 * k +: 64] = upset_all;
+      if (code_enabled)
+        for (int k = 0; k < 4; k++)
+          for (int half = 0; half < 2; half++)
+            flips[128 * k + 64 * half +: 64] ^= coded_flips(sig[112 * k + 64 * half +: 48], flip_code);
       if (!flip_enabled)
         return flips;
       for (int k = 0; k < 4; k++)
@@ -527,19 +657,34 @@ package ctu_ref;
       return flips;
     endfunction
 
-    // One flipped bit is corrected. Two leave the entry as stored, flagged.
+    // The decoder's outcome for the flipped bits of an entry. An odd count
+    // is taken for one error at the place that the syndrome names, an even
+    // count with a syndrome is flagged, and an even count without one
+    // passes. The tag is then checked against the cycle and index read, and
+    // a corrected entry with a wrong tag counts in both counters.
     function beat_t stored_beat(rx_packet_t packet, int p, int k);
-      logic [127:0] flips = packet.flips[128 * k +: 128];
-      beat_t        beat  = fabric_beat(packet.sig, packet.dom, p, k, packet.cycle, 1'b0);
-      if ($countones(flips) == 1) begin
-        corrected_count[p]++;
-      end else if ($countones(flips) == 2) begin
-        beat[111:0] = beat[111:0] ^ flips[111:0];
-        beat[126]   = 1'b1;
-        uncorrectable_count[p]++;
-      end else if (flips != '0) begin
-        fail($sformatf("port %0d entry %0d has %0d flipped bits, the model predicts one or two", p, k, $countones(flips)));
+      logic [127:0] flips    = packet.flips[128 * k +: 128];
+      beat_t        beat     = fabric_beat(packet.sig, packet.dom, p, k, packet.cycle, 1'b0);
+      logic [7:0]   tag      = {6'(packet.cycle), 2'(k)};
+      logic [119:0] data     = {tag, beat[111:0]} ^ flips[119:0];
+      int           syndrome = entry_syndrome(flips);
+      int           named;
+      bit           flagged  = 0;
+      if ($countones(flips) % 2 == 1) begin
+        named = entry_bit_at(syndrome);
+        if (syndrome != 0 && named < 120)
+          data[named] = !data[named];
+      end else if (syndrome != 0) begin
+        flagged = 1;
       end
+      if (data[119:112] != tag)
+        flagged = 1;
+      beat[111:0] = data[111:0];
+      beat[126]   = flagged;
+      if (flagged)
+        uncorrectable_count[p]++;
+      if ($countones(flips) % 2 == 1)
+        corrected_count[p]++;
       return beat;
     endfunction
 
@@ -599,8 +744,13 @@ package ctu_ref;
                          d, now, p, packet.cycle, packet.arrival));
         if (packet.arrival > latest)
           latest = packet.arrival;
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < 4; k++) begin
+          int corrected     = corrected_count[p];
+          int uncorrectable = uncorrectable_count[p];
           out_beats[p].push_back(stored_beat(packet, p, k));
+          out_open[p].push_back(flush_pending(p));
+          out_counted[p].push_back({corrected_count[p] != corrected, uncorrectable_count[p] != uncorrectable});
+        end
         beats_owed[p] += 4;
         owed_from[p].push_back(now + 5);
         owed_until[p].push_back(beats_owed[p]);
@@ -616,9 +766,35 @@ package ctu_ref;
         enable_latency_max = int'(now - latest);
     endfunction
 
+    // The beats of a pop emptied by a flush: uncorrected, the signals of
+    // the list's head position, the read counter after the flush as cycle
+    function beat_t emptied_beat(int p, beat_t expected, beat_t seen);
+      beat_t beat = expected;
+      beat[111:0]   = seen[111:0];
+      beat[125:120] = 6'(rx_expect[p][int'(expected[115:112])]);
+      beat[126]     = 1'b1;
+      return beat;
+    endfunction
+
+    // A release decided while a flush of port p is under way is delivered
+    // as read or, where the flush came before the pop, as an emptied pop,
+    // which the first beat tells apart. The emptied pop stops the domain.
+    function void empty_pop(int p, int d);
+      emptied_left[p] = 4;
+      emptied_pops++;
+      seq_stop[p][d] = 1;
+      seq_err[d]     = 1;
+      if (!flush_counted[p]) begin
+        seq_error_count[p]++;
+        flush_counted[p] = 1;
+      end
+    endfunction
+
     function void fab_out_beat(int lane, beat_t beat);
-      int    p = -1;
-      beat_t expected;
+      int         p = -1;
+      beat_t      expected;
+      bit         open;
+      logic [1:0] counted;
       for (int q = 0; q < PORTS; q++)
         if (lane_of_port[q] == lane)
           p = q;
@@ -627,7 +803,17 @@ package ctu_ref;
         return;
       end
       expected = out_beats[p].pop_front();
+      open     = out_open[p].pop_front();
+      counted  = out_counted[p].pop_front();
       beats_moved[p]++;
+      if (open && expected[119:118] == 2'd0 && beat !== expected && beat === emptied_beat(p, expected, beat))
+        empty_pop(p, int'(expected[115:112]));
+      if (emptied_left[p] > 0) begin
+        expected = emptied_beat(p, expected, beat);
+        corrected_count[p]     -= int'(counted[1]);
+        uncorrectable_count[p] += 1 - int'(counted[0]);
+        emptied_left[p]--;
+      end
       if (beat !== expected)
         fail($sformatf("fab_out lane %0d (port %0d) beat differs\n    seen     %s\n    expected %s",
                        lane, p, beat_text(beat), beat_text(expected)));
@@ -690,31 +876,56 @@ package ctu_ref;
     // is seen only at the PHY: stamps follow the order of transmission, and
     // each lane's packets leave in their own order.
     // A packet for a domain at or above ND is taken whole and dropped, and
-    // counts as a fabric error of the port in its beat 0.
+    // counts as a fabric error of the port in its beat 0. The beats of a
+    // packet are counted as they move, and beat k of that order must carry
+    // index k. A packet that breaks the order is dropped after its fourth
+    // beat with its stamp used up and counts as a fabric error.
     function void fab_in_beat(int lane, beat_t beat);
-      int index = int'(beat[119:118]);
-      if (index == 0) begin
-        lane_packet[lane].port     = int'(beat[117:116]);
-        lane_packet[lane].dom      = int'(beat[115:112]);
-        lane_packet[lane].lane     = lane;
-        lane_packet[lane].accepted = now;
-        lane_packet[lane].sig      = '0;
+      int place = lane_beats[lane];
+      if (place == 0) begin
+        lane_packet[lane].port        = int'(beat[117:116]);
+        lane_packet[lane].dom         = int'(beat[115:112]);
+        lane_packet[lane].lane        = lane;
+        lane_packet[lane].accepted    = now;
+        lane_packet[lane].sig         = '0;
+        lane_packet[lane].wrong_order = 0;
         lane_bad[lane]  = int'(beat[115:112]) >= ND;
         lane_busy[lane] = !lane_bad[lane];
         if (lane_bad[lane])
           fab_error_count[lane_packet[lane].port]++;
       end
-      lane_packet[lane].sig[112*index +: 112] = beat[111:0];
-      if (index == 3) begin
+      lane_packet[lane].sig[112*place +: 112] = beat[111:0];
+      if (int'(beat[119:118]) != place)
+        lane_packet[lane].wrong_order = 1;
+      lane_beats[lane] = place + 1;
+      if (place == 3) begin
         tx_packet_t packet = lane_packet[lane];
-        packet.complete = now;
-        if (!lane_bad[lane]) begin
+        packet.complete  = now;
+        lane_beats[lane] = 0;
+        if (!lane_bad[lane] && packet.wrong_order) begin
+          tx_wrong[packet.port][packet.dom].push_back(packet);
+          fab_error_count[packet.port]++;
+          wrong_orders[packet.port]++;
+          wrong_seen[packet.port] = now;
+        end else if (!lane_bad[lane]) begin
           tx_expect[packet.port][packet.dom].push_back(packet);
           taken_since_training[packet.port][packet.dom]++;
         end
         lane_busy[lane] = 0;
         lane_bad[lane]  = 0;
       end
+    endfunction
+
+    // Packets dropped for their beat indices took a stamp at their grant,
+    // which comes before that of every later packet of the port and domain
+    function void stamps_used_up(int p, int d, tx_packet_t packet);
+      tx_packet_t kept [$];
+      foreach (tx_wrong[p][d][i])
+        if (arrived_before(tx_wrong[p][d][i], packet))
+          tx_stamp[p][d] = (tx_stamp[p][d] + 1) & 16'hFFFF;
+        else
+          kept.push_back(tx_wrong[p][d][i]);
+      tx_wrong[p][d] = kept;
     endfunction
 
     // Arrival order: a packet of one port and domain leaves only after every
@@ -758,6 +969,7 @@ package ctu_ref;
       tx_expect[p][d].delete(found);
       tx_lane_log[p].push_back(packet.lane);
       tx_count[p]++;
+      stamps_used_up(p, d, packet);
       if (cycle != tx_stamp[p][d])
         fail($sformatf("phy%0d_tx_data stamps domain %0d with cycle %0d, expected %0d (the packet's place in fab_in order)",
                        p, d, cycle, tx_stamp[p][d]));
@@ -790,7 +1002,8 @@ package ctu_ref;
           continue;
         p    = lane_packet[l].port;
         d    = lane_packet[l].dom;
-        lone = header_seen[p] > training_seen[p] && header_seen[p] < now && taken_since_training[p][d] < SPD;
+        lone = header_seen[p] > training_seen[p] && header_seen[p] < now && taken_since_training[p][d] < SPD
+               && wrong_seen[p] + 8 < now;
         for (int m = 0; m < LANES; m++) begin
           if (m != l && lane_busy[m] && lane_packet[m].port == p)
             lone = 0;
@@ -836,6 +1049,10 @@ package ctu_ref;
       int seq;
       if (!training_of(flit, ack, seq))
         return;
+      if (flush_open[p]) begin
+        flush_open[p] = 0;
+        flush_due[p]  = now + 1;
+      end
       training_seen[p] = now;
       for (int d = 0; d < ND; d++)
         taken_since_training[p][d] = 0;
@@ -852,6 +1069,11 @@ package ctu_ref;
         else
           kept.push_back(tx_expect[p][d][i]);
       tx_expect[p][d] = kept;
+      kept.delete();
+      foreach (tx_wrong[p][d][i])
+        if (tx_wrong[p][d][i].accepted >= cutoff)
+          kept.push_back(tx_wrong[p][d][i]);
+      tx_wrong[p][d] = kept;
       return count;
     endfunction
 
@@ -866,6 +1088,7 @@ package ctu_ref;
         fail($sformatf("phy%0d_tx_data sends a packet of domain %0d cycle %0d that the fabric never gave", p, d, cycle));
         return;
       end
+      stamps_used_up(p, d, tx_expect[p][d][found]);
       tx_expect[p][d].delete(found);
       tx_count[p]++;
       if (cycle == tx_stamp[p][d])
@@ -891,7 +1114,10 @@ package ctu_ref;
         if (out_beats[p].size() != 0)
           return 0;
       for (int l = 0; l < LANES; l++)
-        if (lane_busy[l])
+        if (lane_busy[l] || lane_beats[l] != 0)
+          return 0;
+      for (int p = 0; p < PORTS; p++)
+        if (flush_pending(p))
           return 0;
       return 1;
     endfunction

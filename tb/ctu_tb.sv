@@ -235,6 +235,7 @@ module ctu_tb;
       if ($isunknown(fab_in_ready) || $isunknown(fab_out_valid) || (apb_presetn === 1'b1 && $isunknown(irq)))
         model.fail($sformatf("unknown control output: fab_in_ready %b fab_out_valid %b irq %b", fab_in_ready, fab_out_valid, irq));
       model.dom_en_sample(dom_en);
+      model.flush_tick();
       for (int l = 0; l < LANES; l++) begin
         model.fab_out_valid_check(l, fab_out_valid[l]);
         sink[l].step(fab_out_valid[l], fab_out_data[128*l +: 128]);
@@ -3029,6 +3030,862 @@ module ctu_tb;
   endtask
 
   // ==========================================================================
+  // Run: beat_index
+  // ==========================================================================
+  // Index fields of the four beats in the order in which they move: indices
+  // skipped, repeated and out of order, a 0 in mid-packet and a 3 early
+  int wrong_order [12][4] = '{'{0, 1, 3, 3}, '{0, 2, 2, 3}, '{0, 1, 1, 3}, '{0, 2, 1, 3},
+                              '{0, 1, 0, 3}, '{0, 0, 2, 3}, '{0, 3, 2, 1}, '{0, 1, 3, 2},
+                              '{1, 2, 3, 0}, '{0, 1, 2, 2}, '{3, 0, 1, 2}, '{0, 0, 0, 0}};
+
+  // Every order on every lane, each packet followed on its lane by a good
+  // one of the same port and domain, with receive traffic beside them
+  task automatic wrong_orders_on_lanes();
+    for (int l = 0; l < LANES; l++)
+      for (int i = 0; i < 12; i++) begin
+        source[l].push_order((l + i) % PORTS, (l + 2 * i) % ND, wrong_order[i]);
+        source[l].push((l + i) % PORTS, (l + 2 * i) % ND);
+      end
+    for (int p = 0; p < PORTS; p++)
+      for (int d = 0; d < ND; d++)
+        feed_partner(p, d, 3);
+    wait_quiet(3000);
+  endtask
+
+  // Two to four lanes hold packets for port p from the same cycle, the one
+  // at place wrong among them with a wrong order, and each lane then sends
+  // a good packet. A lane left over sends a packet of domain ND to the same
+  // port, whose error is counted beside the wrong order.
+  task automatic wrong_beside_others(int p, int first, int lanes, int wrong, bit same_domain, int order);
+    int     taken [LANES];
+    longint start;
+    for (int l = 0; l < LANES; l++)
+      taken[l] = source[l].first_beats.size();
+    for (int j = 0; j < lanes; j++) begin
+      int l = (first + j) % LANES;
+      int d = same_domain ? p % ND : (p + j) % ND;
+      if (j == wrong)
+        source[l].push_order(p, d, wrong_order[order]);
+      else
+        source[l].push(p, d);
+      source[l].push(p, d);
+    end
+    if (lanes < LANES && ND < 16)
+      source[(first + lanes) % LANES].push(p, ND);
+    wait_quiet(800);
+    start = source[first].first_beats[taken[first]];
+    for (int j = 1; j < lanes; j++) begin
+      int l = (first + j) % LANES;
+      if (source[l].first_beats[taken[l]] != start)
+        model.fail($sformatf("beats 0 of lanes %0d and %0d moved in cycles %0d and %0d, the same cycle intended",
+                             first, l, start, source[l].first_beats[taken[l]]));
+    end
+  endtask
+
+  // Port p holds no slot of domain d at the partner, and SPD wrong packets
+  // come before SPD + 1 good ones. Each wrong packet gives its credit back,
+  // so a full window still leaves and one packet waits.
+  task automatic window_after_wrong(int p, int d, int lane);
+    partner[p].hold[d] = 1;
+    for (int i = 0; i < SPD; i++)
+      source[lane].push_order(p, d, wrong_order[(i + p) % 12]);
+    feed_lane(lane, p, d, SPD + 1);
+    core_cycles(8 * SPD + 160);
+    if (partner[p].occupied(d) != SPD || source[lane].queue.size() != 1)
+      model.fail($sformatf("after %0d wrong packets partner %0d holds %0d packets of domain %0d and lane %0d %0d, %0d and 1 expected",
+                           SPD, p, partner[p].occupied(d), d, lane, source[lane].queue.size(), SPD));
+    partner[p].hold[d] = 0;
+    wait_quiet(1500);
+  endtask
+
+  // The wrong packet takes the port's last credit of domain d, and the good
+  // one behind it on the lane needs that credit back. It is granted within
+  // 8 cycles of the wrong packet's fourth beat, so its own fourth beat
+  // moves within 11.
+  task automatic credit_back_in_time(int p, int d, int lane, int order);
+    int taken;
+    int waited;
+    partner[p].hold[d] = 1;
+    feed_lane(lane, p, d, SPD - 1);
+    core_cycles(4 * SPD + 60);
+    if (partner[p].occupied(d) != SPD - 1)
+      model.fail($sformatf("partner %0d holds %0d packets of domain %0d, %0d expected", p, partner[p].occupied(d), d, SPD - 1));
+    taken = source[lane].last_beats.size();
+    source[lane].push_order(p, d, wrong_order[order]);
+    source[lane].push(p, d);
+    waited = 0;
+    while (source[lane].last_beats.size() < taken + 2 && waited < 200) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (source[lane].last_beats.size() < taken + 2)
+      model.fail($sformatf("lane %0d took %0d of a wrong and a good packet for port %0d domain %0d, with one credit left",
+                           lane, source[lane].last_beats.size() - taken, p, d));
+    else if (source[lane].last_beats[taken + 1] - source[lane].last_beats[taken] > 11)
+      model.fail($sformatf("lane %0d took the last beats of a wrong packet and the good one behind it in cycles %0d and %0d, 11 apart at most",
+                           lane, source[lane].last_beats[taken], source[lane].last_beats[taken + 1]));
+    partner[p].hold[d] = 0;
+    wait_quiet(1000);
+  endtask
+
+  task automatic run_beat_index();
+    logic [31:0] data;
+    int          wrong_total;
+    int          gaps;
+
+    start_up();
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_FAB_ERR);
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'hF, 400 * d + 11);
+    set_active('1);
+    for (int p = 0; p < PORTS; p++) begin
+      partner[p].accept_gaps = 1;
+      partner[p].gap_cycles  = 0;
+    end
+
+    wrong_orders_on_lanes();
+    for (int round = 0; round < 2; round++)
+      for (int lanes = 2; lanes <= LANES; lanes++)
+        for (int wrong = 0; wrong < lanes; wrong++)
+          wrong_beside_others((lanes + wrong + round) % PORTS, (wrong + 2 * round) % LANES, lanes, wrong,
+                              (wrong + round) % 2 == 0, (4 * lanes + wrong + round) % 12);
+    for (int l = 0; l < LANES; l++)
+      window_after_wrong((l + 2) % PORTS, (l + 1) % ND, l);
+    for (int l = 0; l < LANES; l++)
+      credit_back_in_time((l + 1) % PORTS, (l + 3) % ND, l, 3 * l);
+
+    // Each wrong packet left a gap of one cycle before a later good packet
+    wrong_total = 0;
+    gaps        = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      wrong_total += model.wrong_orders[p];
+      gaps        += partner[p].gap_cycles;
+      partner[p].accept_gaps = 0;
+    end
+    $display("%0d packets with wrong beat indices, %0d cycles missing at the partners", wrong_total, gaps);
+    if (gaps != wrong_total)
+      model.fail($sformatf("the partners miss %0d cycles after %0d packets with wrong beat indices", gaps, wrong_total));
+
+    reg_read(REG_IRQ_STATUS, data);
+    if (data != 32'h1 << IRQ_FAB_ERR)
+      model.fail($sformatf("IRQ_STATUS reads %h after wrong beat indices, FAB_ERR alone expected", data));
+    wait_irq(1'b1, 6);
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_FAB_ERR);
+    wait_irq(1'b0, 6);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: discard
+  // ==========================================================================
+  typedef enum int {FLUSH_RETRAIN, FLUSH_PARTNER, FLUSH_ERROR} flush_kind_t;
+
+  task automatic check_seq_irq(bit expected, string what);
+    logic [31:0] data;
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[IRQ_SEQ_ERR] !== expected)
+      model.fail($sformatf("%s: IRQ_STATUS reads %h, SEQ_ERR bit %0b expected", what, data, expected));
+  endtask
+
+  task automatic check_seq_state(int p, string what);
+    reg_check(REG_SEQ_ERR, 32'(model.seq_err), $sformatf("%s: SEQ_ERR", what));
+    reg_check(count_addr(p, COUNT_SEQ_ERR), model.seq_error_count[p], $sformatf("%s: COUNT[%0d][5]", what, p));
+  endtask
+
+  // Port p is flushed while it holds, behind a stalled fab_out lane, two
+  // slots of a behind a popped one, a popped slot of b and two slots of c
+  // that wait for port q, and nothing of e. The flush stops a and c. The
+  // partner and the fabric then send on, and the later cycles of a and c
+  // must not reach fab_out before software restarts them.
+  task automatic discard_case(flush_kind_t kind, int p);
+    int            a;
+    int            b;
+    int            c;
+    int            e;
+    int            q;
+    int            lane;
+    int            base;
+    int            counted;
+    logic [ND-1:0] four;
+    logic [ND-1:0] stops;
+    logic [31:0]   data;
+    string         what;
+
+    a     = p % 4;
+    b     = (p + 1) % 4;
+    c     = (p + 2) % 4;
+    e     = (p + 3) % 4;
+    q     = (p + 1) % PORTS;
+    lane  = int'(mirror_lane_map[2*p +: 2]);
+    base  = 1000 * (int'(kind) + 1) + 100 * p;
+    four  = ND'(4'hF);
+    stops = (ND'(1) << a) | (ND'(1) << c);
+    what  = $sformatf("flush of port %0d by %s", p, kind == FLUSH_RETRAIN ? "RETRAIN"
+                      : kind == FLUSH_PARTNER ? "a partner reset" : "training in Error");
+
+    set_active('0);
+    set_domain(a, 4'(1 << p), base);
+    set_domain(b, 4'(1 << p), base + 10);
+    set_domain(c, 4'((1 << p) | (1 << q)), base + 20);
+    set_domain(e, 4'(1 << p), base + 30);
+    set_active(four);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+
+    sink[lane].held_low = 1;
+    feed_partner(p, a, 3);
+    feed_partner(p, b, 1);
+    feed_partner(p, c, 2);
+    for (int l = 0; l < LANES; l++)
+      feed_lane(l, (p + 1 + l % 3) % PORTS, l % 4, 12);
+    core_cycles(100);
+    if (model.undelivered[a] != 1 || model.held[p][a].size() != 2 || model.undelivered[b] != 1
+        || model.held[p][b].size() != 0 || model.held[p][c].size() != 2)
+      model.fail($sformatf("%s: port holds %0d, %0d and %0d cycles of domains %0d, %0d and %0d, 2, 0 and 2 expected",
+                           what, model.held[p][a].size(), model.held[p][b].size(), model.held[p][c].size(), a, b, c));
+    counted = model.seq_error_count[p];
+    partner[p].send_enable = 0;
+
+    case (kind)
+      FLUSH_RETRAIN:
+        reg_write(REG_RETRAIN, 32'(1 << p));
+      FLUSH_PARTNER: begin
+        partner[p].retrain();
+        link_downs[p]++;
+      end
+      default: begin
+        // The link error keeps the slots, and the partner's training in
+        // Error flushes them
+        partner[p].inject     = INJECT_FLIT_TYPE;
+        partner[p].inject_arg = 5;
+        link_errors[p]++;
+        core_cycles(60);
+        reg_read(REG_STATUS, data);
+        if (data[4 + p] !== 1'b1)
+          model.fail($sformatf("%s: STATUS reads %h, port %0d in Error expected", what, data, p));
+        check_seq_state(p, {what, " before the training"});
+        check_seq_irq(1'b0, {what, " before the training"});
+        partner[p].retrain();
+        link_downs[p]++;
+      end
+    endcase
+    wait_links(4'(1 << p), 1500);
+
+    if (model.seq_err != stops || model.seq_error_count[p] != counted + 1)
+      model.fail($sformatf("%s: the model stops domains %b and counts %0d, %b and %0d expected",
+                           what, model.seq_err, model.seq_error_count[p] - counted, stops, 1));
+    check_seq_state(p, what);
+    check_seq_irq(1'b1, what);
+    reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_SEQ_ERR);
+
+    // The partner and the fabric send on
+    partner[p].send_enable = 1;
+    feed_partner(p, a, 2);
+    feed_partner(p, b, 1);
+    feed_partner(p, c, 2);
+    feed_partner(p, e, 2);
+    for (int l = 0; l < LANES; l++)
+      feed_lane(l, p, l % 4, 3);
+    core_cycles(150);
+    sink[lane].held_low = 0;
+    wait_quiet(1500);
+    reg_check(cycle_addr(a), base + 1, $sformatf("%s: CYCLE[%0d] of a stopped domain", what, a));
+    reg_check(cycle_addr(b), base + 12, $sformatf("%s: CYCLE[%0d]", what, b));
+    reg_check(cycle_addr(c), base + 20, $sformatf("%s: CYCLE[%0d] of a stopped domain", what, c));
+    reg_check(cycle_addr(e), base + 32, $sformatf("%s: CYCLE[%0d]", what, e));
+    check_seq_state(p, {what, " after the traffic"});
+    check_seq_irq(1'b0, {what, " after the traffic"});
+
+    // Restart: stop, preset far on every device, preset the start cycle
+    set_active(four & ~stops);
+    set_domain(a, 4'(1 << p), base + 30000);
+    set_domain(c, 4'((1 << p) | (1 << q)), base + 30000);
+    wait_quiet(800);
+    set_domain(a, 4'(1 << p), base + 500);
+    set_domain(c, 4'((1 << p) | (1 << q)), base + 520);
+    reg_check(REG_SEQ_ERR, 0, $sformatf("%s: SEQ_ERR after the restart", what));
+    set_active(four);
+    feed_partner(p, a, 3);
+    feed_partner(p, c, 3);
+    feed_partner(q, c, 3);
+    wait_quiet(1000);
+    reg_check(cycle_addr(a), base + 503, $sformatf("%s: CYCLE[%0d] after the restart", what, a));
+    reg_check(cycle_addr(c), base + 523, $sformatf("%s: CYCLE[%0d] after the restart", what, c));
+    check_seq_state(p, {what, " after the restart"});
+  endtask
+
+  // A preset discards the queued slots of its domain and stops nothing
+  task automatic discard_by_preset(int p);
+    int a;
+    int lane;
+    int counted;
+
+    a    = p % 4;
+    lane = int'(mirror_lane_map[2*p +: 2]);
+    set_active('0);
+    set_domain(a, 4'(1 << p), 5000 + 100 * p);
+    set_active(ND'(1) << a);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    sink[lane].held_low = 1;
+    feed_partner(p, a, 3);
+    core_cycles(100);
+    if (model.undelivered[a] != 1 || model.held[p][a].size() != 2)
+      model.fail($sformatf("preset of domain %0d: port %0d holds %0d cycles behind a popped one, 2 expected",
+                           a, p, model.held[p][a].size()));
+    counted = model.seq_error_count[p];
+    set_active('0);
+    set_domain(a, 4'(1 << p), 5050 + 100 * p);
+    sink[lane].held_low = 0;
+    wait_quiet(800);
+    if (model.seq_error_count[p] != counted)
+      model.fail("the model counts a sequence error for a preset");
+    check_seq_state(p, $sformatf("preset of domain %0d at port %0d", a, p));
+    check_seq_irq(1'b0, $sformatf("preset of domain %0d at port %0d", a, p));
+    set_active(ND'(1) << a);
+    feed_partner(p, a, 2);
+    wait_quiet(800);
+    reg_check(cycle_addr(a), 5052 + 100 * p, $sformatf("CYCLE[%0d] after the preset's discard", a));
+  endtask
+
+  // Each task is called from one place, since the simulator expands a task
+  // at every call
+  task automatic run_discard();
+    flush_kind_t kinds [6] = '{FLUSH_RETRAIN, FLUSH_PARTNER, FLUSH_ERROR, FLUSH_PARTNER, FLUSH_RETRAIN, FLUSH_ERROR};
+    int          ports [6] = '{0, 1, 2, 3, 2, 1};
+
+    start_up();
+    for (int p = 0; p < PORTS; p++)
+      partner[p].align_delay = 24;
+    reg_write(REG_IRQ_ENABLE, IRQ_ALL);
+    for (int i = 0; i < 6; i++)
+      discard_case(kinds[i], ports[i]);
+    for (int p = 3; p < 5; p++)
+      discard_by_preset(p % PORTS);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: flush_order
+  // ==========================================================================
+  // The partner of port p sends one packet of x, expected from p alone with
+  // the lane ready, and then trains, gap cycles after the packet's first
+  // flit plus three. The slot is either popped first and delivered (3),
+  // released and then emptied by the flush (2), discarded after its write
+  // (1) or cut off in its check or write (0), and its domain is stopped in
+  // all but the first. A packet cut off is not counted as received.
+  task automatic pop_at_flush(int p, int x, int gap, output int outcome);
+    int          released;
+    int          emptied;
+    int          waited;
+    logic [31:0] data;
+    string       what;
+
+    what     = $sformatf("pop at a flush of port %0d, gap %0d", p, gap);
+    released = model.release_log.size();
+    emptied  = model.emptied_pops;
+    partner[p].queue_packet(x);
+    waited = 0;
+    while (partner[p].tx_flit != 1 && waited < 200) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(gap);
+    partner[p].retrain();
+    link_downs[p]++;
+    core_cycles(10);
+    wait_links(4'(1 << p), 1500);
+    core_cycles(20);
+    if (model.release_log.size() == released) begin
+      outcome = 1;
+      if (!model.seq_err[x])
+        model.fail($sformatf("%s: domain %0d neither delivered nor stopped", what, x));
+      reg_read(count_addr(p, COUNT_RX), data);
+      if (data == model.rx_count[p] - 1) begin
+        outcome = 0;
+        model.rx_count[p]--;
+      end
+    end else if (model.emptied_pops != emptied) begin
+      outcome = 2;
+      if (!model.seq_err[x])
+        model.fail($sformatf("%s: domain %0d emptied and not stopped", what, x));
+    end else begin
+      outcome = 3;
+      if (model.seq_err[x])
+        model.fail($sformatf("%s: domain %0d delivered and stopped", what, x));
+    end
+    check_seq_state(p, what);
+    check_seq_irq(model.seq_err[x], what);
+    reg_check(count_addr(p, COUNT_RX), model.rx_count[p], $sformatf("%s: COUNT[%0d][0]", what, p));
+    reg_check(count_addr(p, COUNT_UNCORR), model.uncorrectable_count[p], $sformatf("%s: COUNT[%0d][4]", what, p));
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[IRQ_UNCORR] !== (outcome == 2))
+      model.fail($sformatf("%s: IRQ_STATUS reads %h, UNCORR %0b expected", what, data, outcome == 2));
+    if (model.seq_err[x])
+      restart_domain(x, 600 + 20 * gap);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    wait_quiet(600);
+  endtask
+
+  // The last packet of y before the partner's training carries a skipped
+  // cycle, so y is stopped and one sequence error counted. With other set,
+  // port p also holds a slot of v, expected from p and q and inactive, which
+  // the flush discards, and that counts a second one.
+  task automatic sequence_error_at_flush(int p, int y, int v, bit other, int gap);
+    int          waited;
+    int          counted;
+    logic [3:0]  pair;
+    string       what;
+
+    what    = $sformatf("sequence error at a flush of port %0d, gap %0d%s", p, gap, other ? " with a slot of another domain" : "");
+    pair    = 4'((1 << p) | (1 << ((p + 1) % PORTS)));
+    if (other) begin
+      set_domain(v, pair, 800 + 20 * gap);
+      feed_partner(p, v, 1);
+      core_cycles(40);
+    end
+    counted = model.seq_error_count[p];
+    partner[p].tx_cycle[y] = (partner[p].tx_cycle[y] + 1) & 16'hFFFF;
+    partner[p].queue_packet(y);
+    waited = 0;
+    while (partner[p].tx_flit != 1 && waited < 200) begin
+      core_cycles(1);
+      waited++;
+    end
+    core_cycles(gap);
+    partner[p].retrain();
+    link_downs[p]++;
+    core_cycles(10);
+    wait_links(4'(1 << p), 1500);
+    core_cycles(20);
+    if (model.seq_err != ((ND'(1) << y) | (ND'(other) << v)) || model.seq_error_count[p] != counted + 1 + int'(other))
+      model.fail($sformatf("%s: the model stops %b and counts %0d", what, model.seq_err, model.seq_error_count[p] - counted));
+    check_seq_state(p, what);
+    check_seq_irq(1'b1, what);
+    restart_domain(y, 700 + 20 * gap);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    wait_quiet(600);
+  endtask
+
+  // A RETRAIN write of port p, which can meet a packet's check in any
+  // cycle. The partner queues one packet of y, inactive, at an offset from
+  // the start of the write, while port p holds a slot of v, expected from p
+  // and q and inactive, which the flush discards. The outcome is read once the traffic
+  // has settled:
+  //   0  y stopped, two sequence errors: checked before the flush, with a
+  //      skipped cycle
+  //   1  y stopped, one sequence error: written before the flush, or checked
+  //      in its cycle, where a skipped cycle counts one in all and a good
+  //      packet is not written, so not counted in COUNT[P][0]
+  //   2  y runs on, one sequence error: arrived after the flush and dropped
+  //      in Down, so a good packet is not counted in COUNT[P][0]
+  // The model checks every packet that arrives, so it is set to the outcome
+  // where the cycle of the flush decides. A packet that the partner starts
+  // only after the link has come up again is checked as usual (-1).
+  task automatic packet_at_retrain(int p, int y, int v, int offset, bit skipped, output int outcome);
+    int          counted;
+    bit          late;
+    logic [31:0] count;
+    logic [31:0] received;
+    logic [31:0] seq_err;
+    logic [3:0]  pair;
+    string       what;
+
+    what = $sformatf("packet %sat a RETRAIN of port %0d, offset %0d", skipped ? "with a skipped cycle " : "", p, offset);
+    pair = 4'((1 << p) | (1 << ((p + 1) % PORTS)));
+    set_domain(v, pair, 900 + 20 * offset);
+    feed_partner(p, v, 1);
+    core_cycles(40);
+    counted = model.seq_error_count[p];
+    if (skipped)
+      partner[p].tx_cycle[y] = (partner[p].tx_cycle[y] + 1) & 16'hFFFF;
+    late = 0;
+    pclk_cycles(1);
+    core_cycles(1);
+    fork
+      reg_write(REG_RETRAIN, 32'(1 << p));
+      begin
+        core_cycles(offset);
+        partner[p].queue_packet(y);
+        while (partner[p].tx_queue.size() != 0 && partner[p].state == LINK_UP)
+          core_cycles(1);
+        late = partner[p].tx_queue.size() != 0;
+      end
+    join
+    core_cycles(10);
+    wait_links(4'(1 << p), 1500);
+    wait_quiet(800);
+    reg_read(count_addr(p, COUNT_SEQ_ERR), count);
+    reg_read(REG_SEQ_ERR, seq_err);
+    outcome = 3;
+    if (seq_err[y] && count == counted + 2)
+      outcome = 0;
+    else if (seq_err[y] && count == counted + 1)
+      outcome = 1;
+    else if (!seq_err[y] && count == counted + 1)
+      outcome = 2;
+    if (!seq_err[v])
+      model.fail($sformatf("%s: SEQ_ERR reads %h, domain %0d stopped by the flush expected", what, seq_err, v));
+    if (late) begin
+      outcome = -1;
+    end else if (outcome == 3 || (!skipped && outcome == 0)) begin
+      model.fail($sformatf("%s: SEQ_ERR reads %h and COUNT[%0d][5] counted %0d", what, seq_err, p, count - counted));
+    end else if (model.seq_err[y]) begin
+      if (!skipped && outcome == 1) begin
+        reg_read(count_addr(p, COUNT_RX), received);
+        if (received == model.rx_count[p] - 1)
+          model.rx_count[p]--;
+      end
+      model.seq_error_count[p] = counted + ((skipped && outcome == 0) ? 2 : 1);
+      if (outcome == 2) begin
+        model.seq_err[y]      = 0;
+        model.seq_stop[p][y]  = 0;
+        model.rx_expect[p][y] = (partner[p].tx_cycle[y] - 1) & 16'hFFFF;
+        if (!skipped)
+          model.rx_count[p]--;
+      end
+    end
+    $display("%s: SEQ_ERR %h, %0d sequence errors counted, outcome %0d", what, seq_err, count - counted, outcome);
+    check_seq_state(p, what);
+    reg_check(count_addr(p, COUNT_RX), model.rx_count[p], $sformatf("%s: COUNT[%0d][0]", what, p));
+    set_domain(y, 4'(1 << p), 1100 + 20 * offset);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    wait_quiet(600);
+  endtask
+
+  // Port p holds two slots of z and two of w, both expected from p and q
+  // and inactive, when the partner trains at an offset from the start of a
+  // PRESET write of z. Whichever comes first, or both in one cycle, w is
+  // stopped and z is not. The partners then send z from its preset cycle,
+  // which port p must hold.
+  task automatic preset_at_flush(int p, int z, int w, int offset);
+    int         q;
+    int         counted;
+    int         start;
+    logic [3:0] pair;
+    string      what;
+
+    q     = (p + 1) % PORTS;
+    pair  = 4'((1 << p) | (1 << q));
+    start = 3000 + 10 * offset;
+    what  = $sformatf("preset at a flush of port %0d, offset %0d", p, offset);
+    set_domain(w, pair, start - 5);
+    feed_partner(p, z, 2);
+    feed_partner(p, w, 2);
+    core_cycles(60);
+    if (model.held[p][z].size() < 2 || model.held[p][w].size() != 2)
+      model.fail($sformatf("%s: port holds %0d and %0d cycles of domains %0d and %0d, at least 2 and 2 expected",
+                           what, model.held[p][z].size(), model.held[p][w].size(), z, w));
+    counted = model.seq_error_count[p];
+
+    pclk_cycles(1);
+    core_cycles(1);
+    fork
+      set_domain(z, pair, start);
+      begin
+        core_cycles(offset);
+        partner[p].retrain();
+        link_downs[p]++;
+      end
+    join
+    core_cycles(10);
+    wait_links(4'(1 << p), 1500);
+    core_cycles(20);
+    if (model.seq_err != ND'(1) << w || model.seq_error_count[p] != counted + 1)
+      model.fail($sformatf("%s: the model stops %b and counts %0d", what, model.seq_err, model.seq_error_count[p] - counted));
+    check_seq_state(p, what);
+    check_seq_irq(1'b1, what);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    feed_partner(p, z, 2);
+    feed_partner(q, z, 2);
+    wait_quiet(800);
+    reg_check(cycle_addr(z), start, $sformatf("%s: CYCLE[%0d]", what, z));
+  endtask
+
+  task automatic run_flush_order();
+    int delivered;
+    int emptied;
+    int stopped;
+    int last;
+    int first_dropped;
+    int outcome;
+
+    start_up();
+    for (int p = 0; p < PORTS; p++)
+      partner[p].align_delay = 24;
+    reg_write(REG_IRQ_ENABLE, IRQ_ALL);
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'b0001, 500 + 20 * d);
+    set_active('1);
+
+    // A later flush can only move the outcome from cut off to discarded to
+    // emptied to delivered, and a pop comes two cycles after its release, so
+    // at most two gaps give an emptied pop
+    delivered = 0;
+    emptied   = 0;
+    stopped   = 0;
+    last      = 0;
+    for (int gap = 0; gap < 12; gap++) begin
+      pop_at_flush(0, 1, gap, outcome);
+      case (outcome)
+        0, 1:    stopped++;
+        2:       emptied++;
+        default: delivered++;
+      endcase
+      if (outcome < last)
+        model.fail($sformatf("pop at a flush, gap %0d: outcome %0d after outcome %0d at a shorter gap", gap, outcome, last));
+      last = outcome;
+    end
+    $display("pop at a flush: delivered at %0d gaps, emptied at %0d, discarded and stopped at %0d", delivered, emptied, stopped);
+    if (delivered == 0 || stopped == 0)
+      model.fail("the gaps did not move the pop across the flush");
+    if (emptied > 2)
+      model.fail($sformatf("a pop is emptied at %0d gaps, two at most", emptied));
+
+    // The partner's training follows the packet two cycles after its check
+    // at the soonest, and a RETRAIN write meets it in any cycle. The write
+    // takes effect about 25 cycles after it starts.
+    for (int step = 0; step < 8; step++) begin
+      if (step == 4)
+        set_active(ND'(4'b0111));
+      sequence_error_at_flush(0, 2, 3, step >= 4, step % 4);
+    end
+
+    // A good packet is written and discarded up to the offset whose check
+    // meets the flush, and dropped in Down after it. A packet with a skipped
+    // cycle at that offset counts one sequence error in all, and two before.
+    set_active(ND'(4'b0011));
+    first_dropped = -1;
+    for (int step = 0; step < 20; step++) begin
+      int offset = step % 10;
+      packet_at_retrain(0, 2, 3, offset + 14, step >= 10, outcome);
+      if (step < 10 && first_dropped < 0 && outcome == 2)
+        first_dropped = offset;
+      else if (step < 10 && first_dropped >= 0 && outcome != 2)
+        model.fail($sformatf("a good packet at RETRAIN offset %0d gives outcome %0d after one dropped at offset %0d",
+                             offset + 14, outcome, first_dropped + 14));
+      if (step == 9 && first_dropped <= 0)
+        model.fail("the offsets did not move a good packet's check across the RETRAIN");
+      if (step >= 10 && first_dropped > 0 && outcome >= 0
+          && outcome != (offset < first_dropped - 1 ? 0 : offset == first_dropped - 1 ? 1 : 2))
+        model.fail($sformatf("a packet with a skipped cycle at RETRAIN offset %0d gives outcome %0d, the good packet dropped from offset %0d",
+                             offset + 14, outcome, first_dropped + 14));
+    end
+    check_counters();
+  endtask
+
+  task automatic run_flush_preset();
+    start_up();
+    for (int p = 0; p < PORTS; p++)
+      partner[p].align_delay = 24;
+    reg_write(REG_IRQ_ENABLE, IRQ_ALL);
+
+    // The write takes effect about 25 cycles after it starts, and the
+    // training about 5 after the partner starts it
+    for (int offset = 12; offset < 30; offset++)
+      preset_at_flush(2, 1, 3, offset);
+    set_domain(1, 4'b1100, 9000);
+    set_domain(3, 4'b1100, 9100);
+    set_active(ND'(4'b1010));
+    for (int p = 2; p < PORTS; p++) begin
+      feed_partner(p, 1, 3);
+      feed_partner(p, 3, 3);
+    end
+    wait_quiet(800);
+    reg_check(cycle_addr(1), 9003, "CYCLE[1] after the preset sweep");
+    reg_check(cycle_addr(3), 9103, "CYCLE[3] after the preset sweep");
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: queue_code
+  // ==========================================================================
+  // Signals whose entries the queue macros store with the bits of mask
+  // inverted (+sram_flip_code), at most three in each half of an entry
+  function automatic signals_t coded_signals(packet_t mask);
+    signals_t sig = rng.signals();
+    for (int k = 0; k < 4; k++)
+      for (int half = 0; half < 2; half++) begin
+        int places [$];
+        for (int b = 0; b < 64; b++)
+          if (mask[128 * k + 64 * half + b])
+            places.push_back(b);
+        if (places.size() > 3)
+          model.fail($sformatf("entry %0d half %0d asks for %0d flipped bits, three at most", k, half, places.size()));
+        else if (places.size() > 0)
+          sig[112 * k + 64 * half +: 48] = coded_word(model.flip_code, places, sig[112 * k + 64 * half +: 48]);
+      end
+    return sig;
+  endfunction
+
+  // Classes of three or more flipped bits in one entry
+  typedef enum int {
+    ODD_NAMES_SIGNAL, ODD_NAMES_CHECK, ODD_ZERO, ODD_NAMES_TAG, ODD_WITH_TAG, ODD_FIVE,
+    EVEN_FOUR, EVEN_ZERO, EVEN_ZERO_TAG, EVEN_ZERO_PARITY, EVEN_SIX, EVEN_SIX_ZERO
+  } upset_class_t;
+
+  function automatic int class_bits(upset_class_t kind);
+    case (kind)
+      ODD_FIVE:                return 5;
+      EVEN_FOUR, EVEN_ZERO,
+      EVEN_ZERO_TAG,
+      EVEN_ZERO_PARITY:        return 4;
+      EVEN_SIX, EVEN_SIX_ZERO: return 6;
+      default:                 return 3;
+    endcase
+  endfunction
+
+  function automatic bit class_fits(upset_class_t kind, logic [127:0] flips);
+    int syndrome = entry_syndrome(flips);
+    int named    = entry_bit_at(syndrome);
+    int tags     = $countones(flips[119:112]);
+    case (kind)
+      ODD_NAMES_SIGNAL: return syndrome != 0 && named < 112 && !flips[named] && tags == 0;
+      ODD_NAMES_CHECK:  return syndrome != 0 && named >= 120 && tags == 0;
+      ODD_ZERO:         return syndrome == 0 && tags == 0;
+      ODD_NAMES_TAG:    return syndrome != 0 && named >= 112 && named < 120 && tags == 0;
+      ODD_WITH_TAG:     return syndrome != 0 && named < 112 && tags == 1;
+      ODD_FIVE:         return syndrome != 0 && named < 112 && tags == 0;
+      EVEN_FOUR:        return syndrome != 0;
+      EVEN_ZERO:        return syndrome == 0 && tags == 0 && !flips[127];
+      EVEN_ZERO_TAG:    return syndrome == 0 && tags == 1;
+      EVEN_ZERO_PARITY: return syndrome == 0 && tags == 0 && flips[127];
+      EVEN_SIX:         return syndrome != 0;
+      default:          return syndrome == 0 && tags == 0;
+    endcase
+  endfunction
+
+  // Random bits of the class, at most three in each half of the entry
+  function automatic logic [127:0] class_flips(upset_class_t kind);
+    for (int attempt = 0; attempt < 200000; attempt++) begin
+      logic [127:0] flips = '0;
+      while ($countones(flips) < class_bits(kind))
+        flips[rng.below(128)] = 1'b1;
+      if ($countones(flips[63:0]) <= 3 && $countones(flips[127:64]) <= 3 && class_fits(kind, flips))
+        return flips;
+    end
+    model.fail($sformatf("no flipped bits of class %s found", kind.name()));
+    return '0;
+  endfunction
+
+  // Two bits at entry bits first and second
+  function automatic logic [127:0] two_bits(int first, int second);
+    logic [127:0] flips = '0;
+    flips[first]  = 1'b1;
+    flips[second] = 1'b1;
+    return flips;
+  endfunction
+
+  task automatic check_code_counts(string what, logic [3:0] uncorrectable);
+    logic [31:0] data;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_check(count_addr(p, COUNT_ECC_CORR), model.corrected_count[p], $sformatf("%s: COUNT[%0d][3]", what, p));
+      reg_check(count_addr(p, COUNT_UNCORR), model.uncorrectable_count[p], $sformatf("%s: COUNT[%0d][4]", what, p));
+      if ((model.uncorrectable_count[p] != 0) != uncorrectable[p])
+        model.fail($sformatf("%s: the model counts %0d uncorrectable entries at port %0d", what, model.uncorrectable_count[p], p));
+    end
+    reg_read(REG_IRQ_STATUS, data);
+    if (data[IRQ_UNCORR] !== (uncorrectable != 0))
+      model.fail($sformatf("%s: IRQ_STATUS reads %h, UNCORR %0b expected", what, data, uncorrectable != 0));
+    if (uncorrectable != 0) begin
+      wait_irq(1'b1, 6);
+      reg_write(REG_IRQ_STATUS, 32'h1 << IRQ_UNCORR);
+    end
+    wait_irq(1'b0, 6);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(count_addr(p, COUNT_ECC_CORR), 32'h0);
+      reg_write(count_addr(p, COUNT_UNCORR), 32'h0);
+      model.corrected_count[p]     = 0;
+      model.uncorrectable_count[p] = 0;
+    end
+  endtask
+
+  // Four phases, each with its packets and the ports that must count an
+  // uncorrectable entry
+  function automatic void queue_code_phase(int phase, output string what, output logic [3:0] uncorrectable);
+    packet_t      mask;
+    logic [127:0] pairs [$];
+    case (phase)
+      // One bit at each of the 128 places of an entry, one in every entry
+      // of 32 packets spread over the ports: signals, tag and check bits
+      0: begin
+        what          = "single bits";
+        uncorrectable = 4'b0000;
+        for (int j = 0; j < 32; j++) begin
+          mask = '0;
+          for (int k = 0; k < 4; k++)
+            mask[128 * k + 4 * j + k] = 1'b1;
+          partner[j % PORTS].queue_signals(j % PORTS, coded_signals(mask));
+        end
+      end
+      // Two bits of each class: signals in one macro and across both,
+      // signal and tag, signal and check bit, tag and check bit, two tag
+      // bits, two check bits and check bit 7 with each kind of bit
+      1: begin
+        what          = "two bits";
+        uncorrectable = 4'b1111;
+        pairs = '{two_bits(0, 63), two_bits(5, 40), two_bits(64, 111), two_bits(70, 100), two_bits(1, 64), two_bits(63, 111),
+                  two_bits(112, 119), two_bits(115, 116), two_bits(120, 121), two_bits(122, 126), two_bits(123, 125),
+                  two_bits(127, 10), two_bits(127, 90), two_bits(127, 114), two_bits(127, 120), two_bits(127, 126)};
+        for (int i = 0; i < 8; i++) begin
+          pairs.push_back(two_bits(13 * i + 3, 112 + i));
+          pairs.push_back(two_bits(14 * i + 1, 120 + i));
+          pairs.push_back(two_bits(112 + i, 120 + (i + 3) % 8));
+        end
+        for (int j = 0; j < pairs.size(); j += 4) begin
+          mask = '0;
+          for (int k = 0; k < 4 && j + k < pairs.size(); k++)
+            mask[128 * k +: 128] = pairs[j + k];
+          partner[(j / 4) % PORTS].queue_signals((j / 4) % PORTS, coded_signals(mask));
+        end
+      end
+      // Three bits or more, four of each class in one packet
+      2: begin
+        what          = "three bits or more";
+        uncorrectable = 4'b1101;
+        for (int c = 0; c <= int'(EVEN_SIX_ZERO); c++) begin
+          mask = '0;
+          for (int k = 0; k < 4; k++)
+            mask[128 * k +: 128] = class_flips(upset_class_t'(c));
+          partner[c % PORTS].queue_signals(c % PORTS, coded_signals(mask));
+        end
+      end
+      // A single, a double, a triple and a hidden quadruple in one packet
+      default: begin
+        what          = "mixed entries";
+        uncorrectable = 4'b0010;
+        mask = {class_flips(EVEN_ZERO), class_flips(ODD_NAMES_SIGNAL), two_bits(30, 77), 128'h1 << 100};
+        partner[1].queue_signals(1, coded_signals(mask));
+      end
+    endcase
+  endfunction
+
+  task automatic run_queue_code();
+    string      what;
+    logic [3:0] uncorrectable;
+
+    if (!model.code_enabled) begin
+      model.fail("the run needs +sram_flip_code");
+      return;
+    end
+    start_up();
+    reg_write(REG_IRQ_ENABLE, 32'h1 << IRQ_UNCORR);
+    for (int p = 0; p < PORTS; p++)
+      set_domain(p, 4'(1 << p), 40 * p + 3);
+    set_active(ND'(4'hF));
+
+    for (int phase = 0; phase < 4; phase++) begin
+      queue_code_phase(phase, what, uncorrectable);
+      wait_quiet(1500);
+      if (phase == 0)
+        for (int p = 0; p < PORTS; p++)
+          if (model.corrected_count[p] != 32)
+            model.fail($sformatf("port %0d corrects %0d single bits in the model, 32 placed", p, model.corrected_count[p]));
+      check_code_counts(what, uncorrectable);
+    end
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   // A run is one part or several joined by '+', each with its own watchdog
@@ -3055,6 +3912,11 @@ module ctu_tb;
       "restart":       run_restart();
       "credit_wrap":   run_credit_wrap();
       "credit_split":  run_credit_split();
+      "beat_index":    run_beat_index();
+      "discard":       run_discard();
+      "flush_order":   run_flush_order();
+      "flush_preset":  run_flush_preset();
+      "queue_code":    run_queue_code();
       default:         model.fail($sformatf("unknown run %s", name));
     endcase
   endtask

@@ -9,6 +9,7 @@ package ctu_tb_fabric;
     int       port;
     int       dom;
     signals_t sig;
+    int       order [4];
   } fabric_packet_t;
 
   // ==========================================================================
@@ -31,6 +32,8 @@ package ctu_tb_fabric;
     longint         stalled_since;
     int             bad_stalls;
     longint         beat_time [4];
+    longint         first_beats [$];
+    longint         last_beats [$];
 
     function new(int lane_index, ctu_model reference_model, ctu_random random);
       lane              = lane_index;
@@ -50,10 +53,16 @@ package ctu_tb_fabric;
     endfunction
 
     function void push(int port, int dom);
+      push_order(port, dom, '{0, 1, 2, 3});
+    endfunction
+
+    // The index fields of beats 0 to 3 in the order in which they move
+    function void push_order(int port, int dom, int order [4]);
       fabric_packet_t packet;
-      packet.port = port;
-      packet.dom  = dom;
-      packet.sig  = rng.signals();
+      packet.port  = port;
+      packet.dom   = dom;
+      packet.sig   = rng.signals();
+      packet.order = order;
       queue.push_back(packet);
     endfunction
 
@@ -90,6 +99,8 @@ package ctu_tb_fabric;
           void'(queue.pop_front());
           index = 0;
           accepted++;
+          first_beats.push_back(beat_time[0]);
+          last_beats.push_back(t);
         end
       end else if (valid && stalled_since < 0) begin
         stalled_since = t;
@@ -109,6 +120,7 @@ package ctu_tb_fabric;
       end
       valid = 1;
       data  = fabric_beat(queue[0].sig, queue[0].dom, queue[0].port, index, 0, 1'b0);
+      data[119:118] = 2'(queue[0].order[index]);
 
       // The CTU reads port and domain from beat 0 alone, so beats 1 to 3 may
       // name any other pair.

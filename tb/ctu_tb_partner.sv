@@ -93,6 +93,8 @@ package ctu_tb_partner;
     bit          sequence_drop [ND];
     bit          seq_stop [ND];
     int          seq_drops;
+    bit          accept_gaps;
+    int          gap_cycles;
 
     // Receive from the CTU
     flit_t       rx_flits [4];
@@ -171,6 +173,8 @@ package ctu_tb_partner;
       send_enable   = 1;
       stamp_on_queue = 0;
       seq_drops     = 0;
+      accept_gaps   = 0;
+      gap_cycles    = 0;
       inject_mask    = 4'b0110;
       lock_drop_lane = 0;
       lock_drop_wait = 0;
@@ -608,7 +612,10 @@ package ctu_tb_partner;
           credit_return(int'(packet[27:24]), int'(packet[31:28]), rx_header_time);
         return;
       end
-      if (cycle != rx_expect[d])
+      // A stamp used up at the CTU shows as a gap, which a run may allow
+      if (cycle != rx_expect[d] && accept_gaps)
+        gap_cycles += (cycle - rx_expect[d]) & 16'hFFFF;
+      else if (cycle != rx_expect[d])
         violation($sformatf("packet of domain %0d carries cycle %0d, the partner expects %0d", d, cycle, rx_expect[d]));
       rx_expect[d] = (cycle + 1) & 16'hFFFF;
       model.tx_received(port, d, cycle, sig, rx_header_time, rx_previous_end);
