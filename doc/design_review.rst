@@ -19,7 +19,10 @@ that F-1 to F-6 changed was reviewed once more, from the specification and
 the plan alone (E-1 to E-12). Release 1.1 gates the queue macros' clocks
 by their accesses, and the plan that this changed was reviewed from the
 specification and the plan alone (G-1 to G-8). Release 1.2 recovers area,
-and its budgets and floorplan were reviewed in the same way (H-1 to H-11). The findings are listed in the table below
+and its budgets and floorplan were reviewed in the same way (H-1 to H-11).
+Release 1.3 changes the function for the cases that lost or corrupted data
+without a report, and the changed sections of the interface specification
+were reviewed from the specification and the plan alone (J-1 to J-15). The findings are listed in the table below
 with their fixes and the test or run that covers each one. Test names are the testbench runs (``+test=NAME``) of
 the Incheon-CTU testbench, and model names the protocol models under
 ``model/``.
@@ -418,13 +421,88 @@ the Incheon-CTU testbench, and model names the protocol models under
      - The placed cells exceed the specification's estimate of about 112,000 by 12.6%.
      - The deviation stands in the README and the plan, section 4.1, with the planned size that the layouts are held to.
      - ``make check-targets`` (placed cells)
+   * - J-1
+     - High
+     - A slot popped before a preset is read after it. If the tag were checked against the read counter that the preset set, its correct beats would go out marked uncorrected, with a false ``UNCORR``.
+     - The tag is checked against the slot's own cycle, the read counter at its pop, as the design does. Section 4.5 now defines the read counter and section 4.6 the tag's reference.
+     - ``restart`` (old slot delivered after the preset), ``flush_preset``
+   * - J-2
+     - High
+     - A pop decided on ``holds`` before a flush reaches the port after it and finds the slot discarded, so ``dom_en`` pulses without that port's signals.
+     - The port delivers four beats with ``uncorrected`` = 1, each counted in ``COUNT[P][4]``, which ends the delivery wait and shows the fabric that the enable carried no signals from the port, and the flush stops the domain (section 4.5).
+     - ``flush_order`` (training at 12 gaps after a packet)
+   * - J-3
+     - Medium
+     - A slot popped before a flush keeps its place until its last read while the partner starts the new link with ``SPD`` credits, so a lane held by ``fab_out_ready`` for the whole link-up can make the partner's last packet find no free slot.
+     - None. The case needs ``fab_out_ready`` low for longer than the link-up and ``SPD`` packets. Section 4.5 states the outcome, a link error, and it is listed as an open point.
+     - Open point in section 2
+   * - J-4
+     - High
+     - Packets dropped from staging by a flush are reported only by the partner's sequence check at the domain's next packet. A domain run both ways in step sends no next packet, so it hangs with ``SEQ_ERR`` clear.
+     - The link-down event or link error reports the flush. Section 7.3 now asks software to restart every domain carried on the port after either, and says that ``SEQ_ERR`` shows the domains whose queued cycles were lost.
+     - ``discard`` (two-preset restart after each flush)
+   * - J-5
+     - High
+     - A credit given back for a packet with wrong indices could meet a forged credit return in its window and take the counter to ``SPD`` + 1 without a report.
+     - A give-back that would take the counter above ``SPD`` is not applied and is a link error (section 5.2). The return check counts a give-back of its own cycle.
+     - ``beat_index`` (last credit taken by a wrong packet and granted again); ``credit`` (forged returns)
+   * - J-6
+     - Medium
+     - A packet granted before a link-down and sent after the next link-up (section 5.2) gains a credit of the new link.
+     - None. This is case E-6, open since release 1.0, which the fabric avoids by sending a packet's beats on consecutive cycles.
+     - Open point in section 2
+   * - J-7
+     - High
+     - A preset and a flush in the same cycle: the preset's credit returns would survive the reload, and section 6.1 kept a matching packet that section 4.5 discards.
+     - The reload wins: no credit of the preset's discarded slots is returned, the packet at the check is not written, and the domain takes the preset cycle without a stop. Section 6.1 refers to section 4.5.
+     - ``flush_preset`` (training at 18 offsets from a preset)
+   * - J-8
+     - High
+     - Holding the macros' enables low in shift saves no power, because a macro is charged per clock edge and the gates were open in shift.
+     - The macros' clock gates stay closed while ``scan_en`` is high, with their test enable tied low, so the shift clocks no macro (section 7.4).
+     - ``make check-scan-shift`` (no macro clock pulse in shift, contents kept)
+   * - J-9
+     - Medium
+     - A fabric that loses or repeats beats misframes its lane, and four beats lost across two packets can leave indices 0 to 3 in order, which the check passes with the signals of two packets.
+     - The index check finds beats out of order. Lost or repeated beats break the valid/ready rule of section 5.1, and section 5.2 now states what the check does not see and that such a lane stays misframed until a core reset, with every later packet counted as a fabric error.
+     - ``beat_index``; the undetected case is listed in section 2
+   * - J-10
+     - Medium
+     - The plan did not follow the change: version 2 in ``ID``, and no index check, give-back, flush stop or macro gate rule.
+     - The plan's units paragraph and its scan paragraph were updated.
+     - ``registers`` (ID version 3)
+   * - J-11
+     - Low
+     - The stored word's bit positions and the count of a corrected entry with a wrong tag were not given, so a testbench could not predict errors of three or more bits.
+     - Section 4.6 gives every data and check bit's position and the counts of each case.
+     - ``queue_code``
+   * - J-12
+     - Low
+     - The counts at a flush were not stated for domains already stopped, for a packet failing in the flush cycle and for a write cut off by it.
+     - Section 4.5 counts one sequence error a flush that stops any domain, stopped before or not, and one in all with a packet's own sequence error of that cycle.
+     - ``flush_order``, ``discard``
+   * - J-13
+     - Low
+     - The list of flushes left out an accepted pair with ``ack = 0`` before data and ``RETRAIN`` in Down or Ack, and unchanged text still said beat 3 where the fourth beat is meant.
+     - Section 4.5 names every flush, and the text says fourth beat throughout.
+     - ``link_up``, ``discard``
+   * - J-14
+     - Low
+     - The tag holds no domain, so a misdirected read of another domain's slot with an equal cycle passes, and the code's limits were not stated.
+     - None to the design. Section 4.6 states what the code and the tag catch and what they do not.
+     - ``queue_code``; listed in section 2
+   * - J-15
+     - Low
+     - After a scan test the APB chain leaves the APB slave with test values, and a whole test need not keep the macros' contents.
+     - Section 7.4 asks for both resets after a scan test and says that only the shift keeps the contents.
+     - ``make check-scan-shift``
 
 2. Open points
 ==============
 
 The cases below are known and not closed by the design.
 
-- A granted packet whose beat 3 the fabric holds back until its port has
+- A granted packet whose fourth beat the fabric holds back until its port has
   received data in Up again, after a link-down, is sent with its old stamp
   and without a credit of the new link (E-6). The fabric must send the
   beats of a packet on consecutive cycles (section 5.2), and the design
@@ -438,14 +516,20 @@ The cases below are known and not closed by the design.
   partner's training there, since the lanes are aligned again only in Down
   and Ack, so it stays in Error until software retrains it (section 4.2).
   Run ``link_up`` recovers such a port by ``RETRAIN``.
-- Beat indices of a granted packet are not checked (E-8). Wrong indices
-  from the fabric corrupt, split or merge packets with no error reported.
-- The protocol model of the messages found that after a flush the
-  receiver's expected cycle and the sender's counter both move past the
-  discarded packets, so if traffic resumed before software stopped the
-  domain the lost cycles would be skipped without a sequence error. The
-  restart procedure stops the domains first, but the design does not set
-  ``SEQ_ERR`` at a flush.
+- The index check of section 5.2 finds beats out of order, not beats that
+  the fabric loses or repeats. A lane that loses or repeats one to three
+  beats stays misframed until a core reset, with every later packet
+  counted as a fabric error, and four beats lost across two packets can
+  leave indices 0 to 3 in order, which passes with the signals of two
+  packets (J-9).
+- A slot popped before a flush and still unread when the link is up again
+  keeps its place while the partner starts with ``SPD`` credits, so a lane
+  held by ``fab_out_ready`` for the whole link-up can make the partner's
+  last packet a link error (J-3).
+- The queue's tag holds no domain, so a misdirected read of another
+  domain's slot with an equal cycle number and index passes, and three or
+  more flipped bits in one word can pass as a corrected error or unseen
+  (section 4.6, J-14).
 - The second preset of a restart must wait until no packet of the domain is
   staged or on a link, which software can only judge by time.
 - A port whose core reset ends while the partner's last training flits are
@@ -455,29 +539,12 @@ The cases below are known and not closed by the design.
   credit state when the port's training reaches it (model ``credit``).
 - The release does not compare cycle numbers across ports. Software must
   preset a domain after changing its ``EXPECT`` bits.
-- At the pins the testbench checks single-bit correction and two-bit
-  detection of the queue's SEC-DED code in the signal field, the counters
-  ``COUNT[P][3]`` and ``COUNT[P][4]`` and ``UNCORR`` (runs ``registers`` and
-  ``ecc_count``). Errors of three or more bits in one entry, upsets in the
-  check bits or the tag, and correction at every bit position are not
-  checked there.
 - The protocol models prove no progress after a fault: the liveness run
   ``credit_live`` fits its time only without faults.
-- The gates of release 1.1 are enabled by the same signals that drive the
-  macros' ``ren_in`` and ``wen_in``, so those pins only matter in scan
-  shift, when ``scan_en`` opens the gates. A mutant that holds one macro's
-  ``wen_in`` at 1 survives the top's mutant draw of release 1.1 (26 of 30
-  caught, the bar). It acts only while the chains shift, when the macro
-  would take writes at whatever address the chains hold, and no testbench
-  run shifts the chains. The testbench is held for this release, so the
-  point stays open.
-- The supply abstracts of the partitions cut each M5 strap every 5.4 um
-  from the partition origin, and a few end pieces meet no M6 strap of
-  their rail at the top (H-6): a 0.54 um piece at the top end of each
-  port's straps, and the pieces at both ends of the scheduler's. The top's
-  drop analysis draws their share of the partition current without a via
-  of its own. The drop stays within its share in sign-off, and the pieces
-  are those of releases 1.0 and 1.1.
+- The partitions' maximum budgets on die pins fall short of the time that
+  the top's cells take at SS by up to 29 ps (release 1.2). Raising them
+  re-synthesized both partitions and cost 1,850 hold buffers in a trial, so
+  the top's sign-off and flat timing carry the die budgets.
 - The partitions' minimum budgets are derived and checked at FF. At SS and
   TT the fabric inputs arrive earlier than the scheduler's budget assumes,
   and their hold rests there on the scheduler's longer internal delays at
