@@ -251,8 +251,11 @@ Scan is full and mux-D, with 23 chains between ``scan_in[22:0]`` and
 ``scan_out[22:0]``. In the ``shift`` mode ``test_mode`` and ``scan_en`` are
 high and both clocks run at 100 MHz. ``test_mode`` makes both reset
 synchronizers pass the raw reset pin, so scan controls the resets, and
-``scan_en`` opens every clock gate. Both must be low in functional
-operation. The chains are given in the table below.
+``scan_en`` opens every clock gate but those of the queue macros, which it
+closes, so that the shift clocks no macro and the macros keep their
+contents ("Incheon-CTU interface", section 7.4). Both must be low in
+functional operation, and both resets are applied after a scan test. The
+chains are given in the table below.
 
 =======  ==============  ============  ==================  =======
 Chains   Partition       Clock         Flops a chain       Stages
