@@ -45,6 +45,16 @@ output_ns = [0.015, 0.88]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
+# Inputs driven by the scheduler carry the minimum budgets derived from its
+# fast view, up to 2 ps. make check-budgets holds each of them to the
+# earliest arrival in flat timing across both levels.
+[[timing.port]]
+name      = ["pop_valid", "pop_domain", "rx_beat_ready", "tx_beat_valid", "tx_beat_data", "credit_take_valid",
+             "credit_take_domain"]
+input_ns  = [0.002, 0.4]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
 [[timing.port]]
 name       = ["scan_in", "scan_out", "scan_en", "test_mode"]
 input_pct  = [0.0, 40.0]

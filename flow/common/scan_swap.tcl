@@ -41,10 +41,26 @@ foreach inst [$block getInsts] {
 # Clock gate test enables
 # ----------------------------------------------------------------------------
 # Gates that synthesis inferred have SE tied low. Shift needs every gate
-# open, so all SE pins go to scan_en.
+# in front of registers open, so those SE pins go to scan_en. A gate in
+# front of a queue macro keeps its SE tied low, since the shift must clock
+# no macro ("Incheon-CTU interface", section 7.4).
 set regated 0
+set macro_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set drives_macro 0
+  if {$gated ne "NULL"} {
+    foreach load [$gated getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set drives_macro 1
+      }
+    }
+  }
+  if {$drives_macro} {
+    incr macro_gates
+    continue
+  }
   set test_enable [$inst findITerm SE]
   if {[$test_enable getNet] eq $scan_enable} continue
   $test_enable disconnect
@@ -55,4 +71,4 @@ foreach inst [$block getInsts] {
 # New instances come without supply connections.
 global_connect
 
-puts "scan_swap: $swapped flops replaced, $regated clock gates moved to scan_en"
+puts "scan_swap: $swapped flops replaced, $regated clock gates moved to scan_en, $macro_gates macro clock gates kept off it"
