@@ -260,13 +260,13 @@ chains are given in the table below.
 =======  ==============  ============  ==================  =======
 Chains   Partition       Clock         Flops a chain       Stages
 =======  ==============  ============  ==================  =======
-0-3      ``u_port0``     ``core_clk``  1,433               none
-4-7      ``u_port1``     ``core_clk``  1,435               2
-8-11     ``u_port2``     ``core_clk``  1,435               2
-12-15    ``u_port3``     ``core_clk``  1,435               2
-16-19    ``u_sched``     ``core_clk``  982 or 983          2
-20       hub             ``apb_pclk``  87                  none
-21-22    hub             ``core_clk``  559 or 560          none
+0-3      ``u_port0``     ``core_clk``  1,442 or 1,443      none
+4-7      ``u_port1``     ``core_clk``  1,444 or 1,445      2
+8-11     ``u_port2``     ``core_clk``  1,444 or 1,445      2
+12-15    ``u_port3``     ``core_clk``  1,444 or 1,445      2
+16-19    ``u_sched``     ``core_clk``  1,032 or 1,033      2
+20       hub             ``apb_pclk``  88                  none
+21-22    hub             ``core_clk``  627                 none
 =======  ==============  ============  ==================  =======
 
 The stages are the plain pipeline flops that the top adds at each end of a
