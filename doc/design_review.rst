@@ -425,7 +425,7 @@ the Incheon-CTU testbench, and model names the protocol models under
      - High
      - A slot popped before a preset is read after it. If the tag were checked against the read counter that the preset set, its correct beats would go out marked uncorrected, with a false ``UNCORR``.
      - The tag is checked against the slot's own cycle, the read counter at its pop, as the design does. Section 4.5 now defines the read counter and section 4.6 the tag's reference.
-     - ``restart`` (old slot delivered after the preset), ``flush_preset``
+     - ``credit_wrap`` (a slot popped before a preset and read after it), ``flush_preset``
    * - J-2
      - High
      - A pop decided on ``holds`` before a flush reaches the port after it and finds the slot discarded, so ``dom_en`` pulses without that port's signals.
