@@ -217,7 +217,9 @@ pieces without a strap; its bad case refused), the scan shift through
 every chain with the 16 macros idle and kept, the MBIST row check before
 and after the patch, the ECO equivalence (proved), the ECO flat timing and
 the macro clock check (1,202 edges against 1,202 accesses on each macro
-pin). The ECO was applied again by its script to the new routed port: two
+pin), and the hand-off views were written. The invocation ended with 17
+steps passed and 1 failed (the target check) at 04:03 UTC. The ECO was
+applied again by its script to the new routed port: two
 spare cells rewired, 9 nets rerouted, metal-only, no router violation.
 
 SLVT cells are 4.8% over all levels (port 5.8%, scheduler 0.8%, top 3.4%).
