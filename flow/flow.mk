@@ -91,7 +91,7 @@ PLACE_SCRIPTS = flow/common/place_stage.tcl $(COMMON_VIEWS) \
                 flow/common/scan_stitch.tcl flow/common/spares.tcl flow/common/macro_ties.tcl flow/common/reports.tcl \
                 flow/$(1)/setup.tcl flow/$(1)/eco.tcl
 
-CORNER_VIEWS := flow/common/read_corners.tcl
+CORNER_VIEWS := flow/common/read_corners.tcl flow/common/hold_cells.tcl
 
 CTS_SCRIPTS = flow/common/cts_stage.tcl $(CORNER_VIEWS) flow/common/port_windows.tcl flow/common/reports.tcl \
               flow/$(1)/setup.tcl flow/$(1)/clock.tcl tools/tools.mk

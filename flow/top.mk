@@ -120,7 +120,7 @@ TOP_PLACE_SCRIPTS     := $(TOP_COMMON) flow/$(TOP)/place.tcl flow/$(TOP)/scan.tc
                          flow/$(TOP)/reports.tcl
 PARTITION_CHAINS      := $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/scan_chains.txt)
 
-TOP_CLOCK_SCRIPTS     := $(TOP_COMMON) flow/$(TOP)/corners.tcl flow/$(TOP)/clock.tcl flow/$(TOP)/reports.tcl
+TOP_CLOCK_SCRIPTS     := $(TOP_COMMON) flow/$(TOP)/corners.tcl flow/common/hold_cells.tcl flow/$(TOP)/clock.tcl flow/$(TOP)/reports.tcl
 
 $(TOP_BUILD)/floorplan.digest: $(TOP_BUILD)/synth.v $(VIEW_LEFS) FORCE
 	@$(call update_digest,$< $(VIEW_LEFS) $(VIEW_SLOW_LIBS) constraints/$(TOP).sdc $(TOP_FLOORPLAN_SCRIPTS),,$@)
@@ -143,7 +143,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 	rm -f $@ $(TOP_BUILD)/cts.def
 	$(TOP_ENV) $(call run_layout,flow/$(TOP)/clock.tcl,$(TOP_BUILD)/cts.log)
 
-TOP_ROUTE_SCRIPTS := $(TOP_COMMON) flow/$(TOP)/grt.tcl flow/$(TOP)/route.tcl flow/$(TOP)/reports.tcl
+TOP_ROUTE_SCRIPTS := $(TOP_COMMON) flow/$(TOP)/corners.tcl flow/common/hold_cells.tcl flow/$(TOP)/grt.tcl flow/$(TOP)/route.tcl flow/$(TOP)/reports.tcl
 
 $(TOP_BUILD)/grt.digest: $(TOP_BUILD)/cts.odb FORCE
 	@$(call update_digest,$< constraints/$(TOP).sdc $(TOP_ROUTE_SCRIPTS),,$@)

@@ -271,7 +271,7 @@ repair_timing -setup
 if {[info exists input_hold_ports]} {
   set_input_delay {*}[at_mean_arrival $clock_port] -min [expr {-$input_hold_margin}] [get_ports $input_hold_ports]
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 if {[info exists input_hold_ports]} {
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]

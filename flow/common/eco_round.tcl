@@ -67,7 +67,7 @@ if {$hold_before < 0 || $slew_before > 0 || $capacity_before > 0 || $edits_wante
   free_scan_controls
   repair_design
   restore_constraints
-  repair_timing -hold -hold_margin 0
+  repair_hold -hold_margin 0
   if {[info exists window_ports]} {
     source $flow/common/port_windows.tcl
   }

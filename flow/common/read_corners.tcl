@@ -23,3 +23,4 @@ foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
 }
 
 set_dont_use $::env(DONT_USE)
+source $::env(FLOW_DIR)/common/hold_cells.tcl

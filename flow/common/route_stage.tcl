@@ -43,7 +43,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 
 # The margin pass leaves only the window ends short, and those are sized
 # by the window step. A second pass at a margin of 0 pads ends that meet

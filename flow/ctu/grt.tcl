@@ -40,7 +40,7 @@ global_route \
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion.rpt
 
