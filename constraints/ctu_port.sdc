@@ -113,36 +113,36 @@ set_output_delay {*}$outside -max [expr {$period - 120}] [get_ports {holds[*]}]
 # demands the arrival that the receiver's budget assumes.
 
 # Inputs
-# pop_valid: ctu_sched arc 145.0 at 0.95, insertion 109.8, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min -2   [get_ports {pop_valid}]
-# pop_domain: ctu_sched arc 139.6 at 0.95, insertion 109.8, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min -7   [get_ports {pop_domain[*]}]
-# rx_beat_ready: ctu_sched arc 147.3 at 0.95, insertion 109.8, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min 1    [get_ports {rx_beat_ready}]
-# tx_beat_valid: ctu_sched arc 148.9 at 0.95, insertion 109.8, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min 2    [get_ports {tx_beat_valid}]
-# tx_beat_data: ctu_sched arc 140.9 at 0.95, insertion 109.8, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min -5   [get_ports {tx_beat_data[*]}]
-# credit_take_valid: ctu_sched arc 142.2 at 0.95, insertion 109.8, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min -4   [get_ports {credit_take_valid}]
-# credit_take_domain: ctu_sched arc 141.2 at 0.95, insertion 109.8, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min -5   [get_ports {credit_take_domain[*]}]
+# pop_valid: ctu_sched arc 144.9 at 0.95, insertion 109.3, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min -1   [get_ports {pop_valid}]
+# pop_domain: ctu_sched arc 141.3 at 0.95, insertion 109.3, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min -5   [get_ports {pop_domain[*]}]
+# rx_beat_ready: ctu_sched arc 148.9 at 0.95, insertion 109.3, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 3    [get_ports {rx_beat_ready}]
+# tx_beat_valid: ctu_sched arc 146.8 at 0.95, insertion 109.3, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 1    [get_ports {tx_beat_valid}]
+# tx_beat_data: ctu_sched arc 139.9 at 0.95, insertion 109.3, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min -6   [get_ports {tx_beat_data[*]}]
+# credit_take_valid: ctu_sched arc 147.6 at 0.95, insertion 109.3, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 1    [get_ports {credit_take_valid}]
+# credit_take_domain: ctu_sched arc 145.2 at 0.95, insertion 109.3, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min -1   [get_ports {credit_take_domain[*]}]
 # Hub: DFFHQNx1_ASAP7_75t_SL 22.3, BUFx6f_ASAP7_75t_SL 8.7, top derate 11, clock 20, uncertainty 8
 set_input_delay  {*}$outside -min -9   [get_ports {rst_n cfg_preset_valid cfg_preset_domain[*] cfg_preset_cycle[*] cfg_retrain mbist_start}]
 # Die pins: budget 0, HB4xp67_ASAP7_75t_R 33.8 at 0.95, clock 35, uncertainty 8
 set_input_delay  {*}$outside -min -11  [get_ports {phy_rx_data[*] phy_rx_lock[*]}]
 
 # Outputs into the other partition
-# rx_beat_valid: ctu_sched port_rx_beat_valid budget 18, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -31  [get_ports {rx_beat_valid}]
-# rx_beat_data: ctu_sched port_rx_beat_data budget -3, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -10  [get_ports {rx_beat_data[*]}]
-# tx_beat_ready: ctu_sched port_tx_beat_ready budget 10, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -23  [get_ports {tx_beat_ready}]
-# credit_avail: ctu_sched port_credit_avail budget 3, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -16  [get_ports {credit_avail[*]}]
-# holds: ctu_sched port_holds budget -28, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min 15   [get_ports {holds[*]}]
+# rx_beat_valid: ctu_sched port_rx_beat_valid budget 13, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -26  [get_ports {rx_beat_valid}]
+# rx_beat_data: ctu_sched port_rx_beat_data budget -4, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -9   [get_ports {rx_beat_data[*]}]
+# tx_beat_ready: ctu_sched port_tx_beat_ready budget 9, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -22  [get_ports {tx_beat_ready}]
+# credit_avail: ctu_sched port_credit_avail budget 7, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -20  [get_ports {credit_avail[*]}]
+# holds: ctu_sched port_holds budget -20, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min 7    [get_ports {holds[*]}]
 
 # Outputs into the hub, timed at the top on this view
 set_output_delay {*}$outside -min 0    [get_ports {link_up link_error seq_halt[*] events[*] mbist_done mbist_fail}]

@@ -38,20 +38,20 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 # The holds outputs carry the minimum requirement that the scheduler's
-# derived budget on port_holds allows, 15 ps after the mean clock.
+# derived budget on port_holds allows, 7 ps after the mean clock.
 [[timing.port]]
 name      = ["holds"]
-output_ns = [0.015, 0.88]
+output_ns = [0.007, 0.88]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 # Inputs driven by the scheduler carry the minimum budgets derived from its
-# fast view, up to 2 ps. make check-budgets holds each of them to the
+# fast view, up to 3 ps. make check-budgets holds each of them to the
 # earliest arrival in flat timing across both levels.
 [[timing.port]]
 name      = ["pop_valid", "pop_domain", "rx_beat_ready", "tx_beat_valid", "tx_beat_data", "credit_take_valid",
              "credit_take_domain"]
-input_ns  = [0.002, 0.4]
+input_ns  = [0.003, 0.4]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 

@@ -52,11 +52,11 @@ driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 4.0
 
 # Inputs driven by the other partition carry the minimum budgets derived
-# from its fast view, up to 18 ps. make check-budgets holds each of
+# from its fast view, up to 13 ps. make check-budgets holds each of
 # them to the earliest arrival in flat timing across both levels.
 [[timing.port]]
 name     = ["port_rx_beat_valid", "port_rx_beat_data", "port_tx_beat_ready", "port_credit_avail"]
-input_ns = [0.018, 0.4]
+input_ns = [0.013, 0.4]
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 4.0
 
