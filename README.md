@@ -28,7 +28,7 @@ build.
 | 1.0 | 94427ae | review of the first full pass (F-1 to F-12, E-1 to E-12) and the MBIST scramble ECO | 183.7 mW | +21.0 ps, +9.0 ps | `runs/signoff-release.rst` |
 | 1.1 | 78848b2 | queue macro clocks gated by access, nothing else | 116.3 mW | +38.1 ps, +9.1 ps | `runs/signoff-release-1.1.rst`, `runs/power-recovery.rst` |
 | 1.2 | 0922d11 | area recovery: 127,181 cells (1.1: 133,577), derived two-sided partition budgets, outlines at target, die area 59,395.4 um2 | 114.2 mW | +33.6 ps, +9.5 ps | `runs/signoff-release-1.2.rst`, `runs/area-recovery.rst` |
-| 1.3 candidate | b440c28 | reported errors in place of silent ones: beat index check, stops at flushes, macros unclocked in shift; 130,168 cells; 1.2 outlines and pins; not released (section below) | 114.5 mW | +14.2 ps, +9.8 ps | `runs/release-1.3.rst` |
+| 1.3 | ddd480d | reported errors in place of silent ones: beat index check, stops at flushes, macros unclocked in shift; hold repair with the kit's hold cells; 127,545 cells; 1.2 outlines and pins | 114.4 mW | +35.6 ps, +9.0 ps | `runs/release-1.3.rst` |
 
 Every release rebuilds from its commit: check the commit out into a fresh
 folder, link `build/` to an empty folder and run `make signoff`, then
@@ -39,17 +39,26 @@ release 1.1 came from such a rebuild of the RTL and flow of release 1.0
 (commit 3bde54a), whose power runs gave the figures of the 1.0 run to the
 last digit (`runs/power-recovery.rst`).
 
-Release 1.3 is a candidate, not a release. It changes the function for
-the cases in which 1.2 lost or corrupted user signals without a report
-(interface specification, sections 4.5, 4.6, 5.2 and 7.4): the scheduler
-checks the beat indices of every granted packet and the port drops a
-packet with wrong ones, with its stamp used and its credit given back, and
-counts it as a fabric error; a flush stops every domain of which it
-discards a queued slot; the queue macros are not clocked while the chains
-shift; and the testbench covers every class of flipped bits in a stored
-queue word. The review of the changed sections (J-1 to J-15) is in the
-design review. Every level was rebuilt in the outlines and pins of 1.2.
-In the clean run of commit b440c28 all five configurations gave SIGNOFF PASS in one `make signoff` (waves of 2,731 s and 3,060 s), and the project's own checks passed but the target check, which missed the scheduler's utilization band and the 128,000 cells. No `signoff run --release` was made, the placed cells (130,168) are over the 128,000 of release 1.2, the scheduler's and the top's cells outside the function grew by more than 1%, and the scheduler's utilization is 0.3 points over its band, so 1.3 is not released. The record is `runs/release-1.3.rst`.
+Release 1.3 changes the function for the cases in which 1.2 lost or
+corrupted user signals without a report (interface specification, sections
+4.5, 4.6, 5.2 and 7.4): the scheduler checks the beat indices of every
+granted packet and the port drops a packet with wrong ones, with its stamp
+used and its credit given back, and counts it as a fabric error; a flush
+stops every domain of which it discards a queued slot; the queue macros are
+not clocked while the chains shift; and the testbench covers every class of
+flipped bits in a stored queue word. The review of the changed sections
+(J-1 to J-15) is in the design review. Every level was rebuilt in the
+outlines and pins of 1.2. The first candidate (commit b440c28) passed
+sign-off but missed the scheduler's utilization band and the 128,000
+cells, both through hold repair, which padded with chains of ordinary
+buffers. Hold repair now uses the kit's hold cells `HB3xp67` and
+`HB4xp67`, the top keeps die outputs that meet hold by twice the margin
+out of its repair, and the partition budgets were derived again from the
+changed views. In the clean run of commit ddd480d all five configurations
+gave SIGNOFF PASS in one `make signoff` (waves of 2,699 s and 3,310 s),
+all 18 steps passed, the target check with 24 of 24 rows, and `signoff run
+--release` gave SIGNOFF PASS on each of the five. The levels hold 127,545
+placed cells. The record is `runs/release-1.3.rst`.
 
 Release 1.2 recovers area at the causes that the run record "Cell growth
 after synthesis" found, with the function, the pin order and the ECO of
@@ -109,7 +118,7 @@ fails as required, also on the flush rule of release 1.2.
 
 ## Targets and results
 
-Figures are those of the release 1.3 candidate, commit b440c28, from its
+Figures are those of release 1.3, commit ddd480d, from its
 clean run (`runs/release-1.3.rst` and the report excerpts
 `runs/signoff-*.txt`), unless the row names another run. The figures of
 releases 1.0 to 1.2 are in `runs/signoff-release.rst`,
@@ -117,29 +126,29 @@ releases 1.0 to 1.2 are in `runs/signoff-release.rst`,
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | slack >= 0 | port +14.2 ps, scheduler +35.3 ps, top +33.3 ps; after the ECO port +12.9 ps, top +33.3 ps | sign-off `slack` |
-| Hold at SS, TT and FF | slack >= 0 | port +9.8 ps, scheduler +8.4 ps, top +10.6 ps (worst at FF); after the ECO port +9.8 ps, top +10.6 ps | sign-off `slack` |
-| Flat timing across both levels | slack >= 0 | setup +16.8 ps (SS), hold +9.4 ps (FF); the same after the ECO | `make flat-timing`, `make eco-flat` |
+| Setup at SS, 1.0 GHz | slack >= 0 | port +35.6 ps, scheduler +27.4 ps, top +35.7 ps; after the ECO port +35.6 ps, top +35.7 ps | sign-off `slack` |
+| Hold at SS, TT and FF | slack >= 0 | port +9.0 ps, scheduler +9.2 ps, top +10.1 ps (worst at FF); after the ECO port +9.0 ps, top +10.1 ps | sign-off `slack` |
+| Flat timing across both levels | slack >= 0 | setup +31.2 ps (SS), hold +9.3 ps (FF); the same after the ECO | `make flat-timing`, `make eco-flat` |
 | Partition minimum budgets | at or before the earliest flat arrival at FF | 2,298 partition input pins timed, 12 constant, no budget later than its arrival | `make check-budgets` |
 | Modes | func with MBIST, scan shift | both timed at every corner | sign-off `slack`, `sdc` |
 | I/O budgets | PHY 350 ps, fabric 450 ps, `dom_en` 550 ps, APB 5 ns, scan 40% | met at the top | sign-off `sdc`, `slack` (top) |
 | Outline | at most 10,397, 5,568 and 60,400 um2 (RTL freeze); 1.3 in the outlines and pins of 1.2 | 10,216.2, 5,413.3 and 59,395.4 um2; strip 536.5 x 110.7 um (4.85:1), channels 6.05 to 6.37 um | sign-off `goals`, `make check-targets` |
-| Utilization | ports 54%, scheduler 52%, each +/- 1 | 54.0% and 53.3% (scheduler out of its band by 0.3 points) | `make check-targets` |
+| Utilization | ports 54%, scheduler 52%, each +/- 1 | 53.9% and 52.5% | `make check-targets` |
 | Routing layers | partitions M1 to M5, top to M7, M8 and M9 power | met | sign-off `routing` |
-| SLVT share | at most 25% of cells | 4.8% over all levels (port 5.8%, scheduler 0.8%, top 3.4%) | `make check-targets` |
-| Static IR drop | 3% per rail, shared 0.5% per partition and 2.5% at the top | port 0.40% and 0.30% (VDD, VSS), scheduler 0.19% and 0.19%, top 0.73% and 0.72%; 1.13% summed with the port's | sign-off `ir` |
+| SLVT share | at most 25% of cells | 6.8% over all levels (port 8.5%, scheduler 0.5%, top 2.9%) | `make check-targets` |
+| Static IR drop | 3% per rail, shared 0.5% per partition and 2.5% at the top | port 0.38% and 0.30% (VDD, VSS), scheduler 0.19% and 0.20%, top 0.86% and 0.80%; 1.24% summed with the port's | sign-off `ir` |
 | Enable latency | at most 13 cycles | 8 cycles | testbench `latency` |
 | Credit latency | at most 10 cycles | 4 cycles (7 with the transmitter busy) | testbench `latency` |
 | Throughput per port and direction | 112 Gb/s | 112.0 Gb/s | testbench `workload` |
 | Link-up time | 31 cycles (interface specification, section 4.1) | 31 cycles | testbench `link_up` |
-| Placed cells, all levels | estimate of about 112,000; at most 128,000 in release 1.2; planned 127,181; in 1.3 the new function plus the rest of each level within 1% of 1.2 | 130,168 (port 24,082, scheduler 18,272, top 15,568); function +189 a port and +101 in the scheduler at synthesis; the rest within 1% in the port only (scheduler +2.9%, top +6.6%) | `make cell-classes`, `make unit-cells`, `runs/release-1.3.rst` |
+| Placed cells, all levels | estimate of about 112,000; at most 128,000 in release 1.2; planned 127,181; in 1.3 the new function plus the rest of each level within 1% of 1.2 | 127,545 (port 23,931, scheduler 17,291, top 14,530); function +189 a port and +101 in the scheduler at synthesis; the rest less hold buffers within 1% at every level (port +0.2%, scheduler +0.5%, top -0.7%); with them port +0.1%, top -0.5%, scheduler -2.7% (hold buffers 2,298 to 1,751 on the same ends), not within 1% on that side | `make cell-classes`, `make unit-cells`, `runs/release-1.3.rst` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.4%, port 99.8% and 99.4%, scheduler 100% and 100% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20, port 27 of 30 and 18 of 20, scheduler 28 and 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20 (after the ECO 28 of 30), port 27 of 30 and 18 of 20, scheduler 28 and 20 | sign-off `mutants` |
 | DRC and LVS | clean | every level clean, before and after the ECO | sign-off `drc`, `lvs` |
-| Power on the workload | at most 160 mW at the top (release 1.1) | port 25.9 mW, scheduler 6.3 mW, top 114.5 mW in all | sign-off `power` |
+| Power on the workload | at most 160 mW at the top (release 1.1) | port 25.9 mW, scheduler 6.2 mW, top 114.4 mW in all | sign-off `power` |
 | Macro clocks | no edge without an access; none in scan shift | 1,202 edges against 1,202 accesses on each of the eight macro clock pins, before and after the ECO; no macro clock edge in a shift of every chain, every word kept | `make check-macro-clocks`, `make check-scan-shift` |
 | MBIST scramble ECO | physical checkerboard at every macro, outline and pins kept | metal-only: two spare cells rewired, 9 nets rerouted, 0 cells added or moved; the row check passes on all 16 macros and fails at rows 63 and 64 without the patch; ECO netlist equivalent to the patched RTL | `make eco-mbist`, `eco-mbist-frozen`, `eco-equiv`, sign-off `frozen` |
-| Release bars | every configuration | not run for 1.3 | `signoff run --release` |
+| Release bars | every configuration | SIGNOFF PASS on all five: `ctu_port` 29 checks, `ctu_sched` 28, `ctu` 30, `ctu_port_eco` 30, `ctu_eco` 31 | `signoff run --release` |
 
 The macros' power rests on the memory team's 3 mW a macro and on the
 Liberty view's clock-pin power for each edge, from a typical-only view, so
