@@ -83,6 +83,7 @@ Signal                                                     From         To      
                                                                                                      ``u_core_ready_sync``
 ``apb_presetn``                                            pin          core_clk     reset           ``u_apb_reset_flag``, then
                                                                                                      ``u_apb_ready_sync``
+``core_ready``                                             apb_pclk     core_clk     synchronizer    ``u_core_ready_return``
 =========================================================  ===========  ===========  ==============  ================================================
 
 The two reset flags are set asynchronously by the foreign reset pin and then
@@ -96,10 +97,23 @@ drives ``rst_n`` of every partition, and each partition registers it again.
 While ``core_ready`` is low in the APB domain, an access ends with
 ``apb_pslverr`` after one wait state and has no effect, and an access that
 waits for its acknowledge is ended the same way with its request dropped.
-``core_ready`` rises 3 to 4 ``apb_pclk`` cycles after ``core_rst_n`` rises,
-which is at least two cycles after the synchronized core reset has ended. The
-register file ignores a request that is already up when its reset ends,
-because the previous value of the synchronized request resets to one.
+``core_ready`` falls at the second ``apb_pclk`` edge after ``core_rst_n``
+falls and rises at the fourth edge after ``core_rst_n`` rises. Each is one
+edge later when the pin changes too close to the first edge for the
+synchronizer. The register file ignores a request that is already up when
+its reset ends, because the previous value of the synchronized request
+resets to one.
+
+The APB side can still launch a request at the first two or three edges
+after ``core_rst_n`` falls, and after a short core reset such a request reaches a
+register file that has already left reset. The register file therefore
+refuses every request until ``core_ready``, returned through
+``u_core_ready_return``, has been seen low for two ``core_clk`` cycles. A
+refused request is acknowledged with ``response_error`` set and changes
+nothing, so the access ends with ``apb_pslverr`` whichever side ends it. The
+refusal ends long before ``core_ready`` rises again, because the returned
+copy is low for at least three ``apb_pclk`` cycles after the core reset
+ends, against about four ``core_clk`` cycles needed to see it.
 
 During an APB reset the slave returns to idle and drops ``request``, the
 register file holds ``acknowledge`` low, and ``irq`` is low. A write that has

@@ -62,6 +62,7 @@ module ctu_hub
   logic core_rst_apb_n;
   logic apb_rst_core_n;
   logic core_ready;
+  logic core_ready_core;
   logic apb_ready;
 
   ctu_reset_sync u_core_reset (
@@ -91,6 +92,14 @@ module ctu_hub
     .clk      (apb_pclk),
     .data_in  (core_rst_apb_n),
     .data_out (core_ready)
+  );
+
+  // The APB side's view of the core reset, returned to the core. The register
+  // file refuses requests until this copy has shown the reset.
+  ctu_sync #(.WIDTH(1)) u_core_ready_return (
+    .clk      (core_clk),
+    .data_in  (core_ready),
+    .data_out (core_ready_core)
   );
 
   // APB reset seen from the core side, to clear the acknowledge
@@ -152,6 +161,7 @@ module ctu_hub
     .core_clk          (core_clk),
     .rst_n             (rst_n),
     .apb_ready         (apb_ready),
+    .core_ready_apb    (core_ready_core),
     .request           (request),
     .request_write     (request_write),
     .request_addr      (request_addr),

@@ -7,6 +7,7 @@ module ctu_regfile
   input  logic                              core_clk,
   input  logic                              rst_n,
   input  logic                              apb_ready,
+  input  logic                              core_ready_apb,
 
   // Handshake with the APB slave
   input  logic                              request,
@@ -96,13 +97,38 @@ module ctu_regfile
 
   assign request_rise = request_sync && !request_prev;
 
+  // Refusal after a core reset
+  // The APB side learns of a core reset two apb_pclk edges late, so it can
+  // still launch a request after a short reset has ended. Every request seen
+  // before the APB side's view of the reset has come back is refused, and the
+  // APB side answers it with an error in any case, so the two sides agree.
+  // The refusal ends one cycle after that view is seen, because a request
+  // launched at the same apb_pclk edge may take one more cycle to pass its
+  // own synchronizer.
+  logic refusing;
+  logic ready_low_q;
+  logic command_refused;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      ready_low_q <= 1'b0;
+      refusing    <= 1'b1;
+    end else begin
+      ready_low_q <= !core_ready_apb;
+      if (ready_low_q && !core_ready_apb) begin
+        refusing <= 1'b0;
+      end
+    end
+  end
+
   // Fields are stable while the request is up
   always_ff @(posedge core_clk) begin
     if (request_rise) begin
-      command_write <= request_write;
-      command_addr  <= request_addr;
-      command_wdata <= request_wdata;
-      command_strb  <= request_strb;
+      command_refused <= refusing;
+      command_write   <= request_write;
+      command_addr    <= request_addr;
+      command_wdata   <= request_wdata;
+      command_strb    <= request_strb;
     end
   end
 
@@ -189,9 +215,9 @@ module ctu_regfile
       write_go       <= 1'b0;
     end else begin
       if (stage[0]) begin
-        response_error <= access_bad;
+        response_error <= access_bad || command_refused;
       end
-      write_go <= stage[0] && command_write && !access_bad;
+      write_go <= stage[0] && command_write && !access_bad && !command_refused;
     end
   end
 
