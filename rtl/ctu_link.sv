@@ -16,6 +16,7 @@ module ctu_link
   input  logic        rx_error,
   input  logic        credit_error,
   input  logic        cfg_retrain,
+  input  logic        tx_training,
 
   output logic [1:0]  link_state,
   output logic        data_seen,
@@ -110,15 +111,16 @@ module ctu_link
   end
 
   // Ack hold
-  // A port stays in Ack for 16 cycles, so the partner gets 16 training flits
-  // with ack = 1 even if it goes Up at the first pair. Two flits would leave
-  // no margin for a bit error, and the link would then hang in Ack.
+  // A port stays in Ack until it has sent 16 training flits with ack = 1, so
+  // the partner gets them all even if it goes Up at the first pair. Two
+  // flits would leave no margin for a bit error, and the link would then hang
+  // in Ack. Cycles in which the transmitter finishes a packet do not count.
   always_ff @(posedge core_clk) begin
     if (!rst_n || link_state != STATE_ACK) begin
       ack_cycles <= '0;
       ack_heard  <= 1'b0;
     end else begin
-      if (ack_cycles != 4'hF) begin
+      if (ack_cycles != 4'hF && tx_training) begin
         ack_cycles <= ack_cycles + 4'd1;
       end
       if (ack_pair) begin

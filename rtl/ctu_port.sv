@@ -87,6 +87,7 @@ module ctu_port
   logic               link_up_start;
   logic               ev_link_error;
   logic               ev_link_down;
+  logic               tx_training;
 
   ctu_phy_rx u_phy_rx (
     .core_clk      (core_clk),
@@ -113,6 +114,7 @@ module ctu_port
     .rx_error       (rx_error),
     .credit_error   (credit_error),
     .cfg_retrain    (cfg_retrain),
+    .tx_training    (tx_training),
     .link_state     (link_state),
     .data_seen      (data_seen),
     .data_seen_next (data_seen_next),
@@ -319,6 +321,7 @@ module ctu_port
     .refund_valid       (refund_valid),
     .refund_domain      (refund_domain),
     .phy_tx_data        (phy_tx_data),
+    .training_sent      (tx_training),
     .ev_tx_packet       (ev_tx_packet)
   );
 

@@ -30,6 +30,7 @@ module ctu_tx
 
   // PHY
   output logic [FLIT_W-1:0]     phy_tx_data,
+  output logic                  training_sent,
   output logic                  ev_tx_packet
 );
 
@@ -371,6 +372,8 @@ module ctu_tx
       flit_next = '0;
     end
   end
+
+  assign training_sent = !send_active && !link_active;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
