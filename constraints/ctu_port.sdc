@@ -83,7 +83,6 @@ set partition_out [expr {0.8 * $period}]
 
 set partition_inputs [get_ports {
   rst_n
-  pop_valid pop_domain[*]
   rx_beat_ready
   tx_beat_valid tx_beat_data[*]
   credit_take_valid credit_take_domain[*]
@@ -103,6 +102,10 @@ set_output_delay {*}$outside -max $partition_out $partition_outputs
 
 # Release path: holds leaves with 120 ps spent inside the port.
 set_output_delay {*}$outside -max [expr {$period - 120}] [get_ports {holds[*]}]
+
+# Pops come from the scheduler's decision register through its port select:
+# 300 ps there and 200 ps of wire.
+set_input_delay {*}$outside -max 500 [get_ports {pop_valid pop_domain[*]}]
 
 # ----------------------------------------------------------------------------
 # Minimum budgets, derived by scripts/partition_budgets.py

@@ -88,7 +88,6 @@ set partition_inputs [get_ports {
   cfg_preset_valid cfg_preset_domain[*] cfg_preset_cycle[*] cfg_cycle_sel[*]
 }]
 set partition_outputs [get_ports {
-  port_pop_valid[*] port_pop_domain[*]
   port_rx_beat_ready[*]
   port_tx_beat_valid[*] port_tx_beat_data[*]
   port_credit_take_valid[*] port_credit_take_domain[*]
@@ -100,6 +99,10 @@ set_output_delay {*}$outside -max $partition_out $partition_outputs
 
 # Release path: 120 ps in the port and 110 ps of wire from the farthest port.
 set_input_delay {*}$outside -max 230 [get_ports {port_holds[*]}]
+
+# Pops leave the decision register through the port select, one cycle ahead
+# of dom_en: 300 ps here, 200 ps of wire and 500 ps in the port.
+set_output_delay {*}$outside -max 700 [get_ports {port_pop_valid[*] port_pop_domain[*]}]
 
 # ----------------------------------------------------------------------------
 # Minimum budgets, derived by scripts/partition_budgets.py

@@ -12,7 +12,8 @@ module ctu_release
   output logic [NUM_PORTS*4-1:0]            port_pop_domain,
   output logic [NUM_DOMAINS-1:0]            dom_en,
 
-  input  logic [NUM_DOMAINS*NUM_PORTS-1:0]  delivered,
+  input  logic [NUM_LANES-1:0][NUM_DOMAINS*NUM_PORTS-1:0]  last_at_head,
+  input  logic [NUM_LANES-1:0]              fab_out_ready,
 
   input  logic [NUM_DOMAINS-1:0]            cfg_dom_active,
   input  logic [NUM_DOMAINS*4-1:0]          cfg_expect,
@@ -26,6 +27,7 @@ module ctu_release
 
   localparam int ND = NUM_DOMAINS;
   localparam int NP = NUM_PORTS;
+  localparam int NL = NUM_LANES;
 
   // --------------------------------------------------------------------------
   // Configuration copies
@@ -49,9 +51,42 @@ module ctu_release
   end
 
   // --------------------------------------------------------------------------
+  // Delivery of last beats
+  // --------------------------------------------------------------------------
+  // The wait of a domain ends at the edge that moves its last outstanding
+  // beat 3, and the pick of that edge already sees it. Everything but
+  // fab_out_ready comes from registers, so the late lane ready only gates
+  // the lanes that a domain still needs.
+  logic [ND-1:0][NP-1:0]  outstanding;
+  logic [ND-1:0][NP-1:0]  delivered;
+  logic [ND-1:0][NP-1:0]  last_ready;
+  logic [ND-1:0][NL-1:0]  needed_lanes;
+  logic [ND-1:0]          all_at_head;
+  logic [ND-1:0]          lanes_moving;
+  logic [ND-1:0]          wait_ends;
+
+  always_comb begin
+    for (int d = 0; d < ND; d++) begin
+      for (int p = 0; p < NP; p++) begin
+        last_ready[d][p] = 1'b0;
+        delivered[d][p]  = 1'b0;
+        for (int l = 0; l < NL; l++) begin
+          last_ready[d][p] = last_ready[d][p] | last_at_head[l][d*NP + p];
+          delivered[d][p]  = delivered[d][p] | (last_at_head[l][d*NP + p] & fab_out_ready[l]);
+        end
+      end
+      for (int l = 0; l < NL; l++) begin
+        needed_lanes[d][l] = |(outstanding[d] & last_at_head[l][d*NP +: NP]);
+      end
+      all_at_head[d]  = &(~outstanding[d] | last_ready[d]);
+      lanes_moving[d] = &(~needed_lanes[d] | fab_out_ready);
+      wait_ends[d]    = all_at_head[d] & lanes_moving[d];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Ready and pick
   // --------------------------------------------------------------------------
-  logic [ND-1:0][NP-1:0]  outstanding;
   logic [ND-1:0]          waiting;
   logic [ND-1:0]          ready;
   logic [ND-1:0]          pick;
@@ -66,7 +101,7 @@ module ctu_release
       for (int p = 0; p < NP; p++) begin
         all_hold = all_hold & (port_holds[p*ND + d] | ~expect_q[d][p]);
       end
-      waiting[d]    = decision_q[d] | (|outstanding[d]);
+      waiting[d]    = decision_q[d] | ((|outstanding[d]) & ~wait_ends[d]);
       dom_usable[d] = dom_active_q[d] & (|expect_q[d]) & ~waiting[d];
       ready[d]      = dom_usable[d] & all_hold;
     end
@@ -110,7 +145,7 @@ module ctu_release
         end else if (decision_q[d]) begin
           outstanding[d] <= expect_q[d];
         end else begin
-          outstanding[d] <= outstanding[d] & ~delivered[d*NP +: NP];
+          outstanding[d] <= outstanding[d] & ~delivered[d];
         end
       end
     end
@@ -119,34 +154,30 @@ module ctu_release
   // --------------------------------------------------------------------------
   // Enables and pops
   // --------------------------------------------------------------------------
-  logic [NP-1:0]     pop_next;
-  logic [3:0]        domain_next;
-
+  // The pops leave the decision register through logic, one cycle ahead of
+  // dom_en, so that the readout starts in the cycle after the pick. Their
+  // output budget is reduced to match.
   always_comb begin
-    pop_next    = '0;
-    domain_next = '0;
+    port_pop_valid = '0;
+    port_pop_domain = '0;
     for (int d = 0; d < ND; d++) begin
       if (decision_q[d]) begin
-        pop_next    = pop_next | expect_q[d];
-        domain_next = domain_next | 4'(d);
+        for (int p = 0; p < NP; p++) begin
+          port_pop_valid[p]         = port_pop_valid[p] | expect_q[d][p];
+          port_pop_domain[4*p +: 4] = port_pop_domain[4*p +: 4] | 4'(d);
+        end
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      dom_en         <= '0;
-      port_pop_valid <= '0;
-      release_event  <= 1'b0;
+      dom_en        <= '0;
+      release_event <= 1'b0;
     end else begin
-      dom_en         <= decision_q;
-      port_pop_valid <= pop_next;
-      release_event  <= |decision_q;
+      dom_en        <= decision_q;
+      release_event <= |decision_q;
     end
-  end
-
-  always_ff @(posedge core_clk) begin
-    port_pop_domain <= {NP{domain_next}};
   end
 
   // --------------------------------------------------------------------------

@@ -69,7 +69,7 @@ module ctu_sched
   // --------------------------------------------------------------------------
   // Release engine
   // --------------------------------------------------------------------------
-  logic [NUM_DOMAINS*NUM_PORTS-1:0] delivered;
+  logic [NUM_LANES-1:0][NUM_DOMAINS*NUM_PORTS-1:0] last_at_head;
 
   ctu_release u_release (
     .core_clk           (core_clk),
@@ -78,7 +78,8 @@ module ctu_sched
     .port_pop_valid     (port_pop_valid),
     .port_pop_domain    (port_pop_domain),
     .dom_en             (dom_en),
-    .delivered          (delivered),
+    .last_at_head       (last_at_head),
+    .fab_out_ready      (fab_out_ready),
     .cfg_dom_active     (cfg_dom_active),
     .cfg_expect         (cfg_expect),
     .cfg_preset_valid   (cfg_preset_valid),
@@ -102,7 +103,7 @@ module ctu_sched
     .fab_out_ready       (fab_out_ready),
     .fab_out_data        (fab_out_data),
     .cfg_lane_map        (cfg_lane_map),
-    .delivered           (delivered)
+    .last_at_head        (last_at_head)
   );
 
   ctu_tx_xbar u_tx_xbar (

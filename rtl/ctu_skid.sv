@@ -12,6 +12,7 @@ module ctu_skid
   input  logic              in_valid,
   input  logic [WIDTH-1:0]  in_data,
   output logic              in_ready,
+  output logic              in_ready_next,
 
   output logic              out_valid,
   output logic [WIDTH-1:0]  out_data,
@@ -52,6 +53,8 @@ module ctu_skid
       in_ready    <= !spare_valid_next;
     end
   end
+
+  assign in_ready_next = !spare_valid_next;
 
   // Data
   always_ff @(posedge core_clk) begin

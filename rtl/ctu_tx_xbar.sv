@@ -61,7 +61,8 @@ module ctu_tx_xbar
       .rst_n      (rst_n),
       .in_valid   (fab_in_valid[l]),
       .in_data    ({domain_hot, port_hot, beat}),
-      .in_ready   (fab_in_ready[l]),
+      .in_ready       (fab_in_ready[l]),
+      .in_ready_next  (),
       .out_valid  (head_valid[l]),
       .out_data   ({head_domain[l], head_port[l], head_data[l]}),
       .out_ready  (head_pop[l])
