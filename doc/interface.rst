@@ -177,17 +177,19 @@ need not count.
 State      Sends                                        Leaves when
 =========  ===========================================  ===============================================
 Down       training, ``ack = 0``                        training is accepted from the partner: Ack
-Ack        training, ``ack = 1``                        16 cycles and ``ack = 1`` accepted: Up
+Ack        training, ``ack = 1``                        16 training flits sent and ``ack = 1`` accepted: Up
 Up         idle flits, and after data also packets      a link error: Error; training after data, or an
            and credit flits                             accepted pair with ``ack = 0`` before data: Ack
 Error      as in Up                                     software retrains the port: Down; an accepted
                                                         training pair: Ack
 =========  ===========================================  ===============================================
 
-A port stays in Ack for at least 16 cycles, sending training with
-``ack = 1``, and moves to Up only after that and after it has accepted
-training with ``ack = 1`` in Ack. The partner therefore sees at least 16
-flits with ``ack = 1`` even if it moves to Up at the first pair.
+A port stays in Ack until it has sent 16 training flits with ``ack = 1``,
+and moves to Up only after that and after it has accepted training with
+``ack = 1`` in Ack. A packet that was leaving when the port entered Ack is
+finished first (section 5.2), and its flits do not count. The partner
+therefore sees at least 16 flits with ``ack = 1`` even if it moves to Up at
+the first pair.
 
 A port enters Down at the end of a core reset and when software writes its
 bit in ``RETRAIN``. It receives nothing until all four ``phyN_rx_lock`` bits
@@ -627,28 +629,30 @@ A domain is ready when it is active (``DOM_ACTIVE``), has at least one
 expected port (``EXPECT``), is not waiting for an earlier release to be
 delivered, and each of its expected ports holds its next cycle. Each cycle
 the scheduler picks one ready domain by round robin (starting at domain 0
-after reset, then after the domain last released), and in the next cycle
-pulses ``dom_en[d]`` for one cycle and pops that cycle from every expected
-port.
+after reset, then after the domain last released). In the next cycle it pops
+that cycle from every expected port, and in the cycle after that it pulses
+``dom_en[d]`` for one cycle.
 
 Each port streams the beats of its popped cycles, indices 0 to 3, on its own
 ``fab_out`` lane, in release order. After reset, port ``N`` uses lane ``N``.
 ``LANE_MAP`` can assign another permutation. A released domain is not
 released again until its beat with index 3 from every expected port has been
 accepted on ``fab_out``, or until a preset of the domain, which ends this
-wait (section 7.3). Between presets, the enable of cycle ``N+1`` therefore
-never comes before the fabric has received all the signals of cycle ``N``.
-A domain expected from one port reaches full rate only when the port's lane
-is shared with other domains, because the delivery wait then overlaps.
+wait (section 7.3). The pick at the clock edge that accepts the last of these
+beats can already take the domain. Between presets, the enable of cycle
+``N+1`` therefore never comes before the fabric has received all the signals
+of cycle ``N``. A domain expected from one port reaches full rate only when
+the port's lane is shared with other domains, because the delivery wait then
+overlaps.
 
 A lane presents the beats that it owes without gaps. When ``dom_en[d]`` is
 high at the clock edge ``E``, the lane of each expected port has
-``fab_out_valid`` high at every edge from ``E + 5`` until the last beat of
+``fab_out_valid`` high at every edge from ``E + 3`` until the last beat of
 that release has moved. The beats of earlier releases on the lane come first
 and are covered by the same rule. A beat held by ``fab_out_ready`` low
 therefore moves at the first edge with ready high, and while ready stays
 high the beats behind it follow at consecutive edges, as long as they belong
-to releases at least 5 edges old.
+to releases at least 3 edges old.
 
 The credit of a slot is returned only after the slot's last entry is read.
 ``fab_out_ready`` held low therefore delays credits, and never lets a partner
@@ -662,18 +666,19 @@ cycle's packet stood at the PHY receive pins (limit 13). Without contention
 means that every expected port holds the cycle, that no other domain is
 ready, that the domain's previous release has been delivered and that
 ``fab_out_ready`` is high. The credit for
-that slot stands at the same port's PHY transmit pins 4 cycles after
-``dom_en`` with the transmitter idle, and at most 7 cycles after it while a
+that slot stands at the same port's PHY transmit pins 3 cycles after
+``dom_en`` with the transmitter idle, and at most 6 cycles after it while a
 packet is leaving (limit 10). Both figures assume that every expected port
 holds the cycle, no other domain is ready, no other credit return is
 waiting and ``fab_out_ready`` is high. The credit figures also assume that the
 port has received data (section 4.1).
 
-Because of the delivery wait, one domain is released at most once every 7
-to 8 cycles, depending on the readout. A port that carries a single active
-domain therefore moves about half of the packet slots of its lane (56 to
-64 Gb/s), and its queue fills if its partners send that domain faster. Full
-rate needs two or more domains on each port.
+Because of the delivery wait, one domain is released at most once every 8
+cycles: its last beat is accepted 6 edges after its ``dom_en`` at the
+earliest, and the next ``dom_en`` follows 2 edges after that. A port that
+carries a single active domain therefore moves half of the packet slots of
+its lane (56 Gb/s), and its queue fills if its partners send that domain
+faster. Two or more domains on each port move the full 112 Gb/s.
 
 6. Registers
 ============
@@ -884,10 +889,14 @@ reset has ended, ``fab_in_ready``, ``fab_out_valid`` and ``dom_en`` are low,
 ``phyN_tx_data`` is zero and the PHY inputs are ignored. A packet that is
 leaving when the reset arrives is cut off, so the partner sees a CRC
 failure, enters Error and leaves it when this side's training is accepted.
-Every APB access from the start of the core reset until two ``apb_pclk``
-cycles after the core domain leaves reset completes with ``apb_pslverr``
-and has no effect. An APB request that is already present when the core
-reset ends is ignored by the core side. A partner in Up sees training after
+An APB access whose setup phase is sampled from the first ``apb_pclk``
+edge after ``core_rst_n`` falls through the third ``apb_pclk`` edge after
+``core_rst_n`` rises completes with ``apb_pslverr`` and has no effect. An
+access whose setup phase is sampled at the fifth edge after the rise or later
+is carried out. At the fourth edge either can happen, depending on where the
+rise falls against the first edge. An access already under way when
+``core_rst_n`` falls may complete normally or with ``apb_pslverr``, and the
+reset clears whatever it wrote. A partner in Up sees training after
 data, or a pair with ``ack = 0`` before data, so the reset is a link-down event
 for it. A partner in Error before data moves to Ack without counting one. A
 partner in Ack, or one that misses the training, can come up on one side
