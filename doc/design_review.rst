@@ -199,7 +199,7 @@ the Incheon-CTU testbench, and model names the protocol models under
    * - C-12
      - Low
      - A packet whose beats came with gaps held its port and delayed other lanes, and the transmit latency counted from beat 0 did not hold.
-     - The latency counts from beat 3, and the fabric should send a packet's beats on consecutive cycles.
+     - The latency counts from beat 3, and the fabric must send a packet's beats on consecutive cycles.
      - ``credit`` (header within five cycles of beat 3)
    * - F-1
      - High
@@ -505,8 +505,8 @@ The cases below are known and not closed by the design.
 - A granted packet whose fourth beat the fabric holds back until its port has
   received data in Up again, after a link-down, is sent with its old stamp
   and without a credit of the new link (E-6). The fabric must send the
-  beats of a packet on consecutive cycles (section 5.2), and the design
-  does not guard against a fabric that does not.
+  four beats of a packet on consecutive cycles (section 5.2), and the
+  design does not guard against a fabric that does not.
 - A domain that is preset and set active again while an old popped slot of
   it still waits on a stalled ``fab_out`` lane has the delivery wait of its
   new release ended by the old slot's beat 3 (E-11). Software sets the

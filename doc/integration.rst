@@ -355,16 +355,10 @@ the folder. Without a report it says so.
 
 The block and its views have the limits below.
 
-- Release 1.1 (commit 78848b2) passed sign-off at every level before and
-  after the ECO in one clean run, as release 1.0 (commit 94427ae) did. Its
-  placed cell count over all levels is 133,556, against an early estimate
-  of about 112,000. Release 1.2 is built by commit 25eb4b9, whose layouts count
-  127,181 placed cells with the macros and partition instances, and its
-  release commit is 0922d11. Its clean run passed sign-off at every level
-  before and after the ECO, the two ECO configurations in whole runs
-  repeated on the same build (run record "Clean sign-off run of release
-  1.2"). The implementation
-  plan, section 4.1, gives the planned size of each level.
+- The placed cell count over all levels is above the early estimate of
+  about 112,000. The implementation plan, section 4.1, gives the planned
+  size of each level, and the README gives the releases with their sign-off
+  runs and cell counts.
 - The SRAM macro has a typical-only view. Its timing carries a 10% derate,
   and the power and drop figures that rest on it are estimates.
 - The platform has one set of extraction rules, so the three SPEF files of a
@@ -386,12 +380,5 @@ The block and its views have the limits below.
   the release does not compare cycle numbers across ports. The second preset
   of a restart must wait until no packet of the domain is staged or on a
   link, which software can judge only by time.
-- A flush does not set ``SEQ_ERR``, so the restart procedure must stop the
-  domains before it.
-- The testbench checks single-bit correction and two-bit detection of the
-  queue's SEC-DED code at the pins, with upsets injected by the macro's
-  simulation model, together with ``COUNT[P][3]``, ``COUNT[P][4]`` and
-  ``UNCORR``. Errors of three or more bits in one entry, upsets in the check
-  bits or the tag, and correction at every bit position are not checked.
 
 The open points of the design are listed in the design review, section 2.

@@ -281,13 +281,19 @@ port that received no data before it moved to Error still moves to Ack on an
 accepted pair, but it counts no link-down event and raises no interrupt,
 because the partner may only be finishing its own Ack hold. If that partner
 has already left Ack, both sides wait with their ``STATUS`` bits low, and
-software recovers them as in section 4.1. The lanes are aligned again only
-in Down and Ack, so a port that entered Error because a lock bit fell
-cannot accept training there, and software retrains it. The transmit side goes on sending
+software recovers them as in section 4.1. The transmit side goes on sending
 within the credits it holds, provided that it received data in Up (section
 4.1). Because there is no replay, the domains
 that the lost packet belonged to stop for want of that cycle, and software
 restarts them (section 7.3).
+
+The flit whose last lane word is sampled with a lock bit low is not received.
+The lanes are aligned again only in Down and Ack, so a port that entered
+Error because a lock bit fell cannot accept training there, and software
+retrains it. A lock bit that falls in Down or Ack loses the lane alignment
+until the next training flit with ``seq = 0`` there. A port that reaches Up
+without it leaves Up again (to Error, or to Ack on misaligned training), and
+software retrains it.
 
 A credit return is above the slot count when the domain's credit counter,
 taken before any grant in the cycle in which the return is applied, plus
@@ -303,7 +309,8 @@ follow that flit are received as in Up: a packet whose flit 3 is among them
 is written, but no credit return in them is applied. When the first flit of
 training is one of the first two, it is taken as training after data
 (section 4.1), the port moves to Ack, and the return counts as no link
-error.
+error. When it is the third, the port enters Error and leaves it at the next
+accepted pair.
 
 4.3 Receive
 -----------
@@ -376,8 +383,10 @@ discarded the slot that it was decided for finds the domain's list empty.
 The port then delivers four beats with ``uncorrected`` = 1, each counted in
 ``COUNT[P][4]``, with ``UNCORR``, so that the delivery wait ends and the
 fabric sees that the enable carried no signals from this port. Their signal
-bits are whatever the list's head position holds, and their cycle field is
-the read counter after the flush. Its domain is stopped by the flush.
+bits come from the stale words at the list's head position, and their cycle
+field is the read counter after the flush. The stale words are checked as
+usual, so a beat can also count in ``COUNT[P][3]``. The pop's domain is
+stopped by the flush.
 
 A domain of which the flush discards no slot is not stopped. A packet of
 such a domain that was lost on the link, or dropped from the partner's
@@ -479,17 +488,17 @@ with an equal cycle number and index passes it.
 Both directions use the beat format below. Packet signal bits
 ``112K+111:112K`` travel in the beat with index ``K``.
 
-========  ===========  ============================================================
+========  ===========  ============================================================================
 Bits      Field        Meaning
-========  ===========  ============================================================
+========  ===========  ============================================================================
 111:0     signals      112 signal bits
 115:112   domain       domain
 117:116   port         port: the destination on ``fab_in``, the source on ``fab_out``
 119:118   index        beat index within the cycle, 0 to 3
-125:120   cycle        ``fab_out`` only: low six bits of the cycle number
-126       uncorrected  ``fab_out`` only: the entry had an uncorrectable error or a wrong tag
+125:120   cycle        low six bits of the cycle number, ignored on ``fab_in``
+126       uncorrected  the entry had an uncorrectable error or a wrong tag, ignored on ``fab_in``
 127       --           zero
-========  ===========  ============================================================
+========  ===========  ============================================================================
 
 A beat moves when ``valid`` and ``ready`` are both high at a clock edge.
 ``valid`` and the beat must then stay unchanged until the beat moves. ``ready``
@@ -504,9 +513,9 @@ The fabric sends each cycle of a domain to a port as four beats, indices 0 to
 that lane. The destination port and the domain are taken from beat 0, and
 any lane may carry packets for any port. Each lane accepts up to two beats
 into its input buffer before its packet is granted, and the rest as the port
-takes them. A granted packet holds its port until its fourth beat has moved, so
-the fabric should send the four beats on consecutive cycles. The transmit
-latency of section 4.4 counts from the packet's fourth beat. The scheduler grants
+takes them. A granted packet holds its port until its fourth beat has moved.
+The fabric must send the four beats of a packet on consecutive cycles. The
+transmit latency of section 4.4 counts from the packet's fourth beat. The scheduler grants
 a lane's packet to its port only when that port holds a credit for the
 domain and has a free staging buffer, and then takes the credit at once. A
 lane whose packet cannot be granted stalls (``fab_in_ready`` low). It holds
@@ -693,7 +702,7 @@ Offset   Name             Access  Reset        Fields
 0x00C    ``PRESET``       WO      --           ``[3:0]`` domain, ``[31:16]`` cycle: section 7.3
 0x010    ``RETRAIN``      WO      --           ``[3:0]`` retrain port P
 0x014    ``MBIST``        RW      0            ``[0]`` start (write 1), ``[8]`` done, ``[15:12]`` fail per port
-0x018    ``STATUS``       RO      0            ``[3:0]`` Up with data per port, ``[7:4]`` link error per port
+0x018    ``STATUS``       RO      0            ``[3:0]`` Up with data per port, ``[7:4]`` port in Error
 0x01C    ``IRQ_STATUS``   RW1C    0            ``[3:0]`` LINK_ERR, ``[7:4]`` LINK_DOWN, ``[8]`` SEQ_ERR, ``[9]`` UNCORR, ``[10]`` FAB_ERR
 0x020    ``IRQ_ENABLE``   RW      0            same bits as ``IRQ_STATUS``
 0x024    ``SEQ_ERR``      RO      0            ``[ND-1:0]`` domain stopped by a sequence error
@@ -770,15 +779,16 @@ described in section 4.1.
 7.2 MBIST
 ---------
 
-Writing 1 to ``MBIST[0]`` starts the memory test in every port at once. Each
-port runs March C- (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
-up r0``) on its four macros in parallel, first with a solid background and
-then with a checkerboard background, in which the word at address ``a`` holds
-alternating ones and zeros that invert from one row to the next. ``MBIST[8]``
-rises when all ports are done, and ``MBIST[15:12]`` show the ports that saw a
-miscompare. The test takes about 2,600 cycles and destroys the queue's
-contents, so it must be run only with every domain inactive and the fabric
-idle. Software retrains every port after it.
+Writing 1 to ``MBIST[0]`` starts the memory test in every port at once. A
+start during a test starts it again. Each port runs March C- (``up w0;
+up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) on its four macros in
+parallel, first with a solid background and then with a checkerboard
+background, in which the word at address ``a`` holds alternating ones and
+zeros that invert from one row to the next. ``MBIST[8]`` rises when all
+ports are done, and ``MBIST[15:12]`` show the ports that saw a miscompare.
+The test takes about 2,600 cycles and destroys the queue's contents, so it
+must be run only with every domain inactive and the fabric idle. Software
+retrains every port after it.
 
 The queue macros do not keep every word in the row of its address. In the
 lower half of the array (address bit 6 clear) word ``a`` is stored in
@@ -892,6 +902,9 @@ data, or a pair with ``ack = 0`` before data, so the reset is a link-down event
 for it. A partner in Error before data moves to Ack without counting one. A
 partner in Ack, or one that misses the training, can come up on one side
 only, which software recovers as in section 4.1.
+
+A ``fab_in`` packet cut by a core reset is lost, and the fabric starts again
+with a beat 0.
 
 A reset of the APB domain alone (``apb_presetn``) returns the APB slave to
 idle and drops the access in progress. The core domain, its registers and
