@@ -10,9 +10,9 @@ BENCH_FILES   := tb/files.f
 BENCH_TOP     := ctu_tb
 BENCH_PERIOD  := 1.0
 BENCH_SEED    := 1
-BENCH_RUNS    := workload latency fabout_stall+fabout_resume credit link_error+discard \
-                 partner_reset+credit_split+flush_order core_reset+apb_reset registers+mbist+queue_code \
-                 link_up+flush_preset fab_error+lane_order+fabin_rate+beat_index ecc_count restart+credit_wrap
+BENCH_RUNS    := workload latency+release_rate fabout_stall+fabout_resume credit link_error+discard \
+                 partner_reset+credit_split+flush_order core_reset+apb_reset+apb_refusal registers+mbist+queue_code \
+                 link_up+flush_preset+ack_hold fab_error+lane_order+fabin_rate+beat_index ecc_count restart+credit_wrap
 BENCH_SOURCES := $(wildcard rtl/*.sv rtl/macros/*.sv tb/*.sv)
 
 # A run joins parts with '+', since the sign-off bench takes at most twelve.
@@ -32,7 +32,7 @@ BENCH_THREADS ?= 4
 # FIGURE lines left aside, is BENCH PASS and no line says BENCH FAIL.
 define bench_verdict
   if grep -q 'BENCH FAIL' $(1); then echo FAIL; \
-  elif [ "$$(grep -v -e '^- ' -e '^FIGURE ' -e '^[[:space:]]*$$' $(1) | tail -n 1)" = "BENCH PASS" ]; then echo PASS; \
+  elif [ "$$(grep -v -e '^- ' $(SIM_OWN_LINES) -e '^FIGURE ' -e '^[[:space:]]*$$' $(1) | tail -n 1)" = "BENCH PASS" ]; then echo PASS; \
   else echo FAIL; fi
 endef
 

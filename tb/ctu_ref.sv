@@ -752,7 +752,7 @@ package ctu_ref;
           out_counted[p].push_back({corrected_count[p] != corrected, uncorrectable_count[p] != uncorrectable});
         end
         beats_owed[p] += 4;
-        owed_from[p].push_back(now + 5);
+        owed_from[p].push_back(now + 3);
         owed_until[p].push_back(beats_owed[p]);
         slots_freed[p][d]++;
         pop_time[p][d].push_back(now);
@@ -830,7 +830,7 @@ package ctu_ref;
       end
     endfunction
 
-    // From 5 edges after a release's dom_en, the lane of each expected port
+    // From 3 edges after a release's dom_en, the lane of each expected port
     // stays valid until the release's last beat has moved
     function void fab_out_valid_check(int lane, logic valid);
       int p = -1;
@@ -844,8 +844,8 @@ package ctu_ref;
         void'(owed_until[p].pop_front());
       end
       if (owed_from[p].size() > 0 && owed_from[p][0] <= now && valid !== 1'b1)
-        fail($sformatf("fab_out_valid[%0d] is low with %0d beats of port %0d owed, the oldest of a release whose dom_en came in cycle %0d",
-                       lane, out_beats[p].size(), p, owed_from[p][0] - 5));
+        fail($sformatf("fab_out_valid[%0d] is low with %0d beats of port %0d owed, the oldest of a release whose dom_en came in cycle %0d (valid from 3 edges after it, section 5.3)",
+                       lane, out_beats[p].size(), p, owed_from[p][0] - 3));
     endfunction
 
     function void credit_returned(int p, int d, int delta, longint t);
@@ -862,7 +862,7 @@ package ctu_ref;
             if (t - popped > credit_latency_max)
               credit_latency_max = int'(t - popped);
             if (t - popped > credit_latency_limit)
-              fail($sformatf("credit of domain %0d reaches phy%0d_tx_data %0d cycles after dom_en, at most %0d expected",
+              fail($sformatf("credit of domain %0d reaches phy%0d_tx_data %0d cycles after dom_en, at most %0d expected (section 5.4)",
                              d, p, t - popped, credit_latency_limit));
           end
         end

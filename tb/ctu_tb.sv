@@ -231,6 +231,13 @@ module ctu_tb;
     if (now >= trace_from && now <= trace_to)
       trace_cycle(tx);
 
+    for (int p = 0; p < PORTS; p++)
+      pins_step(p, tx[p]);
+    if (core_reset_cycles == 0 && dom_en !== '0 && now >= model.window_start && now <= model.window_end)
+      for (int d = 0; d < 2; d++)
+        if (dom_en[d])
+          release_seen(d);
+
     if (core_reset_cycles == 0 && checks_on) begin
       if ($isunknown(fab_in_ready) || $isunknown(fab_out_valid) || (apb_presetn === 1'b1 && $isunknown(irq)))
         model.fail($sformatf("unknown control output: fab_in_ready %b fab_out_valid %b irq %b", fab_in_ready, fab_out_valid, irq));
@@ -270,6 +277,87 @@ module ctu_tb;
         text = {text, $sformatf(" | tx%0d %h", p, tx[p][31:0])};
     $display("%s", text);
   endfunction
+
+  // ==========================================================================
+  // Transmit pins and release times, for ack_hold and release_rate
+  // ==========================================================================
+  int      pin_flit [PORTS];
+  packet_t pin_packet [PORTS];
+  longint  pin_header_at [PORTS];
+  longint  pin_header_before [PORTS];
+  longint  pin_packet_end [PORTS];
+  bit      pin_cut_check = 0;
+  int      ack_run [PORTS];
+  int      ack_run_last [PORTS];
+  int      ack_runs [PORTS];
+
+  function automatic void pins_step(int p, flit_t flit);
+    bit ack;
+    int seq;
+    if (training_of(flit, ack, seq)) begin
+      if (pin_flit[p] > 0 && pin_cut_check && core_reset_cycles == 0)
+        model.fail($sformatf("port %0d sends training after flit %0d of a packet, the packet must be finished first (section 4.1)",
+                             p, pin_flit[p]));
+      pin_flit[p] = 0;
+      ack_run[p]  = ack ? ack_run[p] + 1 : 0;
+      return;
+    end
+    if (ack_run[p] > 0) begin
+      ack_run_last[p] = ack_run[p];
+      ack_runs[p]++;
+      ack_run[p] = 0;
+    end
+    if (pin_flit[p] > 0) begin
+      pin_packet[p][128*pin_flit[p] +: 128] = flit;
+      pin_flit[p] = (pin_flit[p] + 1) % 4;
+      if (pin_flit[p] == 0)
+        pin_packet_end[p] = now;
+    end else if (flit[2:0] == 3'd1) begin
+      pin_packet[p][127:0] = flit;
+      pin_flit[p]          = 1;
+      pin_header_before[p] = pin_header_at[p];
+      pin_header_at[p]     = now;
+    end
+  endfunction
+
+  longint release_first [2];
+  longint release_last [2];
+  longint release_gap_max [2];
+  int     release_count [2];
+
+  function automatic void release_seen(int d);
+    if (release_count[d] > 0 && now - release_last[d] > release_gap_max[d])
+      release_gap_max[d] = now - release_last[d];
+    if (release_count[d] == 0)
+      release_first[d] = now;
+    release_last[d] = now;
+    release_count[d]++;
+  endfunction
+
+  // Setup phases counted in apb_pclk edges from the edges of core_rst_n
+  int pclk_after_fall = -1;
+  int pclk_after_rise = -1;
+  int setup_after_fall;
+  int setup_after_rise;
+
+  always @(negedge core_rst_n) begin
+    pclk_after_fall = 0;
+    pclk_after_rise = -1;
+  end
+
+  always @(posedge core_rst_n)
+    pclk_after_rise = 0;
+
+  always @(posedge apb_pclk) begin
+    if (pclk_after_fall >= 0)
+      pclk_after_fall++;
+    if (pclk_after_rise >= 0)
+      pclk_after_rise++;
+    if (apb_psel === 1'b1 && apb_penable === 1'b0) begin
+      setup_after_fall = pclk_after_fall;
+      setup_after_rise = pclk_after_rise;
+    end
+  end
 
   // Watchdog on simulated time, for a stopped clock
   initial begin
@@ -739,9 +827,9 @@ module ctu_tb;
     set_active('1);
     wait_quiet(200);
 
-    // Uncontended, no reverse traffic: at most 8 and 4 cycles
+    // Uncontended, no reverse traffic: at most 8 and 3 cycles
     model.measure_latency      = 1;
-    model.credit_latency_limit = 4;
+    model.credit_latency_limit = 3;
     for (int round = 0; round < 2; round++)
       for (int d = 0; d < ND; d++) begin
         released = model.releases;
@@ -762,10 +850,10 @@ module ctu_tb;
     if (enable_figure == 0 || credit_figure == 0)
       model.fail("no latency was measured");
 
-    // Credits while a packet is leaving, at most 7 cycles
+    // Credits while a packet is leaving, at most 6 cycles
     model.enable_latency_max   = 0;
     model.credit_latency_max   = 0;
-    model.credit_latency_limit = 7;
+    model.credit_latency_limit = 6;
     for (int p = 0; p < PORTS; p++) begin
       feed_lane(p, p, ND - 1, 10);
       core_cycles(12);
@@ -3886,6 +3974,327 @@ module ctu_tb;
   endtask
 
   // ==========================================================================
+  // Run: apb_refusal
+  // ==========================================================================
+  int refusal_edge4_refused = 0;
+  int refusal_edge4_taken   = 0;
+
+  // Register, values before and in the reset, and where the effect is read
+  task automatic refusal_target(int kind, output logic [11:0] addr, output logic [31:0] first,
+                                output logic [31:0] second, output logic [11:0] read_addr,
+                                output logic [31:0] first_read, output logic [31:0] second_read,
+                                output logic [31:0] reset_read, output string name);
+    case (kind)
+      0: begin
+        name = "DOM_ACTIVE";
+        addr = REG_DOM_ACTIVE;
+        first = 32'h1;
+        second = 32'h2;
+        reset_read = 32'h0;
+      end
+      1: begin
+        name = "IRQ_ENABLE";
+        addr = REG_IRQ_ENABLE;
+        first = IRQ_ALL;
+        second = 32'h0000_0101;
+        reset_read = 32'h0;
+      end
+      2: begin
+        name = "EXPECT[1]";
+        addr = expect_addr(1);
+        first = 32'h3;
+        second = 32'h5;
+        reset_read = 32'hF;
+      end
+      default: begin
+        name = "PRESET of domain 2";
+        addr = REG_PRESET;
+        first = {16'd100, 12'h0, 4'd2};
+        second = {16'd200, 12'h0, 4'd2};
+        reset_read = 32'h0;
+      end
+    endcase
+    read_addr   = (kind == 3) ? cycle_addr(2) : addr;
+    first_read  = (kind == 3) ? 32'd100 : first;
+    second_read = (kind == 3) ? 32'd200 : second;
+  endtask
+
+  // A core reset of length core cycles; the setup phase of a write is
+  // sampled at the first apb_pclk edge after the fall (edge 0) or at the
+  // given edge after the rise
+  task automatic refusal_case(int kind, int length, int setup_edge);
+    logic [11:0] addr;
+    logic [11:0] read_addr;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] first_read;
+    logic [31:0] second_read;
+    logic [31:0] reset_read;
+    logic [31:0] data;
+    string       name;
+    string       what;
+    bit          slverr;
+    bit          dropped;
+    bit          refused;
+    bit          taken;
+    bit          effect;
+    int          fall_edges;
+    int          rise_edges;
+
+    refusal_target(kind, addr, first, second, read_addr, first_read, second_read, reset_read, name);
+    what = $sformatf("%s written with a %0d-cycle core reset, setup at", name, length);
+    reg_write(addr, first);
+    reg_check(read_addr, first_read, $sformatf("%s before the core reset", name));
+
+    if (setup_edge == 0) begin
+      fork
+        apb_transfer(1'b1, addr, second, 4'hF, data, slverr, dropped);
+        begin
+          @(posedge apb_psel);
+          #(0.5 + (length + kind) % 9);
+          core_reset_assert();
+          repeat (length) @(posedge core_clk);
+          #(period_ns * 0.37);
+          core_rst_n = 1'b1;
+        end
+      join
+    end else begin
+      core_cycles(1 + (length + kind) % 7);
+      #(period_ns * 0.37);
+      core_reset_assert();
+      repeat (length) @(posedge core_clk);
+      #(period_ns * 0.37);
+      core_rst_n = 1'b1;
+      repeat (setup_edge - 2) @(posedge apb_pclk);
+      #1.0;
+      apb_transfer(1'b1, addr, second, 4'hF, data, slverr, dropped);
+    end
+    fall_edges = setup_after_fall;
+    rise_edges = setup_after_rise;
+    what = (rise_edges > 0) ? $sformatf("%s edge %0d after the rise", what, rise_edges)
+                            : $sformatf("%s edge %0d after the fall", what, fall_edges);
+    if ((setup_edge == 0 && fall_edges != 1) || (setup_edge > 0 && rise_edges != setup_edge))
+      model.fail($sformatf("%s, setup intended at edge %0d", what, setup_edge));
+
+    // Reads from the fifth edge after the rise on are carried out
+    while (pclk_after_rise < 6)
+      pclk_cycles(1);
+    reg_read(read_addr, data);
+    effect = data === second_read;
+    if (!effect && data !== reset_read)
+      model.fail($sformatf("%s: reads %h, %h (written) or %h (reset value) expected", what, data, second_read, reset_read));
+
+    // Section 8: refused from the first edge after the fall to the third
+    // after the rise, carried out from the fifth
+    refused = fall_edges >= 1 && rise_edges <= 3;
+    taken   = rise_edges >= 5;
+    if (slverr == effect)
+      model.fail($sformatf("%s: apb_pslverr %0b and the write %s (section 8)", what, slverr, effect ? "took effect" : "had no effect"));
+    if (refused && (slverr !== 1'b1 || effect))
+      model.fail($sformatf("%s: pslverr %0b, the register reads %h, refused with %h expected (section 8)",
+                           what, slverr, data, reset_read));
+    if (taken && (slverr !== 1'b0 || !effect))
+      model.fail($sformatf("%s: pslverr %0b, the register reads %h, carried out with %h expected (section 8)",
+                           what, slverr, data, second_read));
+    if (rise_edges == 4) begin
+      refusal_edge4_refused += int'(slverr);
+      refusal_edge4_taken   += int'(!slverr);
+    end
+
+    // Back to the reset value, as the mirrors hold it
+    if (effect)
+      case (kind)
+        0: reg_write(REG_DOM_ACTIVE, 32'h0);
+        1: reg_write(REG_IRQ_ENABLE, 32'h0);
+        2: reg_write(expect_addr(1), 32'hF);
+        default: reg_write(REG_PRESET, {16'd0, 12'h0, 4'd2});
+      endcase
+  endtask
+
+  task automatic run_apb_refusal();
+    int lengths [6] = '{4, 6, 9, 12, 16, 20};
+    int edges [5]   = '{0, 3, 4, 5, 6};
+    int cases = 0;
+
+    start_up();
+    for (int kind = 0; kind < 4; kind++)
+      for (int e = 0; e < 5; e++)
+        for (int j = 0; j < 3; j++) begin
+          refusal_case(kind, lengths[(kind + e + 2 * j) % 6], edges[e]);
+          cases++;
+        end
+    $display("%0d accesses around short core resets, at edge 4 after the rise %0d refused and %0d carried out",
+             cases, refusal_edge4_refused, refusal_edge4_taken);
+
+    core_cycles(40);
+    retrain_failed_partners();
+    wait_links(4'hF, 3000);
+    for (int p = 0; p < PORTS; p++)
+      partner[p].tolerate = 0;
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: release_rate
+  // ==========================================================================
+  // Every partner sends back to back, fab_out_ready stays high and credits
+  // return at once. The window opens once the queues have filled.
+  task automatic release_window(int domains, int length, output real period, output real lowest);
+    longint start = now + 300;
+    string  text;
+    for (int d = 0; d < 2; d++) begin
+      release_count[d]   = 0;
+      release_gap_max[d] = 0;
+    end
+    for (int p = 0; p < PORTS; p++)
+      model.out_in_window[p] = 0;
+    model.window_start = start;
+    model.window_end   = start + length;
+    while (now <= start + length)
+      core_cycles(1);
+    for (int p = 0; p < PORTS; p++)
+      if (partner[p].tx_queue.size() == 0)
+        model.fail($sformatf("partner %0d ran out of packets inside the measuring window", p));
+
+    period = 0.0;
+    for (int d = 0; d < domains; d++) begin
+      real value = (release_count[d] < 2) ? 1.0e9 : real'(release_last[d] - release_first[d]) / (release_count[d] - 1);
+      $display("domain %0d: %0d releases, mean period %0.2f cycles, longest gap %0d", d, release_count[d], value, release_gap_max[d]);
+      if (value > period)
+        period = value;
+    end
+    lowest = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      real value;
+      text  = gbps_text(model.out_in_window[p], model.out_first[p], model.out_last[p]);
+      value = text.atoreal();
+      $display("port %0d receive %s Gb/s (%0d packets to fab_out)", p, text, model.out_in_window[p]);
+      if (value < lowest)
+        lowest = value;
+    end
+    model.window_start = -1;
+    model.window_end   = -1;
+  endtask
+
+  task automatic run_release_rate();
+    real period;
+    real lowest;
+
+    start_up();
+    set_domain(0, 4'hF, 40);
+    set_domain(1, 4'hF, 900);
+    set_active(2'b01);
+
+    // One domain: a release every 8 cycles, 56 Gb/s per port
+    for (int p = 0; p < PORTS; p++)
+      feed_partner(p, 0, 260);
+    release_window(1, 800, period, lowest);
+    $display("FIGURE release_period_cycles %0.1f", period);
+    $display("FIGURE one_domain_gbps %0.1f", lowest);
+    if (period > 8.0)
+      model.fail($sformatf("domain 0 released every %0.2f cycles, every 8 expected (section 5.4)", period));
+    if (lowest < 56.0)
+      model.fail($sformatf("%0.1f Gb/s per port with one domain, 56 expected (section 5.4)", lowest));
+    for (int p = 0; p < PORTS; p++)
+      partner[p].tx_queue.delete();
+    wait_quiet(2000);
+
+    // Two domains alternating on every port: the full 112 Gb/s, within 1 %
+    set_active(2'b11);
+    for (int i = 0; i < 520; i++)
+      for (int p = 0; p < PORTS; p++)
+        partner[p].queue_packet(i % 2);
+    release_window(2, 1200, period, lowest);
+    $display("FIGURE two_domain_gbps %0.1f", lowest);
+    if (lowest < 110.9)
+      model.fail($sformatf("%0.1f Gb/s per port with two domains, 112 expected within 1 %% (section 5.4)", lowest));
+    for (int p = 0; p < PORTS; p++)
+      partner[p].tx_queue.delete();
+    wait_quiet(2000);
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: ack_hold
+  // ==========================================================================
+  // Port 1 sends back to back. Its partner goes back to Down at one of eight
+  // offsets from a header at the pins, so that the port enters Ack at each
+  // flit of a packet, and answers the port's training with ack = 1 at once.
+  // The port drops what it has staged and the link loses what was on its
+  // way, so the partner takes the trial's packets unchecked, and presets on
+  // both sides start the stamps again afterwards.
+  task automatic ack_hold_trial(int p, int offset, inout bit [3:0] phases);
+    int     runs;
+    int     phase;
+    longint waited;
+    longint training_start;
+
+    for (int i = 0; i < 48; i++)
+      source[p].push(p, i % ND);
+    waited = 0;
+    while (!(pin_header_at[p] == now - 1 && pin_header_at[p] - pin_header_before[p] == 4) && waited < 400) begin
+      core_cycles(1);
+      waited++;
+    end
+    if (waited >= 400) begin
+      model.fail($sformatf("ack_hold: port %0d does not send back to back", p));
+      return;
+    end
+    core_cycles(offset);
+    phase = int'((now - 1 - pin_header_at[p]) % 4);
+    phases[phase] = 1;
+    runs = ack_runs[p];
+    partner[p].tolerate = 1;
+    partner[p].retrain();
+    source[p].trim();
+    link_downs[p]++;
+
+    for (waited = 0; waited < 400 && ack_runs[p] == runs; waited++)
+      core_cycles(1);
+    if (ack_runs[p] == runs) begin
+      model.fail($sformatf("ack_hold: port %0d does not come up again after its partner retrained", p));
+      return;
+    end
+    training_start = now - 1 - ack_run_last[p];
+    $display("offset %0d (header phase %0d): %0d training flits with ack = 1, the last packet before them ends in cycle %0d, training from %0d",
+             offset, phase, ack_run_last[p], pin_packet_end[p], training_start);
+    if (pin_packet_end[p] != training_start - 1)
+      model.fail($sformatf("ack_hold: port %0d was not sending a packet when its training started", p));
+    if (ack_run_last[p] < 16)
+      model.fail($sformatf("port %0d sends %0d training flits with ack = 1 before going Up, header phase %0d, at least 16 expected (section 4.1)",
+                           p, ack_run_last[p], phase));
+
+    while (!source[p].idle())
+      core_cycles(1);
+    core_cycles(40);
+    for (int d = 0; d < ND; d++)
+      void'(model.forgive_tx(p, d, now));
+    partner[p].tolerate = 0;
+    wait_links(4'b1111, 1500);
+    for (int d = 0; d < ND; d++)
+      set_domain(d, 4'hF, 100 * (offset + 1) + d);
+    wait_quiet(1500);
+  endtask
+
+  task automatic run_ack_hold();
+    int       p      = 1;
+    int       align  = partner[1].align_delay;
+    bit [3:0] phases = '0;
+
+    start_up();
+    partner[p].align_delay = 0;
+    partner[p].ack_hold    = 0;
+    pin_cut_check          = 1;
+    for (int offset = 0; offset < 8; offset++)
+      ack_hold_trial(p, offset, phases);
+    pin_cut_check = 0;
+    if (phases != 4'hF)
+      model.fail($sformatf("ack_hold: header phases %b covered, all four expected", phases));
+    partner[p].align_delay = align;
+    reg_check(count_addr(p, COUNT_LINK_DN), link_downs[p], $sformatf("COUNT[%0d][6] link-down events", p));
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
   // A run is one part or several joined by '+', each with its own watchdog
@@ -3917,6 +4326,9 @@ module ctu_tb;
       "flush_order":   run_flush_order();
       "flush_preset":  run_flush_preset();
       "queue_code":    run_queue_code();
+      "apb_refusal":   run_apb_refusal();
+      "release_rate":  run_release_rate();
+      "ack_hold":      run_ack_hold();
       default:         model.fail($sformatf("unknown run %s", name));
     endcase
   endtask
