@@ -58,14 +58,14 @@
     "instance": "dut.u_sched",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency+release_rate",
       "+test=fabout_stall+fabout_resume",
       "+test=credit",
       "+test=link_error+discard",
       "+test=partner_reset+credit_split+flush_order",
-      "+test=core_reset+apb_reset",
+      "+test=core_reset+apb_reset+apb_refusal",
       "+test=registers+mbist+queue_code +sram_flip_key=5EC0DED1 +sram_flip_bits=1000 +sram_flip_code=C0DE5E",
-      "+test=link_up+flush_preset",
+      "+test=link_up+flush_preset+ack_hold",
       "+test=fab_error+lane_order+fabin_rate+beat_index",
       "+test=ecc_count +sram_upset_all=1",
       "+test=restart+credit_wrap"
