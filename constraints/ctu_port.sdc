@@ -116,34 +116,34 @@ set_input_delay {*}$outside -max 500 [get_ports {pop_valid pop_domain[*]}]
 # demands the arrival that the receiver's budget assumes.
 
 # Inputs
-# pop_valid: ctu_sched arc 144.9 at 0.95, insertion 109.3, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min -1   [get_ports {pop_valid}]
-# pop_domain: ctu_sched arc 141.3 at 0.95, insertion 109.3, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min -5   [get_ports {pop_domain[*]}]
-# rx_beat_ready: ctu_sched arc 148.9 at 0.95, insertion 109.3, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min 3    [get_ports {rx_beat_ready}]
-# tx_beat_valid: ctu_sched arc 146.8 at 0.95, insertion 109.3, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min 1    [get_ports {tx_beat_valid}]
-# tx_beat_data: ctu_sched arc 139.9 at 0.95, insertion 109.3, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min -6   [get_ports {tx_beat_data[*]}]
-# credit_take_valid: ctu_sched arc 147.6 at 0.95, insertion 109.3, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min 1    [get_ports {credit_take_valid}]
-# credit_take_domain: ctu_sched arc 145.2 at 0.95, insertion 109.3, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min -1   [get_ports {credit_take_domain[*]}]
+# pop_valid: ctu_sched arc 189.9 at 0.95, insertion 137.0, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 14   [get_ports {pop_valid}]
+# pop_domain: ctu_sched arc 191.7 at 0.95, insertion 137.0, top derate 11, 8 tied bits, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 16   [get_ports {pop_domain[*]}]
+# rx_beat_ready: ctu_sched arc 173.3 at 0.95, insertion 137.0, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min -2   [get_ports {rx_beat_ready}]
+# tx_beat_valid: ctu_sched arc 175.0 at 0.95, insertion 137.0, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 0    [get_ports {tx_beat_valid}]
+# tx_beat_data: ctu_sched arc 167.7 at 0.95, insertion 137.0, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min -7   [get_ports {tx_beat_data[*]}]
+# credit_take_valid: ctu_sched arc 172.5 at 0.95, insertion 137.0, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min -3   [get_ports {credit_take_valid}]
+# credit_take_domain: ctu_sched arc 168.1 at 0.95, insertion 137.0, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min -7   [get_ports {credit_take_domain[*]}]
 # Hub: DFFHQNx1_ASAP7_75t_SL 22.3, BUFx6f_ASAP7_75t_SL 8.7, top derate 11, clock 20, uncertainty 8
 set_input_delay  {*}$outside -min -9   [get_ports {rst_n cfg_preset_valid cfg_preset_domain[*] cfg_preset_cycle[*] cfg_retrain mbist_start}]
 # Die pins: budget 0, HB4xp67_ASAP7_75t_R 33.8 at 0.95, clock 35, uncertainty 8
 set_input_delay  {*}$outside -min -11  [get_ports {phy_rx_data[*] phy_rx_lock[*]}]
 
 # Outputs into the other partition
-# rx_beat_valid: ctu_sched port_rx_beat_valid budget 13, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -26  [get_ports {rx_beat_valid}]
-# rx_beat_data: ctu_sched port_rx_beat_data budget -4, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -9   [get_ports {rx_beat_data[*]}]
-# tx_beat_ready: ctu_sched port_tx_beat_ready budget 9, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -22  [get_ports {tx_beat_ready}]
-# credit_avail: ctu_sched port_credit_avail budget 7, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -20  [get_ports {credit_avail[*]}]
+# rx_beat_valid: ctu_sched port_rx_beat_valid budget 9, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -22  [get_ports {rx_beat_valid}]
+# rx_beat_data: ctu_sched port_rx_beat_data budget -8, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -5   [get_ports {rx_beat_data[*]}]
+# tx_beat_ready: ctu_sched port_tx_beat_ready budget -4, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -9   [get_ports {tx_beat_ready}]
+# credit_avail: ctu_sched port_credit_avail budget 5, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -18  [get_ports {credit_avail[*]}]
 # holds: ctu_sched port_holds budget -20, clock 10, top derate 11, less uncertainty 8
 set_output_delay {*}$outside -min 7    [get_ports {holds[*]}]
 

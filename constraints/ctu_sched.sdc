@@ -65,6 +65,13 @@ set fabric_inputs  [get_ports {fab_in_valid[*] fab_in_data[*] fab_out_ready[*]}]
 set fabric_outputs [get_ports {fab_in_ready[*] fab_out_valid[*] fab_out_data[*]}]
 
 set_input_delay  {*}$outside -max $fabric_budget $fabric_inputs
+
+# fab_out_ready also ends the delivery wait in the pick. At the top it
+# arrives about 50 ps later against this partition's registers than the
+# budget above assumes, because the top's mean clock arrival, which the die
+# budget counts from, lies behind the scheduler's: 540 ps keeps the pick
+# closed at the top.
+set_input_delay  {*}$outside -max 540 [get_ports {fab_out_ready[*]}]
 set_output_delay {*}$outside -max $fabric_budget $fabric_outputs
 set_output_delay {*}$outside -min 0              $fabric_outputs
 
@@ -113,15 +120,15 @@ set_output_delay {*}$outside -max 700 [get_ports {port_pop_valid[*] port_pop_dom
 # demands the arrival that the receiver's budget assumes.
 
 # Inputs
-# port_rx_beat_valid: ctu_port arc 155.4 at 0.95, insertion 105.2, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min 13   [get_ports {port_rx_beat_valid[*]}]
-# port_rx_beat_data: ctu_port arc 137.7 at 0.95, insertion 105.2, top derate 11, 3 tied bits, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min -4   [get_ports {port_rx_beat_data[*]}]
-# port_tx_beat_ready: ctu_port arc 151.8 at 0.95, insertion 105.2, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min 9    [get_ports {port_tx_beat_ready[*]}]
-# port_credit_avail: ctu_port arc 149.2 at 0.95, insertion 105.2, top derate 11, clock 10, uncertainty 8
-set_input_delay  {*}$outside -min 7    [get_ports {port_credit_avail[*]}]
-# port_holds: ctu_port arc 120.5 at 0.95, insertion 105.2, top derate 11, clock 10, uncertainty 8
+# port_rx_beat_valid: ctu_port arc 176.1 at 0.95, insertion 128.9, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 9    [get_ports {port_rx_beat_valid[*]}]
+# port_rx_beat_data: ctu_port arc 158.5 at 0.95, insertion 128.9, top derate 11, 3 tied bits, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min -8   [get_ports {port_rx_beat_data[*]}]
+# port_tx_beat_ready: ctu_port arc 162.0 at 0.95, insertion 128.9, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min -4   [get_ports {port_tx_beat_ready[*]}]
+# port_credit_avail: ctu_port arc 172.5 at 0.95, insertion 128.9, top derate 11, clock 10, uncertainty 8
+set_input_delay  {*}$outside -min 5    [get_ports {port_credit_avail[*]}]
+# port_holds: ctu_port arc 145.6 at 0.95, insertion 128.9, top derate 11, clock 10, uncertainty 8
 set_input_delay  {*}$outside -min -20  [get_ports {port_holds[*]}]
 # Hub: DFFHQNx1_ASAP7_75t_SL 22.3, BUFx6f_ASAP7_75t_SL 8.7, top derate 11, clock 20, uncertainty 8
 set_input_delay  {*}$outside -min -9   [get_ports {rst_n cfg_dom_active[*] cfg_expect[*] cfg_lane_map[*] cfg_preset_valid cfg_preset_domain[*] cfg_preset_cycle[*] cfg_cycle_sel[*]}]
@@ -129,20 +136,20 @@ set_input_delay  {*}$outside -min -9   [get_ports {rst_n cfg_dom_active[*] cfg_e
 set_input_delay  {*}$outside -min -26  [get_ports {fab_in_valid[*] fab_in_data[*] fab_out_ready[*]}]
 
 # Outputs into the other partition
-# port_pop_valid: ctu_port pop_valid budget -1, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -12  [get_ports {port_pop_valid[*]}]
-# port_pop_domain: ctu_port pop_domain budget -5, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -8   [get_ports {port_pop_domain[*]}]
-# port_rx_beat_ready: ctu_port rx_beat_ready budget 3, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -16  [get_ports {port_rx_beat_ready[*]}]
-# port_tx_beat_valid: ctu_port tx_beat_valid budget 1, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -14  [get_ports {port_tx_beat_valid[*]}]
-# port_tx_beat_data: ctu_port tx_beat_data budget -6, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -7   [get_ports {port_tx_beat_data[*]}]
-# port_credit_take_valid: ctu_port credit_take_valid budget 1, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -14  [get_ports {port_credit_take_valid[*]}]
-# port_credit_take_domain: ctu_port credit_take_domain budget -1, clock 10, top derate 11, less uncertainty 8
-set_output_delay {*}$outside -min -12  [get_ports {port_credit_take_domain[*]}]
+# port_pop_valid: ctu_port pop_valid budget 14, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -27  [get_ports {port_pop_valid[*]}]
+# port_pop_domain: ctu_port pop_domain budget 16, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -29  [get_ports {port_pop_domain[*]}]
+# port_rx_beat_ready: ctu_port rx_beat_ready budget -2, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -11  [get_ports {port_rx_beat_ready[*]}]
+# port_tx_beat_valid: ctu_port tx_beat_valid budget 0, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -13  [get_ports {port_tx_beat_valid[*]}]
+# port_tx_beat_data: ctu_port tx_beat_data budget -7, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -6   [get_ports {port_tx_beat_data[*]}]
+# port_credit_take_valid: ctu_port credit_take_valid budget -3, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -10  [get_ports {port_credit_take_valid[*]}]
+# port_credit_take_domain: ctu_port credit_take_domain budget -7, clock 10, top derate 11, less uncertainty 8
+set_output_delay {*}$outside -min -6   [get_ports {port_credit_take_domain[*]}]
 
 # Outputs into the hub, timed at the top on this view
 set_output_delay {*}$outside -min 0    [get_ports {cycle_readback[*] release_event fabric_error[*]}]

@@ -46,6 +46,8 @@ Ports                                    Input delay     Output delay
 Scheduler, hub, ``rst_n``, ``cfg_*``     400 (40%)       800 (80%)
 Port ``holds``                           --              880
 Scheduler ``port_holds``                 230             --
+Port ``pop_valid``, ``pop_domain``       500             --
+Scheduler ``port_pop_*``                 --              700
 Scan ports                               400 (40%)       400 (40%)
 =======================================  ==============  ==============
 
@@ -55,6 +57,13 @@ and round-robin pick need 640. The port keeps 120 ps for the ``holds``
 register and its output buffer, so ``holds`` has an output delay of
 1000 - 120 = 880 ps. The wire from the farthest port takes 110 ps, so
 ``port_holds`` has an input delay of 120 + 110 = 230 ps in the scheduler.
+
+The pops leave the scheduler's decision register through the port select,
+one cycle ahead of ``dom_en``, so that the readout starts in the cycle after
+the pick. The scheduler keeps 300 ps for the register and the select, which
+gives an output delay of 700 ps, and with 200 ps of wire the port's
+``pop_valid`` and ``pop_domain`` arrive at 500 ps. The port had 265 ps of
+slack on them at 400 ps.
 
 1.2 Die pins
 ------------
@@ -70,6 +79,7 @@ Ports                  Die budget         Partition, input    Partition, output
 =====================  =================  ==================  ==================
 ``phy_*`` (port)       350                440                 380
 ``fab_*`` (scheduler)  450                480                 480
+``fab_out_ready``      450                540                 --
 ``dom_en``             550 (output)       --                  580
 =====================  =================  ==================  ==================
 
@@ -90,6 +100,15 @@ partitions' registers are clocked 4.5 to 15.8 ps after the top's
 reference at SS, which takes part of it, and the top's sign-off and flat
 timing measure the die budgets with the real cells. Section 1.4 gives the
 reason for the hold buffers.
+
+``fab_out_ready`` ends the delivery wait in the scheduler's pick, the
+longest path that a die input starts. At the top of the first layout with
+that path it missed by 5.3 ps: it arrived 537 ps after the scheduler's
+registers, because the top's mean clock arrival, from which the die budget
+counts, lay 41 to 61 ps behind them. Its budget is therefore 540 ps, and it
+takes a plain input buffer in place of the hold buffer, whose 118 ps at SS
+sat on that path; hold repair pads only its short branches into the lane
+buffers.
 
 Every die pin keeps its buffer at the top. Sign-off wants a buffer or pad
 between each die pin and the logic behind it, and it counts the

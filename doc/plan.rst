@@ -76,18 +76,25 @@ Cycle  Stage
 4      queue write of entries 0 and 1, one in each bank, ECC encoded
 5      queue write of entries 2 and 3, slot complete
 6      ``holds`` register in the port
-7      release decision register in the scheduler
-8      ``dom_en`` output register, pop at the port
+7      release decision register in the scheduler, pop at the port
+8      ``dom_en`` output register
 =====  =============================================================
 
 The enable reaches the fabric pins after 8 cycles, against the limit of 13.
-The popped slot is read two entries a cycle in cycles 8 and 9, its credit is
-queued in cycle 10, taken into a credit flit or a header in cycle 11 and
-driven by the PHY output register in cycle 12. The credit therefore reaches
-the PHY pins 4 cycles after the enable with the transmitter idle, and at
-most 7 while a packet is leaving, against the limit of 10. No stage may be
-added between ``holds``, the decision and the pop, because these latencies
-size the credit pools of the whole prototyping system.
+The pop leaves the decision register through logic, so the popped slot is
+read two entries a cycle in cycles 7 and 8, its credit is queued in cycle 9,
+taken into a credit flit or a header in cycle 10 and driven by the PHY
+output register in cycle 11. The credit therefore reaches the PHY pins 3
+cycles after the enable with the transmitter idle, and at most 6 while a
+packet is leaving, against the limit of 10. No stage may be added between
+``holds``, the decision and the pop, because these latencies size the
+credit pools of the whole prototyping system.
+
+The beats of a popped slot leave on ``fab_out`` from 3 edges after the
+enable: the read register after the macros, the port's beat register and
+the scheduler's lane buffer. The delivery wait of a domain ends at the edge
+that accepts its last beat 3, and the pick of that edge sees it, so one
+domain is released every 8 cycles and two domains on a port fill its lane.
 
 The units are described in documents of their own: "Incheon-CTU receive
 front end", "Receive queue and MBIST units", "Incheon-CTU transmit, credits
@@ -266,7 +273,13 @@ Uncertainty, OCV on data and clock, partition skew      130
 ======================================================  ===========
 
 The scheduler's SDC therefore gives ``port_holds`` an input delay of 230 ps,
-and the port's gives ``holds`` an output delay of 880 ps. The derivation of
+and the port's gives ``holds`` an output delay of 880 ps. The pops leave the
+decision register through the port select with 300 ps in the scheduler and
+200 ps of wire, so the port gives ``pop_valid`` and ``pop_domain`` an input
+delay of 500 ps, where it had 265 ps of slack at 400 ps. ``fab_out_ready``
+ends the delivery wait in the pick and gets an input delay of 540 ps in the
+scheduler, because the top's mean clock arrival, from which the die budget
+counts, lies about 50 ps behind the scheduler's registers. The derivation of
 every partition budget is in "Partition budgets and floorplans".
 
 9. ECO readiness

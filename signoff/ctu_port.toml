@@ -46,12 +46,19 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 
 # Inputs driven by the scheduler carry the minimum budgets derived from its
-# fast view, up to 3 ps. make check-budgets holds each of them to the
-# earliest arrival in flat timing across both levels.
+# fast view, up to 16 ps on the pops and 0 on the rest. make check-budgets
+# holds each of them to the earliest arrival in flat timing across both
+# levels. The pops come through the scheduler's port select and arrive at
+# 500 ps.
 [[timing.port]]
-name      = ["pop_valid", "pop_domain", "rx_beat_ready", "tx_beat_valid", "tx_beat_data", "credit_take_valid",
-             "credit_take_domain"]
-input_ns  = [0.003, 0.4]
+name      = ["pop_valid", "pop_domain"]
+input_ns  = [0.016, 0.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["rx_beat_ready", "tx_beat_valid", "tx_beat_data", "credit_take_valid", "credit_take_domain"]
+input_ns  = [0.0, 0.4]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 

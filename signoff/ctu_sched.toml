@@ -30,8 +30,15 @@ sdc  = ["constraints/ctu_sched.sdc"]
 # Port budgets of the partition
 # ----------------------------------------------------------------------------
 # The fabric pins get the die budget plus the short wire across the north
-# channel, port_holds its release-path share, and every other pin the
-# 20/20/60 split between partitions.
+# channel, and fab_out_ready also the lead of the scheduler's registers over
+# the top's mean clock. port_holds gets its release-path share, the pops
+# theirs, and every other pin the 20/20/60 split between partitions.
+[[timing.port]]
+name      = ["fab_out_ready"]
+input_ns  = [0.0, 0.54]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
 [[timing.port]]
 name      = ["fab_*"]
 input_ns  = [0.0, 0.48]
@@ -51,12 +58,18 @@ input_ns = [0.0, 0.23]
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 4.0
 
+[[timing.port]]
+name      = ["port_pop_valid", "port_pop_domain"]
+output_ns = [0.0, 0.7]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
 # Inputs driven by the other partition carry the minimum budgets derived
-# from its fast view, up to 13 ps. make check-budgets holds each of
+# from its fast view, up to 9 ps. make check-budgets holds each of
 # them to the earliest arrival in flat timing across both levels.
 [[timing.port]]
 name     = ["port_rx_beat_valid", "port_rx_beat_data", "port_tx_beat_ready", "port_credit_avail"]
-input_ns = [0.013, 0.4]
+input_ns = [0.009, 0.4]
 driver   = "BUFx4_ASAP7_75t_R"
 load_ff  = 4.0
 

@@ -8,15 +8,16 @@
 # The core takes the whole die width and one row less of margin at the
 # south and north edges. The supply rails stand out of the core by half
 # their width, so a core edge on the die edge is kept only at the west and
-# east ends of the rows, where no rail ends.
-set core_height         64.26
+# east ends of the rows, where no rail ends. The height, 187 rows, brings the
+# routed cells to 52% of the core.
+set core_height         50.49
 set core_margin         0.27
 set core_margin_x       0.0
 # The tree, its insertion-delay chain and hold repair add about 14% of area
 # after placement, so the logic fills the core to 45.6% at placement.
 set target_utilization  0.456
-# Release 1.3 keeps the outline of release 1.2, so its new logic raises the
-# utilization instead of the width.
+# The width is held by the fabric pins on the north edge, which need both
+# vertical pin layers across it.
 set fixed_core_width    83.538
 set site_name           asap7sc7p5t
 
@@ -44,7 +45,9 @@ set routing_layers      M1-M5
 # ----------------------------------------------------------------------------
 # Inputs wired to a die pin arrive ahead of the partition's mean clock by
 # the top tree's spread, so their input buffers are hold buffers.
-set die_input_ports     {fab_in_valid[*] fab_in_data[*] fab_out_ready[*]}
+# fab_out_ready is left out: it starts the pick's longest path, and hold
+# repair pads only its short branches into the lane buffers.
+set die_input_ports     {fab_in_valid[*] fab_in_data[*]}
 set die_input_buffer    HB4xp67_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
