@@ -142,9 +142,10 @@ follows.
 
 A reset of either domain alone is allowed at any time, with the outcome
 that the interface specification, section 8, gives. A core reset is a
-link-down event for every link partner. APB accesses complete with
-``apb_pslverr`` from the start of a core reset until two ``apb_pclk`` cycles
-after it ends.
+link-down event for every link partner. An APB access whose setup phase is
+sampled from the start of a core reset through the third ``apb_pclk`` edge
+after it ends completes with ``apb_pslverr``, and one sampled at the fifth
+edge or later is carried out (interface specification, section 8).
 
 5. Timing at the pins
 =====================
@@ -264,9 +265,9 @@ Chains   Partition       Clock         Flops a chain       Stages
 4-7      ``u_port1``     ``core_clk``  1,444 or 1,445      2
 8-11     ``u_port2``     ``core_clk``  1,444 or 1,445      2
 12-15    ``u_port3``     ``core_clk``  1,444 or 1,445      2
-16-19    ``u_sched``     ``core_clk``  1,032 or 1,033      2
+16-19    ``u_sched``     ``core_clk``  773 or 774          2
 20       hub             ``apb_pclk``  88                  none
-21-22    hub             ``core_clk``  627                 none
+21-22    hub             ``core_clk``  629 or 630          none
 =======  ==============  ============  ==================  =======
 
 The stages are the plain pipeline flops that the top adds at each end of a
@@ -374,8 +375,9 @@ The block and its views have the limits below.
 - A ``fab_in`` packet for a domain at or above ``NUM_DOMAINS`` (4 in this
   build) is dropped whole and reported in ``COUNT[P][7]`` and ``IRQ_STATUS``
   bit 10, and its cycle is lost at the partner until the domain is preset.
-- A port that carries a single active domain moves 56 to 64 Gb/s. Full rate
-  needs two or more domains on each port.
+- One domain is released at most once every 8 cycles, so a port that
+  carries a single active domain moves 56 Gb/s. Full rate needs two or
+  more domains on each port.
 - Software must preset a domain after changing its ``EXPECT`` bits, because
   the release does not compare cycle numbers across ports. The second preset
   of a restart must wait until no packet of the domain is staged or on a

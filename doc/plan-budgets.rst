@@ -218,30 +218,37 @@ strip is
 
     (M - 1.08) s = 5,420 um2,   M (h - s - 3) = 2,600 um2
 
-which gives ``h`` = 96.5 um, ``M`` = 86.5 um and a hub region 30.5 um
-high. The port core takes 97.2 um (360 rows), the nearest height that is a
-whole number of M4 strap pitches (9 x 10.8 um), so that the grid is the
-same at both core edges. The scheduler core then took 63.72 um (236 rows),
-which leaves the hub region 97.2 + 1.08 - 64.8 - 3 = 30.48 um. The strip
-came out at 4.93:1, because the taller port is narrower than the solution,
-and at the outlines of release 1.2 it is 4.85:1.
-The table below gives the figures of the layouts of release 1.2.
+which gives ``h`` = 96.5 um and ``M`` = 86.5 um. The port core takes
+97.2 um (360 rows), the nearest height that is a whole number of M4 strap
+pitches (9 x 10.8 um), so that the grid is the same at both core edges. The
+strip came out at 4.93:1, because the taller port is narrower than the
+solution, and at the port outline of release 1.2 it is 4.85:1.
+
+The scheduler's width is held at 83.538 um by the fabric pins on its north
+edge, so its core is sized in height. Its cells and taps take 1,916 um2 at
+the floorplan, which at the sizing utilization of 45.6% needs
+1,916 / 0.456 / 83.538 = 50.30 um, rounded up to 187 rows of 0.27 um
+(50.49 um). With one row of margin at the south and north edges the die is
+51.03 um high. The scheduler's north edge is level with the ports', and the
+hub region takes 98.28 - 51.03 - 3 = 44.25 um below it and its channel, or
+44.52 um once the scheduler's origin is snapped up to the 0.432 um grid of
+the strip. The table below gives the figures of the layouts of release 1.4.
 
 =======================  ====================  ====================
 Figure                   Port                  Scheduler
 =======================  ====================  ====================
-Core height              97.20 um (360 rows)   64.26 um (238 rows)
+Core height              97.20 um (360 rows)   50.49 um (187 rows)
 Core width               102.870 um            83.538 um
-Die                      103.950 x 98.280 um   83.538 x 64.800 um
-Core area                9,999 um2             5,368 um2
-Utilization, floorplan   50.5%                 45.3%
-Utilization, routed      53.7%                 52.6%
+Die                      103.950 x 98.280 um   83.538 x 51.030 um
+Core area                9,999 um2             4,218 um2
+Utilization, floorplan   50.6%                 45.4%
+Utilization, routed      53.9%                 52.0%
 Target                   54%                   52%
 =======================  ====================  ====================
 
 The outlines of the RTL freeze (105.786 x 98.280 um and 85.914 x 64.800 um)
 are limits of the specification and hold as ceilings. The scheduler's core
-takes the whole die width and 64.26 um of height (238 rows), with one row of
+takes the whole die width and 50.49 um of height (187 rows), with one row of
 margin at the south and north edges only. The supply rails end at the west
 and east core edges, so they stay inside the outline there, whereas a rail
 on the south or north die edge stands half its width outside it and blocks

@@ -25,30 +25,31 @@ the hub. Partition origins are snapped to 0.432 um, a multiple of the site
 width and of the M4 and M5 track pitch. A mirrored port puts its PHY pins on
 the top's M5 tracks only if its east edge lies on the same grid, so
 ``u_port2`` and ``u_port3`` move east by less than one M5 pitch (0.042 um
-for the outline of release 1.2). Before that shift the detailed router left
-over 2,000 violations under the mirrored ports. The table below gives the
-figures of release 1.2, read from the floorplan log, the routed DEF and the
-partitions' abstracts of the release 1.2 layouts (commit 25eb4b9).
+for the port outline). Before that shift the detailed router left over
+2,000 violations under the mirrored ports. The table below gives the
+figures read from the floorplan log and the partitions' abstracts of the
+release 1.4 layouts.
 
 =================================  ====================  ================================
 Quantity                           Value (um)            Derivation
 =================================  ====================  ================================
 ``ctu_port`` outline               103.950 x 98.280      its abstract LEF
-``ctu_sched`` outline              83.538 x 64.800       its abstract LEF
+``ctu_sched`` outline              83.538 x 51.030       its abstract LEF
 Middle column width                83.808                scheduler width, snapped
 Die width                          536.544               6 channels + 4 ports + middle
 Die height                         110.700               port top + 6, on 0.54
-Hub region                         83.808 x 30.696       under the scheduler, 3.0 below it
+Hub region                         83.808 x 44.520       under the scheduler, 3.0 below it
 =================================  ====================  ================================
 
 The channels between partitions come out between 6.21 and 6.31 um, those
 at the die edges between 6.05 and 6.37 um, and 3.0 um between the
-scheduler and the hub. The aspect ratio is 4.85:1. The height follows the
-port core of 97.2 um (nine M4 strap pitches), which was kept when both
-partitions narrowed to their target utilization in release 1.2, so the
+scheduler and the hub. The scheduler's origin is snapped up, so its north
+edge stands 0.27 um above the ports'. The aspect ratio is 4.85:1. The
+height follows the port core of 97.2 um (nine M4 strap pitches), which was
+kept when both partitions narrowed to their target utilization, so the
 strip is 3% short of 5:1. The target check allows 5% either way. The hub
-cells, flops counted at the size of their scan twins, fill 48.6% of the hub
-region at the floorplan and 50.9% once routed.
+cells, flops counted at the size of their scan twins, fill 33.6% of the hub
+region at the floorplan and 35.3% once routed.
 
 From west to east the strip holds ``u_port0`` and ``u_port1`` (R0), the
 middle column with ``u_sched`` at the north edge and the hub region beneath

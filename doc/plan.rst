@@ -140,7 +140,10 @@ chains per clock gate took the port's hold buffers from 2,837 to 1,693,
 while the top's hold and setup repair grew with the new counters and the
 arrival-order registers. The project's check of the targets holds the
 count within 5% of the planned total. The locked ``cells`` ceilings stand:
-40,000 for the port and for the scheduler, and 24,000 at the top.
+40,000 for the port and for the scheduler, and 24,000 at the top. The
+scheduler places 14,028 cells, 3,638 under its planned count, because its
+receive crossbar feeds the lane buffers from the ports' beat registers
+without a buffer of its own for each port (about 3,300 cells).
 
 5. Floorplan
 ============
@@ -159,18 +162,19 @@ targets, 54% in the ports and 52% in the scheduler, measured on the routed
 layout. The routed areas (cells with taps, plus macros) were about
 5,480 um2 for a port and 2,820 um2 for the scheduler when the strip was
 first sized, so the cores were about 10,150 um2 and 5,420 um2, and the hub
-region took about 2,600 um2 under the scheduler. In release 1.2 they are
-5,370 um2 and 2,823 um2, in cores of 9,999 um2 and 5,368 um2. With a port core height ``h`` the strip is
-``4 Ap / h + Am / h + 36`` um wide and ``h + 12`` um high, where ``Ap`` is
-the port's area and ``Am`` the middle column's, and the 5:1 ratio gives
-``h`` of about 96 um. The port core is 97.2 um high (360 rows, nine M4
-strap pitches), the scheduler core 64.26 um (238 rows, widened within its
-die after the review) and the hub region 30.5 um. The tree, hold repair
-and buffering add area after placement, so the floorplan sizes each core
-from the synthesized netlist at 50.7% (port) and 45.6% (scheduler) in
-release 1.2. The derivation and the measured outlines are given in
-"Partition budgets and floorplans" and "Incheon-CTU top-level floorplan",
-with the macro arrangement, pins and power grids of each level.
+region took about 2,600 um2 under the scheduler. They are now 5,386 um2
+and 2,193 um2, in cores of 9,999 um2 and 4,218 um2. With a port core
+height ``h`` the strip is ``4 Ap / h + Am / h + 36`` um wide and ``h + 12``
+um high, where ``Ap`` is the port's area and ``Am`` the middle column's,
+and the 5:1 ratio gives ``h`` of about 96 um. The port core is 97.2 um high (360 rows, nine M4
+strap pitches). The scheduler core keeps the full width of 83.538 um for
+its fabric pins and is 50.49 um high (187 rows), and the hub region below
+it is 44.52 um high. The tree, hold repair and buffering add area after
+placement, so the floorplan sizes each core from the synthesized netlist
+at 50.7% (port) and 45.6% (scheduler), from the growth measured on the
+layouts of release 1.2. The derivation and the measured outlines are given
+in "Partition budgets and floorplans" and "Incheon-CTU top-level
+floorplan", with the macro arrangement, pins and power grids of each level.
 
 6. Clocks, resets and test
 ==========================
@@ -321,17 +325,23 @@ Release 1.2 recovers area. The partitions lost hold buffers and tie cells
 and shrank to their target utilization, the PHY pins pass a hold buffer at
 the die pin in place of chains of hold buffers behind it, and the strip and
 its bump feed points follow the smaller outlines. The outlines of the RTL
-freeze stay ceilings. The table below gives the outlines and the
-utilization after routing of the release 1.2 layouts (commit 25eb4b9).
+freeze stay ceilings.
+
+Release 1.4 releases a domain every 8 cycles. The scheduler loses its
+input buffers for the port beats and is rebuilt at its target utilization
+in a lower outline of the same width, which gives the hub region more
+height. The die and the port outline stay as they were. The table below
+gives the outlines and the utilization after routing of the release 1.4
+layouts.
 
 =====================  ==================  =========================================
 Region                 Size (um)           Note
 =====================  ==================  =========================================
 Die                    536.544 x 110.700   4.85:1, channels 6.05 to 6.37 um
-``ctu_port``           103.950 x 98.280    four copies, 53.7% after routing
-``ctu_sched``          83.538 x 64.800     52.6% after routing
-Hub region             83.808 x 30.696     under the scheduler, 3 um channel,
-                                           50.9% after routing
+``ctu_port``           103.950 x 98.280    four copies, 53.9% after routing
+``ctu_sched``          83.538 x 51.030     52.0% after routing
+Hub region             83.808 x 44.520     under the scheduler, 3 um channel,
+                                           35.3% after routing
 =====================  ==================  =========================================
 
 The strip is 3% short of 5:1, because its height follows the port core

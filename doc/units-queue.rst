@@ -59,9 +59,10 @@ so a partner that keeps to its credits never meets a full list.
 
 A pop selects the domain's head slot, whose address is held in a register
 per domain, so the late ``pop_domain`` input only drives a select before the
-macro address pins. When the reader is idle and the beat FIFO has room, the
-read of entries 0 and 1 is issued in the pop's own cycle. Otherwise the pop
-waits in a FIFO of ``NUM_DOMAINS`` records and is served in arrival order.
+macro address pins. The pop arrives in the cycle of the scheduler's
+decision, one cycle ahead of ``dom_en``. When the reader is idle and the
+beat FIFO has room, the read of entries 0 and 1 is issued in the pop's own
+cycle. Otherwise the pop waits in a FIFO of ``NUM_DOMAINS`` records and is served in arrival order.
 ``holds[d]`` drops in the cycle after a pop unless the next slot is
 complete.
 
@@ -71,12 +72,19 @@ table below.
 =====  ================================================================
 Cycle  Action
 =====  ================================================================
-t      read of entries 0 and 1 (cycle 8 of the latency plan)
-t+1    read of entries 2 and 3, macro output of entries 0 and 1
+t      read of entries 0 and 1 (cycle 7 of the latency plan)
+t+1    read of entries 2 and 3, macro output of entries 0 and 1,
+       ``dom_en`` at the fabric pins
 t+2    ``slot_freed`` for one slot, decode and tag check of entries 0 and 1
 t+3    decode of entries 2 and 3, beat 0 on ``rx_beat_data``
-t+4    beat 1, and beats 2 and 3 in the next two cycles
+t+4    beat 0 on ``fab_out``, beat 1 on ``rx_beat_data``
+t+5    beat 1 on ``fab_out``, and beats 2 and 3 in the next two cycles
 =====  ================================================================
+
+The beats go from the port's beat register straight into the scheduler's
+output buffer of the port's lane, which drives ``fab_out``. Beat 0
+therefore moves at the third edge after the one that samples ``dom_en``,
+and beat 3 at the sixth, while ``fab_out_ready`` stays high.
 
 The beat FIFO holds 8 beats, and its first entry drives ``rx_beat_valid``
 and ``rx_beat_data`` directly. A read starts only when the beats in the

@@ -56,8 +56,10 @@ packet that is dropped, and is valid only with ``pkt_valid``.
 Training is accepted on two training flits in consecutive cycles whose
 ``seq`` counts up by one. Both flits must arrive in the current state, so a
 pair is never shared between Down and Ack. Leaving Ack needs ``ack = 1`` in
-both flits. Ack therefore lasts at least two cycles, and the partner receives
-at least two training flits with ``ack = 1``.
+both flits of an accepted pair, and 16 training flits sent in Ack. The
+transmitter raises ``training_sent`` in every cycle in which a training flit
+leaves, and ``ctu_link`` counts it in ``ack_cycles``, so a cycle that
+finishes a packet begun before Ack does not count.
 
 The lanes are aligned again on every training word with ``seq = 0`` while the
 port is in Down or Ack. The delays are frozen in Up and Error, and they are

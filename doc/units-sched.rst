@@ -11,21 +11,22 @@ Scheduler partition units
 
 The scheduler partition ``ctu_sched`` contains the release engine and the two
 fabric crossbars. The release engine watches the ``holds`` vectors of the four
-ports, releases one ready domain a cycle by round robin, pulses its
-``dom_en`` bit and pops the cycle from every expected port. The receive
-crossbar carries each port's beats to its ``fab_out`` lane. The transmit
-crossbar steers whole packets from the ``fab_in`` lanes to the ports, granting
-each one against the port's credit for the packet's domain and in arrival
-order per port and domain. It drops a packet whose domain is at or above
+ports, releases one ready domain a cycle by round robin, pops the cycle from
+every expected port and pulses the domain's ``dom_en`` bit in the next
+cycle. The receive crossbar carries each port's beats to its ``fab_out``
+lane. The transmit crossbar steers whole packets from the ``fab_in`` lanes
+to the ports, granting each one against the port's credit for the packet's
+domain and in arrival order per port and domain. It drops a packet whose domain is at or above
 ``ND`` and reports it to the hub as a fabric error of its port. It also
 checks the beat indices of every granted packet and marks a packet with a
 wrong index for its port to drop, which counts as a fabric error too.
 
 The partition registers its ``rst_n`` input once (``rst_n_q``) and uses it as
 a synchronous active-low reset. Every signal that crosses the partition edge
-is registered on both sides, except ``port_holds``, which has its own budget
-(section 4). While ``rst_n_q`` is low, ``fab_in_ready``, ``fab_out_valid``,
-``dom_en``, the pops and the credit takes are low.
+is registered on both sides, except ``port_holds``, the pops and
+``fab_out_ready``, which have budgets of their own (section 4). While
+``rst_n_q`` is low, ``fab_in_ready``, ``fab_out_valid``, ``dom_en``, the
+pops and the credit takes are low.
 
 2. Modules
 ==========
@@ -37,8 +38,10 @@ file of its own name under ``rtl/``.
 Module           Function
 ===============  ====================================================================
 ``ctu_sched``    partition top, reset register, scan pins
-``ctu_release``  ready vector, round-robin pick, decision, enables, pops, cycle counters
-``ctu_rx_xbar``  port input buffers, lane map, ``fab_out`` output buffers, delivery
+``ctu_release``  ready vector, delivery wait, round-robin pick, decision, enables, pops,
+                 cycle counters
+``ctu_rx_xbar``  lane map, ``fab_out`` output buffers, port ready registers, last beats
+                 at the lane heads
 ``ctu_tx_xbar``  lane input buffers, arrival order, per-port arbitration, credit takes,
                  beat streams, index check, bad-domain drops and ``fabric_error``
 ``ctu_rr_pick``  one-hot round-robin pick over a request vector, combinational
@@ -48,7 +51,8 @@ Module           Function
 ``ctu_skid`` holds a head entry, which drives the outputs, and a spare entry.
 Its ``in_ready`` is a register that is high while the spare is empty, so the
 downstream ready feeds only register inputs and one beat a cycle passes
-without a bubble.
+without a bubble. ``in_ready_next`` is the value that ``in_ready`` takes at
+the next edge, for a copy of the ready held elsewhere.
 
 3. Pipeline
 ===========
@@ -65,19 +69,35 @@ Cycle  Register                Contents
 =====  ======================  ===============================================
 6      port ``holds``          input of the partition, no register here
 7      ``decision_q``          one-hot picked domain, round-robin pointer
-8      ``dom_en``, pops        ``dom_en``, ``port_pop_valid``, ``port_pop_domain``,
-                               ``release_event``, cycle counter incremented
+7      pops                    ``port_pop_valid`` and ``port_pop_domain``,
+                               decoded from ``decision_q``, no register
+8      ``dom_en``              ``dom_en``, ``release_event``, cycle counter
+                               incremented
 8      ``outstanding``         expected ports still to deliver beat 3
 =====  ======================  ===============================================
 
 A domain is ready when its ``DOM_ACTIVE`` bit is set, it has at least one
 expected port, it is not waiting and every expected port holds it. The pick
 takes the lowest ready domain above the last released one, else the lowest
-ready domain, so domain 0 is first after reset. A domain waits from the cycle
-of its decision until every port popped for it has delivered its beat with
-index 3 on ``fab_out`` (``valid`` and ``ready`` high at the partition pins).
-The decision register itself covers the cycle in which ``outstanding`` is
-loaded.
+ready domain, so domain 0 is first after reset.
+
+A domain waits from the cycle of its decision until every port popped for
+it has delivered its beat with index 3 on ``fab_out``. The decision
+register itself covers the cycle in which ``outstanding`` is loaded. The
+receive crossbar decodes ``last_at_head[l]``, one bit per domain and port,
+from the head register of lane ``l`` while it holds a beat 3. The wait of
+domain ``d`` ends in a cycle in which every port still set in
+``outstanding[d]`` has its beat 3 at a lane head and ``fab_out_ready`` is
+high on each of those lanes. The pick of that cycle can already take the
+domain, so the next decision is made at the edge that accepts the last
+beat 3. A bit of ``outstanding`` is cleared at the edge at which its beat 3
+moves.
+
+With the readout of the port (units document "Receive queue and MBIST
+units", section 3), beat 0 of a release moves at the third edge after
+``dom_en`` at the earliest and beat 3 at the sixth. The next ``dom_en`` of
+the domain follows two edges later, so one domain is released at most once
+every 8 cycles, and two domains that alternate keep the lanes full.
 
 ``cycle_readback`` is registered from the counter selected by
 ``cfg_cycle_sel`` and reads zero for a selection at or above ``ND``.
@@ -85,13 +105,18 @@ loaded.
 3.2 Receive crossbar
 --------------------
 
-A beat from port P enters its input buffer, passes the lane multiplexer into
-the output buffer of lane ``cfg_lane_map[2P+1:2P]`` and leaves from that
-buffer's head register. The multiplexer writes P into the beat's port field
-(bits 117:116). A beat therefore stands at ``fab_out`` two cycles after it
-was accepted from the port, and each lane carries one beat a cycle.
+The beat register of port P drives the lane multiplexer directly into the
+output buffer of lane ``cfg_lane_map[2P+1:2P]``, and the beat leaves from
+that buffer's head register. The multiplexer writes P into the beat's port
+field (bits 117:116). A beat accepted from the port therefore stands at
+``fab_out`` in the next cycle, and each lane carries one beat a cycle.
 ``cfg_lane_map`` is registered as a one-hot source per lane, with lane N fed
 from port N after reset.
+
+``port_rx_beat_ready[P]`` is a register of its own. It is loaded from the
+``in_ready_next`` of the lane that the next map assigns to P, so it equals
+that lane buffer's ``in_ready``, and the ready leaves the partition from a
+register.
 
 3.3 Transmit crossbar
 ---------------------
@@ -183,14 +208,25 @@ Uncertainty, OCV on data and clock branches, and skew       130
 
 The constraints give ``port_holds`` an input delay of 230 ps. To keep the
 path short, ``cfg_dom_active`` and ``cfg_expect`` are registered inside the
-engine, ``waiting`` comes from registers, and the pick works on one-hot
-vectors with a thermometer pointer. The pointer is updated from the pick's
-prefix terms, so no encoder stands on the path. ``outstanding`` is loaded
-from ``decision_q`` one cycle later instead of from the pick.
+engine, and the pick works on one-hot vectors with a thermometer pointer.
+The pointer is updated from the pick's prefix terms, so no encoder stands
+on the path. ``outstanding`` is loaded from ``decision_q`` one cycle later
+instead of from the pick.
 
-After synthesis at the slow corner, the worst path from ``port_holds`` ends
-at ``decision_q`` with 53 ps of slack (fan-out wire model, before
-placement).
+``waiting`` comes from registers except ``fab_out_ready``, which ends the
+delivery wait in the pick. The lane terms of each domain are formed from
+``outstanding`` and the lane heads, so the ready inputs only gate the lanes
+that a domain still needs. ``fab_out_ready`` has an input delay of 540 ps,
+against 480 ps for the other fabric inputs, because the die budget counts
+from the top's mean clock arrival, which lies about 50 ps behind the
+scheduler's registers. It takes a plain input buffer, not a hold buffer,
+so that no hold delay stands on this path.
+
+The pops leave ``decision_q`` through the port select without a register,
+so that the port starts the read in the cycle after the pick. The
+scheduler keeps 300 ps of the cycle for them (output delay 700 ps), 200 ps
+go to the wire, and the port's ``pop_valid`` and ``pop_domain`` have an
+input delay of 500 ps.
 
 5. Port requirements
 ====================
@@ -235,7 +271,7 @@ choice.
   released at its new cycle at once. Slots popped before the preset are not
   discarded by the port and are still delivered later. Their beat 3 then
   clears the bit of its port in ``outstanding[d]``, also when a new release
-  has loaded it meanwhile, because ``delivered`` is decoded from the domain
+  has loaded it meanwhile, because ``last_at_head`` is decoded from the domain
   and port fields alone. Presets are allowed only while the domain is
   inactive.
 - A ``fab_in`` packet whose domain is at or above ``ND`` is dropped whole and
@@ -246,8 +282,12 @@ choice.
 - A packet with a wrong beat index is taken whole from its lane and marked
   on its fourth beat, rather than cut short, so that neither the lane nor
   the port loses its place in the beat stream.
-- The pops and ``outstanding`` use the expected ports registered in the
-  cycle after the decision. ``EXPECT`` of an active domain should not be
-  changed.
+- The pops and ``outstanding`` use the expected ports as registered in the
+  decision cycle, one cycle after the pick. ``EXPECT`` of an active domain
+  should not be changed.
+- The ports' beat registers feed the lane buffers without an input buffer
+  in the scheduler, and each port's ready is a registered copy of its lane
+  buffer's ready. An input buffer per port would add a cycle to every beat
+  and to the release period, and about 3,300 cells.
 - ``test_mode``, ``scan_en`` and ``scan_in`` have no load in the RTL, and
   ``scan_out`` is tied low. The chains are stitched in the layout.

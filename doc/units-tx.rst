@@ -98,19 +98,19 @@ The return queue holds at most one entry per domain, in arrival order, with
 the domain's freed-slot count modulo 16. A further free of a queued domain
 updates the count in place. A header takes the head entry, and a credit flit
 takes up to the first four. The credit path is given in the table below for
-a slot freed in cycle 10.
+a slot freed in cycle 9.
 
 =====  ===========================================================
 Cycle  Registers and logic
 =====  ===========================================================
-10     ``slot_freed_valid`` from the queue control
-11     queue entry, credit flit or header built
-12     return in ``phy_tx_data`` at the PHY pins
+9      ``slot_freed_valid`` from the queue control
+10     queue entry, credit flit or header built
+11     return in ``phy_tx_data`` at the PHY pins
 =====  ===========================================================
 
 When a packet is leaving, the return waits for the next flit boundary and
 stands at the pins 5 cycles after ``slot_freed_valid`` at most. With the
-enable in cycle 8, these are 4 and 7 cycles after ``dom_en``.
+enable in cycle 8, these are 3 and 6 cycles after ``dom_en``.
 
 A packet that passes its CRC in Up but fails the sequence check
 (``pkt_dropped``) never takes a slot, although the partner spent a credit on
