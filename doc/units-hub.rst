@@ -108,12 +108,15 @@ The APB side can still launch a request at the first two or three edges
 after ``core_rst_n`` falls, and after a short core reset such a request reaches a
 register file that has already left reset. The register file therefore
 refuses every request until ``core_ready``, returned through
-``u_core_ready_return``, has been seen low for two ``core_clk`` cycles. A
-refused request is acknowledged with ``response_error`` set and changes
-nothing, so the access ends with ``apb_pslverr`` whichever side ends it. The
-refusal ends long before ``core_ready`` rises again, because the returned
-copy is low for at least three ``apb_pclk`` cycles after the core reset
-ends, against about four ``core_clk`` cycles needed to see it.
+``u_core_ready_return``, has been seen low for three ``core_clk`` cycles,
+and latches the refusal with the request at its rising edge. A request
+launched at the edge at which ``core_ready`` falls passes its own
+synchronizer at most one cycle after the returned copy, so one cycle is
+kept in hand. A refused request is acknowledged with ``response_error`` set
+and changes nothing, so the access ends with ``apb_pslverr`` whichever side
+ends it. The refusal ends before ``core_ready`` rises again, because
+``core_ready`` stays low for at least two ``apb_pclk`` cycles, against
+about five ``core_clk`` cycles needed to see it and end the refusal.
 
 During an APB reset the slave returns to idle and drops ``request``, the
 register file holds ``acknowledge`` low, and ``irq`` is low. A write that has

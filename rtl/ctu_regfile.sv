@@ -102,20 +102,21 @@ module ctu_regfile
   // still launch a request after a short reset has ended. Every request seen
   // before the APB side's view of the reset has come back is refused, and the
   // APB side answers it with an error in any case, so the two sides agree.
-  // The refusal ends one cycle after that view is seen, because a request
-  // launched at the same apb_pclk edge may take one more cycle to pass its
-  // own synchronizer.
-  logic refusing;
-  logic ready_low_q;
-  logic command_refused;
+  // The refusal ends only after that view has been low for three cycles,
+  // because a request launched at the same apb_pclk edge may take one more
+  // cycle to pass its own synchronizer, and one more is kept in hand. The
+  // refusal is latched with the request at its rising edge.
+  logic       refusing;
+  logic [1:0] ready_low_q;
+  logic       command_refused;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      ready_low_q <= 1'b0;
+      ready_low_q <= '0;
       refusing    <= 1'b1;
     end else begin
-      ready_low_q <= !core_ready_apb;
-      if (ready_low_q && !core_ready_apb) begin
+      ready_low_q <= {ready_low_q[0], !core_ready_apb};
+      if (ready_low_q == 2'b11 && !core_ready_apb) begin
         refusing <= 1'b0;
       end
     end
