@@ -33,19 +33,14 @@ CELLS_PLANNED = 127181
 CELLS_BAND = 0.05
 # Release 1.2 recovers the buffers of release 1.1, against 133,577.
 CELLS_MAX = 128000
-# Release 1.3 adds function and holds the rest of each level to its count
-# in release 1.2 within 1% either way. The function's cells are those of the
-# flat synthesis of the 1.2 and 1.3 RTL (make unit-cells; run record
-# "Release 1.3", section 3). Hold repair chose its cells anew in 1.3 (the
-# kit's hold cells, flow/common/hold_cells.tcl), which took hold buffers
-# (instances named hold*) below release 1.2's on purpose. So the rest
-# without hold buffers is held within 1% either way, and the rest with
-# them to at most 1% over release 1.2: a drop in hold buffers cannot hide
-# a rise elsewhere, nor a rise in hold buffers pass.
-RELEASE_12_CELLS = {"ctu_port": 23728, "ctu_sched": 17666, "ctu": 14603}
-RELEASE_12_HOLD = {"ctu_port": 1263, "ctu_sched": 2298, "ctu": 123}
-FUNCTION_13_CELLS = {"ctu_port": 189, "ctu_sched": 101, "ctu": 0}
-REST_BAND = 0.01
+# Each level's placed cells per synthesized cell are held to release 1.3's
+# within 1% either way: a release that adds or removes function keeps the
+# growth that placement, the clock tree, buffering and hold repair add to
+# it. The counts are those of the clean run of release 1.3 (commit ddd480d,
+# run record "Release 1.3"), synthesized cells from build/LEVEL/synth.v.
+RELEASE_13_SYNTH = {"ctu_port": 20781, "ctu_sched": 13606, "ctu": 9199}
+RELEASE_13_PLACED = {"ctu_port": 23931, "ctu_sched": 17291, "ctu": 14530}
+GROWTH_BAND = 0.01
 IR_DROP_MAX_PCT = 3.0
 # Release 1.1 recovers the macros' idle clock power, against 183.7 mW in 1.0.
 TOP_POWER_MAX_MW = 160.0
@@ -107,6 +102,14 @@ def lef_files(build, level):
     lefs += glob.glob(os.path.join(flow, "platforms", "asap7", "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs += glob.glob(os.path.join(flow, "platforms", "asap7", "lef", "fakeregfile_128x64.lef"))
     return lefs
+
+
+def synthesized_cells(build, level):
+    path = os.path.join(build, level, "synth.v")
+    if not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        return sum(1 for line in handle if re.match(r"\s*\w+_ASAP7_75t_(R|L|SL)\s", line))
 
 
 def cell_counts(design):
@@ -251,26 +254,20 @@ def main():
     else:
         report.missing("placed cells, all levels", f"planned {CELLS_PLANNED}", "a level has no layout")
 
-    # Each level's cells against release 1.2: function apart, hold apart
+    # Each level's growth from synthesis to placement against release 1.3
     for level in copies:
-        if level not in designs:
-            report.missing(f"{level} cells less function and hold, against 1.2", "", "no layout")
+        synthesized = synthesized_cells(build, level)
+        if level not in designs or synthesized is None:
+            report.missing(f"{level} placed per synthesized cell, against 1.3", "", "no layout or netlist")
             continue
         components = designs[level][1]["components"]
         placed = sum(1 for master, _ in components.values() if not master.startswith(PHYSICAL))
-        hold = sum(1 for name, (master, _) in components.items()
-                   if name.startswith("hold") and not master.startswith(PHYSICAL))
-        rest = placed - FUNCTION_13_CELLS[level] - hold
-        base = RELEASE_12_CELLS[level] - RELEASE_12_HOLD[level]
-        change = 100.0 * (rest - base) / base
-        report.add(f"{level} cells less function and hold, against 1.2",
-                   f"{rest} ({placed} - {FUNCTION_13_CELLS[level]} - {hold}), {change:+.1f}%",
-                   f"{base} +-{100 * REST_BAND:.0f}%", abs(rest - base) <= REST_BAND * base)
-        rest = placed - FUNCTION_13_CELLS[level]
-        change = 100.0 * (rest - RELEASE_12_CELLS[level]) / RELEASE_12_CELLS[level]
-        report.add(f"{level} cells less function, against 1.2", f"{rest} ({placed} - {FUNCTION_13_CELLS[level]}), "
-                   f"{change:+.1f}%", f"<= {RELEASE_12_CELLS[level]} +{100 * REST_BAND:.0f}%",
-                   rest <= (1 + REST_BAND) * RELEASE_12_CELLS[level])
+        growth = placed / synthesized
+        base = RELEASE_13_PLACED[level] / RELEASE_13_SYNTH[level]
+        change = 100.0 * (growth - base) / base
+        report.add(f"{level} placed per synthesized cell, against 1.3",
+                   f"{growth:.4f} ({placed} / {synthesized}), {change:+.1f}%",
+                   f"{base:.4f} +-{100 * GROWTH_BAND:.0f}%", abs(growth - base) <= GROWTH_BAND * base)
 
     # IR drop, partition and top added
     drops = {}
