@@ -66,11 +66,10 @@ set fabric_outputs [get_ports {fab_in_ready[*] fab_out_valid[*] fab_out_data[*]}
 
 set_input_delay  {*}$outside -max $fabric_budget $fabric_inputs
 
-# fab_out_ready also ends the delivery wait in the pick. At the top it
-# arrives about 50 ps later against this partition's registers than the
-# budget above assumes, because the top's mean clock arrival, which the die
-# budget counts from, lies behind the scheduler's: 540 ps keeps the pick
-# closed at the top.
+# fab_out_ready also ends the delivery wait in the pick. At the top the die
+# budget counts from the reference register's late arrival and this
+# partition captures at its early one, about 60 ps apart under 5% OCV on the
+# 0.6 ns insertion delay at SS, so it gets 450 + 30 + 60 ps.
 set_input_delay  {*}$outside -max 540 [get_ports {fab_out_ready[*]}]
 set_output_delay {*}$outside -max $fabric_budget $fabric_outputs
 set_output_delay {*}$outside -min 0              $fabric_outputs

@@ -22,7 +22,9 @@ specification and the plan alone (G-1 to G-8). Release 1.2 recovers area,
 and its budgets and floorplan were reviewed in the same way (H-1 to H-11).
 Release 1.3 changes the function for the cases that lost or corrupted data
 without a report, and the changed sections of the interface specification
-were reviewed from the specification and the plan alone (J-1 to J-15). The findings are listed in the table below
+were reviewed from the specification and the plan alone (J-1 to J-15). Release 1.4 repairs three faults
+that were found at the pins of release 1.3 (K-1 to K-3), and the architecture that the repairs changed was
+reviewed from the requirements and the plan alone (K-4 to K-11). The findings are listed in the table below
 with their fixes and the test or run that covers each one. Test names are the testbench runs (``+test=NAME``) of
 the Incheon-CTU testbench, and model names the protocol models under
 ``model/``.
@@ -154,7 +156,7 @@ the Incheon-CTU testbench, and model names the protocol models under
    * - C-3
      - High
      - A port could go Up after two ``ack = 1`` flits, so the partner got two at most, and one bit error hung the link in Ack.
-     - A port stays in Ack for 16 cycles and goes Up only after accepting ``ack = 1`` training there.
+     - A port stays in Ack until it has sent 16 training flits with ``ack = 1`` and goes Up only after accepting ``ack = 1`` training there (K-3).
      - every run trains all four links
    * - C-4
      - High
@@ -183,8 +185,8 @@ the Incheon-CTU testbench, and model names the protocol models under
      - sign-off ``sdc`` and ``clocks``
    * - C-9
      - Medium
-     - With one domain streaming on one port, the delivery wait limits it to one release in 7 to 8 cycles, so its latency grows beyond 13 cycles and its port runs at 56 to 64 Gb/s.
-     - None in the design: the delivery wait is the fix of R-1. Section 5.4 defines the uncontended latency with the previous release delivered and states the 7 to 8-cycle release period; full rate needs two or more domains on a port.
+     - With one domain streaming on one port, the delivery wait limits it to one release in 8 cycles, so its latency grows beyond 13 cycles and its port runs at 56 Gb/s.
+     - None in the design: the delivery wait is the fix of R-1. Section 5.4 defines the uncontended latency with the previous release delivered and states the 8-cycle release period; full rate needs two or more domains on a port (K-2).
      - ``latency`` (one domain at a time), ``workload``
    * - C-10
      - Medium
@@ -233,8 +235,8 @@ the Incheon-CTU testbench, and model names the protocol models under
      - ``restart``: C-2 with ``SPD`` slots held and packets waiting for credits on both sides (the partners' with old stamps, dropped here by the sequence check with ``SEQ_ERR``; the lanes' taken under the far cycle and discarded by the second preset), then ``CYCLE[d]`` and traffic from the start cycle; C-4 with the popped slot delivered after the retrain and no credit returned to the new link; C-5 with the partner retraining at eight offsets from the grant of the last credit, at most one packet lost and exactly a window on the new link. ``credit``: C-7, the discard of 16 returned as counts 15 and then 1. A grant in the exact reload cycle is aimed at by the offset sweep but not confirmed from the pins.
    * - F-6
      - Medium
-     - Surviving mutants whose behaviour inputs can reach: ``ctu_credit`` entry 3 matched on entry 2's domain, bit 11 of ``COUNT[3][4]``, the reset value of ``zero_age`` in ``ctu_phy_rx``, and the second entry of ``ctu_skid`` at port 1.
-     - Bounds specified (link-up time, section 4.1; ``fab_out`` valid from 5 edges after ``dom_en``, section 5.3) and checked. ``+sram_upset_all`` in the macro model upsets one bit of every write of every macro, off by default.
+     - Surviving mutants whose behaviour inputs can reach: ``ctu_credit`` entry 3 matched on entry 2's domain, bit 11 of ``COUNT[3][4]``, the reset value of ``zero_age`` in ``ctu_phy_rx``, and the second entry of ``ctu_skid`` at port 1 (the scheduler's input buffer of port 1, removed in release 1.4 by K-2).
+     - Bounds specified (link-up time, section 4.1; ``fab_out`` valid from 3 edges after ``dom_en``, section 5.3) and checked. ``+sram_upset_all`` in the macro model upsets one bit of every write of every macro, off by default.
      - ``COUNT[3][4]`` bit 11: ``ecc_count`` (2,080 uncorrectable entries at port 3). ``ctu_skid``: the ``fab_out`` valid rule in every run, seen to fail in ``fabout_stall`` with the mutant applied to port 1 by hand. Link-up time: ``link_up`` times 42 link-ups against 31 cycles (``link_up_cycles`` 31), and after eight core resets at eight phases, with the partners holding ``ack = 1``, checks the first idle against ``max(A + 20, K + 3) + 1`` of section 4.1. ``zero_age`` and ``ctu_credit`` entry 3: no run shows them (see below).
    * - F-7
      - Medium
@@ -496,6 +498,61 @@ the Incheon-CTU testbench, and model names the protocol models under
      - After a scan test the APB chain leaves the APB slave with test values, and a whole test need not keep the macros' contents.
      - Section 7.4 asks for both resets after a scan test and says that only the shift keeps the contents.
      - ``make check-scan-shift``
+   * - K-1
+     - High
+     - A write set up at the first ``apb_pclk`` edge after ``core_rst_n`` fell, with a core reset of 4 to 20 core cycles, ended with ``apb_pslverr`` and took effect: the APB side learned of the reset two edges late and launched it, the core had already left reset and carried it out, and the late view then ended the access with an error.
+     - The register file refuses every request until the APB side's view of the reset, returned to the core, has been low for two core cycles, and answers a refused request with an error. Section 8 states the window in ``apb_pclk`` edges from the pin.
+     - ``apb_refusal``
+   * - K-2
+     - High
+     - One domain was released once every 11 cycles (40.7 Gb/s per port) and two domains per port moved about 82 Gb/s, against 7 to 8 cycles and full rate: the wait ended at the edge that moved beat 3, and the pick, the decision register, the pop register and two buffers in the scheduler followed.
+     - The pops leave the decision register through logic, the scheduler's beat input buffers are gone, and the pick sees the acceptance of the last beat 3 at the same edge. One domain is released every 8 cycles (section 5.4) and two domains per port move 112 Gb/s, with no stage added to the enable or credit path.
+     - ``release_rate``, ``latency``, ``workload``
+   * - K-3
+     - Medium
+     - A port that entered Ack while a packet was leaving finished the packet and then sent only 13 to 15 training flits with ``ack = 1``, because the hold counted cycles in Ack.
+     - The hold counts training flits sent (section 4.1).
+     - ``ack_hold``
+   * - K-4
+     - High
+     - The plan gave two clock relations at SS: the partitions' registers 4.5 to 15.8 ps after the top's reference, and the top's mean arrival about 50 ps behind the scheduler's registers, and the budgets rest on one of them.
+     - The registers are clocked after the reference (1.7 to 19.6 ps in the first 1.4 layout). The 60 ps that ``fab_out_ready`` lost are 5% OCV on both sides of the 0.6 ns insertion delay between the reference register's late and the scheduler's early arrival, and the plan and the budget say so.
+     - flat timing; the top's sign-off ``slack``
+   * - K-5
+     - Medium
+     - Section 8 still said that the first access after either reset is carried out, against the new refusal window.
+     - Section 8 names the first access after an APB reset and the first set up at the fifth edge after a core reset or later.
+     - ``apb_refusal``
+   * - K-6
+     - Medium
+     - A request whose synchronizer resolves one cycle late, launched at the edge at which ``core_ready`` falls, could reach the register file just after the refusal ended.
+     - The refusal is latched with the request at its rising edge and ends only after the returned copy has been low for three cycles, one cycle beyond the synchronizers' skew.
+     - ``apb_refusal`` (setups at every edge around the window); the skew case is reasoned, not simulated
+   * - K-7
+     - Medium
+     - The plan documents still gave the scheduler outline of 1.2 and 1.3 (238 rows, 30.7 um hub region), and the cell target held the scheduler to 1.2 within 1%.
+     - The plan, the floorplan document and the top plan give the 187-row outline and the 44.52 um hub region; the target check counts the removed buffers as a change of function, as it counts the function of 1.3.
+     - ``make check-floorplan``, ``make check-targets``
+   * - K-8
+     - Low
+     - The ``fab_out_ready`` budget of 540 ps was a measurement, not a derivation.
+     - Derived as 450 + 30 + 60 ps (K-4).
+     - the top's sign-off ``slack``; flat timing
+   * - K-9
+     - Low
+     - Section 4.5 still said that a pop reaches the port two cycles after the release read ``holds``.
+     - One cycle.
+     - ``flush_order``
+   * - K-10
+     - Low
+     - The rule that every partition output leaves a register through at most one buffer had an unstated exception in the pops.
+     - The floorplan document names it.
+     - sign-off ``sdc`` (the pops' own budget)
+   * - K-11
+     - Low
+     - The hub document overstated how long the returned ``core_ready`` stays low.
+     - At least two ``apb_pclk`` cycles, against about five ``core_clk`` cycles needed.
+     - reasoning on the hub document
 
 2. Open points
 ==============

@@ -379,7 +379,7 @@ domains, stopped before or not, counts one sequence error in
 the port can take another packet, since it takes none until it is in Up
 again.
 
-A pop reaches the port two cycles after the release read the port's
+A pop reaches the port one cycle after the release read the port's
 ``holds`` (section 5.3). A pop that reaches the port after a flush has
 discarded the slot that it was decided for finds the domain's list empty.
 The port then delivers four beats with ``uncorrected`` = 1, each counted in
@@ -921,8 +921,9 @@ the traffic run on. ``irq`` is low from the first ``apb_pclk`` edge of the
 APB reset until it ends.
 
 Either reset clears both sides of the handshake between the APB slave and
-the register file, so the first access after either reset is carried out
-exactly once.
+the register file, so the first access after an APB reset, and the first
+whose setup phase is sampled at the fifth ``apb_pclk`` edge after a core
+reset or later, is carried out exactly once.
 
 9. Timing at the pins
 =====================

@@ -32,7 +32,8 @@ clock tree.
 ----------------------
 
 Every partition output is driven by a register through at most one buffer or
-inverter. A cycle between two partitions is shared as 20% in the launching
+inverter, except the scheduler's pops, which leave the decision register
+through the port select and have a budget of their own (below). A cycle between two partitions is shared as 20% in the launching
 partition, 20% for the top-level wire and 60% in the capturing partition,
 which also carries uncertainty, OCV and skew. An input therefore arrives 40%
 into the cycle and an output leaves 80% of it to the outside, as the table
@@ -102,11 +103,13 @@ timing measure the die budgets with the real cells. Section 1.4 gives the
 reason for the hold buffers.
 
 ``fab_out_ready`` ends the delivery wait in the scheduler's pick, the
-longest path that a die input starts. At the top of the first layout with
-that path it missed by 5.3 ps: it arrived 537 ps after the scheduler's
-registers, because the top's mean clock arrival, from which the die budget
-counts, lay 41 to 61 ps behind them. Its budget is therefore 540 ps, and it
-takes a plain input buffer in place of the hold buffer, whose 118 ps at SS
+longest path that a die input starts. At the top the die budget counts from
+the late arrival of the top's reference register (5% OCV), and the
+scheduler's registers capture at their early arrival, so on an insertion
+delay of about 0.6 ns at SS the two stand about 60 ps apart, which the 480
+ps above do not hold. The first layout with this path missed at the top by
+5.3 ps, with the input arriving 537 ps after the scheduler's registers. The
+budget is therefore 450 + 30 + 60 = 540 ps, and the input takes a plain input buffer in place of the hold buffer, whose 118 ps at SS
 sat on that path; hold repair pads only its short branches into the lane
 buffers.
 

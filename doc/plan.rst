@@ -282,8 +282,10 @@ decision register through the port select with 300 ps in the scheduler and
 200 ps of wire, so the port gives ``pop_valid`` and ``pop_domain`` an input
 delay of 500 ps, where it had 265 ps of slack at 400 ps. ``fab_out_ready``
 ends the delivery wait in the pick and gets an input delay of 540 ps in the
-scheduler, because the top's mean clock arrival, from which the die budget
-counts, lies about 50 ps behind the scheduler's registers. The derivation of
+scheduler: 450 ps at the die pin, 30 ps for the top's buffer and wire, and
+about 60 ps of 5% OCV on both sides of an insertion delay of 0.6 ns at SS,
+between the top's reference register, from which the die budget counts, and
+the scheduler's registers. The derivation of
 every partition budget is in "Partition budgets and floorplans".
 
 9. ECO readiness

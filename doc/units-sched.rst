@@ -217,9 +217,10 @@ instead of from the pick.
 delivery wait in the pick. The lane terms of each domain are formed from
 ``outstanding`` and the lane heads, so the ready inputs only gate the lanes
 that a domain still needs. ``fab_out_ready`` has an input delay of 540 ps,
-against 480 ps for the other fabric inputs, because the die budget counts
-from the top's mean clock arrival, which lies about 50 ps behind the
-scheduler's registers. It takes a plain input buffer, not a hold buffer,
+against 480 ps for the other fabric inputs, because at the top the die
+budget counts from the late arrival of the top's reference register while
+the scheduler's registers capture at their early arrival, about 60 ps apart
+under 5% OCV on an insertion delay of 0.6 ns at SS. It takes a plain input buffer, not a hold buffer,
 so that no hold delay stands on this path.
 
 The pops leave ``decision_q`` through the port select without a register,

@@ -30,8 +30,8 @@ sdc  = ["constraints/ctu_sched.sdc"]
 # Port budgets of the partition
 # ----------------------------------------------------------------------------
 # The fabric pins get the die budget plus the short wire across the north
-# channel, and fab_out_ready also the lead of the scheduler's registers over
-# the top's mean clock. port_holds gets its release-path share, the pops
+# channel, and fab_out_ready also the clock OCV between the top's reference
+# register and the scheduler's registers. port_holds gets its release-path share, the pops
 # theirs, and every other pin the 20/20/60 split between partitions.
 [[timing.port]]
 name      = ["fab_out_ready"]
