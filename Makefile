@@ -437,7 +437,7 @@ help:
 	@echo "  top-synth           top-level synthesis on the partition views (also top-place)"
 	@echo "  equiv-LEVEL         equivalence of a placed partition with its RTL"
 	@echo ""
-	@echo "  check-floorplan     placed partitions against the floorplan and scan plan"
+	@echo "  check-floorplan     placed partitions and top pins against the floorplan, pin and scan plan"
 	@echo "  check-supply-pieces every partition supply piece under an M6 strap of its net at the top"
 	@echo "  check-scan-shift    shift through every scan chain of each level"
 	@echo "  check-reset-x       control outputs known after reset, in four states"

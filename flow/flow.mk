@@ -218,10 +218,21 @@ check-floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.odb)
 check-slvt: $(foreach level,$(LEVELS),$(BUILD)/$(level)/placed.odb)
 	$(foreach level,$(LEVELS),python3 scripts/slvt_share.py $(BUILD)/$(level)/placed.def &&) true
 
-# The bad case must be refused: this target passes only if the check fails.
+# The bad cases must be refused: this target passes only if the check fails.
+# The top's case must fail on each of its planted pins.
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+
 check-floorplan-bad:
-	! $(CHECK_FLOORPLAN) --level ctu_port --def tests/cases/floorplan_bad/placed.def \
-	  --settings tests/cases/floorplan_bad/settings.json --chains tests/cases/floorplan_bad/scan_chains.txt
+	! $(CHECK_FLOORPLAN) --level ctu_port --def $(FLOORPLAN_BAD)/placed.def \
+	  --settings $(FLOORPLAN_BAD)/settings.json --chains $(FLOORPLAN_BAD)/scan_chains.txt
+	@mkdir -p $(BUILD)/floorplan_bad
+	@$(CHECK_FLOORPLAN) --level ctu --def $(FLOORPLAN_BAD)/ctu_pins.def --lef $(FLOORPLAN_BAD)/ctu_port.lef \
+	  > $(BUILD)/floorplan_bad/ctu.log; status=$$?; cat $(BUILD)/floorplan_bad/ctu.log; [ $$status -ne 0 ]
+	@grep -q 'phy2: PHY lanes are not in order from west to east' $(BUILD)/floorplan_bad/ctu.log
+	@grep -q 'phy2: PHY bits are not in the order of phy0' $(BUILD)/floorplan_bad/ctu.log
+	@grep -q 'phy3: 1 of 8 PHY pins stand outside the span of u_port3' $(BUILD)/floorplan_bad/ctu.log
+	@grep -q 'fab_out_valid\[0\] at .* outside the middle third' $(BUILD)/floorplan_bad/ctu.log
+	@grep -q 'scan_en is on the bottom edge' $(BUILD)/floorplan_bad/ctu.log
 
 .PHONY: synth floorplan place cts route eco final check-floorplan check-slvt check-floorplan-bad FORCE
 FORCE:

@@ -159,6 +159,18 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/grt.odb
 $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.def
 
 # ----------------------------------------------------------------------------
+# Die pins
+# ----------------------------------------------------------------------------
+# The floorplan check holds the top's die pins to the pin plan, each port's
+# PHY pins by the span of the port's abstract.
+check-floorplan: check-floorplan-$(TOP)
+
+check-floorplan-$(TOP): $(TOP_BUILD)/placed.odb
+	$(CHECK_FLOORPLAN) --level $(TOP) --def $(TOP_BUILD)/placed.def --lef $(VIEWS)/ctu_port.lef
+
+.PHONY: check-floorplan-$(TOP)
+
+# ----------------------------------------------------------------------------
 # Partition supply pieces
 # ----------------------------------------------------------------------------
 # Every M5 supply piece of every partition instance must be crossed by an

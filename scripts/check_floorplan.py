@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_floorplan.py : placed partition against floorplan and scan plan
+# check_floorplan.py : placed levels against floorplan, pins and scan plan
 # ============================================================================
 """Hold a placed DEF and the flow's settings to the floorplan and scan plan."""
 
@@ -13,6 +13,9 @@ import sys
 # DEF orientation names of R0 and MY.
 ALLOWED_ORIENTATIONS = {"N", "FN"}
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+
+TOP_LEVEL   = "ctu"
+PORT_MASTER = "ctu_port"
 
 
 # ----------------------------------------------------------------------------
@@ -123,6 +126,12 @@ def bus_widths(pins):
 
 def planned_side(level, name, widths):
     """Edge and layers of a pin in the floorplan plan."""
+    if level == TOP_LEVEL:
+        if name.startswith("phy"):
+            return "bottom", {"M5"}
+        if name.startswith("fab_") or name.startswith("dom_en"):
+            return "top", {"M5", "M7"}
+        return "left", {"M4", "M6"}
     if level == "ctu_port":
         if name.startswith("phy_"):
             return "bottom", {"M5"}
@@ -140,6 +149,37 @@ def planned_side(level, name, widths):
 def edge_of(x, y, die):
     distances = {"left": x - die[0], "right": die[2] - x, "bottom": y - die[1], "top": die[3] - y}
     return min(distances, key=distances.get)
+
+
+def phy_order(pins, prefix):
+    """PHY pins of one interface from west to east, and each lane's mean x."""
+    bits = []
+    lanes = {}
+    for name, pin in pins.items():
+        match = re.match(rf"^{prefix}(rx_data|tx_data|rx_lock)\[(\d+)\]$", name)
+        if not pin or not match:
+            continue
+        bus, bit = match.group(1), int(match.group(2))
+        lane = bit if bus == "rx_lock" else bit // 32
+        bits.append((pin[1], f"{bus}[{bit}]"))
+        lanes.setdefault(lane, []).append(pin[1])
+    means = [sum(xs) / len(xs) for _, xs in sorted(lanes.items())]
+    return sorted(bits), means
+
+
+def check_pins(design, level):
+    faults = []
+    widths = bus_widths(design["pins"])
+    for name, pin in sorted(design["pins"].items()):
+        if pin is None:
+            faults.append(f"pin {name} is not placed")
+            continue
+        layer, x, y = pin
+        side, layers = planned_side(level, name, widths)
+        edge = edge_of(x, y, design["die"])
+        if edge != side or layer not in layers:
+            faults.append(f"pin {name} is on the {edge} edge on {layer}, planned {side} on {'/'.join(sorted(layers))}")
+    return faults
 
 
 # ----------------------------------------------------------------------------
@@ -195,25 +235,9 @@ def check(design, settings, chains, sizes):
                 break
 
     # Pins
-    widths = bus_widths(design["pins"])
-    die = design["die"]
-    for name, pin in sorted(design["pins"].items()):
-        if pin is None:
-            faults.append(f"pin {name} is not placed")
-            continue
-        layer, x, y = pin
-        side, layers = planned_side(level, name, widths)
-        edge = edge_of(x, y, die)
-        if edge != side or layer not in layers:
-            faults.append(f"pin {name} is on the {edge} edge on {layer}, planned {side} on {'/'.join(sorted(layers))}")
-
+    faults += check_pins(design, level)
     if level == "ctu_port":
-        lanes = []
-        for lane in range(4):
-            xs = [pin[1] for name, pin in design["pins"].items() if pin and
-                  re.match(rf"^phy_(rx_data|tx_data)\[(\d+)\]$", name) and int(name.split("[")[1][:-1]) // 32 == lane]
-            if xs:
-                lanes.append(sum(xs) / len(xs))
+        _, lanes = phy_order(design["pins"], "phy_")
         if lanes != sorted(lanes):
             faults.append("PHY lanes are not in order from west to east")
 
@@ -248,21 +272,83 @@ def check(design, settings, chains, sizes):
     return faults, utilization
 
 
+# ----------------------------------------------------------------------------
+# Top-level die pins
+# ----------------------------------------------------------------------------
+# phyN_* feeds u_portN. Every port's PHY pins stand beneath it, lanes 0 to 3
+# from west to east, in the bit order of the first port, whatever the
+# port's orientation.
+def check_top(design, sizes):
+    faults = check_pins(design, TOP_LEVEL)
+    die = design["die"]
+
+    low = die[0] + (die[2] - die[0]) / 3
+    high = die[0] + 2 * (die[2] - die[0]) / 3
+    for name, pin in sorted(design["pins"].items()):
+        if pin and name.startswith(("fab_", "dom_en")) and not low <= pin[1] <= high:
+            faults.append(f"pin {name} at {pin[1]:.3f} um is outside the middle third of the north edge")
+
+    if PORT_MASTER not in sizes:
+        return faults + [f"no LEF size for {PORT_MASTER}"], 0
+    width = sizes[PORT_MASTER][0]
+    ports = {}
+    for name, (master, location) in design["components"].items():
+        match = re.match(r"^u_port(\d+)$", name)
+        if master == PORT_MASTER and match and location:
+            ports[int(match.group(1))] = location[0]
+    if len(ports) != 4:
+        faults.append(f"{len(ports)} placed {PORT_MASTER} instances, planned 4")
+
+    reference = None
+    for index, west in sorted(ports.items()):
+        bits, lanes = phy_order(design["pins"], f"phy{index}_")
+        if len(lanes) != 4:
+            faults.append(f"phy{index}: {len(lanes)} PHY lanes with placed pins, planned 4")
+            continue
+        outside = [name for x, name in bits if not west <= x <= west + width]
+        if outside:
+            faults.append(f"phy{index}: {len(outside)} of {len(bits)} PHY pins stand outside the span of "
+                          f"u_port{index}, such as phy{index}_{outside[0]}")
+        if lanes != sorted(lanes):
+            faults.append(f"phy{index}: PHY lanes are not in order from west to east "
+                          f"(lane centres {', '.join(f'{x:.1f}' for x in lanes)} um)")
+        order = [name for _, name in bits]
+        if reference is None:
+            reference = (index, order)
+        elif order != reference[1]:
+            faults.append(f"phy{index}: PHY bits are not in the order of phy{reference[0]}")
+    return faults, len(ports)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--settings", help="flow settings of a partition")
+    parser.add_argument("--chains", help="scan chains of a partition")
+    parser.add_argument("--lef", nargs="+", default=[], help="partition abstracts, for the top")
     args = parser.parse_args()
 
+    design = read_def(args.def_file)
+
+    if args.level == TOP_LEVEL:
+        faults, ports = check_top(design, read_lef_sizes(args.lef))
+        for fault in faults:
+            print(f"check_floorplan: {args.level}: {fault}")
+        verdict = "FAIL" if faults else "PASS"
+        print(f"check_floorplan: {args.level}: {verdict}, {len(design['pins'])} pins, "
+              f"{ports} ports, {len(faults)} faults")
+        return 1 if faults else 0
+
+    if not args.settings or not args.chains:
+        print(f"check_floorplan: {args.level} needs --settings and --chains")
+        return 1
     with open(args.settings) as handle:
         settings = json.load(handle)
     if settings["level"] != args.level:
         print(f"check_floorplan: settings are for {settings['level']}, not {args.level}")
         return 1
 
-    design = read_def(args.def_file)
     chains = read_chains(args.chains)
     sizes = read_lef_sizes(settings["lefs"])
     faults, utilization = check(design, settings, chains, sizes)
