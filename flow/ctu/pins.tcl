@@ -42,9 +42,11 @@ set height [microns [$die dy]]
 # ----------------------------------------------------------------------------
 # South edge: PHY pins under their ports
 # ----------------------------------------------------------------------------
-# Each PHY pin stands on the track beneath the port pin that it feeds. The
-# mirrored ports therefore get the mirrored lane order, which matches the
-# mirrored PHY row.
+# Each PHY pin stands beneath its port at the offset that its port pin has
+# in the port's own frame, on the nearest track. Every port then shows its
+# lanes from west to east with one bit order, as the PHY row has them. The
+# mirrored ports hold their pins in reverse, so their wires run along the
+# edge, in the south channel and over the port on M6 and M7.
 set phy_pitch  [track_pitch $phy_pin_layer]
 set phy_origin [track_origin $phy_pin_layer]
 set phy_pins 0
@@ -60,9 +62,10 @@ foreach bterm [$block getBTerms] {
   if {$target eq ""} {
     error "pins: $name reaches no partition pin"
   }
-  set box [$target getBBox]
-  set centre [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2.0}]
-  set x [expr {$phy_origin + round(($centre - $phy_origin) / $phy_pitch) * $phy_pitch}]
+  set frame_box [[$target getMTerm] getBBox]
+  set offset [expr {([microns [$frame_box xMin]] + [microns [$frame_box xMax]]) / 2.0}]
+  set goal [expr {[microns [[[$target getInst] getBBox] xMin]] + $offset}]
+  set x [expr {$phy_origin + round(($goal - $phy_origin) / $phy_pitch) * $phy_pitch}]
   place_pin -pin_name $name -layer $phy_pin_layer -location [list $x 0] \
     -pin_size [list [expr {$phy_pitch / 2.0}] $pin_depth] -force_to_die_boundary
   incr phy_pins
