@@ -65,7 +65,11 @@ puts "place: $die_inputs die inputs wired to a port pin through $die_hold_buffer
 # reference by the same spread, so its buffer is a hold buffer too, which
 # takes one hold buffer off each such pin. The PHY budget leaves these
 # paths room for its delay at SS, and the fabric and scan budgets do not.
+# A PHY output whose wire runs across its mirrored port keeps the plain
+# buffer, because the crossing spends that room. Hold repair still pads
+# such an output if it misses.
 set die_outputs 0
+set crossing_outputs 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
@@ -81,14 +85,21 @@ foreach bterm [$block getBTerms] {
   set drivers [[[$buffer findITerm A] getNet] getITerms]
   if {[llength $drivers] != 2} continue
   foreach driver $drivers {
-    if {[[[$driver getInst] getMaster] getName] in $die_hold_partitions} {
-      $buffer swapMaster $hold_master
-      $buffer setDoNotTouch 1
-      incr die_outputs
+    if {[[[$driver getInst] getMaster] getName] ni $die_hold_partitions} continue
+    set pin_box  [[lindex [$bterm getBPins] 0] getBBox]
+    set port_box [$driver getBBox]
+    set run [expr {abs([$pin_box xCenter] - [$port_box xCenter]) / double($dbu)}]
+    if {$run > $die_hold_reach} {
+      incr crossing_outputs
+      continue
     }
+    $buffer swapMaster $hold_master
+    $buffer setDoNotTouch 1
+    incr die_outputs
   }
 }
 puts "place: $die_outputs die outputs wired to a port pin through $die_hold_buffer"
+puts "place: $crossing_outputs die outputs across a mirrored port through $port_buffer"
 
 # ----------------------------------------------------------------------------
 # Global placement
