@@ -30,12 +30,13 @@ top.
 Every signal pin stands on one edge of the strip, as the table below
 gives. Positions are in um from the block's origin at its lower left corner,
 at the pin's centre. The positions of this section are those of the routed
-top of release 1.2 (commit 25eb4b9).
+top of release 1.2 (commit 25eb4b9), and those of the PHY pins follow the
+lane order of section 2.2.
 
 ========  =====  ====================================  ==========  ====================
 Edge      Pins   Signals                               Layers      Span (um)
 ========  =====  ====================================  ==========  ====================
-South     1,040  ``phyN_rx_data``, ``phyN_tx_data``,   M5          15.2 to 521.2
+South     1,040  ``phyN_rx_data``, ``phyN_tx_data``,   M5          15.2 to 521.5
                  ``phyN_rx_lock``
 North     1,044  ``fab_*``, ``dom_en``                 M5, M7      226.43 to 309.85
 West      141    APB, ``irq``, clocks, resets, test    M4, M6      2.4 to 96.1
@@ -48,19 +49,22 @@ mesh. No chip-level wire may cross it below M8.
 2.2 South edge
 --------------
 
-The PHY pins of port N stand beneath ``u_portN``, each on the M5 track
-under the port pin that it feeds, so they come in clusters rather than at an
-even pitch. The PHY row beneath ``u_port2`` and ``u_port3`` must be mirrored
-like the ports, because their lanes run in mirrored order. The spans of
-each bus are given in the table below.
+The PHY pins of port N stand beneath ``u_portN`` in lane order, lanes 0 to
+3 from west to east, with the same bit order under every port. Each stands
+on the M5 track nearest to the point beneath the port pin that it feeds,
+taken in the port's own unmirrored outline, so the pins come in clusters
+rather than at an even pitch. The PHY row is therefore not mirrored under
+``u_port2`` and ``u_port3``. Within each lane the ``rx_data`` bits stand in
+the west half and the ``rx_lock`` and ``tx_data`` bits in the east half. The
+spans of each bus are given in the table below.
 
 =========  ==================  ==================  ==================
 Port       ``rx_data`` (um)    ``tx_data`` (um)    ``rx_lock`` (um)
 =========  ==================  ==================  ==================
-0          15.18 to 87.56      27.47 to 100.72     31.50 to 97.07
-1          125.34 to 197.72    137.63 to 210.88    141.66 to 207.23
-2          338.65 to 411.04    325.50 to 398.75    329.15 to 394.72
-3          448.81 to 521.20    435.66 to 508.91    439.31 to 504.88
+0          15.18 to 88.04      27.47 to 101.20     31.50 to 97.55
+1          125.34 to 198.20    137.63 to 211.36    141.66 to 207.71
+2          325.36 to 398.22    337.64 to 411.37    341.68 to 407.72
+3          435.52 to 508.38    447.80 to 521.53    451.84 to 517.88
 =========  ==================  ==================  ==================
 
 2.3 North edge
@@ -171,14 +175,16 @@ The minimum delays are zero. The ``dom_en`` budget covers the crossing of
 the fabric to its clock gates. In the ``shift`` mode the functional pins
 keep their functional budgets.
 
-The cells that stand at the die pins of release 1.2 (commit 25eb4b9) are
-given in the table below.
+The cells that stand at the die pins are given in the table below.
 
 =================================================  ===============================================
 Pins                                               Cell at the pin
 =================================================  ===============================================
-``phyN_rx_data``, ``phyN_rx_lock``,                hold buffer ``HB4xp67_ASAP7_75t_R``
-``phyN_tx_data``
+``phyN_rx_data``, ``phyN_rx_lock``, the other      hold buffer ``HB4xp67_ASAP7_75t_R``
+``phyN_tx_data`` bits
+96 bits each of ``phy2_tx_data`` and               ``BUFx4_ASAP7_75t_R`` or the size that repair
+``phy3_tx_data``, more than 20 um from their       gave it
+port pin
 ``scan_in[15:0]``, ``scan_out[15:0]``              hold buffer ``HB4xp67_ASAP7_75t_R``, behind
                                                    buffers that repair added on ``scan_in``
 ``fab_*``, ``dom_en``, APB, ``irq``, the other     ``BUFx4_ASAP7_75t_R`` or the size that repair
@@ -186,10 +192,11 @@ scan pins, resets, ``test_mode``, ``scan_en``      gave it
 ``core_clk``, ``apb_pclk``                         first buffer of the clock's tree
 =================================================  ===============================================
 
-A PHY input therefore loads one hold buffer beside the pin, and a PHY
-output is driven by one into the 4 fF of the PHY. The block is timed with
-these cells, so the PHY keeps its 350 ps and a minimum delay of zero. The
-unused inputs ``apb_pprot[2:0]`` and ``apb_pwdata[15:11]`` reach no cell.
+A PHY input therefore loads one hold buffer, and a PHY output is driven
+by a hold buffer or a buffer into the 4 fF of the PHY. The block is timed
+with these cells, so the PHY keeps its 350 ps and a minimum delay of zero.
+The unused inputs ``apb_pprot[2:0]`` and ``apb_pwdata[15:11]`` reach no
+cell.
 
 6. Power
 ========

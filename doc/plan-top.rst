@@ -58,13 +58,18 @@ column with their inner edge.
 3. Pins
 =======
 
-Every PHY pin stands on the M5 track beneath the port pin that it feeds, so
-each port's lanes keep the port's own order and the mirrored ports get the
-mirrored order of their PHY row. The fabric lanes and domain enables take the
-north edge over the scheduler (226.37 to 309.91 um), which lies inside the
-middle third (178.85 to 357.70 um), in the order lane 0, lane 1,
-``dom_en``, lane 2, lane 3. The
-pins alternate between M5 and M7, and M7 pins keep off the M7 straps. All
+The PHY pins of each port stand beneath it in lane order, lanes 0 to 3 from
+west to east. Each pin is placed at the offset that the port pin it feeds
+has in the port's own outline, on the nearest M5 track, so all four ports
+show the same bit order and the PHY row is not mirrored. Beneath
+``u_port0`` and ``u_port1`` a PHY pin stands under its port pin. Beneath
+the mirrored ports the pin order is reversed against the port's pins, and
+each wire runs between 1.0 and 86.4 um along the edge (47.8 um on
+average, section 4). The fabric lanes and domain enables take the north
+edge over the scheduler (226.37 to 309.91 um), which lies inside the middle
+third (178.85 to 357.70 um), in the order lane 0, lane 1, ``dom_en``, lane
+2, lane 3. The pins alternate between M5 and M7, and M7 pins keep off the
+M7 straps. All
 other pins stand on the west edge on M4 and M6, off the M6 straps. The table
 below compares the pin counts with the tracks on each edge.
 
@@ -78,9 +83,8 @@ West      141    110.7           M4 and M6            2,306 and 1,729
 
 Each layer on the north edge carries 522 pins, 30% of its tracks on M5
 and 40% on M7, which is under half of the M7 tracks that the straps leave
-free. Every pin stands on a track of the platform's grid, and each PHY pin
-on the track of the port pin above it. The track counts are the span over
-the pitch (0.048 um on M4 and M5, 0.064 um on M6 and M7).
+free. Every pin stands on a track of the platform's grid. The track counts
+are the span over the pitch (0.048 um on M4 and M5, 0.064 um on M6 and M7).
 
 3.1 Buffers at the die pins
 ---------------------------
@@ -107,6 +111,15 @@ one on the fabric outputs, setup missed by 114.7 ps on ``fab_out_data``.
 The scan pins of chains 0 to 15, which are wired to port pins as well, get
 the same hold buffer. The hold buffers are dont_touch.
 
+A PHY output whose die pin stands more than 20 um along the edge from its
+port pin keeps the plain buffer instead. These are 96 of the 128
+``tx_data`` bits of ``u_port2`` and of ``u_port3``, whose wires cross the
+port. With the hold buffer on them they were the top's worst setup paths,
+20.0 ps after the clock tree (65.4 ps in release 1.3) and 7.7 ps at global
+route, where setup repair then added 1,242 buffers across the top. With the
+plain buffer they meet setup by 120.8 ps and hold at FF by 66.2 ps in the
+routed top on the flow's timer, so hold repair pads none of them.
+
 4. Routing over the ports
 =========================
 
@@ -118,6 +131,15 @@ M6 offers 98.28 / 0.064 = 1,535 tracks. The top's M6 supply straps (two of
 0.288 um every 5.4 um) take about 240 of them, which leaves about 1,295
 tracks for about 470 wires, a use of 36%. No top-level cell can stand over
 a partition, so repeaters on these wires stand in the channels.
+
+The 520 PHY wires of ``u_port2`` and ``u_port3`` run along the south edge
+between their die pin and port pin, and every one of them passes the
+port's centre line. Of their 28,609 um of wire, 817 um run over the ports
+on M6 and M7 and the rest in the south channel, mostly on M2, M4 and M6.
+At the two centre lines global routing exceeds the adjusted capacity on 3
+gcell edges by up to 2 tracks, with free tracks on each, and the detailed
+route is clean. The top's wire grows by about 28,000 um (283,041 um
+against 255,176 um in release 1.3).
 
 Repair places repeaters along the wire, and those that fall over a
 partition are legalized into a channel, up to 110 um away. The placement

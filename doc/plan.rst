@@ -150,9 +150,11 @@ fabric to the north. From west to east it holds ``u_port0``, ``u_port1``, the
 middle column, ``u_port2`` and ``u_port3``. The middle column holds the
 scheduler under the fabric pins and the hub beneath it. ``u_port2`` and
 ``u_port3`` are mirrored about the vertical axis, so every port faces the
-middle column with its scheduler and hub interface. Channels are 6 um
-between partitions and at the die edges, and 3 um between the scheduler and
-the hub.
+middle column with its scheduler and hub interface. The PHY pins beneath
+every port run in lane order from west to east, so the PHY wires of the
+mirrored ports cross along the south edge. Channels are 6 um between
+partitions and at the die edges, and 3 um between the scheduler and the
+hub.
 
 The partition outlines follow from the 5:1 strip and the utilization
 targets, 54% in the ports and 52% in the scheduler, measured on the routed
