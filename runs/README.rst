@@ -46,7 +46,11 @@ one after the other at 8 threads a partition, with the changes in the
 working tree before the commit named, and the rows named signoff-1.2 and
 release-1.2-eco come from the clean ``make signoff`` of commit 25eb4b9,
 the ECO rows from the whole runs repeated on its build at commit 0922d11
-(record ``signoff-release-1.2.rst``).
+(record ``signoff-release-1.2.rst``). The rows named release-1.3 are the
+routed top of the release build of commit ddd480d, with the flat timing of
+its clean run, and the rows named lanes-hold and lanes-plain are the tops
+with the PHY pins in lane order of record ``ctu-phy-lanes.rst``, built
+on the partitions of release 1.3.
 
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 Run                 Commit   Level      Stage    WNS ps  TNS ps  Hold ps  Overflow  DRC   Cells  Area um2
@@ -173,6 +177,12 @@ signoff-1.2         25eb4b9  ctu        flat     11.8    0.0     8.2      --    
 release-1.2-eco     0922d11  ctu_port   signoff  32.7    0.0     9.5      0         0     23724  4194.3
 release-1.2-eco     0922d11  ctu        signoff  12.8    0.0     11.0     0         0     14598  1790.2
 release-1.2-eco     0922d11  ctu        flat     12.0    0.0     8.2      --        --    --     --
+release-1.3         ddd480d  ctu        routed   27.5    0.0     10.0     0         0     14525  1803.2
+release-1.3         ddd480d  ctu        flat     31.2    0.0     9.3      --        --    --     --
+lanes-hold          604c20d  ctu        routed   23.5    0.0     11.4     13        0     16024  1924.7
+lanes-hold          604c20d  ctu        flat     33.7    0.0     9.3      --        --    --     --
+lanes-plain         0733ca4  ctu        routed   33.0    0.0     10.4     3         0     14887  1816.3
+lanes-plain         0733ca4  ctu        flat     33.0    0.0     9.3      --        --    --     --
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 
 2. Records
@@ -209,6 +219,7 @@ Record                         Subject
 ``signoff-release-1.1.rst``    clean sign-off run of release 1.1
 ``area-recovery.rst``          area recovery of release 1.2 at its causes
 ``signoff-release-1.2.rst``    clean sign-off run of release 1.2
+``ctu-phy-lanes.rst``          PHY pins in lane order under the mirrored ports
 =============================  ================================================
 
 The sign-off summaries of the clean run of release 1.2 (build of commit 25eb4b9) are kept in
