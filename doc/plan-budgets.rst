@@ -217,14 +217,16 @@ release 1.2.
 =====================================  ==============  ==============
 Figure                                 Port            Scheduler
 =====================================  ==============  ==============
-Cells, taps and macros, floorplan      5,047 um2       2,430 um2
-Cells, taps and macros, routed         5,370 um2       2,823 um2
-Growth after the floorplan             6.4%            16.2%
-Core area at the routed target         9,944 um2       5,428 um2
-Sizing utilization                     50.7%           45.6%
+Cells, taps and macros, floorplan      5,047 um2       1,916 um2
+Cells, taps and macros, routed         5,370 um2       2,193 um2
+Growth after the floorplan             6.4%            14.5%
+Core area at the routed target         9,944 um2       4,218 um2
+Sizing utilization                     50.7%           45.4%
 =====================================  ==============  ==============
 
-The scheduler grows more because its insertion-delay chain and hold buffers
+The port's figures are those of release 1.2 and the scheduler's those of
+release 1.4, whose core is fixed in width and sized in height (below). The
+scheduler grows more because its insertion-delay chain and hold buffers
 are large against its logic. Release 1.2 took away about a third of the
 growth of both partitions (run record "Area recovery"), and each outline
 shrank to its target utilization.
@@ -247,10 +249,11 @@ strip came out at 4.93:1, because the taller port is narrower than the
 solution, and at the port outline of release 1.2 it is 4.85:1.
 
 The scheduler's width is held at 83.538 um by the fabric pins on its north
-edge, so its core is sized in height. Its cells and taps take 1,916 um2 at
-the floorplan, which at the sizing utilization of 45.6% needs
-1,916 / 0.456 / 83.538 = 50.30 um, rounded up to 187 rows of 0.27 um
-(50.49 um). With one row of margin at the south and north edges the die is
+edge, so its core is sized in height, from the routed area of its first
+layout in this outline's width. Its cells and taps take 2,193 um2 after
+routing, which at the target of 52% needs 2,193 / 0.52 / 83.538 = 50.48 um,
+187 rows of 0.27 um (50.49 um). Placement fills 49% of that core, which the
+floorplan check holds within 3 points. With one row of margin at the south and north edges the die is
 51.03 um high. The scheduler's north edge is level with the ports', and the
 hub region takes 98.28 - 51.03 - 3 = 44.25 um below it and its channel, or
 44.52 um once the scheduler's origin is snapped up to the 0.432 um grid of

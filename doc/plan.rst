@@ -180,8 +180,9 @@ strap pitches). The scheduler core keeps the full width of 83.538 um for
 its fabric pins and is 50.49 um high (187 rows), and the hub region below
 it is 44.52 um high. The tree, hold repair and buffering add area after
 placement, so the floorplan sizes each core from the synthesized netlist
-at 50.7% (port) and 45.6% (scheduler), from the growth measured on the
-layouts of release 1.2. The derivation and the measured outlines are given
+at 50.7% (port) from the growth measured on the layouts of release 1.2,
+and the scheduler's height from its routed area at 52%, which placement
+fills to 49%. The derivation and the measured outlines are given
 in "Partition budgets and floorplans" and "Incheon-CTU top-level
 floorplan", with the macro arrangement, pins and power grids of each level.
 

@@ -13,9 +13,10 @@
 set core_height         50.49
 set core_margin         0.27
 set core_margin_x       0.0
-# The tree, its insertion-delay chain and hold repair add about 14% of area
-# after placement, so the logic fills the core to 45.6% at placement.
-set target_utilization  0.456
+# The tree, its insertion-delay chain and hold repair add about 6% of area
+# after placement, so the logic fills the core to 49% at placement. The
+# floorplan check holds the placed core to this figure.
+set target_utilization  0.49
 # The width is held by the fabric pins on the north edge, which need both
 # vertical pin layers across it.
 set fixed_core_width    83.538
