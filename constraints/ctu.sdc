@@ -160,6 +160,13 @@ set_case_analysis 0 [get_pins {
   u_sched/port_rx_beat_data[383] u_sched/port_rx_beat_data[511]
 }]
 
+# At NUM_DOMAINS = 4 the upper two bits of each pop domain are zero, and the
+# scheduler ties them, so the same holds where they enter the ports.
+set_case_analysis 0 [get_pins {
+  u_port0/pop_domain[2] u_port0/pop_domain[3] u_port1/pop_domain[2] u_port1/pop_domain[3]
+  u_port2/pop_domain[2] u_port2/pop_domain[3] u_port3/pop_domain[2] u_port3/pop_domain[3]
+}]
+
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------

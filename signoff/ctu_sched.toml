@@ -97,6 +97,12 @@ names  = ["test_mode", "port_rx_beat_data[116]", "port_rx_beat_data[117]", "port
           "port_rx_beat_data[501]", "fab_in_data[127]", "fab_in_data[255]", "fab_in_data[383]", "fab_in_data[511]"]
 reason = "the scheduler has no reset synchronizer for test_mode to bypass, the receive crossbar writes the source port into the port field (bits 116 and 117) of each port's beat, and bit 127 of a fab_in beat is zero by the beat format, replaced by the wrong-index flag on the way to the port"
 
+[[allow]]
+what   = "constant_output"
+names  = ["port_pop_domain[2]", "port_pop_domain[3]", "port_pop_domain[6]", "port_pop_domain[7]",
+          "port_pop_domain[10]", "port_pop_domain[11]", "port_pop_domain[14]", "port_pop_domain[15]"]
+reason = "at NUM_DOMAINS = 4 a domain number has two bits, so the upper two bits of each port's pop domain are zero; the pops leave the decision register through logic, which ties them"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
