@@ -128,6 +128,11 @@ from   = ["u_hub.u_apb_slave.request", "u_hub.u_regfile.acknowledge", "u_hub.u_r
 reason = "level request and acknowledge of the four-phase APB handshake, and the interrupt level, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_hub.u_core_ready_sync.sync_stage2"]
+reason = "the APB side's view of the core reset, returned to the core through a two-flop synchronizer; the register file refuses requests until it has been low for three cycles"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_hub.u_apb_slave.request_write", "u_hub.u_apb_slave.request_wdata", "u_hub.u_apb_slave.request_strb",
           "u_hub.u_apb_slave.request_addr"]
