@@ -50,7 +50,12 @@ the ECO rows from the whole runs repeated on its build at commit 0922d11
 routed top of the release build of commit ddd480d, with the flat timing of
 its clean run, and the rows named lanes-hold and lanes-plain are the tops
 with the PHY pins in lane order of record ``ctu-phy-lanes.rst``, built
-on the partitions of release 1.3.
+on the partitions of release 1.3. The rows named rel14-1 and rel14-2 are
+the development builds of release 1.4 at the commits named (record
+``release-1.4.rst``), and the rows named release-1.4 come from the clean
+``make signoff`` of commit e82ef9c; the partitions' final rows give the
+flow's own timer, against which sign-off measured +24.3 and +22.5 ps of
+setup and +9.1 and +10.1 ps of hold.
 
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 Run                 Commit   Level      Stage    WNS ps  TNS ps  Hold ps  Overflow  DRC   Cells  Area um2
@@ -183,6 +188,17 @@ lanes-hold          604c20d  ctu        routed   23.5    0.0     11.4     13    
 lanes-hold          604c20d  ctu        flat     33.7    0.0     9.3      --        --    --     --
 lanes-plain         0733ca4  ctu        routed   33.0    0.0     10.4     3         0     14887  1816.3
 lanes-plain         0733ca4  ctu        flat     33.0    0.0     9.3      --        --    --     --
+rel14-1             242dbb4  ctu_port   final    5.2     0.0     --       --        0     23920  --
+rel14-1             242dbb4  ctu_sched  final    8.8     0.0     8.7      --        0     13987  2169.2
+rel14-1             242dbb4  ctu        routed   -5.3    -10.0   9.6      --        0     14972  1836.4
+rel14-2             479443a  ctu_sched  final    -1.1    -1.2    8.3      --        0     14028  2173.3
+rel14-2             479443a  ctu        routed   35.1    0.0     --       --        0     14506  --
+rel14-2             479443a  ctu        flat     16.5    0.0     9.2      --        --    --     --
+release-1.4         e82ef9c  ctu_port   final    10.9    0.0     -0.7     --        0     23914  4210.2
+release-1.4         e82ef9c  ctu_sched  final    -1.1    -1.2    8.3      1         0     14028  2173.3
+release-1.4         e82ef9c  ctu        routed   41.4    0.0     10.6     3         0     14925  1821.6
+release-1.4         e82ef9c  ctu        flat     27.0    0.0     9.2      --        --    --     --
+release-1.4         e82ef9c  ctu        signoff  46.1    0.0     11.6     --        0     14925  1821.6
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 
 2. Records
@@ -219,13 +235,15 @@ Record                         Subject
 ``signoff-release-1.1.rst``    clean sign-off run of release 1.1
 ``area-recovery.rst``          area recovery of release 1.2 at its causes
 ``signoff-release-1.2.rst``    clean sign-off run of release 1.2
+``release-1.3.rst``            reported errors in place of silent ones, release 1.3
 ``ctu-phy-lanes.rst``          PHY pins in lane order under the mirrored ports
+``release-1.4.rst``            three faults at the pins repaired, release 1.4
 =============================  ================================================
 
-The sign-off summaries of the clean run of release 1.2 (build of commit 25eb4b9) are kept in
+The sign-off summaries of the clean run of release 1.4 (commit e82ef9c) are kept in
 ``signoff-ctu_port.txt``, ``signoff-ctu_sched.txt``, ``signoff-ctu.txt``
 (the top), ``signoff-ctu_port_eco.txt`` and ``signoff-ctu_eco.txt``, and the layout
 pictures in ``ctu_port-layout.png``, ``ctu_sched-layout.png`` and
 ``ctu-layout.png`` (the top).
-Those of release 1.1 are the same files at commit f996f76, and those of
-release 1.0 at commit 3bde54a.
+Those of release 1.3 are the same files at commit 3489021, those of
+release 1.1 at commit f996f76, and those of release 1.0 at commit 3bde54a.

@@ -29,6 +29,7 @@ build.
 | 1.1 | 78848b2 | queue macro clocks gated by access, nothing else | 116.3 mW | +38.1 ps, +9.1 ps | `runs/signoff-release-1.1.rst`, `runs/power-recovery.rst` |
 | 1.2 | 0922d11 | area recovery: 127,181 cells (1.1: 133,577), derived two-sided partition budgets, outlines at target, die area 59,395.4 um2 | 114.2 mW | +33.6 ps, +9.5 ps | `runs/signoff-release-1.2.rst`, `runs/area-recovery.rst` |
 | 1.3 | ddd480d | reported errors in place of silent ones: beat index check, stops at flushes, macros unclocked in shift; hold repair with the kit's hold cells; 127,545 cells; 1.2 outlines and pins | 114.4 mW | +35.6 ps, +9.0 ps | `runs/release-1.3.rst` |
+| 1.4 | e82ef9c | three faults at the pins repaired: APB refusal around a short core reset, one domain released every 8 cycles (was 11), Ack hold counted in training flits; scheduler 187 rows; PHY pins in lane order on every port | 114.5 mW | +24.3 ps, +9.1 ps | `runs/release-1.4.rst` |
 
 Every release rebuilds from its commit: check the commit out into a fresh
 folder, link `build/` to an empty folder and run `make signoff`, then
@@ -38,6 +39,26 @@ for each configuration. The clean run writes its figures to
 release 1.1 came from such a rebuild of the RTL and flow of release 1.0
 (commit 3bde54a), whose power runs gave the figures of the 1.0 run to the
 last digit (`runs/power-recovery.rst`).
+
+Release 1.4 repairs three faults that release 1.3 showed at its pins, each
+at its cause and each with a test that fails on 1.3 (interface
+specification, sections 4.1, 5.4 and 8; design review K-1 to K-3). A write
+refused with `apb_pslverr` around a short core reset no longer takes
+effect: the register file refuses every request until the APB side's view
+of the reset has come back, and section 8 gives the refusal window in
+`apb_pclk` edges from the `core_rst_n` pin. One domain is released every 8
+cycles instead of 11 (56 Gb/s a port with one domain, 112 Gb/s with two,
+40.7 and 81.6 in 1.3): the pops leave the decision register through logic,
+the scheduler's beat input buffers are gone and the pick sees the
+acceptance of the last beat 3 at once, with the enable still 8 cycles after
+the last flit and the credit now 3 cycles after the enable. The Ack hold
+counts training flits sent, so the partner gets 16 with `ack = 1` after a
+packet too. The review of the changed architecture is K-4 to K-11. The
+scheduler lost about 3,300 cells with its input buffers and its core
+dropped from 238 to 187 rows to stay at 52%; the top's die is unchanged.
+The PHY pins of ports 2 and 3, which ran east to west in 1.3, now stand in
+lane order from west to east like those of ports 0 and 1, and the floorplan
+check reads the die pins. In the clean run of commit e82ef9c all five configurations gave SIGNOFF PASS in one `make signoff` (waves of 1,149 s and 1,559 s) and `signoff run --release` gave SIGNOFF PASS on each of the five; 17 of 18 steps passed, and the target check missed one row of 21, the top's placed cells per synthesized cell (+3.0% against release 1.3, most of it from the PHY wires that now cross under ports 2 and 3), which `signoff/pending` lists. The levels hold 124,630 placed cells. The record is `runs/release-1.4.rst`.
 
 Release 1.3 changes the function for the cases in which 1.2 lost or
 corrupted user signals without a report (interface specification, sections
@@ -109,7 +130,8 @@ hand-off views. `signoff/pending` is empty.
 The open protocol points are listed in `doc/design_review.rst`, section 2,
 whose table also holds the reviews of the changed plans (G-1 to G-8 for
 release 1.1, H-1 to H-11 for release 1.2, J-1 to J-15 for the changed
-interface sections of 1.3), and
+interface sections of 1.3, K-1 to K-11 for the faults and the changed
+architecture of 1.4), and
 `doc/integration.rst` gives the chip integrator the block's pins, clocks,
 budgets, supplies, test access and limits. The protocol models pass (`make
 model` on the models of commit 7b248ab, which follow the flush rule of
@@ -118,36 +140,38 @@ fails as required, also on the flush rule of release 1.2.
 
 ## Targets and results
 
-Figures are those of release 1.3, commit ddd480d, from its
-clean run (`runs/release-1.3.rst` and the report excerpts
+Figures are those of release 1.4, commit e82ef9c, from its
+clean run (`runs/release-1.4.rst` and the report excerpts
 `runs/signoff-*.txt`), unless the row names another run. The figures of
-releases 1.0 to 1.2 are in `runs/signoff-release.rst`,
-`runs/signoff-release-1.1.rst` and `runs/signoff-release-1.2.rst`.
+releases 1.0 to 1.3 are in `runs/signoff-release.rst`,
+`runs/signoff-release-1.1.rst`, `runs/signoff-release-1.2.rst` and
+`runs/release-1.3.rst`. One row misses, and `signoff/pending` lists it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | slack >= 0 | port +35.6 ps, scheduler +27.4 ps, top +35.7 ps; after the ECO port +35.6 ps, top +35.7 ps | sign-off `slack` |
-| Hold at SS, TT and FF | slack >= 0 | port +9.0 ps, scheduler +9.2 ps, top +10.1 ps (worst at FF); after the ECO port +9.0 ps, top +10.1 ps | sign-off `slack` |
-| Flat timing across both levels | slack >= 0 | setup +31.2 ps (SS), hold +9.3 ps (FF); the same after the ECO | `make flat-timing`, `make eco-flat` |
-| Partition minimum budgets | at or before the earliest flat arrival at FF | 2,298 partition input pins timed, 12 constant, no budget later than its arrival | `make check-budgets` |
+| Setup at SS, 1.0 GHz | slack >= 0 | port +24.3 ps, scheduler +22.5 ps, top +46.1 ps; after the ECO port +24.3 ps, top +46.1 ps | sign-off `slack` |
+| Hold at SS, TT and FF | slack >= 0 | port +9.1 ps, scheduler +10.1 ps, top +11.6 ps (worst at FF); after the ECO port +9.1 ps, top +11.6 ps | sign-off `slack` |
+| Flat timing across both levels | slack >= 0 | setup +27.0 ps (SS), hold +9.2 ps (FF); the same after the ECO | `make flat-timing`, `make eco-flat` |
+| Partition minimum budgets | at or before the earliest flat arrival at FF | 2,290 partition input pins timed, 20 constant, no budget later than its arrival | `make check-budgets` |
 | Modes | func with MBIST, scan shift | both timed at every corner | sign-off `slack`, `sdc` |
 | I/O budgets | PHY 350 ps, fabric 450 ps, `dom_en` 550 ps, APB 5 ns, scan 40% | met at the top | sign-off `sdc`, `slack` (top) |
-| Outline | at most 10,397, 5,568 and 60,400 um2 (RTL freeze); 1.3 in the outlines and pins of 1.2 | 10,216.2, 5,413.3 and 59,395.4 um2; strip 536.5 x 110.7 um (4.85:1), channels 6.05 to 6.37 um | sign-off `goals`, `make check-targets` |
-| Utilization | ports 54%, scheduler 52%, each +/- 1 | 53.9% and 52.5% | `make check-targets` |
+| Outline | at most 10,397, 5,568 and 60,400 um2 (RTL freeze) | 10,216.2, 4,262.9 and 59,395.4 um2 (scheduler 83.538 x 51.030 um); strip 536.5 x 110.7 um (4.85:1), channels 6.31 um | sign-off `goals`, `make check-targets` |
+| Utilization | ports 54%, scheduler 52%, each +/- 1 | 53.9% and 52.0% | `make check-targets` |
+| Pins | PHY interfaces on the south edge beneath each port, in lane order; fabric lanes and enables on the middle third of the north edge; APB, clocks, reset and test on the west edge | every port's PHY pins beneath it, lanes 0 to 3 west to east with one bit order (1.3 ran phy2 and phy3 east to west); fabric and `dom_en` pins at 226.4 to 309.9 um inside 178.9 to 357.7 um; the rest on the west edge | `make check-floorplan` |
 | Routing layers | partitions M1 to M5, top to M7, M8 and M9 power | met | sign-off `routing` |
-| SLVT share | at most 25% of cells | 6.8% over all levels (port 8.5%, scheduler 0.5%, top 2.9%) | `make check-targets` |
-| Static IR drop | 3% per rail, shared 0.5% per partition and 2.5% at the top | port 0.38% and 0.30% (VDD, VSS), scheduler 0.19% and 0.20%, top 0.86% and 0.80%; 1.24% summed with the port's | sign-off `ir` |
+| SLVT share | at most 25% of cells | 7.8% over all levels (port 9.4%, scheduler 0.7%, top 4.6%) | `make check-targets` |
+| Static IR drop | 3% per rail, shared 0.5% per partition and 2.5% at the top | port 0.30% and 0.33% (VDD, VSS), scheduler 0.22% and 0.21%, top 0.88% and 0.74%; 1.21% summed with the port's | sign-off `ir` |
 | Enable latency | at most 13 cycles | 8 cycles | testbench `latency` |
-| Credit latency | at most 10 cycles | 4 cycles (7 with the transmitter busy) | testbench `latency` |
-| Throughput per port and direction | 112 Gb/s | 112.0 Gb/s | testbench `workload` |
+| Credit latency | at most 10 cycles | 3 cycles (6 with the transmitter busy) | testbench `latency` |
+| Throughput per port and direction | 112 Gb/s | 112.0 Gb/s; one domain on every port 56.0 Gb/s (a release every 8.0 cycles), two domains 112.0 Gb/s | testbench `workload`, `release_rate` |
 | Link-up time | 31 cycles (interface specification, section 4.1) | 31 cycles | testbench `link_up` |
-| Placed cells, all levels | estimate of about 112,000; at most 128,000 in release 1.2; planned 127,181; in 1.3 the new function plus the rest of each level within 1% of 1.2 | 127,545 (port 23,931, scheduler 17,291, top 14,530); function +189 a port and +101 in the scheduler at synthesis; the rest less hold buffers within 1% at every level (port +0.2%, scheduler +0.5%, top -0.7%); with them port +0.1%, top -0.5%, scheduler -2.7% (hold buffers 2,298 to 1,751 on the same ends), not within 1% on that side | `make cell-classes`, `make unit-cells`, `runs/release-1.3.rst` |
+| Placed cells, all levels | estimate of about 112,000; at most 128,000 since release 1.2; planned 127,181 +/- 5%; each level's placed cells per synthesized cell within 1% of release 1.3 | 124,630 (port 23,918, scheduler 14,028, top 14,930); port 1.1540 (+0.2%), scheduler 1.2722 (+0.1%); top 1.6274 against 1.5795, +3.0%, **missed**: the PHY wires that cross under ports 2 and 3 take most of it (the 1.3 top with only the new pin order, build lanes-plain: 1.6183, +2.5%) | `make check-targets`, `signoff/pending` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.4%, port 99.8% and 99.4%, scheduler 100% and 100% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20 (after the ECO 28 of 30), port 27 of 30 and 18 of 20, scheduler 28 and 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20 (after the ECO 27 of 30), port 27 of 30 and 17 of 20, scheduler 28 and 20 | sign-off `mutants` |
 | DRC and LVS | clean | every level clean, before and after the ECO | sign-off `drc`, `lvs` |
-| Power on the workload | at most 160 mW at the top (release 1.1) | port 25.9 mW, scheduler 6.2 mW, top 114.4 mW in all | sign-off `power` |
+| Power on the workload | at most 160 mW at the top (release 1.1) | port 26.2 mW, scheduler 5.0 mW, top 114.5 mW in all | sign-off `power` |
 | Macro clocks | no edge without an access; none in scan shift | 1,202 edges against 1,202 accesses on each of the eight macro clock pins, before and after the ECO; no macro clock edge in a shift of every chain, every word kept | `make check-macro-clocks`, `make check-scan-shift` |
-| MBIST scramble ECO | physical checkerboard at every macro, outline and pins kept | metal-only: two spare cells rewired, 9 nets rerouted, 0 cells added or moved; the row check passes on all 16 macros and fails at rows 63 and 64 without the patch; ECO netlist equivalent to the patched RTL | `make eco-mbist`, `eco-mbist-frozen`, `eco-equiv`, sign-off `frozen` |
+| MBIST scramble ECO | physical checkerboard at every macro, outline and pins kept | metal-only: three spare cells rewired (`spare_0_23`, `spare_1_20`, `spare_1_21`), 9 nets rerouted, 0 cells added or moved; the row check passes on all 16 macros and fails at rows 63 and 64 without the patch; ECO netlist equivalent to the patched RTL | `make eco-mbist`, `eco-mbist-frozen`, `eco-equiv`, sign-off `frozen` |
 | Release bars | every configuration | SIGNOFF PASS on all five: `ctu_port` 29 checks, `ctu_sched` 28, `ctu` 30, `ctu_port_eco` 30, `ctu_eco` 31 | `signoff run --release` |
 
 The macros' power rests on the memory team's 3 mW a macro and on the
@@ -167,7 +191,7 @@ The test command is `make ci`, which `.ci/run` calls on a fresh checkout. It
 runs the sign-off command's lock, design, bench, coverage and mutant checks,
 the port and scheduler flows through placement with their stage checks,
 the equivalence proof of both placed netlists, the early sign-off of every
-level, the floorplan check, the scan-shift and four-state reset
+level, the floorplan check (the placed partitions and the top's die pins), the scan-shift and four-state reset
 simulations, the bad cases of the target, macro clock and budget checks,
 and prints `N passed, N failed`.
 
