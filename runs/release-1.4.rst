@@ -160,7 +160,12 @@ on each of the five configurations: ``ctu_port`` 29 checks, ``ctu_sched``
   (``write_go`` in the counter clear), ``ctu_tx_xbar.sv:345``,
   ``ctu_phy_rx.sv:72``; port ``ctu_credit.sv:210``, ``ctu_rx_packet.sv:112``,
   ``ctu_credit.sv:403``, ``ctu_queue_ctrl.sv:329``, ``ctu_phy_rx.sv:60``,
-  ``ctu_tx.sv:175``. Every bar holds.
+  ``ctu_tx.sv:175``. Every bar holds. The scheduler's survivor at
+  ``ctu_release.sv:75``, written by hand into the RTL (lane 2's term of
+  ``delivered`` held at zero), fails ``latency``, ``workload`` and
+  ``fabout_stall`` in the four-state simulator (domain 2 is never released
+  again), so the testbench sees the fault in the RTL; why sign-off's
+  mutant of the same expression survived was not found.
 - The refusal's margin against a request synchronizer that resolves one
   cycle late (review K-6) is reasoned, not simulated; ``apb_refusal`` saw
   no refused access at the fourth edge after the rise.

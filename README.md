@@ -58,7 +58,14 @@ scheduler lost about 3,300 cells with its input buffers and its core
 dropped from 238 to 187 rows to stay at 52%; the top's die is unchanged.
 The PHY pins of ports 2 and 3, which ran east to west in 1.3, now stand in
 lane order from west to east like those of ports 0 and 1, and the floorplan
-check reads the die pins. In the clean run of commit e82ef9c all five configurations gave SIGNOFF PASS in one `make signoff` (waves of 1,149 s and 1,559 s) and `signoff run --release` gave SIGNOFF PASS on each of the five; 17 of 18 steps passed, and the target check missed one row of 21, the top's placed cells per synthesized cell (+3.0% against release 1.3, most of it from the PHY wires that now cross under ports 2 and 3), which `signoff/pending` lists. The levels hold 124,630 placed cells. The record is `runs/release-1.4.rst`.
+check reads the die pins. In the clean run of commit e82ef9c all five
+configurations gave SIGNOFF PASS in one `make signoff` (waves of 1,149 s
+and 1,559 s) and `signoff run --release` gave SIGNOFF PASS on each of the
+five. 17 of 18 steps passed: the target check missed one row of 21, the
+top's placed cells per synthesized cell (+3.0% against release 1.3, most of
+it from the PHY wires that now cross under ports 2 and 3), which
+`signoff/pending` lists, so release 1.4 is not signed off in full. The
+levels hold 124,630 placed cells. The record is `runs/release-1.4.rst`.
 
 Release 1.3 changes the function for the cases in which 1.2 lost or
 corrupted user signals without a report (interface specification, sections
