@@ -139,8 +139,12 @@ were placed. The top of release 1.3 with only the PHY pins in lane order
 (build lanes-plain, commit 0733ca4, record "PHY pins in lane order under
 the mirrored ports") already placed 14,887 cells on 9,199 synthesized
 (1.6183, +2.5%), so the crossing accounts for most of the growth and
-release 1.4 adds 0.6% to it. No attempt to reduce the crossing's buffers
-was made in this release, and the row stands in ``signoff/pending``.
+release 1.4 adds 0.6% to it. In the final layout of the clean run, the
+buffers in the south channel sit on 278 nets that end at a port's
+``phy_rx_data`` pin, after the hold buffer at the die pin, and on about 200
+``phy_tx_data`` nets, so the long receive wires under the mirrored ports are
+the first place to look. No attempt to reduce the crossing's buffers was
+made in this release, and the row stands in ``signoff/pending``.
 
 ``signoff run --release`` on the build of the clean run gave SIGNOFF PASS
 on each of the five configurations: ``ctu_port`` 29 checks, ``ctu_sched``
