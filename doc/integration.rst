@@ -181,20 +181,27 @@ The cells that stand at the die pins are given in the table below.
 =================================================  ===============================================
 Pins                                               Cell at the pin
 =================================================  ===============================================
-``phyN_rx_data``, ``phyN_rx_lock``, the other      hold buffer ``HB4xp67_ASAP7_75t_R``
-``phyN_tx_data`` bits
-96 bits each of ``phy2_tx_data`` and               ``BUFx4_ASAP7_75t_R`` or the size that repair
-``phy3_tx_data``, more than 20 um from their       gave it
-port pin
-``scan_in[15:0]``, ``scan_out[15:0]``              hold buffer ``HB4xp67_ASAP7_75t_R``, behind
-                                                   buffers that repair added on ``scan_in``
+``phyN_rx_data``, ``phyN_rx_lock``,                 hold buffer ``HB4xp67_ASAP7_75t_R``
+``phyN_tx_data``, the bits within 20 um of
+their port pin
+Inputs of ``phy2`` and ``phy3`` more than 20 um    ``BUFx4_ASAP7_75t_R`` or the size that repair
+from their port pin (96 ``rx_data`` and 3          gave it
+``rx_lock`` bits each)
+Outputs of ``phy2`` and ``phy3`` more than 20 um   ``BUFx4_ASAP7_75t_R`` or the size that repair
+from their port pin (96 ``tx_data`` bits each)     gave it, which stands beside the port pin and
+                                                   drives the wire to the die pin, on 38 bits
+                                                   through a second buffer
+``scan_in[15:0]`` (west edge, more than 20 um      ``BUFx4_ASAP7_75t_R`` or the size that repair
+from their port pins)                              gave it, ahead of buffers that repair added
+``scan_out[15:0]``                                 hold buffer ``HB4xp67_ASAP7_75t_R``
 ``fab_*``, ``dom_en``, APB, ``irq``, the other     ``BUFx4_ASAP7_75t_R`` or the size that repair
 scan pins, resets, ``test_mode``, ``scan_en``      gave it
 ``core_clk``, ``apb_pclk``                         first buffer of the clock's tree
 =================================================  ===============================================
 
-A PHY input therefore loads one hold buffer, and a PHY output is driven
-by a hold buffer or a buffer into the 4 fF of the PHY. The block is timed
+A PHY input therefore loads one hold buffer or one buffer, and a PHY
+output is driven by a hold buffer or a buffer into the 4 fF of the PHY,
+on the crossing bits of ``phy2`` and ``phy3`` through up to 100 um of wire. The block is timed
 with these cells, so the PHY keeps its 350 ps and a minimum delay of zero.
 The unused inputs ``apb_pprot[2:0]`` and ``apb_pwdata[15:11]`` reach no
 cell.

@@ -110,16 +110,30 @@ fabric pins keep a plain ``BUFx4_ASAP7_75t_R``, which repair sizes for
 setup, because their setup budget leaves no room for a hold buffer: with
 one on the fabric outputs, setup missed by 114.7 ps on ``fab_out_data``.
 The scan pins of chains 0 to 15, which are wired to port pins as well, get
-the same hold buffer. The hold buffers are dont_touch.
+the same hold buffer where they stand within reach of their port pin (see
+below). The hold buffers are dont_touch.
 
-A PHY output whose die pin stands more than 20 um along the edge from its
-port pin keeps the plain buffer instead. These are 96 of the 128
-``tx_data`` bits of ``u_port2`` and of ``u_port3``, whose wires cross the
-port. With the hold buffer on them they were the top's worst setup paths,
-20.0 ps after the clock tree (65.4 ps in release 1.3) and 7.7 ps at global
-route, where setup repair then added 1,242 buffers across the top. With the
-plain buffer they meet setup by 120.8 ps and hold at FF by 66.2 ps in the
-routed top on the flow's timer, so hold repair pads none of them.
+A die pin that stands more than 20 um along the edge from its port pin
+keeps the plain buffer instead, and the buffer stands where it drives the
+long wire: an input's at its die pin, an output's beside its port pin.
+These are 96 of the 128 ``rx_data`` bits, 3 of the 4 ``rx_lock`` bits and
+96 of the 128 ``tx_data`` bits of ``u_port2`` and of ``u_port3``, whose
+wires cross the port, and the 16 ``scan_in`` pins of the port chains on
+the west edge. The hold buffer drives no such wire: with it on the
+crossing inputs, repair put a second buffer behind it on 156 of the 198,
+and with the output's buffer at the die pin the port's own driver drove
+the crossing, and repair added a second buffer on 72 of the 192. In the
+routed top of release 1.4 repair still adds one on 98 crossing inputs and
+38 crossing outputs, mostly a slew buffer midway on the input's wire. On
+the crossing
+outputs the hold buffer also made them the top's worst setup paths, 20.0
+ps after the clock tree (65.4 ps in release 1.3) and 7.7 ps at global
+route, where setup repair then added 1,242 buffers across the top. The
+wire's own delay takes part of the hold buffer's place. In that routed top
+on the flow's timer the crossing inputs meet hold by 29.6 ps and setup by
+147.1 ps, the PHY outputs of the two ports hold by 55.0 ps and setup by
+114.9 ps, and the ``scan_in`` pins hold by 27.5 ps, so hold repair pads
+none of them.
 
 4. Routing over the ports
 =========================

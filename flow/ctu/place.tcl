@@ -41,8 +41,13 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # repair keeps. The port's minimum budgets count its delay. The fabric
 # inputs keep a plain buffer, which setup repair sizes, because their
 # setup budget has no room for a second hold buffer ahead of the
-# scheduler's own.
+# scheduler's own. A die input whose wire runs further than the reach
+# from its port pin keeps the plain buffer too (the PHY inputs across a
+# mirrored port, the port chains' scan inputs on the west edge): the hold
+# buffer drives no such wire, and repair put a second buffer behind it on
+# most, while the wire's own delay takes part of the hold buffer's place.
 set die_inputs 0
+set crossing_inputs {}
 set hold_master [$db findMaster $die_hold_buffer]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -52,14 +57,21 @@ foreach bterm [$block getBTerms] {
   set loads [[[$buffer findITerm Y] getNet] getITerms]
   if {[llength $loads] != 2} continue
   foreach load $loads {
-    if {[[[$load getInst] getMaster] getName] in $die_hold_partitions} {
-      $buffer swapMaster $hold_master
-      $buffer setDoNotTouch 1
-      incr die_inputs
+    if {[[[$load getInst] getMaster] getName] ni $die_hold_partitions} continue
+    set pin_box  [[lindex [$bterm getBPins] 0] getBBox]
+    set port_box [$load getBBox]
+    set run [expr {abs([$pin_box xCenter] - [$port_box xCenter]) / double($dbu)}]
+    if {$run > $die_hold_reach} {
+      lappend crossing_inputs [list [$bterm getName] [$pin_box xCenter] [$pin_box yCenter]]
+      continue
     }
+    $buffer swapMaster $hold_master
+    $buffer setDoNotTouch 1
+    incr die_inputs
   }
 }
 puts "place: $die_inputs die inputs wired to a port pin through $die_hold_buffer"
+puts "place: [llength $crossing_inputs] die inputs beyond $die_hold_reach um of their port pin through $port_buffer"
 
 # A die output wired to a port pin leaves the port ahead of the top's
 # reference by the same spread, so its buffer is a hold buffer too, which
@@ -69,7 +81,7 @@ puts "place: $die_inputs die inputs wired to a port pin through $die_hold_buffer
 # buffer, because the crossing spends that room. Hold repair still pads
 # such an output if it misses.
 set die_outputs 0
-set crossing_outputs 0
+set crossing_outputs {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} continue
@@ -90,7 +102,7 @@ foreach bterm [$block getBTerms] {
     set port_box [$driver getBBox]
     set run [expr {abs([$pin_box xCenter] - [$port_box xCenter]) / double($dbu)}]
     if {$run > $die_hold_reach} {
-      incr crossing_outputs
+      lappend crossing_outputs [list [$bterm getName] [$port_box xCenter] [$port_box yCenter]]
       continue
     }
     $buffer swapMaster $hold_master
@@ -99,7 +111,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "place: $die_outputs die outputs wired to a port pin through $die_hold_buffer"
-puts "place: $crossing_outputs die outputs across a mirrored port through $port_buffer"
+puts "place: [llength $crossing_outputs] die outputs beyond $die_hold_reach um of their port pin through $port_buffer"
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -117,6 +129,29 @@ set density [expr {min(0.85, $hub_cell_area / $hub_area + $density_margin)}]
 puts [format "place: hub cells fill %.1f%% of their region, density %.3f" [expr {100.0 * $hub_cell_area / $hub_area}] $density]
 
 global_placement -timing_driven -routability_driven -density $density
+
+# The buffer of a long wire drives the wire: a die input's stands
+# at its die pin, and a die output's at its port pin. Elsewhere on the
+# wire it leaves a long piece to the hold buffer or to the port's own
+# driver, and repair adds a second buffer there. Legalization moves each
+# into the channel beside its pin. The placer's timing mode may have
+# replaced the buffer, so it is found again from its die pin.
+set core [$block getCoreArea]
+foreach entry [concat $crossing_inputs $crossing_outputs] {
+  lassign $entry pin x y
+  set buffer ""
+  foreach iterm [[[$block findBTerm $pin] getNet] getITerms] {
+    set buffer [$iterm getInst]
+  }
+  if {$buffer eq "" || [[$buffer getMaster] getType] ne "CORE"} {
+    error "place: die pin $pin has no buffer after global placement"
+  }
+  set master [$buffer getMaster]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y - [$master getHeight]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains and spares

@@ -74,8 +74,8 @@ set die_hold_partitions {ctu_port}
 # end anywhere in a port, and its budget of 40% of the period has no room
 # for the hold buffer's delay.
 set die_hold_outputs    {phy*}
-# Farthest run along the edge, in um, between a die output and its port
-# pin that still takes the hold buffer.
+# Farthest run along the edge, in um, between a die pin and its port pin
+# that still takes the hold buffer.
 set die_hold_reach      20.0
 
 # ----------------------------------------------------------------------------
