@@ -1809,7 +1809,10 @@ module ctu_tb;
   // Domains 0 to 3 are expected from one port each, and every port is moved
   // down one lane per step. The domains run one at a time, so that a delivery
   // is never credited from the beat of another domain or from the stale beat
-  // that a lane keeps after its port has moved away.
+  // that a lane keeps after its port has moved away. Each domain then gets
+  // one more packet under the same map, because a delivery that no pick
+  // overlaps must still end the delivery wait before that packet can go
+  // (Incheon-CTU interface, sections 5.3 and 5.4).
   task automatic lane_sweep();
     logic [7:0] map;
 
@@ -1825,6 +1828,8 @@ module ctu_tb;
         set_active('1);
         for (int d = 0; d < PORTS; d++) begin
           feed_partner((d + k) % PORTS, d, 2);
+          wait_quiet(300);
+          feed_partner((d + k) % PORTS, d, 1);
           wait_quiet(300);
         end
       end
