@@ -50,12 +50,16 @@ the ECO rows from the whole runs repeated on its build at commit 0922d11
 routed top of the release build of commit ddd480d, with the flat timing of
 its clean run, and the rows named lanes-hold and lanes-plain are the tops
 with the PHY pins in lane order of record ``ctu-phy-lanes.rst``, built
-on the partitions of release 1.3. The rows named rel14-1 and rel14-2 are
+on the partitions of release 1.3. The rows named rel14-1 to rel14-3 are
 the development builds of release 1.4 at the commits named (record
-``release-1.4.rst``), and the rows named release-1.4 come from the clean
-``make signoff`` of commit e82ef9c; the partitions' final rows give the
-flow's own timer, against which sign-off measured +24.3 and +22.5 ps of
-setup and +9.1 and +10.1 ps of hold.
+``release-1.4.rst``); rel14-3-balance judged the partition clock balance
+at the slow and the fast corner, and rel14-3-resize sized the buffers of
+the long PHY inputs back to ``BUFx4`` after global placement, and neither
+was kept. The rows named release-1.4 come from the clean ``make signoff``
+of commit e82ef9c, whose top missed its cell target, and of commit
+05693b6, the release; the partitions' final rows give the flow's own
+timer, against which sign-off measured +24.3 and +22.5 ps of setup and
++9.1 and +10.1 ps of hold.
 
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 Run                 Commit   Level      Stage    WNS ps  TNS ps  Hold ps  Overflow  DRC   Cells  Area um2
@@ -199,6 +203,15 @@ release-1.4         e82ef9c  ctu_sched  final    -1.1    -1.2    8.3      1     
 release-1.4         e82ef9c  ctu        routed   41.4    0.0     10.6     3         0     14925  1821.6
 release-1.4         e82ef9c  ctu        flat     27.0    0.0     9.2      --        --    --     --
 release-1.4         e82ef9c  ctu        signoff  46.1    0.0     11.6     --        0     14925  1821.6
+rel14-3-balance     402b7c4  ctu        routed   49.2    0.0     9.7      6         0     14557  1803.4
+rel14-3-resize      402b7c4  ctu        routed   33.8    0.0     10.3     --        0     14649  --
+rel14-3             402b7c4  ctu        routed   35.3    0.0     10.0     10        0     14564  1792.6
+rel14-3             402b7c4  ctu        flat     27.0    0.0     9.2      --        --    --     --
+release-1.4         05693b6  ctu_port   final    10.9    0.0     -0.7     --        0     23914  4210.2
+release-1.4         05693b6  ctu_sched  final    -1.1    -1.2    8.3      1         0     14028  2173.3
+release-1.4         05693b6  ctu        routed   35.3    0.0     10.0     10        0     14564  1792.6
+release-1.4         05693b6  ctu        flat     27.0    0.0     9.2      --        --    --     --
+release-1.4         05693b6  ctu        signoff  41.2    0.0     10.7     --        0     14564  1792.6
 ==================  =======  =========  =======  ======  ======  =======  ========  ====  =====  ========
 
 2. Records
@@ -240,10 +253,11 @@ Record                         Subject
 ``release-1.4.rst``            three faults at the pins repaired, release 1.4
 =============================  ================================================
 
-The sign-off summaries of the clean run of release 1.4 (commit e82ef9c) are kept in
+The sign-off summaries of the clean run of release 1.4 (commit 05693b6) are kept in
 ``signoff-ctu_port.txt``, ``signoff-ctu_sched.txt``, ``signoff-ctu.txt``
 (the top), ``signoff-ctu_port_eco.txt`` and ``signoff-ctu_eco.txt``, and the layout
 pictures in ``ctu_port-layout.png``, ``ctu_sched-layout.png`` and
 ``ctu-layout.png`` (the top).
-Those of release 1.3 are the same files at commit 3489021, those of
+Those of the first cut of release 1.4 (commit e82ef9c) are the same files
+at commit 319c6ea, those of release 1.3 at commit 3489021, those of
 release 1.1 at commit f996f76, and those of release 1.0 at commit 3bde54a.

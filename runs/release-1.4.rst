@@ -21,7 +21,7 @@ APB write refused around a  a write set up at the first ``apb_pclk``     the reg
 short core reset (K-1)      edge after ``core_rst_n`` fell ended with    the APB side's view of the reset has come
                             ``apb_pslverr`` and took effect; also        back low for three cycles, and answers a
                             at the first edge after the rise             refused request with an error
-One domain every 11 cycles  40.7 Gb/s a port with one domain, 81.6      pops from the decision register through        ``release_rate``
+One domain every 11 cycles  40.7 Gb/s a port with one domain, 81.6       pops from the decision register through        ``release_rate``
 (K-2)                       with two                                     logic, no beat input buffers in the
                                                                          scheduler, pick at the edge that accepts
                                                                          the last beat 3
@@ -94,82 +94,89 @@ are the rows named rel14-1 to rel14-3 in the run table.
   1.2; a removed unit takes layout cells with it that synthesis does not
   count, so it now holds each level's placed cells per synthesized cell to
   release 1.3's within 1%.
+- The first cut (commit e82ef9c, section 4) missed that row at the top,
+  and the PHY wires under the mirrored ports were the cause. Traced die
+  pin by die pin, the crossing inputs had the hold buffer at the die pin
+  and a repair buffer right behind it on 156 of 198, because the hold
+  buffer drives no 50 to 100 um wire; the crossing outputs had their plain
+  buffer at the die pin and a repair buffer beside the port pin on 72 of
+  192, because the port's own driver drove the wire. A further 90 hold
+  buffers stood on the PHY inputs of ``u_port0`` alone, whose clock pin the
+  balance step had left 8.6 ps late at SS. A die input more than 20 um from
+  its port pin now keeps a plain buffer at its die pin (198 PHY inputs and
+  the 16 port-chain ``scan_in`` pins on the west edge), and the buffer of
+  such an output is moved beside its port pin after global placement
+  (commit 402b7c4, rows rel14-3). The top fell from 14,925 to 14,564 cells
+  at route; the port 0 hold buffers did not come back, with a different
+  tree.
+- Two other changes were built and not kept. Judging the partition clock
+  balance at the slow and the fast corner by the larger miss gave 14,557
+  cells (rel14-3-balance), no gain that the flow's noise would not give,
+  so the balance stays at the slow corner. Sizing the crossing inputs'
+  buffers back to ``BUFx4`` after the placer's timing mode had made most of
+  them ``BUFx2`` gave 14,649 (rel14-3-resize) and left the slow buffers on
+  the wires.
 
-4. Clean run
-============
+4. Clean runs
+=============
 
-``make signoff`` ran on a fresh clone of commit e82ef9c with ``build/``
-linked to an empty folder, 23 December 2026. All five configurations gave
-SIGNOFF PASS (waves of 1,149 s and 1,559 s). 17 of 18 steps passed; the
-target check missed one row of 21.
+``make signoff`` ran on a fresh clone of commit 05693b6 with ``build/``
+linked to an empty folder, 23 December 2026, 05:09 to 06:03 UTC. All five
+configurations gave SIGNOFF PASS (waves of 1,103 s and 1,500 s), and all 18
+steps passed, the target check with 21 of 21 rows. The partitions are those
+of the first cut, commit e82ef9c, whose clean run on the same day passed
+17 of 18 steps: its target check missed the top's placed cells per
+synthesized cell. The table below gives both.
 
-=============================  ==========  ==========  ==========
-Figure                         Port        Scheduler   Top
-=============================  ==========  ==========  ==========
-Setup at SS (sign-off)         +24.3 ps    +22.5 ps    +46.1 ps
-Hold, worst corner (FF)        +9.1 ps     +10.1 ps    +11.6 ps
-Placed cells                   23,918      14,028      14,930
-Utilization                    53.9%       52.0%       --
-Static drop, VDD and VSS       0.30/0.33%  0.22/0.21%  0.88/0.74%
-Power on the workload          26.2 mW     5.0 mW      114.5 mW
-Lines and branches covered     99.8/99.4%  100/100%    99.9/99.4%
-Mutants caught, all/control    27/30 17/20 28/30 20/20 26/30 18/20
-=============================  ==========  ==========  ==========
+===========================  ===========  ===========  ===========  ==============
+Figure                       Port         Scheduler    Top          Top, first cut
+===========================  ===========  ===========  ===========  ==============
+Setup at SS (sign-off)       +24.3 ps     +22.5 ps     +41.2 ps     +46.1 ps
+Hold, worst corner (FF)      +9.1 ps      +10.1 ps     +10.7 ps     +11.6 ps
+Placed cells                 23,918       14,028       14,569       14,930
+Placed per synthesized cell  1.1540       1.2722       1.5881       1.6274
+Utilization                  53.9%        52.0%        --           --
+Static drop, VDD and VSS     0.30/0.33%   0.22/0.21%   0.85/0.79%   0.88/0.74%
+Power on the workload        26.2 mW      5.0 mW       114.6 mW     114.5 mW
+Lines and branches covered   99.8/99.4%   100/100%     99.9/99.4%   99.9/99.4%
+Mutants caught, all/control  27/30 17/20  29/30 20/20  26/30 18/20  26/30 18/20
+===========================  ===========  ===========  ===========  ==============
 
-Flat timing across both levels gave +27.0 ps of setup at SS and +9.2 ps of
-hold at FF, the same after the ECO. The budget check timed 2,290 partition
-inputs (20 constant) with no failure, the floorplan check passed on every
-level with the top's die pins in lane order, and scan shift, the
-four-state reset run, the macro clock check (1,202 edges against 1,202
-accesses on every macro clock pin), the supply pieces (0 of 3,024
-without a strap), the MBIST row check before and after the patch, the ECO
+Against release 1.3 (1.5795) the top stands at +0.5%, the port at +0.2%
+and the scheduler at +0.1%. Flat timing across both levels gave +27.0 ps
+of setup at SS and +9.2 ps of hold at FF, the same after the ECO. The
+budget check timed 2,290 partition inputs (20 constant) with no failure,
+the floorplan check passed on every level with the top's die pins in lane
+order, and scan shift, the four-state reset run, the macro clock check
+(1,202 edges against 1,202 accesses on every macro clock pin), the supply
+pieces, the MBIST row check before and after the patch, the ECO
 equivalence and the hand-off views passed. The MBIST scramble ECO rewired
 the spares ``spare_0_23``, ``spare_1_20`` and ``spare_1_21`` and rerouted
-9 nets, metal only.
+9 nets, metal only. The longer lane sweep of the ``registers`` run caught
+the scheduler's survivor at ``ctu_release.sv:75`` (29 of 30 against 28).
 
-The target check missed the top's placed cells per synthesized cell: 1.6274
-(14,930 / 9,174) against 1.5795 +/- 1% for release 1.3, +3.0%. Against the
-top of release 1.3 the top holds 400 more cells, almost all buffers. By
-place, about 325 of them (227 repair buffers and 98 hold buffers) stand in
-the south channel on the PHY wires that now cross under ports 2 and 3, and
-about 300 (262 repair and 41 hold buffers) in the hub region, which grew
-from 30.7 to 44.5 um in height when the scheduler lost 51 rows and spreads
-the hub's cells at 35% in place of 52%; elsewhere 136 fewer repair buffers
-were placed. The top of release 1.3 with only the PHY pins in lane order
-(build lanes-plain, commit 0733ca4, record "PHY pins in lane order under
-the mirrored ports") already placed 14,887 cells on 9,199 synthesized
-(1.6183, +2.5%), so the crossing accounts for most of the growth and
-release 1.4 adds 0.6% to it. In the final layout of the clean run, the
-buffers in the south channel sit on 278 nets that end at a port's
-``phy_rx_data`` pin, after the hold buffer at the die pin, and on about 200
-``phy_tx_data`` nets, so the long receive wires under the mirrored ports are
-the first place to look. No attempt to reduce the crossing's buffers was
-made in this release, and the row stands in ``signoff/pending``.
-
-``signoff run --release`` on the build of the clean run gave SIGNOFF PASS
-on each of the five configurations: ``ctu_port`` 29 checks, ``ctu_sched``
-28, ``ctu`` 30, ``ctu_port_eco`` 30 and ``ctu_eco`` 31.
+``signoff run --release`` on the build of the clean run of 05693b6 gave
+SIGNOFF PASS on each of the five configurations: ``ctu_port`` 29 checks,
+``ctu_sched`` 28, ``ctu`` 30, ``ctu_port_eco`` 30 and ``ctu_eco`` 31, as it
+had on the first cut.
 
 5. Not run or open
 ==================
 
-- The top's growth row above is missed and pending.
-- Mutant survivors without a better test: scheduler ``ctu_release.sv:75``
-  (lane 2's ready stuck at 0 in the clearing of ``outstanding``, which
-  matters only when the domain is not picked at the edge that accepts its
-  beat 3), ``ctu_tx_xbar.sv:345``; top ``ctu_release.sv:104``
-  (``|outstanding`` stuck at 1, which changes nothing because the wait
-  term is ``wait_ends`` whenever ``outstanding`` is zero; reasoned, not
-  proved), ``ctu_tx.sv:206``, ``ctu_credit.sv:416``, ``ctu_regfile.sv:352``
-  (``write_go`` in the counter clear), ``ctu_tx_xbar.sv:345``,
+- Mutant survivors without a better test: scheduler ``ctu_tx_xbar.sv:345``
+  (``port_tx_beat_valid[3]`` stuck at 1 in the stream move, and at the top
+  the term stuck at 0; by the testbench's reasoning in its run notes the
+  port's ready is high whenever the beat register is empty in mid-packet,
+  so both are equivalent at the pins, not proved); top
+  ``ctu_release.sv:104`` (``|outstanding`` stuck at 1, which changes
+  nothing because the wait term is ``wait_ends`` whenever ``outstanding``
+  is zero; reasoned, not proved), ``ctu_tx.sv:206``, ``ctu_credit.sv:416``,
+  ``ctu_regfile.sv:352`` (``write_go`` in the counter clear),
   ``ctu_phy_rx.sv:72``; port ``ctu_credit.sv:210``, ``ctu_rx_packet.sv:112``,
   ``ctu_credit.sv:403``, ``ctu_queue_ctrl.sv:329``, ``ctu_phy_rx.sv:60``,
-  ``ctu_tx.sv:175``. Every bar holds. The scheduler's survivor at
-  ``ctu_release.sv:75``, written by hand into the RTL (lane 2's term of
-  ``delivered`` held at zero), fails ``latency``, ``workload`` and
-  ``fabout_stall`` in the four-state simulator (domain 2 is never released
-  again), so the testbench sees the fault in the RTL; why sign-off's
-  mutant of the same expression survived was not found.
+  ``ctu_tx.sv:175``. Every bar holds.
+- The lane sweep covers every lane, port and domain for domains 0 to 3;
+  builds with more domains were not run with it.
 - The refusal's margin against a request synchronizer that resolves one
   cycle late (review K-6) is reasoned, not simulated; ``apb_refusal`` saw
   no refused access at the fourth edge after the rise.

@@ -7,19 +7,19 @@ ctu,bench_one_domain_gbps,56
 ctu,bench_port_gbps,112
 ctu,bench_release_period_cycles,8
 ctu,bench_two_domain_gbps,112
-ctu,cell_area_um2,1821.63
+ctu,cell_area_um2,1792.55
 ctu,core_area_um2,58697.6
 ctu,die_area_um2,59395.4
 ctu,excepted_endpoints,5096
 ctu,exceptions,12
-ctu,hold_slack_ns,0.011559
+ctu,hold_slack_ns,0.010748
 ctu,max_delays_ns,33
 ctu,period_ns,1
-ctu,power_mw,114.506
-ctu,setup_slack_ns,0.04612
+ctu,power_mw,114.644
+ctu,setup_slack_ns,0.04124
 ctu,synth_cells,9194
 ctu,timed_endpoints,12250
-ctu,wire_length_um,286025
+ctu,wire_length_um,284755
 ctu_eco,bench_credit_latency_cycles,3
 ctu_eco,bench_enable_latency_cycles,8
 ctu_eco,bench_link_start_cycles,45
@@ -28,19 +28,19 @@ ctu_eco,bench_one_domain_gbps,56
 ctu_eco,bench_port_gbps,112
 ctu_eco,bench_release_period_cycles,8
 ctu_eco,bench_two_domain_gbps,112
-ctu_eco,cell_area_um2,1821.63
+ctu_eco,cell_area_um2,1792.55
 ctu_eco,core_area_um2,58697.6
 ctu_eco,die_area_um2,59395.4
 ctu_eco,excepted_endpoints,5096
 ctu_eco,exceptions,12
-ctu_eco,hold_slack_ns,0.011559
+ctu_eco,hold_slack_ns,0.010748
 ctu_eco,max_delays_ns,33
 ctu_eco,period_ns,1
-ctu_eco,power_mw,114.506
-ctu_eco,setup_slack_ns,0.04612
+ctu_eco,power_mw,114.645
+ctu_eco,setup_slack_ns,0.04124
 ctu_eco,synth_cells,9194
 ctu_eco,timed_endpoints,12250
-ctu_eco,wire_length_um,286025
+ctu_eco,wire_length_um,284755
 ctu_port,bench_credit_latency_cycles,3
 ctu_port,bench_enable_latency_cycles,8
 ctu_port,bench_link_start_cycles,45

@@ -29,7 +29,7 @@ build.
 | 1.1 | 78848b2 | queue macro clocks gated by access, nothing else | 116.3 mW | +38.1 ps, +9.1 ps | `runs/signoff-release-1.1.rst`, `runs/power-recovery.rst` |
 | 1.2 | 0922d11 | area recovery: 127,181 cells (1.1: 133,577), derived two-sided partition budgets, outlines at target, die area 59,395.4 um2 | 114.2 mW | +33.6 ps, +9.5 ps | `runs/signoff-release-1.2.rst`, `runs/area-recovery.rst` |
 | 1.3 | ddd480d | reported errors in place of silent ones: beat index check, stops at flushes, macros unclocked in shift; hold repair with the kit's hold cells; 127,545 cells; 1.2 outlines and pins | 114.4 mW | +35.6 ps, +9.0 ps | `runs/release-1.3.rst` |
-| 1.4 | e82ef9c | three faults at the pins repaired: APB refusal around a short core reset, one domain released every 8 cycles (was 11), Ack hold counted in training flits; scheduler 187 rows; PHY pins in lane order on every port | 114.5 mW | +24.3 ps, +9.1 ps | `runs/release-1.4.rst` |
+| 1.4 | 05693b6 | three faults at the pins repaired: APB refusal around a short core reset, one domain released every 8 cycles (was 11), Ack hold counted in training flits; scheduler 187 rows; PHY pins in lane order on every port, their long wires driven by their own buffers; 124,269 cells (first cut e82ef9c missed the top's cell growth row) | 114.6 mW | +24.3 ps, +9.1 ps | `runs/release-1.4.rst` |
 
 Every release rebuilds from its commit: check the commit out into a fresh
 folder, link `build/` to an empty folder and run `make signoff`, then
@@ -58,14 +58,17 @@ scheduler lost about 3,300 cells with its input buffers and its core
 dropped from 238 to 187 rows to stay at 52%; the top's die is unchanged.
 The PHY pins of ports 2 and 3, which ran east to west in 1.3, now stand in
 lane order from west to east like those of ports 0 and 1, and the floorplan
-check reads the die pins. In the clean run of commit e82ef9c all five
-configurations gave SIGNOFF PASS in one `make signoff` (waves of 1,149 s
-and 1,559 s) and `signoff run --release` gave SIGNOFF PASS on each of the
-five. 17 of 18 steps passed: the target check missed one row of 21, the
-top's placed cells per synthesized cell (+3.0% against release 1.3, most of
-it from the PHY wires that now cross under ports 2 and 3), which
-`signoff/pending` lists, so release 1.4 is not signed off in full. The
-levels hold 124,630 placed cells. The record is `runs/release-1.4.rst`.
+check reads the die pins. Their wires cross under the mirrored ports, so a
+die pin more than 20 um from its port pin has a plain buffer where it
+drives the wire (an input's at its die pin, an output's beside its port
+pin) in place of the hold buffer, which drove no such wire and drew a
+second buffer from repair. The first cut (commit e82ef9c) missed the top's
+placed cells per synthesized cell by that (+3.0% against release 1.3); the
+release stands at +0.5%. In the clean run of commit 05693b6 all five
+configurations gave SIGNOFF PASS in one `make signoff` (waves of 1,103 s
+and 1,500 s), all 18 steps passed, the target check with 21 of 21 rows,
+and `signoff run --release` gave SIGNOFF PASS on each of the five. The
+levels hold 124,269 placed cells. The record is `runs/release-1.4.rst`.
 
 Release 1.3 changes the function for the cases in which 1.2 lost or
 corrupted user signals without a report (interface specification, sections
@@ -147,17 +150,17 @@ fails as required, also on the flush rule of release 1.2.
 
 ## Targets and results
 
-Figures are those of release 1.4, commit e82ef9c, from its
+Figures are those of release 1.4, commit 05693b6, from its
 clean run (`runs/release-1.4.rst` and the report excerpts
 `runs/signoff-*.txt`), unless the row names another run. The figures of
 releases 1.0 to 1.3 are in `runs/signoff-release.rst`,
 `runs/signoff-release-1.1.rst`, `runs/signoff-release-1.2.rst` and
-`runs/release-1.3.rst`. One row misses, and `signoff/pending` lists it.
+`runs/release-1.3.rst`. Every row is met, and `signoff/pending` is empty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz | slack >= 0 | port +24.3 ps, scheduler +22.5 ps, top +46.1 ps; after the ECO port +24.3 ps, top +46.1 ps | sign-off `slack` |
-| Hold at SS, TT and FF | slack >= 0 | port +9.1 ps, scheduler +10.1 ps, top +11.6 ps (worst at FF); after the ECO port +9.1 ps, top +11.6 ps | sign-off `slack` |
+| Setup at SS, 1.0 GHz | slack >= 0 | port +24.3 ps, scheduler +22.5 ps, top +41.2 ps; after the ECO port +24.3 ps, top +41.2 ps | sign-off `slack` |
+| Hold at SS, TT and FF | slack >= 0 | port +9.1 ps, scheduler +10.1 ps, top +10.7 ps (worst at FF); after the ECO port +9.1 ps, top +10.7 ps | sign-off `slack` |
 | Flat timing across both levels | slack >= 0 | setup +27.0 ps (SS), hold +9.2 ps (FF); the same after the ECO | `make flat-timing`, `make eco-flat` |
 | Partition minimum budgets | at or before the earliest flat arrival at FF | 2,290 partition input pins timed, 20 constant, no budget later than its arrival | `make check-budgets` |
 | Modes | func with MBIST, scan shift | both timed at every corner | sign-off `slack`, `sdc` |
@@ -166,17 +169,17 @@ releases 1.0 to 1.3 are in `runs/signoff-release.rst`,
 | Utilization | ports 54%, scheduler 52%, each +/- 1 | 53.9% and 52.0% | `make check-targets` |
 | Pins | PHY interfaces on the south edge beneath each port, in lane order; fabric lanes and enables on the middle third of the north edge; APB, clocks, reset and test on the west edge | every port's PHY pins beneath it, lanes 0 to 3 west to east with one bit order (1.3 ran phy2 and phy3 east to west); fabric and `dom_en` pins at 226.4 to 309.9 um inside 178.9 to 357.7 um; the rest on the west edge | `make check-floorplan` |
 | Routing layers | partitions M1 to M5, top to M7, M8 and M9 power | met | sign-off `routing` |
-| SLVT share | at most 25% of cells | 7.8% over all levels (port 9.4%, scheduler 0.7%, top 4.6%) | `make check-targets` |
-| Static IR drop | 3% per rail, shared 0.5% per partition and 2.5% at the top | port 0.30% and 0.33% (VDD, VSS), scheduler 0.22% and 0.21%, top 0.88% and 0.74%; 1.21% summed with the port's | sign-off `ir` |
+| SLVT share | at most 25% of cells | 7.8% over all levels (port 9.4%, scheduler 0.7%, top 4.4%) | `make check-targets` |
+| Static IR drop | 3% per rail, shared 0.5% per partition and 2.5% at the top | port 0.30% and 0.33% (VDD, VSS), scheduler 0.22% and 0.21%, top 0.85% and 0.79%; 1.18% summed with the port's | sign-off `ir` |
 | Enable latency | at most 13 cycles | 8 cycles | testbench `latency` |
 | Credit latency | at most 10 cycles | 3 cycles (6 with the transmitter busy) | testbench `latency` |
 | Throughput per port and direction | 112 Gb/s | 112.0 Gb/s; one domain on every port 56.0 Gb/s (a release every 8.0 cycles), two domains 112.0 Gb/s | testbench `workload`, `release_rate` |
 | Link-up time | 31 cycles (interface specification, section 4.1) | 31 cycles | testbench `link_up` |
-| Placed cells, all levels | estimate of about 112,000; at most 128,000 since release 1.2; planned 127,181 +/- 5%; each level's placed cells per synthesized cell within 1% of release 1.3 | 124,630 (port 23,918, scheduler 14,028, top 14,930); port 1.1540 (+0.2%), scheduler 1.2722 (+0.1%); top 1.6274 against 1.5795, +3.0%, **missed**: the PHY wires that cross under ports 2 and 3 take most of it (the 1.3 top with only the new pin order, build lanes-plain: 1.6183, +2.5%) | `make check-targets`, `signoff/pending` |
+| Placed cells, all levels | estimate of about 112,000; at most 128,000 since release 1.2; planned 127,181 +/- 5%; each level's placed cells per synthesized cell within 1% of release 1.3 | 124,269 (port 23,918, scheduler 14,028, top 14,569); port 1.1540 (+0.2%), scheduler 1.2722 (+0.1%), top 1.5881 (+0.5%; the first cut e82ef9c: 1.6274, +3.0%) | `make check-targets` |
 | Coverage | 90% of lines and branches | top 99.9% and 99.4%, port 99.8% and 99.4%, scheduler 100% and 100% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20 (after the ECO 27 of 30), port 27 of 30 and 17 of 20, scheduler 28 and 20 | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 18 of 20 (after the ECO 27 of 30), port 27 of 30 and 17 of 20, scheduler 29 and 20 | sign-off `mutants` |
 | DRC and LVS | clean | every level clean, before and after the ECO | sign-off `drc`, `lvs` |
-| Power on the workload | at most 160 mW at the top (release 1.1) | port 26.2 mW, scheduler 5.0 mW, top 114.5 mW in all | sign-off `power` |
+| Power on the workload | at most 160 mW at the top (release 1.1) | port 26.2 mW, scheduler 5.0 mW, top 114.6 mW in all | sign-off `power` |
 | Macro clocks | no edge without an access; none in scan shift | 1,202 edges against 1,202 accesses on each of the eight macro clock pins, before and after the ECO; no macro clock edge in a shift of every chain, every word kept | `make check-macro-clocks`, `make check-scan-shift` |
 | MBIST scramble ECO | physical checkerboard at every macro, outline and pins kept | metal-only: three spare cells rewired (`spare_0_23`, `spare_1_20`, `spare_1_21`), 9 nets rerouted, 0 cells added or moved; the row check passes on all 16 macros and fails at rows 63 and 64 without the patch; ECO netlist equivalent to the patched RTL | `make eco-mbist`, `eco-mbist-frozen`, `eco-equiv`, sign-off `frozen` |
 | Release bars | every configuration | SIGNOFF PASS on all five: `ctu_port` 29 checks, `ctu_sched` 28, `ctu` 30, `ctu_port_eco` 30, `ctu_eco` 31 | `signoff run --release` |
